@@ -1,0 +1,31 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000
+
+[timing]
+max_delay_ns = 5.0
+
+[[timing.clock]]
+name = "cclk"
+modes = ["func"]
+period_ns = 8.573
+uncertainty_ns = [0.05, 0.258]
+
+[[timing.clock]]
+name = "rclk"
+modes = ["func"]
+period_ns = 12.003
+uncertainty_ns = [0.05, 0.361]
+
+[[timing.clock]]
+name = "scan_*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
