@@ -160,7 +160,7 @@ Header word, request and response alike:
 ======= ========== ==============================================================
 bits    field      meaning
 ======= ========== ==============================================================
-31:28   op         1 write, 2 read, 3 counter read, 4 counter read and clear
+31:28   op         1 write, 2 read, 3 counter read, 4 counter read and clear, 5 counter write
 27:24   target     0 to 3 lane register bank, 4 top registers, 5 counters
 23:16   status     0 in a request; in a response 0 done, 1 unknown op, 2 unknown target
 15:8    reserved   0
@@ -174,18 +174,23 @@ write             header, data   header
 read              header         header, data
 counter read      header         header, count bits 31:0, count bits 63:32
 counter clear     header         header, count bits 31:0, count bits 63:32; the counter is then 0
+counter write     header, low,   header; the counter takes the 64-bit value, for test and restore
+                  high
 ================= ============== =================================================================
 
 A response whose status is not 0 carries no data words. A lane register
 address above 63 is answered like address ``addr & 63``. A request for target
 5 with op write or read, or for targets 0 to 4 with a counter op, answers
-status 1.
+status 1. A request with status 1 or 2 carries no data words beyond those
+its op defines, and they are consumed and dropped.
 
 Both halves of a counter come from one read of the counter memory, so a
 response is never split by an update. A counter clear and an event update
 of the same counter that meet are ordered: every event counted before the
 read is in the response, and every later one is in the counter after the
-clear, so none is lost or counted twice.
+clear, so none is lost or counted twice. A counter write that meets an update of
+the same counter takes effect after that update, so the counter holds the
+written value and counts only later events.
 
 Counters
 --------
@@ -196,7 +201,7 @@ after ``cclk_rst_n``.
 ====== ================== ================================================================
 id     name               counted
 ====== ================== ================================================================
-0      LOF                each return from lock to hunt
+0      LOF                each loss of lock after miss_frames missed frames
 1      RATE_STEP          each step of ``sd_rate``
 2      B1                 B1 bit errors (STM-N)
 3      SM_BIP             OTU SM BIP-8 bit errors
@@ -239,7 +244,7 @@ CTRL             0x00  0      enable         1          hunt for a client; 0 hol
                        4      restart        0          write 1 to restart the buffer; reads 0
 HUNT             0x01  3:0    lock_frames    2          verified frames needed to lock (1 to 15)
                        7:4    miss_frames    4          consecutive missed frames that end lock
-DWELL            0x02  23:0   dwell          262,143    ``rclk`` cycles at one rate without a verified frame
+DWELL            0x02  23:0   dwell          1,048,575  ``rclk`` cycles at one rate without confirmation
 CONFIRM          0x03  7:0    confirm_frames 8          consecutive good frames that confirm the type
                        15:8   err_threshold  2          most BIP bit errors in a good frame
                        23:16  reject_frames  32         locked frames without confirmation before rejecting
