@@ -60,6 +60,7 @@ package cid_pkg;
   localparam logic [3:0] OP_READ = 4'h2;
   localparam logic [3:0] OP_COUNT_READ = 4'h3;
   localparam logic [3:0] OP_COUNT_CLEAR = 4'h4;
+  localparam logic [3:0] OP_COUNT_WRITE = 4'h5;
   localparam logic [3:0] TARGET_TOP = 4'h4;
   localparam logic [3:0] TARGET_COUNTERS = 4'h5;
   localparam logic [7:0] STATUS_OK = 8'h00;
