@@ -1,0 +1,117 @@
+module cid_lane_event_port import cid_pkg::*; (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        xfer_req,
+  input  logic [5:0]  xfer_id,
+  input  logic [9:0]  xfer_count,
+  output logic        xfer_ack,
+  output logic        core_run,
+  input  logic        ev_discard,
+  input  logic [10:0] discard_count,
+  input  logic        ev_underflow,
+  output logic        evt_valid,
+  output logic [5:0]  evt_id,
+  output logic [15:0] evt_count,
+  input  logic        evt_ready
+);
+
+  logic [2:0]  arm_q;
+  logic        xfer_req_sync;
+  logic        xfer_ack_q;
+  logic        xfer_pending;
+  logic        xfer_drop;
+  logic        local_valid_q;
+  logic        local_underflow_q;
+  logic [10:0] local_count_q;
+  logic        out_free;
+  logic        take_local;
+  logic        take_xfer;
+  logic        out_clk;
+  logic        valid_q;
+  logic [5:0]  id_q;
+  logic [15:0] count_q;
+
+  // For three cycles after reset the request's synchronized value is not yet
+  // trusted, and a transfer that was in flight across the reset is dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_q <= 3'b000;
+    end else begin
+      arm_q <= {arm_q[1:0], 1'b1};
+    end
+  end
+
+  assign core_run = arm_q[0];
+
+  cid_sync_bit u_xfer_req_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(xfer_req),
+    .q(xfer_req_sync)
+  );
+
+  assign xfer_pending = arm_q[2] & (xfer_req_sync ^ xfer_ack_q);
+
+  // A reset of the write side returns its transfer register to a count of 0,
+  // which can look like a new request. It is acknowledged and not offered.
+  assign xfer_drop = xfer_pending & (xfer_count == 10'd0);
+
+  // buffer events of this side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_valid_q <= 1'b0;
+      local_underflow_q <= 1'b0;
+      local_count_q <= '0;
+    end else if (ev_discard | ev_underflow) begin
+      local_valid_q <= 1'b1;
+      local_underflow_q <= ev_underflow;
+      local_count_q <= ev_underflow ? 11'd1 : discard_count;
+    end else if (take_local) begin
+      local_valid_q <= 1'b0;
+    end
+  end
+
+  // output, buffer events ahead of transfers
+  assign out_free = ~valid_q | evt_ready;
+  assign take_local = out_free & local_valid_q;
+  assign take_xfer = out_free & ~local_valid_q & xfer_pending & ~xfer_drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xfer_ack_q <= 1'b0;
+      valid_q <= 1'b0;
+    end else begin
+      xfer_ack_q <= arm_q[2] ? (xfer_ack_q ^ (take_xfer | xfer_drop)) : xfer_req_sync;
+      valid_q <= take_local | take_xfer | (valid_q & ~evt_ready);
+    end
+  end
+
+  cid_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(take_local | take_xfer),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      id_q <= '0;
+      count_q <= '0;
+    end else if (take_local) begin
+      id_q <= local_underflow_q ? EVT_UNDERFLOW : EVT_DISCARD;
+      count_q <= 16'(local_count_q);
+    end else begin
+      id_q <= xfer_id;
+      count_q <= 16'(xfer_count);
+    end
+  end
+
+  a_local_taken : assert property (@(posedge clk) !(ev_discard | ev_underflow) || !local_valid_q || take_local);
+
+  assign xfer_ack = xfer_ack_q;
+  assign evt_valid = valid_q;
+  assign evt_id = id_q;
+  assign evt_count = count_q;
+
+endmodule
