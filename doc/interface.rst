@@ -58,47 +58,49 @@ port                dir   width  clock    function
 Ports of ``cid_lane``
 ---------------------
 
-=================== ===== ====== ======== ===================================================
-port                dir   width  clock    function
-=================== ===== ====== ======== ===================================================
-``rclk``            in    1      --       recovered clock
-``rclk_rst_n``      in    1      async    reset of the write side
-``sd_data``         in    32     rclk     received word
-``sd_rate``         out   2      rclk     client type that the SerDes must recover
-``cclk``            in    1      --       core clock
-``cclk_rst_n``      in    1      async    reset of the read side and the register bank
-``map_data``        out   32     cclk     frame-aligned client word
-``map_valid``       out   1      cclk     ``map_data`` holds a word
-``map_sof``         out   1      cclk     the word is the first of a frame
-``map_type``        out   2      cclk     confirmed client type
-``aln_valid``       out   1      cclk     in service, and the head word is stored
-``aln_sof``         out   1      cclk     the head word is a frame start
-``aln_above_center`` out  1      cclk     fill is above CENTER
-``aln_above_low``   out   1      cclk     fill is above LOW_MARK
-``aln_near_empty``  out   1      cclk     fill is at most END_MARGIN
-``aln_near_full``   out   1      cclk     fill is at least 1,024 - END_MARGIN
-``aln_advance``     in    1      cclk     deliver the head word in this cycle
-``aln_member``      in    1      cclk     the lane is an aligned group member
-``rate_gray``       out   16     rclk     Gray count of ``rclk`` cycles
-``csr_valid``       in    1      cclk     register access
-``csr_write``       in    1      cclk     1 for a write, 0 for a read
-``csr_addr``        in    6      cclk     register address
-``csr_wdata``       in    32     cclk     write data
-``csr_rvalid``      out   1      cclk     read data valid
-``csr_rdata``       out   32     cclk     read data
-``evt_valid``       out   1      cclk     an event count is offered
-``evt_id``          out   6      cclk     event id
-``evt_count``       out   16     cclk     number of events of that id, at least 1
-``evt_ready``       in    1      cclk     the count is taken when valid is also high
-``scan_mode``       in    1      static   test mode
-``scan_en``         in    1      scan     scan shift enable
-``scan_in``         in    8      scan     chain inputs
-``scan_out``        out   8      scan     chain outputs
-=================== ===== ====== ======== ===================================================
+===================== ===== ====== ======== ===================================================
+port                  dir   width  clock    function
+===================== ===== ====== ======== ===================================================
+``rclk``              in    1      --       recovered clock
+``rclk_rst_n``        in    1      async    reset of the write side
+``sd_data``           in    32     rclk     received word
+``sd_rate``           out   2      rclk     client type that the SerDes must recover
+``cclk``              in    1      --       core clock
+``cclk_rst_n``        in    1      async    reset of the read side and the register bank
+``map_data``          out   32     cclk     frame-aligned client word
+``map_valid``         out   1      cclk     ``map_data`` holds a word
+``map_sof``           out   1      cclk     the word is the first of a frame
+``map_type``          out   2      cclk     confirmed client type
+``aln_valid``         out   1      cclk     in service, and the head word is stored
+``aln_sof``           out   1      cclk     the head word is a frame start
+``aln_above_center``  out   1      cclk     fill is above CENTER
+``aln_above_low``     out   1      cclk     fill is above LOW_MARK
+``aln_near_empty``    out   1      cclk     fill is at most END_MARGIN (join checks only)
+``aln_near_full``     out   1      cclk     fill is at least 1,024 - END_MARGIN
+``aln_advance``       in    1      cclk     deliver the head word in this cycle
+``aln_member``        in    1      cclk     the lane is an aligned group member
+``rate_gray``         out   16     rclk     Gray count of ``rclk`` cycles
+``csr_valid``         in    1      cclk     register access
+``csr_write``         in    1      cclk     1 for a write, 0 for a read
+``csr_addr``          in    6      cclk     register address
+``csr_wdata``         in    32     cclk     write data
+``csr_rvalid``        out   1      cclk     read data valid
+``csr_rdata``         out   32     cclk     read data
+``evt_valid``         out   1      cclk     an event count is offered
+``evt_id``            out   6      cclk     event id
+``evt_count``         out   16     cclk     number of events of that id, at least 1
+``evt_ready``         in    1      cclk     the count is taken when valid is also high
+``scan_mode``         in    1      static   test mode
+``scan_en``           in    1      scan     scan shift enable
+``scan_in``           in    8      scan     chain inputs
+``scan_out``          out   8      scan     chain outputs
+===================== ===== ====== ======== ===================================================
 
 ``cclk``, ``cclk_rst_n``, the ``aln_`` ports and ``rate_gray`` lie on the
 north edge at the corner nearest the top region, and the ``csr_`` and
-``evt_`` ports on the south edge at that corner.
+``evt_`` ports on the near edge at its south end, so that lanes 1 and 2
+reach the top region straight across their channels and only lanes 0 and 3
+run through the south band.
 
 Lane flags and the advance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,39 +234,39 @@ Lane registers
 Addressed by target N (lane N) in a packet, and by ``csr_addr`` at the lane.
 Fields not listed read 0 and ignore writes. Every lane register is held in
 the core domain and copied into the recovered-clock domain, so that a write
-never waits. The whole bank is copied again after either domain's reset
+never waits. The whole bank i  s copied again after either domain's reset
 ends, and STATUS.copy_done shows when the copy is complete.
 
-================ ===== ====== ============== ========== ===============================================
-register         addr  bits   field          reset      meaning
-================ ===== ====== ============== ========== ===============================================
-CTRL             0x00  0      enable         1          hunt for a client; 0 holds the lane in hunt
-                       1      auto_step      1          step the rate when the dwell expires
-                       3:2    start_rate     0          rate after reset and after enable rises
-                       4      restart        0          write 1 to restart the buffer; reads 0
-HUNT             0x01  3:0    lock_frames    2          verified frames needed to lock (1 to 15)
-                       7:4    miss_frames    4          consecutive missed frames that end lock
-DWELL            0x02  23:0   dwell          1,048,575  ``rclk`` cycles at one rate without confirmation
-CONFIRM          0x03  7:0    confirm_frames 8          consecutive good frames that confirm the type
-                       15:8   err_threshold  2          most BIP bit errors in a good frame
-                       23:16  reject_frames  32         locked frames without confirmation before rejecting
-BUFFER           0x04  9:0    center         512        fill at which the read side starts (min 16)
-                       19:10  low_mark       16         group members advance only above it
-                       29:20  end_margin     32         fill distance from either end that raises an alarm
-PATH             0x05  7:0    c2_expect      0x02       expected C2; 0 disables the mismatch check
-STATUS           0x08  1:0    hunt_state     ro         0 hunt, 1 verify, 2 lock
-                       3:2    rate           ro         current ``sd_rate``
-                       4      confirmed      ro         type confirmed
-                       5      in_service     ro         buffer is written
-                       6      copy_done      ro         the bank's copy in ``rclk`` is complete
-                       7      member         ro         ``aln_member``
-                       9:8    concat         ro         interpreter 0 monitors VC-4: 0 plain, 1 -4c, 2 -16c
-PI_STATE         0x09  3k+2:3k state k     ro         state of interpreter k (table below)
-PI_PATH          0x0A  k      c2_mismatch k  ro         accepted C2 differs from c2_expect
-                       8+k    j1_unstable k  ro         J1 trace not stable over the last three multiframes
-FILL             0x0B  10:0   fill           ro         current fill
-FRAMER           0x0C  4:0    offset         ro         offset select
-================ ===== ====== ============== ========== ===============================================
+================ ===== ======== ============== ========== ===============================================
+register         addr  bits     field          reset      meaning
+================ ===== ======== ============== ========== ===============================================
+CTRL             0x00  0        enable         1          hunt for a client; 0 holds the lane in hunt
+                       1        auto_step      1          step the rate when the dwell expires
+                       3:2      start_rate     0          rate after reset and after enable rises
+                       4        restart        0          write 1 to restart the buffer; reads 0
+HUNT             0x01  3:0      lock_frames    2          verified frames needed to lock (1 to 15)
+                       7:4      miss_frames    4          consecutive missed frames that end lock
+DWELL            0x02  23:0     dwell          1,048,575  ``rclk`` cycles at one rate without confirmation
+CONFIRM          0x03  7:0      confirm_frames 8          consecutive good frames that confirm the type
+                       15:8     err_threshold  2          most BIP bit errors in a good frame
+                       23:16    reject_frames  32         locked frames without confirmation before rejecting
+BUFFER           0x04  9:0      center         512        fill at which the read side starts (min 16)
+                       19:10    low_mark       16         group members advance only above it
+                       29:20    end_margin     32         fill distance from either end that raises an alarm
+PATH             0x05  7:0      c2_expect      0x02       expected C2; 0 disables the mismatch check
+STATUS           0x08  1:0      hunt_state     ro         0 hunt, 1 verify, 2 lock
+                       3:2      rate           ro         current ``sd_rate``
+                       4        confirmed      ro         type confirmed
+                       5        in_service     ro         buffer is written
+                       6        copy_done      ro         the bank's copy in ``rclk`` is complete
+                       7        member         ro         ``aln_member``
+                       9:8      concat         ro         interpreter 0 monitors VC-4: 0 plain, 1 -4c, 2 -16c
+PI_STATE         0x09  3k+2:3k  state_k        ro         state of interpreter k (table below)
+PI_PATH          0x0A  k        c2_mismatch_k  ro         accepted C2 differs from c2_expect
+                       8+k      j1_unstable_k  ro         J1 trace not stable over the last three multiframes
+FILL             0x0B  10:0     fill           ro         current fill
+FRAMER           0x0C  4:0      offset         ro         offset select
+================ ===== ======== ============== ========== ===============================================
 
 Interpreter states: 0 start, 1 NORM, 2 AIS, 3 LOP, 4 CONC, 5 AISC, 6 LOPC,
 7 off (no AU-4 at this rate, or not interpreter 0 at OTU1).
@@ -272,22 +274,22 @@ Interpreter states: 0 start, 1 NORM, 2 AIS, 3 LOP, 4 CONC, 5 AISC, 6 LOPC,
 Top registers
 -------------
 
-================ ===== ====== ============== ========== ===============================================
-register         addr  bits   field          reset      meaning
-================ ===== ====== ============== ========== ===============================================
-ID               0x00  31:0   id             0xC1D00001 identification
-GROUP            0x01  3:0    members        0          lanes that form the alignment group
-RATE_GATE        0x02  15:0   gate           100        gate length in units of 168 core cycles
-RATE_TOL         0x03  15:0   tolerance      16         largest difference from the expected count
-ALARM            0x04  3:0    leave          0          lane left the group near an end; write 1 clears
-                       7:4    refused        0          join refused; write 1 clears
-                       11:8   rate           0          rate mismatch in the last gate; write 1 clears
-                       15:12  removed        0          removed as the member whose rate differs; write 1 clears
-ALIGN            0x05  3:0    aligned        ro         lanes aligned in the group
-                       7:4    joining        ro         lanes being brought to the group's frame phase
-RATE_COUNTn      0x08+n 31:0  count          ro         ``rclk`` cycles of lane n in the last complete gate
-PHASEn           0x0C+n 13:0  phase          ro         words delivered since lane n's last frame start
-================ ===== ====== ============== ========== ===============================================
+================ ====== ====== ============== ========== ===============================================
+register         addr   bits   field          reset      meaning
+================ ====== ====== ============== ========== ===============================================
+ID               0x00   31:0   id             0xC1D00001 identification
+GROUP            0x01   3:0    members        0          lanes that form the alignment group
+RATE_GATE        0x02   15:0   gate           100        gate length in units of 168 core cycles
+RATE_TOL         0x03   15:0   tolerance      16         largest difference from the expected count
+ALARM            0x04   3:0    leave          0          lane left the group near an end; write 1 clears
+                        7:4    refused        0          join refused; write 1 clears
+                        11:8   rate           0          rate mismatch in the last gate; write 1 clears
+                        15:12  removed        0          removed as the member whose rate differs; write 1 clears
+ALIGN            0x05   3:0    aligned        ro         lanes aligned in the group
+                        7:4    joining        ro         lanes being brought to the group's frame phase
+RATE_COUNTn      0x08+n 23:0   count          ro         ``rclk`` cycles of lane n in the last complete gate
+PHASEn           0x0C+n 13:0   phase          ro         words delivered since lane n's last frame start
+================ ====== ====== ============== ========== ===============================================
 
 A gate of G units lasts 168 G core cycles, in which a lane is expected to
 count 7 G (STM-1), 28 G (STM-4), 112 G (STM-16) or 120 G (OTU1) cycles.
