@@ -1,0 +1,940 @@
+Celosia-CID specification
+=========================
+
+Celosia-CID is the client side of a four-port muxponder. It takes one 32-bit
+word per recovered-clock cycle from each of four SerDes lanes, identifies the
+client on each (STM-1, STM-4, STM-16 or OTU1), and delivers frame-aligned
+client words to the ODU2 mapper on one 116.64 MHz core clock. Four identical
+hardened lane partitions (``cid_lane``, instances ``u_lane0`` to ``u_lane3``)
+find, confirm and buffer the clients. The top (``cid_top``) aligns the four
+read sides to one core frame pulse, meters each lane's rate, keeps the
+performance counters and decodes configuration packets.
+
+What is seen at the ports and registers is given in the interface
+specification, and the block is built on IHP SG13G2.
+
+Units and data flow
+-------------------
+
+Data flows from the SerDes on the south edge, through each lane's write side
+(recovered clock) and elastic buffer, to its read side (core clock) and out
+to the mapper on the north edge. The top only decides, for every lane in
+every core cycle, whether the lane delivers its head word.
+
+========================= ======== ===============================================================
+unit                      clock    function
+========================= ======== ===============================================================
+input register, window    rclk     ``sd_data`` registered with no logic ahead, kept with the previous word
+framers                   rclk     pattern compares at all 32 bit offsets of the 64-bit window
+hunt, verify and lock     rclk     offset select, frame word counter, rate stepping
+aligner (barrel shifter)  rclk     frame-aligned line words
+descramblers and BIP-8    rclk     SDH or OTN descrambling, B1 or OTU SM BIP-8, type confirmation
+pointer interpreters      rclk     ``PI_COUNT`` AU-4 interpreters, or OPU1 justification at OTU1
+buffer write side         rclk     service, write pointer, frame-start hand-off, ``rate_gray``
+elastic buffer            both     1,024 x 32 bits in two 512 x 32 two-port SRAMs
+buffer read side          cclk     read pointer, frame-start store, next-cycle ``aln_`` flags, map outputs
+register bank             cclk     lane registers, copied into rclk
+event accumulators        both     per-event counts offered to the top
+aligner                   cclk     advance or hold for every lane, group membership, ``map_fp``
+rate meters               cclk     rclk cycles per gate, rate check
+counter engine            cclk     256 64-bit counters in a 256 x 64 single-port SRAM
+configuration decoder     cclk     packets on the ``cfg_`` link, register bus to the lanes
+========================= ======== ===============================================================
+
+Throughput follows from the clocks. A lane writes at most one word per
+``rclk`` cycle (83.31 MHz at OTU1) and reads at most one per core cycle
+(116.64 MHz), so every read side can always drain its write side. Four OTU1
+clients give 4 x 83.31 MHz x 32 bits = 10.66 Gb/s. The number of pointer
+interpreters changes area only.
+
+The word rates of the clients are exact fractions of the core clock, which
+the rate meter and the testbench rely on.
+
+====== =============== ======================== =====================
+client word rate       words per core cycle     words per 168 cycles
+====== =============== ======================== =====================
+STM-1  4.86 MHz        1/24                     7
+STM-4  19.44 MHz       1/6                      28
+STM-16 77.76 MHz       2/3                      112
+OTU1   83.314 MHz      5/7 (255/238 of STM-16)  120
+====== =============== ======================== =====================
+
+Lane partition
+--------------
+
+Framers and hunt
+~~~~~~~~~~~~~~~~
+
+The window is the previous word followed by the current one, bit 63 first on
+the line. A compare at offset o matches when the 32 bits starting o bits into
+the older word equal the framing pattern ``F6F62828`` (the last two A1 and
+first two A2 bytes, or OA1 and OA2 at OTU1). All 32 compares run in every
+cycle.
+
+In hunt, the lowest-numbered matching offset is taken and the controller
+moves to verify. Verify and lock check exactly one position per frame, the
+one that the frame length predicts. At STM-4, STM-16 and OTU1 that is the
+same offset one frame later (2,430, 9,720 and 4,080 words). An STM-1 frame is
+607.5 words, so its pattern returns 16 bits further on. The lane treats
+STM-1 as a double frame of 1,215 words. The next pattern starts 19,440 bits
+later, so after a match at offset o in the window whose older word is word w
+the next check is at offset o+16 (modulo 32) in the window of word w+607 when
+o < 16, or of word w+608 otherwise. The check after that is at offset o in
+the window of word w+1,215. Every STM-1 frame, even or odd, counts as one frame for the frame
+counts below.
+
+==================== ============================================================
+event                result
+==================== ============================================================
+verified check       count towards ``lock_frames`` (0 acts as 1), then lock
+missed check, verify return to hunt
+missed checks, lock  ``miss_frames`` consecutive misses (0 acts as 1) return to hunt, LOF counted
+reject               the ``reject_frames``-th check after lock with the type not confirmed returns to hunt, REJECT counted (0 disables)
+dwell expiry         ``sd_rate`` steps STM-1, STM-4, STM-16, OTU1, STM-1 with ``auto_step`` 1, RATE_STEP counted
+``enable`` low       hunt, ``sd_rate`` follows ``start_rate``
+copy not ready       as ``enable`` low, until the register copy has arrived after an ``rclk`` reset
+==================== ============================================================
+
+After any drop at a check (verify miss, loss of frame, reject) the same
+window is searched again at the offsets after the dropped one, so the hunt
+resumes at the bit following the rejected pattern. A false pattern that
+precedes the true one in every frame is therefore locked once, rejected, and
+passed over.
+
+The dwell counter runs while the type is not confirmed. It restarts after a
+rate step and is held while the type is confirmed or the lane is held in
+hunt. It keeps running through verify and an unconfirmed lock, so a lane
+that never confirms leaves its rate after exactly ``dwell`` cycles whatever
+it locks on. This is the exit from a lock on a false framing pattern at the
+wrong rate. At the right rate the reject is the exit, and the dwell must be
+long enough to hold a false lock, its reject, a new lock on the true pattern
+and the confirmation. That is about 1 + ``lock_frames`` +
+``reject_frames`` + ``lock_frames`` + 10 frames, 47 with the reset values.
+STM-16 gives the fewest frames per dwell. The reset dwell of 1,048,575
+cycles lasts 107.9 STM-16 frames, so a false lock and the true lock both fit
+with room for errored frames. It lasts 216 ms at STM-1, 54 ms at STM-4,
+13.5 ms at STM-16 and 12.6 ms at OTU1, and a full round of the four rates
+takes 296 ms.
+
+The hunt, verify and lock update, from the compares through the priority
+select to the offset select register and the frame word counter, closes in
+one ``rclk`` cycle, because a lock must act on the next word.
+
+Frame start
+~~~~~~~~~~~
+
+The framing pattern lies 3N-2 bytes after the frame start, so the offset
+select and the frame word counter are corrected by rate. The offset select s
+is the bit position of the frame's first bit in its word, and the aligner
+delivers ``window[63-s -: 32]``, so every frame starts on bit 31 of an
+aligned word.
+
+====== ================================ ==================== ====================
+client pattern after the frame start    in bits              s from the match o
+====== ================================ ==================== ====================
+STM-1  1 byte                           8                    o - 8 (mod 32)
+STM-4  10 bytes                         80 (2 words + 16)    o + 16 (mod 32)
+STM-16 46 bytes                         368 (11 words + 16)  o + 16 (mod 32)
+OTU1   1 byte                           8                    o - 8 (mod 32)
+====== ================================ ==================== ====================
+
+At STM-1 only the even frame of each double frame starts on a word boundary.
+That start marks the frame for the buffer, ``map_sof`` and alignment, so
+``map_sof`` comes every 1,215 words. The odd frame starts at bit 16 of word
+607. The descrambler and B1 follow it there.
+
+Descrambling and type confirmation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STM-N clients are descrambled with the frame-synchronous scrambler
+x^7+x^6+1 and checked with B1. OTU1 is descrambled with x^16+x^12+x^3+x+1
+and checked with the OTU SM BIP-8. The buffer stores the line words as
+received, and only the pointer interpreters see the descrambled words.
+
+A check counts only when the frame it covers was received whole in lock. The
+first B1 check falls in the second frame that starts after lock, the first
+SM BIP-8 check in the third. A check with at most ``err_threshold`` bit
+errors is good and any other restarts the count. ``confirm_frames``
+consecutive good checks (0 acts as 1) confirm the type. Errored frames after
+confirmation are counted but do not clear it. Confirmation clears when the
+lane leaves lock. With the reset values the type is confirmed about 9 frames
+after lock at STM-N and 10 at OTU1.
+
+Pointer interpreters
+~~~~~~~~~~~~~~~~~~~~
+
+Interpreter k follows AU-4 number k+1 of the client, the AU-4 whose bytes
+come k-th in each group of N columns in transmission order. Four are planned
+(``PI_COUNT`` in the package, 2 to 8 allowed, no override). Interpreter k
+exists at STM-1 for k = 0, at STM-4 for k < 4 and at STM-16 for every k.
+Interpreters with no AU-4 at the current rate report state 7 (off), and
+their pointer and monitor are clock gated. At OTU1 interpreter 0 runs the
+OPU1 justification control and the ODU1 PM BIP-8 instead, and the others are
+off.
+
+Interpretation starts at the first frame start after lock. It returns to the
+start state whenever the lane leaves lock or the rate changes.
+
+Each interpreter decides once per frame from H1 and H2. The pointer is AIS
+(H1 and H2 all ones), a concatenation indication (NDF enabled, value all
+ones), a normal pointer (NDF disabled, value 0 to 782), a new data flag (NDF
+enabled, value 0 to 782) or invalid. The NDF bits count as enabled or
+disabled with at most one bit in error. In NORM, a normal pointer with 3 or
+more I bits and at most 2 D bits inverted against the current one is an
+increment, and the reverse a decrement. "3 new" means three consecutive
+normal pointers with one value that differs from the current one. No minimum
+spacing between justifications is enforced.
+
+============ ========================================================================
+state        transitions (anything else keeps the state)
+============ ========================================================================
+start        3 new: NORM, 3 AIS: AIS, 3 concatenation: CONC, 8 frames: LOP
+LOP          3 new: NORM, 3 AIS: AIS, 3 concatenation: CONC
+NORM         increment or decrement, NDF: new pointer accepted, 3 new: accepted,
+             8 NDF in a row: LOP, 3 AIS: AIS, 3 concatenation: CONC, 8 invalid: LOP
+AIS          NDF or 3 new: NORM, 3 concatenation: CONC, 8 invalid: LOP
+CONC         3 new: NORM, 3 AIS: AISC, 8 invalid: LOPC
+AISC         3 new: NORM, 3 concatenation: CONC, 8 invalid: LOPC
+LOPC         3 new: NORM, 3 concatenation: CONC, 3 AIS: AISC
+============ ========================================================================
+
+A frame counts as invalid in NORM when it is new, invalid or a
+concatenation indication, in AIS and AISC when it is anything but AIS, and in
+CONC when it is new, a new data flag or invalid. Every count restarts on a
+change of state. Where several rows apply in one frame, the earlier one wins.
+A new data flag never takes an interpreter out of CONC, AISC or LOPC, because
+one bit error in a concatenation indication can make a valid value.
+
+Every entry into LOP, AIS, LOPC or AISC is counted as PATH_ALARM. Pointer
+events are counted and never flush the buffer, because the buffer holds whole
+line frames whose rate does not depend on any pointer.
+
+Each interpreter's pointer state machine stays clocked in every state while
+its AU-4 exists, CONC, AISC and LOPC included. A gated state machine could
+never see the pointer that takes it out of CONC. Only its path overhead
+monitor (B3, C2 and J1) is gated. The monitor runs only while its
+interpreter is in NORM, and for interpreters 1 and up only while the client
+is not concatenated. It is cleared on each start, so ``c2_mismatch``,
+``j1_unstable`` and B3 counts are 0 outside NORM.
+
+B3 is counted as bit errors against the previous VC-4. The first VC-4 after
+the monitor starts, and one cut short by a new pointer, are not checked. C2
+is compared with ``c2_expect`` once accepted (five equal values in a row),
+and J1 is reported unstable until the same 16-byte trace has arrived three
+times in a row.
+
+A concatenated client is recognized from the interpreters' states.
+Interpreter 0 then monitors the whole VC-4-Xc that starts at AU-4 #1
+(9 x 261X bytes for B3, with C2 and J1 of that AU-4). At STM-4 that is every
+column. At STM-16 the four AUG-4s are interleaved byte by byte, so AU-4s #1
+to #4 belong to four different AUG-4s. A VC-4-16c occupies every column,
+while VC-4-4c number a (0 to 3) occupies the AU-4s at positions a, a+4, a+8
+and a+12. With four VC-4-4c, interpreters 1 to 3 therefore follow the heads
+of the other three, and their monitors stay off.
+
+======== ================================================================ ===========
+client   condition                                                        ``concat``
+======== ================================================================ ===========
+STM-4    interpreter 1 in CONC, AISC or LOPC                              1 (-4c)
+STM-16   interpreter 1 in CONC, AISC or LOPC                              2 (-16c)
+STM-16   interpreter 1 in no concatenation state, AU-4 #5 decided concat  1 (-4c)
+any      otherwise                                                        0
+======== ================================================================ ===========
+
+At STM-16 four VC-4-4c show four heads in NORM on interpreters 0 to 3,
+exactly as sixteen VC-4s do, so a small decoder watches the pointer of AU-4
+#5, the first concatenated member of VC-4-4c number 0. It decides
+"concatenated" on three consecutive concatenation indications and "normal"
+on three consecutive normal pointers of any value, and anything else keeps
+the last decision. With ``PI_COUNT`` of 5 or more, interpreter 4 follows
+AU-4 #5 itself and its state decides instead. A change of X restarts
+interpreter 0's monitor.
+
+Interpreter 0 is settled as soon as it leaves its start state, 3 frames
+after interpretation starts for a clean signal and at most 8. At OTU1 it
+reports start until its first justification decision and NORM after it.
+That decision is a majority per bit over the three JC bytes of a frame. JC
+11 is a positive and 01 a negative justification. The PM BIP-8 of the first
+two frames is not checked.
+
+Buffer write and service
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane is in service while it is locked, its type is confirmed, interpreter 0
+has settled in any state, the register copy is complete and the buffer is
+not restarting. Once in service, the write side starts at a frame start and
+then writes every aligned word, one per ``rclk`` cycle, with no stall. It
+leaves service on loss of frame, a reject, a rate step, ``enable`` low or a
+reset, and on an overflow of a lane that is not a group member. Each exit
+restarts the buffer.
+
+The write side passes each frame start's write address to the read side by
+a toggle handshake and holds the address stable until it is acknowledged. Its
+Gray pointer trails the binary pointer by one cycle, so a frame start's
+address always reaches the read side before its word counts as stored. The
+read side keeps two entries, each cleared when the head passes it, so an
+entry never fires again a buffer length later.
+
+Read side and centering
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The read side sees the fill as the write pointer it has synchronized minus
+its own read pointer. After a restart it starts only once the fill has
+reached CENTER (512 words, register ``center``), which centers the buffer.
+From then on ``aln_valid`` is high whenever at least one word is stored. A
+free lane advances only while above CENTER, so its latency stays at CENTER
+words. CENTER below 16 acts as 16. A frame-start
+address needs no such margin, because the write side's Gray pointer trails
+its binary pointer by one cycle and the address therefore arrives before
+the word counts as stored.
+
+Every ``aln_`` flag is registered and describes the head word in the current
+cycle. Each flag is computed twice for the next cycle, once for a hold and
+once for an advance, and ``aln_advance`` chooses between the two in the last
+gate before the register. The read address takes ``aln_advance`` in the same
+cycle through one multiplexer. The delivered word reaches ``map_data`` two
+cycles after the advance, with ``map_sof`` from the same head flag.
+
+The buffer is centered again only when the lane re-enters service, or when a
+lane outside the group would overflow or run empty. Words stored and not
+delivered when the buffer restarts are discarded and counted (DISCARD).
+
+Register bank and its copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane registers are held in the core domain, so a register write takes
+effect at once and never waits for ``rclk``. Each register written is marked
+and copied into the ``rclk`` domain by a handshake, one register per
+transfer, lowest address first. A register in transfer is held stable, and a
+write during its transfer marks it again, so the copy always ends with the
+last value written. The one exception is a core reset in the cycle that
+captures a transfer (see Collisions).
+
+``STATUS.copy_done`` is 1 when no register is waiting for its copy. After an
+``rclk`` reset the copy is lost, the whole bank is sent again, and the lane
+stays in hunt until it has arrived. After a ``cclk`` reset the bank returns
+to its reset values and is sent again, while the ``rclk`` side keeps its old
+copy until the new values replace it. A lane locked before a core reset stays
+locked through it.
+
+Status bits that come from ``rclk`` are sampled into the core domain by a
+handshake, about every 6 ``rclk`` cycles, and read as 0 while the write side
+is in reset. In the first 2 to 3 core cycles after ``rclk_rst_n`` asserts, a
+read can still return the old values or a mix.
+
+Events and the rate count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Events are accumulated per event id and offered to the top as a count on the
+``evt_`` port. The accumulators are wide enough that no event is dropped
+while the top keeps taking counts. Counts waiting in the ``rclk`` side are
+lost if ``rclk_rst_n`` asserts (at most the events of the last few ``rclk``
+cycles), and they are dropped when the lane learns of a core reset, so the
+counters after a core reset hold only later events. A reset is not a loss of
+frame.
+
+``rate_gray`` is a 16-bit Gray count of ``rclk`` cycles. It restarts from
+zero at each buffer restart.
+
+Top
+---
+
+Aligner
+~~~~~~~
+
+The aligner decides, in every core cycle, whether each lane delivers its head
+word. It works from the lanes' registered flags and its own registered state
+only. Each lane is free, joining or an aligned group member. ``GROUP.members``
+selects the lanes that should form the alignment group. The group is meant
+for lanes of one type whose clients are frequency-locked to each other.
+
+Free lanes advance whenever ``aln_valid`` and ``aln_above_center`` are high.
+Their latency stays at CENTER words.
+
+Group members are read in lock-step. All of them advance in a cycle when
+every member has ``aln_valid`` and ``aln_above_low`` high, and none advances
+otherwise. The lowest member therefore sits just above LOW_MARK and sets the
+group's pace, while the others hold more words by their skew against it. The
+top counts, for each lane, the words delivered since its last frame start
+(``PHASEn``). All members have the same phase.
+
+``map_fp`` is high in the cycle in which the members' frame-start words are
+on ``map_data`` with ``map_sof``, that is two cycles after the group's
+advance with ``aln_sof`` on the members. It stays low while the group is
+empty.
+
+Joining
+~~~~~~~
+
+A lane joins when it is selected in ``GROUP``, in service, of the group's
+type, and free of a group alarm. Lanes join one at a time, the lowest
+number first. When the group is empty, the first such lane forms it at once
+and sets the group's type.
+
+The join takes these steps:
+
+1. Drain. The joining lane is advanced while above LOW_MARK until it falls to
+   LOW_MARK. Its words are delivered as usual.
+
+2. Measure. The top reads ``FILL`` and ``BUFFER`` of every lane over the
+   register bus, in cycles that the configuration decoder leaves free. From
+   them it knows each lane's free room, 1,024 - END_MARGIN - fill.
+
+3. Decide. The distance d is the number of words by which the joining
+   lane's head trails the group's head in frame phase, modulo the frame
+   length L. The group can hold while the joiner advances d words, or the
+   joiner can hold while the group advances L - d words. The holding side
+   gains exactly the distance in fill, because the advancing side sits at
+   LOW_MARK and moves only as words arrive. A direction fits when every
+   holding lane's room is at least the distance plus a guard of 8 words. The
+   shorter direction is taken if it fits, else the longer one if it fits.
+   When neither fits, the join is refused (JOIN_REFUSED, ``ALARM.refused``)
+   and the lane stays free.
+
+4. Catch up. The side ahead in phase holds while the other advances, until
+   the phases agree. The lane is then a member.
+
+A distance of zero makes the lane a member at once. A joining lane that
+leaves service or ``GROUP`` returns to free. One that reaches near-full while
+joining returns to free with the alarm of a member leaving near full.
+
+The skew span that the group absorbs follows from these rules. The latest
+member sits at LOW_MARK and the earliest at LOW_MARK plus the span, which
+must stay below 1,024 - END_MARGIN. With the reset values that is
+1,024 - 32 - 16 = 976 words, above the 800 words required, and the guard
+leaves 968 for a join. In time that is 11.7 us at OTU1 and 201 us at STM-1.
+The drain matters. A joiner left at CENTER would gain the distance on top of
+512 words and reach near-full at a distance of 480 words.
+
+Leaving
+~~~~~~~
+
+================================ ===================================================================
+cause                            result
+================================ ===================================================================
+lane out of service or restarted leaves at once, no alarm, rejoins by the normal join when back
+lane removed from ``GROUP``      leaves at once, no alarm
+member near full, rate differs   the member whose rate differs is removed (RATE_REMOVED, ``ALARM.removed``)
+member near full, group held     the near-full member leaves (GROUP_LEAVE, ``ALARM.leave``)
+================================ ===================================================================
+
+A near-full member matters only while the group is held back, by another
+member at LOW_MARK or by a join. While the group advances in every cycle no
+fill can grow. A member that leaves does not disturb the others, whose next
+advance decision simply no longer includes it. A lane whose ``ALARM.leave``,
+``.refused`` or ``.removed`` bit is set does not join again until the bit is
+cleared. A member's own overflow restart is disabled (``aln_member``),
+because the top removes it before it fills.
+
+The empty end is not a reason to leave. A member is read only while every
+member is above LOW_MARK, so no member can run empty by reading, and the
+lowest member normally sits within END_MARGIN of empty.
+
+The member whose rate differs is found from the ``rclk`` cycles counted since
+the aligned set last changed. A lane writes one word per ``rclk`` cycle, so
+two members' counts since then differ by exactly the change in their fill
+difference. With three or more members, a member whose count differs from
+every other member's by more than 16 words, while the others agree within
+16, is the one. With two members it is the member whose own rate meter
+flags a mismatch while the other's does not. This matters for a slow member,
+which holds the group back while every healthy member fills. Without the rule
+the healthy members would reach near-full and leave, and the slow one would
+stay. A 20 ppm offset at OTU1 moves the fill by 1,666 words per second, so a
+member reaches near-full well under a second after the drift starts.
+
+Rate meters
+~~~~~~~~~~~
+
+Each meter synchronizes its lane's ``rate_gray`` into the core domain bit by
+bit, converts it to binary and adds the step of every core cycle into a sum.
+The 16-bit count wraps after 65,536 ``rclk`` cycles. Because ``rclk`` is
+slower than ``cclk``, a count sampled at least every 32,768 core cycles
+advances by less than 32,768 x 5/7 = 23,406 between samples and the
+difference is never ambiguous. Sampling every cycle meets that with a wide
+margin.
+
+The gate is ``RATE_GATE`` units of 168 core cycles. 168 is the smallest whole
+number of core cycles that holds a whole number of word periods at every
+rate (1/24, 1/6, 2/3 and 5/7 words per cycle), so the expected count per unit
+is exactly 7, 28, 112 or 120 and a nominal clock gives ``RATE_COUNTn``
+exactly, within one count of synchronization. The reset gate of 100 units is
+144 us, and the longest (65,535 units) is 94.4 ms with at most 7,864,200
+counts, which fits in 24 bits.
+
+At the end of each gate the count is compared with the expected count of
+the lane's confirmed type. A difference above ``RATE_TOL`` sets
+``ALARM.rate`` and counts RATE_MISMATCH. The flag is masked in a gate in
+which the lane was out of service at any time, which covers hunting and
+every restart, and in the gate after it. A write to ``RATE_GATE`` restarts
+the gate, and the interrupted gate is dropped.
+
+Note that ``RATE_TOL`` is an absolute count. A client within
++-20 ppm gives at most +-157 counts at the longest gate, so the tolerance must
+grow with the gate where long gates are used.
+
+Performance counters
+~~~~~~~~~~~~~~~~~~~~
+
+The counters are 256 words of 64 bits in one single-port SRAM, indexed by
+lane and event id. An update reads the counter, adds the event count and
+writes it back. The engine starts at most one operation per free memory
+slot. Configuration requests (read, read and clear, write) are taken first,
+then the top's own events, then the lanes' event offers in rotating order,
+starting after the lane last served. A lane's offer stays on its port until
+taken. A counter still in the pipeline is forwarded to the next operation on
+it, so operations on one counter take effect in the order in which the
+engine accepted them.
+
+After a core reset a sweep of 256 cycles clears the memory. Every request
+and event waits for it. The engine's clock is gated off while it has no work.
+
+Configuration decoder
+~~~~~~~~~~~~~~~~~~~~~
+
+The decoder accepts packets on ``cfg_in_*``, answers each in order on
+``cfg_out_*``, and drives the register bus to the lanes. The register bus
+shares one address, write flag and write data among the four lanes, with one
+``csr_valid`` per lane. The bus is registered in the top before it reaches
+the lanes, so a read returns two cycles after the decoder issues it.
+The aligner's fill reads use the bus only in cycles that the decoder leaves
+free.
+
+Clocks, resets and crossings
+----------------------------
+
+Crossings
+~~~~~~~~~
+
+Only three kinds of signal cross between ``rclk`` and ``cclk``: Gray
+pointers and counts into a two-flop synchronizer per bit, single control
+bits into a two-flop synchronizer, and data held stable and qualified by a
+synchronized handshake. Every crossing path is bounded to 5.0 ns of delay
+with the clock latency ignored and has its hold check removed. None is cut.
+
+The Gray buses are the write pointer (11 bits, into the read side), the
+read pointer (11 bits, into the write side) and ``rate_gray`` (16 bits, into
+the top). A received pointer passes one stage more than the restart flags
+that travel with it, so a flag that an asynchronous reset has set always
+arrives no later than the pointer that the same reset has moved. While the
+flag says restart, the last pointer value seen before it is held.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-flop reset synchronizer. A reset acts asynchronously only in its own
+domain. The other domain learns of it through a two-flop synchronizer and
+clears its side on a clock edge. No core flop of any lane is ever cleared
+asynchronously by a lane's ``rclk`` reset or flush, because such a flop feeds
+the aligner's one-cycle path and could upset the other lanes.
+
+A reset must also never change data that the other domain may be capturing.
+The hold registers of every handshake crossing (event transfer, register
+copy, status snapshot and frame-start address) therefore take no
+asynchronous reset. The receiver ignores them until a new request arrives.
+In the same way no asynchronous reset reaches the buffer SRAM's write enable
+or address directly, so a write-side reset can't store a word at a partly
+cleared address.
+
+=============== ================================================================================
+reset           what happens
+=============== ================================================================================
+``rclkN_rst_n`` Lane N's write side, framers and interpreters return to reset at once. Its read
+                side sees the write side stop, leaves service on a core clock edge, restarts its
+                buffer and counts the discarded words. The lane leaves the group without an alarm.
+                Its register copy is lost and sent again. Other lanes, the register bank, the
+                counters and the aligner keep running.
+``cclk_rst_n``  Every read side, the aligner, the rate meters, the counters, the decoder and every
+                register return to reset at once. Each write side learns of it through its
+                synchronizer, stops writing and drops its waiting events. Framers stay locked.
+                Once the read side is back, the lane re-enters service through the restart, with
+                the register reset values copied into ``rclk``.
+=============== ================================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``cfg_in_ready``, ``cfg_out_valid``, every ``mapN_valid`` and ``map_fp`` are
+low from the assertion of ``cclk_rst_n`` until its synchronizer releases. A
+request partly received when ``cclk_rst_n`` asserts is dropped without a
+response, and a response not yet taken is dropped. The first request after
+the release is accepted in the first cycle in which ``cfg_in_ready`` is
+high.
+
+Buffer restart
+~~~~~~~~~~~~~~
+
+Every flush and a reset of either domain restart the buffer by one
+handshake. Neither side ever moves a pointer that the other side is still
+using.
+
+1. A cause appears on either side. The write side stops writing and raises
+   its flush flag on leaving service or on overflow, and its own reset puts
+   it in that state with its live flag low. The read side starts on its own
+   reset, ``CTRL.restart``, running empty while free, the flush flag, or the
+   live flag seen low.
+2. The read side raises its restart request. From the next cycle its flags
+   are masked (``aln_valid``, ``aln_sof``, both "above" flags and
+   ``aln_near_full`` low, ``aln_near_empty`` high) and it stops reading. An
+   advance in the cycle after the trigger still delivers its word, because
+   the flags of the trigger cycle were real.
+3. The write side sees the request, stops writing and one cycle later
+   acknowledges, so its final pointer is already in its Gray register.
+4. When the read side has seen the acknowledgement for three cycles, it
+   counts its remaining fill as discarded words, sets its read pointer to
+   zero, clears its frame-start store and withdraws its request.
+5. The write side sees the request withdrawn. It sets its write pointer and
+   ``rate_gray`` to zero, drops the acknowledgement and sets its live flag.
+   Three cycles later it is released, and it starts writing at the next
+   frame start once in service.
+6. The read side runs again when it has seen the acknowledgement low and the
+   write side live, with no flush, for three cycles. Until then the write
+   pointer it sees is held and ``aln_valid`` stays low.
+
+A restart takes about 7 to 10 ``rclk`` cycles and 10 to 12 core cycles, about
+20 core cycles at OTU1.
+
+A flush seen while the read side waits in step 6 starts again from step 1.
+The restart that follows a core reset counts no discarded words, because
+the counters restart with it. After an ``rclk`` reset the discarded count is
+the fill last seen before the read side saw the reset, and words written in
+the last 2 to 4 ``rclk`` cycles before the reset can be missing from it.
+The frame-start hand-off restarts with the pointers, and the rate meter
+masks its flag for the gates around the restart.
+
+Collisions
+----------
+
+Where two requests can meet on one address or resource, the outcome is as
+below.
+
+========================================================= ============================================================
+case                                                      outcome
+========================================================= ============================================================
+counter read or clear and an update of the same counter   ordered by acceptance. Every event accepted before the read
+                                                          is in the response, every later one is in the counter after
+                                                          the clear. None is lost or counted twice.
+counter write and an update of the same counter           the write takes effect after the update, so the counter holds
+                                                          the written value and counts only later events
+two lanes offer events in one cycle                       both counts stay offered, taken one per slot in rotating order.
+                                                          The counters differ, so the order does not change any value.
+an event offered during the post-reset sweep              waits, taken after the sweep
+a packet arriving during a core reset                     not accepted, ``cfg_in_ready`` low until the release
+a lane register write and its ``rclk`` copy               the write takes effect in the bank at once. A register in
+                                                          transfer is held and marked again, so the copy ends with the
+                                                          last value written.
+a lane register write while the lane's ``rclk`` is reset  completes at once, and the value reaches the copy after the
+                                                          reset ends
+a core reset in the ``rclk`` cycle that captures a copy   the copied register can be torn until the reload after the
+                                                          reset rewrites it, a few ``rclk`` cycles later
+configuration access and the aligner's fill read          the configuration access goes first, the fill read waits
+an ``ALARM`` clearing write and a new alarm in one cycle  the new alarm wins
+========================================================= ============================================================
+
+Timing
+------
+
+The slow corner (1.08 V, 125 C) with 5% on-chip variation sets every setup
+figure below, and hold is met at the fast corner as well. Setup uncertainty is
+3% of the period and hold uncertainty 50 ps. Delays marked as estimates rest
+on typical buffered-wire figures for the kit (about 0.65 ns per mm on Metal3
+to Metal5 at the slow corner) and are replaced by the flows' reports.
+
+One-cycle paths
+~~~~~~~~~~~~~~~
+
+Two paths are fixed at one cycle by the architecture.
+
+The aligner loop runs from a lane's flag register, through the north band to
+the aligner and back, to the next read address (``B_ADDR``) and the flag
+select of every lane. Because members advance together, the worst case runs
+from lane 3's flags to lane 0's ``B_ADDR``, about 1.5 mm from lane 3's near
+corner to the aligner, 1.5 mm from the aligner to lane 0's near corner and up
+to 1.3 mm inside lane 0 to the SRAM pin channel. It carries the full strip
+skew.
+
+========================================================= ===========
+item                                                      ns
+========================================================= ===========
+period                                                    8.573
+setup uncertainty (3%)                                    -0.258
+available, from the mean ``cclk`` arrival                 8.315
+lane 3, flag register to its ``aln_`` pin                 1.000
+top, lane 3's pin to lane 0's ``aln_advance`` pin         4.315
+lane 0, ``aln_advance`` pin to ``B_ADDR`` and flag setup  3.000
+========================================================= ===========
+
+Each level meets its share in its own timing, with on-chip variation. The
+shares follow from estimated needs. The flag register sits next to its pin
+and needs about 0.75 ns. The top needs the 0.7 ns strip skew, about 2.0 ns
+for 3 mm of buffered wire and about 1.0 ns for the decision, 3.65 ns in all.
+Lane 0 needs about 0.8 ns of wire from its pin to the SRAM channel, a fanout
+tree, one multiplexer and the setup, about 1.8 ns once placed. Of the 2.1 ns
+left, the lane keeps the larger part, because a synthesis run of its read
+side with the advance arriving at 4.3 ns put 3.7 ns on this path before
+placement. The setup at ``B_ADDR`` is negative in the memory's slow model. Note that ``B_ADDR`` has a hold requirement of up to 1.4 ns in the
+same model, so the read address path needs hold margin at the fast corner.
+
+The hunt, verify and lock loop has 12.003 - 0.361 - 0.5 (``rclk`` skew) =
+11.14 ns. A synthesis run of ``cid_rx`` alone at the slow corner, with ideal
+clocks and before placement, gave 5.75 ns of slack on it.
+
+Memories
+~~~~~~~~
+
+The buffer SRAM's read access at the slow corner is 6.56 ns, so ``B_DOUT``
+goes straight into a register beside each macro and the half is chosen after
+it. That leaves 8.573 - 0.258 - 6.56 = 1.76 ns for the wire and setup. The
+counter SRAM's access is 5.15 ns, leaving 3.17 ns, and its output is
+registered beside the macro in the same way.
+
+Ports
+~~~~~
+
+======================== ============== ======== ==========================================
+port                     max            min      reference
+======================== ============== ======== ==========================================
+``sdN_data`` in          5.4 ns (45%)   1.0 ns   ``rclkN`` at the pin, a forwarded clock
+``mapN_*``, ``map_fp``   3.4 ns (40%)   0.0 ns   mean ``cclk`` arrival at the registers
+``cfg_in_*`` in          4.3 ns (50%)   0.0 ns   mean ``cclk`` arrival at the registers
+``cfg_out_*`` out        4.3 ns (50%)   0.0 ns   mean ``cclk`` arrival at the registers
+======================== ============== ======== ==========================================
+
+The SerDes input has a hold problem rather than a setup problem. Data may
+change 1.0 ns after ``rclkN`` at the pin, but the input register sees
+``rclk`` up to 2.7 ns later. The path from the pin to the register must
+therefore be at least the register's clock insertion + hold time + 0.05 ns -
+1.0 ns, about 1.8 ns at the full insertion of 2.7 ns. The padding stands in
+front of the input register inside the lane and is sized at each corner from
+the lane's own insertion. Setup keeps 12.003 - 0.361 - 5.4 = 6.24 ns plus
+the insertion, so the padding costs nothing there.
+
+A mapper output must reach the die pin within 8.573 - 0.258 - 3.4 =
+4.915 ns of the mean ``cclk`` arrival. The lane takes 4.0 ns of it to its own
+pin, and the top 0.9 ns through the north band and the port buffer. The
+configuration decoder sits at the north-edge centre, next to its pins, and
+has 8.315 - 4.3 = 4.0 ns each way.
+
+The lane's own constraints carry these shares as port delays, all from the
+mean clock arrival at its registers.
+
+============================================ =========== =============================
+lane ports                                   lane share  source
+============================================ =========== =============================
+``aln_`` flags out                           1.0 ns      aligner loop
+``aln_advance``, ``aln_member`` in           3.0 ns      aligner loop
+``map_`` out                                 4.0 ns      mapper budget
+``csr_`` and ``evt_ready`` in                3.0 ns      register bus, one cycle
+``csr_rvalid``, ``csr_rdata``, ``evt_`` out  2.5 ns      register bus, one cycle
+``sd_rate`` out                              4.0 ns      of ``rclk``, quasi-static
+``rate_gray`` out                            2.0 ns      Gray bus delay under 5.0 ns
+``sd_data`` in                               5.4 ns max, 1.0 ns min from ``rclk`` at the pin
+============================================ =========== =============================
+
+Gray buses
+~~~~~~~~~~
+
+Every Gray bus must arrive with at most 1.0 ns of skew between its bits and
+under 5.0 ns of delay. The pointers stay inside a lane and run a few hundred
+micrometres. ``rate_gray`` runs from each lane's near corner along the north
+band to the rate meters, at most 1.5 mm (about 1.0 ns, an estimate). Each bus
+is routed as one bundle with equal buffering, and the project's own script
+reports skew and delay for every bus from flat timing.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The block is a strip five times as wide as it is tall, between the SerDes
+quad on the south edge and the mapper on the north edge. From west to east
+it holds lane 0, lane 1, the top region, lane 2 and lane 3, separated by
+plain channels of 40 um, with a band of 40 um along the north and south
+edges and a margin of 40 um at the west and east ends. Lanes 0 and 1 are
+placed R0 and lanes 2 and 3 MY, so the near side of every lane faces the top
+region.
+
+The regions are sized at 52% (lane) and 54% (top region) utilization, where
+utilization is standard cells plus macros over the region's core, counted
+with the scan flops that replace the plain ones. The figures below are
+estimates from the instance estimates (15,000 per lane, 10,000 at the top),
+with an average
+placed cell of about 17 um2 before the scan swap and one flop in five. A
+scan swap adds 14.5 um2 per flop (``sg13g2_sdfrbpq_1`` for
+``sg13g2_dfrbpq_1``). They are replaced by the floorplan script's counts
+from synthesis.
+
+====================== ======================================= ======================================
+item                   lane                                    top region
+====================== ======================================= ======================================
+standard cells         15,000 x 17.2 = 258,000 um2             10,000 x 16.6 = 166,000 um2
+scan swap              3,000 x 14.5 = 43,500 um2               1,500 x 14.5 = 21,750 um2
+SRAM                   2 x 685.49 x 219.77 = 301,300 um2       784.48 x 118.78 = 93,180 um2
+total                  602,800 um2                             280,930 um2
+area at utilization    / 0.52 = 1,159,200 um2                  / 0.54 = 520,200 um2
+outline                1,160 x 1,000 um                        520 x 1,000 um
+====================== ======================================= ======================================
+
+The common height h follows from the strip. The regions cover
+S = 4 x 1.1592 + 0.5202 = 5.157 mm2, and the die is (S/h + 240) um wide and
+(h + 80) um tall. Setting the width to five times the height gives
+5h^2 + 160h - S = 0, so h = 1,000 um. The die is then
+4 x 1,160 + 520 + 4 x 40 + 2 x 40 = 5,400 um wide and 1,000 + 2 x 40 =
+1,080 um tall, exactly five to one. The floorplan script snaps the bands to
+whole rows of 3.78 um, so they come out at 37.8 um (south) and 39.5 um
+(north), and sets the end margins to keep the ratio.
+
+Lane
+~~~~
+
+The two buffer SRAMs stack against the far edge (west in R0), the lower one
+MX and the upper one R0, so that both pin rows face an 80 um pin channel
+between them. The stack is 2 x 219.77 + 80 = 519.5 um tall and is centred in
+the lane's height. The channel holds the write and read registers of both
+macros. The data pins spread along the whole 685 um edge, so about 2 x 88
+signal nets leave the channel eastward, which needs about 46% of the 380
+Metal3 and Metal5 tracks that 80 um provides. A keep-out of 10 um surrounds
+each macro.
+
+The logic column, about 460 um wide, runs the lane's full height beside the
+stack, and the rows above and below the stack hold logic too. The write
+side lies towards the south, next to the SerDes pins, and the read side
+towards the north, next to the mapper pins and the near corner. Because the
+stack blocks Metal1 to Metal4, every south-to-north feed runs in the column
+beside it.
+
+Top region and bands
+~~~~~~~~~~~~~~~~~~~~
+
+The counter SRAM (784.48 x 118.78 um) is wider than the region, so it is
+placed R90 along the region's west side, with its pins facing east and
+its south end near the region's south edge. That leaves about 200 um across
+the full 520 um width at the north end, where the aligner sits next to the
+``aln_`` wires, with the configuration decoder at the north-edge centre and
+the rate meters beside the north band. The counter engine runs along the
+SRAM's pins. The SRAM blocks only Metal1 to Metal4, so wires from the west
+cross it on Metal5.
+
+The bands carry the top's wiring between the lanes and the top region. Each
+lane has 26 signals on its north edge towards the top (``cclk``,
+``cclk_rst_n``, 8 ``aln_`` flags and the 16 bits of ``rate_gray``) and 97 on
+its south edge (73 ``csr_`` and 24 ``evt_``), plus ``scan_mode`` and
+``scan_en``. The south band's 37.8 um hold 90 tracks each on Metal3 and
+Metal5. Its two pairs of 2.0 um Metal5 supply straps take about 9 um, which
+leaves about 158 signal tracks. The north band's 39.5 um leave about 166 in
+the same way.
+
+=============================================== ===================== =========
+band section                                    nets                  tracks
+=============================================== ===================== =========
+north, over lane 1 (lane 0's wires)             26                    16%
+north, at lane 1's near corner                  52                    31%
+south, over lane 1 (lane 0's wires)             97                    61%
+south, at lane 1's near corner                  58 + 39 + 58 = 155    98%
+=============================================== ===================== =========
+
+The south figure at the near corner counts the 39 register bus nets that the
+lanes share (write flag, address and write data) once, and each lane's own 58.
+It is the tightest place in the block, and at 98% it has no room for
+detours, so the floorplan script's band report decides it. If that report
+shows overflow there, the ``csr_`` and ``evt_`` pins move to the south end of
+the lane's near edge. Lanes 1 and 2 then reach the top region straight
+across their channels, and only lanes 0 and 3 use the band, at 61%. The north band also carries the ``cclk`` trunk and holds the
+mapper port buffers, and the south band holds the SerDes and scan port
+buffers.
+
+Pins
+~~~~
+
+===================================== ================================== ==========================================
+interface                             lane edge                          die edge
+===================================== ================================== ==========================================
+SerDes (``rclk``, ``sd_``), scan      south, under the logic column      south, within the lane's span
+mapper (``map_``)                     north, above the logic column      north, within the lane's span
+``cclk``, ``cclk_rst_n``, ``aln_``,   north, last 190 um at the near     ``cclk`` and ``cclk_rst_n`` north centre
+``rate_gray``                         corner
+``csr_``, ``evt_``                    south, last 250 um at the near     (inside the block)
+                                      corner
+configuration link, ``map_fp``        (top only)                         north centre
+scan enables, chains 32 to 35         (top only)                         south centre
+===================================== ================================== ==========================================
+
+Clock trees
+-----------
+
+``cclk`` enters at the north-edge centre and runs along the north band to
+each lane's ``cclk`` pin and into the top region. Its insertion must stay at
+or below 4.6 ns and its skew within 0.7 ns over the whole strip, measured
+flat at the slow corner. The trunk reaches lanes 0 and 3 over about 1.5 mm
+and lanes 1 and 2 over about 0.3 mm, so the branches to lanes 1 and 2 are
+delayed to match. The top's own tree is balanced against each lane's
+insertion as the lane's timing view gives it.
+
+============================== =============== ============
+part                           insertion       skew
+============================== =============== ============
+trunk, die pin to lane pins    at most 1.8 ns  0.2 ns
+inside a lane                  at most 2.6 ns  0.3 ns
+top region's registers         matched         0.2 ns
+whole strip                    at most 4.4 ns  0.7 ns
+============================== =============== ============
+
+``rclkN`` enters at the south edge opposite lane N and feeds only that lane.
+Its insertion must stay at or below 2.7 ns and its skew within 0.5 ns within
+the lane. The top's part is the short feed through the south band, at most
+0.2 ns, which leaves 2.5 ns inside the lane. The same insertion sets the
+SerDes hold padding.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. Each lane has Metal1 rails, TopMetal1
+straps (2.2 um wide at a pitch of 75.6 um) over its full height, which are
+its supply pins, and Metal5 straps (2.0 um at 20 um) over its SRAMs, joined
+to their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and to TopMetal1.
+The rails join TopMetal1 through via stacks. Metal5 carries no straps over
+the standard cells, because it runs east to west like the rails and would
+never cross them. The top continues every lane strap through both bands and
+joins them there with two pairs of 2.0 um Metal5 straps in each band. In its
+own region it draws Metal1 rails and TopMetal1 straps at the lanes' width
+and pitch. The rotated counter SRAM's Metal4 supply pins run east to west
+after the rotation, so the region's straps are placed to cross them and
+reach them through stacked vias.
+
+The chip's TopMetal2 straps run east to west every 150 um. Their crossings
+with the TopMetal1 straps are the feed points of both levels. The static IR
+drop limit of 3% per rail is shared, 2.0% inside the lane and 1.0% at the
+top, because a lane cell sees the sum of the drop in its own grid and in the
+top's. The lane takes the larger share because it carries most of the
+current and the SRAMs, while the top's share covers its own region and the
+short joins in the bands.
+
+Test
+----
+
+The block has full scan, with 8 chains per lane and 4 in the top, 36 in
+all. Each chain stays in one clock domain, so shift needs no lockup latch.
+In each lane chains 0 to 5 carry ``rclk`` flops and chains 6 and 7 carry
+``cclk`` flops. The top's own chains are all in ``cclk``. With about 3,000
+flops per lane, two thirds of them in ``rclk``, and 1,500 in the top
+(estimates), a chain holds 333 to 500 flops, and one load takes at most
+20 us at 40 ns.
+
+Flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement. A synchronizer's two stages stay
+next to each other in a chain, and no chain ends on a synchronizer's first
+stage. That keeps the first stage's output loaded by its second stage alone.
+
+In shift mode the chip's test clock controller drives the 25 MHz scan clock
+into ``cclk`` and every ``rclk`` port, so the block has no clock
+multiplexer. The constraints still create one 40 ns clock per port and tree
+(``scan_cclk`` and ``scan_rclkN``, ``scan_rclk`` in the lane) and keep the
+functional crossing bounds between them. The scan flops' data arcs carry no
+scan-enable condition, and a single clock would turn every crossing into a
+same-clock hold path. ``scan_mode`` is static, 1 in test, and bypasses the
+reset synchronizers so that the reset ports control the flops directly.
+``scan_en`` is 1 in shift. Case analysis sets both to 0 in functional mode.
+
+Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
+``scan_en`` so that every gated clock runs in shift. They cover the pointer
+interpreters, the register banks and their copy, and the counter engine. The
+framer compares hold no registers of their own, so nothing is gated there.
