@@ -38,7 +38,10 @@ module cid_lane import cid_pkg::*; (
 
   localparam int STATUS_BITS = 13 + 5 * PI_COUNT;
 
+  // the SRAM write port also samples this reset, on the falling edge
+  /* verilator lint_off SYNCASYNCNET */
   logic                   rclk_rst_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic                   cclk_rst_sync_n;
   lane_cfg_t              cfg;
   logic                   cfg_ready;
@@ -103,6 +106,8 @@ module cid_lane import cid_pkg::*; (
   logic [29:0]            cfg_data;
   logic                   cfg_done;
   logic                   cfg_ack;
+  logic                   cfg_up;
+  logic                   cfg_echo;
   logic                   status_req;
   logic [STATUS_BITS-1:0] status_data;
   logic [STATUS_BITS-1:0] status_now;
@@ -283,6 +288,8 @@ module cid_lane import cid_pkg::*; (
     .cfg_data(cfg_data),
     .cfg_done(cfg_done),
     .cfg_ack(cfg_ack),
+    .cfg_up(cfg_up),
+    .cfg_echo(cfg_echo),
     .status_req(status_req),
     .status_data(status_data),
     .status_ack(status_ack),
@@ -299,11 +306,13 @@ module cid_lane import cid_pkg::*; (
     .rst_n(rclk_rst_sync_n),
     .scan_en(scan_en),
     .cfg_req(cfg_req),
+    .cfg_up(cfg_up),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
     .cfg_done(cfg_done),
     .write_live(wr_live),
     .cfg_ack(cfg_ack),
+    .cfg_echo(cfg_echo),
     .cfg(cfg),
     .cfg_ready(cfg_ready),
     .status_now(status_now),
@@ -332,6 +341,7 @@ module cid_lane import cid_pkg::*; (
     .ev_ndf(ev_ndf),
     .ev_alarm(ev_alarm),
     .core_run(core_run),
+    .write_live(wr_live),
     .xfer_ack(xfer_ack),
     .xfer_req(xfer_req),
     .xfer_id(xfer_id),
@@ -347,6 +357,7 @@ module cid_lane import cid_pkg::*; (
     .xfer_count(xfer_count),
     .xfer_ack(xfer_ack),
     .core_run(core_run),
+    .write_live(write_live),
     .ev_discard(ev_discard),
     .discard_count(discard_count),
     .ev_underflow(ev_underflow),

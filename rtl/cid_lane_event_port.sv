@@ -7,6 +7,7 @@ module cid_lane_event_port import cid_pkg::*; (
   input  logic [9:0]  xfer_count,
   output logic        xfer_ack,
   output logic        core_run,
+  input  logic        write_live,
   input  logic        ev_discard,
   input  logic [10:0] discard_count,
   input  logic        ev_underflow,
@@ -16,11 +17,12 @@ module cid_lane_event_port import cid_pkg::*; (
   input  logic        evt_ready
 );
 
-  logic [2:0]  arm_q;
+  logic [3:0]  arm_q;
   logic        xfer_req_sync;
+  logic        xfer_req_late_q;
+  logic        armed;
   logic        xfer_ack_q;
   logic        xfer_pending;
-  logic        xfer_drop;
   logic        local_valid_q;
   logic        local_underflow_q;
   logic [10:0] local_count_q;
@@ -32,13 +34,13 @@ module cid_lane_event_port import cid_pkg::*; (
   logic [5:0]  id_q;
   logic [15:0] count_q;
 
-  // For three cycles after reset the request's synchronized value is not yet
+  // For four cycles after reset the request's synchronized value is not yet
   // trusted, and a transfer that was in flight across the reset is dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arm_q <= 3'b000;
+      arm_q <= 4'b0000;
     end else begin
-      arm_q <= {arm_q[1:0], 1'b1};
+      arm_q <= {arm_q[2:0], 1'b1};
     end
   end
 
@@ -51,11 +53,20 @@ module cid_lane_event_port import cid_pkg::*; (
     .q(xfer_req_sync)
   );
 
-  assign xfer_pending = arm_q[2] & (xfer_req_sync ^ xfer_ack_q);
+  // The request passes a third stage, so write_live, which passes two, shows
+  // an rclk reset no later than the request toggle that the reset makes.
+  // While the write side is not live the acknowledge follows the request and
+  // nothing is taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xfer_req_late_q <= 1'b0;
+    end else begin
+      xfer_req_late_q <= xfer_req_sync;
+    end
+  end
 
-  // A reset of the write side returns its transfer register to a count of 0,
-  // which can look like a new request. It is acknowledged and not offered.
-  assign xfer_drop = xfer_pending & (xfer_count == 10'd0);
+  assign armed = arm_q[3] & write_live;
+  assign xfer_pending = armed & (xfer_req_late_q ^ xfer_ack_q);
 
   // buffer events of this side
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,14 +86,14 @@ module cid_lane_event_port import cid_pkg::*; (
   // output, buffer events ahead of transfers
   assign out_free = ~valid_q | evt_ready;
   assign take_local = out_free & local_valid_q;
-  assign take_xfer = out_free & ~local_valid_q & xfer_pending & ~xfer_drop;
+  assign take_xfer = out_free & ~local_valid_q & xfer_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       xfer_ack_q <= 1'b0;
       valid_q <= 1'b0;
     end else begin
-      xfer_ack_q <= arm_q[2] ? (xfer_ack_q ^ (take_xfer | xfer_drop)) : xfer_req_sync;
+      xfer_ack_q <= armed ? (xfer_ack_q ^ take_xfer) : xfer_req_late_q;
       valid_q <= take_local | take_xfer | (valid_q & ~evt_ready);
     end
   end

@@ -17,6 +17,7 @@ module cid_lane_events import cid_pkg::*; (
   input  logic [PI_COUNT-1:0]   ev_ndf,
   input  logic [PI_COUNT-1:0]   ev_alarm,
   input  logic                  core_run,
+  input  logic                  write_live,
   input  logic                  xfer_ack,
   output logic                  xfer_req,
   output logic [5:0]            xfer_id,
@@ -29,7 +30,8 @@ module cid_lane_events import cid_pkg::*; (
   logic [IDS-1:0] clear;
   logic           core_run_sync;
   logic           xfer_ack_sync;
-  logic           free;
+  logic           free_q;
+  logic           xfer_req_next;
   logic           pending;
   logic           load;
   logic [5:0]     scan_q;
@@ -121,10 +123,12 @@ module cid_lane_events import cid_pkg::*; (
   end
 
   // The scan visits every id in turn and waits on a non-empty one until the
-  // transfer register is free, so each id is served once per sweep.
-  assign free = xfer_req_q == xfer_ack_sync;
+  // transfer register is free, so each id is served once per sweep. Nothing is
+  // sent while the write side is not live, because the core side drops
+  // requests until it has seen this side come out of reset.
   assign pending = counts[scan_q] != 10'd0;
-  assign load = free & core_run_sync & pending;
+  assign load = free_q & core_run_sync & write_live & pending;
+  assign xfer_req_next = xfer_req_q ^ load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,11 +138,15 @@ module cid_lane_events import cid_pkg::*; (
     end
   end
 
+  // The free flag is a register, so a reset can only clear it. The transfer
+  // register's clock then never opens while the core side may capture it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       xfer_req_q <= 1'b0;
+      free_q <= 1'b0;
     end else begin
-      xfer_req_q <= xfer_req_q ^ load;
+      xfer_req_q <= xfer_req_next;
+      free_q <= xfer_req_next == xfer_ack_sync;
     end
   end
 
@@ -149,14 +157,10 @@ module cid_lane_events import cid_pkg::*; (
     .gated_clk(xfer_clk)
   );
 
-  always_ff @(posedge xfer_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      xfer_id_q <= '0;
-      xfer_count_q <= '0;
-    end else begin
-      xfer_id_q <= scan_q;
-      xfer_count_q <= counts[scan_q];
-    end
+  // no reset: the core side captures these while a reset may be asserted here
+  always_ff @(posedge xfer_clk) begin
+    xfer_id_q <= scan_q;
+    xfer_count_q <= counts[scan_q];
   end
 
   assign xfer_req = xfer_req_q;

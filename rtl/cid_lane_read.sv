@@ -48,7 +48,7 @@ module cid_lane_read (
   logic        counted_q;
   logic [10:0] rd_ptr_q;
   logic [10:0] rd_gray_q;
-  logic        fs_ack_q;
+  logic        fs_seen_q;
   logic        entry0_valid_q;
   logic [9:0]  entry0_addr_q;
   logic        entry1_valid_q;
@@ -207,7 +207,9 @@ module cid_lane_read (
   end
 
   // frame start store, oldest entry first
-  assign fs_push = run_q & (fs_req_sync ^ fs_ack_q);
+  // An entry is taken on the rising request, never while the write side is in
+  // reset, and a reset there only lowers the request.
+  assign fs_push = run_q & live_sync & fs_req_sync & ~fs_seen_q;
   assign keep0_valid = deliver_sof_q ? entry1_valid_q : entry0_valid_q;
   assign keep0_addr = deliver_sof_q ? entry1_addr_q : entry0_addr_q;
   assign keep1_valid = entry1_valid_q & ~deliver_sof_q;
@@ -216,11 +218,9 @@ module cid_lane_read (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fs_ack_q <= 1'b0;
-    end else if (zero) begin
-      fs_ack_q <= 1'b0;
-    end else if (fs_push) begin
-      fs_ack_q <= ~fs_ack_q;
+      fs_seen_q <= 1'b0;
+    end else begin
+      fs_seen_q <= fs_req_sync;
     end
   end
 
@@ -311,7 +311,7 @@ module cid_lane_read (
   assign sram_rd_addr = rd_addr[9:0];
   assign rd_request = request_q;
   assign rd_gray = rd_gray_q;
-  assign fs_ack = fs_ack_q;
+  assign fs_ack = fs_seen_q;
   assign aln_valid = valid_q;
   assign aln_sof = sof_q;
   assign aln_above_center = above_center_q;

@@ -21,6 +21,8 @@ module cid_lane_regs import cid_pkg::*; #(
   output logic [29:0]            cfg_data,
   output logic                   cfg_done,
   input  logic                   cfg_ack,
+  output logic                   cfg_up,
+  input  logic                   cfg_echo,
   input  logic                   status_req,
   input  logic [STATUS_BITS-1:0] status_data,
   output logic                   status_ack,
@@ -48,6 +50,10 @@ module cid_lane_regs import cid_pkg::*; #(
   logic [BANK-1:0]        pick;
   logic [2:0]             pick_index;
   logic                   cfg_ack_sync;
+  logic                   cfg_echo_sync;
+  logic                   cfg_up_q;
+  logic                   cfg_free_q;
+  logic                   cfg_req_next;
   logic                   busy;
   logic                   load;
   logic                   hold_clk;
@@ -57,6 +63,7 @@ module cid_lane_regs import cid_pkg::*; #(
   logic                   cfg_done_q;
   logic                   copy_done;
   logic                   status_req_sync;
+  logic                   status_req_late_q;
   logic                   status_capture;
   logic                   status_ack_q;
   logic                   status_clk;
@@ -105,7 +112,7 @@ module cid_lane_regs import cid_pkg::*; #(
 
   always_ff @(posedge reg_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
-      dwell_q <= 24'd262143;
+      dwell_q <= 24'd1048575;
     end else begin
       dwell_q <= csr_wdata[23:0];
     end
@@ -166,8 +173,29 @@ module cid_lane_regs import cid_pkg::*; #(
     .q(cfg_ack_sync)
   );
 
+  cid_sync_bit #(
+    .RESET_VALUE(1'b1)
+  ) u_cfg_echo_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(cfg_echo),
+    .q(cfg_echo_sync)
+  );
+
+  // After a reset here cfg_up stays low until the rclk side has echoed it low,
+  // so that side drops the request toggle that the reset made. Copies resume
+  // once the echo is high again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_up_q <= 1'b0;
+    end else begin
+      cfg_up_q <= cfg_up_q | ~cfg_echo_sync;
+    end
+  end
+
   assign busy = cfg_req_q ^ cfg_ack_sync;
-  assign load = ~busy & write_live & (dirty_q != '0);
+  assign load = cfg_free_q & cfg_up_q & cfg_echo_sync & write_live & (dirty_q != '0);
+  assign cfg_req_next = cfg_req_q ^ load;
   assign pick = dirty_q & (~dirty_q + BANK'(1));
 
   always_comb begin
@@ -182,13 +210,17 @@ module cid_lane_regs import cid_pkg::*; #(
   // a reset of the write side loses its copy, so the whole bank is sent again
   assign dirty_next = (dirty_q & ~(load ? pick : '0)) | write_reg | {BANK{~write_live}};
 
+  // The free flag is a register, so a reset can only clear it. The hold
+  // register's clock then never opens while the rclk side may capture it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dirty_q <= '1;
       cfg_req_q <= 1'b0;
+      cfg_free_q <= 1'b0;
     end else begin
       dirty_q <= dirty_next;
-      cfg_req_q <= cfg_req_q ^ load;
+      cfg_req_q <= cfg_req_next;
+      cfg_free_q <= cfg_req_next == cfg_ack_sync;
     end
   end
 
@@ -199,21 +231,16 @@ module cid_lane_regs import cid_pkg::*; #(
     .gated_clk(hold_clk)
   );
 
-  // address 7 selects no register, so a copy of the reset value writes nothing
-  always_ff @(posedge hold_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_addr_q <= 3'd7;
-      cfg_data_q <= '0;
-      cfg_done_q <= 1'b0;
-    end else begin
-      cfg_addr_q <= pick_index;
-      cfg_data_q <= bank_value[pick_index];
-      cfg_done_q <= dirty_next == '0;
-    end
+  // no reset: the rclk side captures these while a reset may be asserted here
+  always_ff @(posedge hold_clk) begin
+    cfg_addr_q <= pick_index;
+    cfg_data_q <= bank_value[pick_index];
+    cfg_done_q <= dirty_next == '0;
   end
 
   assign copy_done = (dirty_q == '0) & ~busy;
   assign cfg_req = cfg_req_q;
+  assign cfg_up = cfg_up_q;
   assign cfg_addr = cfg_addr_q;
   assign cfg_data = cfg_data_q;
   assign cfg_done = cfg_done_q;
@@ -226,13 +253,17 @@ module cid_lane_regs import cid_pkg::*; #(
     .q(status_req_sync)
   );
 
-  assign status_capture = status_req_sync ^ status_ack_q;
+  // The request passes a third stage, so write_live, which passes two, falls
+  // no later than a request toggle made by an rclk reset.
+  assign status_capture = status_req_late_q ^ status_ack_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      status_req_late_q <= 1'b0;
       status_ack_q <= 1'b0;
     end else begin
-      status_ack_q <= status_req_sync;
+      status_req_late_q <= status_req_sync;
+      status_ack_q <= status_req_late_q;
     end
   end
 
@@ -262,7 +293,7 @@ module cid_lane_regs import cid_pkg::*; #(
   assign j1_unstable = status_q[8 + 4 * PI_COUNT +: PI_COUNT];
   assign offset = status_q[8 + 5 * PI_COUNT +: 5];
 
-  // confirmed type for the mapper
+  // confirmed type for the mapper, from whole snapshots only
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_type_q <= 2'd0;

@@ -5,11 +5,13 @@ module cid_lane_regs_copy import cid_pkg::*; #(
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   cfg_req,
+  input  logic                   cfg_up,
   input  logic [2:0]             cfg_addr,
   input  logic [29:0]            cfg_data,
   input  logic                   cfg_done,
   input  logic                   write_live,
   output logic                   cfg_ack,
+  output logic                   cfg_echo,
   output lane_cfg_t              cfg,
   output logic                   cfg_ready,
   input  logic [STATUS_BITS-1:0] status_now,
@@ -20,11 +22,22 @@ module cid_lane_regs_copy import cid_pkg::*; #(
 
   localparam int BANK = 6;
 
+  logic                   cfg_up_sync;
+  logic                   cfg_echo_q;
   logic                   cfg_req_sync;
+  logic                   cfg_req_late_q;
   logic                   cfg_ack_q;
   logic                   capture;
+  logic                   commit_q;
   logic [BANK-1:0]        copy_clk;
+  logic                   commit_clk;
   logic                   ready_q;
+  logic [3:0]             ctrl_next_q;
+  logic [7:0]             hunt_next_q;
+  logic [23:0]            dwell_next_q;
+  logic [23:0]            confirm_next_q;
+  logic [29:0]            buffer_next_q;
+  logic [7:0]             path_next_q;
   logic [3:0]             ctrl_q;
   logic [7:0]             hunt_q;
   logic [23:0]            dwell_q;
@@ -33,13 +46,22 @@ module cid_lane_regs_copy import cid_pkg::*; #(
   logic [7:0]             path_q;
   logic                   status_ack_sync;
   logic                   status_req_q;
-  logic                   status_free;
+  logic                   status_req_next;
+  logic                   status_free_q;
+  logic                   status_send;
   logic                   snapshot_clk;
   logic [STATUS_BITS-1:0] snapshot_q;
 
-  // Capture of one register, held stable by the core side. A transfer left
-  // over from before a reset of this side may still land, so completion only
-  // counts once the buffer restart has made the write side live again.
+  // Capture of one register, held stable by the core side. The request passes
+  // a third stage and cfg_up two, so a request toggle made by a core reset
+  // arrives while cfg_up is seen low and is dropped.
+  cid_sync_bit u_cfg_up_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(cfg_up),
+    .q(cfg_up_sync)
+  );
+
   cid_sync_bit u_cfg_req_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -47,18 +69,28 @@ module cid_lane_regs_copy import cid_pkg::*; #(
     .q(cfg_req_sync)
   );
 
-  assign capture = cfg_req_sync ^ cfg_ack_q;
+  assign capture = cfg_up_sync & (cfg_req_late_q ^ cfg_ack_q);
 
+  // A transfer left over from before a reset of this side may still land, so
+  // completion only counts once the buffer restart has made the write side
+  // live again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cfg_echo_q <= 1'b0;
+      cfg_req_late_q <= 1'b0;
       cfg_ack_q <= 1'b0;
+      commit_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      cfg_ack_q <= cfg_req_sync;
-      ready_q <= ready_q | (capture & cfg_done & write_live);
+      cfg_echo_q <= cfg_up_sync;
+      cfg_req_late_q <= cfg_req_sync;
+      cfg_ack_q <= cfg_req_late_q;
+      commit_q <= capture & cfg_done;
+      ready_q <= ready_q | (commit_q & write_live);
     end
   end
 
+  // transfers are collected here and applied together when the copy is complete
   for (genvar i = 0; i < BANK; i++) begin : g_copy
     cid_clock_gate u_gate (
       .clk(clk),
@@ -70,53 +102,80 @@ module cid_lane_regs_copy import cid_pkg::*; #(
 
   always_ff @(posedge copy_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_q <= 4'b0011;
+      ctrl_next_q <= 4'b0011;
     end else begin
-      ctrl_q <= cfg_data[3:0];
+      ctrl_next_q <= cfg_data[3:0];
     end
   end
 
   always_ff @(posedge copy_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      hunt_q <= {4'd4, 4'd2};
+      hunt_next_q <= {4'd4, 4'd2};
     end else begin
-      hunt_q <= cfg_data[7:0];
+      hunt_next_q <= cfg_data[7:0];
     end
   end
 
   always_ff @(posedge copy_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
-      dwell_q <= 24'd262143;
+      dwell_next_q <= 24'd1048575;
     end else begin
-      dwell_q <= cfg_data[23:0];
+      dwell_next_q <= cfg_data[23:0];
     end
   end
 
   always_ff @(posedge copy_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
-      confirm_q <= {8'd32, 8'd2, 8'd8};
+      confirm_next_q <= {8'd32, 8'd2, 8'd8};
     end else begin
-      confirm_q <= cfg_data[23:0];
+      confirm_next_q <= cfg_data[23:0];
     end
   end
 
   always_ff @(posedge copy_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_q <= {10'd32, 10'd16, 10'd512};
+      buffer_next_q <= {10'd32, 10'd16, 10'd512};
     end else begin
-      buffer_q <= cfg_data;
+      buffer_next_q <= cfg_data;
     end
   end
 
   always_ff @(posedge copy_clk[5] or negedge rst_n) begin
     if (!rst_n) begin
+      path_next_q <= 8'h02;
+    end else begin
+      path_next_q <= cfg_data[7:0];
+    end
+  end
+
+  // settings in use, kept through a core reset until the new copy is complete
+  cid_clock_gate u_commit_gate (
+    .clk(clk),
+    .enable(commit_q),
+    .test_enable(scan_en),
+    .gated_clk(commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_q <= 4'b0011;
+      hunt_q <= {4'd4, 4'd2};
+      dwell_q <= 24'd1048575;
+      confirm_q <= {8'd32, 8'd2, 8'd8};
+      buffer_q <= {10'd32, 10'd16, 10'd512};
       path_q <= 8'h02;
     end else begin
-      path_q <= cfg_data[7:0];
+      ctrl_q <= ctrl_next_q;
+      hunt_q <= hunt_next_q;
+      dwell_q <= dwell_next_q;
+      confirm_q <= confirm_next_q;
+      buffer_q <= buffer_next_q;
+      path_q <= path_next_q;
     end
   end
 
   assign cfg_ack = cfg_ack_q;
+  assign cfg_echo = cfg_echo_q;
   assign cfg_ready = ready_q;
   assign cfg.enable = ctrl_q[0];
   assign cfg.auto_step = ctrl_q[1];
@@ -140,29 +199,33 @@ module cid_lane_regs_copy import cid_pkg::*; #(
     .q(status_ack_sync)
   );
 
-  assign status_free = status_req_q == status_ack_sync;
+  // The free flag is a register, so a reset can only clear it and never opens
+  // the snapshot's clock while the core side may capture it. No snapshot is
+  // sent until the write side is live, because the core side drops requests
+  // until then.
+  assign status_send = status_free_q & write_live;
+  assign status_req_next = status_req_q ^ status_send;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_req_q <= 1'b0;
+      status_free_q <= 1'b0;
     end else begin
-      status_req_q <= status_req_q ^ status_free;
+      status_req_q <= status_req_next;
+      status_free_q <= status_req_next == status_ack_sync;
     end
   end
 
   cid_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(status_free),
+    .enable(status_send),
     .test_enable(scan_en),
     .gated_clk(snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snapshot_q <= '0;
-    end else begin
-      snapshot_q <= status_now;
-    end
+  // no reset: the core side captures this while a reset may be asserted here
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_q <= status_now;
   end
 
   assign status_req = status_req_q;

@@ -38,6 +38,8 @@ module cid_lane_write (
   logic [10:0] wr_ptr_q;
   logic [10:0] wr_gray_q;
   logic        fs_req_q;
+  logic        fs_req_next;
+  logic        fs_free_q;
   logic [9:0]  fs_addr_q;
   logic [15:0] rate_count_q;
   logic [15:0] rate_gray_q;
@@ -49,8 +51,11 @@ module cid_lane_write (
   logic        start;
   logic        write;
   logic        leave;
-  logic        fs_free;
   logic        fs_send;
+  logic        port_en_q;
+  logic [9:0]  port_addr_q;
+  logic [31:0] port_data_q;
+  logic        port_open_q;
 
   // crossings from the read side
   cid_sync_bit u_member_sync (
@@ -136,7 +141,8 @@ module cid_lane_write (
   end
 
   // The Gray copy trails the pointer by one cycle, so a frame start's address
-  // always reaches the read side before its word counts as stored.
+  // always reaches the read side before its word counts as stored. It changes
+  // on the edge at which the port writes the word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_gray_q <= '0;
@@ -147,26 +153,52 @@ module cid_lane_write (
     end
   end
 
-  // frame start hand-off
-  assign fs_free = fs_req_q == fs_ack_sync;
-  assign fs_send = write & line_sof & fs_free;
+  // frame start hand-off, four-phase
+  assign fs_send = write & line_sof & fs_free_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fs_req_q <= 1'b0;
-    end else if (zero) begin
-      fs_req_q <= 1'b0;
+  always_comb begin
+    fs_req_next = fs_req_q;
+    if (zero) begin
+      fs_req_next = 1'b0;
     end else if (fs_send) begin
-      fs_req_q <= ~fs_req_q;
+      fs_req_next = 1'b1;
+    end else if (fs_ack_sync) begin
+      fs_req_next = 1'b0;
     end
   end
 
+  // The free flag is a register, so a reset can only clear it and never opens
+  // a load of the address while the read side may be taking it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fs_addr_q <= '0;
-    end else if (fs_send) begin
+      fs_req_q <= 1'b0;
+      fs_free_q <= 1'b0;
+    end else begin
+      fs_req_q <= fs_req_next;
+      fs_free_q <= ~fs_req_next & ~fs_ack_sync;
+    end
+  end
+
+  // no reset: the read side takes this while a reset may be asserted here
+  always_ff @(posedge clk) begin
+    if (fs_send) begin
       fs_addr_q <= wr_ptr_q[9:0];
     end
+  end
+
+  // SRAM write port
+  // The port registers have no reset, so an rclk reset can never move the
+  // enable or the address between two edges. The falling-edge flop closes the
+  // enable half a cycle after the reset is asserted, before a port register
+  // that may have taken a half-cleared pointer reaches the macro.
+  always_ff @(posedge clk) begin
+    port_en_q <= write;
+    port_addr_q <= wr_ptr_q[9:0];
+    port_data_q <= line_data;
+  end
+
+  always_ff @(negedge clk) begin
+    port_open_q <= rst_n;
   end
 
   // rclk count for the rate meter
@@ -183,9 +215,9 @@ module cid_lane_write (
     end
   end
 
-  assign sram_wr_en = write;
-  assign sram_wr_addr = wr_ptr_q[9:0];
-  assign sram_wr_data = line_data;
+  assign sram_wr_en = port_en_q & port_open_q;
+  assign sram_wr_addr = port_addr_q;
+  assign sram_wr_data = port_data_q;
   assign wr_gray = wr_gray_q;
   assign wr_flush = flush_q;
   assign wr_ack = ack_q;
