@@ -1,7 +1,7 @@
 package cid_pkg;
 
   // pointer interpreters per lane (2 to 8), set after the first synthesis
-  localparam int PI_COUNT = 4;
+  localparam int PI_COUNT = 7;
 
   // client types, as on sd_rate and map_type
   localparam logic [1:0] RATE_STM1 = 2'd0;
