@@ -201,14 +201,16 @@ module cid_pointer_bank import cid_pkg::*; (
             owned = (concat_q != 2'd0) ? 4'b1111 : 4'b0001;
             first = 4'b0001;
           end
+          // the AUG-4s are byte interleaved, so VC-4-4c number 0 is byte lane 0 of every word
           RATE_STM16: begin
-            if (group == 2'd0) begin
-              owned = (concat_q != 2'd0) ? 4'b1111 : 4'b0001;
-              first = 4'b0001;
+            if (concat_q == 2'd2) begin
+              owned = 4'b1111;
+            end else if ((concat_q == 2'd1) || (group == 2'd0)) begin
+              owned = 4'b0001;
             end else begin
-              owned = (concat_q == 2'd2) ? 4'b1111 : 4'b0000;
-              first = 4'b0000;
+              owned = 4'b0000;
             end
+            first = (group == 2'd0) ? 4'b0001 : 4'b0000;
           end
           default: begin
             owned = 4'b0000;
@@ -310,7 +312,7 @@ module cid_pointer_bank import cid_pkg::*; (
     end
   end
 
-  // AU-4 number 5 tells four VC-4-4c from one VC-4-16c
+  // AU-4 #5 pointer decision
   if (PI_COUNT < 5) begin : g_au5_decoder
     logic au5_run;
     logic au5_run_q;
@@ -374,13 +376,16 @@ module cid_pointer_bank import cid_pkg::*; (
   // concatenation seen by interpreter 1
   assign in_conc_second = (state_bus[5:3] == PI_CONC) || (state_bus[5:3] == PI_AISC) || (state_bus[5:3] == PI_LOPC);
 
+  // with four VC-4-4c interpreters 1 to 3 follow heads in NORM, so AU-4 #5 tells them from sixteen VC-4s
   always_comb begin
     concat_d = 2'd0;
-    if (synced && in_conc_second) begin
-      if (rate == RATE_STM4) begin
+    if (synced && (rate == RATE_STM4) && in_conc_second) begin
+      concat_d = 2'd1;
+    end else if (synced && (rate == RATE_STM16)) begin
+      if (in_conc_second) begin
+        concat_d = 2'd2;
+      end else if (au5_decided && au5_concatenated) begin
         concat_d = 2'd1;
-      end else if ((rate == RATE_STM16) && au5_decided) begin
-        concat_d = au5_concatenated ? 2'd2 : 2'd1;
       end
     end
   end
