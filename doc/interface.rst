@@ -251,7 +251,7 @@ CONFIRM          0x03  7:0      confirm_frames 8          consecutive good frame
                        15:8     err_threshold  2          most BIP bit errors in a good frame
                        23:16    reject_frames  32         locked frames without confirmation before rejecting
 BUFFER           0x04  9:0      center         512        fill at which the read side starts (min 16)
-                       19:10    low_mark       16         group members advance only above it
+                       19:10    low_mark       64         group members advance only above it; must exceed end_margin
                        29:20    end_margin     32         fill distance from either end that raises an alarm
 PATH             0x05  7:0      c2_expect      0x02       expected C2; 0 disables the mismatch check
 STATUS           0x08  1:0      hunt_state     ro         0 hunt, 1 verify, 2 lock
