@@ -131,7 +131,7 @@ module cid_lane_regs import cid_pkg::*; #(
 
   always_ff @(posedge reg_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_q <= {10'd32, 10'd16, 10'd512};
+      buffer_q <= {10'd32, 10'd64, 10'd512};
     end else begin
       buffer_q <= {csr_wdata[29:10], center_value};
     end

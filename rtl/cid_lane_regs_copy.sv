@@ -134,7 +134,7 @@ module cid_lane_regs_copy import cid_pkg::*; #(
 
   always_ff @(posedge copy_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_next_q <= {10'd32, 10'd16, 10'd512};
+      buffer_next_q <= {10'd32, 10'd64, 10'd512};
     end else begin
       buffer_next_q <= cfg_data;
     end
@@ -162,7 +162,7 @@ module cid_lane_regs_copy import cid_pkg::*; #(
       hunt_q <= {4'd4, 4'd2};
       dwell_q <= 24'd1048575;
       confirm_q <= {8'd32, 8'd2, 8'd8};
-      buffer_q <= {10'd32, 10'd16, 10'd512};
+      buffer_q <= {10'd32, 10'd64, 10'd512};
       path_q <= 8'h02;
     end else begin
       ctrl_q <= ctrl_next_q;
