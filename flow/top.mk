@@ -1,0 +1,121 @@
+# top level
+export TOP_BUILD = build/cid_top
+TB = $(TOP_BUILD)
+TOP_DESIGN = design.json
+TOP_RTL ?= $(shell $(PYTHON) flow/design_files.py $(TOP_DESIGN))
+TOP_SDC = constraints/cid_top_func.sdc
+TOP_SHIFT_SDC = constraints/cid_top_shift.sdc
+TOP_SETTINGS = flow/top/settings.tcl
+TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# the lane is a hardened block at the top, read through its abstract
+LANE_LEF ?= $(LB)/cid_lane.lef
+LANE_LIB_SLOW ?= $(wildcard $(LB)/cid_lane_slow.lib)
+TOP_VIEWS = MACRO_LEF="$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_LEF)" \
+  MACRO_LIB_SLOW="$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(LANE_LIB_SLOW)" \
+  BLACKBOX=cid_lane
+
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-image top-early top-early-placed top-flat
+
+top: top-place
+
+# synthesis, with the lanes as black boxes
+$(TB)/synth.hash: FORCE
+	@mkdir -p $(TB)
+	@$(STAMP) $@ --text "$(TOP_RTL)" $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LANE_LIB_SLOW)
+
+$(TB)/rtl.f: $(TB)/synth.hash
+	printf '%s\n' $(TOP_RTL) > $@
+
+$(TB)/synth.v: $(TB)/synth.hash $(TB)/rtl.f
+	rm -rf $(TB)/stages
+	$(TOP_VIEWS) $(call synthesize,cid_top,$(TB)/rtl.f,$(TOP_SDC),$@.tmp,$(TB)/stages,$(TB)/synth.log)
+	mv $@.tmp $@
+
+top-synth: $(TB)/synth.v
+
+# floorplan
+$(TB)/floorplan.hash: $(TB)/synth.v FORCE
+	@$(STAMP) $@ $< flow/top/floorplan.tcl $(TOP_SETTINGS) $(TOP_SDC) $(LANE_LEF)
+
+$(TB)/2_floorplan.odb: $(TB)/floorplan.hash
+	$(TOP_VIEWS) $(call layout,flow/top/floorplan.tcl,$(TB)/2_floorplan.log)
+
+top-floorplan: $(TB)/2_floorplan.odb
+
+# power grid
+$(TB)/pdn.hash: $(TB)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/top/pdn.tcl $(TOP_SETTINGS)
+
+$(TB)/3_pdn.odb: $(TB)/pdn.hash
+	$(TOP_VIEWS) $(call layout,flow/top/pdn.tcl,$(TB)/3_pdn.log)
+
+top-pdn: $(TB)/3_pdn.odb
+
+# scan swap
+$(TB)/scan.hash: $(TB)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< flow/top/scan.tcl $(TOP_SETTINGS)
+
+$(TB)/4_scan.odb: $(TB)/scan.hash
+	$(TOP_VIEWS) $(call layout,flow/top/scan.tcl,$(TB)/4_scan.log)
+
+top-scan: $(TB)/4_scan.odb
+
+# global placement and scan stitching
+$(TB)/global_place.hash: $(TB)/4_scan.odb FORCE
+	@$(STAMP) $@ $< flow/top/global_place.tcl $(TOP_SETTINGS) $(TOP_SDC)
+
+$(TB)/5_global_place.odb: $(TB)/global_place.hash
+	$(TOP_VIEWS) $(call layout,flow/top/global_place.tcl,$(TB)/5_global_place.log)
+
+top-global-place: $(TB)/5_global_place.odb
+
+# detailed placement with timing repair
+$(TB)/place.hash: $(TB)/5_global_place.odb FORCE
+	@$(STAMP) $@ $< flow/top/place.tcl $(TOP_SETTINGS) $(TOP_SDC)
+
+$(TB)/6_place.odb: $(TB)/place.hash
+	$(TOP_VIEWS) $(call layout,flow/top/place.tcl,$(TB)/6_place.log)
+
+top-place: $(TB)/6_place.odb
+
+$(TB)/6_place.def: $(TB)/6_place.odb
+
+# picture of the placement
+$(TB)/6_place.png: $(TB)/6_place.def flow/top/image.tcl
+	$(TOP_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) flow/top/image.tcl > $(TB)/6_image.log 2>&1
+
+top-image: $(TB)/6_place.png
+
+# sign-off's early checks: on the synthesized netlist where the top is not placed (as in CI), and on the placed top
+top-early: $(TB)/synth.v
+	signoff run signoff/cid_top.toml --early $<
+
+top-early-placed: $(TB)/6_place.def
+	signoff run signoff/cid_top.toml --early $<
+
+# flat timing across the hierarchy: each level's netlist with its extracted parasitics, else its placement estimates
+LANE_PLACED ?= $(LB)/5_place.odb
+TOP_SPEF ?= $(TB)/flat/top.spef
+LANE_SPEF ?= $(TB)/flat/lane.spef
+FLAT_PROPAGATED ?= 0
+FLAT_LIBS_SLOW = $(LIB_SLOW) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(MACRO_LIB_SLOW)
+FLAT_LIBS_FAST = $(LIB_FAST) $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(MACRO_LIB_FAST)
+FLAT_RUN = FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_LANE_SPEF=$(LANE_SPEF) FLAT_PROPAGATED=$(FLAT_PROPAGATED)
+
+$(TB)/flat/top.v: $(TB)/6_place.odb flow/top/flat_views.tcl
+	mkdir -p $(TB)/flat
+	$(TOP_VIEWS) FLAT_LEVEL=top FLAT_DB=$< $(call layout,flow/top/flat_views.tcl,$(TB)/flat/views_top.log)
+
+$(TB)/flat/lane.v: $(LANE_PLACED) flow/top/flat_views.tcl
+	mkdir -p $(TB)/flat
+	FLAT_LEVEL=lane FLAT_DB=$< $(call layout,flow/top/flat_views.tcl,$(TB)/flat/views_lane.log)
+
+top-flat: $(TB)/flat/top.v $(TB)/flat/lane.v flow/top/flat_timing.tcl
+	for mode in func shift; do \
+	  $(FLAT_RUN) FLAT_MODE=$$mode FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_SLOW)" \
+	    $(call layout,flow/top/flat_timing.tcl,$(TB)/flat/timing_$${mode}_slow.log) || exit 1; \
+	  $(FLAT_RUN) FLAT_MODE=$$mode FLAT_CORNER=fast FLAT_LIBS="$(FLAT_LIBS_FAST)" \
+	    $(call layout,flow/top/flat_timing.tcl,$(TB)/flat/timing_$${mode}_fast.log) || exit 1; \
+	done
+	head -n 8 $(TB)/flat/timing_*.txt

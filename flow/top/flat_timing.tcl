@@ -1,0 +1,89 @@
+set out $::env(TOP_BUILD)/flat
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set_thread_count $::env(THREADS)
+
+# cells and memories of one corner
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# the top's netlist with each lane's netlist under its instance
+read_verilog $out/top.v
+read_verilog $out/lane.v
+link_design -hier cid_top
+read_sdc constraints/cid_top_$mode.sdc
+
+# parasitics: each level's extracted file where it exists, else its placement estimates
+read_spef $::env(FLAT_TOP_SPEF)
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  read_spef -path $lane $::env(FLAT_LANE_SPEF)
+}
+if {$::env(FLAT_PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+}
+
+set report $out/timing_${mode}_$corner.txt
+set channel [open $report w]
+puts $channel "flat timing, mode $mode, corner $corner, parasitics $::env(FLAT_TOP_SPEF) and $::env(FLAT_LANE_SPEF)"
+puts $channel [format "setup wns %.3f ns, tns %.3f ns; hold wns %.3f ns, tns %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set late [lindex [find_timing_paths -path_delay max -to $clock -group_path_count 1 -sort_by_slack] 0]
+  set early [lindex [find_timing_paths -path_delay min -to $clock -group_path_count 1 -sort_by_slack] 0]
+  puts $channel [format "%-11s setup %.3f ns, hold %.3f ns" $name [sta::time_sta_ui [$late slack]] [sta::time_sta_ui [$early slack]]]
+}
+close $channel
+
+# aligner loop: lane 3's flag registers to lane 0's buffer read address in one core cycle
+set read_address {}
+foreach cell [get_cells -hierarchical * -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] {
+  if {[string match u_lane0/* [get_full_name $cell]]} {
+    lappend read_address {*}[get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+set read_address [lmap pin $read_address { expr {[string match B_ADDR* [get_property $pin lib_pin_name]] ? $pin : [continue]} }]
+with_output_to_variable paths {
+  report_checks -path_delay max -through [get_pins u_lane3/aln_*] -to $read_address -digits 3
+  report_checks -path_delay max -through [get_pins u_lane3/aln_*] -through [get_pins u_lane0/aln_advance] -digits 3
+  report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3
+  report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 3
+}
+set channel [open $report a]
+puts $channel $paths
+
+# gray buses: every synchronized bus, each bit's delay against the crossing bound and the skew across the bits
+# a bit's delay is read as the 5.0 ns bound less its slack, so it counts clock to output, wire and the first stage's setup
+set bound 5.0
+proc bit_delay {pin bound} {
+  set path_end [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+  if {$path_end eq "" || ![$path_end is_path_delay]} {
+    return ""
+  }
+  return [expr {$bound - [sta::time_sta_ui [$path_end slack]]}]
+}
+set buses {}
+foreach cell [get_cells -hierarchical *stage1*] {
+  set name [get_full_name $cell]
+  if {![regexp {^(.*)\[([0-9]+)\]\.u_sync\.stage1} $name -> bus bit]} continue
+  set d [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+  dict set buses $bus $bit [bit_delay $d $bound]
+}
+puts $channel "\ngray buses ($mode, $corner): delay limit $bound ns, skew limit 1.000 ns"
+puts $channel [format "%-60s %5s %9s %9s %9s  %s" bus bits "min ns" "max ns" "skew ns" result]
+dict for {bus bits} $buses {
+  set delays [lmap value [dict values $bits] { expr {$value eq "" ? [continue] : $value} }]
+  if {![llength $delays]} continue
+  set low [tcl::mathfunc::min {*}$delays]
+  set high [tcl::mathfunc::max {*}$delays]
+  set skew [expr {$high - $low}]
+  set result [expr {$high < $bound && $skew <= 1.0 ? "met" : "MISSED"}]
+  puts $channel [format "%-60s %5d %9.3f %9.3f %9.3f  %s" $bus [dict size $bits] $low $high $skew $result]
+}
+dict for {bus bits} $buses {
+  puts $channel "$bus: [lmap {bit delay} [lsort -stride 2 -integer -index 0 $bits] { format {%s=%.3f} $bit $delay }]"
+}
+close $channel
+puts "flat timing: $report"

@@ -1,0 +1,172 @@
+source flow/top/settings.tcl
+
+read_views
+read_verilog $build/synth.v
+link_design $design
+read_sdc constraints/cid_top_func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# the top's own cells, counted with the scan flops that replace the plain ones
+set cell_area 0.0
+set scan_area 0.0
+set lanes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getName] eq $lane_master} {
+    lappend lanes [$inst getName]
+    continue
+  }
+  if {[$master getName] eq $sram_master} {
+    set sram $inst
+    set sram_area $area
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $scan_pairs [$master getName]]} {
+    set twin [[ord::get_db] findMaster [dict get $scan_pairs [$master getName]]]
+    set scan_area [expr {$scan_area + ([$twin getWidth] * [$twin getHeight]) / double($dbu * $dbu) - $area}]
+  }
+}
+set lanes [lsort -dictionary $lanes]
+if {[llength $lanes] != 4 || ![info exists sram]} {
+  error "floorplan: expected four $lane_master and one $sram_master, found [llength $lanes] lanes"
+}
+set lane_master_db [[$block findInst [lindex $lanes 0]] getMaster]
+set lane_width [expr {[$lane_master_db getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_master_db getHeight] / double($dbu)}]
+set sram_width [expr {[[$sram getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
+
+# top region: as tall as a lane, as wide as its cells and the counter memory need
+set region_width [expr {($cell_area + $scan_area + $sram_area) / ($utilization * $lane_height)}]
+set region_width [expr {ceil($region_width / $site_width) * $site_width}]
+if {$region_width < $sram_height + 2 * $macro_halo} {
+  set region_width [expr {ceil(($sram_height + 2 * $macro_halo) / $site_width) * $site_width}]
+}
+
+# strip: bands of whole rows above and below the lanes, five times as wide as it is tall
+set south_band [expr {floor($band_limit / $row_height) * $row_height}]
+set die_height [expr {floor(($south_band + $lane_height + $band_limit) / $row_height) * $row_height}]
+set north_band [expr {$die_height - $south_band - $lane_height}]
+# channels give way down to their least width before the strip grows past five to one
+set spare [expr {$aspect_ratio * $die_height - 4 * $lane_width - $region_width}]
+if {$spare >= 4 * $channel_width + 2 * $edge_min} {
+  set edge [expr {($spare - 4 * $channel_width) / 2.0}]
+} else {
+  set channel_width [expr {max($channel_min, ($spare - 2 * $edge_min) / 4.0)}]
+  set edge $edge_min
+}
+set channel_width [expr {floor($channel_width / $site_width) * $site_width}]
+set edge [expr {ceil(max($edge, $core_margin_x) / $site_width) * $site_width}]
+
+# west to east: lane 0, lane 1, top region, lane 2, lane 3, with plain channels between them
+set lane_x {}
+set x $edge
+foreach index {0 1} {
+  lappend lane_x $x
+  set x [expr {floor(($x + $lane_width + $channel_width) / $site_width) * $site_width}]
+}
+set region_x0 $x
+set region_x1 [expr {$region_x0 + $region_width}]
+set x [expr {floor(($region_x1 + $channel_width) / $site_width) * $site_width}]
+foreach index {2 3} {
+  lappend lane_x $x
+  set x [expr {floor(($x + $lane_width + $channel_width) / $site_width) * $site_width}]
+}
+set die_width [expr {ceil(([lindex $lane_x 3] + $lane_width + $edge) / $site_width) * $site_width}]
+
+puts [format "floorplan: top cells %.0f um2, scan swap %.0f um2, counter memory %.0f um2" $cell_area $scan_area $sram_area]
+puts [format "floorplan: lane %.2f x %.2f um, top region %.2f x %.2f um" $lane_width $lane_height $region_width $lane_height]
+puts [format "floorplan: die %.2f x %.2f um (%.3f to 1), bands %.2f south and %.2f north, channels %.2f, edges %.2f" \
+  $die_width $die_height [expr {$die_width / $die_height}] $south_band $north_band $channel_width $edge]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+
+# routing tracks on the cell grid
+make_tracks Metal1 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# lanes
+# lanes 2 and 3 are mirrored so that the near side of every lane faces the top region
+foreach name $lanes x $lane_x orient $lane_orient {
+  place_macro -macro_name $name -location [list $x $south_band] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# counter memory along the west side of the top region, pins facing east
+place_macro -macro_name [$sram getName] -location [list $region_x0 $south_band] -orientation R90 -exact
+$sram setPlacementStatus FIRM
+foreach name [concat $lanes [list [$sram getName]]] {
+  set box [[$block findInst $name] getBBox]
+  puts [format "floorplan: %s %s at %.2f %.2f %.2f %.2f" $name [[$block findInst $name] getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# rows in both bands and in the top region only, so that channels and edge strips stay plain
+set lane_top [expr {$south_band + $lane_height}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= round($south_band * $dbu) || [$box yMin] >= round($lane_top * $dbu)} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {round($region_x0 * $dbu)}] $y $orient HORIZONTAL \
+    [expr {int(round($region_width / $site_width))}] [$site getWidth]
+}
+
+# keep-out around the counter memory
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins of each lane's interfaces, within its span and beside the lane's own pins
+proc pin_span {inst patterns x_min x_max margin dbu} {
+  set low $x_max
+  set high $x_min
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    foreach pattern $patterns {
+      if {![string match $pattern $name]} continue
+      set box [$iterm getBBox]
+      set low [expr {min($low, [$box xMin] / double($dbu))}]
+      set high [expr {max($high, [$box xMax] / double($dbu))}]
+    }
+  }
+  return [list [expr {max($x_min, $low - $margin)}] [expr {min($x_max, $high + $margin)}]]
+}
+foreach name $lanes x $lane_x index {0 1 2 3} {
+  set inst [$block findInst $name]
+  set x_max [expr {$x + $lane_width}]
+  set chains {}
+  for {set chain [expr {8 * $index}]} {$chain < 8 * $index + 8} {incr chain} {
+    lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  lassign [pin_span $inst {rclk rclk_rst_n sd_data* sd_rate* scan_*} $x $x_max $pin_margin $dbu] low high
+  set_io_pin_constraint -region bottom:$low-$high \
+    -pin_names [get_ports [concat rclk$index rclk${index}_rst_n sd${index}_data* sd${index}_rate* $chains]]
+  lassign [pin_span $inst {map_*} $x $x_max $pin_margin $dbu] low high
+  set_io_pin_constraint -region top:$low-$high -pin_names [get_ports map${index}_*]
+}
+
+# core clock, frame pulse and configuration link at the north-edge centre, top chains and test controls south
+set centre_low [expr {$region_x0 + $pin_margin}]
+set centre_high [expr {$region_x1 - $pin_margin}]
+set_io_pin_constraint -region top:$centre_low-$centre_high \
+  -pin_names [get_ports {cclk cclk_rst_n map_fp cfg_*}]
+set_io_pin_constraint -region bottom:$centre_low-$centre_high \
+  -pin_names [get_ports {scan_mode scan_en scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal -min_distance 2 -min_distance_in_tracks
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

@@ -1,0 +1,320 @@
+source flow/top/settings.tcl
+
+read_views
+read_db $build/4_scan.odb
+with_output_to_variable sdc_report {
+  read_sdc constraints/cid_top_func.sdc
+}
+puts $sdc_report
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# a unit's registers and every gate whose loads all lie in the unit, found back from the registers
+proc unit_cells {block pattern} {
+  set members {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      dict set members [$inst getName] $inst
+      lappend queue $inst
+    }
+  }
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+      foreach source [[$iterm getNet] getITerms] {
+        if {![$source isOutputSignal]} continue
+        set driver [$source getInst]
+        if {[dict exists $members [$driver getName]] || [[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"} continue
+        set inside 1
+        foreach output [$driver getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          if {[llength [[$output getNet] getBTerms]]} {
+            set inside 0
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {![$load isOutputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+              set inside 0
+            }
+          }
+        }
+        if {$inside} {
+          dict set members [$driver getName] $driver
+          lappend queue $driver
+        }
+      }
+    }
+  }
+  return [dict values $members]
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+  }
+  return $area
+}
+
+# free row area of a box, in dbu squared, with the memory and its halo taken out
+proc free_area {box keepout} {
+  lassign $box x0 y0 x1 y1
+  lassign $keepout kx0 ky0 kx1 ky1
+  set overlap [expr {max(0, min($x1, $kx1) - max($x0, $kx0)) * double(max(0, min($y1, $ky1) - max($y0, $ky0)))}]
+  return [expr {($x1 - $x0) * double($y1 - $y0) - $overlap}]
+}
+
+proc place_group {block name members boxes} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
+# aligner at the north end where the flags arrive, configuration decoder at the north-edge centre beside its pins
+# each group's boxes are sized for its cells at the top region's utilization
+set lanes [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $lane_master ? [$inst getName] : [continue]} }]]
+set lane_top [[[$block findInst [lindex $lanes 0]] getBBox] yMax]
+set region_x0 [[$block getDieArea] xMax]
+set region_x1 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] < $lane_top && [$box yMin] > [[[$block findInst [lindex $lanes 0]] getBBox] yMin]} {
+    set region_x0 [expr {min($region_x0, [$box xMin])}]
+    set region_x1 [expr {max($region_x1, [$box xMax])}]
+  }
+}
+set sram [lindex [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]} }] 0]
+set halo [expr {round($macro_halo * $dbu)}]
+set sram_box [$sram getBBox]
+set keepout [list [expr {[$sram_box xMin] - $halo}] [expr {[$sram_box yMin] - $halo}] [expr {[$sram_box xMax] + $halo}] [expr {[$sram_box yMax] + $halo}]]
+set row_step [expr {round($row_height * $dbu)}]
+
+set decoder [unit_cells $block u_decoder.*]
+set aligner [unit_cells $block u_aligner.*]
+set decoder_area [expr {[cell_area $decoder] / $utilization}]
+set aligner_area [expr {[cell_area $aligner] / $utilization}]
+
+set centre [expr {($region_x0 + $region_x1) / 2}]
+set decoder_x0 [expr {$centre - round($decoder_width * $dbu / 2)}]
+set decoder_x1 [expr {$centre + round($decoder_width * $dbu / 2)}]
+set decoder_y0 $lane_top
+while {[free_area [list $decoder_x0 $decoder_y0 $decoder_x1 $lane_top] $keepout] < $decoder_area} {
+  incr decoder_y0 -$row_step
+}
+set aligner_y0 $decoder_y0
+while {[free_area [list $region_x0 $aligner_y0 $region_x1 $lane_top] $keepout] - [free_area [list $decoder_x0 $decoder_y0 $decoder_x1 $lane_top] $keepout] < $aligner_area} {
+  incr aligner_y0 -$row_step
+}
+place_group $block decoder $decoder [list [list $decoder_x0 $decoder_y0 $decoder_x1 $lane_top]]
+place_group $block aligner $aligner [list \
+  [list $region_x0 $aligner_y0 $region_x1 $decoder_y0] \
+  [list $region_x0 $decoder_y0 $decoder_x0 $lane_top] \
+  [list $decoder_x1 $decoder_y0 $region_x1 $lane_top]]
+puts [format "global_place: decoder %d cells in the top %.1f um, aligner %d cells in the top %.1f um" \
+  [llength $decoder] [expr {($lane_top - $decoder_y0) / double($dbu)}] [llength $aligner] [expr {($lane_top - $aligner_y0) / double($dbu)}]]
+
+# placement
+global_placement -density $place_density -timing_driven
+
+# clock port that reaches a register, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# a net that no longer reaches anything loses the buffers and ties that drove it
+proc drop_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![regexp {^sg13g2_(buf|tielo|tiehi)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# scan units: each flop alone, a synchronizer's two stages together so that no chain ends on a first stage
+set second_stages {}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[regexp {^(.*)\.stage2\$} [$inst getName] -> prefix]} {
+    dict set second_stages $prefix $inst
+  }
+  lappend flops $inst
+}
+set units {}
+foreach inst $flops {
+  set name [$inst getName]
+  if {[regexp {^(.*)\.stage2\$} $name]} continue
+  set members [list $inst]
+  if {[regexp {^(.*)\.stage1\$} $name -> prefix] && [dict exists $second_stages $prefix]} {
+    lappend members [dict get $second_stages $prefix]
+  }
+  set clock [clock_root [$inst findITerm CLK]]
+  if {![dict exists $scan_chains $clock]} {
+    error "global_place: $name is clocked by '$clock', which has no scan chains"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend units $clock [list $x $y $members]
+}
+
+# chains by location: the region cut into slices from south to north, each walked up its west half and down its east half
+set stitched 0
+dict for {clock chains} $scan_chains {
+  set sorted [lsort -integer -index 1 [dict get $units $clock]]
+  set total [tcl::mathop::+ {*}[lmap unit $sorted { llength [lindex $unit 2] }]]
+  set taken 0
+  foreach chain $chains {
+    set target [expr {$total * ([lsearch $chains $chain] + 1) / [llength $chains]}]
+    set slice {}
+    while {[llength $sorted] && $taken < $target} {
+      lappend slice [lindex $sorted 0]
+      incr taken [llength [lindex $sorted 0 2]]
+      set sorted [lrange $sorted 1 end]
+    }
+    set slice [lsort -integer -index 0 $slice]
+    set half [expr {[llength $slice] / 2}]
+    set order [concat \
+      [lsort -integer -index 1 [lrange $slice 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 1 [lrange $slice $half end]]]
+
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $input connect $previous
+    }
+    set length 0
+    foreach unit $order {
+      foreach inst [lindex $unit 2] {
+        [$inst findITerm SCD] connect $previous
+        set output [$inst findITerm Q]
+        if {[$output getNet] eq "NULL"} {
+          $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+        }
+        set previous [$output getNet]
+        incr length
+      }
+    }
+
+    # the chain's last flop drives the scan output in place of the tie that held it low
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set old [$output getNet]
+    $output disconnect
+    $output connect $previous
+    drop_dead_drivers $old
+    puts "global_place: chain $chain on $clock holds $length flops"
+    incr stitched $length
+  }
+}
+puts "global_place: $stitched flops in [llength [concat {*}[dict values $scan_chains]]] chains"
+
+# stage checks, each fatal in the flow
+set failures {}
+
+# every constraint matches something
+foreach line [split $sdc_report "\n"] {
+  if {[regexp {not found|does nothing} $line]} {
+    lappend failures "constraint: $line"
+  }
+}
+
+# every endpoint and clock constrained
+with_output_to_variable setup_report {
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
+if {[string trim $setup_report] ne ""} {
+  puts $setup_report
+  lappend failures "unconstrained or badly clocked timing points"
+}
+
+# macros inside the core, on the grid, apart and fixed
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "macro $name is not fixed"
+  }
+  foreach {other other_box} $macro_boxes {
+    if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+        [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+      lappend failures "macros $name and $other overlap"
+    }
+  }
+  lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# every supply pin on its net
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+if {[llength $failures]} {
+  foreach failure [lrange $failures 0 19] {
+    puts "global_place: $failure"
+  }
+  error "global_place: [llength $failures] check failures"
+}
+
+write_db $build/5_global_place.odb
+write_def $build/5_global_place.def
