@@ -75,7 +75,7 @@ port                  dir   width  clock    function
 ``aln_sof``           out   1      cclk     the head word is a frame start
 ``aln_above_center``  out   1      cclk     fill is above CENTER
 ``aln_above_low``     out   1      cclk     fill is above LOW_MARK
-``aln_near_empty``    out   1      cclk     fill is at most END_MARGIN (join checks only)
+``aln_near_empty``    out   1      cclk     fill is at most END_MARGIN (status only)
 ``aln_near_full``     out   1      cclk     fill is at least 1,024 - END_MARGIN
 ``aln_advance``       in    1      cclk     deliver the head word in this cycle
 ``aln_member``        in    1      cclk     the lane is an aligned group member

@@ -8,7 +8,6 @@ module cid_aligner
   input  logic [3:0]       lane_sof,
   input  logic [3:0]       lane_above_center,
   input  logic [3:0]       lane_above_low,
-  input  logic [3:0]       lane_near_empty,
   input  logic [3:0]       lane_near_full,
   input  logic [3:0][1:0]  lane_type,
   output logic [3:0]       lane_advance,
@@ -17,11 +16,9 @@ module cid_aligner
 
   input  logic [3:0]       group_select,
   input  logic [3:0]       join_block,
-  input  logic [15:0]      rate_tolerance,
-  input  logic [24:0]      rate_tolerance_neg,
-  input  logic [3:0][23:0] rate_count,
-  input  logic [3:0]       rate_valid,
+  input  logic [3:0][31:0] span,
   input  logic [3:0]       rate_mismatch,
+  output logic             span_restart,
   output logic [3:0][13:0] phase,
   output logic [3:0]       joining,
   output logic [3:0]       ev_leave,
@@ -38,7 +35,11 @@ module cid_aligner
 );
 
   // words kept free above a holding lane's fill on top of its end margin
-  localparam int GUARD = 8;
+  // a guard of 27 words lets a 20 ppm slow member be found before a member held above it fills
+  localparam int GUARD = 27;
+
+  // largest difference in rclk cycles between members of one rate
+  localparam int DRIFT_LIMIT = 16;
 
   typedef enum logic [2:0] {
     JOIN_IDLE,
@@ -180,17 +181,19 @@ module cid_aligner
     end
   end
 
-  // pairwise rate agreement, one pair per cycle
+  // pairwise agreement of the counts, one pair every three cycles
   logic [2:0]  pair_q;
   logic [1:0]  pair_step_q;
   logic [5:0]  agree_q;
   logic [1:0]  pair_a;
   logic [1:0]  pair_b;
-  logic [23:0] count_a;
-  logic [23:0] count_b;
-  logic [13:0] diff_low_q;
-  logic [11:0] diff_high_q;
-  logic [24:0] count_diff;
+  logic [31:0] span_a_q;
+  logic [31:0] span_b_q;
+  logic [16:0] diff_low_q;
+  logic [15:0] diff_high_q;
+  logic        borrow;
+  logic        set_change;
+  logic        close;
 
   always_comb begin
     case (pair_q)
@@ -221,40 +224,47 @@ module cid_aligner
     endcase
   end
 
-  assign count_a = rate_count[pair_a];
-  assign count_b = rate_count[pair_b];
-  assign count_diff = {diff_high_q, diff_low_q[12:0]};
+  // the low half's borrow is folded into the range check
+  assign borrow = diff_low_q[16];
+  assign close = (diff_high_q == {15'd0, borrow} && diff_low_q[15:0] <= 16'(DRIFT_LIMIT))
+               | (diff_high_q == (borrow ? 16'd0 : 16'hFFFF) && diff_low_q[15:0] >= 16'(-DRIFT_LIMIT));
 
-  // one pair every four cycles: low half, high half, compare; the pair select holds over the slot
+  // the meters clear their counts one cycle after the set changes and the sweep restarts with them.
+  // every pair then agrees until it is measured again, and no member differs in the cycle between
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_q <= '0;
       pair_step_q <= '0;
+      span_a_q <= '0;
+      span_b_q <= '0;
       diff_low_q <= '0;
       diff_high_q <= '0;
-      agree_q <= '0;
+      agree_q <= '1;
+      span_restart <= 1'b0;
     end else begin
-      pair_step_q <= pair_step_q + 2'd1;
-      case (pair_step_q)
-        2'd0: begin
-          diff_low_q <= {1'b0, count_a[12:0]} - {1'b0, count_b[12:0]};
-        end
-        2'd1: begin
-          diff_high_q <= {1'b0, count_a[23:13]} - {1'b0, count_b[23:13]} - {11'd0, diff_low_q[13]};
-        end
-        2'd2: begin
-          agree_q[pair_q] <= count_diff[24] ? (count_diff >= rate_tolerance_neg) : (count_diff <= {9'd0, rate_tolerance});
-        end
-        default: begin
-          pair_q <= (pair_q == 3'd5) ? 3'd0 : pair_q + 3'd1;
-        end
-      endcase
+      span_restart <= set_change;
+      if (span_restart) begin
+        pair_q <= '0;
+        pair_step_q <= '0;
+        agree_q <= '1;
+      end else if (pair_step_q == 2'd0) begin
+        span_a_q <= span[pair_a];
+        span_b_q <= span[pair_b];
+        pair_step_q <= 2'd1;
+      end else if (pair_step_q == 2'd1) begin
+        diff_low_q <= {1'b0, span_a_q[15:0]} - {1'b0, span_b_q[15:0]};
+        diff_high_q <= span_a_q[31:16] - span_b_q[31:16];
+        pair_step_q <= 2'd2;
+      end else begin
+        agree_q[pair_q] <= close;
+        pair_q <= (pair_q == 3'd5) ? 3'd0 : pair_q + 3'd1;
+        pair_step_q <= 2'd0;
+      end
     end
   end
 
   // member whose rate differs from the others
   logic [3:0][3:0] agree_with;
-  logic [3:0]      rated;
   logic [3:0]      odd;
   logic [3:0]      odd_pick;
 
@@ -274,8 +284,6 @@ module cid_aligner
     agree_with[3][2] = agree_q[5];
   end
 
-  assign rated = member_q & rate_valid;
-
   logic [3:0][3:0] others;
   logic [3:0][2:0] others_count;
   logic [3:0]      apart;
@@ -283,28 +291,29 @@ module cid_aligner
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      others[i] = rated & ~(4'd1 << i);
+      others[i] = member_q & ~(4'd1 << i);
       others_count[i] = 3'(others[i][0]) + 3'(others[i][1]) + 3'(others[i][2]) + 3'(others[i][3]);
       apart[i] = ~|(others[i] & agree_with[i]);
-      others_agree[i] = 1'b0;
+      others_agree[i] = 1'b1;
       for (int j = 0; j < 4; j++) begin
-        others_agree[i] = others_agree[i] | (others[i][j] & |(others[i] & agree_with[j]));
+        if (others[i][j] && (others[i] & ~(4'd1 << j) & ~agree_with[j]) != 4'd0) begin
+          others_agree[i] = 1'b0;
+        end
       end
       if (others_count[i] >= 3'd2) begin
-        odd[i] = rated[i] & apart[i] & others_agree[i];
+        odd[i] = member_q[i] & apart[i] & others_agree[i];
       end else begin
-        odd[i] = rated[i] & (others_count[i] == 3'd1) & apart[i] & rate_mismatch[i] & ~|(others[i] & rate_mismatch);
+        odd[i] = member_q[i] & (others_count[i] == 3'd1) & rate_mismatch[i] & ~|(others[i] & rate_mismatch);
       end
     end
   end
 
-  assign odd_pick = odd & ~(odd - 4'd1);
+  assign odd_pick = span_restart ? 4'd0 : odd & ~(odd - 4'd1);
 
   // members leaving the group
   logic [3:0] member_drop;
   logic [3:0] at_low;
   logic [3:0] near_full;
-  logic [3:0] near_empty;
   logic [3:0] held_by_other;
   logic       slow_member;
   logic [3:0] leave;
@@ -313,7 +322,6 @@ module cid_aligner
   assign member_drop = member_q & (~lane_valid | ~group_select);
   assign at_low = member_q & lane_valid & ~lane_above_low;
   assign near_full = member_q & lane_valid & lane_near_full;
-  assign near_empty = member_q & lane_valid & lane_near_empty;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
@@ -323,7 +331,7 @@ module cid_aligner
 
   assign slow_member = |(near_full & held_by_other) & (|odd_pick);
   assign removed = slow_member ? odd_pick : 4'd0;
-  assign leave = slow_member ? 4'd0 : (near_empty | (near_full & (held_by_other | {4{group_hold_q}})));
+  assign leave = slow_member ? 4'd0 : (near_full & (held_by_other | {4{group_hold_q}}));
 
   // lanes that may join
   logic [3:0] recent_alarm_q;
@@ -497,6 +505,8 @@ module cid_aligner
       state_next = JOIN_IDLE;
     end
   end
+
+  assign set_change = member_next != member_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

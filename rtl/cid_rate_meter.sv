@@ -11,8 +11,9 @@ module cid_rate_meter
   input  logic [24:0] tolerance_neg,
   input  logic        gate_end,
   input  logic        gate_restart,
+  input  logic        span_restart,
   output logic [23:0] count,
-  output logic        count_valid,
+  output logic [31:0] span,
   output logic        mismatch,
   output logic        ev_mismatch
 );
@@ -76,6 +77,34 @@ module cid_rate_meter
     end
   end
 
+  // rclk cycles since the aligned set last changed, compared modulo 2^32 by the aligner.
+  // the high half takes the carry a cycle late, so the low half is delayed to match and
+  // span is the exact count of the previous cycle
+  logic [15:0] span_low_q;
+  logic [15:0] span_low_delay_q;
+  logic [15:0] span_high_q;
+  logic        span_carry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_low_q <= '0;
+      span_low_delay_q <= '0;
+      span_high_q <= '0;
+      span_carry_q <= 1'b0;
+    end else if (span_restart) begin
+      span_low_q <= '0;
+      span_low_delay_q <= '0;
+      span_high_q <= '0;
+      span_carry_q <= 1'b0;
+    end else begin
+      {span_carry_q, span_low_q} <= {1'b0, span_low_q} + {1'b0, step_q};
+      span_low_delay_q <= span_low_q;
+      span_high_q <= span_high_q + {15'd0, span_carry_q};
+    end
+  end
+
+  assign span = {span_high_q, span_low_delay_q};
+
   // expected count of the lane's type
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,7 +147,6 @@ module cid_rate_meter
       error_high_q <= '0;
       high_q <= 1'b0;
       judge_q <= 1'b0;
-      count_valid <= 1'b0;
       mismatch <= 1'b0;
       ev_mismatch <= 1'b0;
     end else begin
@@ -132,7 +160,6 @@ module cid_rate_meter
       end
       ev_mismatch <= 1'b0;
       if (judge_q) begin
-        count_valid <= ~masked_q;
         mismatch <= ~masked_q & (above | below);
         ev_mismatch <= ~masked_q & (above | below);
       end

@@ -304,7 +304,8 @@ module cid_top
   logic [15:0]      rate_gate;
   logic [15:0]      rate_tolerance;
   logic [3:0][23:0] rate_count;
-  logic [3:0]       rate_valid;
+  logic [3:0][31:0] span;
+  logic             span_restart;
   logic [3:0]       rate_mismatch;
   logic [3:0]       ev_rate;
   logic [3:0][13:0] phase;
@@ -322,7 +323,6 @@ module cid_top
     .lane_sof(aln_sof),
     .lane_above_center(aln_above_center),
     .lane_above_low(aln_above_low),
-    .lane_near_empty(aln_near_empty),
     .lane_near_full(aln_near_full),
     .lane_type(map_type),
     .lane_advance(aln_advance),
@@ -330,11 +330,9 @@ module cid_top
     .frame_pulse(frame_pulse),
     .group_select(group_select),
     .join_block(join_block),
-    .rate_tolerance(rate_tolerance),
-    .rate_tolerance_neg(tolerance_neg),
-    .rate_count(rate_count),
-    .rate_valid(rate_valid),
+    .span(span),
     .rate_mismatch(rate_mismatch),
+    .span_restart(span_restart),
     .phase(phase),
     .joining(joining),
     .ev_leave(ev_leave),
@@ -350,6 +348,11 @@ module cid_top
   );
 
   assign map_fp = frame_pulse;
+
+  // the empty end only enters the join's room check, which reads FILL and BUFFER instead
+  logic unused_near_empty;
+
+  assign unused_near_empty = ^aln_near_empty;
 
   // rate meters
 
@@ -377,8 +380,9 @@ module cid_top
       .tolerance_neg(tolerance_neg),
       .gate_end(gate_end),
       .gate_restart(gate_restart),
+      .span_restart(span_restart),
       .count(rate_count[n]),
-      .count_valid(rate_valid[n]),
+      .span(span[n]),
       .mismatch(rate_mismatch[n]),
       .ev_mismatch(ev_rate[n])
     );
