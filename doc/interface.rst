@@ -234,7 +234,7 @@ Lane registers
 Addressed by target N (lane N) in a packet, and by ``csr_addr`` at the lane.
 Fields not listed read 0 and ignore writes. Every lane register is held in
 the core domain and copied into the recovered-clock domain, so that a write
-never waits. The whole bank i  s copied again after either domain's reset
+never waits. The whole bank is copied again after either domain's reset
 ends, and STATUS.copy_done shows when the copy is complete.
 
 ================ ===== ======== ============== ========== ===============================================

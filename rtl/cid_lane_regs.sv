@@ -44,6 +44,8 @@ module cid_lane_regs import cid_pkg::*; #(
   logic [29:0]            buffer_q;
   logic [7:0]             path_q;
   logic                   restart_q;
+  logic                   enable_drop_q;
+  logic                   enable_drop_next;
   logic [29:0]            bank_value [BANK];
   logic [BANK-1:0]        dirty_q;
   logic [BANK-1:0]        dirty_next;
@@ -158,7 +160,7 @@ module cid_lane_regs import cid_pkg::*; #(
   assign end_margin = buffer_q[29:20];
   assign restart = restart_q;
 
-  assign bank_value[0] = {26'd0, ctrl_q};
+  assign bank_value[0] = {25'd0, enable_drop_q, ctrl_q};
   assign bank_value[1] = {22'd0, hunt_q};
   assign bank_value[2] = {6'd0, dwell_q};
   assign bank_value[3] = {6'd0, confirm_q};
@@ -210,6 +212,11 @@ module cid_lane_regs import cid_pkg::*; #(
   // a reset of the write side loses its copy, so the whole bank is sent again
   assign dirty_next = (dirty_q & ~(load ? pick : '0)) | write_reg | {BANK{~write_live}};
 
+  // Writes to one register can merge before its transfer, so an enable
+  // written low is remembered and sent with the next CTRL transfer. The rclk
+  // side then holds the hunt for one cycle and restarts it at start_rate.
+  assign enable_drop_next = (enable_drop_q & ~(load & (pick_index == 3'd0))) | (write_reg[0] & ~csr_wdata[0]);
+
   // The free flag is a register, so a reset can only clear it. The hold
   // register's clock then never opens while the rclk side may capture it.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -217,10 +224,12 @@ module cid_lane_regs import cid_pkg::*; #(
       dirty_q <= '1;
       cfg_req_q <= 1'b0;
       cfg_free_q <= 1'b0;
+      enable_drop_q <= 1'b0;
     end else begin
       dirty_q <= dirty_next;
       cfg_req_q <= cfg_req_next;
       cfg_free_q <= cfg_req_next == cfg_ack_sync;
+      enable_drop_q <= enable_drop_next;
     end
   end
 

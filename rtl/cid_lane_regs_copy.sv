@@ -26,9 +26,12 @@ module cid_lane_regs_copy import cid_pkg::*; #(
   logic                   cfg_echo_q;
   logic                   cfg_req_sync;
   logic                   cfg_req_late_q;
+  logic                   cfg_seen_q;
   logic                   cfg_ack_q;
   logic                   capture;
   logic                   commit_q;
+  logic                   enable_drop_q;
+  logic                   pause_q;
   logic [BANK-1:0]        copy_clk;
   logic                   commit_clk;
   logic                   ready_q;
@@ -69,24 +72,40 @@ module cid_lane_regs_copy import cid_pkg::*; #(
     .q(cfg_req_sync)
   );
 
-  assign capture = cfg_up_sync & (cfg_req_late_q ^ cfg_ack_q);
+  assign capture = cfg_up_sync & (cfg_req_late_q ^ cfg_seen_q);
 
   // A transfer left over from before a reset of this side may still land, so
   // completion only counts once the buffer restart has made the write side
-  // live again.
+  // live again. The acknowledge leaves at the commit edge, one cycle after the
+  // capture, so copy_done cannot rise before the settings in use change.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_echo_q <= 1'b0;
       cfg_req_late_q <= 1'b0;
+      cfg_seen_q <= 1'b0;
       cfg_ack_q <= 1'b0;
       commit_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       cfg_echo_q <= cfg_up_sync;
       cfg_req_late_q <= cfg_req_sync;
-      cfg_ack_q <= cfg_req_late_q;
+      cfg_seen_q <= cfg_req_late_q;
+      cfg_ack_q <= cfg_seen_q;
       commit_q <= capture & cfg_done;
       ready_q <= ready_q | (commit_q & write_live);
+    end
+  end
+
+  // The hunt loads start_rate only while it is held, and the new bank arrives
+  // in one step. It is therefore held for the cycle after a commit that ends a
+  // reset of this side or carries an enable written low since the last one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_drop_q <= 1'b0;
+      pause_q <= 1'b0;
+    end else begin
+      enable_drop_q <= (enable_drop_q & ~commit_q) | (capture & (cfg_addr == 3'd0) & cfg_data[4]);
+      pause_q <= commit_q & (enable_drop_q | ~ready_q);
     end
   end
 
@@ -177,7 +196,7 @@ module cid_lane_regs_copy import cid_pkg::*; #(
   assign cfg_ack = cfg_ack_q;
   assign cfg_echo = cfg_echo_q;
   assign cfg_ready = ready_q;
-  assign cfg.enable = ctrl_q[0];
+  assign cfg.enable = ctrl_q[0] & ~pause_q;
   assign cfg.auto_step = ctrl_q[1];
   assign cfg.start_rate = ctrl_q[3:2];
   assign cfg.lock_frames = hunt_q[3:0];
