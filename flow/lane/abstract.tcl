@@ -1,0 +1,30 @@
+source flow/lane/settings.tcl
+
+set corner $::env(CORNER)
+read_views [string toupper $corner]
+read_db $build/5_place.odb
+
+# the top's timing counts its own drivers, so the view is written without the port driving cells
+set source [open constraints/cid_lane_func.sdc]
+set constraints [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell}]
+close $source
+set copy [open $build/abstract_$corner.sdc w]
+puts $copy [join $constraints "\n"]
+close $copy
+read_sdc $build/abstract_$corner.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name cid_lane_$corner $build/cid_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/cid_lane.lef
+
+  # the top places lanes 2 and 3 mirrored, which the abstract must allow
+  set lef [open $build/cid_lane.lef]
+  set text [read $lef]
+  close $lef
+  regsub {(\n\s*SIZE [^\n]*;)} $text "\\1\n  SYMMETRY X Y ;" text
+  set lef [open $build/cid_lane.lef w]
+  puts -nonewline $lef $text
+  close $lef
+}

@@ -1,0 +1,51 @@
+set design cid_lane
+set build $::env(LANE_BUILD)
+set_thread_count $::env(THREADS)
+
+# kit views, slow corner for implementation
+proc read_views {{corner SLOW}} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEF) {
+    read_lef $lef
+  }
+  read_liberty $::env(LIB_$corner)
+  foreach lib $::env(MACRO_LIB_$corner) {
+    read_liberty $lib
+  }
+}
+
+# floorplan
+set utilization 0.52
+set die_height 1000.0
+set core_margin_x 7.68
+set core_margin_y 7.56
+set row_height 3.78
+set site_width 0.48
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set pin_channel 80.0
+set macro_halo 10.0
+set north_corner_span 150.0
+set south_corner_span 180.0
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# power grid
+set rail_width 0.44
+set core_strap_layer TopMetal1
+set core_strap_width 2.2
+set core_strap_pitch 75.6
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# scan
+set scan_pairs {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set scan_chains {rclk {0 1 2 3 4 5} cclk {6 7}}
+
+# placement
+set place_density 0.60
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
+set setup_margin 0.0

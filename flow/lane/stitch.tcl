@@ -1,0 +1,117 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# root clock port of a register, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# scan flops by clock, with each synchronizer's two stages kept together
+set second_stages {}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[regexp {^(.*)\.stage2\$} [$inst getName] -> prefix]} {
+    dict set second_stages $prefix $inst
+  }
+  lappend flops $inst
+}
+set units {}
+foreach inst $flops {
+  set name [$inst getName]
+  if {[regexp {^(.*)\.stage2\$} $name -> prefix]} continue
+  set members [list $inst]
+  if {[regexp {^(.*)\.stage1\$} $name -> prefix] && [dict exists $second_stages $prefix]} {
+    lappend members [dict get $second_stages $prefix]
+  }
+  set clock [clock_root [$inst findITerm CLK]]
+  if {![dict exists $scan_chains $clock]} {
+    error "stitch: $name is clocked by '$clock', which has no scan chains"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend units $clock [list $x $y $members]
+}
+
+# chains by location: each clock's flops in vertical slices, up the west half and down the east half
+set stitched 0
+dict for {clock chains} $scan_chains {
+  set sorted [lsort -integer -index 0 [dict get $units $clock]]
+  set count [llength $chains]
+  set per_chain [expr {int(ceil([llength $sorted] / double($count)))}]
+  foreach chain $chains {
+    set slice [lrange $sorted 0 [expr {$per_chain - 1}]]
+    set sorted [lrange $sorted $per_chain end]
+    set half [expr {[llength $slice] / 2}]
+    set order [concat \
+      [lsort -integer -index 1 [lrange $slice 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 1 [lrange $slice $half end]]]
+
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $input connect $previous
+    }
+    set length 0
+    foreach unit $order {
+      foreach inst [lindex $unit 2] {
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst]
+        incr length
+      }
+    }
+
+    # the chain end replaces the tie that held the scan output low
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set old [$output getNet]
+    if {$old ne "NULL"} {
+      $output disconnect
+      if {[llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
+        foreach iterm [$old getITerms] {
+          if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+    $output connect $previous
+    puts "stitch: chain $chain on $clock holds $length flops"
+    incr stitched $length
+  }
+}
+puts "stitch: $stitched flops in [llength [concat {*}[dict values $scan_chains]]] chains"

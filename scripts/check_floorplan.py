@@ -1,0 +1,334 @@
+#!/usr/bin/env python3
+"""Hold the lane's placed design to its floorplan and scan targets."""
+import argparse
+import fnmatch
+import os
+import re
+import sys
+from collections import defaultdict
+
+LANE_TO_TOP_NORTH = ["cclk", "cclk_rst_n", "aln_*", "rate_gray*"]
+LANE_TO_TOP_SOUTH = ["csr_*", "evt_*"]
+PIN_PLAN = [
+    ("map_*", "N", "column"),
+    ("cclk", "N", "north_corner"),
+    ("cclk_rst_n", "N", "north_corner"),
+    ("aln_*", "N", "north_corner"),
+    ("rate_gray*", "N", "north_corner"),
+    ("rclk", "S", "column"),
+    ("rclk_rst_n", "S", "column"),
+    ("sd_*", "S", "column"),
+    ("scan_*", "S", "column"),
+    ("csr_*", "S", "south_corner"),
+    ("evt_*", "S", "south_corner"),
+]
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+def read_settings(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2).strip("{}")
+    return values
+
+
+def read_lef(paths):
+    cells = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                cells[name] = {"size": (0.0, 0.0), "pins": {}, "class": ""}
+            elif name and words[0] == "CLASS" and pin is None:
+                cells[name]["class"] = words[1]
+            elif name and words[0] == "SIZE":
+                cells[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                cells[name]["pins"][pin] = words[1]
+            elif name and pin and words[:2] == ["END", pin]:
+                pin = None
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return cells
+
+
+def statements(text, section):
+    body = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not body:
+        return []
+    return [part.strip() for part in body.group(1).split(";") if part.strip().startswith("-")]
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) (\S+) DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        site, x, y, orient, count, _, step, _ = match.groups()
+        rows.append((float(x) / units, float(y) / units, float(x) / units + int(count) * float(step) / units))
+    components = {}
+    for item in statements(text, "COMPONENTS"):
+        words = item.split()
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", item)
+        location = (float(place.group(1)) / units, float(place.group(2)) / units, place.group(3)) if place else None
+        components[words[1]] = {"master": words[2], "place": location}
+    pins = {}
+    for item in statements(text, "PINS"):
+        name = item.split()[1]
+        layer = re.search(r"\+ LAYER (\S+)", item)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", item)
+        use = re.search(r"\+ USE (\S+)", item)
+        pins[name] = {
+            "layer": layer.group(1) if layer else None,
+            "place": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+    nets = {}
+    for item in statements(text, "NETS"):
+        name = item.split()[1]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", item)
+    return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def check(design, cells, settings):
+    failures = []
+    notes = []
+    components = design["components"]
+    xs = [row[0] for row in design["rows"]] + [row[2] for row in design["rows"]]
+    ys = [row[1] for row in design["rows"]]
+    row_height = float(settings["row_height"])
+    core = (min(xs), min(ys), max(xs), max(ys) + row_height)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    # utilization: standard cells and macros over the core
+    cell_area = 0.0
+    macro_area = 0.0
+    macros = {}
+    for name, item in components.items():
+        cell = cells.get(item["master"])
+        if cell is None:
+            failures.append(f"no LEF view of {item['master']} ({name})")
+            continue
+        width, height = cell["size"]
+        if cell["class"] == "BLOCK":
+            macro_area += width * height
+            macros[name] = item
+        elif not re.match(r"sg13g2_(fill|decap)", item["master"]):
+            cell_area += width * height
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    target = 100.0 * float(settings["utilization"])
+    notes.append(f"utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
+    if abs(utilization - target) > 1.0:
+        failures.append(f"utilization {utilization:.2f}% is more than one point from {target:.0f}%")
+
+    # macros: the stack against the west edge, pin rows facing the channel
+    sram = settings["sram_master"]
+    halo = float(settings["macro_halo"])
+    channel = float(settings["pin_channel"])
+    lower = [name for name, item in macros.items() if item["master"] == sram and "u_low" in name]
+    upper = [name for name, item in macros.items() if item["master"] == sram and "u_high" in name]
+    boxes = {}
+    for name, item in macros.items():
+        width, height = cells[item["master"]]["size"]
+        if item["place"] is None:
+            failures.append(f"macro {name} is not placed")
+            continue
+        x, y, orient = item["place"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (x, y, x + width, y + height)
+    if len(lower) != 1 or len(upper) != 1:
+        failures.append(f"expected one lower and one upper {sram}, found {len(lower)} and {len(upper)}")
+    else:
+        low, high = boxes.get(lower[0]), boxes.get(upper[0])
+        if macros[lower[0]]["place"][2] != "FS":
+            failures.append(f"{lower[0]} is {macros[lower[0]]['place'][2]}, not MX (FS), so its pins do not face the channel")
+        if macros[upper[0]]["place"][2] != "N":
+            failures.append(f"{upper[0]} is {macros[upper[0]]['place'][2]}, not R0 (N), so its pins do not face the channel")
+        if low and high:
+            for name, box in ((lower[0], low), (upper[0], high)):
+                if abs(box[0] - core[0]) > 0.01:
+                    failures.append(f"{name} is not against the far (west) core edge")
+            gap = high[1] - low[3]
+            if abs(gap - channel) > row_height:
+                failures.append(f"pin channel is {gap:.2f} um, not {channel:.0f} um")
+
+    # keep-outs
+    intruders = defaultdict(int)
+    for name, item in components.items():
+        cell = cells.get(item["master"])
+        if cell is None or cell["class"] == "BLOCK" or item["place"] is None:
+            continue
+        x, y, _ = item["place"]
+        width, height = cell["size"]
+        for macro, box in boxes.items():
+            if x < box[2] + halo - 0.01 and x + width > box[0] - halo + 0.01 and y < box[3] + halo - 0.01 and y + height > box[1] - halo + 0.01:
+                intruders[macro] += 1
+    for macro, count in intruders.items():
+        failures.append(f"{count} cells inside the {halo:.0f} um keep-out of {macro}")
+
+    # pin sides by interface
+    die = design["die"]
+    column_left = max((box[2] for box in boxes.values()), default=core[0]) + halo
+    spans = {
+        "column": (column_left, die[2]),
+        "north_corner": (die[2] - float(settings["north_corner_span"]), die[2]),
+        "south_corner": (die[2] - float(settings["south_corner_span"]), die[2]),
+    }
+    misplaced = []
+    north_band = south_band = 0
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layer"] != settings["core_strap_layer"]:
+                failures.append(f"supply pin {name} is on {pin['layer']}, not {settings['core_strap_layer']}")
+            continue
+        base = name.split("[")[0]
+        plan = next(((edge, span) for pattern, edge, span in PIN_PLAN if fnmatch.fnmatchcase(base, pattern)), None)
+        if plan is None:
+            failures.append(f"port {name} has no side in the pin plan")
+            continue
+        if pin["place"] is None:
+            failures.append(f"port {name} is not placed")
+            continue
+        x, y = pin["place"]
+        edge = "N" if abs(y - die[3]) < 1.0 else "S" if abs(y - die[1]) < 1.0 else "E" if abs(x - die[2]) < 1.0 else "W"
+        low, high = spans[plan[1]]
+        if edge != plan[0] or not low <= x <= high:
+            misplaced.append(f"{name} at ({x:.1f}, {y:.1f}) on {edge}")
+        if LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index("Metal5"):
+            failures.append(f"port {name} is on {pin['layer']}, above the lane's routing layers")
+        if matches(base, LANE_TO_TOP_NORTH):
+            north_band += 1
+        elif matches(base, LANE_TO_TOP_SOUTH):
+            south_band += 1
+    if misplaced:
+        failures.append(f"{len(misplaced)} ports off their side: {', '.join(misplaced[:5])}")
+    notes.append(f"signals to the top: {north_band} through the north band, {south_band} through the south band")
+    if not 20 <= north_band <= 40 or south_band < north_band:
+        failures.append(f"band split {north_band} north, {south_band} south is not about 30 north and the rest south")
+
+    # routing layers of the flow
+    for key in ("signal_layers", "clock_layers"):
+        top = settings[key].split("-")[-1]
+        if LAYER_ORDER.index(top) > LAYER_ORDER.index("Metal5"):
+            failures.append(f"{key} reach {top}, above Metal5")
+
+    # scan chains
+    flops = {name for name, item in components.items() if re.match(r"sg13g2_s?dfrbp", item["master"])}
+    plain = sorted(name for name in flops if not components[name]["master"].startswith("sg13g2_sdf"))
+    if plain:
+        failures.append(f"{len(plain)} flops without scan, such as {plain[0]}")
+    scan_flops = flops - set(plain)
+    driver_of = {}
+    loads_of = defaultdict(list)
+    net_of = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                if design["pins"].get(pin, {}).get("use", "SIGNAL") == "SIGNAL" and not pin.startswith("scan_out"):
+                    driver_of[net] = ("PIN", pin)
+                loads_of[net].append(("PIN", pin))
+                continue
+            direction = cells.get(components.get(inst, {}).get("master"), {}).get("pins", {}).get(pin)
+            if direction == "OUTPUT":
+                driver_of[net] = (inst, pin)
+            else:
+                loads_of[net].append((inst, pin))
+    chained = set()
+    chain_count = 0
+    for name in sorted(design["pins"]):
+        match = re.fullmatch(r"scan_in\[(\d+)\]", name)
+        if not match:
+            continue
+        index = match.group(1)
+        net = net_of.get(("PIN", name))
+        chain = []
+        while net is not None:
+            following = [inst for inst, pin in loads_of[net] if pin == "SCD"]
+            if not following:
+                break
+            if len(following) > 1:
+                failures.append(f"chain {index} forks at net {net}")
+                break
+            inst = following[0]
+            if inst in chain:
+                failures.append(f"chain {index} loops at {inst}")
+                break
+            chain.append(inst)
+            net = net_of.get((inst, "Q"))
+        if not chain:
+            continue
+        chain_count += 1
+        chained.update(chain)
+        if ("PIN", f"scan_out[{index}]") not in loads_of.get(net, []):
+            failures.append(f"chain {index} does not end on scan_out[{index}]")
+        if re.search(r"\.stage1\$", chain[-1]):
+            failures.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
+        for position, inst in enumerate(chain[:-1]):
+            if re.search(r"\.stage1\$", inst) and not re.search(r"\.stage2\$", chain[position + 1]):
+                failures.append(f"chain {index} leaves the synchronizer stage {inst} for {chain[position + 1]}")
+        roots = {clock_root(inst, design, cells, net_of, driver_of) for inst in chain}
+        if len(roots) != 1:
+            failures.append(f"chain {index} mixes clocks {sorted(map(str, roots))}")
+        notes.append(f"chain {index}: {len(chain)} flops on {sorted(map(str, roots))}")
+    if chain_count:
+        missing = scan_flops - chained
+        if missing:
+            failures.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
+    else:
+        notes.append("scan chains not stitched yet")
+    return failures, notes
+
+
+def clock_root(inst, design, cells, net_of, driver_of):
+    seen = set()
+    pin = "CLK"
+    while inst not in seen:
+        seen.add(inst)
+        net = net_of.get((inst, pin))
+        driver = driver_of.get(net)
+        if driver is None:
+            return None
+        inst, out = driver
+        if inst == "PIN":
+            return out
+        master_pins = cells[design["components"][inst]["master"]]["pins"]
+        pin = "CLK" if "CLK" in master_pins else "A"
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="*", default=None)
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args()
+    lefs = args.lef or [os.environ["CELL_LEF"], *os.environ["MACRO_LEF"].split()]
+    failures, notes = check(read_def(args.def_file), read_lef(lefs), read_settings(args.settings))
+    if not args.quiet:
+        for note in notes:
+            print(f"check_floorplan: {note}")
+    for failure in failures:
+        print(f"check_floorplan: FAIL {failure}")
+    print(f"check_floorplan: {args.def_file}: {'FAIL' if failures else 'PASS'}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
