@@ -27,6 +27,6 @@ module cid_event_acc #(
   assign count = count_q;
 
   // the width is sized so that no event is ever dropped
-  a_no_wrap : assert property (@(posedge clk) !sum[WIDTH]);
+  a_no_wrap : assert property (@(posedge clk) disable iff (!rst_n) !sum[WIDTH]);
 
 endmodule

@@ -50,6 +50,6 @@ module cid_gray_sync #(
   // bit changes lie a source period apart.
   assign step = gray_value - value_q;
 
-  a_gray_step : assert property (@(posedge clk) !check || (step <= WIDTH'(MAX_STEP)));
+  a_gray_step : assert property (@(posedge clk) disable iff (!rst_n) !check || (step <= WIDTH'(MAX_STEP)));
 
 endmodule

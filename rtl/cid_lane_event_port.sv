@@ -118,7 +118,7 @@ module cid_lane_event_port import cid_pkg::*; (
     end
   end
 
-  a_local_taken : assert property (@(posedge clk) !(ev_discard | ev_underflow) || !local_valid_q || take_local);
+  a_local_taken : assert property (@(posedge clk) disable iff (!rst_n) !(ev_discard | ev_underflow) || !local_valid_q || take_local);
 
   assign xfer_ack = xfer_ack_q;
   assign evt_valid = valid_q;
