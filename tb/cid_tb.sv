@@ -1,0 +1,1199 @@
+`timescale 1ns/1ps
+
+module cid_tb;
+  import cid_pkg::*;
+  import cid_tb_pkg::*;
+
+  // ports of the design
+  logic        cclk;
+  logic        cclk_rst_n;
+  logic [3:0]  rclk_rst_n;
+  logic        rclk0;
+  logic        rclk1;
+  logic        rclk2;
+  logic        rclk3;
+  logic [31:0] sd0_data;
+  logic [31:0] sd1_data;
+  logic [31:0] sd2_data;
+  logic [31:0] sd3_data;
+  logic [1:0]  sd0_rate;
+  logic [1:0]  sd1_rate;
+  logic [1:0]  sd2_rate;
+  logic [1:0]  sd3_rate;
+  logic [31:0] map0_data;
+  logic [31:0] map1_data;
+  logic [31:0] map2_data;
+  logic [31:0] map3_data;
+  logic        map0_valid;
+  logic        map1_valid;
+  logic        map2_valid;
+  logic        map3_valid;
+  logic        map0_sof;
+  logic        map1_sof;
+  logic        map2_sof;
+  logic        map3_sof;
+  logic [1:0]  map0_type;
+  logic [1:0]  map1_type;
+  logic [1:0]  map2_type;
+  logic [1:0]  map3_type;
+  logic        map_fp;
+  logic [31:0] cfg_in_data;
+  logic        cfg_in_valid;
+  logic        cfg_in_ready;
+  logic [31:0] cfg_out_data;
+  logic        cfg_out_valid;
+  logic        cfg_out_ready;
+  logic [35:0] scan_out;
+
+  cid_top dut (
+    .rclk0(rclk0),
+    .rclk0_rst_n(rclk_rst_n[0]),
+    .sd0_data(sd0_data),
+    .sd0_rate(sd0_rate),
+    .rclk1(rclk1),
+    .rclk1_rst_n(rclk_rst_n[1]),
+    .sd1_data(sd1_data),
+    .sd1_rate(sd1_rate),
+    .rclk2(rclk2),
+    .rclk2_rst_n(rclk_rst_n[2]),
+    .sd2_data(sd2_data),
+    .sd2_rate(sd2_rate),
+    .rclk3(rclk3),
+    .rclk3_rst_n(rclk_rst_n[3]),
+    .sd3_data(sd3_data),
+    .sd3_rate(sd3_rate),
+    .cclk(cclk),
+    .cclk_rst_n(cclk_rst_n),
+    .map0_data(map0_data),
+    .map0_valid(map0_valid),
+    .map0_sof(map0_sof),
+    .map0_type(map0_type),
+    .map1_data(map1_data),
+    .map1_valid(map1_valid),
+    .map1_sof(map1_sof),
+    .map1_type(map1_type),
+    .map2_data(map2_data),
+    .map2_valid(map2_valid),
+    .map2_sof(map2_sof),
+    .map2_type(map2_type),
+    .map3_data(map3_data),
+    .map3_valid(map3_valid),
+    .map3_sof(map3_sof),
+    .map3_type(map3_type),
+    .map_fp(map_fp),
+    .cfg_in_data(cfg_in_data),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_ready(cfg_in_ready),
+    .cfg_out_data(cfg_out_data),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_ready(cfg_out_ready),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(36'd0),
+    .scan_out(scan_out)
+  );
+
+  // SerDes and client of each lane, with the mapper-side checks
+  cid_tb_client u_client0 (.cclk(cclk), .rclk(rclk0), .sd_data(sd0_data), .sd_rate(sd0_rate),
+                           .map_data(map0_data), .map_valid(map0_valid), .map_sof(map0_sof), .map_type(map0_type));
+  cid_tb_client u_client1 (.cclk(cclk), .rclk(rclk1), .sd_data(sd1_data), .sd_rate(sd1_rate),
+                           .map_data(map1_data), .map_valid(map1_valid), .map_sof(map1_sof), .map_type(map1_type));
+  cid_tb_client u_client2 (.cclk(cclk), .rclk(rclk2), .sd_data(sd2_data), .sd_rate(sd2_rate),
+                           .map_data(map2_data), .map_valid(map2_valid), .map_sof(map2_sof), .map_type(map2_type));
+  cid_tb_client u_client3 (.cclk(cclk), .rclk(rclk3), .sd_data(sd3_data), .sd_rate(sd3_rate),
+                           .map_data(map3_data), .map_valid(map3_valid), .map_sof(map3_sof), .map_type(map3_type));
+
+  cid_tb_host u_host (.cclk(cclk), .cclk_rst_n(cclk_rst_n), .cfg_in_data(cfg_in_data), .cfg_in_valid(cfg_in_valid),
+                      .cfg_in_ready(cfg_in_ready), .cfg_out_data(cfg_out_data), .cfg_out_valid(cfg_out_valid),
+                      .cfg_out_ready(cfg_out_ready));
+
+  string test_name;
+  real cclk_period;
+  longint cycle;
+  int clients[0:255];
+  logic [31:0] expect_rows[0:63];
+  logic [31:0] rate_rows[0:15];
+  logic [31:0] false_rows[0:3];
+  int lane_center[4];
+  int seed;
+
+  // aligned members, as the test expects them
+  logic [3:0] aligned_expect;
+  bit fp_check;
+  bit reset_check;
+
+  // core clock
+  initial begin
+    real half;
+    real next_edge;
+    cclk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", cclk_period)) cclk_period = 8.573;
+    core_period = cclk_period;
+    half = cclk_period / 2.0;
+    next_edge = 1.7;
+    forever begin
+      #(next_edge - $realtime);
+      cclk = ~cclk;
+      next_edge += half;
+    end
+  end
+
+  always @(posedge cclk) cycle <= cycle + 1;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s at %0t ns, core cycle %0d: %s", test_name, $time, cycle, message);
+    $finish;
+  endfunction
+
+  // watchdog
+  initial begin
+    #(8_000_000);
+    fail("watchdog: the run did not finish in 8 ms of simulated time");
+  end
+
+  // mapper valid and frame pulse stay low while the core domain is in reset
+  always @(negedge cclk) begin
+    if (reset_check && !cclk_rst_n) begin
+      if (map0_valid || map1_valid || map2_valid || map3_valid || map_fp)
+        fail("a mapper output is valid while cclk_rst_n is low");
+      if (cfg_in_ready || cfg_out_valid) fail("the configuration port is active while cclk_rst_n is low");
+    end
+  end
+
+  // group members present their frame starts in the map_fp cycle, in lock-step
+  always @(negedge cclk) begin
+    logic [3:0] valid;
+    logic [3:0] sof;
+    valid = {map3_valid, map2_valid, map1_valid, map0_valid};
+    sof = {map3_sof, map2_sof, map1_sof, map0_sof};
+    if (fp_check && aligned_expect != 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (aligned_expect[lane]) begin
+          if (map_fp && !(valid[lane] && sof[lane])) fail($sformatf("map_fp without a frame start on member lane %0d", lane));
+          if (valid[lane] && sof[lane] && !map_fp) fail($sformatf("member lane %0d delivers a frame start outside map_fp", lane));
+          if ((valid & aligned_expect) != 0 && (valid & aligned_expect) != aligned_expect)
+            fail($sformatf("members do not deliver in lock-step: valid %b, members %b", valid, aligned_expect));
+        end
+      end
+    end
+  end
+
+  function automatic line_client client_of(input int lane);
+    case (lane)
+      0: return u_client0.client;
+      1: return u_client1.client;
+      2: return u_client2.client;
+      default: return u_client3.client;
+    endcase
+  endfunction
+
+  function automatic longint delivered(input int lane);
+    case (lane)
+      0: return u_client0.delivered;
+      1: return u_client1.delivered;
+      2: return u_client2.delivered;
+      default: return u_client3.delivered;
+    endcase
+  endfunction
+
+  function automatic longint runs(input int lane);
+    case (lane)
+      0: return u_client0.runs;
+      1: return u_client1.runs;
+      2: return u_client2.runs;
+      default: return u_client3.runs;
+    endcase
+  endfunction
+
+  task automatic start_client(input int lane, input int number, input int offset, input int skew, input real ppm);
+    int row[8];
+    for (int index = 0; index < 8; index++) row[index] = clients[8 * number + index];
+    case (lane)
+      0: u_client0.start(lane, row, offset, skew, ppm);
+      1: u_client1.start(lane, row, offset, skew, ppm);
+      2: u_client2.start(lane, row, offset, skew, ppm);
+      default: u_client3.start(lane, row, offset, skew, ppm);
+    endcase
+  endtask
+
+  task automatic allow_restart(input int lane);
+    case (lane)
+      0: u_client0.allow_restart();
+      1: u_client1.allow_restart();
+      2: u_client2.allow_restart();
+      default: u_client3.allow_restart();
+    endcase
+  endtask
+
+  task automatic forbid_restart(input int lane);
+    case (lane)
+      0: u_client0.forbid_restart();
+      1: u_client1.forbid_restart();
+      2: u_client2.forbid_restart();
+      default: u_client3.forbid_restart();
+    endcase
+  endtask
+
+  task automatic lose_frame(input int lane, input int words);
+    case (lane)
+      0: u_client0.lose_frame(words);
+      1: u_client1.lose_frame(words);
+      2: u_client2.lose_frame(words);
+      default: u_client3.lose_frame(words);
+    endcase
+  endtask
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge cclk);
+  endtask
+
+  // register access through configuration packets
+  task automatic lane_write(input int lane, input logic [5:0] address, input logic [31:0] data);
+    u_host.write(lane, {2'b00, address}, data);
+  endtask
+
+  task automatic lane_read(input int lane, input logic [5:0] address, output logic [31:0] data);
+    u_host.read(lane, {2'b00, address}, data);
+  endtask
+
+  task automatic top_write(input logic [7:0] address, input logic [31:0] data);
+    u_host.write(4, address, data);
+  endtask
+
+  task automatic top_read(input logic [7:0] address, output logic [31:0] data);
+    u_host.read(4, address, data);
+  endtask
+
+  task automatic counter_read(input int lane, input logic [5:0] event_id, output logic [63:0] value);
+    u_host.counter(OP_COUNT_READ, {2'(lane), event_id}, 64'd0, value);
+  endtask
+
+  task automatic counter_clear(input int lane, input logic [5:0] event_id, output logic [63:0] value);
+    u_host.counter(OP_COUNT_CLEAR, {2'(lane), event_id}, 64'd0, value);
+  endtask
+
+  task automatic counter_write(input int lane, input logic [5:0] event_id, input logic [63:0] value);
+    logic [63:0] unused;
+    u_host.counter(OP_COUNT_WRITE, {2'(lane), event_id}, value, unused);
+  endtask
+
+  task automatic expect_counter(input int lane, input logic [5:0] event_id, input longint value);
+    logic [63:0] count;
+    counter_read(lane, event_id, count);
+    if (count != 64'(value)) fail($sformatf("lane %0d counter %0d is %0d, expected %0d", lane, event_id, count, value));
+  endtask
+
+  task automatic clear_counters(input int lane);
+    logic [63:0] unused;
+    for (int id = 0; id < 64; id++) counter_clear(lane, 6'(id), unused);
+  endtask
+
+  // fast hunt settings; dwell in rclk cycles of the rate being tried
+  task automatic program_lane(input int lane, input int rate, input int center, input int dwell, input bit auto_step);
+    lane_write(lane, LREG_CTRL, {28'd0, 2'(rate), auto_step, 1'b0});
+    lane_write(lane, LREG_HUNT, {24'd0, 4'd2, 4'd1});
+    lane_write(lane, LREG_DWELL, 32'(dwell));
+    lane_write(lane, LREG_CONFIRM, {8'd0, 8'd6, 8'd2, 8'd1});
+    lane_write(lane, LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'(center)});
+    lane_write(lane, LREG_CTRL, {27'd0, 1'b0, 2'(rate), auto_step, 1'b1});
+    lane_center[lane] = center;
+  endtask
+
+  task automatic lane_status(input int lane, output logic [31:0] status);
+    lane_read(lane, LREG_STATUS, status);
+  endtask
+
+  task automatic wait_service(input int lane, input int limit);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      lane_status(lane, status);
+      if (status[5] && status[4]) begin
+        $display("lane %0d in service at core cycle %0d", lane, cycle);
+        break;
+      end
+      if (u_host.verbose) begin
+        logic [31:0] control;
+        lane_read(lane, LREG_CTRL, control);
+        $display("lane %0d STATUS %08h CTRL %08h sd_rate %0d %0d %0d %0d", lane, status, control, sd0_rate, sd1_rate, sd2_rate, sd3_rate);
+      end
+      cycles(500);
+      waited += 500;
+      if (waited > limit) begin
+        logic [63:0] lof;
+        logic [63:0] reject;
+        logic [31:0] framer;
+        counter_read(lane, EVT_LOF, lof);
+        counter_read(lane, EVT_REJECT, reject);
+        lane_read(lane, LREG_FRAMER, framer);
+        fail($sformatf("lane %0d not in service after %0d core cycles, STATUS %08h, LOF %0d, REJECT %0d, offset %0d",
+                       lane, limit, status, lof, reject, framer[4:0]));
+      end
+    end
+  endtask
+
+  task automatic wait_aligned(input logic [3:0] members, input int limit);
+    logic [31:0] align;
+    int waited;
+    waited = 0;
+    forever begin
+      top_read(TREG_ALIGN, align);
+      if ((align[3:0] & members) == members) break;
+      cycles(250);
+      waited += 250;
+      if (waited > limit) begin
+        logic [31:0] alarm;
+        top_read(TREG_ALARM, alarm);
+        for (int lane = 0; lane < 4; lane++) begin
+          logic [31:0] status;
+          logic [31:0] fill;
+          lane_status(lane, status);
+          lane_read(lane, LREG_FILL, fill);
+          $display("lane %0d STATUS %08h FILL %0d", lane, status, fill);
+        end
+        fail($sformatf("lanes %b not aligned after %0d core cycles, ALIGN %08h ALARM %08h", members, limit, align, alarm));
+      end
+    end
+  endtask
+
+  task automatic wait_delivery(input int lane, input longint words, input int limit);
+    longint target;
+    int waited;
+    target = delivered(lane) + words;
+    waited = 0;
+    while (delivered(lane) < target) begin
+      cycles(100);
+      waited += 100;
+      if (waited > limit) fail($sformatf("lane %0d delivered %0d of %0d words in %0d core cycles", lane,
+                                         delivered(lane) - target + words, words, limit));
+    end
+  endtask
+
+  task automatic check_fill_center(input int lane);
+    logic [31:0] fill;
+    wait_delivery(lane, 1, 40000);
+    cycles(200);
+    lane_read(lane, LREG_FILL, fill);
+    if (int'(fill[10:0]) < lane_center[lane] - 8 || int'(fill[10:0]) > lane_center[lane] + 8)
+      fail($sformatf("free lane %0d holds %0d words, CENTER is %0d", lane, fill[10:0], lane_center[lane]));
+  endtask
+
+  task automatic check_expectations();
+    int lane;
+    int id;
+    int count;
+    for (int row = 0; row < 64; row++) begin
+      if (expect_rows[row] === 32'hFFFF_FFFF || $isunknown(expect_rows[row])) break;
+      lane = int'(expect_rows[row][31:28]);
+      id = int'(expect_rows[row][27:20]);
+      count = int'(expect_rows[row][19:0]);
+      expect_counter(lane, 6'(id), count);
+    end
+  endtask
+
+  task automatic load_expectations(input string name);
+    for (int row = 0; row < 64; row++) expect_rows[row] = 32'hFFFF_FFFF;
+    $readmemh({"tests/cases/expect_", name, ".hex"}, expect_rows);
+  endtask
+
+  // resets start high so that their falling edge reaches the flops behind clock gates
+  task automatic power_on();
+    #(30);
+    cclk_rst_n = 1'b0;
+    rclk_rst_n = 4'b0000;
+    #(2000);
+    rclk_rst_n = 4'b1111;
+    #(3.1);
+    cclk_rst_n = 1'b1;
+    cycles(3);
+  endtask
+
+  // the bank's first copy after power-on is complete on every lane
+  task automatic wait_copy(input logic [3:0] lanes);
+    logic [31:0] status;
+    int waited;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane]) continue;
+      waited = 0;
+      forever begin
+        lane_status(lane, status);
+        if (status[6]) break;
+        cycles(50);
+        waited += 50;
+        if (waited > 5000) fail($sformatf("lane %0d STATUS.copy_done not set after power-on", lane));
+      end
+    end
+  endtask
+
+  // a point inside the core clock cycle, as a fraction of it
+  task automatic at_phase(input real fraction);
+    @(posedge cclk);
+    #(fraction * cclk_period);
+  endtask
+
+  // frames of a client type in core cycles
+  function automatic int frame_cycles(input int rate);
+    case (rate)
+      STM1: return 29160;
+      STM4: return 14580;
+      STM16: return 14580;
+      default: return 5712;
+    endcase
+  endfunction
+
+  task automatic frames(input int rate, input int count);
+    cycles(count * frame_cycles(rate));
+  endtask
+
+  // the generator builds a frame ahead of the line, so an injection shows a frame or two later
+  task automatic frames_out(input int lane, input int count);
+    line_client client;
+    int target;
+    client = client_of(lane);
+    target = client.frame_count + count;
+    while (client.frame_count < target) cycles(200);
+  endtask
+
+  task automatic start_all(input int c0, input int c1, input int c2, input int c3, input int skew[4]);
+    int numbers[4];
+    numbers = '{c0, c1, c2, c3};
+    for (int lane = 0; lane < 4; lane++) start_client(lane, numbers[lane], int'($urandom_range(0, 31)), skew[lane], 0.0);
+  endtask
+
+  task automatic expect_status(input int lane, input int rate);
+    logic [31:0] status;
+    lane_status(lane, status);
+    if (status[3:2] != 2'(rate) || !status[4] || !status[5] || !status[6])
+      fail($sformatf("lane %0d STATUS %08h, expected rate %0d, confirmed, in service and copy done", lane, status, rate));
+  endtask
+
+  task automatic expect_alarm_clear(input logic [15:0] mask);
+    logic [31:0] alarm;
+    top_read(TREG_ALARM, alarm);
+    if ((alarm[15:0] & mask) != 0) fail($sformatf("ALARM %04h", alarm[15:0]));
+  endtask
+
+  task automatic expect_no_path_alarm(input int lane);
+    for (int k = 0; k < PI_COUNT; k++) expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_ALARM), 0);
+  endtask
+
+  function automatic logic [2:0] pi_state_of(input logic [31:0] states, input int k);
+    return states[3 * k +: 3];
+  endfunction
+
+  task automatic check_progress(input logic [3:0] lanes, input int window);
+    longint start_count[4];
+    for (int lane = 0; lane < 4; lane++) start_count[lane] = delivered(lane);
+    cycles(window);
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane] && delivered(lane) - start_count[lane] < longint'(window) / 2)
+        fail($sformatf("lane %0d delivered %0d words in %0d core cycles", lane, delivered(lane) - start_count[lane], window));
+  endtask
+
+  task automatic wait_rerun(input int lane, input longint old_runs, input int limit);
+    int waited;
+    waited = 0;
+    while (runs(lane) == old_runs) begin
+      cycles(200);
+      waited += 200;
+      if (waited > limit) fail($sformatf("lane %0d did not re-enter service within %0d core cycles", lane, limit));
+    end
+  endtask
+
+  // four OTU1 lanes in one group, measured between frame pulses
+  task automatic test_workload();
+    int skew[4];
+    longint words;
+    longint start_words;
+    longint start_cycle;
+    real gbps;
+    skew = '{0, 37, 150, 611};
+    start_all(0, 1, 2, 3, skew);
+    power_on();
+    wait_copy(4'hF);
+    top_write(TREG_GROUP, 32'hF);
+    for (int lane = 0; lane < 4; lane++) program_lane(lane, OTU1, 128, 1000000, 0);
+    for (int lane = 0; lane < 4; lane++) wait_service(lane, 150000);
+    wait_aligned(4'hF, 60000);
+    aligned_expect = 4'hF;
+    fp_check = 1;
+
+    // steady window of whole frames
+    @(negedge cclk iff map_fp);
+    start_cycle = cycle;
+    start_words = 0;
+    for (int lane = 0; lane < 4; lane++) start_words += delivered(lane);
+    repeat (4) begin
+      @(negedge cclk);
+      @(negedge cclk iff map_fp);
+    end
+    words = -start_words;
+    for (int lane = 0; lane < 4; lane++) words += delivered(lane);
+    gbps = real'(words) * 32.0 / (real'(cycle - start_cycle) * cclk_period);
+    $display("FIGURE throughput_gbps %.3f", gbps);
+    $display("window of %0d core cycles, %0d words", cycle - start_cycle, words);
+    if (cycle - start_cycle < 10000) fail("throughput window shorter than 10,000 core cycles");
+    if (gbps < 10.66) fail($sformatf("throughput %.3f Gb/s is below 10.66", gbps));
+
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_counter(lane, EVT_LOF, 0);
+      expect_counter(lane, EVT_SM_BIP, 0);
+      expect_status(lane, OTU1);
+    end
+    expect_alarm_clear(16'hFFFF);
+  endtask
+
+  // every type from a random bit offset, one from a wrong rate, BIP errors counted once
+  task automatic test_types();
+    int skew[4];
+    logic [31:0] value;
+    logic [63:0] unused;
+    skew = '{0, 0, 0, 0};
+    start_all(17, 9, 2, 15, skew);
+    power_on();
+    wait_copy(4'hF);
+    program_lane(0, STM16, 128, 1000000, 0);
+    program_lane(1, STM4, 128, 1000000, 0);
+    program_lane(2, STM16, 128, 30000, 1);
+    program_lane(3, STM4, 128, 1000000, 0);
+    cycles(300);
+    counter_clear(2, EVT_RATE_STEP, unused);
+    for (int lane = 0; lane < 4; lane++) wait_service(lane, 250000);
+    expect_status(0, STM16);
+    expect_status(1, STM4);
+    expect_status(2, OTU1);
+    expect_status(3, STM4);
+    expect_counter(2, EVT_RATE_STEP, 1);
+    for (int lane = 0; lane < 4; lane++) check_fill_center(lane);
+
+    // four VC-4-4c show four heads in NORM, STM-4c one head and three in CONC
+    lane_status(0, value);
+    if (value[9:8] != 2'd1) fail($sformatf("STM-16 with four VC-4-4c: STATUS.concat %0d", value[9:8]));
+    lane_status(3, value);
+    if (value[9:8] != 2'd1) fail($sformatf("STM-4c: STATUS.concat %0d", value[9:8]));
+    lane_read(0, LREG_PI_STATE, value);
+    for (int k = 0; k < 4; k++)
+      if (pi_state_of(value, k) != PI_NORM) fail($sformatf("four VC-4-4c: interpreter %0d in state %0d", k, pi_state_of(value, k)));
+    lane_read(3, LREG_PI_STATE, value);
+    if (pi_state_of(value, 0) != PI_NORM) fail($sformatf("STM-4c interpreter 0 in state %0d", pi_state_of(value, 0)));
+    for (int k = 1; k < 4; k++)
+      if (pi_state_of(value, k) != PI_CONC) fail($sformatf("STM-4c interpreter %0d in state %0d", k, pi_state_of(value, k)));
+
+    // clean frames
+    for (int lane = 0; lane < 4; lane++) clear_counters(lane);
+    frames(STM16, 1);
+    expect_counter(0, EVT_B1, 0);
+    expect_counter(1, EVT_B1, 0);
+    expect_counter(3, EVT_B1, 0);
+    expect_counter(2, EVT_SM_BIP, 0);
+    expect_counter(2, EVT_PM_BIP, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != 2) expect_counter(lane, EVT_PI_BASE, 0);
+      expect_no_path_alarm(lane);
+    end
+
+    // one error of each kind
+    load_expectations("types");
+    client_of(0).b1_flip = 8'h01;
+    client_of(0).streams[0].b3_flip = 8'h08;
+    client_of(1).b1_flip = 8'h10;
+    client_of(2).sm_flip = 8'h01;
+    client_of(2).pm_flip = 8'h80;
+    client_of(3).streams[0].b3_flip = 8'h04;
+    fork
+      frames_out(0, 3);
+      frames_out(1, 3);
+      frames_out(2, 4);
+      frames_out(3, 3);
+    join
+    check_expectations();
+    expect_counter(1, EVT_PI_BASE, 0);
+    expect_counter(3, EVT_B1, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_counter(lane, EVT_LOF, 0);
+      expect_counter(lane, EVT_REJECT, 0);
+      expect_no_path_alarm(lane);
+    end
+  endtask
+
+  // STM-1 at bit offsets 0, 5 and 16 and the rate meter over a gate that wraps the 16-bit count
+  task automatic test_stm1_rate();
+    logic [31:0] value;
+    logic [63:0] unused;
+    int expected;
+    start_client(0, 12, 0, 0, 0.0);
+    start_client(1, 13, 5, 0, 0.0);
+    start_client(2, 14, 16, 0, 0.0);
+    start_client(3, 3, int'($urandom_range(0, 31)), 0, 0.0);
+    power_on();
+    wait_copy(4'hF);
+    for (int lane = 0; lane < 3; lane++) program_lane(lane, STM1, 128, 1000000, 0);
+    program_lane(3, OTU1, 128, 1000000, 0);
+    for (int lane = 0; lane < 4; lane++) wait_service(lane, 400000);
+    for (int lane = 0; lane < 3; lane++) expect_status(lane, STM1);
+    expect_status(3, OTU1);
+    for (int lane = 0; lane < 4; lane++) counter_clear(lane, EVT_B1, unused);
+
+    // one whole gate from now; B1 stays clean over both frame phases meanwhile
+    top_write(TREG_RATE_GATE, rate_rows[0]);
+    load_expectations("stm1");
+    client_of(3).sm_flip = 8'h02;
+    cycles(168 * int'(rate_rows[0]) + 3000);
+    for (int lane = 0; lane < 3; lane++) begin
+      expect_counter(lane, EVT_B1, 0);
+      expect_counter(lane, EVT_LOF, 0);
+    end
+    check_expectations();
+    if (u_client0.sof_seen < u_client0.delivered / 1215 - 1 || u_client0.sof_seen > u_client0.delivered / 1215 + 1)
+      fail($sformatf("lane 0 gave %0d frame starts in %0d words", u_client0.sof_seen, u_client0.delivered));
+
+    // rate counts against the client rates, no false flag
+    for (int lane = 0; lane < 4; lane++) begin
+      top_read(8'(TREG_RATE_COUNT0 + lane), value);
+      expected = int'(rate_rows[2 + ((lane == 3) ? OTU1 : STM1)]);
+      if (int'(value) < expected - 2 || int'(value) > expected + 2)
+        fail($sformatf("RATE_COUNT%0d is %0d, expected %0d", lane, value, expected));
+      expect_counter(lane, EVT_RATE_MISMATCH, 0);
+    end
+    expect_alarm_clear(16'h0F00);
+  endtask
+
+  // each rclk reset alone, at several phases, with an access right after it ends
+  task automatic test_resets_rclk();
+    int skew[4];
+    real phases[5];
+    logic [31:0] value;
+    longint old_runs[4];
+    logic [3:0] untouched;
+    int lane;
+    skew = '{0, 50, 100, 150};
+    phases = '{0.13, 0.38, 0.62, 0.87, 0.5};
+    // lanes 1 to 3 are held in reset with accesses meanwhile, lane 0 gets a 2 ns pulse
+    start_all(0, 1, 2, 3, skew);
+    power_on();
+
+    // lane 3 is programmed in the first cycles after the reset, the others once their copy is done
+    program_lane(3, OTU1, 128, 1000000, 0);
+    wait_copy(4'h7);
+    top_write(TREG_GROUP, 32'h7);
+    for (int index = 0; index < 3; index++) program_lane(index, OTU1, 128, 1000000, 0);
+    for (int index = 0; index < 4; index++) wait_service(index, 150000);
+    wait_aligned(4'h7, 60000);
+    aligned_expect = 4'h7;
+    fp_check = 1;
+
+    // one reset at a time; a lane re-locks while the next one is reset, the untouched lanes run on
+    untouched = 4'hF;
+    for (int round = 0; round < 4; round++) begin
+      lane = (round + 1) % 4;
+      old_runs[lane] = runs(lane);
+      allow_restart(lane);
+      aligned_expect[lane] = 1'b0;
+      untouched[lane] = 1'b0;
+      at_phase(phases[round]);
+      rclk_rst_n[lane] = 1'b0;
+
+      // the bank stays writable while the write side is held, and so do the other lanes
+      if (round < 3) begin
+        cycles(3);
+        lane_write(lane, LREG_HUNT, {24'd0, 4'd2, 4'd1});
+        lane_read(lane, LREG_HUNT, value);
+        if (value[7:0] != 8'h21) fail($sformatf("lane %0d HUNT reads %08h while in rclk reset", lane, value));
+        lane_read((lane + 1) % 4, LREG_HUNT, value);
+        if (value[7:0] != 8'h21) fail($sformatf("lane %0d HUNT reads %08h", (lane + 1) % 4, value));
+        lane_write((lane + 1) % 4, LREG_PATH, 32'h02);
+        if (lane == 3) begin
+          lane_write(3, LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'd96});
+          lane_center[3] = 96;
+        end
+        check_progress(untouched, 300);
+        at_phase(phases[(round + 1) % 5]);
+      end else begin
+        #(2.0);
+      end
+      rclk_rst_n[lane] = 1'b1;
+
+      // first cycle after the release
+      @(posedge cclk);
+      lane_read(lane, LREG_STATUS, value);
+      if (value[5]) fail($sformatf("lane %0d in service right after its rclk reset, STATUS %08h", lane, value));
+      check_progress(untouched, 3000);
+    end
+
+    // every lane re-enters service with its own settings, and the members align again
+    for (int index = 0; index < 4; index++) begin
+      wait_rerun(index, old_runs[index], 80000);
+      wait_service(index, 10000);
+      expect_status(index, OTU1);
+      lane_read(index, LREG_HUNT, value);
+      if (value[7:0] != 8'h21) fail($sformatf("lane %0d HUNT reads %08h after its reset", index, value));
+    end
+    wait_aligned(4'h7, 60000);
+    aligned_expect = 4'h7;
+    check_fill_center(3);
+    for (int index = 0; index < 4; index++) expect_counter(index, EVT_LOF, 0);
+    check_progress(4'hF, 2000);
+  endtask
+
+  // cclk reset alone, twice, with a request waiting from the first cycle after it
+  task automatic test_reset_cclk();
+    int skew[4];
+    logic [31:0] value;
+    logic [63:0] count;
+    longint old_runs[4];
+    int reprovisioned;
+    real fractions[2];
+    fractions = '{0.21, 0.74};
+    skew = '{0, 300, 0, 900};
+    start_all(0, 1, 19, 3, skew);
+    power_on();
+    wait_copy(4'hF);
+    top_write(TREG_GROUP, 32'h3);
+    program_lane(0, OTU1, 128, 1000000, 0);
+    program_lane(1, OTU1, 128, 1000000, 0);
+    program_lane(2, STM4, 128, 1000000, 0);
+    program_lane(3, OTU1, 128, 1000000, 0);
+    for (int lane = 0; lane < 4; lane++) wait_service(lane, 160000);
+    wait_aligned(4'h3, 60000);
+    aligned_expect = 4'h3;
+    fp_check = 1;
+
+    // the STM-4c client becomes four VC-4s without loss of frame
+    lane_read(2, LREG_PI_STATE, value);
+    for (int k = 1; k < 4; k++)
+      if (pi_state_of(value, k) != PI_CONC) fail($sformatf("STM-4c interpreter %0d in state %0d", k, pi_state_of(value, k)));
+    client_of(2).reprovision_plain();
+    reprovisioned = client_of(2).frame_count;
+
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        old_runs[lane] = runs(lane);
+        allow_restart(lane);
+      end
+      aligned_expect = 4'h0;
+      fp_check = 0;
+
+      // reset at a point of a recovered clock's cycle
+      @(posedge rclk0);
+      #(fractions[round] * word_period(OTU1));
+      cclk_rst_n = 1'b0;
+      cycles(40);
+      #(fractions[1 - round] * cclk_period);
+      cclk_rst_n = 1'b1;
+
+      // a request waits from the first cycle; registers and counters are back at reset values
+      u_host.read_at_once(4, TREG_ID, value);
+      if (value != CID_ID) fail($sformatf("ID reads %08h after cclk reset", value));
+      top_read(TREG_GROUP, value);
+      if (value[3:0] != 4'h0) fail($sformatf("GROUP reads %08h after cclk reset", value));
+      lane_read(1, LREG_BUFFER, value);
+      if (value[9:0] != 10'd512) fail($sformatf("lane 1 BUFFER reads %08h after cclk reset", value));
+      lane_read(1, LREG_HUNT, value);
+      if (value[7:0] != 8'h42) fail($sformatf("lane 1 HUNT reads %08h after cclk reset", value));
+      counter_read(0, EVT_LOF, count);
+      if (count != 0) fail($sformatf("lane 0 LOF counter %0d after cclk reset", count));
+      begin
+        int waited;
+        waited = 0;
+        do begin
+          lane_status(3, value);
+          cycles(100);
+          waited += 100;
+          if (waited > 20000) fail($sformatf("lane 3 copy not done after cclk reset, STATUS %08h", value));
+        end while (!value[6]);
+      end
+
+      // framers stay locked, so every lane is back after its restart; then the settings again
+      for (int lane = 0; lane < 4; lane++) wait_rerun(lane, old_runs[lane], 40000);
+      for (int lane = 0; lane < 4; lane++) begin
+        expect_status(lane, (lane == 2) ? STM4 : OTU1);
+        lane_write(lane, LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'(lane_center[lane])});
+      end
+      top_write(TREG_GROUP, 32'h3);
+      wait_aligned(4'h3, 60000);
+      aligned_expect = 4'h3;
+      fp_check = 1;
+      frames(OTU1, 1);
+    end
+
+    // interpreters 1 to 3 left CONC, and B3 shows no errors once they settled
+    while (client_of(2).frame_count < reprovisioned + 6) cycles(1000);
+    lane_read(2, LREG_PI_STATE, value);
+    for (int k = 0; k < 4; k++)
+      if (pi_state_of(value, k) != PI_NORM) fail($sformatf("reprovisioned interpreter %0d in state %0d", k, pi_state_of(value, k)));
+    lane_status(2, value);
+    if (value[9:8] != 2'd0) fail($sformatf("reprovisioned lane STATUS.concat %0d", value[9:8]));
+    for (int k = 0; k < PI_COUNT; k++) begin
+      logic [63:0] unused;
+      counter_clear(2, 6'(EVT_PI_BASE + EVT_PER_PI * k), unused);
+    end
+    frames(STM4, 2);
+    for (int k = 0; k < PI_COUNT; k++) expect_counter(2, 6'(EVT_PI_BASE + EVT_PER_PI * k), 0);
+    for (int lane = 0; lane < 4; lane++) expect_counter(lane, EVT_LOF, 0);
+  endtask
+
+  // counter preset near 2^32 and read while events arrive
+  task automatic counter_while_events(input int lane);
+    logic [63:0] value;
+    logic [63:0] last;
+    logic [63:0] total;
+    logic [63:0] preset;
+    int injected;
+    bit done;
+    preset = 64'h0000_0000_FFFF_FFF0;
+    counter_write(lane, EVT_SM_BIP, preset);
+    last = preset;
+    injected = 0;
+    done = 0;
+    fork
+      begin
+        for (int frame = 0; frame < 3; frame++) begin
+          client_of(lane).sm_flip = 8'hFF;
+          injected += 8;
+          frames_out(lane, 1);
+        end
+        frames_out(lane, 3);
+        done = 1;
+      end
+      begin
+        while (!done) begin
+          counter_read(lane, EVT_SM_BIP, value);
+          if (value < last || value > preset + 64'(injected))
+            fail($sformatf("counter read %016h after %016h with %0d events injected", value, last, injected));
+          last = value;
+        end
+      end
+    join
+    counter_read(lane, EVT_SM_BIP, value);
+    if (value != preset + 24) fail($sformatf("counter ends at %016h, expected %016h", value, preset + 24));
+
+    // read and clear while events arrive: none lost or counted twice
+    total = 0;
+    done = 0;
+    fork
+      begin
+        for (int frame = 0; frame < 2; frame++) begin
+          client_of(lane).sm_flip = 8'h0F;
+          frames_out(lane, 1);
+        end
+        frames_out(lane, 3);
+        done = 1;
+      end
+      begin
+        while (!done) begin
+          counter_clear(lane, EVT_SM_BIP, value);
+          total += value;
+          cycles(50);
+        end
+      end
+    join
+    counter_clear(lane, EVT_SM_BIP, value);
+    total += value;
+    if (total != preset + 24 + 8) fail($sformatf("read-and-clear sum %016h, expected %016h", total, preset + 32));
+  endtask
+
+  // OTU1 group at skews 0, 100, 400 and 800 words, a member out of frame, and lane 3 of {0, 1, 3}
+  task automatic test_group_otu();
+    int skew[4];
+    longint old_runs;
+    skew = '{0, 100, 400, 800};
+    u_host.stall = 1;
+    start_all(0, 1, 2, 3, skew);
+    power_on();
+    wait_copy(4'hF);
+    top_write(TREG_GROUP, 32'h3);
+    for (int lane = 0; lane < 4; lane++) program_lane(lane, OTU1, 128, 1000000, 0);
+    for (int lane = 0; lane < 4; lane++) wait_service(lane, 150000);
+    wait_aligned(4'h3, 60000);
+    aligned_expect = 4'h3;
+    fp_check = 1;
+    cycles(2000);
+    check_fill_center(2);
+    check_fill_center(3);
+
+    // late joiners
+    top_write(TREG_GROUP, 32'hF);
+    wait_aligned(4'hF, 60000);
+    aligned_expect = 4'hF;
+    frames(OTU1, 2);
+    expect_alarm_clear(16'hF0FF);
+
+    // a member out of frame and back
+    old_runs = runs(1);
+    allow_restart(1);
+    aligned_expect = 4'hD;
+    lose_frame(1, 3 * 4080);
+    check_progress(4'hD, 3000);
+    wait_rerun(1, old_runs, 100000);
+    wait_aligned(4'hF, 60000);
+    aligned_expect = 4'hF;
+    expect_counter(1, EVT_LOF, 1);
+    expect_counter(0, EVT_LOF, 0);
+
+    counter_while_events(2);
+
+    // lane 3 of {0, 1, 3} gets its rclk reset at a random point of the core cycle
+    top_write(TREG_GROUP, 32'hB);
+    aligned_expect = 4'hB;
+    wait_aligned(4'hB, 60000);
+    cycles(3000);
+    check_fill_center(2);
+    old_runs = runs(3);
+    allow_restart(3);
+    aligned_expect = 4'h3;
+    at_phase($urandom_range(0, 99) / 100.0);
+    rclk_rst_n[3] = 1'b0;
+    check_progress(4'h3, 300);
+    at_phase($urandom_range(0, 99) / 100.0);
+    rclk_rst_n[3] = 1'b1;
+    check_progress(4'h3, 3000);
+    wait_rerun(3, old_runs, 100000);
+    wait_aligned(4'hB, 60000);
+    aligned_expect = 4'hB;
+    frames(OTU1, 1);
+    for (int lane = 0; lane < 4; lane++) expect_counter(lane, EVT_LOF, (lane == 1) ? 1 : 0);
+  endtask
+
+  // STM-16 group: a late joiner 600 words behind a group drained to its low mark, then four lanes
+  task automatic test_group_stm16();
+    int skew[4];
+    logic [31:0] value;
+    logic [31:0] align;
+    logic [31:0] alarm;
+    logic [31:0] fill;
+    logic [3:0] members;
+    bit joined;
+    bit refused;
+    int waited;
+    skew = '{0, 9720 - 600, 9720 - 200, 9720 - 450};
+    start_all(4, 5, 6, 16, skew);
+    power_on();
+    wait_copy(4'hF);
+    top_write(TREG_GROUP, 32'h1);
+    program_lane(0, STM16, 512, 1000000, 0);
+    program_lane(1, STM16, 512, 1000000, 0);
+    lane_write(0, LREG_BUFFER, {2'd0, 10'd8, 10'd16, 10'd512});
+    lane_write(1, LREG_BUFFER, {2'd0, 10'd8, 10'd16, 10'd512});
+    program_lane(2, STM16, 128, 1000000, 0);
+    program_lane(3, STM16, 128, 1000000, 0);
+    for (int lane = 0; lane < 4; lane++) wait_service(lane, 250000);
+    wait_aligned(4'h1, 60000);
+    aligned_expect = 4'h1;
+    fp_check = 1;
+    cycles(3000);
+    lane_read(0, LREG_FILL, fill);
+    if (fill[10:0] > 24) fail($sformatf("the one-lane group holds %0d words, above its low mark", fill[10:0]));
+    for (int lane = 1; lane < 4; lane++) check_fill_center(lane);
+
+    // join: success, or refusal before any hold; the group stays
+    top_write(TREG_GROUP, 32'h3);
+    joined = 0;
+    refused = 0;
+    waited = 0;
+    while (!joined && !refused) begin
+      top_read(TREG_ALIGN, align);
+      top_read(TREG_ALARM, alarm);
+      if (!align[0]) fail($sformatf("the group lost lane 0 during a join, ALIGN %08h", align));
+      if (alarm[0]) fail("lane 0 left the group during a join");
+      joined = align[1];
+      refused = alarm[5];
+      if (refused) begin
+        lane_read(0, LREG_FILL, fill);
+        if (fill[10:0] > 24) fail($sformatf("join refused after lane 0 held, fill %0d", fill[10:0]));
+      end
+      cycles(100);
+      waited += 100;
+      if (waited > 60000) fail("join of lane 1 neither done nor refused");
+    end
+    $display("lane 1 join %s", joined ? "done" : "refused");
+    aligned_expect = joined ? 4'h3 : 4'h1;
+    frames(STM16, 1);
+
+    // all lanes in steady traffic for several frames
+    members = joined ? 4'hF : 4'hD;
+    top_write(TREG_GROUP, 32'(members));
+    wait_aligned(members, 60000);
+    aligned_expect = members;
+    for (int lane = 0; lane < 4; lane++) clear_counters(lane);
+    lane_status(3, value);
+    if (value[9:8] != 2'd2) fail($sformatf("VC-4-16c: STATUS.concat %0d", value[9:8]));
+    lane_read(3, LREG_PI_STATE, value);
+    for (int k = 1; k < 4; k++)
+      if (pi_state_of(value, k) != PI_CONC) fail($sformatf("VC-4-16c interpreter %0d in state %0d", k, pi_state_of(value, k)));
+    frames(STM16, 1);
+    expect_counter(3, EVT_PI_BASE, 0);
+    load_expectations("stm16");
+    client_of(3).streams[0].b3_flip = 8'h20;
+    frames_out(3, 3);
+    check_expectations();
+    expect_alarm_clear(16'hF00F);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_counter(lane, EVT_LOF, 0);
+      expect_counter(lane, EVT_B1, 0);
+      expect_no_path_alarm(lane);
+    end
+  endtask
+
+  // false frame pattern in a repeating payload, and a slow member in a group of three
+  task automatic test_false_slow();
+    int skew[4];
+    logic [31:0] value;
+    int waited;
+    skew = '{0, 850, 400, 0};
+    start_client(0, 20, int'($urandom_range(0, 31)), 0, 0.0);
+    start_client(1, 5, int'($urandom_range(0, 31)), skew[1], 0.0);
+    start_client(2, 6, int'($urandom_range(0, 31)), skew[2], 0.0);
+    start_client(3, 7, int'($urandom_range(0, 31)), skew[3], 0.0);
+    power_on();
+    wait_copy(4'hF);
+    top_write(TREG_GROUP, 32'hE);
+    for (int lane = 1; lane < 4; lane++) program_lane(lane, STM16, 256, 1000000, 0);
+
+    // lane 0 starts its hunt just after a true frame start, so the false pattern comes first
+    lane_write(0, LREG_CTRL, {28'd0, 2'(STM16), 1'b0, 1'b0});
+    lane_write(0, LREG_HUNT, {24'd0, 4'd2, 4'd1});
+    lane_write(0, LREG_CONFIRM, {8'd0, 8'd3, 8'd2, 8'd1});
+    lane_write(0, LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'd128});
+    lane_center[0] = 128;
+    wait (u_client0.head_offset >= 200 && u_client0.head_offset < 400);
+    lane_write(0, LREG_CTRL, {28'd0, 2'(STM16), 1'b0, 1'b1});
+
+    // lane 3 runs 2,000 ppm slow once the group has formed; it is removed, the others stay aligned
+    for (int lane = 1; lane < 4; lane++) wait_service(lane, 250000);
+    wait_aligned(4'hE, 60000);
+    aligned_expect = 4'h6;
+    u_client3.set_ppm(2000.0);
+    waited = 0;
+    forever begin
+      top_read(TREG_ALARM, value);
+      if (value[15]) break;
+      if (value[1] || value[2] || value[13] || value[14]) fail($sformatf("ALARM %04h names a healthy member", value[15:0]));
+      cycles(1000);
+      waited += 1000;
+      if (waited > 300000) fail($sformatf("slow member not removed, ALARM %04h", value[15:0]));
+    end
+    top_read(TREG_ALIGN, value);
+    if (value[3:0] != 4'h6) fail($sformatf("ALIGN %08h after the slow member left", value));
+    expect_counter(3, EVT_RATE_REMOVED, 1);
+    fp_check = 1;
+    frames(STM16, 1);
+
+    // lane 0 rejects the false lock once, then confirms on the true frame
+    wait_service(0, 300000);
+    expect_counter(0, EVT_REJECT, int'(false_rows[1]));
+    expect_status(0, STM16);
+    frames(STM16, 1);
+    for (int lane = 0; lane < 3; lane++) expect_counter(lane, EVT_LOF, 0);
+  endtask
+
+  // pointer events on AU-4 #1, in and out of the group, then a loss of frame
+  task automatic apply_pointer(input int lane, input int kind, input int value);
+    line_client client;
+    client = client_of(lane);
+    client.command = kind;
+    client.command_value = value;
+    while (client.command != PTR_NONE) cycles(50);
+  endtask
+
+  task automatic lose_and_count(input int lane);
+    logic [63:0] discard;
+    longint old_runs;
+    old_runs = runs(lane);
+    allow_restart(lane);
+    lose_frame(lane, 3 * 2430);
+    frames_out(lane, 4);
+    expect_counter(lane, EVT_LOF, 1);
+    counter_read(lane, EVT_DISCARD, discard);
+    if (discard == 0 || discard > 1024) fail($sformatf("lane %0d DISCARD %0d after a loss of frame", lane, discard));
+  endtask
+
+  task automatic check_pointer_counts(input int lane, input int justified, input int alarms);
+    logic [31:0] states;
+    expect_counter(lane, 6'(EVT_PI_BASE + PI_EVT_INC), justified);
+    expect_counter(lane, 6'(EVT_PI_BASE + PI_EVT_DEC), justified);
+    expect_counter(lane, 6'(EVT_PI_BASE + PI_EVT_NDF), justified);
+    expect_counter(lane, 6'(EVT_PI_BASE + PI_EVT_ALARM), alarms);
+    expect_counter(lane, EVT_LOF, 0);
+    expect_counter(lane, EVT_DISCARD, 0);
+    lane_read(lane, LREG_PI_STATE, states);
+    if (pi_state_of(states, 0) != PI_NORM) fail($sformatf("lane %0d interpreter 0 in state %0d", lane, pi_state_of(states, 0)));
+  endtask
+
+  task automatic test_pointer();
+    int skew[4];
+    skew = '{0, 0, 700, 1500};
+    start_all(8, 9, 10, 11, skew);
+    power_on();
+    wait_copy(4'hF);
+    top_write(TREG_GROUP, 32'h3);
+    for (int lane = 0; lane < 4; lane++) program_lane(lane, STM4, 128, 1000000, 0);
+    for (int lane = 0; lane < 4; lane++) wait_service(lane, 250000);
+    wait_aligned(4'h3, 60000);
+    aligned_expect = 4'h3;
+    fp_check = 1;
+    for (int lane = 0; lane < 4; lane++) clear_counters(lane);
+    fork
+      begin
+        apply_pointer(0, PTR_LOP, 8);
+        frames_out(0, 7 + 3 + 2);
+        check_pointer_counts(0, 0, 1);
+      end
+      begin
+        apply_pointer(1, PTR_INC, 0);
+        apply_pointer(1, PTR_DEC, 0);
+        apply_pointer(1, PTR_NDF, 100);
+        apply_pointer(1, PTR_AIS, 3);
+        frames_out(1, 2 + 3 + 1);
+        check_pointer_counts(1, 1, 1);
+        aligned_expect = 4'h1;
+        lose_and_count(1);
+      end
+      begin
+        apply_pointer(2, PTR_INC, 0);
+        apply_pointer(2, PTR_DEC, 0);
+        apply_pointer(2, PTR_NDF, 600);
+        apply_pointer(2, PTR_AIS, 3);
+        frames_out(2, 2 + 3 + 1);
+        check_pointer_counts(2, 1, 1);
+        lose_and_count(2);
+      end
+      begin
+        apply_pointer(3, PTR_LOP, 8);
+        frames_out(3, 7 + 3 + 2);
+        check_pointer_counts(3, 0, 1);
+      end
+    join
+  endtask
+
+  initial begin
+    cycle = 0;
+    aligned_expect = 4'b0000;
+    fp_check = 0;
+    reset_check = 1;
+    cclk_rst_n = 1'b1;
+    rclk_rst_n = 4'b1111;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $readmemh("tests/cases/clients.hex", clients);
+    $readmemh("tests/cases/rate_meter.hex", rate_rows);
+    $readmemh("tests/cases/false_lock.hex", false_rows);
+    case (test_name)
+      "workload": test_workload();
+      "types": test_types();
+      "stm1_rate": test_stm1_rate();
+      "resets_rclk": test_resets_rclk();
+      "reset_cclk": test_reset_cclk();
+      "group_otu": test_group_otu();
+      "group_stm16": test_group_stm16();
+      "false_slow": test_false_slow();
+      "pointer": test_pointer();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

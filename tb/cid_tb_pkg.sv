@@ -1,0 +1,517 @@
+package cid_tb_pkg;
+
+  localparam int MAX_FRAME = 38880;
+  localparam int STM1 = 0;
+  localparam int STM4 = 1;
+  localparam int STM16 = 2;
+  localparam int OTU1 = 3;
+  localparam int PLAIN = 0;
+  localparam int CONCAT_4C = 1;
+  localparam int CONCAT_16C = 2;
+
+  localparam int PTR_NONE = 0;
+  localparam int PTR_INC = 1;
+  localparam int PTR_DEC = 2;
+  localparam int PTR_NDF = 3;
+  localparam int PTR_AIS = 4;
+  localparam int PTR_LOP = 5;
+
+  localparam int JUST_NONE = 0;
+  localparam int JUST_POS = 1;
+  localparam int JUST_NEG = 2;
+
+  localparam logic [31:0] FRAME_PATTERN = 32'hF6F62828;
+
+  // word periods are 24, 6, 3/2 and 7/5 core cycles, so that the rate meter counts exactly
+  real core_period = 8.573;
+
+  function automatic real word_period(int rate);
+    case (rate)
+      STM1: return core_period * 24.0;
+      STM4: return core_period * 6.0;
+      STM16: return core_period * 1.5;
+      default: return core_period * 1.4;
+    endcase
+  endfunction
+
+  function automatic int words_per_sof(int rate);
+    case (rate)
+      STM1: return 1215;
+      STM4: return 2430;
+      STM16: return 9720;
+      default: return 4080;
+    endcase
+  endfunction
+
+  function automatic int modulo(int value, int base);
+    int result;
+    result = value % base;
+    if (result < 0) result += base;
+    return result;
+  endfunction
+
+  function automatic int unsigned crc32_byte(int unsigned crc, byte unsigned value);
+    int unsigned result;
+    result = crc ^ 32'(value);
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (result[0]) result = (result >> 1) ^ 32'hEDB88320;
+      else result = result >> 1;
+    end
+    return result;
+  endfunction
+
+  function automatic byte unsigned bit_count(byte unsigned value);
+    byte unsigned total;
+    total = 0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) total += 8'(value[bit_index]);
+    return total;
+  endfunction
+
+  class vc_stream;
+    int width;
+    int size;
+    int pointer;
+    int unsigned payload_count;
+    int unsigned payload_start;
+    bit repeat_frames;
+    int position;
+    int frame;
+    byte unsigned bip_running;
+    byte unsigned bip_last;
+    byte unsigned b3_flip;
+    int unsigned payload_word;
+    int payload_index;
+
+    function new(int width_in, int pointer_in, int unsigned payload_in, bit repeat_in);
+      width = width_in;
+      size = 2349 * width_in;
+      pointer = pointer_in;
+      payload_count = payload_in;
+      payload_start = payload_in;
+      repeat_frames = repeat_in;
+      position = 0;
+      frame = 0;
+      bip_running = 0;
+      bip_last = 0;
+      b3_flip = 0;
+      payload_word = 0;
+      payload_index = 0;
+    endfunction
+
+    function void align(int period_position);
+      position = modulo(period_position - 3 * width * pointer, size);
+    endfunction
+
+    function byte unsigned next_byte();
+      byte unsigned value;
+      byte unsigned trace[16];
+      int columns;
+      int row;
+      int column;
+      int frame_number;
+      trace = '{8'h80, 8'h43, 8'h45, 8'h4C, 8'h4F, 8'h53, 8'h49, 8'h41,
+                8'h2D, 8'h43, 8'h49, 8'h44, 8'h20, 8'h20, 8'h20, 8'h20};
+      if (position == 0) begin
+        bip_last = bip_running;
+        bip_running = 0;
+        frame++;
+        if (repeat_frames) begin
+          payload_count = payload_start;
+          payload_index = 0;
+        end
+      end
+      columns = 261 * width;
+      row = position / columns;
+      column = position % columns;
+      frame_number = repeat_frames ? 0 : frame;
+      if (column == 0) begin
+        case (row)
+          0: value = trace[frame_number % 16];
+          1: value = bip_last ^ b3_flip;
+          2: value = 8'h02;
+          5: value = 8'(frame_number % 4);
+          default: value = 8'h00;
+        endcase
+        if (row == 1) b3_flip = 0;
+      end else if (column < width) begin
+        value = 8'h00;
+      end else begin
+        if (payload_index == 0) begin
+          payload_word = payload_count;
+          payload_count = payload_count + 1;
+        end
+        value = 8'(payload_word >> (24 - 8 * payload_index));
+        payload_index = (payload_index + 1) % 4;
+      end
+      position = (position + 1) % size;
+      return value;
+    endfunction
+
+    function void account(byte unsigned value);
+      bip_running ^= value;
+    endfunction
+  endclass
+
+  class line_client;
+    int rate;
+    int n;
+    int length;
+    int row_length;
+    int structure;
+    bit repeat_frames;
+    int false_at;
+    int false_start;
+    int false_check;
+    byte unsigned false_window_bip;
+    byte unsigned false_head;
+    byte unsigned false_tail_older;
+    byte unsigned false_tail_last;
+    byte unsigned scrambler[];
+    byte unsigned plain[];
+    byte unsigned line[];
+    int frame_count;
+
+    // STM-N state
+    byte unsigned b1_last;
+    byte unsigned b1_flip;
+    int command;
+    int command_value;
+    int ais_frames;
+    int lop_frames;
+    bit pending;
+    int pending_period;
+    int pending_slot;
+    vc_stream streams[16];
+    int stream_of_position[16];
+    int heads[16];
+    int rank[16];
+    int groups;
+    int seed_value;
+    logic [15:0] ndf_mask;
+
+    // OTU1 state
+    byte unsigned bip_older;
+    byte unsigned bip_newer;
+    byte unsigned sm_flip;
+    byte unsigned pm_flip;
+    int justification;
+    int unsigned payload_count;
+    int unsigned payload_word;
+    int payload_index;
+
+    function new(int rate_in, int structure_in, int pointer_in, int seed, bit repeat_in, int false_at_in);
+      int width;
+      int state;
+      int scrambled;
+      seed_value = seed;
+      ndf_mask = '0;
+      rate = rate_in;
+      structure = structure_in;
+      repeat_frames = repeat_in;
+      false_at = false_at_in;
+      frame_count = 0;
+      plain = new[MAX_FRAME];
+      line = new[MAX_FRAME];
+      if (rate == OTU1) begin
+        length = 16320;
+        row_length = 4080;
+        scrambled = length - 6;
+        scrambler = new[scrambled];
+        state = 16'hFFFF;
+        for (int index = 0; index < scrambled; index++) begin
+          byte unsigned value;
+          value = 0;
+          for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            value = {value[6:0], 1'(state >> 15)};
+            state = ((state << 1) | (((state >> 15) ^ (state >> 11) ^ (state >> 2) ^ state) & 1)) & 16'hFFFF;
+          end
+          scrambler[index] = value;
+        end
+        bip_older = 0;
+        bip_newer = 0;
+        sm_flip = 0;
+        pm_flip = 0;
+        justification = JUST_NONE;
+        payload_count = (seed << 28) | (1 << 27);
+        payload_word = 0;
+        payload_index = 0;
+      end else begin
+        n = (rate == STM1) ? 1 : (rate == STM4) ? 4 : 16;
+        length = 2430 * n;
+        row_length = 270 * n;
+        false_start = false_at - (3 * n - 2);
+        false_check = (false_at >= 0) ? false_start + 270 * n - length : -1;
+        false_window_bip = 0;
+        false_head = 0;
+        false_tail_older = 0;
+        false_tail_last = 0;
+        scrambled = length - 9 * n;
+        scrambler = new[scrambled];
+        state = 7'h7F;
+        for (int index = 0; index < scrambled; index++) begin
+          byte unsigned value;
+          value = 0;
+          for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            value = {value[6:0], 1'(state >> 6)};
+            state = ((state << 1) | (((state >> 6) ^ (state >> 5)) & 1)) & 7'h7F;
+          end
+          scrambler[index] = value;
+        end
+        b1_last = 0;
+        b1_flip = 0;
+        command = PTR_NONE;
+        command_value = 0;
+        ais_frames = 0;
+        lop_frames = 0;
+        pending = 0;
+        width = (structure == CONCAT_4C) ? 4 : (structure == CONCAT_16C) ? 16 : 1;
+        if (n == 1) width = 1;
+        groups = n / width;
+        for (int j = 0; j < n; j++) begin
+          if (width == 1) stream_of_position[j] = j;
+          else if (width == n) stream_of_position[j] = 0;
+          else stream_of_position[j] = j % groups;
+        end
+        for (int group = 0; group < groups; group++) begin
+          streams[group] = new(width, (pointer_in + 87 * group) % 783,
+                               (seed << 28) | (group << 22), repeat_in);
+          streams[group].align(6 * 261 * width);
+          heads[group] = -1;
+          for (int j = n - 1; j >= 0; j--) if (stream_of_position[j] == group) heads[group] = j;
+        end
+        for (int j = 0; j < n; j++) begin
+          rank[j] = 0;
+          for (int p = 0; p < j; p++) if (stream_of_position[p] == stream_of_position[j]) rank[j]++;
+        end
+      end
+    endfunction
+
+    function void pointer_bytes(int position, output byte unsigned h1, output byte unsigned h2);
+      int group;
+      int value;
+      int ndf;
+      group = stream_of_position[position];
+      if (group == 0 && ais_frames > 0) begin
+        h1 = 8'hFF;
+        h2 = 8'hFF;
+        return;
+      end
+      if (position != heads[group]) begin
+        h1 = 8'h9B;
+        h2 = 8'hFF;
+        return;
+      end
+      value = streams[group].pointer;
+      ndf = ndf_mask[position] ? 9 : 6;
+      if (group == 0) begin
+        if (lop_frames > 0) ndf = 0;
+        else if (command == PTR_INC) value ^= 10'h2AA;
+        else if (command == PTR_DEC) value ^= 10'h155;
+        else if (command == PTR_NDF) ndf = 9;
+      end
+      h1 = 8'((ndf << 4) | (2 << 2) | ((value >> 8) & 3));
+      h2 = 8'(value & 8'hFF);
+    endfunction
+
+    function void place(vc_stream stream, int address, int period, int slot);
+      byte unsigned value;
+      if (pending && stream == streams[0] && period == pending_period && slot == pending_slot) begin
+        stream.position = 0;
+        pending = 0;
+      end
+      value = stream.next_byte();
+      if (false_at >= 0 && address >= false_at && address < false_at + 4)
+        value = 8'(FRAME_PATTERN >> (24 - 8 * (address - false_at))) ^ scrambler[address - 9 * n];
+
+      // every bit of B1 is wrong for a lane that locks on the false frame start
+      if (address == false_check)
+        value = ~false_window_bip ^ scrambler[270 * n - 9 * n] ^ scrambler[address - 9 * n];
+      plain[address] = value;
+      stream.account(value);
+    endfunction
+
+    function void sdh_frame();
+      int base;
+      int period;
+      int row_offset;
+      int row_base;
+      int j;
+      int group;
+      int slot;
+      int address;
+      byte unsigned h1;
+      byte unsigned h2;
+      byte unsigned bip;
+      vc_stream head0;
+      head0 = streams[0];
+      false_window_bip = false_tail_older ^ false_head;
+
+      // commands taking effect in this frame
+      if (command == PTR_NDF) begin
+        head0.pointer = command_value;
+        pending = 1;
+        pending_period = frame_count;
+        pending_slot = 3 * head0.width * head0.pointer;
+      end else if (command == PTR_AIS) begin
+        ais_frames = command_value;
+      end else if (command == PTR_LOP) begin
+        lop_frames = command_value;
+      end
+
+      for (int index = 0; index < length; index++) plain[index] = 0;
+
+      // section overhead, row 1
+      for (int column = 0; column < 3 * n; column++) begin
+        plain[column] = 8'hF6;
+        plain[3 * n + column] = 8'h28;
+      end
+      plain[6 * n] = 8'h01;
+      for (int column = 6 * n + 1; column < 9 * n; column++) plain[column] = 8'hAA;
+
+      // pointers, row 4
+      base = 3 * row_length;
+      for (int position = 0; position < n; position++) begin
+        pointer_bytes(position, h1, h2);
+        plain[base + position] = h1;
+        plain[base + n + position] = 8'h9B;
+        plain[base + 2 * n + position] = 8'h9B;
+        plain[base + 3 * n + position] = h2;
+        plain[base + 4 * n + position] = 8'hFF;
+        plain[base + 5 * n + position] = 8'hFF;
+        for (int k = 0; k < 3; k++)
+          plain[base + (6 + k) * n + position] = (ais_frames > 0 && stream_of_position[position] == 0) ? 8'hFF : 8'h00;
+      end
+
+      // payload and justification opportunities, in time order
+      for (int row = 0; row < 9; row++) begin
+        period = (row >= 3) ? frame_count : frame_count - 1;
+        row_offset = (row >= 3) ? row - 3 : row + 6;
+        row_base = row * row_length;
+        if (row == 3 && command == PTR_DEC && ais_frames == 0) begin
+          for (int k = 0; k < 3; k++)
+            for (int position = 0; position < n; position++)
+              if (stream_of_position[position] == 0) place(head0, base + (6 + k) * n + position, period, -1);
+        end
+        for (int column = 9 * n; column < row_length; column++) begin
+          j = (column - 9 * n) % n;
+          group = stream_of_position[j];
+          address = row_base + column;
+          slot = (row_offset * 261 + (column - 9 * n) / n) * streams[group].width + rank[j];
+          if (group == 0 && ais_frames > 0) begin
+            plain[address] = 8'hFF;
+            continue;
+          end
+          if (group == 0 && command == PTR_INC && row == 3 && slot < 3 * streams[group].width) continue;
+          place(streams[group], address, period, slot);
+        end
+      end
+
+      // B1 and scrambling
+      plain[row_length] = b1_last ^ b1_flip;
+      b1_flip = 0;
+      bip = 0;
+      for (int index = 0; index < length; index++) begin
+        if (index >= 9 * n) line[index] = plain[index] ^ scrambler[index - 9 * n];
+        else line[index] = plain[index];
+        bip ^= line[index];
+      end
+      b1_last = bip;
+      if (false_at >= 0) begin
+        false_head = 0;
+        for (int index = 0; index < false_start; index++) false_head ^= line[index];
+        false_tail_older = false_tail_last;
+        false_tail_last = bip ^ false_head;
+      end
+
+      // pointer state after this frame
+      if (command == PTR_INC) head0.pointer = (head0.pointer + 1) % 783;
+      else if (command == PTR_DEC) head0.pointer = (head0.pointer + 782) % 783;
+      if (ais_frames > 0) ais_frames--;
+      if (lop_frames > 0) lop_frames--;
+      command = PTR_NONE;
+      ndf_mask = '0;
+    endfunction
+
+    // every AU-4 carries a VC-4 of its own from the next frame on; the new ones start with NDF
+    function void reprovision_plain();
+      vc_stream head0;
+      head0 = streams[0];
+      head0.width = 1;
+      head0.size = 2349;
+      head0.position = head0.position % 2349;
+      pending = 1;
+      pending_period = frame_count;
+      pending_slot = 3 * head0.pointer;
+      groups = n;
+      for (int j = 0; j < n; j++) begin
+        stream_of_position[j] = j;
+        heads[j] = j;
+        rank[j] = 0;
+      end
+      for (int j = 1; j < n; j++) begin
+        streams[j] = new(1, (head0.pointer + 87 * j) % 783, (seed_value << 28) | (j << 22), repeat_frames);
+        streams[j].align(6 * 261);
+        ndf_mask[j] = 1'b1;
+      end
+    endfunction
+
+    function byte unsigned payload_byte();
+      byte unsigned value;
+      if (payload_index == 0) begin
+        payload_word = payload_count;
+        payload_count = payload_count + 1;
+      end
+      value = 8'(payload_word >> (24 - 8 * payload_index));
+      payload_index = (payload_index + 1) % 4;
+      return value;
+    endfunction
+
+    function void otu_frame();
+      byte unsigned jc;
+      byte unsigned bip;
+      int row_base;
+      for (int index = 0; index < length; index++) plain[index] = 0;
+      for (int column = 0; column < 3; column++) begin
+        plain[column] = 8'hF6;
+        plain[3 + column] = 8'h28;
+      end
+      plain[6] = 8'(frame_count);
+      plain[8] = bip_older ^ sm_flip;
+      plain[2 * row_length + 10] = bip_older ^ pm_flip;
+      sm_flip = 0;
+      pm_flip = 0;
+      jc = (justification == JUST_NEG) ? 8'h01 : (justification == JUST_POS) ? 8'h03 : 8'h00;
+      for (int row = 0; row < 3; row++) plain[row * row_length + 15] = jc;
+      plain[3 * row_length + 14] = (frame_count % 256 == 0) ? 8'h02 : 8'h00;
+
+      // OPU1 payload, NJO and PJO in time order
+      for (int row = 0; row < 4; row++) begin
+        row_base = row * row_length;
+        if (row == 3 && justification == JUST_NEG) plain[row_base + 15] = payload_byte();
+        for (int column = 16; column < 3824; column++) begin
+          if (row == 3 && column == 16 && justification == JUST_POS) continue;
+          plain[row_base + column] = payload_byte();
+        end
+      end
+
+      bip = 0;
+      for (int row = 0; row < 4; row++)
+        for (int column = 14; column < 3824; column++) bip ^= plain[row * row_length + column];
+      bip_older = bip_newer;
+      bip_newer = bip;
+
+      for (int index = 0; index < length; index++) begin
+        if (index >= 6) line[index] = plain[index] ^ scrambler[index - 6];
+        else line[index] = plain[index];
+      end
+      justification = JUST_NONE;
+    endfunction
+
+    function void frame();
+      if (rate == OTU1) otu_frame();
+      else sdh_frame();
+      frame_count++;
+    endfunction
+  endclass
+
+endpackage
