@@ -5,15 +5,21 @@ The architecture was checked before design work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults with a failing case were kept. R1 to R13 come from that
-check, and R14 to R19 from a later reading of the architecture against the
-requirements. Each fix is part of the specification.
+check and R14 to R19 from a second reading of the architecture against the
+requirements. R20 to R22 come from a reading of the lane RTL, and R23 from
+the testbench. Each fix is part of the specification.
 
-A test marked planned has not yet passed on the current design. Testbench
-runs are named by their ``+test`` value.
+Testbench runs are named by their ``+test`` value. A run marked passing
+passed under the sign-off command's bench check, which ran all nine runs
+(``workload``, ``types``, ``stm1_rate``, ``resets_rclk``, ``reset_cclk``,
+``group_otu``, ``group_stm16``, ``false_slow`` and ``pointer``) with every
+run passing. The RTL has since changed only in when the lane's assertions
+are checked. Physical runs are named as in the runs table. A check marked
+open has not been made.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 7 34 20
+   :widths: 5 33 7 33 22
 
    * - ID
      - Failing case
@@ -28,8 +34,8 @@ runs are named by their ``+test`` value.
      - STM-1 is a 1,215-word double frame. Verify expects o+16 after 607 or
        608 words. Even frames carry the frame start, and the descrambler and
        B1 follow the odd frame's 16-bit phase.
-     - planned: ``types``, ``stm1_rate`` (several start phases, B1 count 0,
-       ``map_sof`` every 1,215 words)
+     - passing: ``stm1_rate`` (bit offsets 0, 5 and 16, B1 count 0,
+       ``map_sof`` every 1,215 words), ``types``
    * - R2
      - A one-domain reset drops a Gray pointer to zero in one asynchronous
        step. The other domain can sample a mix of old and new bits (767
@@ -40,8 +46,9 @@ runs are named by their ``+test`` value.
        go to zero only after the other side has stopped, and a received
        pointer is held while the restart flag, which arrives no later, is
        set.
-     - planned: ``resets_rclk``, ``reset_cclk`` (each reset alone in
-       mid-traffic, first access after it), Gray-step assertions
+     - passing: ``resets_rclk``, ``reset_cclk`` (each reset alone in
+       mid-traffic at several phases, first access after it). The Gray-step
+       assertions are in the RTL, not in the testbench.
    * - R3
      - With only frame-start and available flags, an STM-16 group drains
        empty within 13 us. A free lane can't keep CENTER, a holding member
@@ -52,7 +59,7 @@ runs are named by their ``+test`` value.
        and near either end. Free lanes advance above CENTER, members in
        lock-step above the low mark. Joins the short way round. A member's
        own overflow flush is disabled.
-     - planned: ``group_otu``, ``group_stm16``, ``types`` (free lanes at
+     - passing: ``group_otu``, ``group_stm16``, ``types`` (free lanes at
        CENTER)
    * - R4
      - One member of an STM-16 group flushes. The healthy members wait for it,
@@ -61,7 +68,8 @@ runs are named by their ``+test`` value.
      - high
      - A member out of service or restarting leaves at once without
        disturbing the others and rejoins by the normal join.
-     - planned: ``group_otu`` (one member out of frame and back)
+     - passing: ``group_otu`` (member 1 out of frame for three frames and
+       back)
    * - R5
      - After an ``rclk`` reset the copy returns to defaults while reads show
        the programmed values. A register write that waits for ``rclk`` stalls
@@ -70,7 +78,8 @@ runs are named by their ``+test`` value.
      - medium
      - Writes never wait for ``rclk``. The whole bank is copied again after a
        reset of either domain, and ``STATUS.copy_done`` shows completion.
-     - planned: ``resets_rclk``, ``reset_cclk``
+     - passing: ``resets_rclk`` (accesses while held, settings kept),
+       ``reset_cclk`` (reset values, ``copy_done``)
    * - R6
      - In an STM-4c, AU-4s 2 to 4 carry the concatenation indication.
        Interpreters without concatenation states declare LOP after 8 frames,
@@ -78,15 +87,19 @@ runs are named by their ``+test`` value.
      - medium
      - CONC, LOPC and AISC in every interpreter. Interpreter 0 monitors the
        whole VC-4-Xc.
-     - planned: ``concat``, ``types``
+     - passing: ``types`` (STM-4c and four VC-4-4c, one B3 error counted
+       once), ``group_stm16`` (VC-4-16c)
    * - R7
      - A scan swap adds 14.5 um2 per flop. 3,000 lane flops raise the lane
        from 52% to 56%, and 1,500 top flops the top region from 54% to 58.5%,
        before any repair.
      - medium
-     - The outline is sized with the scan flops' area counted.
-     - planned: floorplan script's utilization report, within one point of
-       52% and 54%
+     - The floorplan scripts size each region from the synthesized area with
+       the scan swap counted.
+     - lane: 52.83% after global placement (lane_place_2), within one
+       point. Top: 49.8% in the region, 57.7% with the top's cells in the
+       bands (top_place_1), so not within one point of 54%. Open after
+       routing.
    * - R8
      - With one scan clock on every port, the crossings become same-clock
        paths. The scan flops' data arcs carry no scan-enable condition, so the
@@ -95,8 +108,9 @@ runs are named by their ``+test`` value.
      - medium
      - One 40 ns scan clock per port and tree (``scan_cclk``,
        ``scan_rclkN``), with the functional crossing bounds kept between them.
-     - planned: shift-mode timing at both corners and both levels, and the
-       flat timing script in shift mode
+     - partly run: flat timing in shift at the slow corner with placement
+       estimates and ideal clocks (top_place_1, setup +1.625 ns). Shift
+       timing at both corners after the clock tree is open.
    * - R9
      - A new data flag on AU-4 #1 flushed the buffer, blanking all 16 AU-4s
        and the section overhead for up to 10,232 words (131.6 us) at STM-16.
@@ -105,22 +119,23 @@ runs are named by their ``+test`` value.
      - Pointer and justification events are counted, never flushed. Service
        needs interpreter 0 settled in any state. Words left when a lane leaves
        service are discarded and counted.
-     - planned: ``pointer``
+     - passing: ``pointer``
    * - R10
      - The 16-bit count wraps after 786.6 us at OTU1. A 1 ms gate reads a
        correct STM-16 as 12,224 and OTU1 as 17,778 and flags both.
      - medium
-     - The count is sampled at least every 32,768 core cycles into a wider
-       sum over the gate. The flag is masked while the lane is out of
-       service.
-     - planned: ``stm1_rate``
+     - The count is sampled every core cycle into a wider sum over the gate.
+       The flag is masked while the lane is out of service.
+     - passing: ``stm1_rate`` (a 550-unit gate in which the count wraps at
+       OTU1, count exact within 2, no false flag). The longest gate is not
+       simulated.
    * - R11
      - A host reads the low half as 0xFFFFFFFF, an update carries into the
        high half, and the host sees a value 2^32 too high.
      - medium
      - Both halves come from one read of the counter memory.
-     - planned: ``reset_cclk`` (counter preset near 2^32 with events
-       arriving)
+     - passing: ``group_otu`` (counter preset to 0xFFFFFFF0 and read while
+       24 errors arrive, ending at 0x1_00000008)
    * - R12
      - The match lies 3N-2 bytes after the frame start, so an uncorrected
        offset marks the wrong word. A frame-start entry not cleared fires
@@ -130,71 +145,159 @@ runs are named by their ``+test`` value.
      - The frame start is corrected by rate. The store holds two entries,
        each cleared when the head passes it. ``map_fp`` is delayed to
        coincide with ``map_sof``.
-     - planned: ``types``, ``stm1_rate``, ``group_otu``
+     - passing: ``types``, ``stm1_rate``, ``group_otu``, ``workload``
+       (``map_fp`` with every member's ``map_sof``)
    * - R13
      - The lane-to-top interface needs about 120 signals, above the plan's
        limit of 100.
      - low
-     - The plan gives 26 through the north band and 97 through the south
-       band per lane. The tightest section holds 155 nets on about 158
-       signal tracks.
-     - planned: floorplan script's band report (signals per band and
-       global-route overflow)
+     - 26 signals per lane cross the north band. The 97 register bus and
+       event signals leave at the south end of the lane's near edge, so
+       only lanes 0 and 3 use the south band. The tightest place is the
+       channel between lanes 0 and 1, with 97 nets on about 140 tracks
+       (estimate).
+     - open: band and channel report at global route
    * - R14
      - A reset or flush of lane 2 clears lane 2's core-clock flags
        asynchronously. Those flags feed the one-cycle aligner path, so the
        other lanes' next read addresses can capture an inconsistent decision
        and lose or repeat a word.
      - high
-     - A reset acts asynchronously only in its own domain. The read side
-       learns of a write-side reset through a synchronizer and clears on a
-       core clock edge.
-     - planned: ``resets_rclk`` (other lanes checked for progress and order)
+     - Fixed. The architecture asserted the lane buffer reset into both
+       domains. A reset now acts asynchronously only in its own domain, and
+       the read side learns of a write-side reset through a synchronizer and
+       clears on a core clock edge.
+     - passing: ``resets_rclk`` (other lanes keep delivering in order)
    * - R15
      - A free lane at CENTER joins a group that sits at the low mark. If it
        holds while the group advances, it reaches near-full after 480 words
        and overflows after 512, well inside the 800-word skew span.
      - high
-     - The joiner is drained to the low mark first. The top reads every
-       lane's fill and takes the short way only where the holding side's
-       room covers the distance plus 8 words, else the long way, else
-       refuses the join.
-     - planned: ``group_otu`` (skews 0, 100, 400 and 800 words, early and
-       late), ``group_stm16``
+     - Fixed. The joiner is drained to the low mark first. The top reads
+       every lane's fill and takes a direction only where the holding side's
+       room covers the distance plus a guard of 27 words, else refuses the
+       join. The span stays at least 900 words.
+     - passing: ``group_otu`` (skews 0, 100, 400 and 800 words, early and
+       late joiners), ``group_stm16`` (a join 600 words behind a group at
+       low mark 16, made or refused before any hold)
    * - R16
      - An interpreter whose clock is gated in CONC never sees the pointer that
        ends the concatenation, so a reprovisioned client stays in CONC with
        its path monitor off.
      - medium
-     - Pointer state machines stay clocked in every state while their AU-4
-       exists. Only the path overhead monitor is gated in the concatenation
-       states.
-     - planned: ``concat`` (reprovisioned client returns to NORM)
+     - Fixed. The architecture gated interpreters in CONC. Pointer state
+       machines now stay clocked in every state while their AU-4 exists, and
+       only the path overhead monitor is gated.
+     - passing: ``reset_cclk`` (STM-4c reprovisioned to four VC-4s,
+       interpreters 1 to 3 back in NORM, ``concat`` 0, B3 zero)
    * - R17
-     - At STM-16 four interpreters see AU-4s #1 to #4 only. The AUG-4s are
-       interleaved byte by byte, so with four VC-4-4c these are four heads in
-       NORM, the same as for sixteen VC-4s. The concatenation is missed, and
-       interpreter 0 takes B3 over a quarter of its VC-4-4c.
+     - VC-4-4c against VC-4-16c. At STM-16 the AUG-4s are interleaved byte
+       by byte, so AU-4s #1 to #4 belong to four different AUG-4s. With four
+       VC-4-4c, interpreters 0 to 3 see four heads in NORM, as with sixteen
+       VC-4s, and the concatenation is missed.
      - medium
-     - Interpreter 1 in a concatenation state selects VC-4-16c. Otherwise a
-       decoder of AU-4 #5's pointer (three equal indications) selects
-       VC-4-4c.
-     - planned: ``concat``
+     - Partly already handled. Interpreter 1 in CONC already tells VC-4-16c
+       from four VC-4-4c. Four VC-4-4c and sixteen VC-4s differ only from
+       AU-4 #5 on, so AU-4 #5 now decides between them, through interpreter
+       4 with seven interpreters. The first implementation placed VC-4-4c
+       number a on AU-4s #4a+1 to #4a+4, which was wrong. It now uses
+       positions a, a+4, a+8 and a+12.
+     - passing: ``types`` (four VC-4-4c, ``concat`` 1, one B3 error counted
+       once), ``group_stm16`` (VC-4-16c, ``concat`` 2, interpreters 1 to 3
+       in CONC)
    * - R18
      - A false framing pattern repeats at the frame length. The lane locks on
        it, the type is never confirmed, and nothing ends the lock, because the
        dwell stops at the first verified frame.
      - medium
-     - ``reject_frames`` locked frames without confirmation return to hunt,
-       and the hunt resumes after the rejected pattern. The dwell runs until
-       the type is confirmed, so a lane that never confirms steps its rate.
-     - planned: ``false_slow``
+     - Fixed. ``reject_frames`` locked frames without confirmation return to
+       hunt, and the hunt resumes after the rejected pattern. The dwell runs
+       until the type is confirmed and is long enough for a false lock, its
+       reject and the true lock.
+     - passing: ``false_slow`` (false lock, REJECT 1, then in service on
+       the true frame)
    * - R19
      - One member is slower than the rest. It holds the group back, every
        healthy member fills and reaches near-full, and the healthy members
        leave while the slow one stays.
      - medium
-     - On a near-full member, the member whose count of ``rclk`` cycles
-       since the group last changed differs from the others is removed
-       instead.
-     - planned: ``false_slow``
+     - Fixed. On a near-full member, the member whose running count of
+       ``rclk`` cycles since the aligned set last changed differs from the
+       others by more than 16 is removed instead. The join guard of 27 words
+       keeps room for the detection at 20 ppm.
+     - passing: ``false_slow`` (a member 2,000 ppm slow while another holds
+       about 850 words, removed with RATE_REMOVED 1). A 20 ppm offset is not
+       simulated.
+   * - R20
+     - DWELL reset to 262,143 cycles, 27 STM-16 frames. That is shorter than
+       a lock (2 frames) plus the reset ``reject_frames`` (32), so a lane that
+       first locks on a false pattern at STM-16 is stepped away before the
+       reject can act.
+     - medium
+     - DWELL resets to 1,048,575 in the register bank and in its copy.
+     - open: no run reads DWELL after reset, since the testbench programs
+       its own dwell
+   * - R21
+     - An asynchronous reset of one domain clears handshake data while the
+       other domain captures it. A B1 count of 5 pending as ``rclk_rst_n``
+       falls can be taken as id 0 with count 4 and added to LOF. A status
+       snapshot can load ``map_type`` with a type never confirmed. A CTRL
+       copy can be taken as 0x2, so the lane drops lock and must lock and
+       confirm again.
+     - medium
+     - The hold registers of every handshake crossing take no asynchronous
+       reset and change only while their handshake is idle. Receivers take
+       the request through three stages and ignore it while they see the
+       sender in reset. The copy applies the whole bank at once.
+     - passing: ``resets_rclk``, ``reset_cclk`` for the function. A
+       zero-delay simulation can't show a mixed capture. A directed lane
+       simulation outside the testbench found no change of handshake data
+       while a request was open, at reset edges 0.02 to 0.5 ns from the
+       capture.
+   * - R22
+     - The SRAM write enable and address come straight from flops with the
+       asynchronous ``rclk`` reset. A reset in their setup window writes a
+       word to a partly cleared address, which can hold an unread word that
+       reaches ``map_data`` before the read side masks.
+     - low
+     - The write port is registered, and its enable is gated by a flop on
+       the falling edge of ``rclk`` that samples the synchronized reset.
+       A_MEN and A_ADDR change only on ``rclk`` edges.
+     - passing: ``resets_rclk`` for the function. The same directed lane
+       simulation found no change of A_MEN or A_ADDR off an ``rclk`` edge.
+       Gate-level simulation is open.
+   * - R23
+     - Lane register writes made 3 to 80 core cycles after power-on never
+       took effect. CTRL read back 0x0000000D and ``copy_done`` was 1, but
+       ``sdN_rate`` stayed 0, because an ``enable`` 0 then 1 merged in the
+       bank and the hunt never reloaded ``start_rate``. ``copy_done`` also
+       rose one ``rclk`` cycle before the bank was in use.
+     - high
+     - The copy's acknowledgement leaves at the edge that applies the bank.
+       An ``enable`` written 0 travels with the CTRL copy, and such a commit,
+       or the first after an ``rclk`` reset, holds the hunt one ``rclk``
+       cycle so that it restarts at ``start_rate``.
+     - passing: ``resets_rclk`` (lane 3 programmed in the first cycles after
+       power-on). A lane simulation of writes at every offset up to 200 core
+       cycles after each reset passed all 1,206 cases.
+
+Not covered
+-----------
+
+The longest rate gate (65,535 units, 94.4 ms, about 11 million core cycles)
+is beyond the simulation budget. ``stm1_rate`` uses 550 units, enough for
+the 16-bit count to wrap at OTU1.
+
+The directed reset of a group member uses ``rclk3_rst_n`` only. Loss of
+frame on a member is covered by ``group_otu`` and ``pointer``.
+
+The testbench has no Gray-bus step check of its own, because it would need
+to reach inside the design. The RTL carries the step assertions.
+
+B3 across a new data flag and during the frames before AIS is declared is
+not checked, because the specification leaves the first unchecked and counts
+the second.
+
+The DWELL reset value (R20), a 20 ppm slow member (R19), shift timing at
+both corners (R8), the band report (R13) and the top region's utilization
+after routing (R7) are open.

@@ -11,20 +11,25 @@ its supply.
 Outline and placement
 ---------------------
 
-The outline is about 5,400 x 1,080 um, five times as wide as it is tall.
-These sizes are the specification's estimates from the instance counts and
-are fixed once synthesis gives cell counts. The regions lie as follows, in
-micrometres from the block's south-west corner.
+The outline is 5,386.08 x 1,077.30 um, five times as wide as it is tall, as
+placed in run top_place_1. The regions lie as follows, in micrometres from
+the block's south-west corner. Channels of 33.1 to 33.6 um separate them,
+and a south band of 37.80 um and a north band of 39.50 um run along the
+edges.
 
-=========== ================= ================ ===========
-region      x                 y                orientation
-=========== ================= ================ ===========
-lane 0      40 to 1,200       40 to 1,040      R0
-lane 1      1,240 to 2,400    40 to 1,040      R0
-top region  2,440 to 2,960    40 to 1,040
-lane 2      3,000 to 4,160    40 to 1,040      MY
-lane 3      4,200 to 5,360    40 to 1,040      MY
-=========== ================= ================ ===========
+=========== ===================== =================== ===========
+region      x                     y                   orientation
+=========== ===================== =================== ===========
+lane 0      10.08 to 1,191.84     37.80 to 1,037.80   R0
+lane 1      1,224.96 to 2,406.72  37.80 to 1,037.80   R0
+top region  2,440.32 to 2,945.28  37.80 to 1,037.80
+lane 2      2,978.40 to 4,160.16  37.80 to 1,037.80   MY
+lane 3      4,193.76 to 5,375.52  37.80 to 1,037.80   MY
+=========== ===================== =================== ===========
+
+The top RTL that followed run top_place_1 is larger, so the top region will
+widen by about 45 um and the channels narrow to about 23.5 um, with the die
+unchanged (estimate). The positions above change with it.
 
 The block routes signals up to TopMetal1 and carries no signal or supply on
 TopMetal2, which belongs to the chip. Chip signals must not cross the block
@@ -90,7 +95,9 @@ running east to west across the block at a pitch of at most 150 um. Their
 crossings with the block's TopMetal1 straps are the feed points, and the
 block's static IR drop of at most 3% per rail (2.0% inside a lane and 1.0%
 at the top) is measured from them. The drop in the chip's grid up to the
-feed points is outside that figure.
+feed points is outside that figure. Sign-off assumes ``VDD`` straps at
+y = 75 + 150k um and ``VSS`` straps at y = 150 + 150k um from the block's
+south edge, and must be told if the chip's grid differs.
 
 Port budgets
 ------------
@@ -103,12 +110,20 @@ corner for hold. Setup uncertainty is 3% of the period and hold uncertainty
 port                         dir    max      min      reference
 ============================ ====== ======== ======== ==================================================
 ``sdN_data``                 in     5.4 ns   1.0 ns   ``rclkN`` at the pin (a forwarded clock)
-``sdN_rate``                 out    4.8 ns   0.0 ns   ``rclkN`` at the pin
+``sdN_rate``                 out    4.8 ns   0.0 ns   mean ``rclkN`` arrival at the block's registers
 ``mapN_*``, ``map_fp``       out    3.4 ns   0.0 ns   mean ``cclk`` arrival at the block's registers
 ``cfg_in_*``                 in     4.3 ns   0.0 ns   mean ``cclk`` arrival at the block's registers
 ``cfg_out_*``                out    4.3 ns   0.0 ns   mean ``cclk`` arrival at the block's registers
 ``scan_in``, ``scan_out``    both   16 ns    0.0 ns   mean arrival of the chain's scan clock, shift mode
+resets, shift mode           in     8 ns     0.0 ns   mean arrival of the reset's own scan clock
 ============================ ====== ======== ======== ==================================================
+
+In functional mode the resets are asynchronous and bounded to 5.0 ns to
+their synchronizers. In shift the synchronizers are bypassed, so each reset
+drives the flops of its own tree directly and must be set on that tree's
+scan clock. The scan chains keep functional-mode budgets too (4.8 ns for
+chains 8N to 8N+5 from ``rclkN``, 3.4 ns for the others from ``cclk``),
+because the scan flops' data arcs carry no enable condition.
 
 ``sdN_rate`` is registered and changes only when the lane steps its rate, at
 most once per dwell. The SerDes may treat it as a level. Its budget is the
@@ -126,7 +141,9 @@ clock       insertion            skew
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds these views. The lane's are made from its routed
+database. None of the top's routed views, and no Gray-bus report on routed
+views, is yet in a recorded run.
 
 =============================== =========== ==================================================
 view                            level       content

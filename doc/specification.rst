@@ -44,8 +44,10 @@ configuration decoder     cclk     packets on the ``cfg_`` link, register bus to
 Throughput follows from the clocks. A lane writes at most one word per
 ``rclk`` cycle (83.31 MHz at OTU1) and reads at most one per core cycle
 (116.64 MHz), so every read side can always drain its write side. Four OTU1
-clients give 4 x 83.31 MHz x 32 bits = 10.66 Gb/s. The number of pointer
-interpreters changes area only.
+clients give 4 x 83.31 MHz x 32 bits = 10.66 Gb/s. The testbench's
+workload run, four OTU1 lanes in one group, measured 10.665 Gb/s over four
+frames between ``map_fp`` pulses. The number of pointer interpreters changes
+area only.
 
 The word rates of the clients are exact fractions of the core clock, which
 the rate meter and the testbench rely on.
@@ -114,7 +116,12 @@ STM-16 gives the fewest frames per dwell. The reset dwell of 1,048,575
 cycles lasts 107.9 STM-16 frames, so a false lock and the true lock both fit
 with room for errored frames. It lasts 216 ms at STM-1, 54 ms at STM-4,
 13.5 ms at STM-16 and 12.6 ms at OTU1, and a full round of the four rates
-takes 296 ms.
+takes 296 ms. A lock lost after confirmation starts a full dwell again at
+the same rate.
+
+LOF is counted only for the loss of lock after ``miss_frames`` missed
+checks. A reject counts REJECT alone, and a lock left because of a rate
+step, ``enable`` low or a missing register copy counts nothing.
 
 The hunt, verify and lock update, from the compares through the priority
 select to the offset select register and the frame word counter, closes in
@@ -148,8 +155,10 @@ Descrambling and type confirmation
 
 STM-N clients are descrambled with the frame-synchronous scrambler
 x^7+x^6+1 and checked with B1. OTU1 is descrambled with x^16+x^12+x^3+x+1
-and checked with the OTU SM BIP-8. The buffer stores the line words as
-received, and only the pointer interpreters see the descrambled words.
+and checked with the OTU SM BIP-8. The OTN scrambler restarts at the MFAS
+byte, and its sequence from the all-ones state begins FF FF 4E 91 05 D2 13
+1F. The buffer stores the line words as received, and only the pointer
+interpreters see the descrambled words.
 
 A check counts only when the frame it covers was received whole in lock. The
 first B1 check falls in the second frame that starts after lock, the first
@@ -164,8 +173,12 @@ Pointer interpreters
 ~~~~~~~~~~~~~~~~~~~~
 
 Interpreter k follows AU-4 number k+1 of the client, the AU-4 whose bytes
-come k-th in each group of N columns in transmission order. Four are planned
-(``PI_COUNT`` in the package, 2 to 8 allowed, no override). Interpreter k
+come k-th in each group of N columns in transmission order. ``PI_COUNT`` in
+the package is 7 (2 to 8 allowed, no override). That count brings the placed
+lane nearest 15,000 instances. The lane was placed with four, six, seven and
+eight interpreters (runs lane_place_1, lane_place_pi6, lane_place_pi7 and
+lane_place_pi8) and gave 11,658, 13,975, 15,177 and 16,401 instances, about
+1,190 per interpreter. Interpreter k
 exists at STM-1 for k = 0, at STM-4 for k < 4 and at STM-16 for every k.
 Interpreters with no AU-4 at the current rate report state 7 (off), and
 their pointer and monitor are clock gated. At OTU1 interpreter 0 runs the
@@ -218,7 +231,9 @@ is not concatenated. It is cleared on each start, so ``c2_mismatch``,
 ``j1_unstable`` and B3 counts are 0 outside NORM.
 
 B3 is counted as bit errors against the previous VC-4. The first VC-4 after
-the monitor starts, and one cut short by a new pointer, are not checked. C2
+the monitor starts, and one cut short by a new pointer, are not checked. The
+frames of an AU-AIS before AIS is declared are still in NORM, so the running
+monitor checks them and counts their B3 errors. C2
 is compared with ``c2_expect`` once accepted (five equal values in a row),
 and J1 is reported unstable until the same 16-byte trace has arrived three
 times in a row.
@@ -242,13 +257,23 @@ any      otherwise                                                        0
 ======== ================================================================ ===========
 
 At STM-16 four VC-4-4c show four heads in NORM on interpreters 0 to 3,
-exactly as sixteen VC-4s do, so a small decoder watches the pointer of AU-4
-#5, the first concatenated member of VC-4-4c number 0. It decides
-"concatenated" on three consecutive concatenation indications and "normal"
-on three consecutive normal pointers of any value, and anything else keeps
-the last decision. With ``PI_COUNT`` of 5 or more, interpreter 4 follows
-AU-4 #5 itself and its state decides instead. A change of X restarts
-interpreter 0's monitor.
+exactly as sixteen VC-4s do, so the pointer of AU-4 #5, the first
+concatenated member of VC-4-4c number 0, decides between them. With
+``PI_COUNT`` 7, interpreter 4 follows AU-4 #5 itself. Its NORM state
+decides "normal" and CONC, AISC or LOPC decide "concatenated", while start,
+AIS and LOP keep the last decision. The decision is cleared whenever
+interpretation restarts or the rate is not STM-16. (For ``PI_COUNT`` below
+5 the package builds a small decoder of AU-4 #5 instead, which decides on
+three consecutive indications of either kind.) With four VC-4-4c,
+interpreters 4 to 6 are members in CONC, and with sixteen VC-4s they are
+heads in NORM with their own monitors.
+
+Interpreter 0 monitors VC-4-4c number 0 on byte 0 of every word at STM-16.
+A change of X restarts its monitor. Interpreter 1 reaches NORM a word before
+AU-4 #5 is decided on a clean signal, so the monitors of interpreters 1 to 3
+run for a few cycles and are cleared before any B3 comparison. If AU-4 #5
+is errored or in LOP from the start, those monitors run on the heads of
+VC-4-4c 1 to 3 until the decision arrives and can count B3 errors.
 
 Interpreter 0 is settled as soon as it leaves its start state, 3 frames
 after interpretation starts for a clean signal and at most 8. At OTU1 it
@@ -268,12 +293,24 @@ leaves service on loss of frame, a reject, a rate step, ``enable`` low or a
 reset, and on an overflow of a lane that is not a group member. Each exit
 restarts the buffer.
 
+The SRAM write port is registered. Enable, address and data are loaded on
+the ``rclk`` edge at which the write pointer counts the word and reach the
+macro one edge later, the same edge at which the Gray write pointer counts
+it, so a word is stored at least three core edges before the read side can
+read it. The enable is also gated by a flop on the falling edge of ``rclk``
+that samples the synchronized write-side reset (see Reset of one domain).
+
 The write side passes each frame start's write address to the read side by
-a toggle handshake and holds the address stable until it is acknowledged. Its
-Gray pointer trails the binary pointer by one cycle, so a frame start's
-address always reaches the read side before its word counts as stored. The
-read side keeps two entries, each cleared when the head passes it, so an
-entry never fires again a buffer length later.
+a four-phase handshake. The request rises with the frame start's write and
+stays high until the read side's acknowledgement is seen, and the address is
+held stable meanwhile. The read side pushes an entry only on a rising
+request while it runs and sees the write side live, so a reset, which can
+only lower the request, never pushes one. Because the Gray pointer trails
+the binary pointer by one cycle, the address always arrives before its word
+counts as stored. One hand-off takes about 7 ``rclk`` and 6 core cycles,
+far less than the 607 words between frame starts. The read side keeps two
+entries, each cleared when the head passes it, so an entry never fires
+again a buffer length later.
 
 Read side and centering
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,10 +320,7 @@ its own read pointer. After a restart it starts only once the fill has
 reached CENTER (512 words, register ``center``), which centers the buffer.
 From then on ``aln_valid`` is high whenever at least one word is stored. A
 free lane advances only while above CENTER, so its latency stays at CENTER
-words. CENTER below 16 acts as 16. A frame-start
-address needs no such margin, because the write side's Gray pointer trails
-its binary pointer by one cycle and the address therefore arrives before
-the word counts as stored.
+words. CENTER below 16 is stored as 16.
 
 Every ``aln_`` flag is registered and describes the head word in the current
 cycle. Each flag is computed twice for the next cycle, once for a hold and
@@ -304,34 +338,60 @@ Register bank and its copy
 
 The lane registers are held in the core domain, so a register write takes
 effect at once and never waits for ``rclk``. Each register written is marked
-and copied into the ``rclk`` domain by a handshake, one register per
+and sent into the ``rclk`` domain by a handshake, one register per
 transfer, lowest address first. A register in transfer is held stable, and a
 write during its transfer marks it again, so the copy always ends with the
-last value written. The one exception is a core reset in the cycle that
-captures a transfer (see Collisions).
+last value written.
 
-``STATUS.copy_done`` is 1 when no register is waiting for its copy. After an
-``rclk`` reset the copy is lost, the whole bank is sent again, and the lane
-stays in hunt until it has arrived. After a ``cclk`` reset the bank returns
-to its reset values and is sent again, while the ``rclk`` side keeps its old
-copy until the new values replace it. A lane locked before a core reset stays
-locked through it.
+The ``rclk`` side collects the transfers and applies all six registers at
+once, one ``rclk`` cycle after a transfer that carries the done flag (the
+commit). The register values in use therefore change exactly once per
+complete copy, and never in part. The acknowledgement of that transfer
+leaves at the commit edge, so ``STATUS.copy_done`` rises no earlier than the
+edge at which the new bank is in use.
+
+A CTRL write with ``enable`` 0 sets a flag that travels with the next CTRL
+transfer, even when a later write has set ``enable`` again before the copy.
+A commit that carries the flag, or the first commit after an ``rclk`` reset,
+holds the hunt for one ``rclk`` cycle, so the hunt always restarts at
+``start_rate``.
+
+After an ``rclk`` reset the copy is lost, the whole bank is sent again, and
+the lane stays in hunt until it has been applied. After a ``cclk`` reset the
+bank returns to its reset values and is sent again, while the ``rclk`` side
+keeps its old settings until the whole default bank has arrived. A lane
+locked before a core reset stays locked through it. In a lane simulation at
+OTU1 clocks, ``copy_done`` rose 66 to 68 core cycles after the release of
+``cclk_rst_n``, 76 to 78 after the release of ``rclk_rst_n`` and 70 after
+power-on.
 
 Status bits that come from ``rclk`` are sampled into the core domain by a
-handshake, about every 6 ``rclk`` cycles, and read as 0 while the write side
-is in reset. In the first 2 to 3 core cycles after ``rclk_rst_n`` asserts, a
-read can still return the old values or a mix.
+handshake, about every 6 ``rclk`` cycles, and are sent only while the write
+side is live. After ``rclk_rst_n`` asserts, STATUS shows the last whole
+snapshot until the core side sees the reset, and 0 from then on.
+``map_type`` loads only from a whole snapshot with ``confirmed`` set.
 
 Events and the rate count
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Events are accumulated per event id and offered to the top as a count on the
-``evt_`` port. The accumulators are wide enough that no event is dropped
-while the top keeps taking counts. Counts waiting in the ``rclk`` side are
-lost if ``rclk_rst_n`` asserts (at most the events of the last few ``rclk``
-cycles), and they are dropped when the lane learns of a core reset, so the
-counters after a core reset hold only later events. A reset is not a loss of
-frame.
+``evt_`` port. A scan visits the 51 ids of a lane with seven interpreters
+in turn, 44 of them with an accumulator, and moves one whole count at a time
+through a held transfer register. A transfer takes at most 4 ``rclk``
+cycles plus 20 core cycles, which is 19 ``rclk`` cycles at OTU1 and 5 at
+STM-1, so a sweep lasts at most 51 + 44 x 19 = 887 ``rclk`` cycles at OTU1
+and 271 at STM-1. Either is shorter than a frame at its rate, so a sweep
+sees at most one BIP or pointer event per id, and the accumulators (4 bits
+for bit error counts, 10 bits for RATE_STEP, 2 bits for the rest) never
+wrap while the top keeps taking counts.
+
+Counts waiting in the ``rclk`` accumulators are lost if ``rclk_rst_n``
+asserts. A count already in the transfer register is delivered whole if the
+core side takes it before it sees the reset, and dropped otherwise. It is
+never delivered twice or with a mixed id and count. While the core side is
+in reset, and for 2 to 3 ``rclk`` cycles after its release, the
+accumulators are held empty, so the counters after a core reset hold only
+later events. A reset is not a loss of frame.
 
 ``rate_gray`` is a 16-bit Gray count of ``rclk`` cycles. It restarts from
 zero at each buffer restart.
@@ -386,7 +446,7 @@ The join takes these steps:
    joiner can hold while the group advances L - d words. The holding side
    gains exactly the distance in fill, because the advancing side sits at
    LOW_MARK and moves only as words arrive. A direction fits when every
-   holding lane's room is at least the distance plus a guard of 8 words. The
+   holding lane's room is at least the distance plus a guard of 27 words. The
    shorter direction is taken if it fits, else the longer one if it fits.
    When neither fits, the join is refused (JOIN_REFUSED, ``ALARM.refused``)
    and the lane stays free.
@@ -398,13 +458,17 @@ A distance of zero makes the lane a member at once. A joining lane that
 leaves service or ``GROUP`` returns to free. One that reaches near-full while
 joining returns to free with the alarm of a member leaving near full.
 
-The skew span that the group absorbs follows from these rules. The latest
-member sits at LOW_MARK and the earliest at LOW_MARK plus the span, which
-must stay below 1,024 - END_MARGIN. With the reset values that is
-1,024 - 32 - 16 = 976 words, above the 800 words required, and the guard
-leaves 968 for a join. In time that is 11.7 us at OTU1 and 201 us at STM-1.
-The drain matters. A joiner left at CENTER would gain the distance on top of
-512 words and reach near-full at a distance of 480 words.
+The skew span that the group absorbs follows from these rules. A holding
+side sits at LOW_MARK or one word above it when its room is measured, so
+the largest distance that a join accepts is at least 1,024 - END_MARGIN -
+(LOW_MARK + 1) - GUARD words. With the reset values (END_MARGIN 32, LOW_MARK 64) and a
+guard of 27 words that is 1,024 - 32 - 65 - 27 = 900 words, or 901 when the
+holding side sits exactly at LOW_MARK, above the 800 words required. In time
+that is 10.8 us at OTU1 and 185 us at STM-1. The guard is 27 words rather
+than a few, so that a slow member is found before a member held above it
+fills (see Leaving). The drain matters too. A joiner left at CENTER would
+gain the distance on top of 512 words and reach near-full at a distance of
+480 words.
 
 Leaving
 ~~~~~~~
@@ -422,25 +486,45 @@ A near-full member matters only while the group is held back, by another
 member at LOW_MARK or by a join. While the group advances in every cycle no
 fill can grow. A member that leaves does not disturb the others, whose next
 advance decision simply no longer includes it. A lane whose ``ALARM.leave``,
-``.refused`` or ``.removed`` bit is set does not join again until the bit is
-cleared. A member's own overflow restart is disabled (``aln_member``),
-because the top removes it before it fills.
+``.refused`` or ``.removed`` bit is set does not join again until software
+clears the bit. A member's own overflow restart is disabled
+(``aln_member``), because the top removes it before it fills.
 
-The empty end is not a reason to leave. A member is read only while every
-member is above LOW_MARK, so no member can run empty by reading, and the
-lowest member normally sits within END_MARGIN of empty.
+The empty end is never a reason to leave, and the aligner does not use
+``aln_near_empty``. A member is read only while every member is above
+LOW_MARK, so no member can run empty by reading. The lowest member sits at
+LOW_MARK or one word above it, which is why LOW_MARK must exceed
+END_MARGIN. It resets to 64 against an END_MARGIN of 32.
 
-The member whose rate differs is found from the ``rclk`` cycles counted since
-the aligned set last changed. A lane writes one word per ``rclk`` cycle, so
-two members' counts since then differ by exactly the change in their fill
-difference. With three or more members, a member whose count differs from
-every other member's by more than 16 words, while the others agree within
-16, is the one. With two members it is the member whose own rate meter
-flags a mismatch while the other's does not. This matters for a slow member,
-which holds the group back while every healthy member fills. Without the rule
-the healthy members would reach near-full and leave, and the slow one would
-stay. A 20 ppm offset at OTU1 moves the fill by 1,666 words per second, so a
-member reaches near-full well under a second after the drift starts.
+The member whose rate differs is found from running counts. Each rate meter
+adds the synchronized steps of its lane's ``rate_gray`` into a 32-bit count,
+which is cleared one cycle after every change of the aligned set and
+compared modulo 2^32. A lane writes one word per ``rclk`` cycle and members
+are read in lock-step, so two members' counts differ by the change in their
+fill difference, within 2 counts of synchronization. The aligner compares
+one pair of members every 3 cycles, all six pairs every 18 cycles. Two
+members agree when their counts differ by at most 16, a fixed limit that
+does not depend on ``RATE_TOL``. With three or more members, a member that
+agrees with no other member while every pair of the others agrees is the
+one whose rate differs. With two members it is the member whose own rate
+meter flagged a mismatch in its last gate while the other's did not. One
+member alone never differs.
+
+The removal is made in the cycle in which a member is near full while
+another member sits at LOW_MARK. If a member differs at that moment, it is
+removed instead of the near-full one, and no other member leaves in that
+cycle. Otherwise the near-full member leaves. A join that holds the group
+makes a near-full member leave without this test.
+
+The rule matters for a slow member, which holds the group back while every
+healthy member fills. At 20 ppm an STM-16 member drifts by 77.76 Mwords/s x
+20e-6 = 1,555 words per second (1,666 at OTU1). Its count is found apart
+once the difference exceeds 16, after at most 19 words including
+synchronization, that is 12.2 ms at STM-16 and 11.4 ms at OTU1. A healthy
+member held s words above the slow one sits at 65 + s words and reaches
+near-full (992) after 927 - s words. Since a join accepts at most 901 words
+of skew, at least 26 words remain, more than the 19 that detection needs,
+so the slow member is always removed first.
 
 Rate meters
 ~~~~~~~~~~~
@@ -465,12 +549,15 @@ At the end of each gate the count is compared with the expected count of
 the lane's confirmed type. A difference above ``RATE_TOL`` sets
 ``ALARM.rate`` and counts RATE_MISMATCH. The flag is masked in a gate in
 which the lane was out of service at any time, which covers hunting and
-every restart, and in the gate after it. A write to ``RATE_GATE`` restarts
-the gate, and the interrupted gate is dropped.
+every restart, and in the gate after it, and in the first two gates after
+a core reset. A write to ``RATE_GATE`` restarts the gate, and the
+interrupted gate is dropped.
 
-Note that ``RATE_TOL`` is an absolute count. A client within
-+-20 ppm gives at most +-157 counts at the longest gate, so the tolerance must
-grow with the gate where long gates are used.
+Note that ``RATE_TOL`` is an absolute count. A client within +-20 ppm gives
+at most +-157 counts at the longest gate, so the tolerance must grow with
+the gate where long gates are used. The aligner's test for a member whose
+rate differs uses the running counts of Leaving, not ``RATE_TOL``, except
+in a group of two.
 
 Performance counters
 ~~~~~~~~~~~~~~~~~~~~
@@ -528,13 +615,25 @@ clears its side on a clock edge. No core flop of any lane is ever cleared
 asynchronously by a lane's ``rclk`` reset or flush, because such a flop feeds
 the aligner's one-cycle path and could upset the other lanes.
 
-A reset must also never change data that the other domain may be capturing.
-The hold registers of every handshake crossing (event transfer, register
-copy, status snapshot and frame-start address) therefore take no
-asynchronous reset. The receiver ignores them until a new request arrives.
+A reset must also never change data that the other domain may be
+capturing. The hold registers of every handshake crossing therefore take no
+asynchronous reset, which is the one exception to the rule that every flop
+carries its domain's reset. They are the event transfer's id and count, the
+register copy's address, data and done flag, the status snapshot and the
+frame-start address. Each changes only while its handshake is idle, and the
+receiver ignores it until a new request arrives. The receivers take a
+request through three stages and drop every request while they see the
+sender's domain in reset, so no transfer is accepted twice. These registers
+are unknown until their first load, which no receiver reads.
+
 In the same way no asynchronous reset reaches the buffer SRAM's write enable
-or address directly, so a write-side reset can't store a word at a partly
-cleared address.
+or address. The port registers (enable, address and data) have no reset,
+and the enable is gated by a flop on the falling edge of ``rclk`` that
+samples the synchronized write-side reset. A_MEN and A_ADDR therefore change
+only on ``rclk`` edges. A write already scheduled lands at its own, free
+address if the reset comes in the second half of the ``rclk`` cycle and is
+dropped if it comes earlier. From the falling edge after the reset nothing
+is written.
 
 =============== ================================================================================
 reset           what happens
@@ -546,9 +645,9 @@ reset           what happens
                 counters and the aligner keep running.
 ``cclk_rst_n``  Every read side, the aligner, the rate meters, the counters, the decoder and every
                 register return to reset at once. Each write side learns of it through its
-                synchronizer, stops writing and drops its waiting events. Framers stay locked.
-                Once the read side is back, the lane re-enters service through the restart, with
-                the register reset values copied into ``rclk``.
+                synchronizer, stops writing and drops its waiting events. Framers stay locked,
+                and the ``rclk`` side keeps its settings until the whole default bank arrives.
+                Once the read side is back, the lane re-enters service through the restart.
 =============== ================================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -623,8 +722,12 @@ a lane register write and its ``rclk`` copy               the write takes effect
                                                           last value written.
 a lane register write while the lane's ``rclk`` is reset  completes at once, and the value reaches the copy after the
                                                           reset ends
-a core reset in the ``rclk`` cycle that captures a copy   the copied register can be torn until the reload after the
-                                                          reset rewrites it, a few ``rclk`` cycles later
+a core reset in the ``rclk`` cycle that captures a copy   nothing is torn. The hold register keeps its value, and the
+                                                          settings in use stay until the whole default bank is applied.
+CTRL ``enable`` written 0 and then 1 before the copy      the hunt is held for one ``rclk`` cycle at the commit and
+                                                          restarts at ``start_rate``
+an event count in transfer when ``rclk_rst_n`` asserts    delivered whole if taken before the core side sees the reset,
+                                                          else dropped. Never delivered twice or mixed.
 configuration access and the aligner's fill read          the configuration access goes first, the fill read waits
 an ``ALARM`` clearing write and a new alarm in one cycle  the new alarm wins
 ========================================================= ============================================================
@@ -663,15 +766,30 @@ lane 0, ``aln_advance`` pin to ``B_ADDR`` and flag setup  3.000
 ========================================================= ===========
 
 Each level meets its share in its own timing, with on-chip variation. The
-shares follow from estimated needs. The flag register sits next to its pin
+shares were set from estimated needs. The flag register sits next to its pin
 and needs about 0.75 ns. The top needs the 0.7 ns strip skew, about 2.0 ns
 for 3 mm of buffered wire and about 1.0 ns for the decision, 3.65 ns in all.
 Lane 0 needs about 0.8 ns of wire from its pin to the SRAM channel, a fanout
-tree, one multiplexer and the setup, about 1.8 ns once placed. Of the 2.1 ns
-left, the lane keeps the larger part, because a synthesis run of its read
-side with the advance arriving at 4.3 ns put 3.7 ns on this path before
-placement. The setup at ``B_ADDR`` is negative in the memory's slow model. Note that ``B_ADDR`` has a hold requirement of up to 1.4 ns in the
-same model, so the read address path needs hold margin at the fast corner.
+tree, one multiplexer and the setup, about 1.8 ns once placed, and keeps the
+larger part of the remaining 2.1 ns because its read side was the least
+certain part before placement. Note that ``B_ADDR`` has a hold requirement
+of up to 1.4 ns in the memory's slow model, so the read address path needs
+hold margin at the fast corner.
+
+At placement with ideal clocks the shares hold. In the lane (run
+lane_place_1) the flags took 0.65 ns of their 1.0 ns and ``aln_advance``
+2.6 ns of its 3.0 ns into the flag registers, with 1.3 ns to spare at
+``B_ADDR``. In run top_place_1 the top's part from lane 3's flag pin to lane
+0's ``aln_advance`` pin took 3.63 ns of 4.315 ns, and flat timing with the
+placement estimates of both levels put the whole loop, lane 3's flag
+register to lane 0's ``B_ADDR``, at +2.21 ns. Clock trees and extraction
+were not yet run for these figures.
+
+``aln_member`` has a budget of its own. The write side samples it through a
+synchronizer, and that crossing is bounded to 5.0 ns from the top's
+register. The top must therefore deliver it within 2.5 ns of its register,
+and the lane keeps the other 2.5 ns. In run top_place_1 it reached the lane
+pins 0.98 ns after its register.
 
 The hunt, verify and lock loop has 12.003 - 0.361 - 0.5 (``rclk`` skew) =
 11.14 ns. A synthesis run of ``cid_rx`` alone at the slow corner, with ideal
@@ -720,7 +838,8 @@ mean clock arrival at its registers.
 lane ports                                   lane share  source
 ============================================ =========== =============================
 ``aln_`` flags out                           1.0 ns      aligner loop
-``aln_advance``, ``aln_member`` in           3.0 ns      aligner loop
+``aln_advance`` in                           3.0 ns      aligner loop
+``aln_member`` in                            5.8 ns      top's 2.5 ns, crossing bound
 ``map_`` out                                 4.0 ns      mapper budget
 ``csr_`` and ``evt_ready`` in                3.0 ns      register bus, one cycle
 ``csr_rvalid``, ``csr_rdata``, ``evt_`` out  2.5 ns      register bus, one cycle
@@ -735,9 +854,12 @@ Gray buses
 Every Gray bus must arrive with at most 1.0 ns of skew between its bits and
 under 5.0 ns of delay. The pointers stay inside a lane and run a few hundred
 micrometres. ``rate_gray`` runs from each lane's near corner along the north
-band to the rate meters, at most 1.5 mm (about 1.0 ns, an estimate). Each bus
-is routed as one bundle with equal buffering, and the project's own script
-reports skew and delay for every bus from flat timing.
+band to the rate meters, at most about 1.5 mm. The flat timing script
+reports the delay and skew of every bit of every bus. In run top_place_1,
+with the placement estimates of both levels at the slow corner, every bus
+met both limits. The largest bit delay was 1.20 ns and the largest skew
+0.16 ns, both on ``rate_gray`` of lane 0. The report on routed views is
+still to be made.
 
 Floorplan
 ---------
@@ -748,40 +870,54 @@ Outline
 The block is a strip five times as wide as it is tall, between the SerDes
 quad on the south edge and the mapper on the north edge. From west to east
 it holds lane 0, lane 1, the top region, lane 2 and lane 3, separated by
-plain channels of 40 um, with a band of 40 um along the north and south
-edges and a margin of 40 um at the west and east ends. Lanes 0 and 1 are
-placed R0 and lanes 2 and 3 MY, so the near side of every lane faces the top
-region.
+plain channels without rows, with a band of top-level rows along the north
+and south edges and a narrow strip at the west and east ends. Lanes 0 and 1
+are placed R0 and lanes 2 and 3 MY, so the near side of every lane faces the
+top region.
 
-The regions are sized at 52% (lane) and 54% (top region) utilization, where
-utilization is standard cells plus macros over the region's core, counted
-with the scan flops that replace the plain ones. The figures below are
-estimates from the instance estimates (15,000 per lane, 10,000 at the top),
-with an average
-placed cell of about 17 um2 before the scan swap and one flop in five. A
-scan swap adds 14.5 um2 per flop (``sg13g2_sdfrbpq_1`` for
-``sg13g2_dfrbpq_1``). They are replaced by the floorplan script's counts
-from synthesis.
+The regions are sized by the floorplan scripts from the synthesized
+netlists, at 52% (lane) and 54% (top region) utilization. Utilization is
+standard cells plus macros over the region's core, counted with the scan
+flops that replace the plain ones (a swap adds 14.5 um2 per flop,
+``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``).
 
-====================== ======================================= ======================================
-item                   lane                                    top region
-====================== ======================================= ======================================
-standard cells         15,000 x 17.2 = 258,000 um2             10,000 x 16.6 = 166,000 um2
-scan swap              3,000 x 14.5 = 43,500 um2               1,500 x 14.5 = 21,750 um2
-SRAM                   2 x 685.49 x 219.77 = 301,300 um2       784.48 x 118.78 = 93,180 um2
-total                  602,800 um2                             280,930 um2
-area at utilization    / 0.52 = 1,159,200 um2                  / 0.54 = 520,200 um2
-outline                1,160 x 1,000 um                        520 x 1,000 um
-====================== ======================================= ======================================
+The common height was chosen from the first estimate. With 15,000 instances
+per lane and 10,000 at the top, an average cell of about 17 um2 and one flop
+in five, the regions came to S = 4 x 1.159 + 0.520 = 5.157 mm2. With
+bands, channels and end margins of 40 um, a strip of height h + 80 um and
+width S/h + 240 um at five to one gives
+5h^2 + 160h - S = 0, so h = 1,000 um, and every region is 1,000 um tall.
 
-The common height h follows from the strip. The regions cover
-S = 4 x 1.1592 + 0.5202 = 5.157 mm2, and the die is (S/h + 240) um wide and
-(h + 80) um tall. Setting the width to five times the height gives
-5h^2 + 160h - S = 0, so h = 1,000 um. The die is then
-4 x 1,160 + 520 + 4 x 40 + 2 x 40 = 5,400 um wide and 1,000 + 2 x 40 =
-1,080 um tall, exactly five to one. The floorplan script snaps the bands to
-whole rows of 3.78 um, so they come out at 37.8 um (south) and 39.5 um
-(north), and sets the end margins to keep the ratio.
+The widths then follow from the measured areas.
+
+================= ========================================= =========================================
+item              lane (run lane_place_2)                   top region (run top_place_1)
+================= ========================================= =========================================
+core height       982.80 um (260 rows)                      1,000 um, the lane's height
+rule              width = area / (0.52 x core height)       width = area / (0.54 x 1,000 um)
+macros            2 x 685.49 x 219.77 = 301,300 um2         784.48 x 118.78 = 93,180 um2
+outline           1,181.76 x 1,000 um                       504.96 x 1,000 um
+measured          52.83% after global placement             49.8%, or 57.7% with its cells in the bands
+instances         15,364 placed                             11,292 placed
+================= ========================================= =========================================
+
+The lane's core of 1,166.40 x 982.80 um holds 596,100 um2 at 52%, of which
+about 294,800 um2 are standard cells with the scan swap. The outline is 1.9%
+wider than the estimate of 1,160 um. In the top region, 2,277 of the top's
+cells (39,900 um2) were placed in the bands beside the lane pins, which is
+why its own figure falls below 54%.
+
+The die follows from these sizes. The bands are whole rows of 3.78 um, 37.80
+um in the south and 39.50 um in the north, so the die is 1,077.30 um tall.
+Five times that is 5,386.5 um, and the four lanes and the top region take
+4 x 1,181.76 + 504.96 = 5,232.00 um, which leaves 154.5 um. That is too
+little for 40 um channels, so the channels shrink to (154.5 - 2 x 10) / 4 =
+33.6 um, with end strips of 10 um, and the die comes out at 5,386.08 x
+1,077.30 um (run top_place_1). The channels may shrink to 20 um before the
+strip has to grow beyond five to one. The top RTL after run top_place_1 has
+about 1,000 more cells, because the aligner keeps running counts per lane,
+so the top region will widen by about 45 um and the channels narrow to
+about 23.5 um (estimate).
 
 Lane
 ~~~~
@@ -795,7 +931,7 @@ signal nets leave the channel eastward, which needs about 46% of the 380
 Metal3 and Metal5 tracks that 80 um provides. A keep-out of 10 um surrounds
 each macro.
 
-The logic column, about 460 um wide, runs the lane's full height beside the
+The logic column, about 480 um wide, runs the lane's full height beside the
 stack, and the rows above and below the stack hold logic too. The write
 side lies towards the south, next to the SerDes pins, and the read side
 towards the north, next to the mapper pins and the near corner. Because the
@@ -806,41 +942,40 @@ Top region and bands
 ~~~~~~~~~~~~~~~~~~~~
 
 The counter SRAM (784.48 x 118.78 um) is wider than the region, so it is
-placed R90 along the region's west side, with its pins facing east and
-its south end near the region's south edge. That leaves about 200 um across
-the full 520 um width at the north end, where the aligner sits next to the
-``aln_`` wires, with the configuration decoder at the north-edge centre and
-the rate meters beside the north band. The counter engine runs along the
-SRAM's pins. The SRAM blocks only Metal1 to Metal4, so wires from the west
-cross it on Metal5.
+placed R90 in the region's south-west corner, with its pins facing east.
+That leaves about 205 um across the region's full width at the north end.
+The aligner's registers and the gates that feed only them are placed as a
+group in the top 189 um of the region, where the ``aln_`` wires arrive, and
+the configuration decoder as a group in a 200 um wide box at the north-edge
+centre. The rate meters sit beside the north band and the counter engine
+along the SRAM's pins. The SRAM blocks only Metal1 to Metal4, so wires from
+the west cross it on Metal5.
 
-The bands carry the top's wiring between the lanes and the top region. Each
-lane has 26 signals on its north edge towards the top (``cclk``,
-``cclk_rst_n``, 8 ``aln_`` flags and the 16 bits of ``rate_gray``) and 97 on
-its south edge (73 ``csr_`` and 24 ``evt_``), plus ``scan_mode`` and
-``scan_en``. The south band's 37.8 um hold 90 tracks each on Metal3 and
-Metal5. Its two pairs of 2.0 um Metal5 supply straps take about 9 um, which
-leaves about 158 signal tracks. The north band's 39.5 um leave about 166 in
-the same way.
+Each lane has 26 signals on its north edge towards the top (``cclk``,
+``cclk_rst_n``, 8 ``aln_`` flags and the 16 bits of ``rate_gray``). Its 97
+register bus and event signals (73 ``csr_``, 24 ``evt_``) leave at the south
+end of its near edge. Lanes 1 and 2 therefore reach the top region straight
+across their channels, and only the wires of lanes 0 and 3 run down their
+channel and through the south band under lanes 1 and 2. A band holds 90
+tracks each on Metal3 and Metal5. Its two pairs of 2.0 um Metal5 supply
+straps take about 9 um, which leaves about 158 signal tracks in the south
+band and about 166 in the north band. A channel of 33.6 um holds 70 tracks
+each on Metal2 and Metal4.
 
-=============================================== ===================== =========
-band section                                    nets                  tracks
-=============================================== ===================== =========
-north, over lane 1 (lane 0's wires)             26                    16%
-north, at lane 1's near corner                  52                    31%
-south, over lane 1 (lane 0's wires)             97                    61%
-south, at lane 1's near corner                  58 + 39 + 58 = 155    98%
-=============================================== ===================== =========
+=============================================== ======= ========== =====
+section                                         nets    tracks     use
+=============================================== ======= ========== =====
+north band, over lane 1 (lane 0's wires)        26      166        16%
+north band, at lane 1's near corner             52      166        31%
+channel between lanes 0 and 1, lane 0's wires   97      140        69%
+south band, under lane 1 (lane 0's wires)       97      158        61%
+=============================================== ======= ========== =====
 
-The south figure at the near corner counts the 39 register bus nets that the
-lanes share (write flag, address and write data) once, and each lane's own 58.
-It is the tightest place in the block, and at 98% it has no room for
-detours, so the floorplan script's band report decides it. If that report
-shows overflow there, the ``csr_`` and ``evt_`` pins move to the south end of
-the lane's near edge. Lanes 1 and 2 then reach the top region straight
-across their channels, and only lanes 0 and 3 use the band, at 61%. The north band also carries the ``cclk`` trunk and holds the
-mapper port buffers, and the south band holds the SerDes and scan port
-buffers.
+These uses are estimates. The channel between lanes 0 and 1 is the tightest
+place. At about 23.5 um it would offer about 98 tracks for 97 nets, so the router
+must have the channels' full capacity. The band report at global route is
+open. The north band also carries the ``cclk`` trunk and holds the mapper
+port buffers, and the south band holds the SerDes and scan port buffers.
 
 Pins
 ~~~~
@@ -848,15 +983,20 @@ Pins
 ===================================== ================================== ==========================================
 interface                             lane edge                          die edge
 ===================================== ================================== ==========================================
-SerDes (``rclk``, ``sd_``), scan      south, under the logic column      south, within the lane's span
+SerDes (``rclk``, ``sd_``), scan      south, from the logic column to    south, within the lane's span
+                                      10 um from the near corner
 mapper (``map_``)                     north, above the logic column      north, within the lane's span
-``cclk``, ``cclk_rst_n``, ``aln_``,   north, last 190 um at the near     ``cclk`` and ``cclk_rst_n`` north centre
+``cclk``, ``cclk_rst_n``, ``aln_``,   north, last 150 um at the near     ``cclk`` and ``cclk_rst_n`` north centre
 ``rate_gray``                         corner
-``csr_``, ``evt_``                    south, last 250 um at the near     (inside the block)
-                                      corner
+``csr_``, ``evt_``                    near edge, 10 to 210 um from the   (inside the block)
+                                      south corner
 configuration link, ``map_fp``        (top only)                         north centre
 scan enables, chains 32 to 35         (top only)                         south centre
 ===================================== ================================== ==========================================
+
+Runs lane_place_2 and top_place_1 were made with the ``csr_`` and ``evt_``
+pins still on the lane's south edge. The lane's pins on the north and south
+edges are on Metal4 and those on the near edge on Metal3.
 
 Clock trees
 -----------
@@ -878,6 +1018,8 @@ top region's registers         matched         0.2 ns
 whole strip                    at most 4.4 ns  0.7 ns
 ============================== =============== ============
 
+No clock tree has been built in a recorded run yet, so these are budgets.
+
 ``rclkN`` enters at the south edge opposite lane N and feeds only that lane.
 Its insertion must stay at or below 2.7 ns and its skew within 0.5 ns within
 the lane. The top's part is the short feed through the south band, at most
@@ -895,13 +1037,16 @@ The rails join TopMetal1 through via stacks. Metal5 carries no straps over
 the standard cells, because it runs east to west like the rails and would
 never cross them. The top continues every lane strap through both bands and
 joins them there with two pairs of 2.0 um Metal5 straps in each band. In its
-own region it draws Metal1 rails and TopMetal1 straps at the lanes' width
-and pitch. The rotated counter SRAM's Metal4 supply pins run east to west
-after the rotation, so the region's straps are placed to cross them and
-reach them through stacked vias.
+own region and in both bands it draws Metal1 rails, and in the region
+TopMetal1 straps at the lanes' width and pitch. The rotated counter SRAM's
+Metal4 supply pins run east to west after the rotation, so the region's
+straps cross them. ``VDD`` straps lie 19.4 um + k x 75.6 um from the
+region's west edge and ``VSS`` straps 37.8 um further, which puts stacked
+vias on the SRAM's ``VDDARRAY!``, ``VDD!`` and ``VSS!`` pins.
 
 The chip's TopMetal2 straps run east to west every 150 um. Their crossings
-with the TopMetal1 straps are the feed points of both levels. The static IR
+with the TopMetal1 straps are the feed points of both levels. The positions that sign-off
+assumes are given in Integration, section Power. The static IR
 drop limit of 3% per rail is shared, 2.0% inside the lane and 1.0% at the
 top, because a lane cell sees the sum of the drop in its own grid and in the
 top's. The lane takes the larger share because it carries most of the
@@ -912,27 +1057,47 @@ Test
 ----
 
 The block has full scan, with 8 chains per lane and 4 in the top, 36 in
-all. Each chain stays in one clock domain, so shift needs no lockup latch.
-In each lane chains 0 to 5 carry ``rclk`` flops and chains 6 and 7 carry
-``cclk`` flops. The top's own chains are all in ``cclk``. With about 3,000
-flops per lane, two thirds of them in ``rclk``, and 1,500 in the top
-(estimates), a chain holds 333 to 500 flops, and one load takes at most
-20 us at 40 ns.
+all. Each chain stays in one clock tree. In each lane chains 0 to 5 carry
+``rclk`` flops and chains 6 and 7 carry ``cclk`` flops, and the top's own
+chains 32 to 35 are all in ``cclk``. Flops are swapped for scan flops after
+the floorplan and stitched by location after global placement, with the
+chains of one clock balanced by flop count.
 
-Flops are swapped for scan flops after the floorplan and stitched by
-location after the first global placement. A synchronizer's two stages stay
-next to each other in a chain, and no chain ends on a synchronizer's first
-stage. That keeps the first stage's output loaded by its second stage alone.
+================ ================================ ===================================
+level            flops (run)                      per chain
+================ ================================ ===================================
+lane             3,158 (lane_place_2)             about 450 in ``rclk``, 240 in ``cclk``
+top              1,760 (top_place_1)              440
+================ ================================ ===================================
+
+The top RTL after run top_place_1 has 2,025 flops in synthesis, about 506
+per chain. The longest chain therefore takes about 20 us to load at 40 ns.
+
+A synchronizer's two stages stay next to each other in a chain, and no
+chain ends on a synchronizer's first stage. That keeps the first stage's
+output loaded by its second stage alone.
+
+The SRAM write port's enable flop is clocked on the falling edge of
+``rclk``. It is placed at the head of chain 0, the first ``rclk`` chain,
+where it takes ``scan_in[0]`` half a cycle after the rising edge and hands
+its value to the next flop on the following rising edge. No lockup latch is
+needed. The lane's constraints give ``scan_in[0]`` an input delay of 3.0 ns
+instead of 6.0 ns for that reason. In shift, a reset port reaches this flop
+in half a scan period too, so the top's 8 ns reset budget in shift leaves it
+3.7 ns (flat, slow corner, run top_place_1).
 
 In shift mode the chip's test clock controller drives the 25 MHz scan clock
 into ``cclk`` and every ``rclk`` port, so the block has no clock
 multiplexer. The constraints still create one 40 ns clock per port and tree
-(``scan_cclk`` and ``scan_rclkN``, ``scan_rclk`` in the lane) and keep the
-functional crossing bounds between them. The scan flops' data arcs carry no
-scan-enable condition, and a single clock would turn every crossing into a
-same-clock hold path. ``scan_mode`` is static, 1 in test, and bypasses the
-reset synchronizers so that the reset ports control the flops directly.
-``scan_en`` is 1 in shift. Case analysis sets both to 0 in functional mode.
+(``scan_cclk`` and ``scan_rclkN``, ``scan_rclk`` in the lane). The top's
+shift constraints keep the functional crossing bounds between them, because
+the scan flops' data arcs carry no scan-enable condition and a single clock
+would turn every crossing into a same-clock hold path. ``scan_mode`` is
+static, 1 in test, and bypasses the reset synchronizers so that the reset
+ports control the flops directly. Each reset port is then timed as an input
+of its own scan tree, with 8 ns from the tree's mean arrival at the top and
+16 ns at the lane. ``scan_en`` is 1 in shift. Case analysis sets both to 0
+in functional mode.
 
 Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en`` so that every gated clock runs in shift. They cover the pointer
