@@ -182,6 +182,6 @@ module cid_rate_meter
   assign gray_q = binary_q ^ (binary_q >> 1);
   assign gray_prev = binary_prev_q ^ (binary_prev_q >> 1);
 
-  gray_one_bit : assert property (@(posedge clk) disable iff (!service_q || !in_service) $countones(gray_q ^ gray_prev) <= 1);
+  gray_one_bit : assert property (@(posedge clk) disable iff (!rst_n || !service_q || !in_service) $countones(gray_q ^ gray_prev) <= 1);
 
 endmodule
