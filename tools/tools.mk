@@ -17,5 +17,8 @@ layout = $(PNR) -log $(2) $(1) > /dev/null
 # reference for the equivalence check: $(call reference,TOP,FILELIST,OUT,REMOVED)
 reference = TMPDIR=/tmp gatesyn ref --top $(1) --lib $(LIB_SLOW) $(foreach lib,$(MACRO_LIB_SLOW),--lib $(lib)) --threads $(THREADS) $(foreach port,$(4),--remove-port $(port)) -o $(3) -f $(2)
 
+# simulation of a netlist bench: $(call simulate,FILELIST,TOP,LOG)
+simulate = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
+
 # equivalence of a netlist: $(call equivalence,FOLDER,JOB,LOG)
 equivalence = cd $$(realpath $(1)) && $(EQUIV) --config $(2) > $(3) 2>&1
