@@ -76,7 +76,9 @@ set_output_delay {*}$cclk_mean -max 5.815 [get_ports {csr_rvalid csr_rdata* evt_
 set_output_delay {*}$cclk_mean -min 0.0 [get_ports {csr_rvalid csr_rdata* evt_valid evt_id* evt_count*}]
 
 # scan chains, timed in their own clock in functional mode too because the scan flops' data arcs carry no enable
-set_input_delay {*}$rclk_mean -max 6.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+# chain 0 starts on the falling-edge flop of the SRAM write port, so its input has half a cycle
+set_input_delay {*}$rclk_mean -max 3.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$rclk_mean -max 6.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set_input_delay {*}$rclk_mean -min 0.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set_input_delay {*}$cclk_mean -max 4.0 [get_ports {scan_in[6] scan_in[7]}]
 set_input_delay {*}$cclk_mean -min 0.3 [get_ports {scan_in[6] scan_in[7]}]

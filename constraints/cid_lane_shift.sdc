@@ -26,34 +26,28 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {cclk rclk}]
 set_load 0.02 [all_outputs]
 set_max_fanout 8 [current_design]
 
-# resets
-# the reset ports are asynchronous and drive every flop directly in shift, so they are bounded, not timed to a clock
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {cclk_rst_n rclk_rst_n}]
-# hold is meaningless from an asynchronous port, and the bound above stays
-set_false_path -hold -from [get_ports {cclk_rst_n rclk_rst_n}]
-
-# crossings between the scan clocks
-# each scan clock keeps the functional crossing bound, because the scan flops' data arcs carry no enable condition
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks scan_rclk] -to [get_clocks scan_cclk]
-# the same bound on the paths back into the recovered-clock tree
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks scan_cclk] -to [get_clocks scan_rclk]
-# the two trees are driven apart by the test clock controller, so hold between them is not a timing check
-set_false_path -hold -from [get_clocks scan_rclk] -to [get_clocks scan_cclk]
-# the same holds in the other direction
-set_false_path -hold -from [get_clocks scan_cclk] -to [get_clocks scan_rclk]
+# crossings
+# no bound is set between the scan clocks, because with scan_en at 1 every flop takes its scan input and every chain
+# stays in one tree, so no path joins them
 
 # recovered-clock ports
+# scan_mode bypasses the reset synchronizers, so each reset port drives the flops of its own tree directly and the tester
+# sets it on that tree's scan clock
 set rclk_mean [at_mean_arrival scan_rclk]
 set rclk_inputs [get_ports {sd_data* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set rclk_outputs [get_ports {sd_rate* rate_gray* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_input_delay {*}$rclk_mean -max 16.0 $rclk_inputs
 set_input_delay {*}$rclk_mean -min 0.3 $rclk_inputs
+
+# the SRAM write port samples rclk_rst_n on the falling edge, so it gets half a cycle
+set_input_delay {*}$rclk_mean -max 8.0 [get_ports rclk_rst_n]
+set_input_delay {*}$rclk_mean -min 0.3 [get_ports rclk_rst_n]
 set_output_delay {*}$rclk_mean -max 16.0 $rclk_outputs
 set_output_delay {*}$rclk_mean -min 0.0 $rclk_outputs
 
 # core-clock ports
 set cclk_mean [at_mean_arrival scan_cclk]
-set cclk_inputs [get_ports {aln_advance csr_valid csr_write csr_addr* csr_wdata* evt_ready scan_in[6] scan_in[7]}]
+set cclk_inputs [get_ports {cclk_rst_n aln_advance csr_valid csr_write csr_addr* csr_wdata* evt_ready scan_in[6] scan_in[7]}]
 set cclk_outputs [get_ports {map_* aln_valid aln_sof aln_above_* aln_near_* csr_rvalid csr_rdata* evt_valid evt_id* evt_count* scan_out[6] scan_out[7]}]
 set_input_delay {*}$cclk_mean -max 16.0 $cclk_inputs
 set_input_delay {*}$cclk_mean -min 0.3 $cclk_inputs

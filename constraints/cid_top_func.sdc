@@ -79,10 +79,12 @@ set_output_delay {*}$core_outside -max 4.3 [get_ports {cfg_in_ready cfg_out_data
 set_output_delay {*}$core_outside -min 0.0 [get_ports {cfg_in_ready cfg_out_data* cfg_out_valid}]
 
 # scan chains, chains 8N to 8N+5 in rclkN and the rest in cclk, each counted from its tree's mean arrival
+# chain 8N starts on the lane's falling-edge port flop, which leaves half a cycle, and the lane takes 3.0 ns of it at its pin
 foreach lane {0 1 2 3} {
     set lane_outside [at_mean_arrival rclk$lane]
     for {set chain [expr {8 * $lane}]} {$chain < 8 * $lane + 6} {incr chain} {
-        set_input_delay {*}$lane_outside -max 4.8 [get_ports "scan_in\[$chain\]"]
+        set chain_delay [expr {$chain == 8 * $lane ? 2.8 : 4.8}]
+        set_input_delay {*}$lane_outside -max $chain_delay [get_ports "scan_in\[$chain\]"]
         set_input_delay {*}$lane_outside -min 0.0 [get_ports "scan_in\[$chain\]"]
         set_output_delay {*}$lane_outside -max 4.8 [get_ports "scan_out\[$chain\]"]
         set_output_delay {*}$lane_outside -min 0.0 [get_ports "scan_out\[$chain\]"]

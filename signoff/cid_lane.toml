@@ -3,7 +3,8 @@ design = "designs/cid_lane.json"
 
 [files]
 synth = "build/cid_lane/synth.v"
-def = "build/cid_lane/PLACED.def"
+def = "build/cid_lane/cid_lane.def"
+gds = "build/cid_lane/cid_lane.gds"
 
 [[mode]]
 name = "func"
@@ -61,6 +62,11 @@ modes = ["func"]
 output_ns = [0.0, 9.642]
 
 [[timing.port]]
+name = "scan_in[0]"
+modes = ["func"]
+input_ns = [0.3, 3.0]
+
+[[timing.port]]
 name = "scan_in[6]"
 modes = ["func"]
 input_ns = [0.3, 4.0]
@@ -85,6 +91,11 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.3, 6.0]
 output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "rclk_rst_n"
+modes = ["shift"]
+input_ns = [0.3, 8.0]
 
 [[timing.port]]
 name = "*"
@@ -125,13 +136,13 @@ reason = "Gray write and read pointers of the elastic buffer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_write.flush_q", "u_write.live_q", "u_write.ack_q", "u_read.request_q", "u_write.fs_req_q", "u_read.fs_ack_q"]
+from = ["u_write.flush_q", "u_write.live_q", "u_write.ack_q", "u_read.request_q", "u_write.fs_req_q", "u_read.fs_seen_q"]
 reason = "buffer restart and frame-start handshakes, one flag each way"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.cfg_req_q", "u_regs_copy.cfg_ack_q", "u_regs_copy.status_req_q", "u_regs.status_ack_q"]
-reason = "register copy into rclk and status snapshot back into cclk, request and acknowledge"
+from = ["u_regs.cfg_req_q", "u_regs_copy.cfg_ack_q", "u_regs_copy.status_req_q", "u_regs.status_ack_q", "u_regs.cfg_up_q", "u_regs_copy.cfg_echo_q"]
+reason = "register copy into rclk and status snapshot back into cclk, request and acknowledge, and the copy's up flag and its echo"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -169,6 +180,11 @@ scheme = "other"
 from = ["cclk_rst_n", "rclk_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers so that the reset ports drive the flops directly in test"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[30]", "csr_wdata[31]"]
+reason = "no lane register has a field above bit 29; the register bus is 32 bits wide for the top's own registers"
 
 [[inserted]]
 hold = { scan_en = 0 }
