@@ -19,6 +19,7 @@ export MACRO_LIB_FAST = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fas
 export THREADS
 
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 STAMP = $(PYTHON) flow/stamp.py
 
 # lane partition
@@ -29,9 +30,9 @@ LANE_RTL ?= $(shell $(PYTHON) flow/design_files.py $(LANE_DESIGN))
 LANE_SDC = constraints/cid_lane_func.sdc
 LANE_SETTINGS = flow/lane/settings.tcl
 
-.PHONY: all lane synth floorplan scan pdn global_place place abstract equiv check_floorplan picture ci bench early FORCE
+.PHONY: xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
 
-all: place abstract
+all: final abstract
 
 lane: place
 
@@ -95,8 +96,48 @@ $(LB)/5_place.odb: $(LB)/place.hash
 
 place: $(LB)/5_place.odb
 
+# clock trees, then setup and hold repair at both corners
+$(LB)/cts.hash: $(LB)/5_place.odb FORCE
+	@$(STAMP) $@ $< flow/lane/cts.tcl $(LANE_SETTINGS) $(LANE_SDC)
+
+$(LB)/6_cts.odb: $(LB)/cts.hash
+	$(call layout,flow/lane/cts.tcl,$(LB)/6_cts.log)
+
+cts: $(LB)/6_cts.odb
+
+# global route, repairs on its parasitics, antennas
+$(LB)/global_route.hash: $(LB)/6_cts.odb FORCE
+	@$(STAMP) $@ $< flow/lane/global_route.tcl $(LANE_SETTINGS) $(LANE_SDC)
+
+$(LB)/7_global_route.odb: $(LB)/global_route.hash
+	$(call layout,flow/lane/global_route.tcl,$(LB)/7_global_route.log)
+
+global_route: $(LB)/7_global_route.odb
+
+# fill and detailed route
+$(LB)/route.hash: $(LB)/7_global_route.odb FORCE
+	@$(STAMP) $@ $< flow/lane/route.tcl $(LANE_SETTINGS) $(LANE_SDC)
+
+$(LB)/8_route.odb: $(LB)/route.hash
+	$(call layout,flow/lane/route.tcl,$(LB)/8_route.log)
+
+route: $(LB)/8_route.odb
+
+# extraction, final netlist and DEF, GDS with the cell and memory layouts merged
+$(LB)/cid_lane.def: $(LB)/8_route.odb flow/lane/final.tcl
+	$(call layout,flow/lane/final.tcl,$(LB)/9_final.log)
+
+$(LB)/cid_lane.gds: $(LB)/cid_lane.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds) \
+	  --allow-empty 'RM_IHPSG13_2P_BITKIT_.*' --out $@.tmp > $(LB)/9_gds.log 2>&1
+	mv $@.tmp $@
+
+final: $(LB)/cid_lane.gds
+
 # abstract for the top: LEF and one Liberty view per corner
-$(LB)/abstract.hash: $(LB)/5_place.odb FORCE
+$(LB)/abstract.hash: $(LB)/cid_lane.def FORCE
 	@$(STAMP) $@ $< flow/lane/abstract.tcl $(LANE_SETTINGS) $(LANE_SDC)
 
 $(LB)/cid_lane.lef: $(LB)/abstract.hash
@@ -116,6 +157,19 @@ $(LB)/equiv/equiv.ok: $(LB)/4_global_place.odb $(LB)/rtl.f $(EQUIV_JOB)
 	touch $@
 
 equiv: $(LB)/equiv/equiv.ok
+
+# shift through every scan chain of the final netlist
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/verilog/$(cell).v)
+SCAN_NETLIST ?= $(LB)/cid_lane.v
+SCAN_CHAINS ?= $(LB)/scan_chains.txt
+SCAN_OUT ?= $(LB)/scan
+
+scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) flow/scan_shift.py
+	$(PYTHON) flow/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_OUT) \
+	  --cells $(CELL_MODELS)/sg13g2_stdcell.v --models $(CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS)
+	$(call simulate,$(SCAN_OUT)/files.f,scan_shift_tb,$(SCAN_OUT)/sim.log) || (tail -25 $(SCAN_OUT)/sim.log; exit 1)
+	grep "SCAN PASS" $(SCAN_OUT)/sim.log
 
 # floorplan and scan targets
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings $(LANE_SETTINGS) --lef $(CELL_LEF) $(MACRO_LEF)
@@ -147,8 +201,41 @@ ci:
 
 FORCE:
 
-# picture of the placed lane
-$(LB)/placed.png: $(LB)/5_place.odb flow/lane/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) flow/lane/picture.tcl > $(LB)/picture.log 2>&1
+# pictures of the placed and the routed lane
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) flow/lane/picture.tcl
 
-picture: $(LB)/placed.png
+$(LB)/placed.png: $(LB)/5_place.odb flow/lane/picture.tcl
+	PICTURE_DEF=$(LB)/PLACED.def PICTURE_PNG=$@ PICTURE_ROUTED=0 $(PICTURE) > $(LB)/picture_placed.log 2>&1
+
+$(LB)/routed.png: $(LB)/cid_lane.def flow/lane/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTED=1 $(PICTURE) > $(LB)/picture_routed.log 2>&1
+
+picture: $(LB)/placed.png $(LB)/routed.png
+	mkdir -p doc/images
+	cp $(LB)/placed.png doc/images/lane_placed.png
+	cp $(LB)/routed.png doc/images/lane_routed.png
+
+# four-state check that no control output is unknown after reset
+XCHECK_OUT = build/xcheck
+KIT_SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+XCHECK_RTL ?= $(shell $(PYTHON) flow/design_files.py design.json)
+
+xcheck:
+	mkdir -p $(XCHECK_OUT)
+	printf '%s\n' +define+FUNCTIONAL $(KIT_SIM_MODELS) $(abspath $(XCHECK_RTL) tb/cid_xcheck_tb.sv) > $(XCHECK_OUT)/files.f
+	$(call simulate,$(XCHECK_OUT)/files.f,cid_xcheck_tb,$(XCHECK_OUT)/sim.log) || (tail -25 $(XCHECK_OUT)/sim.log; exit 1)
+	grep -q "^XCHECK PASS" $(XCHECK_OUT)/sim.log
+
+# the same check on a copy whose map_valid register has lost its reset must fail
+xcheck-bad:
+	rm -rf $(XCHECK_OUT)-bad
+	mkdir -p $(XCHECK_OUT)-bad
+	cp -r rtl $(XCHECK_OUT)-bad/rtl
+	patch -s -d $(XCHECK_OUT)-bad -p0 < tests/cases/xcheck_unreset_valid.patch
+	if $(MAKE) -s xcheck XCHECK_OUT=$(XCHECK_OUT)-bad/out XCHECK_RTL="$(addprefix $(XCHECK_OUT)-bad/,$(XCHECK_RTL))" > $(XCHECK_OUT)-bad/make.log 2>&1; then echo "xcheck passed a bad design"; exit 1; fi
+	grep -q "core control output unknown" $(XCHECK_OUT)-bad/out/sim.log

@@ -11,11 +11,13 @@ TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 # the lane is a hardened block at the top, read through its abstract
 LANE_LEF ?= $(LB)/cid_lane.lef
 LANE_LIB_SLOW ?= $(wildcard $(LB)/cid_lane_slow.lib)
+LANE_LIB_FAST ?= $(wildcard $(LB)/cid_lane_fast.lib)
 TOP_VIEWS = MACRO_LEF="$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_LEF)" \
   MACRO_LIB_SLOW="$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(LANE_LIB_SLOW)" \
+  MACRO_LIB_FAST="$(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LANE_LIB_FAST)" \
   BLACKBOX=cid_lane
 
-.PHONY: top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-image top-early top-early-placed top-flat
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-gds top-sources top-image top-early top-early-placed top-flat
 
 top: top-place
 
@@ -81,11 +83,68 @@ top-place: $(TB)/6_place.odb
 
 $(TB)/6_place.def: $(TB)/6_place.odb
 
-# picture of the placement
-$(TB)/6_place.png: $(TB)/6_place.def flow/top/image.tcl
-	$(TOP_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) flow/top/image.tcl > $(TB)/6_image.log 2>&1
+# clock trees, then setup and hold repair at both corners
+$(TB)/cts.hash: $(TB)/6_place.odb FORCE
+	@$(STAMP) $@ $< flow/top/cts.tcl $(TOP_SETTINGS) $(TOP_SDC) $(LANE_LIB_FAST)
 
-top-image: $(TB)/6_place.png
+$(TB)/7_cts.odb: $(TB)/cts.hash
+	$(TOP_VIEWS) $(call layout,flow/top/cts.tcl,$(TB)/7_cts.log)
+
+top-cts: $(TB)/7_cts.odb
+
+# antenna diodes at the lanes, global route with repair at both corners, band report
+$(TB)/global_route.hash: $(TB)/7_cts.odb FORCE
+	@$(STAMP) $@ $< flow/top/global_route.tcl $(TOP_SETTINGS) $(TOP_SDC)
+
+$(TB)/8_global_route.odb: $(TB)/global_route.hash
+	$(TOP_VIEWS) $(call layout,flow/top/global_route.tcl,$(TB)/8_global_route.log)
+
+top-global-route: $(TB)/8_global_route.odb
+
+# detailed route, fill, extraction and the final netlist
+$(TB)/route.hash: $(TB)/8_global_route.odb FORCE
+	@$(STAMP) $@ $< flow/top/route.tcl $(TOP_SETTINGS) $(TOP_SDC)
+
+$(TB)/9_route.odb: $(TB)/route.hash
+	$(TOP_VIEWS) $(call layout,flow/top/route.tcl,$(TB)/9_route.log)
+
+$(TB)/final.def $(TB)/final.v $(TB)/final.spef: $(TB)/9_route.odb
+
+top-route: $(TB)/9_route.odb
+
+# GDS with the cells, the counter memory and the lanes merged in
+# the lane's views are read as they stand and never rebuilt from here
+LANE_GDS ?= $(LB)/cid_lane.gds
+$(TB)/final.gds: $(TB)/final.def flow/gds.py
+	test -f $(LANE_GDS)
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(abspath $(LANE_LEF)) \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(LANE_GDS) \
+	  --allow-empty 'RM_IHPSG13_.P_BITKIT_.*' --out $@.tmp > $(TB)/final_gds.log 2>&1
+	mv $@.tmp $@
+
+top-gds: $(TB)/final.gds
+
+# supply feed points of the sign-off configuration, where the chip's straps cross the routed ones
+top-sources: $(TB)/final.def flow/top/power_sources.py
+	$(PYTHON) flow/top/power_sources.py --def $< --toml signoff/cid_top.toml
+
+# pictures of the placed and the routed top
+TOP_IMAGE = $(TOP_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS)
+
+$(TB)/6_place.png: $(TB)/6_place.def flow/top/image.tcl
+	IMAGE_STAGE=6_place $(TOP_IMAGE) flow/top/image.tcl > $(TB)/6_image.log 2>&1
+
+$(TB)/final.png: $(TB)/final.def flow/top/image.tcl
+	IMAGE_STAGE=final $(TOP_IMAGE) flow/top/image.tcl > $(TB)/final_image.log 2>&1
+
+doc/images/top_placed.png: $(TB)/6_place.png
+	mkdir -p doc/images && cp $< $@
+
+doc/images/top_routed.png: $(TB)/final.png
+	mkdir -p doc/images && cp $< $@
+
+top-image: doc/images/top_placed.png doc/images/top_routed.png
 
 # sign-off's early checks: on the synthesized netlist where the top is not placed (as in CI), and on the placed top
 top-early: $(TB)/synth.v
@@ -94,24 +153,30 @@ top-early: $(TB)/synth.v
 top-early-placed: $(TB)/6_place.def
 	signoff run signoff/cid_top.toml --early $<
 
-# flat timing across the hierarchy: each level's netlist with its extracted parasitics, else its placement estimates
+# flat timing across the hierarchy: each level's routed netlist with its extracted parasitics
+# placement estimates of both levels stand in with TOP_NETLIST=$(TB)/flat/top.v TOP_SPEF=$(TB)/flat/top.spef and the lane's likewise
 LANE_PLACED ?= $(LB)/5_place.odb
-TOP_SPEF ?= $(TB)/flat/top.spef
-LANE_SPEF ?= $(TB)/flat/lane.spef
-FLAT_PROPAGATED ?= 0
+TOP_NETLIST ?= $(TB)/final.v
+TOP_SPEF ?= $(TB)/final.spef
+LANE_NETLIST ?= $(LB)/cid_lane.v
+LANE_SPEF ?= $(LB)/cid_lane.spef
+FLAT_PROPAGATED ?= 1
 FLAT_LIBS_SLOW = $(LIB_SLOW) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(MACRO_LIB_SLOW)
 FLAT_LIBS_FAST = $(LIB_FAST) $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(MACRO_LIB_FAST)
-FLAT_RUN = FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_LANE_SPEF=$(LANE_SPEF) FLAT_PROPAGATED=$(FLAT_PROPAGATED)
+FLAT_RUN = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_NETLIST=$(LANE_NETLIST) \
+  FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_LANE_SPEF=$(LANE_SPEF) FLAT_PROPAGATED=$(FLAT_PROPAGATED)
 
 $(TB)/flat/top.v: $(TB)/6_place.odb flow/top/flat_views.tcl
 	mkdir -p $(TB)/flat
 	$(TOP_VIEWS) FLAT_LEVEL=top FLAT_DB=$< $(call layout,flow/top/flat_views.tcl,$(TB)/flat/views_top.log)
 
-$(TB)/flat/lane.v: $(LANE_PLACED) flow/top/flat_views.tcl
+$(TB)/flat/lane.v: flow/top/flat_views.tcl
 	mkdir -p $(TB)/flat
-	FLAT_LEVEL=lane FLAT_DB=$< $(call layout,flow/top/flat_views.tcl,$(TB)/flat/views_lane.log)
+	FLAT_LEVEL=lane FLAT_DB=$(LANE_PLACED) $(call layout,flow/top/flat_views.tcl,$(TB)/flat/views_lane.log)
 
-top-flat: $(TB)/flat/top.v $(TB)/flat/lane.v flow/top/flat_timing.tcl
+top-flat: $(TOP_NETLIST) flow/top/flat_timing.tcl
+	test -f $(LANE_NETLIST)
+	mkdir -p $(TB)/flat
 	for mode in func shift; do \
 	  $(FLAT_RUN) FLAT_MODE=$$mode FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_SLOW)" \
 	    $(call layout,flow/top/flat_timing.tcl,$(TB)/flat/timing_$${mode}_slow.log) || exit 1; \
@@ -119,3 +184,7 @@ top-flat: $(TB)/flat/top.v $(TB)/flat/lane.v flow/top/flat_timing.tcl
 	    $(call layout,flow/top/flat_timing.tcl,$(TB)/flat/timing_$${mode}_fast.log) || exit 1; \
 	done
 	head -n 8 $(TB)/flat/timing_*.txt
+	{ echo "Gray-bus delay and skew of cid_top with its four lanes, functional mode"; \
+	  echo "written by flow/top/flat_timing.tcl (make top-flat) from flat timing of $(TOP_NETLIST) and $(LANE_NETLIST)"; \
+	  echo "with parasitics $(TOP_SPEF) and $(LANE_SPEF); a bit's delay is the 5.0 ns bound less its slack"; \
+	  cat $(TB)/flat/gray_func_slow.txt $(TB)/flat/gray_func_fast.txt; } > runs/top_gray_buses.txt

@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 
 LANE_TO_TOP_NORTH = ["cclk", "cclk_rst_n", "aln_*", "rate_gray*"]
-LANE_TO_TOP_SOUTH = ["csr_*", "evt_*"]
+LANE_TO_TOP_NEAR = ["csr_*", "evt_*"]
 PIN_PLAN = [
     ("map_*", "N", "column"),
     ("cclk", "N", "north_corner"),
@@ -19,8 +19,8 @@ PIN_PLAN = [
     ("rclk_rst_n", "S", "column"),
     ("sd_*", "S", "column"),
     ("scan_*", "S", "column"),
-    ("csr_*", "S", "south_corner"),
-    ("evt_*", "S", "south_corner"),
+    ("csr_*", "E", "south_end"),
+    ("evt_*", "E", "south_end"),
 ]
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -187,10 +187,10 @@ def check(design, cells, settings):
     spans = {
         "column": (column_left, die[2]),
         "north_corner": (die[2] - float(settings["north_corner_span"]), die[2]),
-        "south_corner": (die[2] - float(settings["south_corner_span"]), die[2]),
+        "south_end": (die[1], die[1] + 10.0 + float(settings["near_edge_span"])),
     }
     misplaced = []
-    north_band = south_band = 0
+    north_edge = near_edge = 0
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             if pin["layer"] != settings["core_strap_layer"]:
@@ -207,19 +207,20 @@ def check(design, cells, settings):
         x, y = pin["place"]
         edge = "N" if abs(y - die[3]) < 1.0 else "S" if abs(y - die[1]) < 1.0 else "E" if abs(x - die[2]) < 1.0 else "W"
         low, high = spans[plan[1]]
-        if edge != plan[0] or not low <= x <= high:
+        along = x if plan[0] in ("N", "S") else y
+        if edge != plan[0] or not low <= along <= high:
             misplaced.append(f"{name} at ({x:.1f}, {y:.1f}) on {edge}")
         if LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index("Metal5"):
             failures.append(f"port {name} is on {pin['layer']}, above the lane's routing layers")
         if matches(base, LANE_TO_TOP_NORTH):
-            north_band += 1
-        elif matches(base, LANE_TO_TOP_SOUTH):
-            south_band += 1
+            north_edge += 1
+        elif matches(base, LANE_TO_TOP_NEAR):
+            near_edge += 1
     if misplaced:
         failures.append(f"{len(misplaced)} ports off their side: {', '.join(misplaced[:5])}")
-    notes.append(f"signals to the top: {north_band} through the north band, {south_band} through the south band")
-    if not 20 <= north_band <= 40 or south_band < north_band:
-        failures.append(f"band split {north_band} north, {south_band} south is not about 30 north and the rest south")
+    notes.append(f"signals to the top: {north_edge} on the north edge, {near_edge} on the near edge")
+    if not 20 <= north_edge <= 40 or near_edge < north_edge:
+        failures.append(f"split {north_edge} north, {near_edge} near edge is not about 30 north and the rest on the near edge")
 
     # routing layers of the flow
     for key in ("signal_layers", "clock_layers"):
@@ -282,7 +283,11 @@ def check(design, cells, settings):
         for position, inst in enumerate(chain[:-1]):
             if re.search(r"\.stage1\$", inst) and not re.search(r"\.stage2\$", chain[position + 1]):
                 failures.append(f"chain {index} leaves the synchronizer stage {inst} for {chain[position + 1]}")
-        roots = {clock_root(inst, design, cells, net_of, driver_of) for inst in chain}
+        clocks = [clock_root(inst, design, cells, net_of, driver_of) for inst in chain]
+        roots = {root for root, _ in clocks}
+        for position, (_, inverted) in enumerate(clocks):
+            if inverted and position > 0:
+                failures.append(f"chain {index} holds the falling-edge flop {chain[position]} at place {position}, not at its head")
         if len(roots) != 1:
             failures.append(f"chain {index} mixes clocks {sorted(map(str, roots))}")
         notes.append(f"chain {index}: {len(chain)} flops on {sorted(map(str, roots))}")
@@ -298,18 +303,20 @@ def check(design, cells, settings):
 def clock_root(inst, design, cells, net_of, driver_of):
     seen = set()
     pin = "CLK"
+    inverted = False
     while inst not in seen:
         seen.add(inst)
         net = net_of.get((inst, pin))
         driver = driver_of.get(net)
         if driver is None:
-            return None
+            return None, inverted
         inst, out = driver
         if inst == "PIN":
-            return out
-        master_pins = cells[design["components"][inst]["master"]]["pins"]
-        pin = "CLK" if "CLK" in master_pins else "A"
-    return None
+            return out, inverted
+        master = design["components"][inst]["master"]
+        inverted ^= master.startswith("sg13g2_inv")
+        pin = "CLK" if "CLK" in cells[master]["pins"] else "A"
+    return None, inverted
 
 
 def main():

@@ -1,8 +1,10 @@
 source flow/lane/settings.tcl
 
+# one corner a session, or the fast view takes the slow clock-to-output
 set corner $::env(CORNER)
 read_views [string toupper $corner]
-read_db $build/5_place.odb
+read_db $build/8_route.odb
+set ::clock_tree_built 1
 
 # the top's timing counts its own drivers, so the view is written without the port driving cells
 set source [open constraints/cid_lane_func.sdc]
@@ -12,8 +14,8 @@ set copy [open $build/abstract_$corner.sdc w]
 puts $copy [join $constraints "\n"]
 close $copy
 read_sdc $build/abstract_$corner.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/cid_lane.spef
 
 write_timing_model -library_name cid_lane_$corner $build/cid_lane_$corner.lib
 if {$corner eq "slow"} {

@@ -93,15 +93,16 @@ foreach inst [list $lower $upper] {
 # the near corner is east, and the logic column runs beside the stack with its ports above and below it
 set column_left [expr {$core_margin_x + $sram_width + $macro_halo}]
 set north_corner [expr {$die_width - $north_corner_span}]
-set south_corner [expr {$die_width - $south_corner_span}]
 set edge_end [expr {$die_width - 10.0}]
 set_io_pin_constraint -region top:$column_left-[expr {$north_corner - 10.0}] \
   -pin_names [get_ports {map_*}]
 set_io_pin_constraint -region top:$north_corner-$edge_end \
   -pin_names [get_ports {cclk cclk_rst_n aln_* rate_gray*}]
-set_io_pin_constraint -region bottom:$column_left-[expr {$south_corner - 10.0}] \
+set_io_pin_constraint -region bottom:$column_left-$edge_end \
   -pin_names [get_ports {rclk rclk_rst_n sd_data* sd_rate* scan_*}]
-set_io_pin_constraint -region bottom:$south_corner-$edge_end \
+
+# register bus and events on the near edge at its south end, straight across the channel from the top region
+set_io_pin_constraint -region right:10.0-[expr {10.0 + $near_edge_span}] \
   -pin_names [get_ports {csr_* evt_*}]
 place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal -min_distance 2 -min_distance_in_tracks
 

@@ -6,6 +6,12 @@ read_sdc constraints/cid_lane_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 
+# scan_en is left free in the layout, so that it gets a buffer tree and the shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
+
+# port buffers, so that the top sees one known cell behind every pin
+buffer_ports
+
 # electrical repair and legalization
 estimate_parasitics -placement
 repair_design

@@ -15,6 +15,23 @@ proc read_views {{corner SLOW}} {
   }
 }
 
+# slow and fast views together, for the clock tree and the repairs after it
+proc read_corners {} {
+  define_corners slow fast
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEF) {
+    read_lef $lef
+  }
+  foreach corner {slow fast} {
+    set name [string toupper $corner]
+    read_liberty -corner $corner $::env(LIB_$name)
+    foreach lib $::env(MACRO_LIB_$name) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # floorplan
 set utilization 0.52
 set die_height 1000.0
@@ -26,7 +43,7 @@ set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set pin_channel 80.0
 set macro_halo 10.0
 set north_corner_span 150.0
-set south_corner_span 180.0
+set near_edge_span 200.0
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set signal_layers Metal2-Metal5
@@ -49,3 +66,17 @@ set scan_chains {rclk {0 1 2 3 4 5} cclk {6 7}}
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
 set setup_margin 0.0
+
+# clock tree
+# IHP's Liberty limits every net, clocks too, to a fanout of 8
+set clock_cluster_size 8
+set clock_max_skew 0.25
+set hold_margin 0.1
+set sram_hold_extra 0.1
+
+# routing
+# Metal2 and Metal3 carry most pin access, so the global router leaves them more room
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,12 +1,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# root clock port of a register, through clock gates and buffers
+# root clock port of a register, through clock gates and buffers, and whether an inverter lies on the way
 proc clock_root {iterm} {
   set net [$iterm getNet]
+  set inverted 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $inverted]
     }
     set driver ""
     foreach candidate [$net getITerms] {
@@ -18,6 +19,9 @@ proc clock_root {iterm} {
       return ""
     }
     set inst [$driver getInst]
+    if {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
     set input [$inst findITerm CLK]
     if {$input eq "NULL"} {
       set input [$inst findITerm A]
@@ -58,18 +62,21 @@ foreach inst $flops {
   if {[regexp {^(.*)\.stage1\$} $name -> prefix] && [dict exists $second_stages $prefix]} {
     lappend members [dict get $second_stages $prefix]
   }
-  set clock [clock_root [$inst findITerm CLK]]
+  lassign [clock_root [$inst findITerm CLK]] clock inverted
   if {![dict exists $scan_chains $clock]} {
     error "stitch: $name is clocked by '$clock', which has no scan chains"
   }
   lassign [$inst getLocation] x y
-  dict lappend units $clock [list $x $y $members]
+  dict lappend units $clock [list $x $y $members $inverted]
 }
 
 # chains by location: each clock's flops in vertical slices, up the west half and down the east half
+# the order is also written out for the shift simulation
+set chain_list [open $build/scan_chains.txt w]
 set stitched 0
 dict for {clock chains} $scan_chains {
-  set sorted [lsort -integer -index 0 [dict get $units $clock]]
+  set falling [lsearch -all -inline -index 3 [dict get $units $clock] 1]
+  set sorted [lsort -integer -index 0 [lsearch -all -inline -index 3 [dict get $units $clock] 0]]
   set count [llength $chains]
   set per_chain [expr {int(ceil([llength $sorted] / double($count)))}]
   foreach chain $chains {
@@ -79,6 +86,12 @@ dict for {clock chains} $scan_chains {
     set order [concat \
       [lsort -integer -index 1 [lrange $slice 0 [expr {$half - 1}]]] \
       [lsort -integer -decreasing -index 1 [lrange $slice $half end]]]
+
+    # falling-edge flops go to the head of the clock's first chain, where they take scan_in half a cycle after
+    # the rising flops have shifted, so the chain needs no lockup latch
+    if {$chain == [lindex $chains 0]} {
+      set order [concat $falling $order]
+    }
 
     set input [$block findBTerm "scan_in\[$chain\]"]
     set previous [$input getNet]
@@ -92,6 +105,7 @@ dict for {clock chains} $scan_chains {
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst]
         incr length
+        puts $chain_list "$chain $clock [$inst getName]"
       }
     }
 
@@ -115,3 +129,4 @@ dict for {clock chains} $scan_chains {
   }
 }
 puts "stitch: $stitched flops in [llength [concat {*}[dict values $scan_chains]]] chains"
+close $chain_list

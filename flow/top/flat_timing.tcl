@@ -9,16 +9,21 @@ foreach lib $::env(FLAT_LIBS) {
 }
 
 # the top's netlist with each lane's netlist under its instance
-read_verilog $out/top.v
-read_verilog $out/lane.v
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_LANE_NETLIST)
 link_design -hier cid_top
-read_sdc constraints/cid_top_$mode.sdc
 
 # parasitics: each level's extracted file where it exists, else its placement estimates
 read_spef $::env(FLAT_TOP_SPEF)
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   read_spef -path $lane $::env(FLAT_LANE_SPEF)
 }
+
+# constraints, with port budgets from the built trees once they exist
+if {$::env(FLAT_PROPAGATED)} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/cid_top_$mode.sdc
 if {$::env(FLAT_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
@@ -54,6 +59,49 @@ with_output_to_variable paths {
 set channel [open $report a]
 puts $channel $paths
 
+# clock latency at every register and memory clock pin, clock gates aside, by lane and for the top's own
+proc rise_arrival {pin clock} {
+  with_output_to_variable text {
+    report_arrival $pin
+  }
+  if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+set memory_clocks {}
+foreach cell [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[string match *_CLK [get_property $pin lib_pin_name]]} {
+      lappend memory_clocks $pin
+    }
+  }
+}
+puts $channel "\nclock latency ($mode, $corner): rising edge at register and memory clock pins, early and late with derates"
+puts $channel [format "%-10s %-8s %7s %9s %9s %9s" clock part sinks "min ns" "max ns" "skew ns"]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set parts {}
+  set seen {}
+  foreach pin [concat [all_registers -clock_pins -clock $clock] $memory_clocks] {
+    if {[dict exists $seen [get_full_name $pin]]} continue
+    dict set seen [get_full_name $pin] 1
+    set cell [get_cells -of_objects $pin]
+    if {[string match *slgcp* [get_property $cell ref_name]] || [get_property $cell ref_name] eq "cid_lane"} continue
+    set times [rise_arrival $pin $name]
+    if {![llength $times]} continue
+    set part [expr {[regexp {^(u_lane[0-3])/} [get_full_name $pin] -> lane] ? $lane : "top"}]
+    dict lappend parts $part $times
+    dict lappend parts all $times
+  }
+  dict for {part times} $parts {
+    set early [tcl::mathfunc::min {*}[lmap pair $times { lindex $pair 0 }]]
+    set late [tcl::mathfunc::max {*}[lmap pair $times { lindex $pair 1 }]]
+    set spread [expr {$late - [tcl::mathfunc::min {*}[lmap pair $times { lindex $pair 1 }]]}]
+    puts $channel [format "%-10s %-8s %7d %9.3f %9.3f %9.3f" $name $part [llength $times] $early $late $spread]
+  }
+}
+
 # gray buses: every synchronized bus, each bit's delay against the crossing bound and the skew across the bits
 # a bit's delay is read as the 5.0 ns bound less its slack, so it counts clock to output, wire and the first stage's setup
 set bound 5.0
@@ -71,8 +119,11 @@ foreach cell [get_cells -hierarchical *stage1*] {
   set d [get_pins -of_objects $cell -filter "lib_pin_name == D"]
   dict set buses $bus $bit [bit_delay $d $bound]
 }
-puts $channel "\ngray buses ($mode, $corner): delay limit $bound ns, skew limit 1.000 ns"
-puts $channel [format "%-60s %5s %9s %9s %9s  %s" bus bits "min ns" "max ns" "skew ns" result]
+set gray [open $out/gray_${mode}_$corner.txt w]
+foreach file [list $channel $gray] {
+  puts $file "\ngray buses ($mode, $corner): delay limit $bound ns, skew limit 1.000 ns"
+  puts $file [format "%-44s %5s %9s %9s %9s  %s" bus bits "min ns" "max ns" "skew ns" result]
+}
 dict for {bus bits} $buses {
   set delays [lmap value [dict values $bits] { expr {$value eq "" ? [continue] : $value} }]
   if {![llength $delays]} continue
@@ -80,10 +131,13 @@ dict for {bus bits} $buses {
   set high [tcl::mathfunc::max {*}$delays]
   set skew [expr {$high - $low}]
   set result [expr {$high < $bound && $skew <= 1.0 ? "met" : "MISSED"}]
-  puts $channel [format "%-60s %5d %9.3f %9.3f %9.3f  %s" $bus [dict size $bits] $low $high $skew $result]
+  foreach file [list $channel $gray] {
+    puts $file [format "%-44s %5d %9.3f %9.3f %9.3f  %s" $bus [dict size $bits] $low $high $skew $result]
+  }
 }
 dict for {bus bits} $buses {
   puts $channel "$bus: [lmap {bit delay} [lsort -stride 2 -integer -index 0 $bits] { format {%s=%.3f} $bit $delay }]"
 }
+close $gray
 close $channel
 puts "flat timing: $report"

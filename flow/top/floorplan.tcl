@@ -40,8 +40,8 @@ set lane_height [expr {[$lane_master_db getHeight] / double($dbu)}]
 set sram_width [expr {[[$sram getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
 
-# top region: as tall as a lane, as wide as its cells and the counter memory need
-set region_width [expr {($cell_area + $scan_area + $sram_area) / ($utilization * $lane_height)}]
+# top region: as tall as a lane, as wide as its cells, their repair buffers and the counter memory need
+set region_width [expr {($cell_area * (1.0 + $repair_allowance) + $scan_area + $sram_area) / ($utilization * $lane_height)}]
 set region_width [expr {ceil($region_width / $site_width) * $site_width}]
 if {$region_width < $sram_height + 2 * $macro_halo} {
   set region_width [expr {ceil(($sram_height + 2 * $macro_halo) / $site_width) * $site_width}]
@@ -78,7 +78,8 @@ foreach index {2 3} {
 }
 set die_width [expr {ceil(([lindex $lane_x 3] + $lane_width + $edge) / $site_width) * $site_width}]
 
-puts [format "floorplan: top cells %.0f um2, scan swap %.0f um2, counter memory %.0f um2" $cell_area $scan_area $sram_area]
+puts [format "floorplan: top cells %.0f um2, repair allowance %.0f um2, scan swap %.0f um2, counter memory %.0f um2" \
+  $cell_area [expr {$cell_area * $repair_allowance}] $scan_area $sram_area]
 puts [format "floorplan: lane %.2f x %.2f um, top region %.2f x %.2f um" $lane_width $lane_height $region_width $lane_height]
 puts [format "floorplan: die %.2f x %.2f um (%.3f to 1), bands %.2f south and %.2f north, channels %.2f, edges %.2f" \
   $die_width $die_height [expr {$die_width / $die_height}] $south_band $north_band $channel_width $edge]

@@ -124,8 +124,51 @@ place_group $block aligner $aligner [list \
 puts [format "global_place: decoder %d cells in the top %.1f um, aligner %d cells in the top %.1f um" \
   [llength $decoder] [expr {($lane_top - $decoder_y0) / double($dbu)}] [llength $aligner] [expr {($lane_top - $aligner_y0) / double($dbu)}]]
 
+# rate meters in one box below the aligner, so that every bit of a lane's rate_gray runs the same way to its synchronizer
+# left free, the placer pulled some first stages into the north band beside the lane and left the others in the region
+# the counter memory's output registers stand beside its pins, each opposite its own pin, because the outputs drive 64 fF at most
+set strip_x0 [expr {[$sram_box xMax] + $halo}]
+set memory_outputs {}
+foreach iterm [$sram getITerms] {
+  if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+  foreach load [[$iterm getNet] getITerms] {
+    if {[[$load getMTerm] getName] ne "D"} continue
+    lappend memory_outputs [list [$load getInst] [lindex [$iterm getAvgXY] 2]]
+  }
+}
+
+set rate [unit_cells $block g_rate*]
+set rate_area [expr {[cell_area $rate] / $utilization}]
+set rate_y0 $aligner_y0
+while {[free_area [list $region_x0 $rate_y0 $region_x1 $aligner_y0] $keepout] < $rate_area} {
+  incr rate_y0 -$row_step
+}
+place_group $block rate $rate [list [list $region_x0 $rate_y0 $region_x1 $aligner_y0]]
+puts [format "global_place: rate meters %d cells in %.1f um below the aligner, %d memory output registers beside the memory" \
+  [llength $rate] [expr {($aligner_y0 - $rate_y0) / double($dbu)}] [llength $memory_outputs]]
+
+# bands: port buffers and repeaters only
+# a partial blockage keeps the units' logic in the top region, which the floorplan sized for it at the region's utilization
+set die [$block getDieArea]
+set lane_bottom [[[$block findInst [lindex $lanes 0]] getBBox] yMin]
+set band_blockages {}
+foreach band [list [list [$die xMin] [$die yMin] [$die xMax] $lane_bottom] [list [$die xMin] $lane_top [$die xMax] [$die yMax]]] {
+  lappend band_blockages [create_blockage -region [lmap value $band { expr {$value / double($dbu)} }] -max_density $band_density]
+}
+
 # placement
 global_placement -density $place_density -timing_driven
+
+# memory output registers opposite their pins
+foreach pair $memory_outputs {
+  lassign $pair inst y
+  $inst setLocation $strip_x0 [expr {$y - round($row_height * $dbu / 2)}]
+}
+
+# the blockages go once the units are placed, because legalization would keep port buffers out of the bands too
+foreach blockage $band_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # clock port that reaches a register, through clock gates and buffers
 proc clock_root {iterm} {
@@ -315,6 +358,8 @@ if {[llength $failures]} {
   }
   error "global_place: [llength $failures] check failures"
 }
+
+puts "global_place: [region_utilization $block]"
 
 write_db $build/5_global_place.odb
 write_def $build/5_global_place.def

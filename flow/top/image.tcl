@@ -1,5 +1,5 @@
 set build $::env(TOP_BUILD)
-set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "6_place"}]
+set stage $::env(IMAGE_STAGE)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -8,4 +8,4 @@ foreach lef $::env(MACRO_LEF) {
 }
 read_def $build/$stage.def
 
-save_image -width 3000 $build/$stage.png
+save_image -width 1600 $build/$stage.png

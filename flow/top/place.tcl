@@ -12,7 +12,7 @@ set dbu [$block getDefUnits]
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -cap_margin $electrical_margin
 detailed_placement
 
 # setup repair on ideal clocks
@@ -50,38 +50,6 @@ with_output_to_variable paths {
 set channel [open $report a]
 puts $channel $paths
 
-# top region utilization and the top's own cells, the region being the span of the rows between the bands
-set lanes [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $lane_master ? [$inst getName] : [continue]} }]]
-set region_y0 [[[$block findInst [lindex $lanes 0]] getBBox] yMin]
-set region_y1 [[[$block findInst [lindex $lanes 0]] getBBox] yMax]
-set region_x0 [[$block getDieArea] xMax]
-set region_x1 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] > $region_y0 && [$box yMax] < $region_y1} {
-    set region_x0 [expr {min($region_x0, [$box xMin])}]
-    set region_x1 [expr {max($region_x1, [$box xMax])}]
-  }
-}
-set region_area 0.0
-set used_area 0.0
-set own_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq $lane_master} continue
-  if {![$master isBlock]} {
-    incr own_cells
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x >= $region_x0 && $x <= $region_x1 && $y >= $region_y0 && $y <= $region_y1} {
-    set used_area [expr {$used_area + [$box getDX] * double([$box getDY])}]
-  }
-}
-set region_area [expr {($region_x1 - $region_x0) * double($region_y1 - $region_y0)}]
-puts $channel [format "top region %.2f x %.2f um, utilization %.1f%%, top cells %d" \
-  [expr {($region_x1 - $region_x0) / double($dbu)}] [expr {($region_y1 - $region_y0) / double($dbu)}] \
-  [expr {100.0 * $used_area / $region_area}] $own_cells]
+puts $channel [region_utilization $block]
 close $channel
 puts [exec cat $report]

@@ -15,12 +15,31 @@ proc read_views {} {
   }
 }
 
+# both corners, for clock tree and repair
+proc read_corner_views {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEF) {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach corner {slow fast} {
+    set upper [string toupper $corner]
+    read_liberty -corner $corner $::env(LIB_$upper)
+    foreach lib $::env(MACRO_LIB_$upper) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # floorplan
 set utilization 0.54
+# allowance for the buffers that timing-driven global placement adds on the long lane wires, so that the region measures 54% once placed
+set repair_allowance 0.03
 set aspect_ratio 5.0
 set channel_width 40.0
 set channel_min 20.0
-set edge_min 10.0
+set edge_min 3.84
 set band_limit 40.0
 set core_margin_x 3.84
 set core_margin_y 3.78
@@ -51,4 +70,69 @@ set scan_chains {cclk {32 33 34 35}}
 
 # placement
 set place_density 0.60
+# sign-off extracts 12% more capacitance at the slow corner than the flow's estimates, and derates on top
+set electrical_margin 20
+set band_density 10
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
+
+# clock tree
+set clock_root_cell sg13g2_buf_16
+set clock_cells {sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout 8
+set clock_max_skew 0.15
+set rclk_cell sg13g2_buf_8
+set hold_margin 0.1
+
+# routing
+set antenna_cell sg13g2_antennanp
+set lane_input_cell sg13g2_buf_4
+set lane_input_reach 100.0
+set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set region_adjustments {Metal2 0.4 Metal3 0.4}
+set route_setup_limit 0.1
+set route_hold_limit 0.05
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# top region utilization: cells and macros whose centre lies in the region, over the span of the rows between the bands
+proc region_utilization {block} {
+  set lane_box [[lindex [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $::lane_master ? $inst : [continue]} }] 0] getBBox]
+  set y0 [$lane_box yMin]
+  set y1 [$lane_box yMax]
+  set x0 [[$block getDieArea] xMax]
+  set x1 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] > $y0 && [$box yMax] < $y1} {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+    }
+  }
+  set used 0.0
+  set cells 0
+  set band_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $::lane_master || [$master getType] eq "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![$master isBlock]} {
+      incr cells
+    }
+    if {$y < $y0 || $y > $y1} {
+      incr band_cells
+    } elseif {$x >= $x0 && $x <= $x1} {
+      set used [expr {$used + [$box getDX] * double([$box getDY])}]
+    }
+  }
+  set dbu [$block getDefUnits]
+  return [format "top region %.2f x %.2f um, utilization %.1f%%, top cells %d, of them %d in the bands" \
+    [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] \
+    [expr {100.0 * $used / (($x1 - $x0) * double($y1 - $y0))}] $cells $band_cells]
+}
+
+# worst slack at one corner, setup (max) or hold (min)
+proc corner_slack {corner side} {
+  set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
+  return [sta::time_sta_ui [$path slack]]
+}
