@@ -171,6 +171,14 @@ scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS) flow/scan_shift.py
 	$(call simulate,$(SCAN_OUT)/files.f,scan_shift_tb,$(SCAN_OUT)/sim.log) || (tail -25 $(SCAN_OUT)/sim.log; exit 1)
 	grep "SCAN PASS" $(SCAN_OUT)/sim.log
 
+# the same shift with two flops of chain 1 listed in each other's place must fail
+scan_shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) flow/scan_shift.py
+	mkdir -p $(SCAN_OUT)-bad
+	awk '$$1 == 1 && ++seen == 1 { held = $$0; next } $$1 == 1 && seen == 2 { print; print held; next } { print }' $(SCAN_CHAINS) > $(SCAN_OUT)-bad/chains.txt
+	if $(MAKE) -s scan_shift SCAN_CHAINS=$(SCAN_OUT)-bad/chains.txt SCAN_OUT=$(SCAN_OUT)-bad/out > $(SCAN_OUT)-bad/make.log 2>&1; then \
+	  echo "scan_shift passed a wrong chain order"; exit 1; fi
+	grep -q "SCAN FAIL" $(SCAN_OUT)-bad/out/sim.log
+
 # floorplan and scan targets
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings $(LANE_SETTINGS) --lef $(CELL_LEF) $(MACRO_LEF)
 

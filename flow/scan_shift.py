@@ -6,16 +6,22 @@ from collections import defaultdict
 from pathlib import Path
 
 PERIOD_NS = 40
-HELD_HIGH = {"scan_mode", "scan_en", "rclk_rst_n", "cclk_rst_n"}
-CLOCKS = {"rclk", "cclk"}
+CLOCK = re.compile(r"^(cclk|rclk[0-3]?)$")
+HELD_HIGH = re.compile(r"^(scan_mode|scan_en|\w+_rst_n)$")
 
 
-def read_chains(path):
+def read_chains(path, offset=0, instance=""):
+    # a flop is named as the layout names it, under the instance that holds it at the level simulated
     chains = defaultdict(list)
     for line in open(path):
         index, _clock, name = line.split()
-        chains[int(index)].append(name.replace("\\", ""))
-    return dict(sorted(chains.items()))
+        chains[int(index) + offset].append((instance, name.replace("\\", "")))
+    return chains
+
+
+def reference(flop):
+    instance, name = flop
+    return f"dut.{instance + '.' if instance else ''}\\{name} .Q"
 
 
 def read_ports(netlist, top):
@@ -60,14 +66,16 @@ def bench(top, ports, chains, seed):
         table.append("'{" + ", ".join(row) + "}")
     lines.append(f"  localparam logic [LONGEST-1:0] LOAD [LOADS][{count}] = '{{{', '.join(table)}}};")
     lines += ["", "  integer errors = 0;", "  integer load;", "  integer cycle;", "  integer chain;", "  logic clock;", ""]
-    lines += [f"  assign {name} = clock;" for name in sorted(CLOCKS)]
+    lines += [f"  assign {name} = clock;" for direction, _, name in ports if direction == "input" and CLOCK.match(name)]
 
     # every flop against its place in the chain
     lines += ["", "  task automatic check_flops(input integer load);"]
     for index, flops in chains.items():
-        for position, name in enumerate(flops):
-            lines.append(f"    if (dut.\\{name} .Q !== LOAD[load][{index}][{position}]) begin errors++; "
-                         f"if (errors <= 20) $display(\"load %0d chain {index} place {position} {name} holds %b\", load, dut.\\{name} .Q); end")
+        for position, flop in enumerate(flops):
+            where = reference(flop)
+            label = "/".join(part for part in flop if part)
+            lines.append(f"    if ({where} !== LOAD[load][{index}][{position}]) begin errors++; "
+                         f"if (errors <= 20) $display(\"load %0d chain {index} place {position} {label} holds %b\", load, {where}); end")
     lines += ["  endtask", ""]
 
     # one shift: scan_out shows the last place of the load before, scan_in feeds the next
@@ -93,9 +101,9 @@ def bench(top, ports, chains, seed):
         "    clock = 0;",
     ]
     for direction, width, name in ports:
-        if direction != "input" or name in CLOCKS:
+        if direction != "input" or CLOCK.match(name):
             continue
-        lines.append(f"    {name} = {'1' if name in HELD_HIGH else '0'};")
+        lines.append(f"    {name} = {'1' if HELD_HIGH.match(name) else '0'};")
     lines += [
         "    for (load = 0; load <= LOADS; load++) begin",
         "      for (cycle = 0; cycle < LONGEST; cycle++) begin",
@@ -127,17 +135,34 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="primitives and macro models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--partition", nargs=4, action="append", default=[],
+                        metavar=("INSTANCE", "FIRST", "NETLIST", "CHAINS"),
+                        help="a hardened partition: its instance, its first chain at this level, its netlist and chain list")
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     chains = read_chains(args.chains)
-    (out / "scan_shift_tb.sv").write_text(bench(args.top, read_ports(args.netlist, args.top), chains, args.seed))
+    netlists = []
+    for instance, first, netlist, chain_list in args.partition:
+        for index, flops in read_chains(chain_list, int(first), instance).items():
+            if index in chains:
+                raise SystemExit(f"scan_shift: chain {index} is listed twice")
+            chains[index] = flops
+        if netlist not in netlists:
+            netlists.append(netlist)
+    chains = dict(sorted(chains.items()))
+    ports = read_ports(args.netlist, args.top)
+    widths = [width for direction, width, name in ports if name == "scan_in"]
+    expected = int(re.match(r"\[(\d+):0\]", widths[0]).group(1)) + 1 if widths and widths[0] else 1 if widths else 0
+    if sorted(chains) != list(range(expected)):
+        raise SystemExit(f"scan_shift: chains {sorted(chains)} listed for {expected} scan inputs")
+    (out / "scan_shift_tb.sv").write_text(bench(args.top, ports, chains, args.seed))
     # a zero-delay flop behind a deeper branch of the clock tree would take its neighbour's new value,
     # so the run-time copy of the cell models gives every flop output 0.1 ns
     cells = re.sub(r"\bbuf \((Q|Q_N), ", r"buf #0.1 (\1, ", open(args.cells).read())
     (out / "cells.v").write_text(cells)
-    files = [*args.models, str(out / "cells.v"), args.netlist, str(out / "scan_shift_tb.sv")]
+    files = [*args.models, str(out / "cells.v"), *netlists, args.netlist, str(out / "scan_shift_tb.sv")]
     (out / "files.f").write_text("\n".join(files) + "\n")
     print(f"scan_shift: {len(chains)} chains, {sum(len(f) for f in chains.values())} flops, bench in {out}")
 

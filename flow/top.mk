@@ -17,7 +17,7 @@ TOP_VIEWS = MACRO_LEF="$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_LEF)" \
   MACRO_LIB_FAST="$(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LANE_LIB_FAST)" \
   BLACKBOX=cid_lane
 
-.PHONY: top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-gds top-sources top-image top-early top-early-placed top-flat
+.PHONY: top-scan-shift top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-gds top-sources top-image top-early top-early-placed top-flat
 
 top: top-place
 
@@ -124,6 +124,18 @@ $(TB)/final.gds: $(TB)/final.def flow/gds.py
 	mv $@.tmp $@
 
 top-gds: $(TB)/final.gds
+
+# shift through every chain of the routed top, the four lanes' chains included
+TOP_SRAM_MODELS = $(SRAM_DIR)/verilog/$(TOP_SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+top-scan-shift: $(TB)/final.v $(TB)/scan_chains.txt $(LB)/cid_lane.v $(LB)/scan_chains.txt flow/scan_shift.py
+	$(PYTHON) flow/scan_shift.py --top cid_top --netlist $(TB)/final.v --chains $(TB)/scan_chains.txt --out $(TB)/scan \
+	  $(foreach lane,0 1 2 3,--partition u_lane$(lane) $(shell echo $$((8 * $(lane)))) $(LB)/cid_lane.v $(LB)/scan_chains.txt) \
+	  --cells $(CELL_MODELS)/sg13g2_stdcell.v --models $(CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS) $(TOP_SRAM_MODELS)
+	$(call simulate,$(TB)/scan/files.f,scan_shift_tb,$(TB)/scan/sim.log) || (tail -25 $(TB)/scan/sim.log; exit 1)
+	grep "SCAN PASS" $(TB)/scan/sim.log
+
+$(TB)/scan_chains.txt: $(TB)/5_global_place.odb
 
 # supply feed points of the sign-off configuration, where the chip's straps cross the routed ones
 top-sources: $(TB)/final.def flow/top/power_sources.py

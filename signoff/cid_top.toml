@@ -132,249 +132,96 @@ mode = "func"
 # the chip's TopMetal2 straps cross the top's TopMetal1 straps here, in pairs every 150 um (VDD at 10 + 150k um, VSS at 25 + 150k um)
 # the two lists are generated: flow/top/power_sources.py writes them from the routed DEF (make top-sources)
 sources.VDD = [
-  ["TopMetal1", 69.32, 75.0], ["TopMetal1", 69.32, 225.0], ["TopMetal1", 69.32, 375.0], ["TopMetal1", 69.32, 525.0],
-  ["TopMetal1", 69.32, 675.0], ["TopMetal1", 69.32, 825.0], ["TopMetal1", 69.32, 975.0], ["TopMetal1", 144.92, 75.0],
-  ["TopMetal1", 144.92, 225.0], ["TopMetal1", 144.92, 375.0], ["TopMetal1", 144.92, 525.0], ["TopMetal1", 144.92, 675.0],
-  ["TopMetal1", 144.92, 825.0], ["TopMetal1", 144.92, 975.0], ["TopMetal1", 220.52, 75.0], ["TopMetal1", 220.52, 225.0],
-  ["TopMetal1", 220.52, 375.0], ["TopMetal1", 220.52, 525.0], ["TopMetal1", 220.52, 675.0], ["TopMetal1", 220.52, 825.0],
-  ["TopMetal1", 220.52, 975.0], ["TopMetal1", 296.12, 75.0], ["TopMetal1", 296.12, 225.0], ["TopMetal1", 296.12, 375.0],
-  ["TopMetal1", 296.12, 525.0], ["TopMetal1", 296.12, 675.0], ["TopMetal1", 296.12, 825.0], ["TopMetal1", 296.12, 975.0],
-  ["TopMetal1", 371.72, 75.0], ["TopMetal1", 371.72, 225.0], ["TopMetal1", 371.72, 375.0], ["TopMetal1", 371.72, 525.0],
-  ["TopMetal1", 371.72, 675.0], ["TopMetal1", 371.72, 825.0], ["TopMetal1", 371.72, 975.0], ["TopMetal1", 447.32, 75.0],
-  ["TopMetal1", 447.32, 225.0], ["TopMetal1", 447.32, 375.0], ["TopMetal1", 447.32, 525.0], ["TopMetal1", 447.32, 675.0],
-  ["TopMetal1", 447.32, 825.0], ["TopMetal1", 447.32, 975.0], ["TopMetal1", 522.92, 75.0], ["TopMetal1", 522.92, 225.0],
-  ["TopMetal1", 522.92, 375.0], ["TopMetal1", 522.92, 525.0], ["TopMetal1", 522.92, 675.0], ["TopMetal1", 522.92, 825.0],
-  ["TopMetal1", 522.92, 975.0], ["TopMetal1", 598.52, 75.0], ["TopMetal1", 598.52, 225.0], ["TopMetal1", 598.52, 375.0],
-  ["TopMetal1", 598.52, 525.0], ["TopMetal1", 598.52, 675.0], ["TopMetal1", 598.52, 825.0], ["TopMetal1", 598.52, 975.0],
-  ["TopMetal1", 674.12, 75.0], ["TopMetal1", 674.12, 225.0], ["TopMetal1", 674.12, 375.0], ["TopMetal1", 674.12, 525.0],
-  ["TopMetal1", 674.12, 675.0], ["TopMetal1", 674.12, 825.0], ["TopMetal1", 674.12, 975.0], ["TopMetal1", 749.72, 75.0],
-  ["TopMetal1", 749.72, 225.0], ["TopMetal1", 749.72, 375.0], ["TopMetal1", 749.72, 525.0], ["TopMetal1", 749.72, 675.0],
-  ["TopMetal1", 749.72, 825.0], ["TopMetal1", 749.72, 975.0], ["TopMetal1", 825.32, 75.0], ["TopMetal1", 825.32, 225.0],
-  ["TopMetal1", 825.32, 375.0], ["TopMetal1", 825.32, 525.0], ["TopMetal1", 825.32, 675.0], ["TopMetal1", 825.32, 825.0],
-  ["TopMetal1", 825.32, 975.0], ["TopMetal1", 900.92, 75.0], ["TopMetal1", 900.92, 225.0], ["TopMetal1", 900.92, 375.0],
-  ["TopMetal1", 900.92, 525.0], ["TopMetal1", 900.92, 675.0], ["TopMetal1", 900.92, 825.0], ["TopMetal1", 900.92, 975.0],
-  ["TopMetal1", 976.52, 75.0], ["TopMetal1", 976.52, 225.0], ["TopMetal1", 976.52, 375.0], ["TopMetal1", 976.52, 525.0],
-  ["TopMetal1", 976.52, 675.0], ["TopMetal1", 976.52, 825.0], ["TopMetal1", 976.52, 975.0], ["TopMetal1", 1052.12, 75.0],
-  ["TopMetal1", 1052.12, 225.0], ["TopMetal1", 1052.12, 375.0], ["TopMetal1", 1052.12, 525.0], ["TopMetal1", 1052.12, 675.0],
-  ["TopMetal1", 1052.12, 825.0], ["TopMetal1", 1052.12, 975.0], ["TopMetal1", 1127.72, 75.0], ["TopMetal1", 1127.72, 225.0],
-  ["TopMetal1", 1127.72, 375.0], ["TopMetal1", 1127.72, 525.0], ["TopMetal1", 1127.72, 675.0], ["TopMetal1", 1127.72, 825.0],
-  ["TopMetal1", 1127.72, 975.0], ["TopMetal1", 1274.12, 75.0], ["TopMetal1", 1274.12, 225.0], ["TopMetal1", 1274.12, 375.0],
-  ["TopMetal1", 1274.12, 525.0], ["TopMetal1", 1274.12, 675.0], ["TopMetal1", 1274.12, 825.0], ["TopMetal1", 1274.12, 975.0],
-  ["TopMetal1", 1349.72, 75.0], ["TopMetal1", 1349.72, 225.0], ["TopMetal1", 1349.72, 375.0], ["TopMetal1", 1349.72, 525.0],
-  ["TopMetal1", 1349.72, 675.0], ["TopMetal1", 1349.72, 825.0], ["TopMetal1", 1349.72, 975.0], ["TopMetal1", 1425.32, 75.0],
-  ["TopMetal1", 1425.32, 225.0], ["TopMetal1", 1425.32, 375.0], ["TopMetal1", 1425.32, 525.0], ["TopMetal1", 1425.32, 675.0],
-  ["TopMetal1", 1425.32, 825.0], ["TopMetal1", 1425.32, 975.0], ["TopMetal1", 1500.92, 75.0], ["TopMetal1", 1500.92, 225.0],
-  ["TopMetal1", 1500.92, 375.0], ["TopMetal1", 1500.92, 525.0], ["TopMetal1", 1500.92, 675.0], ["TopMetal1", 1500.92, 825.0],
-  ["TopMetal1", 1500.92, 975.0], ["TopMetal1", 1576.52, 75.0], ["TopMetal1", 1576.52, 225.0], ["TopMetal1", 1576.52, 375.0],
-  ["TopMetal1", 1576.52, 525.0], ["TopMetal1", 1576.52, 675.0], ["TopMetal1", 1576.52, 825.0], ["TopMetal1", 1576.52, 975.0],
-  ["TopMetal1", 1652.12, 75.0], ["TopMetal1", 1652.12, 225.0], ["TopMetal1", 1652.12, 375.0], ["TopMetal1", 1652.12, 525.0],
-  ["TopMetal1", 1652.12, 675.0], ["TopMetal1", 1652.12, 825.0], ["TopMetal1", 1652.12, 975.0], ["TopMetal1", 1727.72, 75.0],
-  ["TopMetal1", 1727.72, 225.0], ["TopMetal1", 1727.72, 375.0], ["TopMetal1", 1727.72, 525.0], ["TopMetal1", 1727.72, 675.0],
-  ["TopMetal1", 1727.72, 825.0], ["TopMetal1", 1727.72, 975.0], ["TopMetal1", 1803.32, 75.0], ["TopMetal1", 1803.32, 225.0],
-  ["TopMetal1", 1803.32, 375.0], ["TopMetal1", 1803.32, 525.0], ["TopMetal1", 1803.32, 675.0], ["TopMetal1", 1803.32, 825.0],
-  ["TopMetal1", 1803.32, 975.0], ["TopMetal1", 1878.92, 75.0], ["TopMetal1", 1878.92, 225.0], ["TopMetal1", 1878.92, 375.0],
-  ["TopMetal1", 1878.92, 525.0], ["TopMetal1", 1878.92, 675.0], ["TopMetal1", 1878.92, 825.0], ["TopMetal1", 1878.92, 975.0],
-  ["TopMetal1", 1954.52, 75.0], ["TopMetal1", 1954.52, 225.0], ["TopMetal1", 1954.52, 375.0], ["TopMetal1", 1954.52, 525.0],
-  ["TopMetal1", 1954.52, 675.0], ["TopMetal1", 1954.52, 825.0], ["TopMetal1", 1954.52, 975.0], ["TopMetal1", 2030.12, 75.0],
-  ["TopMetal1", 2030.12, 225.0], ["TopMetal1", 2030.12, 375.0], ["TopMetal1", 2030.12, 525.0], ["TopMetal1", 2030.12, 675.0],
-  ["TopMetal1", 2030.12, 825.0], ["TopMetal1", 2030.12, 975.0], ["TopMetal1", 2105.72, 75.0], ["TopMetal1", 2105.72, 225.0],
-  ["TopMetal1", 2105.72, 375.0], ["TopMetal1", 2105.72, 525.0], ["TopMetal1", 2105.72, 675.0], ["TopMetal1", 2105.72, 825.0],
-  ["TopMetal1", 2105.72, 975.0], ["TopMetal1", 2181.32, 75.0], ["TopMetal1", 2181.32, 225.0], ["TopMetal1", 2181.32, 375.0],
-  ["TopMetal1", 2181.32, 525.0], ["TopMetal1", 2181.32, 675.0], ["TopMetal1", 2181.32, 825.0], ["TopMetal1", 2181.32, 975.0],
-  ["TopMetal1", 2256.92, 75.0], ["TopMetal1", 2256.92, 225.0], ["TopMetal1", 2256.92, 375.0], ["TopMetal1", 2256.92, 525.0],
-  ["TopMetal1", 2256.92, 675.0], ["TopMetal1", 2256.92, 825.0], ["TopMetal1", 2256.92, 975.0], ["TopMetal1", 2332.52, 75.0],
-  ["TopMetal1", 2332.52, 225.0], ["TopMetal1", 2332.52, 375.0], ["TopMetal1", 2332.52, 525.0], ["TopMetal1", 2332.52, 675.0],
-  ["TopMetal1", 2332.52, 825.0], ["TopMetal1", 2332.52, 975.0], ["TopMetal1", 2432.36, 75.0], ["TopMetal1", 2432.36, 225.0],
-  ["TopMetal1", 2432.36, 375.0], ["TopMetal1", 2432.36, 525.0], ["TopMetal1", 2432.36, 675.0], ["TopMetal1", 2432.36, 825.0],
-  ["TopMetal1", 2432.36, 975.0], ["TopMetal1", 2507.96, 75.0], ["TopMetal1", 2507.96, 225.0], ["TopMetal1", 2507.96, 375.0],
-  ["TopMetal1", 2507.96, 525.0], ["TopMetal1", 2507.96, 675.0], ["TopMetal1", 2507.96, 825.0], ["TopMetal1", 2507.96, 975.0],
-  ["TopMetal1", 2583.56, 75.0], ["TopMetal1", 2583.56, 225.0], ["TopMetal1", 2583.56, 375.0], ["TopMetal1", 2583.56, 525.0],
-  ["TopMetal1", 2583.56, 675.0], ["TopMetal1", 2583.56, 825.0], ["TopMetal1", 2583.56, 975.0], ["TopMetal1", 2659.16, 75.0],
-  ["TopMetal1", 2659.16, 225.0], ["TopMetal1", 2659.16, 375.0], ["TopMetal1", 2659.16, 525.0], ["TopMetal1", 2659.16, 675.0],
-  ["TopMetal1", 2659.16, 825.0], ["TopMetal1", 2659.16, 975.0], ["TopMetal1", 2734.76, 75.0], ["TopMetal1", 2734.76, 225.0],
-  ["TopMetal1", 2734.76, 375.0], ["TopMetal1", 2734.76, 525.0], ["TopMetal1", 2734.76, 675.0], ["TopMetal1", 2734.76, 825.0],
-  ["TopMetal1", 2734.76, 975.0], ["TopMetal1", 2810.36, 75.0], ["TopMetal1", 2810.36, 225.0], ["TopMetal1", 2810.36, 375.0],
-  ["TopMetal1", 2810.36, 525.0], ["TopMetal1", 2810.36, 675.0], ["TopMetal1", 2810.36, 825.0], ["TopMetal1", 2810.36, 975.0],
-  ["TopMetal1", 2885.96, 75.0], ["TopMetal1", 2885.96, 225.0], ["TopMetal1", 2885.96, 375.0], ["TopMetal1", 2885.96, 525.0],
-  ["TopMetal1", 2885.96, 675.0], ["TopMetal1", 2885.96, 825.0], ["TopMetal1", 2885.96, 975.0], ["TopMetal1", 3052.12, 75.0],
-  ["TopMetal1", 3052.12, 225.0], ["TopMetal1", 3052.12, 375.0], ["TopMetal1", 3052.12, 525.0], ["TopMetal1", 3052.12, 675.0],
-  ["TopMetal1", 3052.12, 825.0], ["TopMetal1", 3052.12, 975.0], ["TopMetal1", 3127.72, 75.0], ["TopMetal1", 3127.72, 225.0],
-  ["TopMetal1", 3127.72, 375.0], ["TopMetal1", 3127.72, 525.0], ["TopMetal1", 3127.72, 675.0], ["TopMetal1", 3127.72, 825.0],
-  ["TopMetal1", 3127.72, 975.0], ["TopMetal1", 3203.32, 75.0], ["TopMetal1", 3203.32, 225.0], ["TopMetal1", 3203.32, 375.0],
-  ["TopMetal1", 3203.32, 525.0], ["TopMetal1", 3203.32, 675.0], ["TopMetal1", 3203.32, 825.0], ["TopMetal1", 3203.32, 975.0],
-  ["TopMetal1", 3278.92, 75.0], ["TopMetal1", 3278.92, 225.0], ["TopMetal1", 3278.92, 375.0], ["TopMetal1", 3278.92, 525.0],
-  ["TopMetal1", 3278.92, 675.0], ["TopMetal1", 3278.92, 825.0], ["TopMetal1", 3278.92, 975.0], ["TopMetal1", 3354.52, 75.0],
-  ["TopMetal1", 3354.52, 225.0], ["TopMetal1", 3354.52, 375.0], ["TopMetal1", 3354.52, 525.0], ["TopMetal1", 3354.52, 675.0],
-  ["TopMetal1", 3354.52, 825.0], ["TopMetal1", 3354.52, 975.0], ["TopMetal1", 3430.12, 75.0], ["TopMetal1", 3430.12, 225.0],
-  ["TopMetal1", 3430.12, 375.0], ["TopMetal1", 3430.12, 525.0], ["TopMetal1", 3430.12, 675.0], ["TopMetal1", 3430.12, 825.0],
-  ["TopMetal1", 3430.12, 975.0], ["TopMetal1", 3505.72, 75.0], ["TopMetal1", 3505.72, 225.0], ["TopMetal1", 3505.72, 375.0],
-  ["TopMetal1", 3505.72, 525.0], ["TopMetal1", 3505.72, 675.0], ["TopMetal1", 3505.72, 825.0], ["TopMetal1", 3505.72, 975.0],
-  ["TopMetal1", 3581.32, 75.0], ["TopMetal1", 3581.32, 225.0], ["TopMetal1", 3581.32, 375.0], ["TopMetal1", 3581.32, 525.0],
-  ["TopMetal1", 3581.32, 675.0], ["TopMetal1", 3581.32, 825.0], ["TopMetal1", 3581.32, 975.0], ["TopMetal1", 3656.92, 75.0],
-  ["TopMetal1", 3656.92, 225.0], ["TopMetal1", 3656.92, 375.0], ["TopMetal1", 3656.92, 525.0], ["TopMetal1", 3656.92, 675.0],
-  ["TopMetal1", 3656.92, 825.0], ["TopMetal1", 3656.92, 975.0], ["TopMetal1", 3732.52, 75.0], ["TopMetal1", 3732.52, 225.0],
-  ["TopMetal1", 3732.52, 375.0], ["TopMetal1", 3732.52, 525.0], ["TopMetal1", 3732.52, 675.0], ["TopMetal1", 3732.52, 825.0],
-  ["TopMetal1", 3732.52, 975.0], ["TopMetal1", 3808.12, 75.0], ["TopMetal1", 3808.12, 225.0], ["TopMetal1", 3808.12, 375.0],
-  ["TopMetal1", 3808.12, 525.0], ["TopMetal1", 3808.12, 675.0], ["TopMetal1", 3808.12, 825.0], ["TopMetal1", 3808.12, 975.0],
-  ["TopMetal1", 3883.72, 75.0], ["TopMetal1", 3883.72, 225.0], ["TopMetal1", 3883.72, 375.0], ["TopMetal1", 3883.72, 525.0],
-  ["TopMetal1", 3883.72, 675.0], ["TopMetal1", 3883.72, 825.0], ["TopMetal1", 3883.72, 975.0], ["TopMetal1", 3959.32, 75.0],
-  ["TopMetal1", 3959.32, 225.0], ["TopMetal1", 3959.32, 375.0], ["TopMetal1", 3959.32, 525.0], ["TopMetal1", 3959.32, 675.0],
-  ["TopMetal1", 3959.32, 825.0], ["TopMetal1", 3959.32, 975.0], ["TopMetal1", 4034.92, 75.0], ["TopMetal1", 4034.92, 225.0],
-  ["TopMetal1", 4034.92, 375.0], ["TopMetal1", 4034.92, 525.0], ["TopMetal1", 4034.92, 675.0], ["TopMetal1", 4034.92, 825.0],
-  ["TopMetal1", 4034.92, 975.0], ["TopMetal1", 4110.52, 75.0], ["TopMetal1", 4110.52, 225.0], ["TopMetal1", 4110.52, 375.0],
-  ["TopMetal1", 4110.52, 525.0], ["TopMetal1", 4110.52, 675.0], ["TopMetal1", 4110.52, 825.0], ["TopMetal1", 4110.52, 975.0],
-  ["TopMetal1", 4256.92, 75.0], ["TopMetal1", 4256.92, 225.0], ["TopMetal1", 4256.92, 375.0], ["TopMetal1", 4256.92, 525.0],
-  ["TopMetal1", 4256.92, 675.0], ["TopMetal1", 4256.92, 825.0], ["TopMetal1", 4256.92, 975.0], ["TopMetal1", 4332.52, 75.0],
-  ["TopMetal1", 4332.52, 225.0], ["TopMetal1", 4332.52, 375.0], ["TopMetal1", 4332.52, 525.0], ["TopMetal1", 4332.52, 675.0],
-  ["TopMetal1", 4332.52, 825.0], ["TopMetal1", 4332.52, 975.0], ["TopMetal1", 4408.12, 75.0], ["TopMetal1", 4408.12, 225.0],
-  ["TopMetal1", 4408.12, 375.0], ["TopMetal1", 4408.12, 525.0], ["TopMetal1", 4408.12, 675.0], ["TopMetal1", 4408.12, 825.0],
-  ["TopMetal1", 4408.12, 975.0], ["TopMetal1", 4483.72, 75.0], ["TopMetal1", 4483.72, 225.0], ["TopMetal1", 4483.72, 375.0],
-  ["TopMetal1", 4483.72, 525.0], ["TopMetal1", 4483.72, 675.0], ["TopMetal1", 4483.72, 825.0], ["TopMetal1", 4483.72, 975.0],
-  ["TopMetal1", 4559.32, 75.0], ["TopMetal1", 4559.32, 225.0], ["TopMetal1", 4559.32, 375.0], ["TopMetal1", 4559.32, 525.0],
-  ["TopMetal1", 4559.32, 675.0], ["TopMetal1", 4559.32, 825.0], ["TopMetal1", 4559.32, 975.0], ["TopMetal1", 4634.92, 75.0],
-  ["TopMetal1", 4634.92, 225.0], ["TopMetal1", 4634.92, 375.0], ["TopMetal1", 4634.92, 525.0], ["TopMetal1", 4634.92, 675.0],
-  ["TopMetal1", 4634.92, 825.0], ["TopMetal1", 4634.92, 975.0], ["TopMetal1", 4710.52, 75.0], ["TopMetal1", 4710.52, 225.0],
-  ["TopMetal1", 4710.52, 375.0], ["TopMetal1", 4710.52, 525.0], ["TopMetal1", 4710.52, 675.0], ["TopMetal1", 4710.52, 825.0],
-  ["TopMetal1", 4710.52, 975.0], ["TopMetal1", 4786.12, 75.0], ["TopMetal1", 4786.12, 225.0], ["TopMetal1", 4786.12, 375.0],
-  ["TopMetal1", 4786.12, 525.0], ["TopMetal1", 4786.12, 675.0], ["TopMetal1", 4786.12, 825.0], ["TopMetal1", 4786.12, 975.0],
-  ["TopMetal1", 4861.72, 75.0], ["TopMetal1", 4861.72, 225.0], ["TopMetal1", 4861.72, 375.0], ["TopMetal1", 4861.72, 525.0],
-  ["TopMetal1", 4861.72, 675.0], ["TopMetal1", 4861.72, 825.0], ["TopMetal1", 4861.72, 975.0], ["TopMetal1", 4937.32, 75.0],
-  ["TopMetal1", 4937.32, 225.0], ["TopMetal1", 4937.32, 375.0], ["TopMetal1", 4937.32, 525.0], ["TopMetal1", 4937.32, 675.0],
-  ["TopMetal1", 4937.32, 825.0], ["TopMetal1", 4937.32, 975.0], ["TopMetal1", 5012.92, 75.0], ["TopMetal1", 5012.92, 225.0],
-  ["TopMetal1", 5012.92, 375.0], ["TopMetal1", 5012.92, 525.0], ["TopMetal1", 5012.92, 675.0], ["TopMetal1", 5012.92, 825.0],
-  ["TopMetal1", 5012.92, 975.0], ["TopMetal1", 5088.52, 75.0], ["TopMetal1", 5088.52, 225.0], ["TopMetal1", 5088.52, 375.0],
-  ["TopMetal1", 5088.52, 525.0], ["TopMetal1", 5088.52, 675.0], ["TopMetal1", 5088.52, 825.0], ["TopMetal1", 5088.52, 975.0],
-  ["TopMetal1", 5164.12, 75.0], ["TopMetal1", 5164.12, 225.0], ["TopMetal1", 5164.12, 375.0], ["TopMetal1", 5164.12, 525.0],
-  ["TopMetal1", 5164.12, 675.0], ["TopMetal1", 5164.12, 825.0], ["TopMetal1", 5164.12, 975.0], ["TopMetal1", 5239.72, 75.0],
-  ["TopMetal1", 5239.72, 225.0], ["TopMetal1", 5239.72, 375.0], ["TopMetal1", 5239.72, 525.0], ["TopMetal1", 5239.72, 675.0],
-  ["TopMetal1", 5239.72, 825.0], ["TopMetal1", 5239.72, 975.0], ["TopMetal1", 5315.32, 75.0], ["TopMetal1", 5315.32, 225.0],
-  ["TopMetal1", 5315.32, 375.0], ["TopMetal1", 5315.32, 525.0], ["TopMetal1", 5315.32, 675.0], ["TopMetal1", 5315.32, 825.0],
-  ["TopMetal1", 5315.32, 975.0],
+  ["TopMetal1", 69.32, 10.0], ["TopMetal1", 69.32, 1060.0], ["TopMetal1", 144.92, 10.0], ["TopMetal1", 144.92, 1060.0],
+  ["TopMetal1", 220.52, 10.0], ["TopMetal1", 220.52, 1060.0], ["TopMetal1", 296.12, 10.0], ["TopMetal1", 296.12, 1060.0],
+  ["TopMetal1", 371.72, 10.0], ["TopMetal1", 371.72, 1060.0], ["TopMetal1", 447.32, 10.0], ["TopMetal1", 447.32, 1060.0],
+  ["TopMetal1", 522.92, 10.0], ["TopMetal1", 522.92, 1060.0], ["TopMetal1", 598.52, 10.0], ["TopMetal1", 598.52, 1060.0],
+  ["TopMetal1", 674.12, 10.0], ["TopMetal1", 674.12, 1060.0], ["TopMetal1", 749.72, 10.0], ["TopMetal1", 749.72, 1060.0],
+  ["TopMetal1", 825.32, 10.0], ["TopMetal1", 825.32, 1060.0], ["TopMetal1", 900.92, 10.0], ["TopMetal1", 900.92, 1060.0],
+  ["TopMetal1", 976.52, 10.0], ["TopMetal1", 976.52, 1060.0], ["TopMetal1", 1052.12, 10.0], ["TopMetal1", 1052.12, 1060.0],
+  ["TopMetal1", 1127.72, 10.0], ["TopMetal1", 1127.72, 1060.0], ["TopMetal1", 1274.12, 10.0], ["TopMetal1", 1274.12, 1060.0],
+  ["TopMetal1", 1349.72, 10.0], ["TopMetal1", 1349.72, 1060.0], ["TopMetal1", 1425.32, 10.0], ["TopMetal1", 1425.32, 1060.0],
+  ["TopMetal1", 1500.92, 10.0], ["TopMetal1", 1500.92, 1060.0], ["TopMetal1", 1576.52, 10.0], ["TopMetal1", 1576.52, 1060.0],
+  ["TopMetal1", 1652.12, 10.0], ["TopMetal1", 1652.12, 1060.0], ["TopMetal1", 1727.72, 10.0], ["TopMetal1", 1727.72, 1060.0],
+  ["TopMetal1", 1803.32, 10.0], ["TopMetal1", 1803.32, 1060.0], ["TopMetal1", 1878.92, 10.0], ["TopMetal1", 1878.92, 1060.0],
+  ["TopMetal1", 1954.52, 10.0], ["TopMetal1", 1954.52, 1060.0], ["TopMetal1", 2030.12, 10.0], ["TopMetal1", 2030.12, 1060.0],
+  ["TopMetal1", 2105.72, 10.0], ["TopMetal1", 2105.72, 1060.0], ["TopMetal1", 2181.32, 10.0], ["TopMetal1", 2181.32, 1060.0],
+  ["TopMetal1", 2256.92, 10.0], ["TopMetal1", 2256.92, 1060.0], ["TopMetal1", 2332.52, 10.0], ["TopMetal1", 2332.52, 1060.0],
+  ["TopMetal1", 2432.36, 10.0], ["TopMetal1", 2432.36, 160.0], ["TopMetal1", 2432.36, 310.0], ["TopMetal1", 2432.36, 460.0],
+  ["TopMetal1", 2432.36, 610.0], ["TopMetal1", 2432.36, 760.0], ["TopMetal1", 2432.36, 910.0], ["TopMetal1", 2432.36, 1060.0],
+  ["TopMetal1", 2507.96, 10.0], ["TopMetal1", 2507.96, 160.0], ["TopMetal1", 2507.96, 310.0], ["TopMetal1", 2507.96, 460.0],
+  ["TopMetal1", 2507.96, 610.0], ["TopMetal1", 2507.96, 760.0], ["TopMetal1", 2507.96, 910.0], ["TopMetal1", 2507.96, 1060.0],
+  ["TopMetal1", 2583.56, 10.0], ["TopMetal1", 2583.56, 160.0], ["TopMetal1", 2583.56, 310.0], ["TopMetal1", 2583.56, 460.0],
+  ["TopMetal1", 2583.56, 610.0], ["TopMetal1", 2583.56, 760.0], ["TopMetal1", 2583.56, 910.0], ["TopMetal1", 2583.56, 1060.0],
+  ["TopMetal1", 2659.16, 10.0], ["TopMetal1", 2659.16, 160.0], ["TopMetal1", 2659.16, 310.0], ["TopMetal1", 2659.16, 460.0],
+  ["TopMetal1", 2659.16, 610.0], ["TopMetal1", 2659.16, 760.0], ["TopMetal1", 2659.16, 910.0], ["TopMetal1", 2659.16, 1060.0],
+  ["TopMetal1", 2734.76, 10.0], ["TopMetal1", 2734.76, 160.0], ["TopMetal1", 2734.76, 310.0], ["TopMetal1", 2734.76, 460.0],
+  ["TopMetal1", 2734.76, 610.0], ["TopMetal1", 2734.76, 760.0], ["TopMetal1", 2734.76, 910.0], ["TopMetal1", 2734.76, 1060.0],
+  ["TopMetal1", 2810.36, 10.0], ["TopMetal1", 2810.36, 160.0], ["TopMetal1", 2810.36, 310.0], ["TopMetal1", 2810.36, 460.0],
+  ["TopMetal1", 2810.36, 610.0], ["TopMetal1", 2810.36, 760.0], ["TopMetal1", 2810.36, 910.0], ["TopMetal1", 2810.36, 1060.0],
+  ["TopMetal1", 2885.96, 10.0], ["TopMetal1", 2885.96, 160.0], ["TopMetal1", 2885.96, 310.0], ["TopMetal1", 2885.96, 460.0],
+  ["TopMetal1", 2885.96, 610.0], ["TopMetal1", 2885.96, 760.0], ["TopMetal1", 2885.96, 910.0], ["TopMetal1", 2885.96, 1060.0],
+  ["TopMetal1", 3052.60, 10.0], ["TopMetal1", 3052.60, 1060.0], ["TopMetal1", 3128.20, 10.0], ["TopMetal1", 3128.20, 1060.0],
+  ["TopMetal1", 3203.80, 10.0], ["TopMetal1", 3203.80, 1060.0], ["TopMetal1", 3279.40, 10.0], ["TopMetal1", 3279.40, 1060.0],
+  ["TopMetal1", 3355.00, 10.0], ["TopMetal1", 3355.00, 1060.0], ["TopMetal1", 3430.60, 10.0], ["TopMetal1", 3430.60, 1060.0],
+  ["TopMetal1", 3506.20, 10.0], ["TopMetal1", 3506.20, 1060.0], ["TopMetal1", 3581.80, 10.0], ["TopMetal1", 3581.80, 1060.0],
+  ["TopMetal1", 3657.40, 10.0], ["TopMetal1", 3657.40, 1060.0], ["TopMetal1", 3733.00, 10.0], ["TopMetal1", 3733.00, 1060.0],
+  ["TopMetal1", 3808.60, 10.0], ["TopMetal1", 3808.60, 1060.0], ["TopMetal1", 3884.20, 10.0], ["TopMetal1", 3884.20, 1060.0],
+  ["TopMetal1", 3959.80, 10.0], ["TopMetal1", 3959.80, 1060.0], ["TopMetal1", 4035.40, 10.0], ["TopMetal1", 4035.40, 1060.0],
+  ["TopMetal1", 4111.00, 10.0], ["TopMetal1", 4111.00, 1060.0], ["TopMetal1", 4257.40, 10.0], ["TopMetal1", 4257.40, 1060.0],
+  ["TopMetal1", 4333.00, 10.0], ["TopMetal1", 4333.00, 1060.0], ["TopMetal1", 4408.60, 10.0], ["TopMetal1", 4408.60, 1060.0],
+  ["TopMetal1", 4484.20, 10.0], ["TopMetal1", 4484.20, 1060.0], ["TopMetal1", 4559.80, 10.0], ["TopMetal1", 4559.80, 1060.0],
+  ["TopMetal1", 4635.40, 10.0], ["TopMetal1", 4635.40, 1060.0], ["TopMetal1", 4711.00, 10.0], ["TopMetal1", 4711.00, 1060.0],
+  ["TopMetal1", 4786.60, 10.0], ["TopMetal1", 4786.60, 1060.0], ["TopMetal1", 4862.20, 10.0], ["TopMetal1", 4862.20, 1060.0],
+  ["TopMetal1", 4937.80, 10.0], ["TopMetal1", 4937.80, 1060.0], ["TopMetal1", 5013.40, 10.0], ["TopMetal1", 5013.40, 1060.0],
+  ["TopMetal1", 5089.00, 10.0], ["TopMetal1", 5089.00, 1060.0], ["TopMetal1", 5164.60, 10.0], ["TopMetal1", 5164.60, 1060.0],
+  ["TopMetal1", 5240.20, 10.0], ["TopMetal1", 5240.20, 1060.0], ["TopMetal1", 5315.80, 10.0], ["TopMetal1", 5315.80, 1060.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 31.52, 150.0], ["TopMetal1", 31.52, 300.0], ["TopMetal1", 31.52, 450.0], ["TopMetal1", 31.52, 600.0],
-  ["TopMetal1", 31.52, 750.0], ["TopMetal1", 31.52, 900.0], ["TopMetal1", 31.52, 1050.0], ["TopMetal1", 107.12, 150.0],
-  ["TopMetal1", 107.12, 300.0], ["TopMetal1", 107.12, 450.0], ["TopMetal1", 107.12, 600.0], ["TopMetal1", 107.12, 750.0],
-  ["TopMetal1", 107.12, 900.0], ["TopMetal1", 107.12, 1050.0], ["TopMetal1", 182.72, 150.0], ["TopMetal1", 182.72, 300.0],
-  ["TopMetal1", 182.72, 450.0], ["TopMetal1", 182.72, 600.0], ["TopMetal1", 182.72, 750.0], ["TopMetal1", 182.72, 900.0],
-  ["TopMetal1", 182.72, 1050.0], ["TopMetal1", 258.32, 150.0], ["TopMetal1", 258.32, 300.0], ["TopMetal1", 258.32, 450.0],
-  ["TopMetal1", 258.32, 600.0], ["TopMetal1", 258.32, 750.0], ["TopMetal1", 258.32, 900.0], ["TopMetal1", 258.32, 1050.0],
-  ["TopMetal1", 333.92, 150.0], ["TopMetal1", 333.92, 300.0], ["TopMetal1", 333.92, 450.0], ["TopMetal1", 333.92, 600.0],
-  ["TopMetal1", 333.92, 750.0], ["TopMetal1", 333.92, 900.0], ["TopMetal1", 333.92, 1050.0], ["TopMetal1", 409.52, 150.0],
-  ["TopMetal1", 409.52, 300.0], ["TopMetal1", 409.52, 450.0], ["TopMetal1", 409.52, 600.0], ["TopMetal1", 409.52, 750.0],
-  ["TopMetal1", 409.52, 900.0], ["TopMetal1", 409.52, 1050.0], ["TopMetal1", 485.12, 150.0], ["TopMetal1", 485.12, 300.0],
-  ["TopMetal1", 485.12, 450.0], ["TopMetal1", 485.12, 600.0], ["TopMetal1", 485.12, 750.0], ["TopMetal1", 485.12, 900.0],
-  ["TopMetal1", 485.12, 1050.0], ["TopMetal1", 560.72, 150.0], ["TopMetal1", 560.72, 300.0], ["TopMetal1", 560.72, 450.0],
-  ["TopMetal1", 560.72, 600.0], ["TopMetal1", 560.72, 750.0], ["TopMetal1", 560.72, 900.0], ["TopMetal1", 560.72, 1050.0],
-  ["TopMetal1", 636.32, 150.0], ["TopMetal1", 636.32, 300.0], ["TopMetal1", 636.32, 450.0], ["TopMetal1", 636.32, 600.0],
-  ["TopMetal1", 636.32, 750.0], ["TopMetal1", 636.32, 900.0], ["TopMetal1", 636.32, 1050.0], ["TopMetal1", 711.92, 150.0],
-  ["TopMetal1", 711.92, 300.0], ["TopMetal1", 711.92, 450.0], ["TopMetal1", 711.92, 600.0], ["TopMetal1", 711.92, 750.0],
-  ["TopMetal1", 711.92, 900.0], ["TopMetal1", 711.92, 1050.0], ["TopMetal1", 787.52, 150.0], ["TopMetal1", 787.52, 300.0],
-  ["TopMetal1", 787.52, 450.0], ["TopMetal1", 787.52, 600.0], ["TopMetal1", 787.52, 750.0], ["TopMetal1", 787.52, 900.0],
-  ["TopMetal1", 787.52, 1050.0], ["TopMetal1", 863.12, 150.0], ["TopMetal1", 863.12, 300.0], ["TopMetal1", 863.12, 450.0],
-  ["TopMetal1", 863.12, 600.0], ["TopMetal1", 863.12, 750.0], ["TopMetal1", 863.12, 900.0], ["TopMetal1", 863.12, 1050.0],
-  ["TopMetal1", 938.72, 150.0], ["TopMetal1", 938.72, 300.0], ["TopMetal1", 938.72, 450.0], ["TopMetal1", 938.72, 600.0],
-  ["TopMetal1", 938.72, 750.0], ["TopMetal1", 938.72, 900.0], ["TopMetal1", 938.72, 1050.0], ["TopMetal1", 1014.32, 150.0],
-  ["TopMetal1", 1014.32, 300.0], ["TopMetal1", 1014.32, 450.0], ["TopMetal1", 1014.32, 600.0], ["TopMetal1", 1014.32, 750.0],
-  ["TopMetal1", 1014.32, 900.0], ["TopMetal1", 1014.32, 1050.0], ["TopMetal1", 1089.92, 150.0], ["TopMetal1", 1089.92, 300.0],
-  ["TopMetal1", 1089.92, 450.0], ["TopMetal1", 1089.92, 600.0], ["TopMetal1", 1089.92, 750.0], ["TopMetal1", 1089.92, 900.0],
-  ["TopMetal1", 1089.92, 1050.0], ["TopMetal1", 1165.52, 150.0], ["TopMetal1", 1165.52, 300.0], ["TopMetal1", 1165.52, 450.0],
-  ["TopMetal1", 1165.52, 600.0], ["TopMetal1", 1165.52, 750.0], ["TopMetal1", 1165.52, 900.0], ["TopMetal1", 1165.52, 1050.0],
-  ["TopMetal1", 1236.32, 150.0], ["TopMetal1", 1236.32, 300.0], ["TopMetal1", 1236.32, 450.0], ["TopMetal1", 1236.32, 600.0],
-  ["TopMetal1", 1236.32, 750.0], ["TopMetal1", 1236.32, 900.0], ["TopMetal1", 1236.32, 1050.0], ["TopMetal1", 1311.92, 150.0],
-  ["TopMetal1", 1311.92, 300.0], ["TopMetal1", 1311.92, 450.0], ["TopMetal1", 1311.92, 600.0], ["TopMetal1", 1311.92, 750.0],
-  ["TopMetal1", 1311.92, 900.0], ["TopMetal1", 1311.92, 1050.0], ["TopMetal1", 1387.52, 150.0], ["TopMetal1", 1387.52, 300.0],
-  ["TopMetal1", 1387.52, 450.0], ["TopMetal1", 1387.52, 600.0], ["TopMetal1", 1387.52, 750.0], ["TopMetal1", 1387.52, 900.0],
-  ["TopMetal1", 1387.52, 1050.0], ["TopMetal1", 1463.12, 150.0], ["TopMetal1", 1463.12, 300.0], ["TopMetal1", 1463.12, 450.0],
-  ["TopMetal1", 1463.12, 600.0], ["TopMetal1", 1463.12, 750.0], ["TopMetal1", 1463.12, 900.0], ["TopMetal1", 1463.12, 1050.0],
-  ["TopMetal1", 1538.72, 150.0], ["TopMetal1", 1538.72, 300.0], ["TopMetal1", 1538.72, 450.0], ["TopMetal1", 1538.72, 600.0],
-  ["TopMetal1", 1538.72, 750.0], ["TopMetal1", 1538.72, 900.0], ["TopMetal1", 1538.72, 1050.0], ["TopMetal1", 1614.32, 150.0],
-  ["TopMetal1", 1614.32, 300.0], ["TopMetal1", 1614.32, 450.0], ["TopMetal1", 1614.32, 600.0], ["TopMetal1", 1614.32, 750.0],
-  ["TopMetal1", 1614.32, 900.0], ["TopMetal1", 1614.32, 1050.0], ["TopMetal1", 1689.92, 150.0], ["TopMetal1", 1689.92, 300.0],
-  ["TopMetal1", 1689.92, 450.0], ["TopMetal1", 1689.92, 600.0], ["TopMetal1", 1689.92, 750.0], ["TopMetal1", 1689.92, 900.0],
-  ["TopMetal1", 1689.92, 1050.0], ["TopMetal1", 1765.52, 150.0], ["TopMetal1", 1765.52, 300.0], ["TopMetal1", 1765.52, 450.0],
-  ["TopMetal1", 1765.52, 600.0], ["TopMetal1", 1765.52, 750.0], ["TopMetal1", 1765.52, 900.0], ["TopMetal1", 1765.52, 1050.0],
-  ["TopMetal1", 1841.12, 150.0], ["TopMetal1", 1841.12, 300.0], ["TopMetal1", 1841.12, 450.0], ["TopMetal1", 1841.12, 600.0],
-  ["TopMetal1", 1841.12, 750.0], ["TopMetal1", 1841.12, 900.0], ["TopMetal1", 1841.12, 1050.0], ["TopMetal1", 1916.72, 150.0],
-  ["TopMetal1", 1916.72, 300.0], ["TopMetal1", 1916.72, 450.0], ["TopMetal1", 1916.72, 600.0], ["TopMetal1", 1916.72, 750.0],
-  ["TopMetal1", 1916.72, 900.0], ["TopMetal1", 1916.72, 1050.0], ["TopMetal1", 1992.32, 150.0], ["TopMetal1", 1992.32, 300.0],
-  ["TopMetal1", 1992.32, 450.0], ["TopMetal1", 1992.32, 600.0], ["TopMetal1", 1992.32, 750.0], ["TopMetal1", 1992.32, 900.0],
-  ["TopMetal1", 1992.32, 1050.0], ["TopMetal1", 2067.92, 150.0], ["TopMetal1", 2067.92, 300.0], ["TopMetal1", 2067.92, 450.0],
-  ["TopMetal1", 2067.92, 600.0], ["TopMetal1", 2067.92, 750.0], ["TopMetal1", 2067.92, 900.0], ["TopMetal1", 2067.92, 1050.0],
-  ["TopMetal1", 2143.52, 150.0], ["TopMetal1", 2143.52, 300.0], ["TopMetal1", 2143.52, 450.0], ["TopMetal1", 2143.52, 600.0],
-  ["TopMetal1", 2143.52, 750.0], ["TopMetal1", 2143.52, 900.0], ["TopMetal1", 2143.52, 1050.0], ["TopMetal1", 2219.12, 150.0],
-  ["TopMetal1", 2219.12, 300.0], ["TopMetal1", 2219.12, 450.0], ["TopMetal1", 2219.12, 600.0], ["TopMetal1", 2219.12, 750.0],
-  ["TopMetal1", 2219.12, 900.0], ["TopMetal1", 2219.12, 1050.0], ["TopMetal1", 2294.72, 150.0], ["TopMetal1", 2294.72, 300.0],
-  ["TopMetal1", 2294.72, 450.0], ["TopMetal1", 2294.72, 600.0], ["TopMetal1", 2294.72, 750.0], ["TopMetal1", 2294.72, 900.0],
-  ["TopMetal1", 2294.72, 1050.0], ["TopMetal1", 2370.32, 150.0], ["TopMetal1", 2370.32, 300.0], ["TopMetal1", 2370.32, 450.0],
-  ["TopMetal1", 2370.32, 600.0], ["TopMetal1", 2370.32, 750.0], ["TopMetal1", 2370.32, 900.0], ["TopMetal1", 2370.32, 1050.0],
-  ["TopMetal1", 2470.16, 150.0], ["TopMetal1", 2470.16, 300.0], ["TopMetal1", 2470.16, 450.0], ["TopMetal1", 2470.16, 600.0],
-  ["TopMetal1", 2470.16, 750.0], ["TopMetal1", 2470.16, 900.0], ["TopMetal1", 2470.16, 1050.0], ["TopMetal1", 2545.76, 150.0],
-  ["TopMetal1", 2545.76, 300.0], ["TopMetal1", 2545.76, 450.0], ["TopMetal1", 2545.76, 600.0], ["TopMetal1", 2545.76, 750.0],
-  ["TopMetal1", 2545.76, 900.0], ["TopMetal1", 2545.76, 1050.0], ["TopMetal1", 2621.36, 150.0], ["TopMetal1", 2621.36, 300.0],
-  ["TopMetal1", 2621.36, 450.0], ["TopMetal1", 2621.36, 600.0], ["TopMetal1", 2621.36, 750.0], ["TopMetal1", 2621.36, 900.0],
-  ["TopMetal1", 2621.36, 1050.0], ["TopMetal1", 2696.96, 150.0], ["TopMetal1", 2696.96, 300.0], ["TopMetal1", 2696.96, 450.0],
-  ["TopMetal1", 2696.96, 600.0], ["TopMetal1", 2696.96, 750.0], ["TopMetal1", 2696.96, 900.0], ["TopMetal1", 2696.96, 1050.0],
-  ["TopMetal1", 2772.56, 150.0], ["TopMetal1", 2772.56, 300.0], ["TopMetal1", 2772.56, 450.0], ["TopMetal1", 2772.56, 600.0],
-  ["TopMetal1", 2772.56, 750.0], ["TopMetal1", 2772.56, 900.0], ["TopMetal1", 2772.56, 1050.0], ["TopMetal1", 2848.16, 150.0],
-  ["TopMetal1", 2848.16, 300.0], ["TopMetal1", 2848.16, 450.0], ["TopMetal1", 2848.16, 600.0], ["TopMetal1", 2848.16, 750.0],
-  ["TopMetal1", 2848.16, 900.0], ["TopMetal1", 2848.16, 1050.0], ["TopMetal1", 2923.76, 150.0], ["TopMetal1", 2923.76, 300.0],
-  ["TopMetal1", 2923.76, 450.0], ["TopMetal1", 2923.76, 600.0], ["TopMetal1", 2923.76, 750.0], ["TopMetal1", 2923.76, 900.0],
-  ["TopMetal1", 2923.76, 1050.0], ["TopMetal1", 3014.32, 150.0], ["TopMetal1", 3014.32, 300.0], ["TopMetal1", 3014.32, 450.0],
-  ["TopMetal1", 3014.32, 600.0], ["TopMetal1", 3014.32, 750.0], ["TopMetal1", 3014.32, 900.0], ["TopMetal1", 3014.32, 1050.0],
-  ["TopMetal1", 3089.92, 150.0], ["TopMetal1", 3089.92, 300.0], ["TopMetal1", 3089.92, 450.0], ["TopMetal1", 3089.92, 600.0],
-  ["TopMetal1", 3089.92, 750.0], ["TopMetal1", 3089.92, 900.0], ["TopMetal1", 3089.92, 1050.0], ["TopMetal1", 3165.52, 150.0],
-  ["TopMetal1", 3165.52, 300.0], ["TopMetal1", 3165.52, 450.0], ["TopMetal1", 3165.52, 600.0], ["TopMetal1", 3165.52, 750.0],
-  ["TopMetal1", 3165.52, 900.0], ["TopMetal1", 3165.52, 1050.0], ["TopMetal1", 3241.12, 150.0], ["TopMetal1", 3241.12, 300.0],
-  ["TopMetal1", 3241.12, 450.0], ["TopMetal1", 3241.12, 600.0], ["TopMetal1", 3241.12, 750.0], ["TopMetal1", 3241.12, 900.0],
-  ["TopMetal1", 3241.12, 1050.0], ["TopMetal1", 3316.72, 150.0], ["TopMetal1", 3316.72, 300.0], ["TopMetal1", 3316.72, 450.0],
-  ["TopMetal1", 3316.72, 600.0], ["TopMetal1", 3316.72, 750.0], ["TopMetal1", 3316.72, 900.0], ["TopMetal1", 3316.72, 1050.0],
-  ["TopMetal1", 3392.32, 150.0], ["TopMetal1", 3392.32, 300.0], ["TopMetal1", 3392.32, 450.0], ["TopMetal1", 3392.32, 600.0],
-  ["TopMetal1", 3392.32, 750.0], ["TopMetal1", 3392.32, 900.0], ["TopMetal1", 3392.32, 1050.0], ["TopMetal1", 3467.92, 150.0],
-  ["TopMetal1", 3467.92, 300.0], ["TopMetal1", 3467.92, 450.0], ["TopMetal1", 3467.92, 600.0], ["TopMetal1", 3467.92, 750.0],
-  ["TopMetal1", 3467.92, 900.0], ["TopMetal1", 3467.92, 1050.0], ["TopMetal1", 3543.52, 150.0], ["TopMetal1", 3543.52, 300.0],
-  ["TopMetal1", 3543.52, 450.0], ["TopMetal1", 3543.52, 600.0], ["TopMetal1", 3543.52, 750.0], ["TopMetal1", 3543.52, 900.0],
-  ["TopMetal1", 3543.52, 1050.0], ["TopMetal1", 3619.12, 150.0], ["TopMetal1", 3619.12, 300.0], ["TopMetal1", 3619.12, 450.0],
-  ["TopMetal1", 3619.12, 600.0], ["TopMetal1", 3619.12, 750.0], ["TopMetal1", 3619.12, 900.0], ["TopMetal1", 3619.12, 1050.0],
-  ["TopMetal1", 3694.72, 150.0], ["TopMetal1", 3694.72, 300.0], ["TopMetal1", 3694.72, 450.0], ["TopMetal1", 3694.72, 600.0],
-  ["TopMetal1", 3694.72, 750.0], ["TopMetal1", 3694.72, 900.0], ["TopMetal1", 3694.72, 1050.0], ["TopMetal1", 3770.32, 150.0],
-  ["TopMetal1", 3770.32, 300.0], ["TopMetal1", 3770.32, 450.0], ["TopMetal1", 3770.32, 600.0], ["TopMetal1", 3770.32, 750.0],
-  ["TopMetal1", 3770.32, 900.0], ["TopMetal1", 3770.32, 1050.0], ["TopMetal1", 3845.92, 150.0], ["TopMetal1", 3845.92, 300.0],
-  ["TopMetal1", 3845.92, 450.0], ["TopMetal1", 3845.92, 600.0], ["TopMetal1", 3845.92, 750.0], ["TopMetal1", 3845.92, 900.0],
-  ["TopMetal1", 3845.92, 1050.0], ["TopMetal1", 3921.52, 150.0], ["TopMetal1", 3921.52, 300.0], ["TopMetal1", 3921.52, 450.0],
-  ["TopMetal1", 3921.52, 600.0], ["TopMetal1", 3921.52, 750.0], ["TopMetal1", 3921.52, 900.0], ["TopMetal1", 3921.52, 1050.0],
-  ["TopMetal1", 3997.12, 150.0], ["TopMetal1", 3997.12, 300.0], ["TopMetal1", 3997.12, 450.0], ["TopMetal1", 3997.12, 600.0],
-  ["TopMetal1", 3997.12, 750.0], ["TopMetal1", 3997.12, 900.0], ["TopMetal1", 3997.12, 1050.0], ["TopMetal1", 4072.72, 150.0],
-  ["TopMetal1", 4072.72, 300.0], ["TopMetal1", 4072.72, 450.0], ["TopMetal1", 4072.72, 600.0], ["TopMetal1", 4072.72, 750.0],
-  ["TopMetal1", 4072.72, 900.0], ["TopMetal1", 4072.72, 1050.0], ["TopMetal1", 4148.32, 150.0], ["TopMetal1", 4148.32, 300.0],
-  ["TopMetal1", 4148.32, 450.0], ["TopMetal1", 4148.32, 600.0], ["TopMetal1", 4148.32, 750.0], ["TopMetal1", 4148.32, 900.0],
-  ["TopMetal1", 4148.32, 1050.0], ["TopMetal1", 4219.12, 150.0], ["TopMetal1", 4219.12, 300.0], ["TopMetal1", 4219.12, 450.0],
-  ["TopMetal1", 4219.12, 600.0], ["TopMetal1", 4219.12, 750.0], ["TopMetal1", 4219.12, 900.0], ["TopMetal1", 4219.12, 1050.0],
-  ["TopMetal1", 4294.72, 150.0], ["TopMetal1", 4294.72, 300.0], ["TopMetal1", 4294.72, 450.0], ["TopMetal1", 4294.72, 600.0],
-  ["TopMetal1", 4294.72, 750.0], ["TopMetal1", 4294.72, 900.0], ["TopMetal1", 4294.72, 1050.0], ["TopMetal1", 4370.32, 150.0],
-  ["TopMetal1", 4370.32, 300.0], ["TopMetal1", 4370.32, 450.0], ["TopMetal1", 4370.32, 600.0], ["TopMetal1", 4370.32, 750.0],
-  ["TopMetal1", 4370.32, 900.0], ["TopMetal1", 4370.32, 1050.0], ["TopMetal1", 4445.92, 150.0], ["TopMetal1", 4445.92, 300.0],
-  ["TopMetal1", 4445.92, 450.0], ["TopMetal1", 4445.92, 600.0], ["TopMetal1", 4445.92, 750.0], ["TopMetal1", 4445.92, 900.0],
-  ["TopMetal1", 4445.92, 1050.0], ["TopMetal1", 4521.52, 150.0], ["TopMetal1", 4521.52, 300.0], ["TopMetal1", 4521.52, 450.0],
-  ["TopMetal1", 4521.52, 600.0], ["TopMetal1", 4521.52, 750.0], ["TopMetal1", 4521.52, 900.0], ["TopMetal1", 4521.52, 1050.0],
-  ["TopMetal1", 4597.12, 150.0], ["TopMetal1", 4597.12, 300.0], ["TopMetal1", 4597.12, 450.0], ["TopMetal1", 4597.12, 600.0],
-  ["TopMetal1", 4597.12, 750.0], ["TopMetal1", 4597.12, 900.0], ["TopMetal1", 4597.12, 1050.0], ["TopMetal1", 4672.72, 150.0],
-  ["TopMetal1", 4672.72, 300.0], ["TopMetal1", 4672.72, 450.0], ["TopMetal1", 4672.72, 600.0], ["TopMetal1", 4672.72, 750.0],
-  ["TopMetal1", 4672.72, 900.0], ["TopMetal1", 4672.72, 1050.0], ["TopMetal1", 4748.32, 150.0], ["TopMetal1", 4748.32, 300.0],
-  ["TopMetal1", 4748.32, 450.0], ["TopMetal1", 4748.32, 600.0], ["TopMetal1", 4748.32, 750.0], ["TopMetal1", 4748.32, 900.0],
-  ["TopMetal1", 4748.32, 1050.0], ["TopMetal1", 4823.92, 150.0], ["TopMetal1", 4823.92, 300.0], ["TopMetal1", 4823.92, 450.0],
-  ["TopMetal1", 4823.92, 600.0], ["TopMetal1", 4823.92, 750.0], ["TopMetal1", 4823.92, 900.0], ["TopMetal1", 4823.92, 1050.0],
-  ["TopMetal1", 4899.52, 150.0], ["TopMetal1", 4899.52, 300.0], ["TopMetal1", 4899.52, 450.0], ["TopMetal1", 4899.52, 600.0],
-  ["TopMetal1", 4899.52, 750.0], ["TopMetal1", 4899.52, 900.0], ["TopMetal1", 4899.52, 1050.0], ["TopMetal1", 4975.12, 150.0],
-  ["TopMetal1", 4975.12, 300.0], ["TopMetal1", 4975.12, 450.0], ["TopMetal1", 4975.12, 600.0], ["TopMetal1", 4975.12, 750.0],
-  ["TopMetal1", 4975.12, 900.0], ["TopMetal1", 4975.12, 1050.0], ["TopMetal1", 5050.72, 150.0], ["TopMetal1", 5050.72, 300.0],
-  ["TopMetal1", 5050.72, 450.0], ["TopMetal1", 5050.72, 600.0], ["TopMetal1", 5050.72, 750.0], ["TopMetal1", 5050.72, 900.0],
-  ["TopMetal1", 5050.72, 1050.0], ["TopMetal1", 5126.32, 150.0], ["TopMetal1", 5126.32, 300.0], ["TopMetal1", 5126.32, 450.0],
-  ["TopMetal1", 5126.32, 600.0], ["TopMetal1", 5126.32, 750.0], ["TopMetal1", 5126.32, 900.0], ["TopMetal1", 5126.32, 1050.0],
-  ["TopMetal1", 5201.92, 150.0], ["TopMetal1", 5201.92, 300.0], ["TopMetal1", 5201.92, 450.0], ["TopMetal1", 5201.92, 600.0],
-  ["TopMetal1", 5201.92, 750.0], ["TopMetal1", 5201.92, 900.0], ["TopMetal1", 5201.92, 1050.0], ["TopMetal1", 5277.52, 150.0],
-  ["TopMetal1", 5277.52, 300.0], ["TopMetal1", 5277.52, 450.0], ["TopMetal1", 5277.52, 600.0], ["TopMetal1", 5277.52, 750.0],
-  ["TopMetal1", 5277.52, 900.0], ["TopMetal1", 5277.52, 1050.0], ["TopMetal1", 5353.12, 150.0], ["TopMetal1", 5353.12, 300.0],
-  ["TopMetal1", 5353.12, 450.0], ["TopMetal1", 5353.12, 600.0], ["TopMetal1", 5353.12, 750.0], ["TopMetal1", 5353.12, 900.0],
-  ["TopMetal1", 5353.12, 1050.0],
+  ["TopMetal1", 31.52, 25.0], ["TopMetal1", 31.52, 1075.0], ["TopMetal1", 107.12, 25.0], ["TopMetal1", 107.12, 1075.0],
+  ["TopMetal1", 182.72, 25.0], ["TopMetal1", 182.72, 1075.0], ["TopMetal1", 258.32, 25.0], ["TopMetal1", 258.32, 1075.0],
+  ["TopMetal1", 333.92, 25.0], ["TopMetal1", 333.92, 1075.0], ["TopMetal1", 409.52, 25.0], ["TopMetal1", 409.52, 1075.0],
+  ["TopMetal1", 485.12, 25.0], ["TopMetal1", 485.12, 1075.0], ["TopMetal1", 560.72, 25.0], ["TopMetal1", 560.72, 1075.0],
+  ["TopMetal1", 636.32, 25.0], ["TopMetal1", 636.32, 1075.0], ["TopMetal1", 711.92, 25.0], ["TopMetal1", 711.92, 1075.0],
+  ["TopMetal1", 787.52, 25.0], ["TopMetal1", 787.52, 1075.0], ["TopMetal1", 863.12, 25.0], ["TopMetal1", 863.12, 1075.0],
+  ["TopMetal1", 938.72, 25.0], ["TopMetal1", 938.72, 1075.0], ["TopMetal1", 1014.32, 25.0], ["TopMetal1", 1014.32, 1075.0],
+  ["TopMetal1", 1089.92, 25.0], ["TopMetal1", 1089.92, 1075.0], ["TopMetal1", 1165.52, 25.0], ["TopMetal1", 1165.52, 1075.0],
+  ["TopMetal1", 1236.32, 25.0], ["TopMetal1", 1236.32, 1075.0], ["TopMetal1", 1311.92, 25.0], ["TopMetal1", 1311.92, 1075.0],
+  ["TopMetal1", 1387.52, 25.0], ["TopMetal1", 1387.52, 1075.0], ["TopMetal1", 1463.12, 25.0], ["TopMetal1", 1463.12, 1075.0],
+  ["TopMetal1", 1538.72, 25.0], ["TopMetal1", 1538.72, 1075.0], ["TopMetal1", 1614.32, 25.0], ["TopMetal1", 1614.32, 1075.0],
+  ["TopMetal1", 1689.92, 25.0], ["TopMetal1", 1689.92, 1075.0], ["TopMetal1", 1765.52, 25.0], ["TopMetal1", 1765.52, 1075.0],
+  ["TopMetal1", 1841.12, 25.0], ["TopMetal1", 1841.12, 1075.0], ["TopMetal1", 1916.72, 25.0], ["TopMetal1", 1916.72, 1075.0],
+  ["TopMetal1", 1992.32, 25.0], ["TopMetal1", 1992.32, 1075.0], ["TopMetal1", 2067.92, 25.0], ["TopMetal1", 2067.92, 1075.0],
+  ["TopMetal1", 2143.52, 25.0], ["TopMetal1", 2143.52, 1075.0], ["TopMetal1", 2219.12, 25.0], ["TopMetal1", 2219.12, 1075.0],
+  ["TopMetal1", 2294.72, 25.0], ["TopMetal1", 2294.72, 1075.0], ["TopMetal1", 2370.32, 25.0], ["TopMetal1", 2370.32, 1075.0],
+  ["TopMetal1", 2470.16, 25.0], ["TopMetal1", 2470.16, 175.0], ["TopMetal1", 2470.16, 325.0], ["TopMetal1", 2470.16, 475.0],
+  ["TopMetal1", 2470.16, 625.0], ["TopMetal1", 2470.16, 775.0], ["TopMetal1", 2470.16, 925.0], ["TopMetal1", 2470.16, 1075.0],
+  ["TopMetal1", 2545.76, 25.0], ["TopMetal1", 2545.76, 175.0], ["TopMetal1", 2545.76, 325.0], ["TopMetal1", 2545.76, 475.0],
+  ["TopMetal1", 2545.76, 625.0], ["TopMetal1", 2545.76, 775.0], ["TopMetal1", 2545.76, 925.0], ["TopMetal1", 2545.76, 1075.0],
+  ["TopMetal1", 2621.36, 25.0], ["TopMetal1", 2621.36, 175.0], ["TopMetal1", 2621.36, 325.0], ["TopMetal1", 2621.36, 475.0],
+  ["TopMetal1", 2621.36, 625.0], ["TopMetal1", 2621.36, 775.0], ["TopMetal1", 2621.36, 925.0], ["TopMetal1", 2621.36, 1075.0],
+  ["TopMetal1", 2696.96, 25.0], ["TopMetal1", 2696.96, 175.0], ["TopMetal1", 2696.96, 325.0], ["TopMetal1", 2696.96, 475.0],
+  ["TopMetal1", 2696.96, 625.0], ["TopMetal1", 2696.96, 775.0], ["TopMetal1", 2696.96, 925.0], ["TopMetal1", 2696.96, 1075.0],
+  ["TopMetal1", 2772.56, 25.0], ["TopMetal1", 2772.56, 175.0], ["TopMetal1", 2772.56, 325.0], ["TopMetal1", 2772.56, 475.0],
+  ["TopMetal1", 2772.56, 625.0], ["TopMetal1", 2772.56, 775.0], ["TopMetal1", 2772.56, 925.0], ["TopMetal1", 2772.56, 1075.0],
+  ["TopMetal1", 2848.16, 25.0], ["TopMetal1", 2848.16, 175.0], ["TopMetal1", 2848.16, 325.0], ["TopMetal1", 2848.16, 475.0],
+  ["TopMetal1", 2848.16, 625.0], ["TopMetal1", 2848.16, 775.0], ["TopMetal1", 2848.16, 925.0], ["TopMetal1", 2848.16, 1075.0],
+  ["TopMetal1", 2923.76, 25.0], ["TopMetal1", 2923.76, 175.0], ["TopMetal1", 2923.76, 325.0], ["TopMetal1", 2923.76, 475.0],
+  ["TopMetal1", 2923.76, 625.0], ["TopMetal1", 2923.76, 775.0], ["TopMetal1", 2923.76, 925.0], ["TopMetal1", 2923.76, 1075.0],
+  ["TopMetal1", 3014.80, 25.0], ["TopMetal1", 3014.80, 1075.0], ["TopMetal1", 3090.40, 25.0], ["TopMetal1", 3090.40, 1075.0],
+  ["TopMetal1", 3166.00, 25.0], ["TopMetal1", 3166.00, 1075.0], ["TopMetal1", 3241.60, 25.0], ["TopMetal1", 3241.60, 1075.0],
+  ["TopMetal1", 3317.20, 25.0], ["TopMetal1", 3317.20, 1075.0], ["TopMetal1", 3392.80, 25.0], ["TopMetal1", 3392.80, 1075.0],
+  ["TopMetal1", 3468.40, 25.0], ["TopMetal1", 3468.40, 1075.0], ["TopMetal1", 3544.00, 25.0], ["TopMetal1", 3544.00, 1075.0],
+  ["TopMetal1", 3619.60, 25.0], ["TopMetal1", 3619.60, 1075.0], ["TopMetal1", 3695.20, 25.0], ["TopMetal1", 3695.20, 1075.0],
+  ["TopMetal1", 3770.80, 25.0], ["TopMetal1", 3770.80, 1075.0], ["TopMetal1", 3846.40, 25.0], ["TopMetal1", 3846.40, 1075.0],
+  ["TopMetal1", 3922.00, 25.0], ["TopMetal1", 3922.00, 1075.0], ["TopMetal1", 3997.60, 25.0], ["TopMetal1", 3997.60, 1075.0],
+  ["TopMetal1", 4073.20, 25.0], ["TopMetal1", 4073.20, 1075.0], ["TopMetal1", 4148.80, 25.0], ["TopMetal1", 4148.80, 1075.0],
+  ["TopMetal1", 4219.60, 25.0], ["TopMetal1", 4219.60, 1075.0], ["TopMetal1", 4295.20, 25.0], ["TopMetal1", 4295.20, 1075.0],
+  ["TopMetal1", 4370.80, 25.0], ["TopMetal1", 4370.80, 1075.0], ["TopMetal1", 4446.40, 25.0], ["TopMetal1", 4446.40, 1075.0],
+  ["TopMetal1", 4522.00, 25.0], ["TopMetal1", 4522.00, 1075.0], ["TopMetal1", 4597.60, 25.0], ["TopMetal1", 4597.60, 1075.0],
+  ["TopMetal1", 4673.20, 25.0], ["TopMetal1", 4673.20, 1075.0], ["TopMetal1", 4748.80, 25.0], ["TopMetal1", 4748.80, 1075.0],
+  ["TopMetal1", 4824.40, 25.0], ["TopMetal1", 4824.40, 1075.0], ["TopMetal1", 4900.00, 25.0], ["TopMetal1", 4900.00, 1075.0],
+  ["TopMetal1", 4975.60, 25.0], ["TopMetal1", 4975.60, 1075.0], ["TopMetal1", 5051.20, 25.0], ["TopMetal1", 5051.20, 1075.0],
+  ["TopMetal1", 5126.80, 25.0], ["TopMetal1", 5126.80, 1075.0], ["TopMetal1", 5202.40, 25.0], ["TopMetal1", 5202.40, 1075.0],
+  ["TopMetal1", 5278.00, 25.0], ["TopMetal1", 5278.00, 1075.0], ["TopMetal1", 5353.60, 25.0], ["TopMetal1", 5353.60, 1075.0],
 ]

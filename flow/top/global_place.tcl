@@ -248,6 +248,8 @@ foreach inst $flops {
 }
 
 # chains by location: the region cut into slices from south to north, each walked up its west half and down its east half
+# the order is also written out for the shift simulation
+set chain_list [open $build/scan_chains.txt w]
 set stitched 0
 dict for {clock chains} $scan_chains {
   set sorted [lsort -integer -index 1 [dict get $units $clock]]
@@ -283,6 +285,7 @@ dict for {clock chains} $scan_chains {
         }
         set previous [$output getNet]
         incr length
+        puts $chain_list "$chain $clock [$inst getName]"
       }
     }
 
@@ -296,6 +299,7 @@ dict for {clock chains} $scan_chains {
     incr stitched $length
   }
 }
+close $chain_list
 puts "global_place: $stitched flops in [llength [concat {*}[dict values $scan_chains]]] chains"
 
 # stage checks, each fatal in the flow
