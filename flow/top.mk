@@ -200,3 +200,7 @@ top-flat: $(TOP_NETLIST) flow/top/flat_timing.tcl
 	  echo "written by flow/top/flat_timing.tcl (make top-flat) from flat timing of $(TOP_NETLIST) and $(LANE_NETLIST)"; \
 	  echo "with parasitics $(TOP_SPEF) and $(LANE_SPEF); a bit's delay is the 5.0 ns bound less its slack"; \
 	  cat $(TB)/flat/gray_func_slow.txt $(TB)/flat/gray_func_fast.txt; } > runs/top_gray_buses.txt
+	{ echo "Clock insertion and skew of cid_top with its four lanes"; \
+	  echo "written by flow/top/flat_timing.tcl (make top-flat) from flat timing of $(TOP_NETLIST) and $(LANE_NETLIST)"; \
+	  echo "with parasitics $(TOP_SPEF) and $(LANE_SPEF); skew is the spread of the late arrivals"; \
+	  for run in func_slow func_fast shift_slow shift_fast; do echo; sed -n '/^clock latency/,/^$$/p' $(TB)/flat/timing_$$run.txt; done; } > runs/top_clocks.txt

@@ -105,10 +105,23 @@ to = ["g_rate*u_sync.stage1*"]
 reason = "rate_gray of each lane is a Gray count in rclkN, taken into cclk by a two-flop synchronizer on every bit"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
+from = ["u_aligner.member_q"]
+to = ["u_lane*.aln_member"]
+reason = "the member flag of each lane is taken into rclkN by the lane's two-flop synchronizer (u_write.u_member_sync), which the lane's own crossing check judges; here the lane is a timing view"
+
+[[crossing]]
+scheme = "other"
 from = ["cclk_rst_n", "rclk*_rst_n"]
+to = ["u_lane*.cclk_rst_n", "u_lane*.rclk_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through the reset synchronizer of its domain, the recovered-clock ones inside the lanes"
+reason = "each lane releases its resets through reset synchronizers of its own, which the lane's own crossing check judges; here the lane is a timing view"
+
+[[crossing]]
+scheme = "reset"
+from = ["cclk_rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the top's reset synchronizer; the recovered-clock resets go to the lanes alone"
 
 [[crossing]]
 scheme = "other"

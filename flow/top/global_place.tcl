@@ -137,13 +137,30 @@ foreach iterm [$sram getITerms] {
   }
 }
 
+# the legalizer keeps other cells out of a group's region, so the output registers get a strip of their own, two
+# registers wide beside the memory, and the rate meters' box leaves it out
+set strip_width [tcl::mathfunc::max {*}[lmap pair $memory_outputs { [[lindex $pair 0] getMaster] getWidth }]]
+set strip_x1 [expr {$strip_x0 + 2 * $strip_width}]
+set strip_y1 [expr {[$sram_box yMax] + $halo}]
 set rate [unit_cells $block g_rate*]
 set rate_area [expr {[cell_area $rate] / $utilization}]
 set rate_y0 $aligner_y0
-while {[free_area [list $region_x0 $rate_y0 $region_x1 $aligner_y0] $keepout] < $rate_area} {
+while {1} {
+  set split [expr {max($rate_y0, min($strip_y1, $aligner_y0))}]
+  set rate_boxes [list [list $region_x0 $split $region_x1 $aligner_y0]]
+  if {$split > $rate_y0} {
+    lappend rate_boxes [list $strip_x1 $rate_y0 $region_x1 $split]
+  }
+  set free 0.0
+  foreach box $rate_boxes {
+    set free [expr {$free + [free_area $box $keepout]}]
+  }
+  if {$free >= $rate_area} break
   incr rate_y0 -$row_step
 }
-place_group $block rate $rate [list [list $region_x0 $rate_y0 $region_x1 $aligner_y0]]
+place_group $block rate $rate $rate_boxes
+place_group $block memory_outputs [lmap pair $memory_outputs { lindex $pair 0 }] \
+  [list [list $strip_x0 [$sram_box yMin] $strip_x1 [$sram_box yMax]]]
 puts [format "global_place: rate meters %d cells in %.1f um below the aligner, %d memory output registers beside the memory" \
   [llength $rate] [expr {($aligner_y0 - $rate_y0) / double($dbu)}] [llength $memory_outputs]]
 
