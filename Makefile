@@ -30,7 +30,7 @@ LANE_RTL ?= $(shell $(PYTHON) flow/design_files.py $(LANE_DESIGN))
 LANE_SDC = constraints/cid_lane_func.sdc
 LANE_SETTINGS = flow/lane/settings.tcl
 
-.PHONY: xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
+.PHONY: signoff check_floorplan_final scan_shift-bad xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
 
 all: final abstract
 
@@ -187,7 +187,17 @@ $(LB)/4_global_place.def: $(LB)/4_global_place.odb
 check_floorplan: $(LB)/4_global_place.def
 	$(CHECK_FLOORPLAN) --def $<
 
+check_floorplan_final: $(LB)/cid_lane.def
+	$(CHECK_FLOORPLAN) --final --def $<
+
 # sign-off runs
+# every level from the sources to GDS, the project's own checks, then the sign-off command on each level
+signoff: final abstract top-gds top-sources top-flat
+	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final xcheck xcheck-bad
+	signoff run signoff/cid_lane.toml -j $(CI_JOBS); lane=$$?; \
+	signoff run signoff/cid_top.toml -j $(CI_JOBS); top=$$?; \
+	test $$lane -eq 0 && test $$top -eq 0
+
 bench:
 	signoff run signoff/cid_top.toml --only lock,design,bench
 
@@ -196,16 +206,25 @@ early: $(LB)/5_place.odb
 
 -include flow/top.mk
 
+# continuous integration: function checks at both levels, the lane's flow through global placement with its
+# equivalence, early sign-off at both levels, and the project's own checks each with a case that must fail
+CI_OUT = build/ci
+CI_JOBS ?= 8
+
 ci:
-	signoff run signoff/cid_lane.toml --only lock,design,bench
-	signoff run signoff/cid_top.toml --only lock,design,bench
+	mkdir -p $(CI_OUT)
+	signoff run signoff/cid_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/lane
+	signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
 	$(MAKE) global_place
 	$(MAKE) equiv
-	signoff run signoff/cid_lane.toml --early $(LB)/4_global_place.def
-	$(MAKE) top-early
+	signoff run signoff/cid_lane.toml --early $(LB)/4_global_place.def --out $(CI_OUT)/lane_early
+	$(MAKE) top-synth
+	signoff run signoff/cid_top.toml --early $(TB)/synth.v --out $(CI_OUT)/top_early
 	$(CHECK_FLOORPLAN) --def $(LB)/4_global_place.def
-	$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def > $(LB)/floorplan_bad.log; test $$? -eq 1
-	grep -q "not MX (FS)" $(LB)/floorplan_bad.log
+	$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def > $(CI_OUT)/floorplan_bad.log; test $$? -eq 1
+	grep -q "not MX (FS)" $(CI_OUT)/floorplan_bad.log
+	$(MAKE) xcheck
+	$(MAKE) xcheck-bad
 
 FORCE:
 

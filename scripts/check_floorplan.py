@@ -96,7 +96,8 @@ def read_def(path):
     nets = {}
     for item in statements(text, "NETS"):
         name = item.split()[1]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", item)
+        # connections stand ahead of the first property, and routed points after it are not terms
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", item.split(" + ")[0])
     return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
 
 
@@ -104,7 +105,7 @@ def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
 
-def check(design, cells, settings):
+def check(design, cells, settings, final=False):
     failures = []
     notes = []
     components = design["components"]
@@ -132,7 +133,9 @@ def check(design, cells, settings):
     utilization = 100.0 * (cell_area + macro_area) / core_area
     target = 100.0 * float(settings["utilization"])
     notes.append(f"utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
-    if abs(utilization - target) > 1.0:
+    if final:
+        notes.append(f"utilization after the clock tree and repairs, against a starting {target:.0f}% judged at placement")
+    elif abs(utilization - target) > 1.0:
         failures.append(f"utilization {utilization:.2f}% is more than one point from {target:.0f}%")
 
     # macros: the stack against the west edge, pin rows facing the channel
@@ -250,6 +253,32 @@ def check(design, cells, settings):
                 driver_of[net] = (inst, pin)
             else:
                 loads_of[net].append((inst, pin))
+    # a chain net may pass port, hold or repair buffers, or pairs of inverters, on its way to the next scan input
+    # or the scan output; a term reached through an odd number of inverters does not continue the chain
+    def scan_loads(net):
+        found = []
+        seen = set()
+        pending = [(net, False)]
+        while pending:
+            current, inverted = pending.pop()
+            if (current, inverted) in seen:
+                continue
+            seen.add((current, inverted))
+            for inst, pin in loads_of.get(current, []):
+                master = components.get(inst, {}).get("master", "")
+                if inst == "PIN" or pin == "SCD":
+                    if not inverted:
+                        found.append((inst, pin))
+                elif re.match(r"sg13g2_(buf|dlygate)", master):
+                    following = net_of.get((inst, "X"))
+                    if following is not None:
+                        pending.append((following, inverted))
+                elif re.match(r"sg13g2_inv", master):
+                    following = net_of.get((inst, "Y"))
+                    if following is not None:
+                        pending.append((following, not inverted))
+        return found
+
     chained = set()
     chain_count = 0
     for name in sorted(design["pins"]):
@@ -260,7 +289,7 @@ def check(design, cells, settings):
         net = net_of.get(("PIN", name))
         chain = []
         while net is not None:
-            following = [inst for inst, pin in loads_of[net] if pin == "SCD"]
+            following = [inst for inst, pin in scan_loads(net) if pin == "SCD"]
             if not following:
                 break
             if len(following) > 1:
@@ -276,7 +305,7 @@ def check(design, cells, settings):
             continue
         chain_count += 1
         chained.update(chain)
-        if ("PIN", f"scan_out[{index}]") not in loads_of.get(net, []):
+        if ("PIN", f"scan_out[{index}]") not in scan_loads(net):
             failures.append(f"chain {index} does not end on scan_out[{index}]")
         if re.search(r"\.stage1\$", chain[-1]):
             failures.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
@@ -325,9 +354,10 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--final", action="store_true", help="a routed layout: utilization is reported, not judged")
     args = parser.parse_args()
     lefs = args.lef or [os.environ["CELL_LEF"], *os.environ["MACRO_LEF"].split()]
-    failures, notes = check(read_def(args.def_file), read_lef(lefs), read_settings(args.settings))
+    failures, notes = check(read_def(args.def_file), read_lef(lefs), read_settings(args.settings), args.final)
     if not args.quiet:
         for note in notes:
             print(f"check_floorplan: {note}")
