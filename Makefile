@@ -82,7 +82,7 @@ pdn: $(LB)/3_pdn.odb
 $(LB)/global_place.hash: $(LB)/3_pdn.odb FORCE
 	@$(STAMP) $@ $< flow/lane/global_place.tcl flow/lane/stitch.tcl $(LANE_SETTINGS) $(LANE_SDC)
 
-$(LB)/4_global_place.odb: $(LB)/global_place.hash
+$(LB)/4_global_place.odb $(LB)/4_global_place.def $(LB)/scan_chains.txt &: $(LB)/global_place.hash
 	$(call layout,flow/lane/global_place.tcl,$(LB)/4_global_place.log)
 
 global_place: $(LB)/4_global_place.odb
@@ -91,7 +91,7 @@ global_place: $(LB)/4_global_place.odb
 $(LB)/place.hash: $(LB)/4_global_place.odb FORCE
 	@$(STAMP) $@ $< flow/lane/place.tcl $(LANE_SETTINGS) $(LANE_SDC)
 
-$(LB)/5_place.odb: $(LB)/place.hash
+$(LB)/5_place.odb $(LB)/5_place.def $(LB)/PLACED.def &: $(LB)/place.hash
 	$(call layout,flow/lane/place.tcl,$(LB)/5_place.log)
 
 place: $(LB)/5_place.odb
@@ -124,7 +124,7 @@ $(LB)/8_route.odb: $(LB)/route.hash
 route: $(LB)/8_route.odb
 
 # extraction, final netlist and DEF, GDS with the cell and memory layouts merged
-$(LB)/cid_lane.def: $(LB)/8_route.odb flow/lane/final.tcl
+$(LB)/cid_lane.def $(LB)/cid_lane.v $(LB)/cid_lane.spef &: $(LB)/8_route.odb flow/lane/final.tcl
 	$(call layout,flow/lane/final.tcl,$(LB)/9_final.log)
 
 $(LB)/cid_lane.gds: $(LB)/cid_lane.def flow/gds.py
@@ -140,7 +140,7 @@ final: $(LB)/cid_lane.gds
 $(LB)/abstract.hash: $(LB)/cid_lane.def FORCE
 	@$(STAMP) $@ $< flow/lane/abstract.tcl $(LANE_SETTINGS) $(LANE_SDC)
 
-$(LB)/cid_lane.lef: $(LB)/abstract.hash
+$(LB)/cid_lane.lef $(LB)/cid_lane_slow.lib $(LB)/cid_lane_typ.lib $(LB)/cid_lane_fast.lib &: $(LB)/abstract.hash
 	for corner in slow typ fast; do \
 	  CORNER=$$corner $(call layout,flow/lane/abstract.tcl,$(LB)/6_abstract_$$corner.log) || exit 1; \
 	done
@@ -181,8 +181,6 @@ scan_shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) flow/scan_shift.py
 
 # floorplan and scan targets
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings $(LANE_SETTINGS) --lef $(CELL_LEF) $(MACRO_LEF)
-
-$(LB)/4_global_place.def: $(LB)/4_global_place.odb
 
 check_floorplan: $(LB)/4_global_place.def
 	$(CHECK_FLOORPLAN) --def $<

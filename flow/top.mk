@@ -67,7 +67,7 @@ top-scan: $(TB)/4_scan.odb
 $(TB)/global_place.hash: $(TB)/4_scan.odb FORCE
 	@$(STAMP) $@ $< flow/top/global_place.tcl $(TOP_SETTINGS) $(TOP_SDC)
 
-$(TB)/5_global_place.odb: $(TB)/global_place.hash
+$(TB)/5_global_place.odb $(TB)/5_global_place.def $(TB)/scan_chains.txt &: $(TB)/global_place.hash
 	$(TOP_VIEWS) $(call layout,flow/top/global_place.tcl,$(TB)/5_global_place.log)
 
 top-global-place: $(TB)/5_global_place.odb
@@ -76,12 +76,10 @@ top-global-place: $(TB)/5_global_place.odb
 $(TB)/place.hash: $(TB)/5_global_place.odb FORCE
 	@$(STAMP) $@ $< flow/top/place.tcl $(TOP_SETTINGS) $(TOP_SDC)
 
-$(TB)/6_place.odb: $(TB)/place.hash
+$(TB)/6_place.odb $(TB)/6_place.def &: $(TB)/place.hash
 	$(TOP_VIEWS) $(call layout,flow/top/place.tcl,$(TB)/6_place.log)
 
 top-place: $(TB)/6_place.odb
-
-$(TB)/6_place.def: $(TB)/6_place.odb
 
 # clock trees, then setup and hold repair at both corners
 $(TB)/cts.hash: $(TB)/6_place.odb FORCE
@@ -105,10 +103,8 @@ top-global-route: $(TB)/8_global_route.odb
 $(TB)/route.hash: $(TB)/8_global_route.odb FORCE
 	@$(STAMP) $@ $< flow/top/route.tcl $(TOP_SETTINGS) $(TOP_SDC)
 
-$(TB)/9_route.odb: $(TB)/route.hash
+$(TB)/9_route.odb $(TB)/final.def $(TB)/final.v $(TB)/final.spef &: $(TB)/route.hash
 	$(TOP_VIEWS) $(call layout,flow/top/route.tcl,$(TB)/9_route.log)
-
-$(TB)/final.def $(TB)/final.v $(TB)/final.spef: $(TB)/9_route.odb
 
 top-route: $(TB)/9_route.odb
 
@@ -134,8 +130,6 @@ top-scan-shift: $(TB)/final.v $(TB)/scan_chains.txt $(LB)/cid_lane.v $(LB)/scan_
 	  --cells $(CELL_MODELS)/sg13g2_stdcell.v --models $(CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS) $(TOP_SRAM_MODELS)
 	$(call simulate,$(TB)/scan/files.f,scan_shift_tb,$(TB)/scan/sim.log) || (tail -25 $(TB)/scan/sim.log; exit 1)
 	grep "SCAN PASS" $(TB)/scan/sim.log
-
-$(TB)/scan_chains.txt: $(TB)/5_global_place.odb
 
 # supply feed points of the sign-off configuration, where the chip's straps cross the routed ones
 top-sources: $(TB)/final.def flow/top/power_sources.py
