@@ -7,6 +7,7 @@ TOP_SDC = constraints/cid_top_func.sdc
 TOP_SHIFT_SDC = constraints/cid_top_shift.sdc
 TOP_SETTINGS = flow/top/settings.tcl
 TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+LANE_MASTER = cid_lane
 
 # the lane is a hardened block at the top, read through its abstract
 LANE_LEF ?= $(LB)/cid_lane.lef
@@ -17,7 +18,7 @@ TOP_VIEWS = MACRO_LEF="$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_LEF)" \
   MACRO_LIB_FAST="$(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LANE_LIB_FAST)" \
   BLACKBOX=cid_lane
 
-.PHONY: top-scan-shift top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-gds top-sources top-image top-early top-early-placed top-flat
+.PHONY: top-check-floorplan top-check-floorplan-bad top-scan-shift top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-gds top-sources top-image top-early top-early-placed top-flat
 
 top: top-place
 
@@ -130,6 +131,19 @@ top-scan-shift: $(TB)/final.v $(TB)/scan_chains.txt $(LB)/cid_lane.v $(LB)/scan_
 	  --cells $(CELL_MODELS)/sg13g2_stdcell.v --models $(CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS) $(TOP_SRAM_MODELS)
 	$(call simulate,$(TB)/scan/files.f,scan_shift_tb,$(TB)/scan/sim.log) || (tail -25 $(TB)/scan/sim.log; exit 1)
 	grep "SCAN PASS" $(TB)/scan/sim.log
+
+# floorplan and scan check of the placed and the routed top, and a copy with lane 2 unmirrored that must fail
+CHECK_TOP_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --level top --settings $(TOP_SETTINGS) \
+  --lef $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_LEF)
+
+top-check-floorplan: $(TB)/6_place.def $(TB)/final.def
+	$(CHECK_TOP_FLOORPLAN) --def $(TB)/6_place.def
+	$(CHECK_TOP_FLOORPLAN) --final --def $(TB)/final.def
+
+top-check-floorplan-bad: $(TB)/6_place.def
+	sed 's/^\(    - u_lane2 $(LANE_MASTER) .*\) FN ;/\1 N ;/' $< > $(TB)/floorplan_bad.def
+	$(CHECK_TOP_FLOORPLAN) --def $(TB)/floorplan_bad.def > $(TB)/floorplan_bad.log; test $$? -eq 1
+	grep -q "u_lane2 is N, not FN" $(TB)/floorplan_bad.log
 
 # supply feed points of the sign-off configuration, where the chip's straps cross the routed ones
 top-sources: $(TB)/final.def flow/top/power_sources.py
