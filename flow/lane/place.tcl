@@ -10,7 +10,18 @@ set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 
 # port buffers, so that the top sees one known cell behind every pin
-buffer_ports
+buffer_ports -inputs -buffer_cell $input_port_cell
+buffer_ports -outputs
+
+# the input buffers keep their size, since repair would take them back down to the smallest buffer
+foreach port [get_ports -filter "direction == input"] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $input_port_cell} {
+      set_dont_touch $cell
+    }
+  }
+}
 
 # electrical repair and legalization
 estimate_parasitics -placement

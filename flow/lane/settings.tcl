@@ -66,6 +66,9 @@ set scan_chains {rclk {0 1 2 3 4 5} cclk {6 7}}
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
 set setup_margin 0.0
+# the input port buffer's gate is what a top wire into the lane is judged against for antennas, and buf_1's
+# 0.18 um2 let two 200 um register bus runs on Metal4 at the top reach ratios of 218 and 229 against 200
+set input_port_cell sg13g2_buf_4
 
 # clock tree
 # IHP's Liberty limits every net, clocks too, to a fanout of 8

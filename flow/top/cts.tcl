@@ -36,7 +36,7 @@ estimate_parasitics -placement
 
 # setup, then hold at both corners, with a margin for the counter memory's input hold
 repair_design -cap_margin $electrical_margin
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

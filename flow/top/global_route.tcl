@@ -100,7 +100,7 @@ global_route -congestion_report_file $congestion -congestion_iterations 100 -all
 # timing on the global routes, repaired at both corners, then every net routed again around the new cells
 estimate_parasitics -global_routing
 repair_design -cap_margin $electrical_margin
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -9,6 +9,36 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# the core reset's tree is planned again from the placement
+# synthesis builds it from the netlist alone, so its levels cross the region, and repair then strings slew buffers
+# along those wires (55 in a row to one rate meter register, -0.21 ns of recovery at sign-off)
+proc net_of_pin {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+set stage2 [lindex [lmap inst [$block getInsts] { expr {[string match {u_reset_sync.stage2*} [$inst getName]] ? $inst : [continue]} }] 0]
+set bypass {}
+foreach iterm [[net_of_pin $stage2 Q] getITerms] {
+  if {[string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+    set bypass [$iterm getInst]
+  }
+}
+set reset_buffers {}
+set pending [list [net_of_pin $bypass X]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    lappend reset_buffers [$inst getName]
+    lappend pending [net_of_pin $inst X]
+  }
+}
+puts "place: [llength $reset_buffers] buffers of the core reset's synthesized tree removed"
+if {[llength $reset_buffers]} {
+  remove_buffers {*}$reset_buffers
+}
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -17,7 +47,7 @@ detailed_placement
 
 # setup repair on ideal clocks
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_connect

@@ -73,6 +73,9 @@ set place_density 0.60
 # sign-off extracts 12% more capacitance at the slow corner than the flow's estimates, and derates on top
 set electrical_margin 20
 set band_density 10
+# the repairs aim above zero because sign-off's slow corner extracts 12% more capacitance than the flow's nominal
+# rules, which took a 55-buffer reset chain from +0.08 ns in the flow to -0.21 ns at sign-off
+set setup_margin 0.3
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
 
 # clock tree
