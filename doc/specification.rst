@@ -93,7 +93,7 @@ missed check, verify return to hunt
 missed checks, lock  ``miss_frames`` consecutive misses (0 acts as 1) return to hunt, LOF counted
 reject               the ``reject_frames``-th check after lock with the type not confirmed returns to hunt, REJECT counted (0 disables)
 dwell expiry         ``sd_rate`` steps STM-1, STM-4, STM-16, OTU1, STM-1 with ``auto_step`` 1, RATE_STEP counted
-``enable`` low       hunt, ``sd_rate`` follows ``start_rate``
+``enable`` low       hunt, ``sd_rate`` follows ``start_rate``, confirmation clears on the same edge
 copy not ready       as ``enable`` low, until the register copy has arrived after an ``rclk`` reset
 ==================== ============================================================
 

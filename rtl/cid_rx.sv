@@ -118,6 +118,8 @@ module cid_rx import cid_pkg::*; (
     .clk            (clk),
     .rst_n          (rst_n),
     .locked         (hunt_state == 2'd2),
+    // a hold moves the hunt to start_rate at once, so confirmation clears on that same edge
+    .hold           (!cfg.enable || !cfg_ready),
     .checked        (checked),
     .check_errors   (check_errors),
     .confirm_frames (cfg.confirm_frames),

@@ -2,6 +2,7 @@ module cid_rx_confirm (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       locked,
+  input  logic       hold,
   input  logic       checked,
   input  logic [3:0] check_errors,
   input  logic [7:0] confirm_frames,
@@ -18,7 +19,7 @@ module cid_rx_confirm (
     if (!rst_n) begin
       good_count <= '0;
       confirmed <= 1'b0;
-    end else if (!locked) begin
+    end else if (!locked || hold) begin
       good_count <= '0;
       confirmed <= 1'b0;
     end else if (checked) begin
