@@ -113,7 +113,8 @@ def main():
           "per client: rate structure pointer seed repeat false_at crc32(first %d frames) 0" % CRC_FRAMES)
 
     # the false frame start must not confirm the type: the lane locks on it, rejects it once,
-    # then locks and confirms on the true frame (the testbench starts the hunt near word 120)
+    # then locks and confirms on the true frame (the testbench starts the hunt near word 8,900,
+    # shortly before the false pattern)
     rate, structure, pointer, seed, repeat, false_at = CLIENTS[20]
     client = m.make_client(rate, structure, pointer, seed, True, false_at)
     false_start = false_at - (3 * client.n - 2)
@@ -122,7 +123,7 @@ def main():
         raise SystemExit("false frame start would confirm: %s" % errors)
     client = m.make_client(rate, structure, pointer, seed, True, false_at)
     line = b"".join(client.frame() for _ in range(12))
-    events = m.FramerModel(rate, reject_frames=3).run(m.sd_words(line[4 * 120:], 7))
+    events = m.FramerModel(rate, reject_frames=3).run(m.sd_words(line[4 * 8900:], 7))
     kinds = [kind for kind, _, _ in events]
     if "confirm" not in kinds:
         raise SystemExit("the model never confirms the true frame: %s" % events)

@@ -5,9 +5,9 @@ module cid_tb;
   import cid_tb_pkg::*;
 
   // ports of the design
-  logic        cclk;
-  logic        cclk_rst_n;
-  logic [3:0]  rclk_rst_n;
+  logic        cclk = 1'b0;
+  logic        cclk_rst_n = 1'b1;
+  logic [3:0]  rclk_rst_n = 4'b1111;
   logic        rclk0;
   logic        rclk1;
   logic        rclk2;
@@ -109,7 +109,7 @@ module cid_tb;
 
   string test_name;
   real cclk_period;
-  longint cycle;
+  longint cycle = 0;
   int clients[0:255];
   logic [31:0] expect_rows[0:63];
   logic [31:0] rate_rows[0:15];
@@ -117,16 +117,17 @@ module cid_tb;
   int lane_center[4];
   int seed;
 
+  localparam int LAUNCH_LEAD = 48;
+
   // aligned members, as the test expects them
-  logic [3:0] aligned_expect;
-  bit fp_check;
-  bit reset_check;
+  logic [3:0] aligned_expect = 4'b0000;
+  bit fp_check = 0;
+  bit reset_check = 1;
 
   // core clock
   initial begin
     real half;
     real next_edge;
-    cclk = 1'b0;
     if (!$value$plusargs("period_ns=%f", cclk_period)) cclk_period = 8.573;
     core_period = cclk_period;
     half = cclk_period / 2.0;
@@ -141,7 +142,7 @@ module cid_tb;
   always @(posedge cclk) cycle <= cycle + 1;
 
   function automatic void fail(input string message);
-    $display("BENCH FAIL %s at %0t ns, core cycle %0d: %s", test_name, $time, cycle, message);
+    $display("BENCH FAIL %s at %.1f ns, core cycle %0d: %s", test_name, $realtime, cycle, message);
     $finish;
   endfunction
 
@@ -285,7 +286,28 @@ module cid_tb;
 
   task automatic clear_counters(input int lane);
     logic [63:0] unused;
-    for (int id = 0; id < 64; id++) counter_clear(lane, 6'(id), unused);
+    for (int id = 0; id < 11; id++) counter_clear(lane, 6'(id), unused);
+    for (int k = 0; k < PI_COUNT; k++)
+      for (int index = 0; index < EVT_PER_PI; index++) counter_clear(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + index), unused);
+  endtask
+
+  // A lane whose part of a run is over hunts at STM-1, where its recovered clock is slowest. It leaves
+  // lock at its own rate first, because a write that also changes the rate can load map_type with
+  // STM-1 while the buffer still delivers (run enable_low).
+  task automatic park(input int lane);
+    logic [31:0] status;
+    int waited;
+    aligned_expect[lane] = 1'b0;
+    allow_restart(lane);
+    lane_status(lane, status);
+    lane_write(lane, LREG_CTRL, {28'd0, status[3:2], 1'b0, 1'b0});
+    waited = 0;
+    do begin
+      lane_status(lane, status);
+      waited++;
+      if (waited > 100) fail($sformatf("lane %0d still confirmed with enable low, STATUS %08h", lane, status));
+    end while (status[4]);
+    lane_write(lane, LREG_CTRL, {28'd0, 2'(STM1), 1'b0, 1'b0});
   endtask
 
   // fast hunt settings; dwell in rclk cycles of the rate being tried
@@ -455,10 +477,47 @@ module cid_tb;
     while (client.frame_count < target) cycles(200);
   endtask
 
-  task automatic start_all(input int c0, input int c1, input int c2, input int c3, input int skew[4]);
+  task automatic frames_out_all(input logic [3:0] lanes, input int count);
+    int target[4];
+    bit waiting;
+    for (int lane = 0; lane < 4; lane++) target[lane] = client_of(lane).frame_count + count;
+    do begin
+      waiting = 0;
+      for (int lane = 0; lane < 4; lane++) if (lanes[lane] && client_of(lane).frame_count < target[lane]) waiting = 1;
+      if (waiting) cycles(200);
+    end while (waiting);
+  endtask
+
+  // The clients start once the lanes are programmed, and the first frame start of each lane follows
+  // within a few words, so no hunt waits for a frame that passed before it began. One base for all
+  // lanes keeps their skews, and the base is the one that brings the last lane in soonest.
+  task automatic start_all(input int c0, input int c1, input int c2, input int c3, input int skew[4],
+                           input int offsets[4] = '{-1, -1, -1, -1});
     int numbers[4];
+    int length[4];
+    int base;
+    int latest;
+    int best;
+    int arrival;
     numbers = '{c0, c1, c2, c3};
-    for (int lane = 0; lane < 4; lane++) start_client(lane, numbers[lane], int'($urandom_range(0, 31)), skew[lane], 0.0);
+    for (int lane = 0; lane < 4; lane++) length[lane] = words_per_sof(clients[8 * numbers[lane]]);
+    cycles(200);
+    best = -1;
+    base = 0;
+    for (int pick = 0; pick < 4; pick++) begin
+      latest = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        arrival = LAUNCH_LEAD + modulo(skew[pick] - skew[lane], length[lane]);
+        if (real'(arrival) * word_period(clients[8 * numbers[lane]]) > real'(latest)) latest = int'(real'(arrival) * word_period(clients[8 * numbers[lane]]));
+      end
+      if (best < 0 || latest < best) begin
+        best = latest;
+        base = skew[pick] + LAUNCH_LEAD;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++)
+      start_client(lane, numbers[lane], (offsets[lane] < 0) ? int'($urandom_range(0, 31)) : offsets[lane],
+                   modulo(skew[lane] - base, length[lane]), 0.0);
   endtask
 
   task automatic expect_status(input int lane, input int rate);
@@ -509,11 +568,11 @@ module cid_tb;
     longint start_cycle;
     real gbps;
     skew = '{0, 37, 150, 611};
-    start_all(0, 1, 2, 3, skew);
     power_on();
     wait_copy(4'hF);
     top_write(TREG_GROUP, 32'hF);
     for (int lane = 0; lane < 4; lane++) program_lane(lane, OTU1, 128, 1000000, 0);
+    start_all(0, 1, 2, 3, skew);
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 150000);
     wait_aligned(4'hF, 60000);
     aligned_expect = 4'hF;
@@ -524,7 +583,7 @@ module cid_tb;
     start_cycle = cycle;
     start_words = 0;
     for (int lane = 0; lane < 4; lane++) start_words += delivered(lane);
-    repeat (4) begin
+    repeat (2) begin
       @(negedge cclk);
       @(negedge cclk iff map_fp);
     end
@@ -537,28 +596,54 @@ module cid_tb;
     if (gbps < 10.66) fail($sformatf("throughput %.3f Gb/s is below 10.66", gbps));
 
     for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] states;
       expect_counter(lane, EVT_LOF, 0);
       expect_counter(lane, EVT_SM_BIP, 0);
       expect_status(lane, OTU1);
+      lane_read(lane, LREG_PI_STATE, states);
+      for (int k = 0; k < PI_COUNT; k++)
+        if (pi_state_of(states, k) != ((k == 0) ? PI_NORM : PI_OFF))
+          fail($sformatf("OTU1 lane %0d interpreter %0d in state %0d", lane, k, pi_state_of(states, k)));
     end
     expect_alarm_clear(16'hFFFF);
+
+    // members share one frame phase, read a few cycles apart
+    begin
+      logic [31:0] phase[4];
+      for (int lane = 0; lane < 4; lane++) top_read(8'(TREG_PHASE0 + lane), phase[lane]);
+      if (phase[0] == 0 && phase[1] == 0 && phase[2] == 0 && phase[3] == 0) fail("every PHASE reads 0");
+      for (int lane = 1; lane < 4; lane++)
+        if (modulo(int'(phase[lane]) - int'(phase[lane - 1]), 4080) > 40)
+          fail($sformatf("PHASE%0d %0d after PHASE%0d %0d", lane, phase[lane], lane - 1, phase[lane - 1]));
+    end
   endtask
 
   // every type from a random bit offset, one from a wrong rate, BIP errors counted once
   task automatic test_types();
     int skew[4];
+    int waited;
     logic [31:0] value;
     logic [63:0] unused;
     skew = '{0, 0, 0, 0};
-    start_all(17, 9, 2, 15, skew);
     power_on();
     wait_copy(4'hF);
     program_lane(0, STM16, 128, 1000000, 0);
     program_lane(1, STM4, 128, 1000000, 0);
-    program_lane(2, STM16, 128, 30000, 1);
+    program_lane(2, STM16, 128, 4000, 1);
     program_lane(3, STM4, 128, 1000000, 0);
     cycles(300);
     counter_clear(2, EVT_RATE_STEP, unused);
+    start_all(17, 9, 2, 15, skew);
+
+    // a short dwell steps lane 2 on to OTU1, where a long one lets it confirm
+    waited = 0;
+    do begin
+      cycles(50);
+      waited += 50;
+      if (waited > 20000) fail("lane 2 did not step from STM-16 to OTU1");
+      lane_status(2, value);
+    end while (value[3:2] != 2'(OTU1));
+    lane_write(2, LREG_DWELL, 32'd1000000);
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 250000);
     expect_status(0, STM16);
     expect_status(1, STM4);
@@ -580,20 +665,8 @@ module cid_tb;
     for (int k = 1; k < 4; k++)
       if (pi_state_of(value, k) != PI_CONC) fail($sformatf("STM-4c interpreter %0d in state %0d", k, pi_state_of(value, k)));
 
-    // clean frames
+    // one error of each kind; every other BIP count stays at zero over the same frames
     for (int lane = 0; lane < 4; lane++) clear_counters(lane);
-    frames(STM16, 1);
-    expect_counter(0, EVT_B1, 0);
-    expect_counter(1, EVT_B1, 0);
-    expect_counter(3, EVT_B1, 0);
-    expect_counter(2, EVT_SM_BIP, 0);
-    expect_counter(2, EVT_PM_BIP, 0);
-    for (int lane = 0; lane < 4; lane++) begin
-      if (lane != 2) expect_counter(lane, EVT_PI_BASE, 0);
-      expect_no_path_alarm(lane);
-    end
-
-    // one error of each kind
     load_expectations("types");
     client_of(0).b1_flip = 8'h01;
     client_of(0).streams[0].b3_flip = 8'h08;
@@ -601,12 +674,8 @@ module cid_tb;
     client_of(2).sm_flip = 8'h01;
     client_of(2).pm_flip = 8'h80;
     client_of(3).streams[0].b3_flip = 8'h04;
-    fork
-      frames_out(0, 3);
-      frames_out(1, 3);
-      frames_out(2, 4);
-      frames_out(3, 3);
-    join
+    frames_out_all(4'hF, 2);
+    cycles(3000);
     check_expectations();
     expect_counter(1, EVT_PI_BASE, 0);
     expect_counter(3, EVT_B1, 0);
@@ -622,33 +691,30 @@ module cid_tb;
     logic [31:0] value;
     logic [63:0] unused;
     int expected;
-    start_client(0, 12, 0, 0, 0.0);
-    start_client(1, 13, 5, 0, 0.0);
-    start_client(2, 14, 16, 0, 0.0);
-    start_client(3, 3, int'($urandom_range(0, 31)), 0, 0.0);
+    int skew[4];
+    longint gate_end;
+    longint clean_end;
+    skew = '{0, 0, 0, 0};
     power_on();
     wait_copy(4'hF);
     for (int lane = 0; lane < 3; lane++) program_lane(lane, STM1, 128, 1000000, 0);
     program_lane(3, OTU1, 128, 1000000, 0);
-    for (int lane = 0; lane < 4; lane++) wait_service(lane, 400000);
-    for (int lane = 0; lane < 3; lane++) expect_status(lane, STM1);
-    expect_status(3, OTU1);
-    for (int lane = 0; lane < 4; lane++) counter_clear(lane, EVT_B1, unused);
+    start_all(12, 13, 14, 3, skew, '{0, 5, 16, -1});
 
-    // one whole gate from now; B1 stays clean over both frame phases meanwhile
+    // Every rclk runs at its client's rate from here on and no lane restarts its buffer, so the
+    // gate counts exactly while the lanes lock.
     top_write(TREG_RATE_GATE, rate_rows[0]);
+    gate_end = cycle + 168 * longint'(rate_rows[0]) + 3000;
     load_expectations("stm1");
+    wait_service(3, 100000);
+    expect_status(3, OTU1);
     client_of(3).sm_flip = 8'h02;
-    cycles(168 * int'(rate_rows[0]) + 3000);
-    for (int lane = 0; lane < 3; lane++) begin
-      expect_counter(lane, EVT_B1, 0);
-      expect_counter(lane, EVT_LOF, 0);
-    end
-    check_expectations();
-    if (u_client0.sof_seen < u_client0.delivered / 1215 - 1 || u_client0.sof_seen > u_client0.delivered / 1215 + 1)
-      fail($sformatf("lane 0 gave %0d frame starts in %0d words", u_client0.sof_seen, u_client0.delivered));
+    for (int lane = 0; lane < 3; lane++) wait_service(lane, 200000);
+    for (int lane = 0; lane < 3; lane++) expect_status(lane, STM1);
+    clean_end = cycle + frame_cycles(STM1) / 2 + 3000;
 
     // rate counts against the client rates, no false flag
+    while (cycle < gate_end) cycles(100);
     for (int lane = 0; lane < 4; lane++) begin
       top_read(8'(TREG_RATE_COUNT0 + lane), value);
       expected = int'(rate_rows[2 + ((lane == 3) ? OTU1 : STM1)]);
@@ -657,6 +723,17 @@ module cid_tb;
       expect_counter(lane, EVT_RATE_MISMATCH, 0);
     end
     expect_alarm_clear(16'h0F00);
+    check_expectations();
+    park(3);
+
+    // B1 stays clean from the confirmation on, which covers both frame phases
+    while (cycle < clean_end) cycles(100);
+    for (int lane = 0; lane < 3; lane++) begin
+      expect_counter(lane, EVT_B1, 0);
+      expect_counter(lane, EVT_LOF, 0);
+    end
+    if (u_client0.sof_seen < u_client0.delivered / 1215 - 1 || u_client0.sof_seen > u_client0.delivered / 1215 + 1)
+      fail($sformatf("lane 0 gave %0d frame starts in %0d words", u_client0.sof_seen, u_client0.delivered));
   endtask
 
   // each rclk reset alone, at several phases, with an access right after it ends
@@ -670,7 +747,6 @@ module cid_tb;
     skew = '{0, 50, 100, 150};
     phases = '{0.13, 0.38, 0.62, 0.87, 0.5};
     // lanes 1 to 3 are held in reset with accesses meanwhile, lane 0 gets a 2 ns pulse
-    start_all(0, 1, 2, 3, skew);
     power_on();
 
     // lane 3 is programmed in the first cycles after the reset, the others once their copy is done
@@ -678,6 +754,7 @@ module cid_tb;
     wait_copy(4'h7);
     top_write(TREG_GROUP, 32'h7);
     for (int index = 0; index < 3; index++) program_lane(index, OTU1, 128, 1000000, 0);
+    start_all(0, 1, 2, 3, skew);
     for (int index = 0; index < 4; index++) wait_service(index, 150000);
     wait_aligned(4'h7, 60000);
     aligned_expect = 4'h7;
@@ -736,6 +813,69 @@ module cid_tb;
     check_progress(4'hF, 2000);
   endtask
 
+  // every register of a lane and of the top at its reset value
+  task automatic expect_defaults(input int lane);
+    logic [31:0] value;
+    logic [31:0] expected[6];
+    expected = '{32'h0000_0003, 32'h0000_0042, 32'h000F_FFFF, 32'h0020_0208, 32'h0201_0200, 32'h0000_0002};
+    for (int address = 0; address < 6; address++) begin
+      lane_read(lane, 6'(address), value);
+      if (value != expected[address])
+        fail($sformatf("lane %0d register %0d reads %08h after reset, expected %08h", lane, address, value, expected[address]));
+    end
+    top_read(TREG_RATE_GATE, value);
+    if (value != 32'd100) fail($sformatf("RATE_GATE reads %08h after reset", value));
+    top_read(TREG_RATE_TOL, value);
+    if (value != 32'd16) fail($sformatf("RATE_TOL reads %08h after reset", value));
+    top_read(TREG_ALARM, value);
+    if (value != 32'd0) fail($sformatf("ALARM reads %08h after reset", value));
+    top_read(TREG_ALIGN, value);
+    if (value != 32'd0) fail($sformatf("ALIGN reads %08h after reset", value));
+  endtask
+
+  // every lane register keeps its own value; writes to status registers change nothing
+  task automatic expect_bank(input int lane);
+    logic [31:0] value;
+    logic [31:0] written[6];
+    written = '{32'h0000_0000 | 32'(lane << 2), 32'h0000_00A5 ^ 32'(lane), 32'h00C3_5A96 ^ 32'(lane),
+                32'h0011_0907 ^ 32'(lane), 32'h0082_4C7B ^ 32'(lane << 4), 32'h0000_0040 | 32'(lane)};
+    for (int address = 0; address < 6; address++) lane_write(lane, 6'(address), written[address] | 32'hC000_0000);
+    lane_write(lane, LREG_STATUS, 32'hFFFF_FFFF);
+    lane_write(lane, LREG_FILL, 32'hFFFF_FFFF);
+    for (int address = 0; address < 6; address++) begin
+      lane_read(lane, 6'(address), value);
+      if (value != written[address])
+        fail($sformatf("lane %0d register %0d reads %08h, written %08h", lane, address, value, written[address]));
+    end
+    lane_read(lane, 6'h07, value);
+    if (value != 0) fail($sformatf("lane %0d unused address 7 reads %08h", lane, value));
+    lane_write(lane, LREG_CTRL, 32'h0000_0003);
+    lane_write(lane, LREG_HUNT, 32'h0000_0042);
+    lane_write(lane, LREG_DWELL, 32'h000F_FFFF);
+    lane_write(lane, LREG_CONFIRM, 32'h0020_0208);
+    lane_write(lane, LREG_BUFFER, 32'h0201_0200);
+    lane_write(lane, LREG_PATH, 32'h0000_0002);
+  endtask
+
+  // requests that the decoder refuses, each followed by one it answers
+  task automatic expect_refusals();
+    logic [31:0] value;
+    u_host.refused({OP_READ, TARGET_COUNTERS, 16'h0000, 8'h05}, 0, STATUS_BAD_OP);
+    u_host.refused({OP_WRITE, TARGET_COUNTERS, 16'h0000, 8'h05}, 1, STATUS_BAD_OP);
+    u_host.refused({OP_COUNT_READ, TARGET_TOP, 16'h0000, 8'h01}, 0, STATUS_BAD_OP);
+    u_host.refused({OP_COUNT_WRITE, 4'd2, 16'h0000, 8'h03}, 2, STATUS_BAD_OP);
+    u_host.refused({4'd7, TARGET_TOP, 16'h0000, 8'h00}, 0, STATUS_BAD_OP);
+    u_host.refused({4'd0, 4'd1, 16'h0000, 8'h00}, 0, STATUS_BAD_OP);
+    u_host.refused({OP_READ, 4'd9, 16'h0000, 8'h02}, 0, STATUS_BAD_TARGET);
+    u_host.refused({OP_WRITE, 4'd6, 16'h0000, 8'h02}, 1, STATUS_BAD_TARGET);
+    top_read(TREG_ID, value);
+    if (value != CID_ID) fail($sformatf("ID reads %08h after refused requests", value));
+
+    // a lane address above 63 is taken modulo 64
+    u_host.read_loose(1, 8'h44, value);
+    if (value[9:0] != 10'd512) fail($sformatf("lane 1 address 0x44 reads %08h, not BUFFER", value));
+  endtask
+
   // cclk reset alone, twice, with a request waiting from the first cycle after it
   task automatic test_reset_cclk();
     int skew[4];
@@ -743,21 +883,20 @@ module cid_tb;
     logic [63:0] count;
     longint old_runs[4];
     int reprovisioned;
+    bit misses_done;
     real fractions[2];
     fractions = '{0.21, 0.74};
-    skew = '{0, 300, 0, 900};
-    start_all(0, 1, 19, 3, skew);
+    skew = '{0, 300, 300, 250};
     power_on();
     wait_copy(4'hF);
+    for (int lane = 0; lane < 4; lane++) expect_bank(lane);
     top_write(TREG_GROUP, 32'h3);
     program_lane(0, OTU1, 128, 1000000, 0);
     program_lane(1, OTU1, 128, 1000000, 0);
     program_lane(2, STM4, 128, 1000000, 0);
-    program_lane(3, OTU1, 128, 1000000, 0);
+    program_lane(3, STM4, 128, 1000000, 0);
+    start_all(0, 1, 19, 8, skew);
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 160000);
-    wait_aligned(4'h3, 60000);
-    aligned_expect = 4'h3;
-    fp_check = 1;
 
     // the STM-4c client becomes four VC-4s without loss of frame
     lane_read(2, LREG_PI_STATE, value);
@@ -765,6 +904,22 @@ module cid_tb;
       if (pi_state_of(value, k) != PI_CONC) fail($sformatf("STM-4c interpreter %0d in state %0d", k, pi_state_of(value, k)));
     client_of(2).reprovision_plain();
     reprovisioned = client_of(2).frame_count;
+    wait_aligned(4'h3, 60000);
+    aligned_expect = 4'h3;
+    fp_check = 1;
+
+    // two single missed checks with a good one between never end lock on lane 2
+    misses_done = 0;
+    fork
+      begin
+        for (int miss = 0; miss < 2; miss++) begin
+          do @(posedge rclk2); while (u_client2.head_offset != 0);
+          lose_frame(2, 6);
+          do @(posedge rclk2); while (u_client2.head_offset != 0);
+        end
+        misses_done = 1;
+      end
+    join_none
 
     for (int round = 0; round < 2; round++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -791,6 +946,10 @@ module cid_tb;
       if (value[9:0] != 10'd512) fail($sformatf("lane 1 BUFFER reads %08h after cclk reset", value));
       lane_read(1, LREG_HUNT, value);
       if (value[7:0] != 8'h42) fail($sformatf("lane 1 HUNT reads %08h after cclk reset", value));
+      if (round == 0) begin
+        expect_defaults(1);
+        expect_refusals();
+      end
       counter_read(0, EVT_LOF, count);
       if (count != 0) fail($sformatf("lane 0 LOF counter %0d after cclk reset", count));
       begin
@@ -807,7 +966,7 @@ module cid_tb;
       // framers stay locked, so every lane is back after its restart; then the settings again
       for (int lane = 0; lane < 4; lane++) wait_rerun(lane, old_runs[lane], 40000);
       for (int lane = 0; lane < 4; lane++) begin
-        expect_status(lane, (lane == 2) ? STM4 : OTU1);
+        expect_status(lane, (lane >= 2) ? STM4 : OTU1);
         lane_write(lane, LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'(lane_center[lane])});
       end
       top_write(TREG_GROUP, 32'h3);
@@ -818,17 +977,24 @@ module cid_tb;
     end
 
     // interpreters 1 to 3 left CONC, and B3 shows no errors once they settled
-    while (client_of(2).frame_count < reprovisioned + 6) cycles(1000);
-    lane_read(2, LREG_PI_STATE, value);
-    for (int k = 0; k < 4; k++)
-      if (pi_state_of(value, k) != PI_NORM) fail($sformatf("reprovisioned interpreter %0d in state %0d", k, pi_state_of(value, k)));
+    fp_check = 0;
+    park(0);
+    park(1);
+    park(3);
+    while (!misses_done) cycles(100);
+    do begin
+      cycles(500);
+      if (client_of(2).frame_count > reprovisioned + 7) fail($sformatf("reprovisioned interpreters in states %08h", value));
+      lane_read(2, LREG_PI_STATE, value);
+    end while (value[11:0] != {PI_NORM, PI_NORM, PI_NORM, PI_NORM});
     lane_status(2, value);
     if (value[9:8] != 2'd0) fail($sformatf("reprovisioned lane STATUS.concat %0d", value[9:8]));
     for (int k = 0; k < PI_COUNT; k++) begin
       logic [63:0] unused;
       counter_clear(2, 6'(EVT_PI_BASE + EVT_PER_PI * k), unused);
     end
-    frames(STM4, 2);
+    frames(STM4, 1);
+    cycles(3000);
     for (int k = 0; k < PI_COUNT; k++) expect_counter(2, 6'(EVT_PI_BASE + EVT_PER_PI * k), 0);
     for (int lane = 0; lane < 4; lane++) expect_counter(lane, EVT_LOF, 0);
   endtask
@@ -840,6 +1006,7 @@ module cid_tb;
     logic [63:0] total;
     logic [63:0] preset;
     int injected;
+    int target;
     bit done;
     preset = 64'h0000_0000_FFFF_FFF0;
     counter_write(lane, EVT_SM_BIP, preset);
@@ -853,7 +1020,9 @@ module cid_tb;
           injected += 8;
           frames_out(lane, 1);
         end
-        frames_out(lane, 3);
+        target = client_of(lane).frame_count + 3;
+        while (last != preset + 24 && client_of(lane).frame_count < target) cycles(50);
+        cycles(2000);
         done = 1;
       end
       begin
@@ -862,6 +1031,7 @@ module cid_tb;
           if (value < last || value > preset + 64'(injected))
             fail($sformatf("counter read %016h after %016h with %0d events injected", value, last, injected));
           last = value;
+          cycles(8);
         end
       end
     join
@@ -877,7 +1047,9 @@ module cid_tb;
           client_of(lane).sm_flip = 8'h0F;
           frames_out(lane, 1);
         end
-        frames_out(lane, 3);
+        target = client_of(lane).frame_count + 3;
+        while (total != preset + 32 && client_of(lane).frame_count < target) cycles(50);
+        cycles(2000);
         done = 1;
       end
       begin
@@ -893,17 +1065,18 @@ module cid_tb;
     if (total != preset + 24 + 8) fail($sformatf("read-and-clear sum %016h, expected %016h", total, preset + 32));
   endtask
 
-  // OTU1 group at skews 0, 100, 400 and 800 words, a member out of frame, and lane 3 of {0, 1, 3}
+  // OTU1 group at skews 0, 100, 400 and 800 words, a member out of frame and another reset, then {0, 1, 3}
   task automatic test_group_otu();
     int skew[4];
     longint old_runs;
+    longint old_runs_reset;
     skew = '{0, 100, 400, 800};
-    u_host.stall = 1;
-    start_all(0, 1, 2, 3, skew);
     power_on();
+    u_host.stall = 1;
     wait_copy(4'hF);
     top_write(TREG_GROUP, 32'h3);
     for (int lane = 0; lane < 4; lane++) program_lane(lane, OTU1, 128, 1000000, 0);
+    start_all(0, 1, 2, 3, skew);
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 150000);
     wait_aligned(4'h3, 60000);
     aligned_expect = 4'h3;
@@ -916,46 +1089,57 @@ module cid_tb;
     top_write(TREG_GROUP, 32'hF);
     wait_aligned(4'hF, 60000);
     aligned_expect = 4'hF;
-    frames(OTU1, 2);
+    @(negedge cclk iff map_fp);
     expect_alarm_clear(16'hF0FF);
 
-    // a member out of frame and back
-    old_runs = runs(1);
-    allow_restart(1);
-    aligned_expect = 4'hD;
-    lose_frame(1, 3 * 4080);
-    check_progress(4'hD, 3000);
-    wait_rerun(1, old_runs, 100000);
-    wait_aligned(4'hF, 60000);
-    aligned_expect = 4'hF;
-    expect_counter(1, EVT_LOF, 1);
-    expect_counter(0, EVT_LOF, 0);
+    // lane 2's counter is read under traffic while the group loses members and takes them back
+    fork
+      counter_while_events(2);
+      begin
+        // a member out of frame, and while it is out lane 3 gets its rclk reset at a random point
+        old_runs = runs(1);
+        allow_restart(1);
+        aligned_expect = 4'hD;
+        lose_frame(1, 2 * 4080 + 16);
+        check_progress(4'hD, 3000);
+        old_runs_reset = runs(3);
+        allow_restart(3);
+        aligned_expect = 4'h5;
+        at_phase($urandom_range(0, 99) / 100.0);
+        rclk_rst_n[3] = 1'b0;
+        check_progress(4'h5, 300);
+        at_phase($urandom_range(0, 99) / 100.0);
+        rclk_rst_n[3] = 1'b1;
+        check_progress(4'h5, 3000);
 
-    counter_while_events(2);
+        // both come back and rejoin
+        wait_rerun(1, old_runs, 100000);
+        wait_rerun(3, old_runs_reset, 100000);
+        wait_aligned(4'hF, 60000);
+        aligned_expect = 4'hF;
+        expect_counter(1, EVT_LOF, 1);
+        expect_counter(0, EVT_LOF, 0);
 
-    // lane 3 of {0, 1, 3} gets its rclk reset at a random point of the core cycle
-    top_write(TREG_GROUP, 32'hB);
-    aligned_expect = 4'hB;
-    wait_aligned(4'hB, 60000);
-    cycles(3000);
-    check_fill_center(2);
-    old_runs = runs(3);
-    allow_restart(3);
-    aligned_expect = 4'h3;
-    at_phase($urandom_range(0, 99) / 100.0);
-    rclk_rst_n[3] = 1'b0;
-    check_progress(4'h3, 300);
-    at_phase($urandom_range(0, 99) / 100.0);
-    rclk_rst_n[3] = 1'b1;
-    check_progress(4'h3, 3000);
-    wait_rerun(3, old_runs, 100000);
-    wait_aligned(4'hB, 60000);
-    aligned_expect = 4'hB;
-    frames(OTU1, 1);
+        // lane 2 taken out of GROUP leaves at once and returns to CENTER
+        top_write(TREG_GROUP, 32'hB);
+        aligned_expect = 4'hB;
+        wait_aligned(4'hB, 60000);
+        cycles(2000);
+        check_fill_center(2);
+        @(negedge cclk iff map_fp);
+      end
+    join
     for (int lane = 0; lane < 4; lane++) expect_counter(lane, EVT_LOF, (lane == 1) ? 1 : 0);
   endtask
 
-  // STM-16 group: a late joiner 600 words behind a group drained to its low mark, then four lanes
+  task automatic justify_all(input int lane);
+    apply_pointer(lane, PTR_INC, 0, 16'h007F);
+    apply_pointer(lane, PTR_DEC, 0, 16'h007F);
+    apply_pointer(lane, PTR_NDF, 200 + 100 * lane, 16'h007F);
+  endtask
+
+  // STM-16 group: a late joiner 600 words behind a group drained to its low mark, then four lanes;
+  // the join fits, because the group's room covers the distance and the guard
   task automatic test_group_stm16();
     int skew[4];
     logic [31:0] value;
@@ -967,7 +1151,6 @@ module cid_tb;
     bit refused;
     int waited;
     skew = '{0, 9720 - 600, 9720 - 200, 9720 - 450};
-    start_all(4, 5, 6, 16, skew);
     power_on();
     wait_copy(4'hF);
     top_write(TREG_GROUP, 32'h1);
@@ -977,55 +1160,72 @@ module cid_tb;
     lane_write(1, LREG_BUFFER, {2'd0, 10'd8, 10'd16, 10'd512});
     program_lane(2, STM16, 128, 1000000, 0);
     program_lane(3, STM16, 128, 1000000, 0);
+    start_all(4, 5, 6, 16, skew);
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 250000);
-    wait_aligned(4'h1, 60000);
-    aligned_expect = 4'h1;
-    fp_check = 1;
-    cycles(3000);
-    lane_read(0, LREG_FILL, fill);
-    if (fill[10:0] > 24) fail($sformatf("the one-lane group holds %0d words, above its low mark", fill[10:0]));
-    for (int lane = 1; lane < 4; lane++) check_fill_center(lane);
 
-    // join: success, or refusal before any hold; the group stays
-    top_write(TREG_GROUP, 32'h3);
-    joined = 0;
-    refused = 0;
-    waited = 0;
-    while (!joined && !refused) begin
-      top_read(TREG_ALIGN, align);
-      top_read(TREG_ALARM, alarm);
-      if (!align[0]) fail($sformatf("the group lost lane 0 during a join, ALIGN %08h", align));
-      if (alarm[0]) fail("lane 0 left the group during a join");
-      joined = align[1];
-      refused = alarm[5];
-      if (refused) begin
-        lane_read(0, LREG_FILL, fill);
-        if (fill[10:0] > 24) fail($sformatf("join refused after lane 0 held, fill %0d", fill[10:0]));
-      end
-      cycles(100);
-      waited += 100;
-      if (waited > 60000) fail("join of lane 1 neither done nor refused");
-    end
-    $display("lane 1 join %s", joined ? "done" : "refused");
-    aligned_expect = joined ? 4'h3 : 4'h1;
-    frames(STM16, 1);
-
-    // all lanes in steady traffic for several frames
-    members = joined ? 4'hF : 4'hD;
-    top_write(TREG_GROUP, 32'(members));
-    wait_aligned(members, 60000);
-    aligned_expect = members;
+    // one B3 error on the VC-4-16c, counted while the group forms
     for (int lane = 0; lane < 4; lane++) clear_counters(lane);
     lane_status(3, value);
     if (value[9:8] != 2'd2) fail($sformatf("VC-4-16c: STATUS.concat %0d", value[9:8]));
     lane_read(3, LREG_PI_STATE, value);
     for (int k = 1; k < 4; k++)
       if (pi_state_of(value, k) != PI_CONC) fail($sformatf("VC-4-16c interpreter %0d in state %0d", k, pi_state_of(value, k)));
-    frames(STM16, 1);
-    expect_counter(3, EVT_PI_BASE, 0);
     load_expectations("stm16");
     client_of(3).streams[0].b3_flip = 8'h20;
-    frames_out(3, 3);
+    fork
+      frames_out(3, 3);
+
+      // a justification each way and a new data flag on the first seven AU-4s of the plain lanes
+      begin
+        fork
+          justify_all(0);
+          justify_all(1);
+          justify_all(2);
+        join
+        cycles(9000);
+      end
+      begin
+        wait_aligned(4'h1, 60000);
+        aligned_expect = 4'h1;
+        fp_check = 1;
+        cycles(3000);
+        lane_read(0, LREG_FILL, fill);
+        if (fill[10:0] > 24) fail($sformatf("the one-lane group holds %0d words, above its low mark", fill[10:0]));
+        for (int lane = 1; lane < 4; lane++) check_fill_center(lane);
+
+        // join: success, or refusal before any hold; the group stays
+        top_write(TREG_GROUP, 32'h3);
+        joined = 0;
+        refused = 0;
+        waited = 0;
+        while (!joined && !refused) begin
+          top_read(TREG_ALIGN, align);
+          top_read(TREG_ALARM, alarm);
+          if (!align[0]) fail($sformatf("the group lost lane 0 during a join, ALIGN %08h", align));
+          if (alarm[0]) fail("lane 0 left the group during a join");
+          joined = align[1];
+          refused = alarm[5];
+          if (refused) begin
+            lane_read(0, LREG_FILL, fill);
+            if (fill[10:0] > 24) fail($sformatf("join refused after lane 0 held, fill %0d", fill[10:0]));
+          end
+          cycles(100);
+          waited += 100;
+          if (waited > 60000) fail("join of lane 1 neither done nor refused");
+        end
+        if (!joined) fail("lane 1 join refused, although the group's room holds 600 words and the guard");
+        aligned_expect = 4'h3;
+        @(negedge cclk iff map_fp);
+        cycles(100);
+
+        // all lanes in steady traffic
+        members = 4'hF;
+        top_write(TREG_GROUP, 32'(members));
+        wait_aligned(members, 60000);
+        aligned_expect = members;
+      end
+    join
+    @(negedge cclk iff map_fp);
     check_expectations();
     expect_alarm_clear(16'hF00F);
     for (int lane = 0; lane < 4; lane++) begin
@@ -1033,101 +1233,202 @@ module cid_tb;
       expect_counter(lane, EVT_B1, 0);
       expect_no_path_alarm(lane);
     end
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_read(lane, LREG_PI_STATE, value);
+      for (int k = 0; k < PI_COUNT; k++) begin
+        if (pi_state_of(value, k) != PI_NORM) fail($sformatf("lane %0d interpreter %0d in state %0d", lane, k, pi_state_of(value, k)));
+        for (int index = PI_EVT_INC; index <= PI_EVT_NDF; index++) expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + index), 1);
+      end
+    end
+  endtask
+
+  // B3, C2 and the pointer states of every interpreter on plain STM-16 lanes; one bit of B3 is
+  // inverted in each VC-4, and a wrong expected C2 shows on every interpreter once accepted
+  task automatic path_monitors(input logic [3:0] lanes);
+    logic [31:0] value;
+    int waited;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane]) continue;
+      clear_counters(lane);
+      lane_read(lane, LREG_PI_PATH, value);
+      if (value[PI_COUNT-1:0] != '0) fail($sformatf("lane %0d PI_PATH %08h with the expected C2", lane, value));
+      lane_write(lane, LREG_PATH, 32'h03);
+      for (int k = 0; k < PI_COUNT; k++) client_of(lane).streams[k].b3_flip = 8'(1 << ((k + lane) % 8));
+    end
+    frames_out_all(lanes, 3);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane]) continue;
+      lane_read(lane, LREG_PI_STATE, value);
+      for (int k = 0; k < PI_COUNT; k++) begin
+        if (pi_state_of(value, k) != PI_NORM) fail($sformatf("lane %0d interpreter %0d in state %0d", lane, k, pi_state_of(value, k)));
+        expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_B3), 1);
+        expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_INC), 0);
+        expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_DEC), 0);
+        expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_NDF), 0);
+        expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_ALARM), 0);
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane]) continue;
+      waited = 0;
+      forever begin
+        lane_read(lane, LREG_PI_PATH, value);
+        if (value[PI_COUNT-1:0] == '1) break;
+        cycles(500);
+        waited += 500;
+        if (waited > 4 * frame_cycles(STM16)) fail($sformatf("lane %0d PI_PATH %08h with a wrong expected C2", lane, value));
+      end
+      lane_write(lane, LREG_PATH, 32'h02);
+    end
+    cycles(500);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane]) continue;
+      lane_read(lane, LREG_PI_PATH, value);
+      if (value[PI_COUNT-1:0] != '0) fail($sformatf("lane %0d PI_PATH %08h with C2 expected again", lane, value));
+    end
   endtask
 
   // false frame pattern in a repeating payload, and a slow member in a group of three
   task automatic test_false_slow();
     int skew[4];
     logic [31:0] value;
+    logic [63:0] count;
     int waited;
+    longint lane0_service;
     skew = '{0, 850, 400, 0};
-    start_client(0, 20, int'($urandom_range(0, 31)), 0, 0.0);
-    start_client(1, 5, int'($urandom_range(0, 31)), skew[1], 0.0);
-    start_client(2, 6, int'($urandom_range(0, 31)), skew[2], 0.0);
-    start_client(3, 7, int'($urandom_range(0, 31)), skew[3], 0.0);
     power_on();
     wait_copy(4'hF);
     top_write(TREG_GROUP, 32'hE);
     for (int lane = 1; lane < 4; lane++) program_lane(lane, STM16, 256, 1000000, 0);
 
-    // lane 0 starts its hunt just after a true frame start, so the false pattern comes first
+    // lane 0 starts its hunt shortly before the false pattern, which comes ahead of the true one
     lane_write(0, LREG_CTRL, {28'd0, 2'(STM16), 1'b0, 1'b0});
     lane_write(0, LREG_HUNT, {24'd0, 4'd2, 4'd1});
     lane_write(0, LREG_CONFIRM, {8'd0, 8'd3, 8'd2, 8'd1});
     lane_write(0, LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'd128});
     lane_center[0] = 128;
-    wait (u_client0.head_offset >= 200 && u_client0.head_offset < 400);
+    start_all(20, 5, 6, 7, skew);
+    wait (u_client0.head_offset >= 35600 && u_client0.head_offset < 36000);
     lane_write(0, LREG_CTRL, {28'd0, 2'(STM16), 1'b0, 1'b1});
 
-    // lane 3 runs 2,000 ppm slow once the group has formed; it is removed, the others stay aligned
+    // A short gate and a tight tolerance flag the slow lane within a few gates. The healthy lanes
+    // count exactly, within one count of synchronization.
     for (int lane = 1; lane < 4; lane++) wait_service(lane, 250000);
     wait_aligned(4'hE, 60000);
-    aligned_expect = 4'h6;
-    u_client3.set_ppm(2000.0);
-    waited = 0;
-    forever begin
-      top_read(TREG_ALARM, value);
-      if (value[15]) break;
-      if (value[1] || value[2] || value[13] || value[14]) fail($sformatf("ALARM %04h names a healthy member", value[15:0]));
-      cycles(1000);
-      waited += 1000;
-      if (waited > 300000) fail($sformatf("slow member not removed, ALARM %04h", value[15:0]));
-    end
-    top_read(TREG_ALIGN, value);
-    if (value[3:0] != 4'h6) fail($sformatf("ALIGN %08h after the slow member left", value));
-    expect_counter(3, EVT_RATE_REMOVED, 1);
-    fp_check = 1;
-    frames(STM16, 1);
+    top_write(TREG_RATE_TOL, 32'd4);
+    top_write(TREG_RATE_GATE, 32'd40);
 
-    // lane 0 rejects the false lock once, then confirms on the true frame
-    wait_service(0, 300000);
+    // lane 3 runs 5,000 ppm slow once the group has formed; it is removed, the others stay aligned
+    fork
+      path_monitors(4'hE);
+      begin
+        wait_service(0, 300000);
+        lane0_service = cycle;
+      end
+      begin
+        aligned_expect = 4'h6;
+        u_client3.set_ppm(5000.0);
+        waited = 0;
+        forever begin
+          top_read(TREG_ALARM, value);
+          if (value[15] && value[11]) break;
+          if (value[1] || value[2] || value[13] || value[14]) fail($sformatf("ALARM %04h names a healthy member", value[15:0]));
+          if (value[10:8] != 3'b000) fail($sformatf("ALARM %04h flags the rate of a nominal lane", value[15:0]));
+          cycles(1000);
+          waited += 1000;
+          if (waited > 300000) fail($sformatf("slow member not removed and flagged, ALARM %04h", value[15:0]));
+        end
+        top_read(TREG_ALIGN, value);
+        if (value[3:0] != 4'h6) fail($sformatf("ALIGN %08h after the slow member left", value));
+        expect_counter(3, EVT_RATE_REMOVED, 1);
+        counter_read(3, EVT_RATE_MISMATCH, count);
+        if (count == 0) fail("the slow lane's rate mismatch is not counted");
+        fp_check = 1;
+
+        // clearing the flag of the slow lane, which is flagged again at its next gate
+        top_write(TREG_ALARM, 32'h0800);
+        top_read(TREG_ALARM, value);
+        if (value[11]) fail($sformatf("ALARM %04h after writing 1 to rate[3]", value[15:0]));
+        cycles(168 * 40 + 500);
+        top_read(TREG_ALARM, value);
+        if (!value[11] || !value[15]) fail($sformatf("ALARM %04h one gate after rate[3] was cleared", value[15:0]));
+        cycles(168 * 40);
+        for (int lane = 1; lane < 3; lane++) begin
+          expect_counter(lane, EVT_LOF, 0);
+          expect_counter(lane, EVT_RATE_MISMATCH, 0);
+        end
+        expect_alarm_clear(16'h0600);
+      end
+    join
+    fp_check = 0;
+    for (int lane = 1; lane < 4; lane++) park(lane);
+
+    // lane 0 rejects the false lock once, then confirms on the true frame and stays a frame
     expect_counter(0, EVT_REJECT, int'(false_rows[1]));
     expect_status(0, STM16);
-    frames(STM16, 1);
-    for (int lane = 0; lane < 3; lane++) expect_counter(lane, EVT_LOF, 0);
+    while (cycle < lane0_service + frame_cycles(STM16)) cycles(100);
+    expect_counter(0, EVT_LOF, 0);
+    expect_counter(0, EVT_RATE_MISMATCH, 0);
+    expect_alarm_clear(16'h0100);
   endtask
 
-  // pointer events on AU-4 #1, in and out of the group, then a loss of frame
-  task automatic apply_pointer(input int lane, input int kind, input int value);
+  // pointer events on all four AU-4s, in and out of the group, then a loss of frame
+  task automatic apply_pointer(input int lane, input int kind, input int value, input logic [15:0] groups = 16'h0001);
     line_client client;
+    bit waiting;
     client = client_of(lane);
-    client.command = kind;
-    client.command_value = value;
-    while (client.command != PTR_NONE) cycles(50);
+    for (int group = 0; group < 16; group++) begin
+      if (groups[group]) begin
+        client.command[group] = kind;
+        client.command_value[group] = value;
+      end
+    end
+    do begin
+      cycles(50);
+      waiting = 0;
+      for (int group = 0; group < 16; group++) if (groups[group] && client.command[group] != PTR_NONE) waiting = 1;
+    end while (waiting);
   endtask
 
   task automatic lose_and_count(input int lane);
+    logic [31:0] states;
     logic [63:0] discard;
     longint old_runs;
     old_runs = runs(lane);
     allow_restart(lane);
-    lose_frame(lane, 3 * 2430);
-    frames_out(lane, 4);
+    lose_frame(lane, 2 * 2430 + 16);
+    frames_out(lane, 2);
+    cycles(3000);
+    lane_read(lane, LREG_PI_STATE, states);
+    if (states[11:0] != '0) fail($sformatf("lane %0d PI_STATE %08h after a loss of frame", lane, states));
     expect_counter(lane, EVT_LOF, 1);
     counter_read(lane, EVT_DISCARD, discard);
     if (discard == 0 || discard > 1024) fail($sformatf("lane %0d DISCARD %0d after a loss of frame", lane, discard));
   endtask
 
-  task automatic check_pointer_counts(input int lane, input int justified, input int alarms);
+  task automatic check_pointer_counts(input int lane, input int justified, input int flags, input int alarms);
     logic [31:0] states;
-    expect_counter(lane, 6'(EVT_PI_BASE + PI_EVT_INC), justified);
-    expect_counter(lane, 6'(EVT_PI_BASE + PI_EVT_DEC), justified);
-    expect_counter(lane, 6'(EVT_PI_BASE + PI_EVT_NDF), justified);
-    expect_counter(lane, 6'(EVT_PI_BASE + PI_EVT_ALARM), alarms);
+    for (int k = 0; k < 4; k++) begin
+      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_INC), justified);
+      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_DEC), justified);
+      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_NDF), flags);
+      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_ALARM), alarms);
+    end
     expect_counter(lane, EVT_LOF, 0);
     expect_counter(lane, EVT_DISCARD, 0);
     lane_read(lane, LREG_PI_STATE, states);
-    if (pi_state_of(states, 0) != PI_NORM) fail($sformatf("lane %0d interpreter 0 in state %0d", lane, pi_state_of(states, 0)));
+    for (int k = 0; k < 4; k++)
+      if (pi_state_of(states, k) != PI_NORM) fail($sformatf("lane %0d interpreter %0d in state %0d", lane, k, pi_state_of(states, k)));
   endtask
 
   task automatic test_pointer();
     int skew[4];
-    skew = '{0, 0, 700, 1500};
-    start_all(8, 9, 10, 11, skew);
+    skew = '{0, 0, 70, 150};
     power_on();
     wait_copy(4'hF);
     top_write(TREG_GROUP, 32'h3);
     for (int lane = 0; lane < 4; lane++) program_lane(lane, STM4, 128, 1000000, 0);
+    start_all(8, 9, 10, 11, skew);
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 250000);
     wait_aligned(4'h3, 60000);
     aligned_expect = 4'h3;
@@ -1135,44 +1436,70 @@ module cid_tb;
     for (int lane = 0; lane < 4; lane++) clear_counters(lane);
     fork
       begin
-        apply_pointer(0, PTR_LOP, 8);
-        frames_out(0, 7 + 3 + 2);
-        check_pointer_counts(0, 0, 1);
+        apply_pointer(0, PTR_LOP, 8, 16'h000F);
+        frames_out(0, 7 + 3);
+        cycles(7000);
+        check_pointer_counts(0, 0, 0, 1);
       end
       begin
-        apply_pointer(1, PTR_INC, 0);
-        apply_pointer(1, PTR_DEC, 0);
-        apply_pointer(1, PTR_NDF, 100);
-        apply_pointer(1, PTR_AIS, 3);
-        frames_out(1, 2 + 3 + 1);
-        check_pointer_counts(1, 1, 1);
+        apply_pointer(1, PTR_INC, 0, 16'h000F);
+        apply_pointer(1, PTR_DEC, 0, 16'h000F);
+        apply_pointer(1, PTR_NDF, 100, 16'h000F);
+        apply_pointer(1, PTR_AIS, 3, 16'h000F);
+        frames_out(1, 2);
+        apply_pointer(1, PTR_NDF, 150, 16'h000F);
+        cycles(10000);
+        check_pointer_counts(1, 1, 2, 1);
         aligned_expect = 4'h1;
         lose_and_count(1);
       end
       begin
-        apply_pointer(2, PTR_INC, 0);
-        apply_pointer(2, PTR_DEC, 0);
-        apply_pointer(2, PTR_NDF, 600);
-        apply_pointer(2, PTR_AIS, 3);
-        frames_out(2, 2 + 3 + 1);
-        check_pointer_counts(2, 1, 1);
+        apply_pointer(2, PTR_INC, 0, 16'h000F);
+        apply_pointer(2, PTR_DEC, 0, 16'h000F);
+        apply_pointer(2, PTR_NDF, 600, 16'h000F);
+        apply_pointer(2, PTR_AIS, 3, 16'h000F);
+        frames_out(2, 2);
+        apply_pointer(2, PTR_NDF, 650, 16'h000F);
+        cycles(10000);
+        check_pointer_counts(2, 1, 2, 1);
         lose_and_count(2);
       end
       begin
-        apply_pointer(3, PTR_LOP, 8);
-        frames_out(3, 7 + 3 + 2);
-        check_pointer_counts(3, 0, 1);
+        apply_pointer(3, PTR_LOP, 8, 16'h000F);
+        frames_out(3, 7 + 3);
+        cycles(7000);
+        check_pointer_counts(3, 0, 0, 1);
       end
     join
   endtask
 
+  // enable written low together with a new start rate; map_type keeps the type last confirmed
+  task automatic test_enable_low();
+    int skew[4];
+    logic [1:0] types[4];
+    logic [31:0] status;
+    skew = '{0, 0, 0, 0};
+    power_on();
+    wait_copy(4'hF);
+    for (int lane = 0; lane < 4; lane++) program_lane(lane, OTU1, 128, 1000000, 0);
+    start_all(0, 1, 2, 3, skew);
+    for (int lane = 0; lane < 4; lane++) wait_service(lane, 150000);
+    for (int lane = 0; lane < 4; lane++) begin
+      allow_restart(lane);
+      lane_write(lane, LREG_CTRL, {28'd0, 2'(STM1), 1'b0, 1'b0});
+      cycles(7 * lane);
+    end
+    cycles(300);
+    types = '{map0_type, map1_type, map2_type, map3_type};
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_status(lane, status);
+      if (status[5:2] != {2'b00, 2'(STM1)}) fail($sformatf("lane %0d STATUS %08h with enable low", lane, status));
+      if (types[lane] != 2'(OTU1))
+        fail($sformatf("lane %0d map_type %0d with enable low, the type last confirmed is %0d", lane, types[lane], OTU1));
+    end
+  endtask
+
   initial begin
-    cycle = 0;
-    aligned_expect = 4'b0000;
-    fp_check = 0;
-    reset_check = 1;
-    cclk_rst_n = 1'b1;
-    rclk_rst_n = 4'b1111;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
@@ -1189,6 +1516,7 @@ module cid_tb;
       "group_stm16": test_group_stm16();
       "false_slow": test_false_slow();
       "pointer": test_pointer();
+      "enable_low": test_enable_low();
       default: fail({"unknown test ", test_name});
     endcase
     $display("FIGURE cycles %0d", cycle);

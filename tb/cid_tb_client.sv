@@ -16,63 +16,48 @@ module cid_tb_client import cid_tb_pkg::*; (
   line_client client;
   int lane;
   int client_rate;
-  int bit_offset;
-  real ppm;
-  bit running;
-  bit crc_checked;
+  int bit_offset = 0;
+  real ppm = 0.0;
+  bit running = 0;
+  bit crc_checked = 1;
   int unsigned crc_state;
   int unsigned crc_expected;
   int crc_frames;
 
   // line word source
   byte unsigned pending_bytes[$];
-  int random_words;
-  logic [31:0] previous_word;
+  int random_words = 0;
+  logic [31:0] previous_word = '0;
   logic [31:0] history_word[HISTORY];
   bit history_sof[HISTORY];
   logic [31:0] shifted_word[HISTORY];
   bit shifted_sof[HISTORY];
   int previous_position;
-  longint history_count;
+  longint history_count = 0;
   int skip_words;
   real stream_time;
   real word_ns;
   int head_offset;
 
   // mapper check
-  bit in_run;
+  bit in_run = 0;
   longint candidate[CANDIDATES];
   bit candidate_shifted[CANDIDATES];
-  int candidate_count;
-  longint last_index;
-  longint restart_floor;
-  bit restart_allowed;
-  longint delivered;
-  longint runs;
-  longint sof_seen;
+  int candidate_count = 0;
+  longint last_index = -1;
+  longint restart_floor = 0;
+  bit restart_allowed = 0;
+  longint delivered = 0;
+  longint runs = 0;
+  longint sof_seen = 0;
 
   initial begin
     rclk = 1'b0;
     sd_data = '0;
-    running = 0;
-    history_count = 0;
-    in_run = 0;
-    candidate_count = 0;
-    last_index = -1;
-    restart_floor = 0;
-    restart_allowed = 0;
-    delivered = 0;
-    runs = 0;
-    sof_seen = 0;
-    random_words = 0;
-    previous_word = '0;
-    bit_offset = 0;
-    ppm = 0.0;
-    crc_checked = 1;
   end
 
   function automatic void fail(input string message);
-    $display("BENCH FAIL lane %0d at %0t ns: %s", lane, $time, message);
+    $display("BENCH FAIL lane %0d at %.1f ns: %s", lane, $realtime, message);
     $finish;
   endfunction
 
@@ -124,15 +109,16 @@ module cid_tb_client import cid_tb_pkg::*; (
     end
   endfunction
 
-  // word rate follows sd_rate; a client is recovered only at its own rate
+  // The word rate follows sd_rate, and a client is recovered only at its own rate. Edges lie on a
+  // grid of the half period from time zero, so that lanes at one rate share their edges whatever
+  // rates they stepped through; that halves the simulation time of OTU1 lanes.
   initial begin
     real half;
     real next_edge;
-    next_edge = 0.0;
     forever begin
       if (running && sd_rate == 2'(client_rate)) half = word_period(client_rate) * (1.0 + ppm * 1.0e-6) / 2.0;
       else half = word_period(int'(sd_rate)) / 2.0;
-      next_edge += half;
+      next_edge = ($floor($realtime / half + 0.5) + 1.0) * half;
       #(next_edge - $realtime);
       rclk = 1'b1;
       next_edge += half;

@@ -12,30 +12,30 @@ module cid_tb_host import cid_pkg::*; (
   localparam int TIMEOUT = 4000;
 
   logic [31:0] responses[$];
-  bit busy;
-  bit stall;
+  bit busy = 0;
+  bit stall = 0;
   bit verbose;
-  longint transfers;
+  longint transfers = 0;
 
   initial begin
     cfg_in_data = '0;
     cfg_in_valid = 1'b0;
     cfg_out_ready = 1'b1;
-    busy = 0;
-    stall = 0;
-    transfers = 0;
     verbose = $test$plusargs("verbose");
   end
 
   function automatic void fail(input string message);
-    $display("BENCH FAIL host at %0t ns: %s", $time, message);
+    $display("BENCH FAIL host at %.1f ns: %s", $realtime, message);
     $finish;
   endfunction
 
-  // every port is driven and sampled at the falling edge, so the values hold until the next rising one
+  // Every port is driven and sampled at the falling edge, so the values hold until the next rising
+  // one. Words seen before the core reset has acted are not responses, so they are dropped.
   always @(negedge cclk) begin
     cfg_out_ready = stall ? 1'($urandom_range(0, 1)) : 1'b1;
-    if (cfg_out_valid && cfg_out_ready) begin
+    if (cclk_rst_n !== 1'b1) begin
+      responses.delete();
+    end else if (cfg_out_valid === 1'b1 && cfg_out_ready) begin
       responses.push_back(cfg_out_data);
       if (verbose) $display("%0t response %08h", $time, cfg_out_data);
     end
@@ -125,6 +125,30 @@ module cid_tb_host import cid_pkg::*; (
       get(high);
       result = {high, low};
     end
+    release_port();
+  endtask
+
+  // a refused request: the words its op defines are taken and dropped, and the answer is the header alone
+  task automatic refused(input logic [31:0] header, input int words, input logic [7:0] status);
+    logic [31:0] response;
+    acquire();
+    put(header);
+    for (int index = 0; index < words; index++) put(32'h5A5A_0000 | 32'(index));
+    get(response);
+    if (response[31:24] != header[31:24] || response[23:16] != status || response[7:0] != header[7:0])
+      fail($sformatf("response %08h to refused request %08h, expected status %0d", response, header, status));
+    release_port();
+  endtask
+
+  // a read whose response header is checked for op, target and status only
+  task automatic read_loose(input int target, input logic [7:0] address, output logic [31:0] data);
+    logic [31:0] header;
+    acquire();
+    put({OP_READ, 4'(target), 8'h00, 8'h00, address});
+    get(header);
+    if (header[31:28] != OP_READ || header[27:24] != 4'(target) || header[23:16] != STATUS_OK)
+      fail($sformatf("response header %08h to a read of target %0d address %02h", header, target, address));
+    get(data);
     release_port();
   endtask
 

@@ -174,13 +174,13 @@ package cid_tb_pkg;
     // STM-N state
     byte unsigned b1_last;
     byte unsigned b1_flip;
-    int command;
-    int command_value;
-    int ais_frames;
-    int lop_frames;
-    bit pending;
-    int pending_period;
-    int pending_slot;
+    int command[16];
+    int command_value[16];
+    int ais_frames[16];
+    int lop_frames[16];
+    bit pending[16];
+    int pending_period[16];
+    int pending_slot[16];
     vc_stream streams[16];
     int stream_of_position[16];
     int heads[16];
@@ -259,11 +259,13 @@ package cid_tb_pkg;
         end
         b1_last = 0;
         b1_flip = 0;
-        command = PTR_NONE;
-        command_value = 0;
-        ais_frames = 0;
-        lop_frames = 0;
-        pending = 0;
+        for (int group = 0; group < 16; group++) begin
+          command[group] = PTR_NONE;
+          command_value[group] = 0;
+          ais_frames[group] = 0;
+          lop_frames[group] = 0;
+          pending[group] = 0;
+        end
         width = (structure == CONCAT_4C) ? 4 : (structure == CONCAT_16C) ? 16 : 1;
         if (n == 1) width = 1;
         groups = n / width;
@@ -291,7 +293,7 @@ package cid_tb_pkg;
       int value;
       int ndf;
       group = stream_of_position[position];
-      if (group == 0 && ais_frames > 0) begin
+      if (ais_frames[group] > 0) begin
         h1 = 8'hFF;
         h2 = 8'hFF;
         return;
@@ -303,21 +305,21 @@ package cid_tb_pkg;
       end
       value = streams[group].pointer;
       ndf = ndf_mask[position] ? 9 : 6;
-      if (group == 0) begin
-        if (lop_frames > 0) ndf = 0;
-        else if (command == PTR_INC) value ^= 10'h2AA;
-        else if (command == PTR_DEC) value ^= 10'h155;
-        else if (command == PTR_NDF) ndf = 9;
-      end
+      if (lop_frames[group] > 0) ndf = 0;
+      else if (command[group] == PTR_INC) value ^= 10'h2AA;
+      else if (command[group] == PTR_DEC) value ^= 10'h155;
+      else if (command[group] == PTR_NDF) ndf = 9;
       h1 = 8'((ndf << 4) | (2 << 2) | ((value >> 8) & 3));
       h2 = 8'(value & 8'hFF);
     endfunction
 
-    function void place(vc_stream stream, int address, int period, int slot);
+    function void place(int group, int address, int period, int slot);
       byte unsigned value;
-      if (pending && stream == streams[0] && period == pending_period && slot == pending_slot) begin
+      vc_stream stream;
+      stream = streams[group];
+      if (pending[group] && period == pending_period[group] && slot == pending_slot[group]) begin
         stream.position = 0;
-        pending = 0;
+        pending[group] = 0;
       end
       value = stream.next_byte();
       if (false_at >= 0 && address >= false_at && address < false_at + 4)
@@ -342,20 +344,20 @@ package cid_tb_pkg;
       byte unsigned h1;
       byte unsigned h2;
       byte unsigned bip;
-      vc_stream head0;
-      head0 = streams[0];
       false_window_bip = false_tail_older ^ false_head;
 
       // commands taking effect in this frame
-      if (command == PTR_NDF) begin
-        head0.pointer = command_value;
-        pending = 1;
-        pending_period = frame_count;
-        pending_slot = 3 * head0.width * head0.pointer;
-      end else if (command == PTR_AIS) begin
-        ais_frames = command_value;
-      end else if (command == PTR_LOP) begin
-        lop_frames = command_value;
+      for (group = 0; group < groups; group++) begin
+        if (command[group] == PTR_NDF) begin
+          streams[group].pointer = command_value[group];
+          pending[group] = 1;
+          pending_period[group] = frame_count;
+          pending_slot[group] = 3 * streams[group].width * streams[group].pointer;
+        end else if (command[group] == PTR_AIS) begin
+          ais_frames[group] = command_value[group];
+        end else if (command[group] == PTR_LOP) begin
+          lop_frames[group] = command_value[group];
+        end
       end
 
       for (int index = 0; index < length; index++) plain[index] = 0;
@@ -379,7 +381,7 @@ package cid_tb_pkg;
         plain[base + 4 * n + position] = 8'hFF;
         plain[base + 5 * n + position] = 8'hFF;
         for (int k = 0; k < 3; k++)
-          plain[base + (6 + k) * n + position] = (ais_frames > 0 && stream_of_position[position] == 0) ? 8'hFF : 8'h00;
+          plain[base + (6 + k) * n + position] = (ais_frames[stream_of_position[position]] > 0) ? 8'hFF : 8'h00;
       end
 
       // payload and justification opportunities, in time order
@@ -387,22 +389,24 @@ package cid_tb_pkg;
         period = (row >= 3) ? frame_count : frame_count - 1;
         row_offset = (row >= 3) ? row - 3 : row + 6;
         row_base = row * row_length;
-        if (row == 3 && command == PTR_DEC && ais_frames == 0) begin
+        if (row == 3) begin
           for (int k = 0; k < 3; k++)
-            for (int position = 0; position < n; position++)
-              if (stream_of_position[position] == 0) place(head0, base + (6 + k) * n + position, period, -1);
+            for (int position = 0; position < n; position++) begin
+              group = stream_of_position[position];
+              if (command[group] == PTR_DEC && ais_frames[group] == 0) place(group, base + (6 + k) * n + position, period, -1);
+            end
         end
         for (int column = 9 * n; column < row_length; column++) begin
           j = (column - 9 * n) % n;
           group = stream_of_position[j];
           address = row_base + column;
           slot = (row_offset * 261 + (column - 9 * n) / n) * streams[group].width + rank[j];
-          if (group == 0 && ais_frames > 0) begin
+          if (ais_frames[group] > 0) begin
             plain[address] = 8'hFF;
             continue;
           end
-          if (group == 0 && command == PTR_INC && row == 3 && slot < 3 * streams[group].width) continue;
-          place(streams[group], address, period, slot);
+          if (command[group] == PTR_INC && row == 3 && slot < 3 * streams[group].width) continue;
+          place(group, address, period, slot);
         end
       end
 
@@ -424,11 +428,13 @@ package cid_tb_pkg;
       end
 
       // pointer state after this frame
-      if (command == PTR_INC) head0.pointer = (head0.pointer + 1) % 783;
-      else if (command == PTR_DEC) head0.pointer = (head0.pointer + 782) % 783;
-      if (ais_frames > 0) ais_frames--;
-      if (lop_frames > 0) lop_frames--;
-      command = PTR_NONE;
+      for (group = 0; group < groups; group++) begin
+        if (command[group] == PTR_INC) streams[group].pointer = (streams[group].pointer + 1) % 783;
+        else if (command[group] == PTR_DEC) streams[group].pointer = (streams[group].pointer + 782) % 783;
+        if (ais_frames[group] > 0) ais_frames[group]--;
+        if (lop_frames[group] > 0) lop_frames[group]--;
+        command[group] = PTR_NONE;
+      end
       ndf_mask = '0;
     endfunction
 
@@ -439,9 +445,9 @@ package cid_tb_pkg;
       head0.width = 1;
       head0.size = 2349;
       head0.position = head0.position % 2349;
-      pending = 1;
-      pending_period = frame_count;
-      pending_slot = 3 * head0.pointer;
+      pending[0] = 1;
+      pending_period[0] = frame_count;
+      pending_slot[0] = 3 * head0.pointer;
       groups = n;
       for (int j = 0; j < n; j++) begin
         stream_of_position[j] = j;
