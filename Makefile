@@ -30,7 +30,7 @@ LANE_RTL ?= $(shell $(PYTHON) flow/design_files.py $(LANE_DESIGN))
 LANE_SDC = constraints/cid_lane_func.sdc
 LANE_SETTINGS = flow/lane/settings.tcl
 
-.PHONY: signoff check_floorplan_final scan_shift-bad xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
+.PHONY: excerpts signoff check_floorplan_final scan_shift-bad xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
 
 all: final abstract
 
@@ -189,6 +189,10 @@ check_floorplan_final: $(LB)/cid_lane.def
 	$(CHECK_FLOORPLAN) --final --def $<
 
 # sign-off runs
+# short excerpts of the last full sign-off run of each level, committed with the layout pictures
+excerpts: build/signoff/cid_lane/report.json build/signoff/cid_top/report.json flow/excerpts.py
+	$(PYTHON) flow/excerpts.py build/signoff/cid_lane/report.json build/signoff/cid_top/report.json --out runs/signoff_excerpts.rst
+
 # every level from the sources to GDS, the project's own checks, then the sign-off command on each level
 signoff: final abstract top-gds top-sources top-flat
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final top-check-floorplan \

@@ -6,8 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults with a failing case were kept. R1 to R13 come from that
 check and R14 to R19 from a second reading of the architecture against the
-requirements. R20 to R22 come from a reading of the lane RTL, and R23 from
-the testbench. Each fix is part of the specification.
+requirements. R20 to R22 come from a reading of the lane RTL, and R23 and
+R24 from the testbench. Each fix is part of the specification.
 
 Testbench runs are named by their ``+test`` value. A run marked passing
 passed under the sign-off command's bench check, which ran all nine runs
@@ -96,10 +96,9 @@ open has not been made.
      - medium
      - The floorplan scripts size each region from the synthesized area with
        the scan swap counted.
-     - lane: 52.83% after global placement (lane_place_2), within one
-       point. Top: 49.8% in the region, 57.7% with the top's cells in the
-       bands (top_place_1), so not within one point of 54%. Open after
-       routing.
+     - run: lane 52.80% after global placement and 54.91% routed
+       (lane_route_3). Top region 54.2% after placement and 57.4% routed,
+       with 2,966 of its 15,412 cells in the bands (top_route_2).
    * - R8
      - With one scan clock on every port, the crossings become same-clock
        paths. The scan flops' data arcs carry no scan-enable condition, so the
@@ -108,9 +107,10 @@ open has not been made.
      - medium
      - One 40 ns scan clock per port and tree (``scan_cclk``,
        ``scan_rclkN``), with the functional crossing bounds kept between them.
-     - partly run: flat timing in shift at the slow corner with placement
-       estimates and ideal clocks (top_place_1, setup +1.625 ns). Shift
-       timing at both corners after the clock tree is open.
+     - run: flat timing in shift from the routed netlists and their
+       parasitics, setup +0.853 ns at the slow corner and hold +0.089 ns at
+       the fast one (top_route_2). The lane's sign-off timing in shift at both
+       corners passed (lane_route_3).
    * - R9
      - A new data flag on AU-4 #1 flushed the buffer, blanking all 16 AU-4s
        and the section overhead for up to 10,232 words (131.6 us) at STM-16.
@@ -156,7 +156,9 @@ open has not been made.
        only lanes 0 and 3 use the south band. The tightest place is the
        channel between lanes 0 and 1, with 97 nets on about 140 tracks
        (estimate).
-     - open: band and channel report at global route
+     - run: the band report at global route counts at most 109 signals
+       across a south band section and 46 across a north one, with no
+       overflow anywhere (top_route_2).
    * - R14
      - A reset or flush of lane 2 clears lane 2's core-clock flags
        asynchronously. Those flags feed the one-cycle aligner path, so the
@@ -235,8 +237,8 @@ open has not been made.
        reject can act.
      - medium
      - DWELL resets to 1,048,575 in the register bank and in its copy.
-     - open: no run reads DWELL after reset, since the testbench programs
-       its own dwell
+     - passing: ``reset_cclk`` reads every lane register at its reset
+       value after a core reset, DWELL at 0x000FFFFF among them
    * - R21
      - An asynchronous reset of one domain clears handshake data while the
        other domain captures it. A B1 count of 5 pending as ``rclk_rst_n``
@@ -280,6 +282,16 @@ open has not been made.
      - passing: ``resets_rclk`` (lane 3 programmed in the first cycles after
        power-on). A lane simulation of writes at every offset up to 200 core
        cycles after each reset passed all 1,206 cases.
+   * - R24
+     - A CTRL write with ``enable`` 0 on a confirmed OTU1 lane sent the hunt
+       to STM-1 one ``rclk`` edge before confirmation cleared. A status
+       snapshot in that cycle held the confirmed flag with STM-1, and
+       ``map_type`` read STM-1 while the lane's last OTU1 words were still
+       delivered with ``map_valid`` high.
+     - medium
+     - Confirmation clears on the edge at which a hold (``enable`` low or
+       the register copy not ready) sends the hunt to ``start_rate``.
+     - ``enable_low`` (four confirmed OTU1 lanes, one CTRL write each)
 
 Not covered
 -----------
@@ -298,6 +310,4 @@ B3 across a new data flag and during the frames before AIS is declared is
 not checked, because the specification leaves the first unchecked and counts
 the second.
 
-The DWELL reset value (R20), a 20 ppm slow member (R19), shift timing at
-both corners (R8), the band report (R13) and the top region's utilization
-after routing (R7) are open.
+A 20 ppm slow member (R19) is not simulated.

@@ -11,25 +11,21 @@ its supply.
 Outline and placement
 ---------------------
 
-The outline is 5,386.08 x 1,077.30 um, five times as wide as it is tall, as
-placed in run top_place_1. The regions lie as follows, in micrometres from
-the block's south-west corner. Channels of 33.1 to 33.6 um separate them,
-and a south band of 37.80 um and a north band of 39.50 um run along the
-edges.
+The outline is 5,385.12 x 1,077.30 um (5.801 mm2), five times as wide as it
+is tall, as routed in run top_route_2. The regions lie as follows, in
+micrometres from the block's south-west corner. Channels of 23.5 to 24.0 um
+separate them, and a south band of 37.80 um and a north band of 39.50 um run
+along the edges.
 
 =========== ===================== =================== ===========
 region      x                     y                   orientation
 =========== ===================== =================== ===========
-lane 0      10.08 to 1,191.84     37.80 to 1,037.80   R0
-lane 1      1,224.96 to 2,406.72  37.80 to 1,037.80   R0
-top region  2,440.32 to 2,945.28  37.80 to 1,037.80
-lane 2      2,978.40 to 4,160.16  37.80 to 1,037.80   MY
-lane 3      4,193.76 to 5,375.52  37.80 to 1,037.80   MY
+lane 0      3.84 to 1,184.64      37.80 to 1,037.80   R0
+lane 1      1,208.64 to 2,389.44  37.80 to 1,037.80   R0
+top region  2,412.96 to 2,971.68  37.80 to 1,037.80
+lane 2      2,995.68 to 4,176.48  37.80 to 1,037.80   MY
+lane 3      4,200.48 to 5,381.28  37.80 to 1,037.80   MY
 =========== ===================== =================== ===========
-
-The top RTL that followed run top_place_1 is larger, so the top region will
-widen by about 45 um and the channels narrow to about 23.5 um, with the die
-unchanged (estimate). The positions above change with it.
 
 The block routes signals up to TopMetal1 and carries no signal or supply on
 TopMetal2, which belongs to the chip. Chip signals must not cross the block

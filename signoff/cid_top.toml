@@ -174,21 +174,21 @@ sources.VDD = [
   ["TopMetal1", 2810.36, 610.0], ["TopMetal1", 2810.36, 760.0], ["TopMetal1", 2810.36, 910.0], ["TopMetal1", 2810.36, 1060.0],
   ["TopMetal1", 2885.96, 10.0], ["TopMetal1", 2885.96, 160.0], ["TopMetal1", 2885.96, 310.0], ["TopMetal1", 2885.96, 460.0],
   ["TopMetal1", 2885.96, 610.0], ["TopMetal1", 2885.96, 760.0], ["TopMetal1", 2885.96, 910.0], ["TopMetal1", 2885.96, 1060.0],
-  ["TopMetal1", 3052.12, 10.0], ["TopMetal1", 3052.12, 1060.0], ["TopMetal1", 3127.72, 10.0], ["TopMetal1", 3127.72, 1060.0],
-  ["TopMetal1", 3203.32, 10.0], ["TopMetal1", 3203.32, 1060.0], ["TopMetal1", 3278.92, 10.0], ["TopMetal1", 3278.92, 1060.0],
-  ["TopMetal1", 3354.52, 10.0], ["TopMetal1", 3354.52, 1060.0], ["TopMetal1", 3430.12, 10.0], ["TopMetal1", 3430.12, 1060.0],
-  ["TopMetal1", 3505.72, 10.0], ["TopMetal1", 3505.72, 1060.0], ["TopMetal1", 3581.32, 10.0], ["TopMetal1", 3581.32, 1060.0],
-  ["TopMetal1", 3656.92, 10.0], ["TopMetal1", 3656.92, 1060.0], ["TopMetal1", 3732.52, 10.0], ["TopMetal1", 3732.52, 1060.0],
-  ["TopMetal1", 3808.12, 10.0], ["TopMetal1", 3808.12, 1060.0], ["TopMetal1", 3883.72, 10.0], ["TopMetal1", 3883.72, 1060.0],
-  ["TopMetal1", 3959.32, 10.0], ["TopMetal1", 3959.32, 1060.0], ["TopMetal1", 4034.92, 10.0], ["TopMetal1", 4034.92, 1060.0],
-  ["TopMetal1", 4110.52, 10.0], ["TopMetal1", 4110.52, 1060.0], ["TopMetal1", 4256.92, 10.0], ["TopMetal1", 4256.92, 1060.0],
-  ["TopMetal1", 4332.52, 10.0], ["TopMetal1", 4332.52, 1060.0], ["TopMetal1", 4408.12, 10.0], ["TopMetal1", 4408.12, 1060.0],
-  ["TopMetal1", 4483.72, 10.0], ["TopMetal1", 4483.72, 1060.0], ["TopMetal1", 4559.32, 10.0], ["TopMetal1", 4559.32, 1060.0],
-  ["TopMetal1", 4634.92, 10.0], ["TopMetal1", 4634.92, 1060.0], ["TopMetal1", 4710.52, 10.0], ["TopMetal1", 4710.52, 1060.0],
-  ["TopMetal1", 4786.12, 10.0], ["TopMetal1", 4786.12, 1060.0], ["TopMetal1", 4861.72, 10.0], ["TopMetal1", 4861.72, 1060.0],
-  ["TopMetal1", 4937.32, 10.0], ["TopMetal1", 4937.32, 1060.0], ["TopMetal1", 5012.92, 10.0], ["TopMetal1", 5012.92, 1060.0],
-  ["TopMetal1", 5088.52, 10.0], ["TopMetal1", 5088.52, 1060.0], ["TopMetal1", 5164.12, 10.0], ["TopMetal1", 5164.12, 1060.0],
-  ["TopMetal1", 5239.72, 10.0], ["TopMetal1", 5239.72, 1060.0], ["TopMetal1", 5315.32, 10.0], ["TopMetal1", 5315.32, 1060.0],
+  ["TopMetal1", 3052.60, 10.0], ["TopMetal1", 3052.60, 1060.0], ["TopMetal1", 3128.20, 10.0], ["TopMetal1", 3128.20, 1060.0],
+  ["TopMetal1", 3203.80, 10.0], ["TopMetal1", 3203.80, 1060.0], ["TopMetal1", 3279.40, 10.0], ["TopMetal1", 3279.40, 1060.0],
+  ["TopMetal1", 3355.00, 10.0], ["TopMetal1", 3355.00, 1060.0], ["TopMetal1", 3430.60, 10.0], ["TopMetal1", 3430.60, 1060.0],
+  ["TopMetal1", 3506.20, 10.0], ["TopMetal1", 3506.20, 1060.0], ["TopMetal1", 3581.80, 10.0], ["TopMetal1", 3581.80, 1060.0],
+  ["TopMetal1", 3657.40, 10.0], ["TopMetal1", 3657.40, 1060.0], ["TopMetal1", 3733.00, 10.0], ["TopMetal1", 3733.00, 1060.0],
+  ["TopMetal1", 3808.60, 10.0], ["TopMetal1", 3808.60, 1060.0], ["TopMetal1", 3884.20, 10.0], ["TopMetal1", 3884.20, 1060.0],
+  ["TopMetal1", 3959.80, 10.0], ["TopMetal1", 3959.80, 1060.0], ["TopMetal1", 4035.40, 10.0], ["TopMetal1", 4035.40, 1060.0],
+  ["TopMetal1", 4111.00, 10.0], ["TopMetal1", 4111.00, 1060.0], ["TopMetal1", 4257.40, 10.0], ["TopMetal1", 4257.40, 1060.0],
+  ["TopMetal1", 4333.00, 10.0], ["TopMetal1", 4333.00, 1060.0], ["TopMetal1", 4408.60, 10.0], ["TopMetal1", 4408.60, 1060.0],
+  ["TopMetal1", 4484.20, 10.0], ["TopMetal1", 4484.20, 1060.0], ["TopMetal1", 4559.80, 10.0], ["TopMetal1", 4559.80, 1060.0],
+  ["TopMetal1", 4635.40, 10.0], ["TopMetal1", 4635.40, 1060.0], ["TopMetal1", 4711.00, 10.0], ["TopMetal1", 4711.00, 1060.0],
+  ["TopMetal1", 4786.60, 10.0], ["TopMetal1", 4786.60, 1060.0], ["TopMetal1", 4862.20, 10.0], ["TopMetal1", 4862.20, 1060.0],
+  ["TopMetal1", 4937.80, 10.0], ["TopMetal1", 4937.80, 1060.0], ["TopMetal1", 5013.40, 10.0], ["TopMetal1", 5013.40, 1060.0],
+  ["TopMetal1", 5089.00, 10.0], ["TopMetal1", 5089.00, 1060.0], ["TopMetal1", 5164.60, 10.0], ["TopMetal1", 5164.60, 1060.0],
+  ["TopMetal1", 5240.20, 10.0], ["TopMetal1", 5240.20, 1060.0], ["TopMetal1", 5315.80, 10.0], ["TopMetal1", 5315.80, 1060.0],
 ]
 sources.VSS = [
   ["TopMetal1", 31.52, 25.0], ["TopMetal1", 31.52, 1075.0], ["TopMetal1", 107.12, 25.0], ["TopMetal1", 107.12, 1075.0],
@@ -221,20 +221,20 @@ sources.VSS = [
   ["TopMetal1", 2848.16, 625.0], ["TopMetal1", 2848.16, 775.0], ["TopMetal1", 2848.16, 925.0], ["TopMetal1", 2848.16, 1075.0],
   ["TopMetal1", 2923.76, 25.0], ["TopMetal1", 2923.76, 175.0], ["TopMetal1", 2923.76, 325.0], ["TopMetal1", 2923.76, 475.0],
   ["TopMetal1", 2923.76, 625.0], ["TopMetal1", 2923.76, 775.0], ["TopMetal1", 2923.76, 925.0], ["TopMetal1", 2923.76, 1075.0],
-  ["TopMetal1", 3014.32, 25.0], ["TopMetal1", 3014.32, 1075.0], ["TopMetal1", 3089.92, 25.0], ["TopMetal1", 3089.92, 1075.0],
-  ["TopMetal1", 3165.52, 25.0], ["TopMetal1", 3165.52, 1075.0], ["TopMetal1", 3241.12, 25.0], ["TopMetal1", 3241.12, 1075.0],
-  ["TopMetal1", 3316.72, 25.0], ["TopMetal1", 3316.72, 1075.0], ["TopMetal1", 3392.32, 25.0], ["TopMetal1", 3392.32, 1075.0],
-  ["TopMetal1", 3467.92, 25.0], ["TopMetal1", 3467.92, 1075.0], ["TopMetal1", 3543.52, 25.0], ["TopMetal1", 3543.52, 1075.0],
-  ["TopMetal1", 3619.12, 25.0], ["TopMetal1", 3619.12, 1075.0], ["TopMetal1", 3694.72, 25.0], ["TopMetal1", 3694.72, 1075.0],
-  ["TopMetal1", 3770.32, 25.0], ["TopMetal1", 3770.32, 1075.0], ["TopMetal1", 3845.92, 25.0], ["TopMetal1", 3845.92, 1075.0],
-  ["TopMetal1", 3921.52, 25.0], ["TopMetal1", 3921.52, 1075.0], ["TopMetal1", 3997.12, 25.0], ["TopMetal1", 3997.12, 1075.0],
-  ["TopMetal1", 4072.72, 25.0], ["TopMetal1", 4072.72, 1075.0], ["TopMetal1", 4148.32, 25.0], ["TopMetal1", 4148.32, 1075.0],
-  ["TopMetal1", 4219.12, 25.0], ["TopMetal1", 4219.12, 1075.0], ["TopMetal1", 4294.72, 25.0], ["TopMetal1", 4294.72, 1075.0],
-  ["TopMetal1", 4370.32, 25.0], ["TopMetal1", 4370.32, 1075.0], ["TopMetal1", 4445.92, 25.0], ["TopMetal1", 4445.92, 1075.0],
-  ["TopMetal1", 4521.52, 25.0], ["TopMetal1", 4521.52, 1075.0], ["TopMetal1", 4597.12, 25.0], ["TopMetal1", 4597.12, 1075.0],
-  ["TopMetal1", 4672.72, 25.0], ["TopMetal1", 4672.72, 1075.0], ["TopMetal1", 4748.32, 25.0], ["TopMetal1", 4748.32, 1075.0],
-  ["TopMetal1", 4823.92, 25.0], ["TopMetal1", 4823.92, 1075.0], ["TopMetal1", 4899.52, 25.0], ["TopMetal1", 4899.52, 1075.0],
-  ["TopMetal1", 4975.12, 25.0], ["TopMetal1", 4975.12, 1075.0], ["TopMetal1", 5050.72, 25.0], ["TopMetal1", 5050.72, 1075.0],
-  ["TopMetal1", 5126.32, 25.0], ["TopMetal1", 5126.32, 1075.0], ["TopMetal1", 5201.92, 25.0], ["TopMetal1", 5201.92, 1075.0],
-  ["TopMetal1", 5277.52, 25.0], ["TopMetal1", 5277.52, 1075.0], ["TopMetal1", 5353.12, 25.0], ["TopMetal1", 5353.12, 1075.0],
+  ["TopMetal1", 3014.80, 25.0], ["TopMetal1", 3014.80, 1075.0], ["TopMetal1", 3090.40, 25.0], ["TopMetal1", 3090.40, 1075.0],
+  ["TopMetal1", 3166.00, 25.0], ["TopMetal1", 3166.00, 1075.0], ["TopMetal1", 3241.60, 25.0], ["TopMetal1", 3241.60, 1075.0],
+  ["TopMetal1", 3317.20, 25.0], ["TopMetal1", 3317.20, 1075.0], ["TopMetal1", 3392.80, 25.0], ["TopMetal1", 3392.80, 1075.0],
+  ["TopMetal1", 3468.40, 25.0], ["TopMetal1", 3468.40, 1075.0], ["TopMetal1", 3544.00, 25.0], ["TopMetal1", 3544.00, 1075.0],
+  ["TopMetal1", 3619.60, 25.0], ["TopMetal1", 3619.60, 1075.0], ["TopMetal1", 3695.20, 25.0], ["TopMetal1", 3695.20, 1075.0],
+  ["TopMetal1", 3770.80, 25.0], ["TopMetal1", 3770.80, 1075.0], ["TopMetal1", 3846.40, 25.0], ["TopMetal1", 3846.40, 1075.0],
+  ["TopMetal1", 3922.00, 25.0], ["TopMetal1", 3922.00, 1075.0], ["TopMetal1", 3997.60, 25.0], ["TopMetal1", 3997.60, 1075.0],
+  ["TopMetal1", 4073.20, 25.0], ["TopMetal1", 4073.20, 1075.0], ["TopMetal1", 4148.80, 25.0], ["TopMetal1", 4148.80, 1075.0],
+  ["TopMetal1", 4219.60, 25.0], ["TopMetal1", 4219.60, 1075.0], ["TopMetal1", 4295.20, 25.0], ["TopMetal1", 4295.20, 1075.0],
+  ["TopMetal1", 4370.80, 25.0], ["TopMetal1", 4370.80, 1075.0], ["TopMetal1", 4446.40, 25.0], ["TopMetal1", 4446.40, 1075.0],
+  ["TopMetal1", 4522.00, 25.0], ["TopMetal1", 4522.00, 1075.0], ["TopMetal1", 4597.60, 25.0], ["TopMetal1", 4597.60, 1075.0],
+  ["TopMetal1", 4673.20, 25.0], ["TopMetal1", 4673.20, 1075.0], ["TopMetal1", 4748.80, 25.0], ["TopMetal1", 4748.80, 1075.0],
+  ["TopMetal1", 4824.40, 25.0], ["TopMetal1", 4824.40, 1075.0], ["TopMetal1", 4900.00, 25.0], ["TopMetal1", 4900.00, 1075.0],
+  ["TopMetal1", 4975.60, 25.0], ["TopMetal1", 4975.60, 1075.0], ["TopMetal1", 5051.20, 25.0], ["TopMetal1", 5051.20, 1075.0],
+  ["TopMetal1", 5126.80, 25.0], ["TopMetal1", 5126.80, 1075.0], ["TopMetal1", 5202.40, 25.0], ["TopMetal1", 5202.40, 1075.0],
+  ["TopMetal1", 5278.00, 25.0], ["TopMetal1", 5278.00, 1075.0], ["TopMetal1", 5353.60, 25.0], ["TopMetal1", 5353.60, 1075.0],
 ]

@@ -182,6 +182,33 @@ foreach pair $memory_outputs {
   $inst setLocation $strip_x0 [expr {$y - round($row_height * $dbu / 2)}]
 }
 
+# each lane's rate_gray synchronizer in two rows at the top of the rate meters' box, at the end that faces the lane,
+# the far lanes' rows above the near lanes', so that every bit of a bus runs the same way
+# spread by the placer, lane 3's bits arrived between 1.96 and 2.99 ns, against a skew limit of 1.0 ns
+set stages {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_rate\\?\[([0-3])\\?\]\.u_rate_meter\.g_sync\\?\[([0-9]+)\\?\]\.u_sync\.stage([12])} [$inst getName] -> lane bit stage]} {
+    dict set stages $lane $stage $bit $inst
+  }
+}
+set row_step [expr {round($row_height * $dbu)}]
+if {[dict size $stages] != 4} {
+  error "global_place: rate_gray synchronizers found for [dict size $stages] lanes, not 4"
+}
+dict for {lane by_stage} $stages {
+  set bits [lsort -integer [dict keys [dict get $by_stage 1]]]
+  set pitch [tcl::mathfunc::max {*}[lmap bit $bits { [[dict get $by_stage 1 $bit] getMaster] getWidth }]]
+  set rows_above [expr {$lane == 0 || $lane == 3 ? 0 : 2}]
+  foreach stage {1 2} {
+    set y [expr {$split - ($rows_above + $stage) * $row_step}]
+    foreach bit $bits {
+      set column [lsearch $bits $bit]
+      set x [expr {$lane < 2 ? $strip_x1 + $column * $pitch : $region_x1 - ($column + 1) * $pitch}]
+      [dict get $by_stage $stage $bit] setLocation $x $y
+    }
+  }
+}
+
 # the blockages go once the units are placed, because legalization would keep port buffers out of the bands too
 foreach blockage $band_blockages {
   odb::dbBlockage_destroy $blockage
