@@ -782,8 +782,9 @@ lane_place_1) the flags took 0.65 ns of their 1.0 ns and ``aln_advance``
 ``B_ADDR``. In run top_place_1 the top's part from lane 3's flag pin to lane
 0's ``aln_advance`` pin took 3.63 ns of 4.315 ns, and flat timing with the
 placement estimates of both levels put the whole loop, lane 3's flag
-register to lane 0's ``B_ADDR``, at +2.21 ns. Clock trees and extraction
-were not yet run for these figures.
+register to lane 0's ``B_ADDR``, at +2.21 ns. On the routed and extracted
+views of run top_route_2 the worst loop, lane 0's flag register to lane 3's
+``B_ADDR``, has +0.58 ns at the slow corner.
 
 ``aln_member`` has a budget of its own. The write side samples it through a
 synchronizer, and that crossing is bounded to 5.0 ns from the top's
@@ -858,8 +859,12 @@ band to the rate meters, at most about 1.5 mm. The flat timing script
 reports the delay and skew of every bit of every bus. In run top_place_1,
 with the placement estimates of both levels at the slow corner, every bus
 met both limits. The largest bit delay was 1.20 ns and the largest skew
-0.16 ns, both on ``rate_gray`` of lane 0. The report on routed views is
-still to be made.
+0.16 ns, both on ``rate_gray`` of lane 0. On the routed views of run
+top_route_2 the largest bit delay is 2.48 ns and the largest skew 0.63 ns,
+both on ``rate_gray`` of lane 3. Each lane's ``rate_gray`` synchronizer
+stands in two rows at the end of the rate meters' area that faces the lane,
+because with its stages spread by the placer one bus reached 1.04 ns of
+skew.
 
 Floorplan
 ---------
@@ -891,33 +896,32 @@ width S/h + 240 um at five to one gives
 The widths then follow from the measured areas.
 
 ================= ========================================= =========================================
-item              lane (run lane_place_2)                   top region (run top_place_1)
+item              lane (run lane_route_3)                   top region (run top_route_2)
 ================= ========================================= =========================================
 core height       982.80 um (260 rows)                      1,000 um, the lane's height
 rule              width = area / (0.52 x core height)       width = area / (0.54 x 1,000 um)
 macros            2 x 685.49 x 219.77 = 301,300 um2         784.48 x 118.78 = 93,180 um2
-outline           1,181.76 x 1,000 um                       504.96 x 1,000 um
-measured          52.83% after global placement             49.8%, or 57.7% with its cells in the bands
-instances         15,364 placed                             11,292 placed
+outline           1,180.80 x 1,000 um                       558.72 x 1,000 um
+measured          52.83% after global placement             54.3% after placement, 57.1% routed
+instances         15,353 placed, 16,758 routed              12,729 placed, 15,813 routed
 ================= ========================================= =========================================
 
-The lane's core of 1,166.40 x 982.80 um holds 596,100 um2 at 52%, of which
-about 294,800 um2 are standard cells with the scan swap. The outline is 1.9%
-wider than the estimate of 1,160 um. In the top region, 2,277 of the top's
-cells (39,900 um2) were placed in the bands beside the lane pins, which is
-why its own figure falls below 54%.
+The lane's core of 1,165.44 x 982.80 um holds 605,100 um2 of cells and
+memories after global placement. The outline is 1.8% wider than the
+estimate of 1,160 um. The top region is sized from the synthesized area
+with an allowance of 3% for the buffers that timing-driven placement adds on
+the lane wires, and a partial blockage keeps the units' logic out of the
+bands, where only port buffers and repeaters stand.
 
 The die follows from these sizes. The bands are whole rows of 3.78 um, 37.80
 um in the south and 39.50 um in the north, so the die is 1,077.30 um tall.
 Five times that is 5,386.5 um, and the four lanes and the top region take
-4 x 1,181.76 + 504.96 = 5,232.00 um, which leaves 154.5 um. That is too
-little for 40 um channels, so the channels shrink to (154.5 - 2 x 10) / 4 =
-33.6 um, with end strips of 10 um, and the die comes out at 5,386.08 x
-1,077.30 um (run top_place_1). The channels may shrink to 20 um before the
-strip has to grow beyond five to one. The top RTL after run top_place_1 has
-about 1,000 more cells, because the aligner keeps running counts per lane,
-so the top region will widen by about 45 um and the channels narrow to
-about 23.5 um (estimate).
+4 x 1,180.80 + 558.72 = 5,281.92 um, which leaves 104.6 um. That is too
+little for 40 um channels, so the end strips shrink to the core margin of
+3.84 um and the channels to (104.6 - 2 x 3.84) / 4 = 24.2 um, 24.00 um on
+the site grid (23.52 um west of the top region). The die comes out at
+5,385.12 x 1,077.30 um, or 5.801 mm2 (run top_route_2). The channels may
+shrink to 20 um before the strip has to grow beyond five to one.
 
 Lane
 ~~~~
@@ -1070,8 +1074,11 @@ lane             3,158 (lane_place_2)             about 450 in ``rclk``, 240 in 
 top              1,760 (top_place_1)              440
 ================ ================================ ===================================
 
-The top RTL after run top_place_1 has 2,025 flops in synthesis, about 506
-per chain. The longest chain therefore takes about 20 us to load at 40 ns.
+The top RTL after run top_place_1 has 2,025 flops in synthesis, 506 or 507
+per chain. The longest chain of the block (507 flops) therefore takes about
+20 us to load at 40 ns. The scan shift simulation of the routed top in run
+top_route_2 loaded and unloaded all 36 chains, 14,673 flops, without a
+mismatch.
 
 A synchronizer's two stages stay next to each other in a chain, and no
 chain ends on a synchronizer's first stage. That keeps the first stage's
