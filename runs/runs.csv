@@ -5,10 +5,10 @@ lane_place_pi7,cid_lane,placement (ideal clocks),+0.257,+1.580,0.000,,,not run,"
 lane_place_pi8,cid_lane,placement (ideal clocks),+0.350,+1.582,0.000,,,not run,"1214.88 x 1000 um, 16,401 placed",PI_COUNT 8 (scratch package)
 lane_place_2,cid_lane,placement (ideal clocks),+0.344,+1.582,0.000,,,not run,"1181.76 x 1000 um, 15,364 placed",PI_COUNT 7 in the package; abstract rebuilt from this run
 top_place_1,cid_top,placement (ideal clocks),+0.875,+1.558,0.000,-0.547,,not run,"5386.08 x 1077.30 um die, region 504.96 x 1000 um at 49.8% (57.7% with band cells), 11,292 top cells",lane abstract with PI_COUNT 7; aln_member bound cclk to rclkN; shift reset budget 8 ns; aligner and decoder groups
-top_gr_1,cid_top,global route (old lane pins),+0.511,,0.000,+0.102,"1,792 gcell areas (south band, x 1.0 to 4.2 mm)",not run,"5386.08 x 1077.30 um die, region 549.12 x 1000 um at 55.1% after global placement","csr_/evt_ on the lane's south edge; band report confirms the pin move (R13)"
-top_gr_2,cid_top,global route (new lane pins),+0.827,,0.000,+0.100,"1,881 to 0 gcell areas over six runs",not run,"region 548.64 x 1000 um at 55.3%","layer adjustments 0.65/0.5/0.15 overflowed the lane 0 to 1 channel and the south band; 0 outside the region's rows, region cut by Metal2 and Metal3 only"
+top_gr_1,cid_top,global route (old lane pins),+0.511,,0.000,+0.102,"1,792 gcell areas (south band, x 1.0 to 4.2 mm)",not run,"5386.08 x 1077.30 um die, region 549.12 x 1000 um at 55.1% after global placement",csr_/evt_ on the lane's south edge; band report confirms the pin move (R13)
+top_gr_2,cid_top,global route (new lane pins),+0.827,,0.000,+0.100,"1,881 to 0 gcell areas over six runs",not run,region 548.64 x 1000 um at 55.3%,"layer adjustments 0.65/0.5/0.15 overflowed the lane 0 to 1 channel and the south band; 0 outside the region's rows, region cut by Metal2 and Metal3 only"
 top_route_1,cid_top,"routed, flat timing",+0.207,+1.388,0.000,+0.088,0,0 (router),"5385.12 x 1077.30 um die, region 558.24 x 1000 um at 54.7% after global placement (57.5% routed), 15,298 top cells","lane run 2 views; rate meters grouped (rate_gray skew 1.51 to 0.70 ns); cclk 1.67 ns insertion, 0.46 ns skew over the strip"
 lane_route_1,cid_lane,"routed, extracted; sign-off stopped in DRC and mutants",+0.423,+1.288,0.000,+0.081,0 (one gcell edge at capacity),0 (router),"1180.80 x 1000 um, 627,235 um2 (55%)",new pin plan; sign-off +0.440 setup and +0.111 hold in func; shift recovery -0.626 through the reset bypass; no port buffers
 lane_route_2,cid_lane,"routed, extracted; sign-off stopped in DRC and mutants",+0.306,+1.230,0.000,+0.097,0,0 (router),"1180.80 x 1000 um, 627,607 um2 (55%)",port buffers; sign-off shift setup -1.491 (rclk_rst_n to the falling-edge port_open_q) and shift hold -0.006 (9 crossing data pins)
-lane_route_3,cid_lane,"routed, extracted; sign-off layout checks all passed",+0.306,+1.219,0.000,+0.097,0,0 (router and sign-off DRC),"1180.80 x 1000 um, 628,908 um2 (55%), 16,801 cells",rebuilt from the committed files; sign-off setup +0.325 and hold +0.109 over both modes and corners; record check had no baseline
-top_route_2,cid_top,"routed, extracted, flat timing; sign-off layout checks",+1.136,+0.844,0.000,+0.073,0,0 (router),"5385.12 x 1077.30 um die, region 558.72 x 1000 um at 54.4% placed (57.1% routed), 15,425 top cells","flat figures; counter memory output registers in a strip of their own beside the memory (A_DOUT[56] had 82.5 fF against 64); crossing entries for the lanes' synchronizers"
+lane_route_3,cid_lane,"routed, extracted; sign-off layout checks all passed",+0.306,+1.219,0.000,+0.097,0,0 (router and sign-off DRC),"1180.80 x 1000 um, 629,037 um2 (55%), 16,756 cells",rebuilt from the committed files; input port buffers buf_4 and kept; sign-off setup +0.349 and hold +0.088 over both modes and corners; record check had no baseline
+top_route_2,cid_top,"routed, extracted, flat timing; sign-off layout checks",+0.580,+0.981,0.000,+0.034,0,0 (router),"5385.12 x 1077.30 um die, region 558.72 x 1000 um at 54.3% placed (57.1% routed), 15,813 top cells",flat figures; counter memory output registers in a strip of their own (A_DOUT[56] had 82.5 fF against 64); crossing entries for the lanes' synchronizers; lane input buffers buf_4 for antennas; reset tree planned from placement; rate_gray synchronizers in rows facing each lane

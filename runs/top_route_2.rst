@@ -72,6 +72,17 @@ buffers) and lets repair plan it from the placement, and setup repair aims
 0.3 ns above zero at every stage. The deepest reset branch then has 34
 buffers, and the worst recovery at sign-off is +1.28 ns.
 
+Rate meter Gray buses
+---------------------
+
+The confirmation fix (R24) changed the lane RTL, and the top built on the new
+lane views missed the skew limit on ``rate_gray`` of lane 3: its bits
+arrived between 1.96 and 2.99 ns. The placer had spread the synchronizer
+stages over the rate meters' area. Each lane's synchronizer now stands in
+two rows, first stages above second stages and bit by bit, at the end of
+the rate meters' area that faces the lane, the far lanes' rows above the
+near lanes'. The worst skew is then 0.63 ns.
+
 Results
 -------
 
@@ -79,21 +90,21 @@ Results
 figure                              top_route_1      this run
 =================================== ================ ================
 region utilization, placement       --               54.3%
-region utilization, routed          57.5%            56.8%
-top cells                           15,298           15,147
-flat setup WNS, func, slow          +0.207           +0.863
-flat hold WNS, fast                 +0.088           +0.088
-flat setup WNS, shift, slow         +1.388           +0.997
-aligner loop, lane 3 to lane 0      +2.09            +1.997
-sign-off setup / hold, top level    --               +0.490 / +0.052
-cclk insertion / skew, strip        1.67 / 0.46 ns   1.73 / 0.40 ns
-rclk insertion / skew, each lane    1.37 / 0.24 ns   1.49 / 0.22 ns
-Gray bus, longest bit / skew        2.54 / 0.70 ns   2.18 / 0.63 ns
+region utilization, routed          57.5%            57.1%
+top cells                           15,298           15,813
+flat setup WNS, func, slow          +0.207           +0.580
+flat hold WNS, fast                 +0.088           +0.034
+flat setup WNS, shift, slow         +1.388           +0.980
+worst aligner loop                  +2.09            +0.580
+sign-off setup / hold, top level    --               +0.301 / +0.022
+cclk insertion / skew, strip        1.67 / 0.46 ns   1.79 / 0.53 ns
+rclk insertion / skew, each lane    1.37 / 0.24 ns   1.40 / 0.29 ns
+Gray bus, longest bit / skew        2.54 / 0.70 ns   2.48 / 0.63 ns
 global route overflow               0                0
 =================================== ================ ================
 
-The worst flat path runs from the aligner's member flags into lane 3's
-read side (+0.863 ns). The sign-off figures time the top with the lanes'
+The worst flat path is the aligner loop from lane 0's flag register to lane
+3's ``B_ADDR`` (+0.580 ns). The sign-off figures time the top with the lanes'
 Liberty views.
 
 Both levels are extracted with one nominal rule set, so the flat figures at
