@@ -1,0 +1,16 @@
+name,figure,value
+cid_lane,bench_cycles,48426
+cid_lane,bench_throughput_gbps,10.665
+cid_lane,cell_area_um2,327737
+cid_lane,core_area_um2,1.14539e+06
+cid_lane,die_area_um2,1.1808e+06
+cid_lane,excepted_endpoints,408
+cid_lane,exceptions,10
+cid_lane,hold_slack_ns,0.087503
+cid_lane,max_delays_ns,5
+cid_lane,period_ns,8.573
+cid_lane,power_mw,11.5295
+cid_lane,setup_slack_ns,0.348691
+cid_lane,synth_cells,13148
+cid_lane,timed_endpoints,19206
+cid_lane,wire_length_um,814570
