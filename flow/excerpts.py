@@ -30,6 +30,10 @@ def level_section(report_path):
     for item in report["checks"].get("slack", {}).get("items", []):
         if item["name"].startswith(SHOWN):
             shown.append(f"  {item['status']:<5} {item['name']}: {item['text']}")
+    supplies = []
+    for name in ("ir", "power"):
+        for item in report["checks"].get(name, {}).get("items", []):
+            supplies.append(f"  {item['status']:<5} {name}/{item['name']}: {item['text']}")
     failing = []
     for name, check in report["checks"].items():
         for item in check.get("items", []):
@@ -37,6 +41,8 @@ def level_section(report_path):
                 failing.append(f"  {item.get('status', '?'):<5} {name}/{item['name']}: {item.get('text', '')}")
     if shown:
         lines += ["Worst slack by mode::", ""] + shown + [""]
+    if supplies:
+        lines += ["Static IR drop and power::", ""] + supplies + [""]
     if failing:
         lines += ["Items that did not pass::", ""] + failing + [""]
     return lines
