@@ -209,14 +209,15 @@ early: $(LB)/5_place.odb
 
 -include flow/top.mk
 
-# continuous integration: function checks at both levels, the lane's flow through global placement with its
-# equivalence, early sign-off at both levels, and the project's own checks each with a case that must fail
+# continuous integration: the bench at both levels, coverage and mutants at the top, whose bench and draw take in
+# the lanes too, the lane's flow through global placement with its equivalence, early sign-off at both levels, and
+# the project's own checks each with a case that must fail
 CI_OUT = build/ci
 CI_JOBS ?= 8
 
 ci:
 	mkdir -p $(CI_OUT)
-	signoff run signoff/cid_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/lane
+	signoff run signoff/cid_lane.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/lane
 	signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
 	$(MAKE) global_place
 	$(MAKE) equiv
