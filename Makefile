@@ -4,6 +4,12 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # kit views
+ifeq ($(PDK_ROOT),)
+$(error PDK_ROOT must name the folder that holds the ihp-sg13g2 kit)
+endif
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the flow scripts' folder that holds platforms/ihp-sg13g2)
+endif
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_CELLS = RM_IHPSG13_2P_512x32_c2_bm_bist
