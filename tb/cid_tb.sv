@@ -44,6 +44,7 @@ module cid_tb;
   logic        cfg_out_valid;
   logic        cfg_out_ready;
   logic [35:0] scan_out;
+  logic        scan_en = 1'b0;
 
   cid_top dut (
     .rclk0(rclk0),
@@ -88,7 +89,7 @@ module cid_tb;
     .cfg_out_valid(cfg_out_valid),
     .cfg_out_ready(cfg_out_ready),
     .scan_mode(1'b0),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .scan_in(36'd0),
     .scan_out(scan_out)
   );
@@ -235,6 +236,15 @@ module cid_tb;
     endcase
   endtask
 
+  task automatic frame_start(input int lane);
+    case (lane)
+      0: u_client0.frame_start();
+      1: u_client1.frame_start();
+      2: u_client2.frame_start();
+      default: u_client3.frame_start();
+    endcase
+  endtask
+
   task automatic lose_frame(input int lane, input int words);
     case (lane)
       0: u_client0.lose_frame(words);
@@ -291,22 +301,10 @@ module cid_tb;
       for (int index = 0; index < EVT_PER_PI; index++) counter_clear(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + index), unused);
   endtask
 
-  // A lane whose part of a run is over hunts at STM-1, where its recovered clock is slowest. It leaves
-  // lock at its own rate first, because a write that also changes the rate can load map_type with
-  // STM-1 while the buffer still delivers (run enable_low).
+  // a lane whose part of a run is over hunts at STM-1, where its recovered clock is slowest
   task automatic park(input int lane);
-    logic [31:0] status;
-    int waited;
     aligned_expect[lane] = 1'b0;
     allow_restart(lane);
-    lane_status(lane, status);
-    lane_write(lane, LREG_CTRL, {28'd0, status[3:2], 1'b0, 1'b0});
-    waited = 0;
-    do begin
-      lane_status(lane, status);
-      waited++;
-      if (waited > 100) fail($sformatf("lane %0d still confirmed with enable low, STATUS %08h", lane, status));
-    end while (status[4]);
     lane_write(lane, LREG_CTRL, {28'd0, 2'(STM1), 1'b0, 1'b0});
   endtask
 
@@ -419,12 +417,18 @@ module cid_tb;
     $readmemh({"tests/cases/expect_", name, ".hex"}, expect_rows);
   endtask
 
-  // resets start high so that their falling edge reaches the flops behind clock gates
+  // Resets start high so that their falling edge reaches the flops behind clock gates, and fall before
+  // the first clock edge (cclk at 1.7 ns), since the design's assertions would otherwise sample a random
+  // start. Every clock gate is held open meanwhile, because a flop behind a closed gate is cleared only
+  // by a reset edge, which a synchronizer that starts at 0 never gives.
   task automatic power_on();
-    #(30);
+    #(1);
     cclk_rst_n = 1'b0;
     rclk_rst_n = 4'b0000;
-    #(2000);
+    scan_en = 1'b1;
+    #(1990);
+    scan_en = 1'b0;
+    #(10);
     rclk_rst_n = 4'b1111;
     #(3.1);
     cclk_rst_n = 1'b1;
@@ -612,10 +616,48 @@ module cid_tb;
       logic [31:0] phase[4];
       for (int lane = 0; lane < 4; lane++) top_read(8'(TREG_PHASE0 + lane), phase[lane]);
       if (phase[0] == 0 && phase[1] == 0 && phase[2] == 0 && phase[3] == 0) fail("every PHASE reads 0");
+      for (int lane = 0; lane < 4; lane++)
+        if (phase[lane] >= 4080) fail($sformatf("PHASE%0d reads %0d, beyond an OTU1 frame", lane, phase[lane]));
       for (int lane = 1; lane < 4; lane++)
         if (modulo(int'(phase[lane]) - int'(phase[lane - 1]), 4080) > 40)
           fail($sformatf("PHASE%0d %0d after PHASE%0d %0d", lane, phase[lane], lane - 1, phase[lane - 1]));
     end
+  endtask
+
+  // Every interpreter of a lane starts at the same frame and decides on the same row, so all leave
+  // their start state within one poll. A lane that steps its rate is not watched.
+  task automatic settle_together(input int lane);
+    logic [31:0] states;
+    longint left[PI_COUNT];
+    bit started[PI_COUNT];
+    bit pending;
+    longint first;
+    longint last;
+    for (int k = 0; k < PI_COUNT; k++) begin
+      left[k] = 0;
+      started[k] = 0;
+    end
+    do begin
+      cycles(1000);
+      lane_read(lane, LREG_PI_STATE, states);
+      pending = 0;
+      for (int k = 0; k < PI_COUNT; k++) begin
+        if (pi_state_of(states, k) == PI_START) begin
+          started[k] = 1;
+          pending = 1;
+        end else if (started[k] && left[k] == 0) begin
+          left[k] = cycle;
+        end
+      end
+    end while (pending || left[0] == 0);
+    first = left[0];
+    last = left[0];
+    for (int k = 1; k < PI_COUNT; k++) begin
+      if (left[k] != 0 && left[k] < first) first = left[k];
+      if (left[k] > last) last = left[k];
+    end
+    if (last - first > 3000)
+      fail($sformatf("lane %0d interpreters left their start state from core cycle %0d to %0d", lane, first, last));
   endtask
 
   // every type from a random bit offset, one from a wrong rate, BIP errors counted once
@@ -634,6 +676,11 @@ module cid_tb;
     cycles(300);
     counter_clear(2, EVT_RATE_STEP, unused);
     start_all(17, 9, 2, 15, skew);
+    fork
+      settle_together(0);
+      settle_together(1);
+      settle_together(3);
+    join_none
 
     // a short dwell steps lane 2 on to OTU1, where a long one lets it confirm
     waited = 0;
@@ -694,12 +741,30 @@ module cid_tb;
     int skew[4];
     longint gate_end;
     longint clean_end;
+    longint lock_cycle;
+    longint confirm_cycle;
     skew = '{0, 0, 0, 0};
     power_on();
     wait_copy(4'hF);
     for (int lane = 0; lane < 3; lane++) program_lane(lane, STM1, 128, 1000000, 0);
     program_lane(3, OTU1, 128, 1000000, 0);
+    lane_write(0, LREG_CONFIRM, {8'd0, 8'd6, 8'd2, 8'd3});
+    lane_write(3, LREG_CONFIRM, {8'd0, 8'd16, 8'd2, 8'd6});
     start_all(12, 13, 14, 3, skew, '{0, 5, 16, -1});
+
+    // lane 0 needs three good B1 checks, and its first falls in the second frame after lock
+    fork
+      begin
+        logic [31:0] status;
+        lock_cycle = 0;
+        do begin
+          cycles(1000);
+          lane_status(0, status);
+          if (status[1:0] == 2'd2 && lock_cycle == 0) lock_cycle = cycle;
+        end while (!status[4]);
+        confirm_cycle = cycle;
+      end
+    join_none
 
     // Every rclk runs at its client's rate from here on and no lane restarts its buffer, so the
     // gate counts exactly while the lanes lock.
@@ -711,6 +776,18 @@ module cid_tb;
     client_of(3).sm_flip = 8'h02;
     for (int lane = 0; lane < 3; lane++) wait_service(lane, 200000);
     for (int lane = 0; lane < 3; lane++) expect_status(lane, STM1);
+    if (lock_cycle == 0 || confirm_cycle - lock_cycle < 5 * frame_cycles(STM1) / 4 || confirm_cycle - lock_cycle > 3 * frame_cycles(STM1))
+      fail($sformatf("lane 0 locked at core cycle %0d and confirmed at %0d with confirm_frames 3", lock_cycle, confirm_cycle));
+
+    // the offset select follows each lane's bit offset
+    begin
+      int offsets[3];
+      offsets = '{0, 5, 16};
+      for (int lane = 0; lane < 3; lane++) begin
+        lane_read(lane, LREG_FRAMER, value);
+        if (value[4:0] != 5'(offsets[lane])) fail($sformatf("lane %0d FRAMER %08h at bit offset %0d", lane, value, offsets[lane]));
+      end
+    end
     clean_end = cycle + frame_cycles(STM1) / 2 + 3000;
 
     // rate counts against the client rates, no false flag
@@ -876,6 +953,18 @@ module cid_tb;
     if (value[9:0] != 10'd512) fail($sformatf("lane 1 address 0x44 reads %08h, not BUFFER", value));
   endtask
 
+  task automatic two_misses(input int lane);
+    logic [31:0] status;
+    for (int miss = 0; miss < 2; miss++) begin
+      frame_start(lane);
+      lose_frame(lane, 6);
+      frame_start(lane);
+      cycles(1000);
+      lane_status(lane, status);
+      if (status[1:0] != 2'd2) fail($sformatf("lane %0d STATUS %08h after single missed check %0d", lane, status, miss + 1));
+    end
+  endtask
+
   // cclk reset alone, twice, with a request waiting from the first cycle after it
   task automatic test_reset_cclk();
     int skew[4];
@@ -883,6 +972,7 @@ module cid_tb;
     logic [63:0] count;
     longint old_runs[4];
     int reprovisioned;
+    bit settled;
     bit misses_done;
     real fractions[2];
     fractions = '{0.21, 0.74};
@@ -891,11 +981,11 @@ module cid_tb;
     wait_copy(4'hF);
     for (int lane = 0; lane < 4; lane++) expect_bank(lane);
     top_write(TREG_GROUP, 32'h3);
-    program_lane(0, OTU1, 128, 1000000, 0);
-    program_lane(1, OTU1, 128, 1000000, 0);
+    program_lane(0, STM4, 128, 1000000, 0);
+    program_lane(1, STM4, 128, 1000000, 0);
     program_lane(2, STM4, 128, 1000000, 0);
     program_lane(3, STM4, 128, 1000000, 0);
-    start_all(0, 1, 19, 8, skew);
+    start_all(9, 10, 19, 8, skew);
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 160000);
 
     // the STM-4c client becomes four VC-4s without loss of frame
@@ -904,19 +994,31 @@ module cid_tb;
       if (pi_state_of(value, k) != PI_CONC) fail($sformatf("STM-4c interpreter %0d in state %0d", k, pi_state_of(value, k)));
     client_of(2).reprovision_plain();
     reprovisioned = client_of(2).frame_count;
+    settled = 0;
+    fork
+      begin
+        logic [31:0] states;
+        forever begin
+          lane_read(2, LREG_PI_STATE, states);
+          if (states[11:0] == {PI_NORM, PI_NORM, PI_NORM, PI_NORM}) break;
+          if (client_of(2).frame_count > reprovisioned + 7) fail($sformatf("reprovisioned interpreters in states %08h", states));
+          cycles(500);
+        end
+        settled = 1;
+      end
+    join_none
     wait_aligned(4'h3, 60000);
     aligned_expect = 4'h3;
     fp_check = 1;
 
-    // two single missed checks with a good one between never end lock on lane 2
+    // two single missed checks with a good one between never end lock on lanes 0 and 2
     misses_done = 0;
     fork
       begin
-        for (int miss = 0; miss < 2; miss++) begin
-          do @(posedge rclk2); while (u_client2.head_offset != 0);
-          lose_frame(2, 6);
-          do @(posedge rclk2); while (u_client2.head_offset != 0);
-        end
+        fork
+          two_misses(0);
+          two_misses(2);
+        join
         misses_done = 1;
       end
     join_none
@@ -929,13 +1031,15 @@ module cid_tb;
       aligned_expect = 4'h0;
       fp_check = 0;
 
-      // reset at a point of a recovered clock's cycle
+      // reset at a point of a recovered clock's cycle, with no request open across it
+      u_host.acquire();
       @(posedge rclk0);
-      #(fractions[round] * word_period(OTU1));
+      #(fractions[round] * word_period(STM4));
       cclk_rst_n = 1'b0;
       cycles(40);
       #(fractions[1 - round] * cclk_period);
       cclk_rst_n = 1'b1;
+      u_host.release_port();
 
       // a request waits from the first cycle; registers and counters are back at reset values
       u_host.read_at_once(4, TREG_ID, value);
@@ -966,27 +1070,23 @@ module cid_tb;
       // framers stay locked, so every lane is back after its restart; then the settings again
       for (int lane = 0; lane < 4; lane++) wait_rerun(lane, old_runs[lane], 40000);
       for (int lane = 0; lane < 4; lane++) begin
-        expect_status(lane, (lane >= 2) ? STM4 : OTU1);
+        expect_status(lane, STM4);
         lane_write(lane, LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'(lane_center[lane])});
       end
       top_write(TREG_GROUP, 32'h3);
       wait_aligned(4'h3, 60000);
       aligned_expect = 4'h3;
       fp_check = 1;
-      frames(OTU1, 1);
+      @(negedge cclk iff map_fp);
     end
 
     // interpreters 1 to 3 left CONC, and B3 shows no errors once they settled
+    while (!misses_done) cycles(100);
     fp_check = 0;
     park(0);
     park(1);
     park(3);
-    while (!misses_done) cycles(100);
-    do begin
-      cycles(500);
-      if (client_of(2).frame_count > reprovisioned + 7) fail($sformatf("reprovisioned interpreters in states %08h", value));
-      lane_read(2, LREG_PI_STATE, value);
-    end while (value[11:0] != {PI_NORM, PI_NORM, PI_NORM, PI_NORM});
+    while (!settled) cycles(100);
     lane_status(2, value);
     if (value[9:8] != 2'd0) fail($sformatf("reprovisioned lane STATUS.concat %0d", value[9:8]));
     for (int k = 0; k < PI_COUNT; k++) begin
@@ -1065,11 +1165,14 @@ module cid_tb;
     if (total != preset + 24 + 8) fail($sformatf("read-and-clear sum %016h, expected %016h", total, preset + 32));
   endtask
 
-  // OTU1 group at skews 0, 100, 400 and 800 words, a member out of frame and another reset, then {0, 1, 3}
+  // OTU1 group at skews 0, 100, 400 and 800 words, a member out of frame and another reset, then {0, 2, 3}
   task automatic test_group_otu();
     int skew[4];
     longint old_runs;
     longint old_runs_reset;
+    logic [63:0] lof;
+    logic [63:0] unused;
+    int waited;
     skew = '{0, 100, 400, 800};
     power_on();
     u_host.stall = 1;
@@ -1081,6 +1184,12 @@ module cid_tb;
     wait_aligned(4'h3, 60000);
     aligned_expect = 4'h3;
     fp_check = 1;
+
+    // one bit of SM and of PM BIP-8 inverted on the lanes that neither lose frame nor count under reads
+    for (int lane = 0; lane < 4; lane += 3) begin
+      client_of(lane).sm_flip = 8'(1 << lane);
+      client_of(lane).pm_flip = 8'(8'h80 >> lane);
+    end
     cycles(2000);
     check_fill_center(2);
     check_fill_center(3);
@@ -1092,49 +1201,70 @@ module cid_tb;
     @(negedge cclk iff map_fp);
     expect_alarm_clear(16'hF0FF);
 
-    // lane 2's counter is read under traffic while the group loses members and takes them back
+    // lane 1's counter is read under traffic while the group loses members and takes them back
     fork
-      counter_while_events(2);
+      counter_while_events(1);
       begin
         // a member out of frame, and while it is out lane 3 gets its rclk reset at a random point
-        old_runs = runs(1);
-        allow_restart(1);
-        aligned_expect = 4'hD;
-        lose_frame(1, 2 * 4080 + 16);
-        check_progress(4'hD, 3000);
+        old_runs = runs(2);
+        allow_restart(2);
+        aligned_expect = 4'hB;
+        lose_frame(2, 2 * 4080 + 16);
+        check_progress(4'hB, 3000);
         old_runs_reset = runs(3);
         allow_restart(3);
-        aligned_expect = 4'h5;
+        aligned_expect = 4'h3;
         at_phase($urandom_range(0, 99) / 100.0);
         rclk_rst_n[3] = 1'b0;
-        check_progress(4'h5, 300);
+        check_progress(4'h3, 300);
         at_phase($urandom_range(0, 99) / 100.0);
         rclk_rst_n[3] = 1'b1;
-        check_progress(4'h5, 3000);
+        check_progress(4'h3, 3000);
+
+        // frames checked in lock before the LOF may count errors, and none after it
+        waited = 0;
+        do begin
+          counter_read(2, EVT_LOF, lof);
+          cycles(500);
+          waited += 500;
+          if (waited > 3 * frame_cycles(OTU1)) fail("lane 2 counts no LOF while out of frame");
+        end while (lof == 0);
+        counter_clear(2, EVT_SM_BIP, unused);
+        counter_clear(2, EVT_PM_BIP, unused);
 
         // both come back and rejoin
-        wait_rerun(1, old_runs, 100000);
+        wait_rerun(2, old_runs, 100000);
         wait_rerun(3, old_runs_reset, 100000);
         wait_aligned(4'hF, 60000);
         aligned_expect = 4'hF;
-        expect_counter(1, EVT_LOF, 1);
+        expect_counter(2, EVT_LOF, 1);
         expect_counter(0, EVT_LOF, 0);
 
-        // lane 2 taken out of GROUP leaves at once and returns to CENTER
-        top_write(TREG_GROUP, 32'hB);
-        aligned_expect = 4'hB;
-        wait_aligned(4'hB, 60000);
+        // lane 1 taken out of GROUP leaves at once and returns to CENTER; it is no longer checked as a
+        // member from before the write, since it may deliver on its own in the cycle the write lands
+        aligned_expect = 4'hD;
+        top_write(TREG_GROUP, 32'hD);
+        wait_aligned(4'hD, 60000);
         cycles(2000);
-        check_fill_center(2);
+        check_fill_center(1);
         @(negedge cclk iff map_fp);
       end
     join
-    for (int lane = 0; lane < 4; lane++) expect_counter(lane, EVT_LOF, (lane == 1) ? 1 : 0);
+    expect_counter(2, EVT_SM_BIP, 0);
+    expect_counter(2, EVT_PM_BIP, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_counter(lane, EVT_LOF, (lane == 2) ? 1 : 0);
+      if (lane == 0 || lane == 3) begin
+        expect_counter(lane, EVT_SM_BIP, 1);
+        expect_counter(lane, EVT_PM_BIP, 1);
+      end
+    end
   endtask
 
+  // a decrement first, so that an AU-4 at pointer 0 (AU-4 #4 of lane 0) wraps to 782 and back
   task automatic justify_all(input int lane);
-    apply_pointer(lane, PTR_INC, 0, 16'h007F);
     apply_pointer(lane, PTR_DEC, 0, 16'h007F);
+    apply_pointer(lane, PTR_INC, 0, 16'h007F);
     apply_pointer(lane, PTR_NDF, 200 + 100 * lane, 16'h007F);
   endtask
 
@@ -1238,6 +1368,7 @@ module cid_tb;
       for (int k = 0; k < PI_COUNT; k++) begin
         if (pi_state_of(value, k) != PI_NORM) fail($sformatf("lane %0d interpreter %0d in state %0d", lane, k, pi_state_of(value, k)));
         for (int index = PI_EVT_INC; index <= PI_EVT_NDF; index++) expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + index), 1);
+        expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_B3), 0);
       end
     end
   endtask
@@ -1372,7 +1503,7 @@ module cid_tb;
     expect_alarm_clear(16'h0100);
   endtask
 
-  // pointer events on all four AU-4s, in and out of the group, then a loss of frame
+  // pointer events in and out of the group, then a loss of frame; AU-4s without events stay in NORM
   task automatic apply_pointer(input int lane, input int kind, input int value, input logic [15:0] groups = 16'h0001);
     line_client client;
     bit waiting;
@@ -1406,13 +1537,15 @@ module cid_tb;
     if (discard == 0 || discard > 1024) fail($sformatf("lane %0d DISCARD %0d after a loss of frame", lane, discard));
   endtask
 
-  task automatic check_pointer_counts(input int lane, input int justified, input int flags, input int alarms);
+  // interpreters outside the mask stay in NORM for the whole run, beyond 8 frames
+  task automatic check_pointer_counts(input int lane, input logic [3:0] mask, input int justified, input int flags,
+                                      input int alarms);
     logic [31:0] states;
     for (int k = 0; k < 4; k++) begin
-      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_INC), justified);
-      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_DEC), justified);
-      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_NDF), flags);
-      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_ALARM), alarms);
+      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_INC), mask[k] ? justified : 0);
+      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_DEC), mask[k] ? justified : 0);
+      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_NDF), mask[k] ? flags : 0);
+      expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_ALARM), mask[k] ? alarms : 0);
     end
     expect_counter(lane, EVT_LOF, 0);
     expect_counter(lane, EVT_DISCARD, 0);
@@ -1436,20 +1569,20 @@ module cid_tb;
     for (int lane = 0; lane < 4; lane++) clear_counters(lane);
     fork
       begin
-        apply_pointer(0, PTR_LOP, 8, 16'h000F);
+        apply_pointer(0, PTR_LOP, 8, 16'h000C);
         frames_out(0, 7 + 3);
         cycles(7000);
-        check_pointer_counts(0, 0, 0, 1);
+        check_pointer_counts(0, 4'hC, 0, 0, 1);
       end
       begin
-        apply_pointer(1, PTR_INC, 0, 16'h000F);
-        apply_pointer(1, PTR_DEC, 0, 16'h000F);
-        apply_pointer(1, PTR_NDF, 100, 16'h000F);
-        apply_pointer(1, PTR_AIS, 3, 16'h000F);
+        apply_pointer(1, PTR_INC, 0, 16'h0007);
+        apply_pointer(1, PTR_DEC, 0, 16'h0007);
+        apply_pointer(1, PTR_NDF, 100, 16'h0007);
+        apply_pointer(1, PTR_AIS, 3, 16'h0007);
         frames_out(1, 2);
-        apply_pointer(1, PTR_NDF, 150, 16'h000F);
+        apply_pointer(1, PTR_NDF, 150, 16'h0007);
         cycles(10000);
-        check_pointer_counts(1, 1, 2, 1);
+        check_pointer_counts(1, 4'h7, 1, 2, 1);
         aligned_expect = 4'h1;
         lose_and_count(1);
       end
@@ -1461,14 +1594,14 @@ module cid_tb;
         frames_out(2, 2);
         apply_pointer(2, PTR_NDF, 650, 16'h000F);
         cycles(10000);
-        check_pointer_counts(2, 1, 2, 1);
+        check_pointer_counts(2, 4'hF, 1, 2, 1);
         lose_and_count(2);
       end
       begin
-        apply_pointer(3, PTR_LOP, 8, 16'h000F);
+        apply_pointer(3, PTR_LOP, 8, 16'h0003);
         frames_out(3, 7 + 3);
         cycles(7000);
-        check_pointer_counts(3, 0, 0, 1);
+        check_pointer_counts(3, 4'h3, 0, 0, 1);
       end
     join
   endtask

@@ -240,6 +240,11 @@ module cid_tb_client import cid_tb_pkg::*; (
     restart_allowed = 0;
   endtask
 
+  // the next word sent is a frame's first
+  task automatic frame_start();
+    do @(posedge rclk); while (head_offset != 0);
+  endtask
+
   task automatic lose_frame(input int words);
     random_words = words;
   endtask
