@@ -10,12 +10,12 @@ requirements. R20 to R22 come from a reading of the lane RTL, and R23 and
 R24 from the testbench. Each fix is part of the specification.
 
 Testbench runs are named by their ``+test`` value. A run marked passing
-passed under the sign-off command's bench check, which ran all nine runs
+passed under the sign-off command's bench check, which ran all ten runs
 (``workload``, ``types``, ``stm1_rate``, ``resets_rclk``, ``reset_cclk``,
-``group_otu``, ``group_stm16``, ``false_slow`` and ``pointer``) with every
-run passing. The RTL has since changed only in when the lane's assertions
-are checked. Physical runs are named as in the runs table. A check marked
-open has not been made.
+``group_otu``, ``group_stm16``, ``false_slow``, ``pointer`` and
+``enable_low``) with every run passing, at both levels, in the final
+function runs of the sign-off record. Physical runs are named as in the
+runs table. A check marked open has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ open has not been made.
      - high
      - A member out of service or restarting leaves at once without
        disturbing the others and rejoins by the normal join.
-     - passing: ``group_otu`` (member 1 out of frame for three frames and
+     - passing: ``group_otu`` (member 2 out of frame for three frames and
        back)
    * - R5
      - After an ``rclk`` reset the copy returns to defaults while reads show
@@ -134,8 +134,8 @@ open has not been made.
        high half, and the host sees a value 2^32 too high.
      - medium
      - Both halves come from one read of the counter memory.
-     - passing: ``group_otu`` (counter preset to 0xFFFFFFF0 and read while
-       24 errors arrive, ending at 0x1_00000008)
+     - passing: ``group_otu`` (lane 1's counter preset to 0xFFFFFFF0 and
+       read while 24 errors arrive, ending at 0x1_00000008)
    * - R12
      - The match lies 3N-2 bytes after the frame start, so an uncorrected
        offset marks the wrong word. A frame-start entry not cleared fires
@@ -291,7 +291,8 @@ open has not been made.
      - medium
      - Confirmation clears on the edge at which a hold (``enable`` low or
        the register copy not ready) sends the hunt to ``start_rate``.
-     - ``enable_low`` (four confirmed OTU1 lanes, one CTRL write each)
+     - passing: ``enable_low`` (four confirmed OTU1 lanes, one CTRL write
+       each), which failed on every seed before the fix
 
 Not covered
 -----------
