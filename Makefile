@@ -195,9 +195,12 @@ check_floorplan_final: $(LB)/cid_lane.def
 	$(CHECK_FLOORPLAN) --final --def $<
 
 # sign-off runs
-# short excerpts of the last full sign-off run of each level, committed with the layout pictures
-excerpts: build/signoff/cid_lane/report.json build/signoff/cid_top/report.json flow/excerpts.py
-	$(PYTHON) flow/excerpts.py build/signoff/cid_lane/report.json build/signoff/cid_top/report.json --out runs/signoff_excerpts.rst
+# short excerpts of the last full sign-off run of each level, and of the function checks run again after a bench change
+EXCERPT_REPORTS = build/signoff/cid_lane/report.json build/signoff/cid_top/report.json \
+  $(wildcard build/signoff/lane_function/report.json build/signoff/top_function/report.json)
+
+excerpts: $(EXCERPT_REPORTS) flow/excerpts.py
+	$(PYTHON) flow/excerpts.py $(EXCERPT_REPORTS) --out runs/signoff_excerpts.rst
 
 # every level from the sources to GDS, the project's own checks, then the sign-off command on each level
 signoff: final abstract top-gds top-sources top-flat

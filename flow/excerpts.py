@@ -10,7 +10,7 @@ SHOWN = ("setup/func/slow", "hold/func/fast", "recovery/func/slow", "setup/shift
 
 def level_section(report_path):
     report = json.loads(Path(report_path).read_text())
-    title = f"{report['name']}: {report['verdict']}"
+    title = f"{report['name']}, run in {Path(report_path).parent.name}: {report['verdict']}"
     lines = [title, "-" * len(title), ""]
     # the per-mode and per-corner figures repeat in the slack lines below
     figures = {key: value for key, value in report.get("figures", {}).items() if "_func_" not in key and "_shift_" not in key}

@@ -57,14 +57,14 @@ global route had no overflow at 14% track usage.
 
 The interpreter count was then varied in a scratch copy of the package.
 
-========== ================= ================ ============== ===========
-PI_COUNT   placed instances  buffers, inverters  outline (um)  WNS cclk
-========== ================= ================ ============== ===========
-4          11,658            2,576            1021.92 x 1000  +0.347
-6          13,975            3,080            1116.96 x 1000  +0.347
-7          15,177            3,290            1170.72 x 1000  +0.257
-8          16,401            3,678            1214.88 x 1000  +0.350
-========== ================= ================ ============== ===========
+======== ================ ================== ============== ========
+PI_COUNT placed instances buffers, inverters outline (um)   WNS cclk
+======== ================ ================== ============== ========
+4        11,658           2,576              1021.92 x 1000 +0.347
+6        13,975           3,080              1116.96 x 1000 +0.347
+7        15,177           3,290              1170.72 x 1000 +0.257
+8        16,401           3,678              1214.88 x 1000 +0.350
+======== ================ ================== ============== ========
 
 Each interpreter adds about 1,190 placed instances. A count of 7 comes
 nearest the 15,000 of the specification.

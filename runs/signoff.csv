@@ -1,5 +1,5 @@
 name,figure,value
-cid_lane,bench_cycles,48426
+cid_lane,bench_cycles,48423
 cid_lane,bench_throughput_gbps,10.665
 cid_lane,cell_area_um2,327737
 cid_lane,core_area_um2,1.14539e+06
