@@ -156,8 +156,8 @@ runs table. A check marked open has not been made.
        only lanes 0 and 3 use the south band. The tightest place is the
        channel between lanes 0 and 1, with 97 nets on about 140 tracks
        (estimate).
-     - run: the band report at global route counts at most 109 signals
-       across a south band section and 46 across a north one, with no
+     - run: the band report at global route counts at most 130 signals
+       across a south band section and 63 across a north one, with no
        overflow anywhere (top_route_2).
    * - R14
      - A reset or flush of lane 2 clears lane 2's core-clock flags
