@@ -226,8 +226,14 @@ CI_JOBS ?= 8
 
 ci:
 	mkdir -p $(CI_OUT)
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+
+# the function checks on the sources and the flow half share no files, so they run side by side
+ci-function:
 	signoff run signoff/cid_lane.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/lane
 	signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
+
+ci-flow:
 	$(MAKE) global_place
 	$(MAKE) equiv
 	signoff run signoff/cid_lane.toml --early $(LB)/4_global_place.def --out $(CI_OUT)/lane_early
@@ -238,6 +244,8 @@ ci:
 	grep -q "not MX (FS)" $(CI_OUT)/floorplan_bad.log
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
+
+.PHONY: ci ci-function ci-flow
 
 FORCE:
 
