@@ -98,14 +98,15 @@ module cid_lane_regs_copy import cid_pkg::*; #(
 
   // The hunt loads start_rate only while it is held, and the new bank arrives
   // in one step. It is therefore held for the cycle after a commit that ends a
-  // reset of this side or carries an enable written low since the last one.
+  // reset of this side, replaces settings with enable low, or carries an enable
+  // written low since the last one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_drop_q <= 1'b0;
       pause_q <= 1'b0;
     end else begin
       enable_drop_q <= (enable_drop_q & ~commit_q) | (capture & (cfg_addr == 3'd0) & cfg_data[4]);
-      pause_q <= commit_q & (enable_drop_q | ~ready_q);
+      pause_q <= commit_q & (enable_drop_q | ~ready_q | ~ctrl_q[0]);
     end
   end
 
