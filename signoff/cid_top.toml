@@ -160,20 +160,20 @@ sources.VDD = [
   ["TopMetal1", 1954.52, 10.0], ["TopMetal1", 1954.52, 1060.0], ["TopMetal1", 2030.12, 10.0], ["TopMetal1", 2030.12, 1060.0],
   ["TopMetal1", 2105.72, 10.0], ["TopMetal1", 2105.72, 1060.0], ["TopMetal1", 2181.32, 10.0], ["TopMetal1", 2181.32, 1060.0],
   ["TopMetal1", 2256.92, 10.0], ["TopMetal1", 2256.92, 1060.0], ["TopMetal1", 2332.52, 10.0], ["TopMetal1", 2332.52, 1060.0],
-  ["TopMetal1", 2432.36, 10.0], ["TopMetal1", 2432.36, 160.0], ["TopMetal1", 2432.36, 310.0], ["TopMetal1", 2432.36, 460.0],
-  ["TopMetal1", 2432.36, 610.0], ["TopMetal1", 2432.36, 760.0], ["TopMetal1", 2432.36, 910.0], ["TopMetal1", 2432.36, 1060.0],
-  ["TopMetal1", 2507.96, 10.0], ["TopMetal1", 2507.96, 160.0], ["TopMetal1", 2507.96, 310.0], ["TopMetal1", 2507.96, 460.0],
-  ["TopMetal1", 2507.96, 610.0], ["TopMetal1", 2507.96, 760.0], ["TopMetal1", 2507.96, 910.0], ["TopMetal1", 2507.96, 1060.0],
-  ["TopMetal1", 2583.56, 10.0], ["TopMetal1", 2583.56, 160.0], ["TopMetal1", 2583.56, 310.0], ["TopMetal1", 2583.56, 460.0],
-  ["TopMetal1", 2583.56, 610.0], ["TopMetal1", 2583.56, 760.0], ["TopMetal1", 2583.56, 910.0], ["TopMetal1", 2583.56, 1060.0],
-  ["TopMetal1", 2659.16, 10.0], ["TopMetal1", 2659.16, 160.0], ["TopMetal1", 2659.16, 310.0], ["TopMetal1", 2659.16, 460.0],
-  ["TopMetal1", 2659.16, 610.0], ["TopMetal1", 2659.16, 760.0], ["TopMetal1", 2659.16, 910.0], ["TopMetal1", 2659.16, 1060.0],
-  ["TopMetal1", 2734.76, 10.0], ["TopMetal1", 2734.76, 160.0], ["TopMetal1", 2734.76, 310.0], ["TopMetal1", 2734.76, 460.0],
-  ["TopMetal1", 2734.76, 610.0], ["TopMetal1", 2734.76, 760.0], ["TopMetal1", 2734.76, 910.0], ["TopMetal1", 2734.76, 1060.0],
-  ["TopMetal1", 2810.36, 10.0], ["TopMetal1", 2810.36, 160.0], ["TopMetal1", 2810.36, 310.0], ["TopMetal1", 2810.36, 460.0],
-  ["TopMetal1", 2810.36, 610.0], ["TopMetal1", 2810.36, 760.0], ["TopMetal1", 2810.36, 910.0], ["TopMetal1", 2810.36, 1060.0],
-  ["TopMetal1", 2885.96, 10.0], ["TopMetal1", 2885.96, 160.0], ["TopMetal1", 2885.96, 310.0], ["TopMetal1", 2885.96, 460.0],
-  ["TopMetal1", 2885.96, 610.0], ["TopMetal1", 2885.96, 760.0], ["TopMetal1", 2885.96, 910.0], ["TopMetal1", 2885.96, 1060.0],
+  ["TopMetal1", 2432.84, 10.0], ["TopMetal1", 2432.84, 160.0], ["TopMetal1", 2432.84, 310.0], ["TopMetal1", 2432.84, 460.0],
+  ["TopMetal1", 2432.84, 610.0], ["TopMetal1", 2432.84, 760.0], ["TopMetal1", 2432.84, 910.0], ["TopMetal1", 2432.84, 1060.0],
+  ["TopMetal1", 2508.44, 10.0], ["TopMetal1", 2508.44, 160.0], ["TopMetal1", 2508.44, 310.0], ["TopMetal1", 2508.44, 460.0],
+  ["TopMetal1", 2508.44, 610.0], ["TopMetal1", 2508.44, 760.0], ["TopMetal1", 2508.44, 910.0], ["TopMetal1", 2508.44, 1060.0],
+  ["TopMetal1", 2584.04, 10.0], ["TopMetal1", 2584.04, 160.0], ["TopMetal1", 2584.04, 310.0], ["TopMetal1", 2584.04, 460.0],
+  ["TopMetal1", 2584.04, 610.0], ["TopMetal1", 2584.04, 760.0], ["TopMetal1", 2584.04, 910.0], ["TopMetal1", 2584.04, 1060.0],
+  ["TopMetal1", 2659.64, 10.0], ["TopMetal1", 2659.64, 160.0], ["TopMetal1", 2659.64, 310.0], ["TopMetal1", 2659.64, 460.0],
+  ["TopMetal1", 2659.64, 610.0], ["TopMetal1", 2659.64, 760.0], ["TopMetal1", 2659.64, 910.0], ["TopMetal1", 2659.64, 1060.0],
+  ["TopMetal1", 2735.24, 10.0], ["TopMetal1", 2735.24, 160.0], ["TopMetal1", 2735.24, 310.0], ["TopMetal1", 2735.24, 460.0],
+  ["TopMetal1", 2735.24, 610.0], ["TopMetal1", 2735.24, 760.0], ["TopMetal1", 2735.24, 910.0], ["TopMetal1", 2735.24, 1060.0],
+  ["TopMetal1", 2810.84, 10.0], ["TopMetal1", 2810.84, 160.0], ["TopMetal1", 2810.84, 310.0], ["TopMetal1", 2810.84, 460.0],
+  ["TopMetal1", 2810.84, 610.0], ["TopMetal1", 2810.84, 760.0], ["TopMetal1", 2810.84, 910.0], ["TopMetal1", 2810.84, 1060.0],
+  ["TopMetal1", 2886.44, 10.0], ["TopMetal1", 2886.44, 160.0], ["TopMetal1", 2886.44, 310.0], ["TopMetal1", 2886.44, 460.0],
+  ["TopMetal1", 2886.44, 610.0], ["TopMetal1", 2886.44, 760.0], ["TopMetal1", 2886.44, 910.0], ["TopMetal1", 2886.44, 1060.0],
   ["TopMetal1", 3052.60, 10.0], ["TopMetal1", 3052.60, 1060.0], ["TopMetal1", 3128.20, 10.0], ["TopMetal1", 3128.20, 1060.0],
   ["TopMetal1", 3203.80, 10.0], ["TopMetal1", 3203.80, 1060.0], ["TopMetal1", 3279.40, 10.0], ["TopMetal1", 3279.40, 1060.0],
   ["TopMetal1", 3355.00, 10.0], ["TopMetal1", 3355.00, 1060.0], ["TopMetal1", 3430.60, 10.0], ["TopMetal1", 3430.60, 1060.0],
@@ -207,20 +207,20 @@ sources.VSS = [
   ["TopMetal1", 1992.32, 25.0], ["TopMetal1", 1992.32, 1075.0], ["TopMetal1", 2067.92, 25.0], ["TopMetal1", 2067.92, 1075.0],
   ["TopMetal1", 2143.52, 25.0], ["TopMetal1", 2143.52, 1075.0], ["TopMetal1", 2219.12, 25.0], ["TopMetal1", 2219.12, 1075.0],
   ["TopMetal1", 2294.72, 25.0], ["TopMetal1", 2294.72, 1075.0], ["TopMetal1", 2370.32, 25.0], ["TopMetal1", 2370.32, 1075.0],
-  ["TopMetal1", 2470.16, 25.0], ["TopMetal1", 2470.16, 175.0], ["TopMetal1", 2470.16, 325.0], ["TopMetal1", 2470.16, 475.0],
-  ["TopMetal1", 2470.16, 625.0], ["TopMetal1", 2470.16, 775.0], ["TopMetal1", 2470.16, 925.0], ["TopMetal1", 2470.16, 1075.0],
-  ["TopMetal1", 2545.76, 25.0], ["TopMetal1", 2545.76, 175.0], ["TopMetal1", 2545.76, 325.0], ["TopMetal1", 2545.76, 475.0],
-  ["TopMetal1", 2545.76, 625.0], ["TopMetal1", 2545.76, 775.0], ["TopMetal1", 2545.76, 925.0], ["TopMetal1", 2545.76, 1075.0],
-  ["TopMetal1", 2621.36, 25.0], ["TopMetal1", 2621.36, 175.0], ["TopMetal1", 2621.36, 325.0], ["TopMetal1", 2621.36, 475.0],
-  ["TopMetal1", 2621.36, 625.0], ["TopMetal1", 2621.36, 775.0], ["TopMetal1", 2621.36, 925.0], ["TopMetal1", 2621.36, 1075.0],
-  ["TopMetal1", 2696.96, 25.0], ["TopMetal1", 2696.96, 175.0], ["TopMetal1", 2696.96, 325.0], ["TopMetal1", 2696.96, 475.0],
-  ["TopMetal1", 2696.96, 625.0], ["TopMetal1", 2696.96, 775.0], ["TopMetal1", 2696.96, 925.0], ["TopMetal1", 2696.96, 1075.0],
-  ["TopMetal1", 2772.56, 25.0], ["TopMetal1", 2772.56, 175.0], ["TopMetal1", 2772.56, 325.0], ["TopMetal1", 2772.56, 475.0],
-  ["TopMetal1", 2772.56, 625.0], ["TopMetal1", 2772.56, 775.0], ["TopMetal1", 2772.56, 925.0], ["TopMetal1", 2772.56, 1075.0],
-  ["TopMetal1", 2848.16, 25.0], ["TopMetal1", 2848.16, 175.0], ["TopMetal1", 2848.16, 325.0], ["TopMetal1", 2848.16, 475.0],
-  ["TopMetal1", 2848.16, 625.0], ["TopMetal1", 2848.16, 775.0], ["TopMetal1", 2848.16, 925.0], ["TopMetal1", 2848.16, 1075.0],
-  ["TopMetal1", 2923.76, 25.0], ["TopMetal1", 2923.76, 175.0], ["TopMetal1", 2923.76, 325.0], ["TopMetal1", 2923.76, 475.0],
-  ["TopMetal1", 2923.76, 625.0], ["TopMetal1", 2923.76, 775.0], ["TopMetal1", 2923.76, 925.0], ["TopMetal1", 2923.76, 1075.0],
+  ["TopMetal1", 2470.64, 25.0], ["TopMetal1", 2470.64, 175.0], ["TopMetal1", 2470.64, 325.0], ["TopMetal1", 2470.64, 475.0],
+  ["TopMetal1", 2470.64, 625.0], ["TopMetal1", 2470.64, 775.0], ["TopMetal1", 2470.64, 925.0], ["TopMetal1", 2470.64, 1075.0],
+  ["TopMetal1", 2546.24, 25.0], ["TopMetal1", 2546.24, 175.0], ["TopMetal1", 2546.24, 325.0], ["TopMetal1", 2546.24, 475.0],
+  ["TopMetal1", 2546.24, 625.0], ["TopMetal1", 2546.24, 775.0], ["TopMetal1", 2546.24, 925.0], ["TopMetal1", 2546.24, 1075.0],
+  ["TopMetal1", 2621.84, 25.0], ["TopMetal1", 2621.84, 175.0], ["TopMetal1", 2621.84, 325.0], ["TopMetal1", 2621.84, 475.0],
+  ["TopMetal1", 2621.84, 625.0], ["TopMetal1", 2621.84, 775.0], ["TopMetal1", 2621.84, 925.0], ["TopMetal1", 2621.84, 1075.0],
+  ["TopMetal1", 2697.44, 25.0], ["TopMetal1", 2697.44, 175.0], ["TopMetal1", 2697.44, 325.0], ["TopMetal1", 2697.44, 475.0],
+  ["TopMetal1", 2697.44, 625.0], ["TopMetal1", 2697.44, 775.0], ["TopMetal1", 2697.44, 925.0], ["TopMetal1", 2697.44, 1075.0],
+  ["TopMetal1", 2773.04, 25.0], ["TopMetal1", 2773.04, 175.0], ["TopMetal1", 2773.04, 325.0], ["TopMetal1", 2773.04, 475.0],
+  ["TopMetal1", 2773.04, 625.0], ["TopMetal1", 2773.04, 775.0], ["TopMetal1", 2773.04, 925.0], ["TopMetal1", 2773.04, 1075.0],
+  ["TopMetal1", 2848.64, 25.0], ["TopMetal1", 2848.64, 175.0], ["TopMetal1", 2848.64, 325.0], ["TopMetal1", 2848.64, 475.0],
+  ["TopMetal1", 2848.64, 625.0], ["TopMetal1", 2848.64, 775.0], ["TopMetal1", 2848.64, 925.0], ["TopMetal1", 2848.64, 1075.0],
+  ["TopMetal1", 2924.24, 25.0], ["TopMetal1", 2924.24, 175.0], ["TopMetal1", 2924.24, 325.0], ["TopMetal1", 2924.24, 475.0],
+  ["TopMetal1", 2924.24, 625.0], ["TopMetal1", 2924.24, 775.0], ["TopMetal1", 2924.24, 925.0], ["TopMetal1", 2924.24, 1075.0],
   ["TopMetal1", 3014.80, 25.0], ["TopMetal1", 3014.80, 1075.0], ["TopMetal1", 3090.40, 25.0], ["TopMetal1", 3090.40, 1075.0],
   ["TopMetal1", 3166.00, 25.0], ["TopMetal1", 3166.00, 1075.0], ["TopMetal1", 3241.60, 25.0], ["TopMetal1", 3241.60, 1075.0],
   ["TopMetal1", 3317.20, 25.0], ["TopMetal1", 3317.20, 1075.0], ["TopMetal1", 3392.80, 25.0], ["TopMetal1", 3392.80, 1075.0],
