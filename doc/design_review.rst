@@ -312,3 +312,7 @@ not checked, because the specification leaves the first unchecked and counts
 the second.
 
 A 20 ppm slow member (R19) is not simulated.
+
+The J1 trace filter reports a stable trace only after 48 frames in NORM,
+6 ms of simulated time, which is beyond the simulation budget. No run waits
+for ``j1_unstable`` to fall.

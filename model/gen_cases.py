@@ -39,7 +39,8 @@ CLIENTS = [
     (m.STM16, m.CONCAT_4C, 522, 1, 0, None),
     (m.STM16, m.CONCAT_16C, 522, 2, 0, None),
     (m.STM4, m.CONCAT_4C, 200, 0, 0, None),
-    (m.STM16, m.PLAIN, 522, 0, 1, FALSE_AT_STM16),
+    # AU-4 #3 at pointer 0 (609 + 2 x 87 = 783)
+    (m.STM16, m.PLAIN, 609, 0, 1, FALSE_AT_STM16),
 ]
 
 # injections per run: (lane, client number, what, bit mask), as the testbench applies them

@@ -495,6 +495,8 @@ module cid_tb;
   // The clients start once the lanes are programmed, and the first frame start of each lane follows
   // within a few words, so no hunt waits for a frame that passed before it began. One base for all
   // lanes keeps their skews, and the base is the one that brings the last lane in soonest.
+  // The runs give lane 0 bit offsets of their own, which makes its framer match at different
+  // compare offsets from run to run.
   task automatic start_all(input int c0, input int c1, input int c2, input int c3, input int skew[4],
                            input int offsets[4] = '{-1, -1, -1, -1});
     int numbers[4];
@@ -576,7 +578,7 @@ module cid_tb;
     wait_copy(4'hF);
     top_write(TREG_GROUP, 32'hF);
     for (int lane = 0; lane < 4; lane++) program_lane(lane, OTU1, 128, 1000000, 0);
-    start_all(0, 1, 2, 3, skew);
+    start_all(0, 1, 2, 3, skew, '{24, -1, -1, -1});
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 150000);
     wait_aligned(4'hF, 60000);
     aligned_expect = 4'hF;
@@ -675,7 +677,7 @@ module cid_tb;
     program_lane(3, STM4, 128, 1000000, 0);
     cycles(300);
     counter_clear(2, EVT_RATE_STEP, unused);
-    start_all(17, 9, 2, 15, skew);
+    start_all(17, 9, 2, 15, skew, '{17, -1, -1, -1});
     fork
       settle_together(0);
       settle_together(1);
@@ -831,7 +833,7 @@ module cid_tb;
     wait_copy(4'h7);
     top_write(TREG_GROUP, 32'h7);
     for (int index = 0; index < 3; index++) program_lane(index, OTU1, 128, 1000000, 0);
-    start_all(0, 1, 2, 3, skew);
+    start_all(0, 1, 2, 3, skew, '{26, -1, -1, -1});
     for (int index = 0; index < 4; index++) wait_service(index, 150000);
     wait_aligned(4'h7, 60000);
     aligned_expect = 4'h7;
@@ -847,6 +849,9 @@ module cid_tb;
       untouched[lane] = 1'b0;
       at_phase(phases[round]);
       rclk_rst_n[lane] = 1'b0;
+
+      // lane 0 comes back at another bit offset
+      if (lane == 0) u_client0.bit_offset = 27;
 
       // the bank stays writable while the write side is held, and so do the other lanes
       if (round < 3) begin
@@ -985,7 +990,7 @@ module cid_tb;
     program_lane(1, STM4, 128, 1000000, 0);
     program_lane(2, STM4, 128, 1000000, 0);
     program_lane(3, STM4, 128, 1000000, 0);
-    start_all(9, 10, 19, 8, skew);
+    start_all(9, 10, 19, 8, skew, '{20, -1, -1, -1});
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 160000);
 
     // the STM-4c client becomes four VC-4s without loss of frame
@@ -1179,7 +1184,7 @@ module cid_tb;
     wait_copy(4'hF);
     top_write(TREG_GROUP, 32'h3);
     for (int lane = 0; lane < 4; lane++) program_lane(lane, OTU1, 128, 1000000, 0);
-    start_all(0, 1, 2, 3, skew);
+    start_all(0, 1, 2, 3, skew, '{29, -1, -1, -1});
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 150000);
     wait_aligned(4'h3, 60000);
     aligned_expect = 4'h3;
@@ -1268,6 +1273,32 @@ module cid_tb;
     apply_pointer(lane, PTR_NDF, 200 + 100 * lane, 16'h007F);
   endtask
 
+  // one B3 error in each of the next VC-4s of a stream, in turn
+  task automatic flip_b3(input int lane, input int group, input byte unsigned masks[3]);
+    vc_stream stream;
+    stream = client_of(lane).streams[group];
+    foreach (masks[index]) begin
+      stream.b3_flip = masks[index];
+      while (stream.b3_flip != 0) cycles(50);
+    end
+  endtask
+
+  // Lane 0 as justify_all, with AU-4s #3 and #4 taking their decrement with two D bits not
+  // inverted and their increment with two I bits not inverted and two D bits inverted. Both are
+  // still justifications. In place of their new data flag AU-4s #3 and #5 get a pointer with
+  // three I and three D bits inverted, which is neither. B3 errors in the VC-4s of AU-4 #3
+  // around all three are counted, because none is cut short.
+  task automatic justify_errored();
+    fork
+      begin
+        apply_pointer(0, PTR_DEC, 0, 16'h007F, 16'h000C, 10'h110);
+        apply_pointer(0, PTR_INC, 0, 16'h007F, 16'h000C, 10'h330);
+        apply_pointer(0, PTR_NDF, 200, 16'h006B, 16'h0014, 10'h2F4);
+      end
+      flip_b3(0, 2, '{8'h01, 8'h06, 8'h70});
+    join
+  endtask
+
   // STM-16 group: a late joiner 600 words behind a group drained to its low mark, then four lanes;
   // the join fits, because the group's room covers the distance and the guard
   task automatic test_group_stm16();
@@ -1290,7 +1321,7 @@ module cid_tb;
     lane_write(1, LREG_BUFFER, {2'd0, 10'd8, 10'd16, 10'd512});
     program_lane(2, STM16, 128, 1000000, 0);
     program_lane(3, STM16, 128, 1000000, 0);
-    start_all(4, 5, 6, 16, skew);
+    start_all(4, 5, 6, 16, skew, '{22, -1, -1, -1});
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 250000);
 
     // one B3 error on the VC-4-16c, counted while the group forms
@@ -1308,7 +1339,7 @@ module cid_tb;
       // a justification each way and a new data flag on the first seven AU-4s of the plain lanes
       begin
         fork
-          justify_all(0);
+          justify_errored();
           justify_all(1);
           justify_all(2);
         join
@@ -1367,8 +1398,10 @@ module cid_tb;
       lane_read(lane, LREG_PI_STATE, value);
       for (int k = 0; k < PI_COUNT; k++) begin
         if (pi_state_of(value, k) != PI_NORM) fail($sformatf("lane %0d interpreter %0d in state %0d", lane, k, pi_state_of(value, k)));
-        for (int index = PI_EVT_INC; index <= PI_EVT_NDF; index++) expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + index), 1);
-        expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_B3), 0);
+        expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_INC), 1);
+        expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_DEC), 1);
+        expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_NDF), (lane == 0 && (k == 2 || k == 4)) ? 0 : 1);
+        expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_B3), (lane == 0 && k == 2) ? 6 : 0);
       end
     end
   endtask
@@ -1438,7 +1471,7 @@ module cid_tb;
     lane_write(0, LREG_CONFIRM, {8'd0, 8'd3, 8'd2, 8'd1});
     lane_write(0, LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'd128});
     lane_center[0] = 128;
-    start_all(20, 5, 6, 7, skew);
+    start_all(20, 5, 6, 7, skew, '{23, -1, -1, -1});
     wait (u_client0.head_offset >= 35600 && u_client0.head_offset < 36000);
     lane_write(0, LREG_CTRL, {28'd0, 2'(STM16), 1'b0, 1'b1});
 
@@ -1452,7 +1485,20 @@ module cid_tb;
     // lane 3 runs 5,000 ppm slow once the group has formed; it is removed, the others stay aligned
     fork
       path_monitors(4'hE);
+      // The reject restarts the interpreters, which leave their start state together once the true
+      // frame is locked. AU-4 #3 carries pointer 0, so three pointers are needed after the restart
+      // even where the value is 0.
       begin
+        logic [63:0] rejects;
+        int polled;
+        polled = 0;
+        do begin
+          cycles(1000);
+          polled += 1000;
+          if (polled > 300000) fail("lane 0 counts no REJECT");
+          counter_read(0, EVT_REJECT, rejects);
+        end while (rejects == 0);
+        settle_together(0);
         wait_service(0, 300000);
         lane0_service = cycle;
       end
@@ -1504,7 +1550,9 @@ module cid_tb;
   endtask
 
   // pointer events in and out of the group, then a loss of frame; AU-4s without events stay in NORM
-  task automatic apply_pointer(input int lane, input int kind, input int value, input logic [15:0] groups = 16'h0001);
+  // the errored groups send their pointer word with the error bits inverted, with or without a command
+  task automatic apply_pointer(input int lane, input int kind, input int value, input logic [15:0] groups = 16'h0001,
+                               input logic [15:0] errored = '0, input logic [9:0] error = '0);
     line_client client;
     bit waiting;
     client = client_of(lane);
@@ -1513,11 +1561,15 @@ module cid_tb;
         client.command[group] = kind;
         client.command_value[group] = value;
       end
+      if (errored[group]) client.pointer_error[group] = error;
     end
     do begin
       cycles(50);
       waiting = 0;
-      for (int group = 0; group < 16; group++) if (groups[group] && client.command[group] != PTR_NONE) waiting = 1;
+      for (int group = 0; group < 16; group++) begin
+        if (groups[group] && client.command[group] != PTR_NONE) waiting = 1;
+        if (errored[group] && client.pointer_error[group] != '0) waiting = 1;
+      end
     end while (waiting);
   endtask
 
@@ -1561,7 +1613,7 @@ module cid_tb;
     wait_copy(4'hF);
     top_write(TREG_GROUP, 32'h3);
     for (int lane = 0; lane < 4; lane++) program_lane(lane, STM4, 128, 1000000, 0);
-    start_all(8, 9, 10, 11, skew);
+    start_all(8, 9, 10, 11, skew, '{25, -1, -1, -1});
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 250000);
     wait_aligned(4'h3, 60000);
     aligned_expect = 4'h3;
@@ -1615,7 +1667,7 @@ module cid_tb;
     power_on();
     wait_copy(4'hF);
     for (int lane = 0; lane < 4; lane++) program_lane(lane, OTU1, 128, 1000000, 0);
-    start_all(0, 1, 2, 3, skew);
+    start_all(0, 1, 2, 3, skew, '{19, -1, -1, -1});
     for (int lane = 0; lane < 4; lane++) wait_service(lane, 150000);
     for (int lane = 0; lane < 4; lane++) begin
       allow_restart(lane);
@@ -1629,6 +1681,42 @@ module cid_tb;
       if (status[5:2] != {2'b00, 2'(STM1)}) fail($sformatf("lane %0d STATUS %08h with enable low", lane, status));
       if (types[lane] != 2'(OTU1))
         fail($sformatf("lane %0d map_type %0d with enable low, the type last confirmed is %0d", lane, types[lane], OTU1));
+    end
+    framer_offsets();
+  endtask
+
+  // Lane 0 hunts at OTU1 on a quiet line and finds the pattern at each of the 32 compare offsets in
+  // turn. An enable written 0 and then 1 restarts the hunt after each find, so that the next find
+  // need not wait a frame for the verify to fail.
+  task automatic framer_offsets();
+    logic [31:0] status;
+    logic [31:0] framer;
+    int waited;
+    u_client1.stop();
+    u_client2.stop();
+    u_client3.stop();
+    u_client0.stop();
+    lane_write(0, LREG_CTRL, {28'd0, 2'(OTU1), 1'b0, 1'b0});
+    lane_write(0, LREG_CTRL, {28'd0, 2'(OTU1), 1'b0, 1'b1});
+    for (int offset = 0; offset < 32; offset++) begin
+      waited = 0;
+      do begin
+        lane_status(0, status);
+        waited++;
+        if (waited > 100) fail($sformatf("lane 0 STATUS %08h, not hunting at OTU1 before compare offset %0d", status, offset));
+      end while (status[3:0] != {2'(OTU1), 2'd0} || !status[6]);
+      u_client0.send_pattern(offset);
+      waited = 0;
+      do begin
+        lane_status(0, status);
+        waited++;
+        if (waited > 100) fail($sformatf("lane 0 STATUS %08h after the pattern at compare offset %0d", status, offset));
+      end while (status[1:0] != 2'd1);
+      lane_read(0, LREG_FRAMER, framer);
+      if (framer[4:0] != 5'(offset - 8))
+        fail($sformatf("lane 0 FRAMER %08h for the pattern at compare offset %0d", framer, offset));
+      lane_write(0, LREG_CTRL, {28'd0, 2'(OTU1), 1'b0, 1'b0});
+      lane_write(0, LREG_CTRL, {28'd0, 2'(OTU1), 1'b0, 1'b1});
     end
   endtask
 

@@ -254,6 +254,25 @@ module cid_tb_client import cid_tb_pkg::*; (
     word_ns = word_period(client_rate) * (1.0 + ppm_in * 1.0e-6);
   endtask
 
+  // The client stops, and the line carries zero words apart from two that hold the framing pattern
+  // at one compare offset of the lane's window, older word first.
+  task automatic stop();
+    running = 0;
+    @(negedge rclk);
+    sd_data <= '0;
+  endtask
+
+  task automatic send_pattern(input int offset);
+    logic [63:0] pair;
+    pair = {FRAME_PATTERN, 32'd0} >> offset;
+    @(negedge rclk);
+    sd_data <= pair[63:32];
+    @(negedge rclk);
+    sd_data <= pair[31:0];
+    @(negedge rclk);
+    sd_data <= '0;
+  endtask
+
   function automatic longint received_words();
     return history_count;
   endfunction

@@ -181,6 +181,7 @@ package cid_tb_pkg;
     bit pending[16];
     int pending_period[16];
     int pending_slot[16];
+    logic [9:0] pointer_error[16];
     vc_stream streams[16];
     int stream_of_position[16];
     int heads[16];
@@ -265,6 +266,7 @@ package cid_tb_pkg;
           ais_frames[group] = 0;
           lop_frames[group] = 0;
           pending[group] = 0;
+          pointer_error[group] = '0;
         end
         width = (structure == CONCAT_4C) ? 4 : (structure == CONCAT_16C) ? 16 : 1;
         if (n == 1) width = 1;
@@ -309,6 +311,7 @@ package cid_tb_pkg;
       else if (command[group] == PTR_INC) value ^= 10'h2AA;
       else if (command[group] == PTR_DEC) value ^= 10'h155;
       else if (command[group] == PTR_NDF) ndf = 9;
+      value ^= int'(pointer_error[group]);
       h1 = 8'((ndf << 4) | (2 << 2) | ((value >> 8) & 3));
       h2 = 8'(value & 8'hFF);
     endfunction
@@ -434,6 +437,7 @@ package cid_tb_pkg;
         if (ais_frames[group] > 0) ais_frames[group]--;
         if (lop_frames[group] > 0) lop_frames[group]--;
         command[group] = PTR_NONE;
+        pointer_error[group] = '0;
       end
       ndf_mask = '0;
     endfunction
