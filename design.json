@@ -116,8 +116,7 @@
       "+test=group_otu",
       "+test=group_stm16",
       "+test=false_slow",
-      "+test=pointer",
-      "+test=enable_low"
+      "+test=pointer"
     ]
   },
   "spec": "doc/specification.rst",

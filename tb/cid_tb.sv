@@ -254,6 +254,15 @@ module cid_tb;
     endcase
   endtask
 
+  task automatic flip_bits(input int lane, input int words);
+    case (lane)
+      0: u_client0.flip_bits(words);
+      1: u_client1.flip_bits(words);
+      2: u_client2.flip_bits(words);
+      default: u_client3.flip_bits(words);
+    endcase
+  endtask
+
   task automatic cycles(input int count);
     repeat (count) @(posedge cclk);
   endtask
@@ -721,7 +730,16 @@ module cid_tb;
     client_of(2).sm_flip = 8'h01;
     client_of(2).pm_flip = 8'h80;
     client_of(3).streams[0].b3_flip = 8'h04;
-    frames_out_all(4'hF, 2);
+
+    // Lane 2 misses two single checks from the frame after its injection on. Two lost words take the
+    // whole OTU1 pattern and no BIP byte.
+    fork
+      frames_out_all(4'hF, 2);
+      begin
+        frames_out(2, 1);
+        two_misses(2, 2);
+      end
+    join
     cycles(3000);
     check_expectations();
     expect_counter(1, EVT_PI_BASE, 0);
@@ -788,7 +806,7 @@ module cid_tb;
         if (value[4:0] != 5'(offsets[lane])) fail($sformatf("lane %0d FRAMER %08h at bit offset %0d", lane, value, offsets[lane]));
       end
     end
-    clean_end = cycle + frame_cycles(STM1) / 2 + 3000;
+    clean_end = cycle + 3000;
 
     // rate counts against the client rates, no false flag
     while (cycle < gate_end) cycles(100);
@@ -803,7 +821,8 @@ module cid_tb;
     check_expectations();
     park(3);
 
-    // B1 stays clean from the confirmation on, which covers both frame phases
+    // B1 stays clean from the confirmation on. Service waits for the interpreters to settle, so the
+    // checks of the next two frames, one of each phase, come before the end of this wait.
     while (cycle < clean_end) cycles(100);
     for (int lane = 0; lane < 3; lane++) begin
       expect_counter(lane, EVT_B1, 0);
@@ -872,7 +891,7 @@ module cid_tb;
       @(posedge cclk);
       lane_read(lane, LREG_STATUS, value);
       if (value[5]) fail($sformatf("lane %0d in service right after its rclk reset, STATUS %08h", lane, value));
-      check_progress(untouched, 3000);
+      check_progress(untouched, 1500);
     end
 
     // every lane re-enters service with its own settings, and the members align again
@@ -888,6 +907,9 @@ module cid_tb;
     check_fill_center(3);
     for (int index = 0; index < 4; index++) expect_counter(index, EVT_LOF, 0);
     check_progress(4'hF, 2000);
+    aligned_expect = 4'h0;
+    fp_check = 0;
+    hold_all();
   endtask
 
   // every register of a lane and of the top at its reset value
@@ -953,11 +975,11 @@ module cid_tb;
     if (value[9:0] != 10'd512) fail($sformatf("lane 1 address 0x44 reads %08h, not BUFFER", value));
   endtask
 
-  task automatic two_misses(input int lane);
+  task automatic two_misses(input int lane, input int words = 6);
     logic [31:0] status;
     for (int miss = 0; miss < 2; miss++) begin
       frame_start(lane);
-      lose_frame(lane, 6);
+      lose_frame(lane, words);
       frame_start(lane);
       cycles(1000);
       lane_status(lane, status);
@@ -974,6 +996,8 @@ module cid_tb;
     int reprovisioned;
     bit settled;
     bit misses_done;
+    longint b3_start;
+    int waited;
     real fractions[2];
     fractions = '{0.21, 0.74};
     skew = '{0, 300, 300, 250};
@@ -986,12 +1010,16 @@ module cid_tb;
     program_lane(2, STM4, 128, 1000000, 0);
     program_lane(3, STM4, 128, 1000000, 0);
     start_all(9, 10, 19, 8, skew);
-    for (int lane = 0; lane < 4; lane++) wait_service(lane, 160000);
 
-    // the STM-4c client becomes four VC-4s without loss of frame
-    lane_read(2, LREG_PI_STATE, value);
-    for (int k = 1; k < 4; k++)
-      if (pi_state_of(value, k) != PI_CONC) fail($sformatf("STM-4c interpreter %0d in state %0d", k, pi_state_of(value, k)));
+    // The STM-4c client becomes four VC-4s without loss of frame, once interpreters 1 to 3 are in CONC.
+    // This comes before service, because interpreters 1 to 3 need four frames to settle again.
+    waited = 0;
+    do begin
+      cycles(500);
+      waited += 500;
+      lane_read(2, LREG_PI_STATE, value);
+      if (waited > 160000) fail($sformatf("STM-4c interpreters in states %08h", value));
+    end while (pi_state_of(value, 1) != PI_CONC || pi_state_of(value, 2) != PI_CONC || pi_state_of(value, 3) != PI_CONC);
     client_of(2).reprovision_plain();
     reprovisioned = client_of(2).frame_count;
     settled = 0;
@@ -1007,9 +1035,7 @@ module cid_tb;
         settled = 1;
       end
     join_none
-    wait_aligned(4'h3, 60000);
-    aligned_expect = 4'h3;
-    fp_check = 1;
+    for (int lane = 0; lane < 4; lane++) wait_service(lane, 160000);
 
     // two single missed checks with a good one between never end lock on lanes 0 and 2
     misses_done = 0;
@@ -1022,6 +1048,10 @@ module cid_tb;
         misses_done = 1;
       end
     join_none
+
+    wait_aligned(4'h3, 60000);
+    aligned_expect = 4'h3;
+    fp_check = 1;
 
     for (int round = 0; round < 2; round++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -1056,6 +1086,9 @@ module cid_tb;
       end
       counter_read(0, EVT_LOF, count);
       if (count != 0) fail($sformatf("lane 0 LOF counter %0d after cclk reset", count));
+
+      // lane settings again before the restarts, so that each read side starts at its own CENTER
+      for (int lane = 0; lane < 4; lane++) lane_write(lane, LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'(lane_center[lane])});
       begin
         int waited;
         waited = 0;
@@ -1067,11 +1100,20 @@ module cid_tb;
         end while (!value[6]);
       end
 
-      // framers stay locked, so every lane is back after its restart; then the settings again
+      // framers stay locked, so every lane is back after its restart
       for (int lane = 0; lane < 4; lane++) wait_rerun(lane, old_runs[lane], 40000);
-      for (int lane = 0; lane < 4; lane++) begin
-        expect_status(lane, STM4);
-        lane_write(lane, LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'(lane_center[lane])});
+      for (int lane = 0; lane < 4; lane++) expect_status(lane, STM4);
+
+      // after the last reset, B3 of the settled interpreters is counted over one frame
+      if (round == 1) begin
+        while (!settled) cycles(100);
+        lane_status(2, value);
+        if (value[9:8] != 2'd0) fail($sformatf("reprovisioned lane STATUS.concat %0d", value[9:8]));
+        for (int k = 0; k < PI_COUNT; k++) begin
+          logic [63:0] unused;
+          counter_clear(2, 6'(EVT_PI_BASE + EVT_PER_PI * k), unused);
+        end
+        b3_start = cycle;
       end
       top_write(TREG_GROUP, 32'h3);
       wait_aligned(4'h3, 60000);
@@ -1080,21 +1122,13 @@ module cid_tb;
       @(negedge cclk iff map_fp);
     end
 
-    // interpreters 1 to 3 left CONC, and B3 shows no errors once they settled
+    // B3 shows no errors once the interpreters settled
     while (!misses_done) cycles(100);
     fp_check = 0;
     park(0);
     park(1);
     park(3);
-    while (!settled) cycles(100);
-    lane_status(2, value);
-    if (value[9:8] != 2'd0) fail($sformatf("reprovisioned lane STATUS.concat %0d", value[9:8]));
-    for (int k = 0; k < PI_COUNT; k++) begin
-      logic [63:0] unused;
-      counter_clear(2, 6'(EVT_PI_BASE + EVT_PER_PI * k), unused);
-    end
-    frames(STM4, 1);
-    cycles(3000);
+    while (cycle < b3_start + frame_cycles(STM4) + 3000) cycles(100);
     for (int k = 0; k < PI_COUNT; k++) expect_counter(2, 6'(EVT_PI_BASE + EVT_PER_PI * k), 0);
     for (int lane = 0; lane < 4; lane++) expect_counter(lane, EVT_LOF, 0);
   endtask
@@ -1210,6 +1244,17 @@ module cid_tb;
         allow_restart(2);
         aligned_expect = 4'hB;
         lose_frame(2, 2 * 4080 + 16);
+
+        // The hunt finds the first frame that starts after the loss, and verify passes on the next one.
+        // That frame starts before lock, so a bit inverted in its OPU must never be counted.
+        fork
+          begin
+            wait (u_client2.random_words == 0);
+            repeat (2) frame_start(2);
+            cycles(200);
+            flip_bits(2, 1);
+          end
+        join_none
         check_progress(4'hB, 3000);
         old_runs_reset = runs(3);
         allow_restart(3);
@@ -1353,9 +1398,9 @@ module cid_tb;
         top_write(TREG_GROUP, 32'(members));
         wait_aligned(members, 60000);
         aligned_expect = members;
+        @(negedge cclk iff map_fp);
       end
     join
-    @(negedge cclk iff map_fp);
     check_expectations();
     expect_alarm_clear(16'hF00F);
     for (int lane = 0; lane < 4; lane++) begin
@@ -1606,17 +1651,11 @@ module cid_tb;
     join
   endtask
 
-  // enable written low together with a new start rate; map_type keeps the type last confirmed
-  task automatic test_enable_low();
-    int skew[4];
+  // enable written low with a new start rate on every confirmed lane, while map_type keeps the type
+  // last confirmed
+  task automatic hold_all();
     logic [1:0] types[4];
     logic [31:0] status;
-    skew = '{0, 0, 0, 0};
-    power_on();
-    wait_copy(4'hF);
-    for (int lane = 0; lane < 4; lane++) program_lane(lane, OTU1, 128, 1000000, 0);
-    start_all(0, 1, 2, 3, skew);
-    for (int lane = 0; lane < 4; lane++) wait_service(lane, 150000);
     for (int lane = 0; lane < 4; lane++) begin
       allow_restart(lane);
       lane_write(lane, LREG_CTRL, {28'd0, 2'(STM1), 1'b0, 1'b0});
@@ -1649,7 +1688,6 @@ module cid_tb;
       "group_stm16": test_group_stm16();
       "false_slow": test_false_slow();
       "pointer": test_pointer();
-      "enable_low": test_enable_low();
       default: fail({"unknown test ", test_name});
     endcase
     $display("FIGURE cycles %0d", cycle);

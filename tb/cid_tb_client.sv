@@ -27,6 +27,7 @@ module cid_tb_client import cid_tb_pkg::*; (
   // line word source
   byte unsigned pending_bytes[$];
   int random_words = 0;
+  int flipped_words = 0;
   logic [31:0] previous_word = '0;
   logic [31:0] history_word[HISTORY];
   bit history_sof[HISTORY];
@@ -143,6 +144,10 @@ module cid_tb_client import cid_tb_pkg::*; (
           word = $urandom;
           random_words--;
         end
+        if (flipped_words > 0) begin
+          word[0] = ~word[0];
+          flipped_words--;
+        end
       end else begin
         while (stream_time + word_ns <= $realtime) begin
           void'(next_line_word(sof, position));
@@ -247,6 +252,11 @@ module cid_tb_client import cid_tb_pkg::*; (
 
   task automatic lose_frame(input int words);
     random_words = words;
+  endtask
+
+  // the last bit of each of the next words is inverted
+  task automatic flip_bits(input int words);
+    flipped_words = words;
   endtask
 
   task automatic set_ppm(input real ppm_in);
