@@ -6,15 +6,15 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults with a failing case were kept. R1 to R13 come from that
 check and R14 to R19 from a second reading of the architecture against the
-requirements. R20 to R22 come from a reading of the lane RTL, and R23 and
-R24 from the testbench. Each fix is part of the specification.
+requirements. R20 to R22 come from a reading of the lane RTL, and R23 to
+R25 from the testbench. Each fix is part of the specification.
 
 Testbench runs are named by their ``+test`` value. A run marked passing
-passed under the sign-off command's bench check, which ran all ten runs
+passed under the sign-off command's bench check, which ran all nine runs
 (``workload``, ``types``, ``stm1_rate``, ``resets_rclk``, ``reset_cclk``,
-``group_otu``, ``group_stm16``, ``false_slow``, ``pointer`` and
-``enable_low``) with every run passing, at both levels, in the final
-function runs of the sign-off record. Physical runs are named as in the
+``group_otu``, ``group_stm16``, ``false_slow`` and ``pointer``) with every
+run passing, at both levels, in the final function runs of the sign-off
+record. Physical runs are named as in the
 runs table. A check marked open has not been made.
 
 .. list-table::
@@ -291,8 +291,20 @@ runs table. A check marked open has not been made.
      - medium
      - Confirmation clears on the edge at which a hold (``enable`` low or
        the register copy not ready) sends the hunt to ``start_rate``.
-     - passing: ``enable_low`` (four confirmed OTU1 lanes, one CTRL write
-       each), which failed on every seed before the fix
+     - passing: ``resets_rclk`` (its last step writes ``enable`` 0 to four
+       confirmed OTU1 lanes, one CTRL write each). The same check failed on
+       every seed before the fix.
+   * - R25
+     - A lane held with ``enable`` 0 at STM-1 and then given one CTRL write
+       of ``start_rate`` OTU1 with ``enable`` 1 kept hunting at STM-1. The
+       commit carried no ``enable`` drop and the hunt was not held, so it
+       never loaded the new ``start_rate``.
+     - medium
+     - A commit that replaces settings made while ``enable`` was low holds
+       the hunt one ``rclk`` cycle, so that it restarts at the new
+       ``start_rate``.
+     - passing: ``resets_rclk`` (the end of its compare-offset sweep on
+       lane 0). The same check failed before the fix.
 
 Not covered
 -----------
