@@ -234,6 +234,7 @@ ci-function:
 	signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
 
 ci-flow:
+	$(MAKE) freeze-check freeze-check-bad
 	$(MAKE) global_place
 	$(MAKE) equiv
 	signoff run signoff/cid_lane.toml --early $(LB)/4_global_place.def --out $(CI_OUT)/lane_early
@@ -246,6 +247,29 @@ ci-flow:
 	$(MAKE) xcheck-bad
 
 .PHONY: ci ci-function ci-flow
+
+# RTL freeze: the digests of the frozen sources; an RTL change writes the list again in its own commit, which
+# names the report, review or failing test that calls for it
+FREEZE_LIST = runs/rtl_freeze.sha256
+
+freeze-list:
+	{ echo "# RTL freeze: sha256 of every RTL source, written by make freeze-list"; sha256sum rtl/*.sv; } > $(FREEZE_LIST)
+
+freeze-check:
+	grep -v '^#' $(FREEZE_LIST) | sha256sum --quiet --strict -c -
+	test "$$(ls rtl/*.sv)" = "$$(grep -v '^#' $(FREEZE_LIST) | awk '{print $$2}' | sort)"
+
+# the same check on a copy with one source changed must fail
+freeze-check-bad:
+	rm -rf $(CI_OUT)/freeze_bad
+	mkdir -p $(CI_OUT)/freeze_bad
+	cp -r rtl $(CI_OUT)/freeze_bad/rtl
+	echo "// changed" >> $(CI_OUT)/freeze_bad/rtl/cid_lane_regs_copy.sv
+	if (cd $(CI_OUT)/freeze_bad && grep -v '^#' $(abspath $(FREEZE_LIST)) | sha256sum --quiet --strict -c - > check.log 2>&1); then \
+	  echo "freeze-check passed a changed source"; exit 1; fi
+	grep -q "cid_lane_regs_copy.sv: FAILED" $(CI_OUT)/freeze_bad/check.log
+
+.PHONY: freeze-list freeze-check freeze-check-bad
 
 FORCE:
 
