@@ -96,9 +96,9 @@ runs table. A check marked open has not been made.
      - medium
      - The floorplan scripts size each region from the synthesized area with
        the scan swap counted.
-     - run: lane 52.80% after global placement and 54.91% routed
-       (lane_route_3). Top region 54.2% after placement and 57.4% routed,
-       with 2,966 of its 15,412 cells in the bands (top_route_2).
+     - run: lane 52.79% after global placement and 55.02% routed
+       (lane_route_4). Top region 54.8% after placement and 56.2% routed,
+       with 3,255 of its 15,150 cells in the bands (top_route_3).
    * - R8
      - With one scan clock on every port, the crossings become same-clock
        paths. The scan flops' data arcs carry no scan-enable condition, so the
@@ -108,9 +108,9 @@ runs table. A check marked open has not been made.
      - One 40 ns scan clock per port and tree (``scan_cclk``,
        ``scan_rclkN``), with the functional crossing bounds kept between them.
      - run: flat timing in shift from the routed netlists and their
-       parasitics, setup +0.853 ns at the slow corner and hold +0.089 ns at
-       the fast one (top_route_2). The lane's sign-off timing in shift at both
-       corners passed (lane_route_3).
+       parasitics, setup +0.958 ns at the slow corner and hold +0.067 ns at
+       the fast one (top_route_3). The lane's and the top's sign-off timing
+       in shift at both corners passed (lane_route_4, top_route_3).
    * - R9
      - A new data flag on AU-4 #1 flushed the buffer, blanking all 16 AU-4s
        and the section overhead for up to 10,232 words (131.6 us) at STM-16.
@@ -156,9 +156,9 @@ runs table. A check marked open has not been made.
        only lanes 0 and 3 use the south band. The tightest place is the
        channel between lanes 0 and 1, with 97 nets on about 140 tracks
        (estimate).
-     - run: the band report at global route counts at most 130 signals
-       across a south band section and 63 across a north one, with no
-       overflow anywhere (top_route_2).
+     - run: the band report at global route counts at most 121 signals
+       across a south band section and 61 across a north one, with no
+       overflow anywhere (top_route_3).
    * - R14
      - A reset or flush of lane 2 clears lane 2's core-clock flags
        asynchronously. Those flags feed the one-cycle aligner path, so the

@@ -12,19 +12,19 @@ Outline and placement
 ---------------------
 
 The outline is 5,385.12 x 1,077.30 um (5.801 mm2), five times as wide as it
-is tall, as routed in run top_route_2. The regions lie as follows, in
-micrometres from the block's south-west corner. Channels of 23.5 to 24.0 um
+is tall, as routed in run top_route_3. The regions lie as follows, in
+micrometres from the block's south-west corner. Channels of 23.52 um
 separate them, and a south band of 37.80 um and a north band of 39.50 um run
 along the edges.
 
 =========== ===================== =================== ===========
 region      x                     y                   orientation
 =========== ===================== =================== ===========
-lane 0      3.84 to 1,184.64      37.80 to 1,037.80   R0
-lane 1      1,208.64 to 2,389.44  37.80 to 1,037.80   R0
-top region  2,412.96 to 2,971.68  37.80 to 1,037.80
-lane 2      2,995.68 to 4,176.48  37.80 to 1,037.80   MY
-lane 3      4,200.48 to 5,381.28  37.80 to 1,037.80   MY
+lane 0      3.84 to 1,185.12      37.80 to 1,037.80   R0
+lane 1      1,208.64 to 2,389.92  37.80 to 1,037.80   R0
+top region  2,413.44 to 2,971.68  37.80 to 1,037.80
+lane 2      2,995.20 to 4,176.48  37.80 to 1,037.80   MY
+lane 3      4,200.00 to 5,381.28  37.80 to 1,037.80   MY
 =========== ===================== =================== ===========
 
 The block routes signals up to TopMetal1 and carries no signal or supply on

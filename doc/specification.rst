@@ -783,8 +783,9 @@ lane_place_1) the flags took 0.65 ns of their 1.0 ns and ``aln_advance``
 0's ``aln_advance`` pin took 3.63 ns of 4.315 ns, and flat timing with the
 placement estimates of both levels put the whole loop, lane 3's flag
 register to lane 0's ``B_ADDR``, at +2.21 ns. On the routed and extracted
-views of run top_route_2 the worst loop, lane 0's flag register to lane 3's
-``B_ADDR``, has +0.58 ns at the slow corner.
+views of run top_route_3 the loop from lane 3's flag registers through lane
+0's ``aln_advance`` to its ``B_ADDR`` has +2.09 ns at the slow corner, and no
+core-clock path of the flat run has less than +1.149 ns.
 
 ``aln_member`` has a budget of its own. The write side samples it through a
 synchronizer, and that crossing is bounded to 5.0 ns from the top's
@@ -860,8 +861,8 @@ reports the delay and skew of every bit of every bus. In run top_place_1,
 with the placement estimates of both levels at the slow corner, every bus
 met both limits. The largest bit delay was 1.20 ns and the largest skew
 0.16 ns, both on ``rate_gray`` of lane 0. On the routed views of run
-top_route_2 the largest bit delay is 2.48 ns and the largest skew 0.63 ns,
-both on ``rate_gray`` of lane 3. Each lane's ``rate_gray`` synchronizer
+top_route_3 the largest bit delay is 2.39 ns, on ``rate_gray`` of lane 0,
+and the largest skew 0.77 ns, on ``rate_gray`` of lane 2. Each lane's ``rate_gray`` synchronizer
 stands in two rows at the end of the rate meters' area that faces the lane,
 because with its stages spread by the placer one bus reached 1.04 ns of
 skew.
@@ -896,17 +897,17 @@ width S/h + 240 um at five to one gives
 The widths then follow from the measured areas.
 
 ================= ========================================= =========================================
-item              lane (run lane_route_3)                   top region (run top_route_2)
+item              lane (run lane_route_4)                   top region (run top_route_3)
 ================= ========================================= =========================================
 core height       982.80 um (260 rows)                      1,000 um, the lane's height
 rule              width = area / (0.52 x core height)       width = area / (0.54 x 1,000 um)
 macros            2 x 685.49 x 219.77 = 301,300 um2         784.48 x 118.78 = 93,180 um2
-outline           1,180.80 x 1,000 um                       558.72 x 1,000 um
-measured          52.83% after global placement             54.3% after placement, 57.1% routed
-instances         15,353 placed, 16,758 routed              12,729 placed, 15,813 routed
+outline           1,181.28 x 1,000 um                       558.24 x 1,000 um
+measured          52.79% after global placement             54.8% after placement, 56.2% routed
+instances         15,402 placed, 16,946 routed              13,015 placed, 15,150 routed
 ================= ========================================= =========================================
 
-The lane's core of 1,165.44 x 982.80 um holds 605,100 um2 of cells and
+The lane's core of 1,165.92 x 982.80 um holds 604,864 um2 of cells and
 memories after global placement. The outline is 1.8% wider than the
 estimate of 1,160 um. The top region is sized from the synthesized area
 with an allowance of 3% for the buffers that timing-driven placement adds on
@@ -916,11 +917,11 @@ bands, where only port buffers and repeaters stand.
 The die follows from these sizes. The bands are whole rows of 3.78 um, 37.80
 um in the south and 39.50 um in the north, so the die is 1,077.30 um tall.
 Five times that is 5,386.5 um, and the four lanes and the top region take
-4 x 1,180.80 + 558.72 = 5,281.92 um, which leaves 104.6 um. That is too
+4 x 1,181.28 + 558.24 = 5,283.36 um, which leaves 103.1 um. That is too
 little for 40 um channels, so the end strips shrink to the core margin of
-3.84 um and the channels to (104.6 - 2 x 3.84) / 4 = 24.2 um, 24.00 um on
-the site grid (23.52 um west of the top region). The die comes out at
-5,385.12 x 1,077.30 um, or 5.801 mm2 (run top_route_2). The channels may
+3.84 um and the channels to (103.1 - 2 x 3.84) / 4 = 23.9 um, 23.52 um on
+the site grid. The die comes out at 5,385.12 x 1,077.30 um, or 5.801 mm2
+(run top_route_3). The channels may
 shrink to 20 um before the strip has to grow beyond five to one.
 
 Lane
@@ -1077,7 +1078,7 @@ top              1,760 (top_place_1)              440
 The top RTL after run top_place_1 has 2,025 flops in synthesis, 506 or 507
 per chain. The longest chain of the block (507 flops) therefore takes about
 20 us to load at 40 ns. The scan shift simulation of the routed top in run
-top_route_2 loaded and unloaded all 36 chains, 14,673 flops, without a
+top_route_3 loaded and unloaded all 36 chains, 14,673 flops, without a
 mismatch.
 
 A synchronizer's two stages stay next to each other in a chain, and no

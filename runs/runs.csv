@@ -12,3 +12,5 @@ lane_route_1,cid_lane,"routed, extracted; sign-off stopped in DRC and mutants",+
 lane_route_2,cid_lane,"routed, extracted; sign-off stopped in DRC and mutants",+0.306,+1.230,0.000,+0.097,0,0 (router),"1180.80 x 1000 um, 627,607 um2 (55%)",port buffers; sign-off shift setup -1.491 (rclk_rst_n to the falling-edge port_open_q) and shift hold -0.006 (9 crossing data pins)
 lane_route_3,cid_lane,"routed, extracted; sign-off layout checks all passed",+0.306,+1.219,0.000,+0.097,0,0 (router and sign-off DRC),"1180.80 x 1000 um, 629,037 um2 (55%), 16,756 cells",rebuilt from the committed files; input port buffers buf_4 and kept; sign-off setup +0.349 and hold +0.088 over both modes and corners; record check had no baseline
 top_route_2,cid_top,"routed, extracted, flat timing; sign-off layout checks",+0.580,+0.981,0.000,+0.034,0,0 (router),"5385.12 x 1077.30 um die, region 558.72 x 1000 um at 54.3% placed (57.1% routed), 15,813 top cells",flat figures; counter memory output registers in a strip of their own (A_DOUT[56] had 82.5 fF against 64); crossing entries for the lanes' synchronizers; lane input buffers buf_4 for antennas; reset tree planned from placement; rate_gray synchronizers in rows facing each lane
+lane_route_4,cid_lane,"routed, extracted; full sign-off OPEN (mutants 24 of 30)",+0.337,+1.359,0.000,+0.088,0,0 (router and sign-off DRC),"1181.28 x 1000 um, 630,418 um2 (55%), 16,944 cells",register copy fix (R25); 27 sign-off checks passed; sign-off setup +0.346 and hold +0.079; built twice on two machines with the same results
+top_route_3,cid_top,"routed, extracted, flat timing; full sign-off OPEN (lane level)",+1.149,+0.958,0.000,+0.067,0,0 (router and sign-off DRC),"5385.12 x 1077.30 um die, region 558.24 x 1000 um at 54.8% placed (56.2% routed), 15,150 top cells",lane_route_4 views; 29 sign-off checks passed with mutants 26 of 30; sign-off setup +1.079 and hold +0.044; flat figures

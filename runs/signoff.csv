@@ -1,31 +1,31 @@
 name,figure,value
 cid_lane,bench_cycles,48423
 cid_lane,bench_throughput_gbps,10.665
-cid_lane,cell_area_um2,327737
-cid_lane,core_area_um2,1.14539e+06
-cid_lane,die_area_um2,1.1808e+06
+cid_lane,cell_area_um2,329118
+cid_lane,core_area_um2,1.14587e+06
+cid_lane,die_area_um2,1.18128e+06
 cid_lane,excepted_endpoints,408
 cid_lane,exceptions,10
-cid_lane,hold_slack_ns,0.087503
+cid_lane,hold_slack_ns,0.078725
 cid_lane,max_delays_ns,5
 cid_lane,period_ns,8.573
-cid_lane,power_mw,11.5295
-cid_lane,setup_slack_ns,0.348691
-cid_lane,synth_cells,13148
+cid_lane,power_mw,11.4436
+cid_lane,setup_slack_ns,0.345617
+cid_lane,synth_cells,13168
 cid_lane,timed_endpoints,19206
-cid_lane,wire_length_um,814570
+cid_lane,wire_length_um,826242
 cid_top,bench_cycles,48423
 cid_top,bench_throughput_gbps,10.665
-cid_top,cell_area_um2,260036
+cid_top,cell_area_um2,249672
 cid_top,core_area_um2,5.75246e+06
 cid_top,die_area_um2,5.80139e+06
 cid_top,excepted_endpoints,310
 cid_top,exceptions,14
-cid_top,hold_slack_ns,0.021844
+cid_top,hold_slack_ns,0.04437
 cid_top,max_delays_ns,5
 cid_top,period_ns,8.573
-cid_top,power_mw,59.888
-cid_top,setup_slack_ns,0.300509
-cid_top,synth_cells,10051
+cid_top,power_mw,59.444
+cid_top,setup_slack_ns,1.07919
+cid_top,synth_cells,10061
 cid_top,timed_endpoints,13377
-cid_top,wire_length_um,1.80406e+06
+cid_top,wire_length_um,1.67053e+06
