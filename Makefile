@@ -205,7 +205,7 @@ excerpts: $(EXCERPT_REPORTS) flow/excerpts.py
 # every level from the sources to GDS, the project's own checks, then the sign-off command on each level
 signoff: final abstract top-gds top-sources top-flat
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final top-check-floorplan \
-	  top-check-floorplan-bad xcheck xcheck-bad
+	  top-check-floorplan-bad top-flat-bad xcheck xcheck-bad
 	signoff run signoff/cid_lane.toml -j $(CI_JOBS); lane=$$?; \
 	signoff run signoff/cid_top.toml -j $(CI_JOBS); top=$$?; \
 	test $$lane -eq 0 && test $$top -eq 0

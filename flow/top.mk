@@ -18,7 +18,7 @@ TOP_VIEWS = MACRO_LEF="$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_LEF)" \
   MACRO_LIB_FAST="$(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LANE_LIB_FAST)" \
   BLACKBOX=cid_lane
 
-.PHONY: top-check-floorplan top-check-floorplan-bad top-scan-shift top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-gds top-sources top-image top-early top-early-placed top-flat
+.PHONY: top-flat-bad top-check-floorplan top-check-floorplan-bad top-scan-shift top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-gds top-sources top-image top-early top-early-placed top-flat
 
 top: top-place
 
@@ -190,6 +190,21 @@ $(TB)/flat/top.v: $(TB)/6_place.odb flow/top/flat_views.tcl
 	mkdir -p $(TB)/flat
 	$(TOP_VIEWS) FLAT_LEVEL=top FLAT_DB=$< $(call layout,flow/top/flat_views.tcl,$(TB)/flat/views_top.log)
 
+# the flat run must fail on the placed top, which has no clock tree yet, with the rate_gray bounds left out
+# of its constraints
+FLAT_BAD = $(TB)/flat_bad
+
+top-flat-bad: $(TB)/flat/top.v flow/top/flat_timing.tcl
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)/flat
+	sed '/-from \[get_clocks rclk$$lane\] -to \[get_clocks cclk\]/d' constraints/cid_top_func.sdc > $(FLAT_BAD)/func.sdc
+	if TOP_BUILD=$(FLAT_BAD) FLAT_SDC=$(FLAT_BAD)/func.sdc FLAT_TOP_NETLIST=$(TB)/flat/top.v FLAT_TOP_SPEF=$(TB)/flat/top.spef \
+	  FLAT_LANE_NETLIST=$(LANE_NETLIST) FLAT_LANE_SPEF=$(LANE_SPEF) FLAT_PROPAGATED=1 FLAT_MODE=func FLAT_CORNER=slow \
+	  FLAT_LIBS="$(FLAT_LIBS_SLOW)" $(call layout,flow/top/flat_timing.tcl,$(FLAT_BAD)/timing.log); then \
+	  echo "flat timing passed a bad layout"; exit 1; fi
+	grep -q "UNTIMED" $(FLAT_BAD)/flat/gray_func_slow.txt
+	grep -q "^cclk .* MISSED$$" $(FLAT_BAD)/flat/timing_func_slow.txt
+
 $(TB)/flat/lane.v: flow/top/flat_views.tcl
 	mkdir -p $(TB)/flat
 	FLAT_LEVEL=lane FLAT_DB=$(LANE_PLACED) $(call layout,flow/top/flat_views.tcl,$(TB)/flat/views_lane.log)
@@ -211,4 +226,5 @@ top-flat: $(TOP_NETLIST) flow/top/flat_timing.tcl
 	{ echo "Clock insertion and skew of cid_top with its four lanes"; \
 	  echo "written by flow/top/flat_timing.tcl (make top-flat) from flat timing of $(TOP_NETLIST) and $(LANE_NETLIST)"; \
 	  echo "with parasitics $(TOP_SPEF) and $(LANE_SPEF); skew is the spread of the late arrivals"; \
+	  echo "result: func at the slow corner, cclk over the strip against 4.6 ns and 0.7 ns, each rclk within its lane against 2.7 ns and 0.5 ns"; \
 	  for run in func_slow func_fast shift_slow shift_fast; do echo; sed -n '/^clock latency/,/^$$/p' $(TB)/flat/timing_$$run.txt; done; } > runs/top_clocks.txt

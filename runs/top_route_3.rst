@@ -50,6 +50,18 @@ registers to lane 0's buffer read address, has +2.093 ns against +0.580 in top_r
 were not compared to find why. The largest Gray-bus skew is on ``rate_gray`` of lane 2,
 0.77 ns against 1.0.
 
+The flat timing script now judges the targets that it reports and fails
+on a miss: the clock trees at the slow corner in func (``cclk`` over the
+strip against 4.6 ns and 0.7 ns, each ``rclkN`` within its lane against
+2.7 ns and 0.5 ns) and every Gray bus at both corners. A bit that no
+crossing bound times, a missing bus or a clock without timed sinks fails
+too. On this layout all four runs pass. Its case that must fail
+(``make top-flat-bad``), the placed top before its clock tree with the
+``rate_gray`` bounds left out of the constraints, fails on both counts::
+
+  cclk       all         3938     7.910    21.900    13.160  MISSED
+  g_rate[0].u_rate_meter.g_sync                   16        --        --        --  UNTIMED (16 bits)
+
 Sign-off
 --------
 

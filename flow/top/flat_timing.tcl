@@ -23,7 +23,9 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 if {$::env(FLAT_PROPAGATED)} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/cid_top_$mode.sdc
+# a copy of the constraints may stand in, for the case that must fail
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/cid_top_$mode.sdc"}]
+read_sdc $sdc
 if {$::env(FLAT_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
@@ -77,8 +79,15 @@ foreach cell [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] {
     }
   }
 }
+# the functional trees are judged at the slow corner, cclk over the whole strip and each rclk within its lane
+set misses {}
+set judged [expr {$mode eq "func" && $corner eq "slow"}]
+set clock_limits [dict create cclk,all {4.6 0.7}]
+foreach lane {0 1 2 3} {
+  dict set clock_limits rclk$lane,u_lane$lane {2.7 0.5}
+}
 puts $channel "\nclock latency ($mode, $corner): rising edge at register and memory clock pins, early and late with derates"
-puts $channel [format "%-10s %-8s %7s %9s %9s %9s" clock part sinks "min ns" "max ns" "skew ns"]
+puts $channel [string trimright [format "%-10s %-8s %7s %9s %9s %9s  %s" clock part sinks "min ns" "max ns" "skew ns" [expr {$judged ? "result" : ""}]]]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set parts {}
@@ -98,7 +107,21 @@ foreach clock [all_clocks] {
     set early [tcl::mathfunc::min {*}[lmap pair $times { lindex $pair 0 }]]
     set late [tcl::mathfunc::max {*}[lmap pair $times { lindex $pair 1 }]]
     set spread [expr {$late - [tcl::mathfunc::min {*}[lmap pair $times { lindex $pair 1 }]]}]
-    puts $channel [format "%-10s %-8s %7d %9.3f %9.3f %9.3f" $name $part [llength $times] $early $late $spread]
+    set result ""
+    if {$judged && [dict exists $clock_limits $name,$part]} {
+      lassign [dict get $clock_limits $name,$part] insertion_limit skew_limit
+      set result [expr {$late <= $insertion_limit && $spread <= $skew_limit ? "met" : "MISSED"}]
+      if {$result eq "MISSED"} {
+        lappend misses "$name over $part: insertion $late ns, skew $spread ns"
+      }
+      dict unset clock_limits $name,$part
+    }
+    puts $channel [string trimright [format "%-10s %-8s %7d %9.3f %9.3f %9.3f  %s" $name $part [llength $times] $early $late $spread $result]]
+  }
+}
+if {$judged} {
+  foreach key [dict keys $clock_limits] {
+    lappend misses "no clock sink timed for $key"
   }
 }
 
@@ -124,20 +147,39 @@ foreach file [list $channel $gray] {
   puts $file "\ngray buses ($mode, $corner): delay limit $bound ns, skew limit 1.000 ns"
   puts $file [format "%-44s %5s %9s %9s %9s  %s" bus bits "min ns" "max ns" "skew ns" result]
 }
+# two pointer buses in each lane and each lane's rate_gray
+if {[dict size $buses] != 12} {
+  lappend misses "[dict size $buses] Gray buses found, not 12"
+}
 dict for {bus bits} $buses {
   set delays [lmap value [dict values $bits] { expr {$value eq "" ? [continue] : $value} }]
-  if {![llength $delays]} continue
+  set untimed [expr {[dict size $bits] - [llength $delays]}]
+  if {$untimed} {
+    lappend misses "$bus: $untimed bits not timed against the crossing bound"
+    foreach file [list $channel $gray] {
+      puts $file [format "%-44s %5d %9s %9s %9s  %s" $bus [dict size $bits] -- -- -- "UNTIMED ($untimed bits)"]
+    }
+    continue
+  }
   set low [tcl::mathfunc::min {*}$delays]
   set high [tcl::mathfunc::max {*}$delays]
   set skew [expr {$high - $low}]
   set result [expr {$high < $bound && $skew <= 1.0 ? "met" : "MISSED"}]
+  if {$result eq "MISSED"} {
+    lappend misses "$bus: longest bit $high ns, skew $skew ns"
+  }
   foreach file [list $channel $gray] {
     puts $file [format "%-44s %5d %9.3f %9.3f %9.3f  %s" $bus [dict size $bits] $low $high $skew $result]
   }
 }
 dict for {bus bits} $buses {
-  puts $channel "$bus: [lmap {bit delay} [lsort -stride 2 -integer -index 0 $bits] { format {%s=%.3f} $bit $delay }]"
+  puts $channel "$bus: [lmap {bit delay} [lsort -stride 2 -integer -index 0 $bits] { expr {$delay eq "" ? "$bit=untimed" : [format {%s=%.3f} $bit $delay]} }]"
 }
 close $gray
 close $channel
 puts "flat timing: $report"
+if {[llength $misses]} {
+  puts "flat timing: FAIL [join $misses {; }]"
+  exit 1
+}
+puts "flat timing: PASS"
