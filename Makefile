@@ -226,11 +226,14 @@ CI_JOBS ?= 8
 
 ci:
 	mkdir -p $(CI_OUT)
-	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j3 --output-sync=target ci-function-lane ci-function-top ci-flow
 
-# the function checks on the sources and the flow half share no files, so they run side by side
-ci-function:
-	signoff run signoff/cid_lane.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/lane
+# the function checks of each level and the flow half share no files, so they run side by side; the lane's
+# bench takes four jobs, since its runs end well before the top's mutants
+ci-function-lane:
+	signoff run signoff/cid_lane.toml --only lock,design,bench -j 4 --out $(CI_OUT)/lane
+
+ci-function-top:
 	signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
 
 ci-flow:
@@ -246,7 +249,7 @@ ci-flow:
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
 
-.PHONY: ci ci-function ci-flow
+.PHONY: ci ci-function-lane ci-function-top ci-flow
 
 # RTL freeze: the digests of the frozen sources; an RTL change writes the list again in its own commit, which
 # names the report, review or failing test that calls for it
