@@ -203,11 +203,14 @@ excerpts: $(EXCERPT_REPORTS) flow/excerpts.py
 	$(PYTHON) flow/excerpts.py $(EXCERPT_REPORTS) --out runs/signoff_excerpts.rst
 
 # every level from the sources to GDS, the project's own checks, then the sign-off command on each level
+# six jobs, as in the recorded full runs
+SIGNOFF_JOBS ?= 6
+
 signoff: final abstract top-gds top-sources top-flat
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final top-check-floorplan \
 	  top-check-floorplan-bad top-flat-bad xcheck xcheck-bad
-	signoff run signoff/cid_lane.toml -j $(CI_JOBS); lane=$$?; \
-	signoff run signoff/cid_top.toml -j $(CI_JOBS); top=$$?; \
+	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS); lane=$$?; \
+	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS); top=$$?; \
 	test $$lane -eq 0 && test $$top -eq 0
 
 bench:
@@ -222,14 +225,14 @@ early: $(LB)/5_place.odb
 # the lanes too, the lane's flow through global placement with its equivalence, early sign-off at both levels, and
 # the project's own checks each with a case that must fail
 CI_OUT = build/ci
-CI_JOBS ?= 8
+CI_JOBS ?= 11
 
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) -j3 --output-sync=target ci-function-lane ci-function-top ci-flow
 
 # the function checks of each level and the flow half share no files, so they run side by side; the lane's
-# bench takes four jobs, since its runs end well before the top's mutants
+# bench takes four jobs and the top's checks eleven, since the top's mutant run goes on alone once the others end
 ci-function-lane:
 	signoff run signoff/cid_lane.toml --only lock,design,bench -j 4 --out $(CI_OUT)/lane
 
