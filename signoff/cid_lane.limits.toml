@@ -29,3 +29,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline at RTL freeze: 1,181.28 x 1,000.00 um at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 1181300

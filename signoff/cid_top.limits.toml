@@ -50,3 +50,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 10.66
+
+# outline at RTL freeze: 5,385.12 x 1,077.30 um, from the partitions at 52% and the top region at 54%
+[[goal]]
+figure = "die_area_um2"
+max = 5801400
