@@ -6,8 +6,9 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults with a failing case were kept. R1 to R13 come from that
 check and R14 to R19 from a second reading of the architecture against the
-requirements. R20 to R22 come from a reading of the lane RTL, and R23 to
-R25 from the testbench. Each fix is part of the specification.
+requirements. R20 to R22 come from a reading of the lane RTL, R23 to R25
+from the testbench and R26 from the mutant draw. Each fix is part of the
+specification.
 
 Testbench runs are named by their ``+test`` value. A run marked passing
 passed under the sign-off command's bench check, which ran all nine runs
@@ -305,6 +306,19 @@ runs table. A check marked open has not been made.
        ``start_rate``.
      - passing: ``resets_rclk`` (the end of its compare-offset sweep on
        lane 0). The same check failed before the fix.
+   * - R26
+     - The read side keeps two frame-start entries, so that a second frame
+       start can wait while the first is delivered. At this design's frame
+       lengths the second is never filled: the shortest marked frame is
+       1,215 words (the STM-1 double frame) and the buffer holds 1,024, so
+       at most one frame start is ever stored. A fault in the second
+       entry's logic (the mutant draw of run lane_route_4 left entry1 stuck
+       invalid, survivor 30) changes no port under any line data.
+     - low
+     - None. The entry costs 11 flops and stays, because the RTL is frozen
+       and the entry serves any frame under 1,024 words.
+     - open: no run can reach it. Listed with the mutant survivors in the
+       sign-off pending list.
 
 Not covered
 -----------
