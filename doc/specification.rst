@@ -857,15 +857,25 @@ Every Gray bus must arrive with at most 1.0 ns of skew between its bits and
 under 5.0 ns of delay. The pointers stay inside a lane and run a few hundred
 micrometres. ``rate_gray`` runs from each lane's near corner along the north
 band to the rate meters, at most about 1.5 mm. The flat timing script
-reports the delay and skew of every bit of every bus. In run top_place_1,
-with the placement estimates of both levels at the slow corner, every bus
-met both limits. The largest bit delay was 1.20 ns and the largest skew
-0.16 ns, both on ``rate_gray`` of lane 0. On the routed views of run
-top_route_3 the largest bit delay is 2.39 ns, on ``rate_gray`` of lane 0,
-and the largest skew 0.77 ns, on ``rate_gray`` of lane 2. Each lane's ``rate_gray`` synchronizer
-stands in two rows at the end of the rate meters' area that faces the lane,
-because with its stages spread by the placer one bus reached 1.04 ns of
-skew.
+reports the delay and skew of every bit of every bus and fails on a miss.
+On the routed and extracted views of run top_route_3 every bus met both
+limits at both corners. The figures below are at the slow corner.
+
+============================= ====== =============== =========
+bus                           bits   delay (ns)      skew (ns)
+============================= ====== =============== =========
+write pointer, every lane     11     0.70 to 0.78    0.08
+read pointer, every lane      11     1.08 to 1.35    0.27
+``rate_gray``, lane 0         16     1.70 to 2.39    0.68
+``rate_gray``, lane 1         16     1.17 to 1.93    0.76
+``rate_gray``, lane 2         16     1.06 to 1.83    0.77
+``rate_gray``, lane 3         16     1.63 to 2.31    0.68
+============================= ====== =============== =========
+
+Each lane's ``rate_gray`` synchronizer stands in two rows at the end of the
+rate meters' area that faces the lane. With its stages spread by the placer,
+the bits of lane 3's bus arrived between 1.96 and 2.99 ns (run top_route_2,
+before the fix).
 
 Floorplan
 ---------
@@ -903,8 +913,9 @@ core height       982.80 um (260 rows)                      1,000 um, the lane's
 rule              width = area / (0.52 x core height)       width = area / (0.54 x 1,000 um)
 macros            2 x 685.49 x 219.77 = 301,300 um2         784.48 x 118.78 = 93,180 um2
 outline           1,181.28 x 1,000 um                       558.24 x 1,000 um
-measured          52.79% after global placement             54.8% after placement, 56.2% routed
-instances         15,402 placed, 16,946 routed              13,015 placed, 15,150 routed
+measured          52.79% after global placement, 55.02%     54.8% after placement, 56.2% routed
+                  routed
+cells             15,400 placed, 16,944 routed, 2 SRAMs     13,015 placed, 15,150 routed, 1 SRAM
 ================= ========================================= =========================================
 
 The lane's core of 1,165.92 x 982.80 um holds 604,864 um2 of cells and
@@ -964,23 +975,27 @@ across their channels, and only the wires of lanes 0 and 3 run down their
 channel and through the south band under lanes 1 and 2. A band holds 90
 tracks each on Metal3 and Metal5. Its two pairs of 2.0 um Metal5 supply
 straps take about 9 um, which leaves about 158 signal tracks in the south
-band and about 166 in the north band. A channel of 33.6 um holds 70 tracks
+band and about 166 in the north band. A channel of 23.52 um holds 49 tracks
 each on Metal2 and Metal4.
 
-=============================================== ======= ========== =====
-section                                         nets    tracks     use
-=============================================== ======= ========== =====
-north band, over lane 1 (lane 0's wires)        26      166        16%
-north band, at lane 1's near corner             52      166        31%
-channel between lanes 0 and 1, lane 0's wires   97      140        69%
-south band, under lane 1 (lane 0's wires)       97      158        61%
-=============================================== ======= ========== =====
+=============================================== ======= ========== ===== ==============
+section                                         nets    tracks     use   routed signals
+=============================================== ======= ========== ===== ==============
+north band, over lane 1 (lane 0's wires)        26      166        16%   24
+north band, at lane 1's near corner             52      166        31%   46
+channel between lanes 0 and 1, lane 0's wires   97      98         99%   not counted
+south band, under lane 1 (lane 0's wires)       97      158        61%   100
+=============================================== ======= ========== ===== ==============
 
-These uses are estimates. The channel between lanes 0 and 1 is the tightest
-place. At about 23.5 um it would offer about 98 tracks for 97 nets, so the router
-must have the channels' full capacity. The band report at global route is
-open. The north band also carries the ``cclk`` trunk and holds the mapper
-port buffers, and the south band holds the SerDes and scan port buffers.
+The nets and uses are estimates from the pin plan. The routed signals are
+counted across each section by the band report at global route of run
+top_route_3, which found no overflow anywhere. Its largest counts are 121
+signals in the south band past lane 1's near corner and 61 in the north
+band past lane 2's near corner. The report does not count the channels. The
+channel between lanes 0 and 1 is the tightest place, with 97 nets on 98
+tracks, so the router must have the channels' full capacity. The north band
+also carries the ``cclk`` trunk and holds the mapper port buffers, and the
+south band holds the SerDes and scan port buffers.
 
 Pins
 ~~~~
@@ -996,12 +1011,13 @@ mapper (``map_``)                     north, above the logic column      north, 
 ``csr_``, ``evt_``                    near edge, 10 to 210 um from the   (inside the block)
                                       south corner
 configuration link, ``map_fp``        (top only)                         north centre
-scan enables, chains 32 to 35         (top only)                         south centre
+scan enables, chains 32 to 35         (top only)                         south, within the top region's span
 ===================================== ================================== ==========================================
 
-Runs lane_place_2 and top_place_1 were made with the ``csr_`` and ``evt_``
-pins still on the lane's south edge. The lane's pins on the north and south
-edges are on Metal4 and those on the near edge on Metal3.
+The routed layouts of runs lane_route_4 and top_route_3 place the pins as in
+the table. The block's pins and the lane's pins on the north and south edges
+are on Metal4, and the lane's pins on the near edge are on Metal3. The die
+pins' positions are given in Integration, section Pins.
 
 Clock trees
 -----------
@@ -1014,22 +1030,37 @@ and lanes 1 and 2 over about 0.3 mm, so the branches to lanes 1 and 2 are
 delayed to match. The top's own tree is balanced against each lane's
 insertion as the lane's timing view gives it.
 
-============================== =============== ============
-part                           insertion       skew
-============================== =============== ============
-trunk, die pin to lane pins    at most 1.8 ns  0.2 ns
-inside a lane                  at most 2.6 ns  0.3 ns
-top region's registers         matched         0.2 ns
-whole strip                    at most 4.4 ns  0.7 ns
-============================== =============== ============
+The budgets below share the strip's targets between the levels. The
+measured figures come from flat timing of the routed netlists of both
+levels with their extracted parasitics, in func at the slow corner (run
+top_route_3). Insertion runs from the earliest to the latest arrival at the
+register and memory clock pins, with derates, and skew is the spread of the
+late arrivals.
 
-No clock tree has been built in a recorded run yet, so these are budgets.
+================================ ============== ========= ======= ================ ===============
+part                             budget         budget    sinks   measured         measured skew
+                                 insertion      skew              insertion
+================================ ============== ========= ======= ================ ===============
+trunk, die pin to lane pins      at most 1.8 ns 0.2 ns            not measured
+inside a lane                    at most 2.6 ns 0.3 ns            not measured
+die pin to each lane's registers                          478     1.19 to 1.54 ns  0.20 to 0.21 ns
+top region's registers           matched        0.2 ns    2,026   1.20 to 1.68 ns  0.36 ns
+whole strip                      at most 4.4 ns 0.7 ns    3,938   1.19 to 1.68 ns  0.36 ns
+================================ ============== ========= ======= ================ ===============
+
+Flat timing measures every arrival from the die pin, so the trunk and the
+part inside a lane are not measured apart. The top region's registers
+spread by 0.36 ns against their share of 0.2 ns. The strip still stays at
+0.36 ns against 0.7 ns, because every lane's registers arrive within the
+range of the top's.
 
 ``rclkN`` enters at the south edge opposite lane N and feeds only that lane.
 Its insertion must stay at or below 2.7 ns and its skew within 0.5 ns within
 the lane. The top's part is the short feed through the south band, at most
 0.2 ns, which leaves 2.5 ns inside the lane. The same insertion sets the
-SerDes hold padding.
+SerDes hold padding. In run top_route_3 each ``rclkN`` reaches the 2,687
+register and memory clock pins of its lane 1.14 to 1.46 ns after the die
+pin, with 0.20 ns of skew, in func at the slow corner.
 
 Power
 -----
@@ -1058,6 +1089,26 @@ top's. The lane takes the larger share because it carries most of the
 current and the SRAMs, while the top's share covers its own region and the
 short joins in the bands.
 
+The full sign-off runs measured the static IR drop and the power of the
+routed layouts. Power is taken at the typical corner (1.20 V, 25 C) in func,
+with the activity of the testbench's workload run (four OTU1 lanes in one
+group) annotated on every pin. The top's power contains its four lanes.
+
+====== ========= ================= ================= ========== ============
+level  IR limit  ``VDD`` drop      ``VSS`` drop      power      run
+====== ========= ================= ================= ========== ============
+lane   2.0%      0.061% (0.73 mV)  0.051% (0.62 mV)  11.44 mW   lane_route_4
+top    1.0%      0.57% (6.82 mV)   0.55% (6.61 mV)   59.44 mW   top_route_3
+====== ========= ================= ================= ========== ============
+
+Added together, the two drops come to 0.63% against 3% per rail. The top's
+worst drop lies at a clock buffer in the north band, at the east side of
+the top region. The top's sign-off feeds each net where the chip's straps
+cross the top's own TopMetal1 wires, which are the lane straps continued
+through the bands and the region's straps. That gives 176 feed points for
+``VDD`` and 184 for ``VSS`` in run top_route_3, so a lane's straps are fed
+only at their ends in the bands.
+
 Test
 ----
 
@@ -1068,18 +1119,19 @@ chains 32 to 35 are all in ``cclk``. Flops are swapped for scan flops after
 the floorplan and stitched by location after global placement, with the
 chains of one clock balanced by flop count.
 
-================ ================================ ===================================
-level            flops (run)                      per chain
-================ ================================ ===================================
-lane             3,158 (lane_place_2)             about 450 in ``rclk``, 240 in ``cclk``
-top              1,760 (top_place_1)              440
-================ ================================ ===================================
+============ ======== ============================== ========================================= ============
+level        flops    chains                         flops per chain                           run
+============ ======== ============================== ========================================= ============
+lane         3,162    6 in ``rclk``, 2 in ``cclk``   445 to 451 in ``rclk``, 231 and 245 in    lane_route_4
+                                                     ``cclk``
+top's own    2,025    4 in ``cclk``                  506 or 507                                top_route_3
+block        14,673   36                             at most 507                               top_route_3
+============ ======== ============================== ========================================= ============
 
-The top RTL after run top_place_1 has 2,025 flops in synthesis, 506 or 507
-per chain. The longest chain of the block (507 flops) therefore takes about
-20 us to load at 40 ns. The scan shift simulation of the routed top in run
-top_route_3 loaded and unloaded all 36 chains, 14,673 flops, without a
-mismatch.
+The scan shift simulation loaded and unloaded every chain of the routed
+netlists without a mismatch, the lane's 8 chains in run lane_route_4 and
+the block's 36 in run top_route_3. The longest chain (507 flops) takes
+about 20 us to load at 40 ns.
 
 A synchronizer's two stages stay next to each other in a chain, and no
 chain ends on a synchronizer's first stage. That keeps the first stage's
@@ -1091,8 +1143,11 @@ where it takes ``scan_in[0]`` half a cycle after the rising edge and hands
 its value to the next flop on the following rising edge. No lockup latch is
 needed. The lane's constraints give ``scan_in[0]`` an input delay of 3.0 ns
 instead of 6.0 ns for that reason. In shift, a reset port reaches this flop
-in half a scan period too, so the top's 8 ns reset budget in shift leaves it
-3.7 ns (flat, slow corner, run top_place_1).
+in half a scan period too. In the lane's sign-off run (lane_route_4) the
+worst setup path in shift is the one from ``scan_in[0]`` into this flop,
+with +1.94 ns at the slow corner. In flat timing of the routed views no
+shift path has less than +0.958 ns of setup at the slow corner, the reset
+ports' paths with their 8 ns budget included (run top_route_3).
 
 In shift mode the chip's test clock controller drives the 25 MHz scan clock
 into ``cclk`` and every ``rclk`` port, so the block has no clock
@@ -1103,9 +1158,10 @@ the scan flops' data arcs carry no scan-enable condition and a single clock
 would turn every crossing into a same-clock hold path. ``scan_mode`` is
 static, 1 in test, and bypasses the reset synchronizers so that the reset
 ports control the flops directly. Each reset port is then timed as an input
-of its own scan tree, with 8 ns from the tree's mean arrival at the top and
-16 ns at the lane. ``scan_en`` is 1 in shift. Case analysis sets both to 0
-in functional mode.
+of its own scan tree, from the tree's mean arrival. The top gives every
+reset port 8 ns. The lane gives ``rclk_rst_n`` 8 ns, because it reaches the
+falling-edge flop, and ``cclk_rst_n`` 16 ns. ``scan_en`` is 1 in shift.
+Case analysis sets both to 0 in functional mode.
 
 Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en`` so that every gated clock runs in shift. They cover the pointer
