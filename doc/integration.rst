@@ -34,18 +34,43 @@ below TopMetal2.
 Pins
 ~~~~
 
-===================================== ========== ========================================
-ports                                 edge       position
-===================================== ========== ========================================
-``rclkN``, ``rclkN_rst_n``,           south      within lane N's span
-``sdN_data``, ``sdN_rate``
-``scan_in``, ``scan_out`` 8N to 8N+7  south      within lane N's span
-``scan_in``, ``scan_out`` 32 to 35,   south      centre
-``scan_mode``, ``scan_en``
-``mapN_*``                            north      within lane N's span
-``map_fp``, ``cfg_*``, ``cclk``,      north      centre
-``cclk_rst_n``
-===================================== ========== ========================================
+Every signal pin is on Metal4, on the south edge (y = 0) or the north edge
+(y = 1,077.30 um). The SerDes, scan and mapper pins of lane N lie within
+lane N's span, and the core clock, configuration, frame pulse and test
+control pins near the centre. The positions below are the x of each pin's
+centre in micrometres from the block's west edge, as placed in run
+top_route_3.
+
+======================== ====== ================ ================ ================ ================
+ports                    edge   lane 0           lane 1           lane 2           lane 3
+======================== ====== ================ ================ ================ ================
+``sdN_data``             south  707.5 to 737.3   1912.3 to 1942.1 3442.6 to 3472.3 4647.4 to 4677.1
+``sdN_rate``             south  850.6 to 880.3   2055.4 to 2085.1 3299.5 to 3329.3 4504.3 to 4534.1
+``rclkN``                south  864.0            2068.8           3315.8           4520.6
+``rclkN_rst_n``          south  1144.3           2349.1           3035.5           4240.3
+``scan_in`` 8N to 8N+7   south  1160.6 to 1167.4 2365.4 to 2372.2 3012.5 to 3019.2 4217.3 to 4224.0
+``scan_out`` 8N to 8N+7  south  738.2 to 745.0   1943.0 to 1949.8 3434.9 to 3441.6 4639.7 to 4646.4
+``mapN_data``            north  707.5 to 737.3   1912.3 to 1942.1 3442.6 to 3472.3 4647.4 to 4677.1
+``mapN_valid``           north  794.9            1999.7           3385.0           4589.8
+``mapN_sof``             north  799.7            2004.5           3380.2           4585.0
+``mapN_type``            north  1042.6 to 1043.5 2247.4 to 2248.3 3136.3 to 3137.3 4341.1 to 4342.1
+======================== ====== ================ ================ ================ ================
+
+=========================================== ====== ================
+ports                                       edge   x (um)
+=========================================== ====== ================
+``cfg_in_data``                             north  2615.0 to 2672.6
+``cfg_out_data``                            north  2677.4 to 2724.5
+``cfg_in_valid``, ``cfg_in_ready``          north  2693.8, 2692.8
+``cfg_out_valid``, ``cfg_out_ready``        north  2717.8, 2718.7
+``map_fp``                                  north  2722.6
+``cclk_rst_n``                              north  2721.6
+``cclk``                                    north  2787.8
+``scan_in`` 32 to 35                        south  2433.6 to 2436.5
+``scan_out`` 32 to 35                       south  2586.2 to 2590.1
+``scan_mode``                               south  2665.9
+``scan_en``                                 south  2693.8
+=========================================== ====== ================
 
 What the chip provides
 ----------------------
@@ -119,20 +144,31 @@ their synchronizers. In shift the synchronizers are bypassed, so each reset
 drives the flops of its own tree directly and must be set on that tree's
 scan clock. The scan chains keep functional-mode budgets too (4.8 ns for
 chains 8N to 8N+5 from ``rclkN``, 3.4 ns for the others from ``cclk``),
-because the scan flops' data arcs carry no enable condition.
+because the scan flops' data arcs carry no enable condition. ``scan_in``
+8N has 2.8 ns, because the first flop of its chain is clocked on the
+falling edge.
+
+The full sign-off runs met every port budget in both modes at the slow,
+typical and fast corners (lane_route_4 at the lane's pins, top_route_3 at
+the block's). The smallest margin at a block port is +0.044 ns of hold from
+``scan_in[7]`` into lane 0 at the fast corner (run top_route_3).
 
 ``sdN_rate`` is registered and changes only when the lane steps its rate, at
 most once per dwell. The SerDes may treat it as a level. Its budget is the
 block's own and not a locked limit.
 
-The block meets these clock targets at its own registers.
+The block meets these clock targets at its own registers. The measured
+figures come from flat timing of the routed netlists of both levels with
+their extracted parasitics, in func at the slow corner (run top_route_3).
 
-=========== ==================== ===================================
-clock       insertion            skew
-=========== ==================== ===================================
-``cclk``    at most 4.6 ns       0.7 ns over the whole strip
-``rclkN``   at most 2.7 ns       0.5 ns within lane N
-=========== ==================== ===================================
+=========== =============== ========================= ================ ========
+clock       insertion       skew                      measured         measured
+                                                      insertion        skew
+=========== =============== ========================= ================ ========
+``cclk``    at most 4.6 ns  0.7 ns over the whole     1.19 to 1.68 ns  0.36 ns
+                            strip
+``rclkN``   at most 2.7 ns  0.5 ns within lane N      1.14 to 1.46 ns  0.20 ns
+=========== =============== ========================= ================ ========
 
 Hand-off views
 --------------
