@@ -791,7 +791,9 @@ core-clock path of the flat run has less than +1.149 ns.
 synchronizer, and that crossing is bounded to 5.0 ns from the top's
 register. The top must therefore deliver it within 2.5 ns of its register,
 and the lane keeps the other 2.5 ns. In run top_place_1 it reached the lane
-pins 0.98 ns after its register.
+pins 0.98 ns after its register. In the flat timing of run top_route_3 its
+path from the top's register into lane 3's synchronizer keeps +0.958 ns
+against the bound, the least of any ``rclk`` path.
 
 The hunt, verify and lock loop has 12.003 - 0.361 - 0.5 (``rclk`` skew) =
 11.14 ns. A synthesis run of ``cid_rx`` alone at the slow corner, with ideal
