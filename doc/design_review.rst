@@ -156,8 +156,8 @@ runs table. A check marked open has not been made.
        event signals leave at the south end of the lane's near edge, so
        only lanes 0 and 3 use the south band. The tightest place is the
        channel between lanes 0 and 1, with 97 nets on about 140 tracks
-       (estimate). The channel as built is 23.52 um wide, 98 tracks on
-       Metal2 to Metal5 (top_route_3).
+       (estimate). The channel as built is 23.52 um wide, with 49 tracks
+       each on Metal2 and Metal4 (top_route_3).
      - run: the band report at global route counts at most 121 signals
        across a south band section and 61 across a north one, with no
        overflow anywhere (top_route_3).
