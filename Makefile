@@ -36,7 +36,7 @@ LANE_RTL ?= $(shell $(PYTHON) flow/design_files.py $(LANE_DESIGN))
 LANE_SDC = constraints/cid_lane_func.sdc
 LANE_SETTINGS = flow/lane/settings.tcl
 
-.PHONY: excerpts signoff check_floorplan_final scan_shift-bad xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
+.PHONY: excerpts signoff check_floorplan_final check_floorplan-bad scan_shift-bad xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
 
 all: final abstract
 
@@ -194,6 +194,12 @@ check_floorplan: $(LB)/4_global_place.def
 check_floorplan_final: $(LB)/cid_lane.def
 	$(CHECK_FLOORPLAN) --final --def $<
 
+# a copy 20 sites wider than the frozen outline must fail
+check_floorplan-bad: $(LB)/4_global_place.def
+	awk '/^DIEAREA / { $$7 += 9600 } { print }' $< > $(LB)/outline_bad.def
+	$(CHECK_FLOORPLAN) --def $(LB)/outline_bad.def > $(LB)/outline_bad.log; test $$? -eq 1
+	grep -q "die is 1190.88 x 1000.00 um from (0.00, 0.00), not the frozen outline of 1181.28 x 1000.00 um" $(LB)/outline_bad.log
+
 # sign-off runs
 # short excerpts of the last full sign-off run of each level, and of the function checks run again after a bench change
 EXCERPT_REPORTS = build/signoff/cid_lane/report.json build/signoff/cid_top/report.json \
@@ -207,8 +213,8 @@ excerpts: $(EXCERPT_REPORTS) flow/excerpts.py
 SIGNOFF_JOBS ?= 6
 
 signoff: final abstract top-gds top-sources top-flat
-	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final top-check-floorplan \
-	  top-check-floorplan-bad top-flat-bad xcheck xcheck-bad
+	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final check_floorplan-bad \
+	  top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad xcheck xcheck-bad
 	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS); lane=$$?; \
 	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS); top=$$?; \
 	test $$lane -eq 0 && test $$top -eq 0
@@ -249,6 +255,7 @@ ci-flow:
 	$(CHECK_FLOORPLAN) --def $(LB)/4_global_place.def
 	$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def > $(CI_OUT)/floorplan_bad.log; test $$? -eq 1
 	grep -q "not MX (FS)" $(CI_OUT)/floorplan_bad.log
+	$(MAKE) check_floorplan-bad
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
 

@@ -881,11 +881,11 @@ and south edges and a narrow strip at the west and east ends. Lanes 0 and 1
 are placed R0 and lanes 2 and 3 MY, so the near side of every lane faces the
 top region.
 
-The regions are sized by the floorplan scripts from the synthesized
-netlists, at 52% (lane) and 54% (top region) utilization. Utilization is
-standard cells plus macros over the region's core, counted with the scan
-flops that replace the plain ones (a swap adds 14.5 um2 per flop,
-``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``).
+The regions were sized from the synthesized netlists of the RTL freeze, at
+52% (lane) and 54% (top region) utilization, and the outline is frozen since.
+Utilization is standard cells plus macros over the region's core, counted
+with the scan flops that replace the plain ones (a swap adds 14.5 um2 per
+flop, ``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``).
 
 The common height was chosen from the first estimate. With 15,000 instances
 per lane and 10,000 at the top, an average cell of about 17 um2 and one flop
@@ -894,12 +894,14 @@ bands, channels and end margins of 40 um, a strip of height h + 80 um and
 width S/h + 240 um at five to one gives
 5h^2 + 160h - S = 0, so h = 1,000 um, and every region is 1,000 um tall.
 
-The widths then follow from the measured areas.
+The widths followed from the areas measured at the freeze.
 
 ================= ========================================= =========================================
 item              lane (run lane_route_4)                   top region (run top_route_3)
 ================= ========================================= =========================================
 core height       982.80 um (260 rows)                      1,000 um, the lane's height
+area at freeze    595,612 um2 (cells 248,415, scan swap     301,416 um2 (cells 173,633, allowance 5,209,
+                  45,897, macros 301,300)                   scan swap 29,393, memory 93,181)
 rule              width = area / (0.52 x core height)       width = area / (0.54 x 1,000 um)
 macros            2 x 685.49 x 219.77 = 301,300 um2         784.48 x 118.78 = 93,180 um2
 outline           1,181.28 x 1,000 um                       558.24 x 1,000 um
@@ -909,7 +911,7 @@ instances         15,402 placed, 16,946 routed              13,015 placed, 15,15
 
 The lane's core of 1,165.92 x 982.80 um holds 604,864 um2 of cells and
 memories after global placement. The outline is 1.8% wider than the
-estimate of 1,160 um. The top region is sized from the synthesized area
+estimate of 1,160 um. The top region was sized from the synthesized area
 with an allowance of 3% for the buffers that timing-driven placement adds on
 the lane wires, and a partial blockage keeps the units' logic out of the
 bands, where only port buffers and repeaters stand.
@@ -921,8 +923,18 @@ Five times that is 5,386.5 um, and the four lanes and the top region take
 little for 40 um channels, so the end strips shrink to the core margin of
 3.84 um and the channels to (103.1 - 2 x 3.84) / 4 = 23.9 um, 23.52 um on
 the site grid. The die comes out at 5,385.12 x 1,077.30 um, or 5.801 mm2
-(run top_route_3). The channels may
-shrink to 20 um before the strip has to grow beyond five to one.
+(run top_route_3).
+
+The frozen outline is held in the floorplan settings of each level: the
+lane's die of 1,181.28 x 1,000.00 um, and the top's die of 5,385.12 x
+1,077.30 um with its 23.52 um channels and 3.84 um end strips. The top
+region is what these leave between lanes 1 and 2, 558.24 um, so a new
+synthesis result moves neither level's outline. The floorplan prints the
+utilization that the synthesized area gives inside the frozen outline
+(52.0% in the lane and 54.0% in the top region, allowance included) and
+stops when it falls outside 49% to 55% in the lane or 51% to 57% in the top
+region, three points either side of the starting figure. The floorplan
+check fails a die that differs from the settings.
 
 Lane
 ~~~~

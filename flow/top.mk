@@ -18,7 +18,7 @@ TOP_VIEWS = MACRO_LEF="$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_LEF)" \
   MACRO_LIB_FAST="$(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LANE_LIB_FAST)" \
   BLACKBOX=cid_lane
 
-.PHONY: top-flat-bad top-check-floorplan top-check-floorplan-bad top-scan-shift top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-gds top-sources top-image top-early top-early-placed top-flat
+.PHONY: top-flat-bad top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-scan-shift top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-gds top-sources top-image top-early top-early-placed top-flat
 
 top: top-place
 
@@ -144,6 +144,12 @@ top-check-floorplan-bad: $(TB)/6_place.def
 	sed 's/^\(    - u_lane2 $(LANE_MASTER) .*\) FN ;/\1 N ;/' $< > $(TB)/floorplan_bad.def
 	$(CHECK_TOP_FLOORPLAN) --def $(TB)/floorplan_bad.def > $(TB)/floorplan_bad.log; test $$? -eq 1
 	grep -q "u_lane2 is N, not FN" $(TB)/floorplan_bad.log
+
+# and a copy one row taller than the frozen outline
+top-check-outline-bad: $(TB)/6_place.def
+	awk '/^DIEAREA / { $$8 += 3780 } { print }' $< > $(TB)/outline_bad.def
+	$(CHECK_TOP_FLOORPLAN) --def $(TB)/outline_bad.def > $(TB)/outline_bad.log; test $$? -eq 1
+	grep -q "die is 5385.12 x 1081.08 um from (0.00, 0.00), not the frozen outline of 5385.12 x 1077.30 um" $(TB)/outline_bad.log
 
 # supply feed points of the sign-off configuration, where the chip's straps cross the routed ones
 top-sources: $(TB)/final.def flow/top/power_sources.py

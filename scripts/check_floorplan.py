@@ -112,10 +112,24 @@ def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
 
+def outline_failures(die, settings):
+    width, height = die[2] - die[0], die[3] - die[1]
+    frozen = float(settings["die_width"]), float(settings["die_height"])
+    if die[0] != 0.0 or die[1] != 0.0 or abs(width - frozen[0]) > 0.005 or abs(height - frozen[1]) > 0.005:
+        return [f"die is {width:.2f} x {height:.2f} um from ({die[0]:.2f}, {die[1]:.2f}), "
+                f"not the frozen outline of {frozen[0]:.2f} x {frozen[1]:.2f} um from (0, 0)"]
+    return []
+
+
 def check(design, cells, settings, final=False):
     failures = []
     notes = []
     components = design["components"]
+
+    # outline
+    failures += outline_failures(design["die"], settings)
+
+    # core from the rows
     xs = [row[0] for row in design["rows"]] + [row[2] for row in design["rows"]]
     ys = [row[1] for row in design["rows"]]
     row_height = float(settings["row_height"])
@@ -418,6 +432,7 @@ def check_top(design, cells, settings, final=False):
     row_height = float(settings["row_height"])
 
     # outline
+    failures += outline_failures(die, settings)
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     notes.append(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.3f} to 1, {(die[2] - die[0]) * (die[3] - die[1]) / 1e6:.3f} mm2")
     if abs(aspect - float(settings["aspect_ratio"])) > 0.01 * float(settings["aspect_ratio"]):

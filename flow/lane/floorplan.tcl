@@ -28,14 +28,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline: fixed height of the strip, width from the utilization
+# outline: the frozen one, on the row and site grid
 set core_height [expr {floor(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
-set core_width [expr {($cell_area + $scan_area + $macro_area) / ($utilization * $core_height)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_width [expr {round(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_top $die_height
+set core_utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, scan swap %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_top $core_width $core_height]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
+  $die_width $die_top $core_width $core_height [expr {100.0 * $core_utilization}]]
+if {$core_utilization < $utilization_min || $core_utilization > $utilization_max} {
+  error [format "floorplan: utilization %.1f%% in the frozen outline is outside %.0f%% to %.0f%%" \
+    [expr {100.0 * $core_utilization}] [expr {100.0 * $utilization_min}] [expr {100.0 * $utilization_max}]]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_top] \

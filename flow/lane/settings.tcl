@@ -33,8 +33,12 @@ proc read_corners {} {
 }
 
 # floorplan
-set utilization 0.52
+# outline frozen at RTL freeze; the floorplan stops if the synthesized area fills its core outside the range
+set die_width 1181.28
 set die_height 1000.0
+set utilization 0.52
+set utilization_min 0.49
+set utilization_max 0.55
 set core_margin_x 7.68
 set core_margin_y 7.56
 set row_height 3.78

@@ -40,27 +40,23 @@ set lane_height [expr {[$lane_master_db getHeight] / double($dbu)}]
 set sram_width [expr {[[$sram getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
 
-# top region: as tall as a lane, as wide as its cells, their repair buffers and the counter memory need
-set region_width [expr {($cell_area * (1.0 + $repair_allowance) + $scan_area + $sram_area) / ($utilization * $lane_height)}]
-set region_width [expr {ceil($region_width / $site_width) * $site_width}]
-if {$region_width < $sram_height + 2 * $macro_halo} {
-  set region_width [expr {ceil(($sram_height + 2 * $macro_halo) / $site_width) * $site_width}]
-}
-
-# strip: bands of whole rows above and below the lanes, five times as wide as it is tall
+# strip: the frozen outline on the row and site grid, with bands of whole rows above and below the lanes
+set die_height [expr {round($die_height / $row_height) * $row_height}]
+set die_width [expr {round($die_width / $site_width) * $site_width}]
 set south_band [expr {floor($band_limit / $row_height) * $row_height}]
-set die_height [expr {floor(($south_band + $lane_height + $band_limit) / $row_height) * $row_height}]
 set north_band [expr {$die_height - $south_band - $lane_height}]
-# channels give way down to their least width before the strip grows past five to one
-set spare [expr {$aspect_ratio * $die_height - 4 * $lane_width - $region_width}]
-if {$spare >= 4 * $channel_width + 2 * $edge_min} {
-  set edge [expr {($spare - 4 * $channel_width) / 2.0}]
-} else {
-  set channel_width [expr {max($channel_min, ($spare - 2 * $edge_min) / 4.0)}]
-  set edge $edge_min
+if {$north_band < $row_height || $north_band > $band_limit} {
+  error [format "floorplan: a lane %.2f um tall leaves a north band of %.2f um in the frozen outline" $lane_height $north_band]
 }
-set channel_width [expr {floor($channel_width / $site_width) * $site_width}]
-set edge [expr {ceil(max($edge, $core_margin_x) / $site_width) * $site_width}]
+set channel_width [expr {round($channel_width / $site_width) * $site_width}]
+set edge [expr {round($edge_width / $site_width) * $site_width}]
+
+# top region: what the outline leaves between lanes 1 and 2
+set region_width [expr {round(($die_width - 2 * $edge - 4 * $lane_width - 4 * $channel_width) / $site_width) * $site_width}]
+if {$region_width < $sram_height + 2 * $macro_halo} {
+  error [format "floorplan: a top region %.2f um wide cannot hold the counter memory" $region_width]
+}
+set region_utilization [expr {($cell_area * (1.0 + $repair_allowance) + $scan_area + $sram_area) / ($region_width * $lane_height)}]
 
 # west to east: lane 0, lane 1, top region, lane 2, lane 3, with plain channels between them
 set lane_x {}
@@ -76,13 +72,21 @@ foreach index {2 3} {
   lappend lane_x $x
   set x [expr {floor(($x + $lane_width + $channel_width) / $site_width) * $site_width}]
 }
-set die_width [expr {ceil(([lindex $lane_x 3] + $lane_width + $edge) / $site_width) * $site_width}]
+set east_end [expr {ceil(([lindex $lane_x 3] + $lane_width + $edge) / $site_width) * $site_width}]
+if {abs($east_end - $die_width) > 0.001} {
+  error [format "floorplan: lanes, region, channels and end strips reach %.2f um, not the frozen %.2f um" $east_end $die_width]
+}
 
 puts [format "floorplan: top cells %.0f um2, repair allowance %.0f um2, scan swap %.0f um2, counter memory %.0f um2" \
   $cell_area [expr {$cell_area * $repair_allowance}] $scan_area $sram_area]
-puts [format "floorplan: lane %.2f x %.2f um, top region %.2f x %.2f um" $lane_width $lane_height $region_width $lane_height]
+puts [format "floorplan: lane %.2f x %.2f um, top region %.2f x %.2f um, utilization %.1f%%" \
+  $lane_width $lane_height $region_width $lane_height [expr {100.0 * $region_utilization}]]
 puts [format "floorplan: die %.2f x %.2f um (%.3f to 1), bands %.2f south and %.2f north, channels %.2f, edges %.2f" \
   $die_width $die_height [expr {$die_width / $die_height}] $south_band $north_band $channel_width $edge]
+if {$region_utilization < $utilization_min || $region_utilization > $utilization_max} {
+  error [format "floorplan: top region utilization %.1f%% in the frozen outline is outside %.0f%% to %.0f%%" \
+    [expr {100.0 * $region_utilization}] [expr {100.0 * $utilization_min}] [expr {100.0 * $utilization_max}]]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -33,14 +33,19 @@ proc read_corner_views {} {
 }
 
 # floorplan
+# outline frozen at RTL freeze; the top region takes what the lanes, channels and end strips leave of it
+set die_width 5385.12
+set die_height 1077.30
+set aspect_ratio 5.0
+set channel_width 23.52
+set channel_min 20.0
+set edge_width 3.84
+set band_limit 40.0
 set utilization 0.54
+set utilization_min 0.51
+set utilization_max 0.57
 # allowance for the buffers that timing-driven global placement adds on the long lane wires, so that the region measures 54% once placed
 set repair_allowance 0.03
-set aspect_ratio 5.0
-set channel_width 40.0
-set channel_min 20.0
-set edge_min 3.84
-set band_limit 40.0
 set core_margin_x 3.84
 set core_margin_y 3.78
 set row_height 3.78
