@@ -87,13 +87,27 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
 TopMetal1 straps of the lanes and of the top, which run north to south over
 the full height. The chip must provide TopMetal2 straps for both nets,
-running east to west across the block at a pitch of at most 150 um. Their
-crossings with the block's TopMetal1 straps are the feed points, and the
-block's static IR drop of at most 3% per rail (2.0% inside a lane and 1.0%
-at the top) is measured from them. The drop in the chip's grid up to the
-feed points is outside that figure. Sign-off assumes ``VDD`` straps at
-y = 75 + 150k um and ``VSS`` straps at y = 150 + 150k um from the block's
-south edge, and must be told if the chip's grid differs.
+running east to west across the block. Their crossings with the block's
+TopMetal1 straps are the feed points, and the block's static IR drop of at
+most 3% per rail (2.0% inside a lane and 1.0% at the top) is measured from
+them. The drop in the chip's grid up to the feed points is outside that
+figure.
+
+Sign-off assumes the chip straps in the table below, at y = first + k x
+pitch from the block's south edge for k = 0, 1, 2 and so on. Both nets then
+cross the south band (0 to 37.80 um) and the north band (1,037.80 to
+1,077.30 um), where the top continues every lane strap, and the top's
+sign-off is fed at those crossings. The feed points of the top's sign-off
+configuration are generated from this table (make top-sources). Sign-off
+must be told if the chip's grid differs, and a grid that leaves either net
+without a strap in each band does not fit the block.
+
+======= ================== ============
+net     first (um)         pitch (um)
+======= ================== ============
+VDD     10                 150
+VSS     25                 150
+======= ================== ============
 
 Port budgets
 ------------

@@ -152,8 +152,8 @@ top-check-outline-bad: $(TB)/6_place.def
 	grep -q "die is 5385.12 x 1081.08 um from (0.00, 0.00), not the frozen outline of 5385.12 x 1077.30 um" $(TB)/outline_bad.log
 
 # supply feed points of the sign-off configuration, where the chip's straps cross the routed ones
-top-sources: $(TB)/final.def flow/top/power_sources.py
-	$(PYTHON) flow/top/power_sources.py --def $< --toml signoff/cid_top.toml
+top-sources: $(TB)/final.def flow/top/power_sources.py doc/integration.rst
+	$(PYTHON) flow/top/power_sources.py --def $< --toml signoff/cid_top.toml --notes doc/integration.rst
 
 # pictures of the placed and the routed top
 TOP_IMAGE = $(TOP_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS)

@@ -142,8 +142,8 @@ reason = "the top's flops are swapped for scan flops after the floorplan and sti
 
 [power]
 mode = "func"
-# the chip's TopMetal2 straps cross the top's TopMetal1 straps here, in pairs every 150 um (VDD at 10 + 150k um, VSS at 25 + 150k um)
-# the two lists are generated: flow/top/power_sources.py writes them from the routed DEF (make top-sources)
+# the chip's TopMetal2 straps cross the top's TopMetal1 straps here, at the positions of Integration, section Power
+# the two lists are generated: flow/top/power_sources.py writes them from the routed DEF and that table (make top-sources)
 sources.VDD = [
   ["TopMetal1", 69.32, 10.0], ["TopMetal1", 69.32, 1060.0], ["TopMetal1", 144.92, 10.0], ["TopMetal1", 144.92, 1060.0],
   ["TopMetal1", 220.52, 10.0], ["TopMetal1", 220.52, 1060.0], ["TopMetal1", 296.12, 10.0], ["TopMetal1", 296.12, 1060.0],
