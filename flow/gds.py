@@ -56,8 +56,10 @@ def main():
         print(f"gds: cells lost in the merge: {', '.join(missing[:10])}", file=sys.stderr)
         sys.exit(1)
 
+    # no write dates, so that a rebuild from the same DEF gives the same bytes
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"gds: {args.out}, top cell {top.name}, {len(list(top.each_child_cell()))} child cells")
 
