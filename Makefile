@@ -220,6 +220,7 @@ early: $(LB)/5_place.odb
 	signoff run signoff/cid_lane.toml --early $(LB)/PLACED.def
 
 -include flow/top.mk
+include flow/handoff.mk
 
 # continuous integration: the bench at both levels, coverage and mutants at the top, whose bench and draw take in
 # the lanes too, the lane's flow through global placement with its equivalence, early sign-off at both levels, and

@@ -1,0 +1,155 @@
+# hand-off views for chip integration, from the final layouts of both levels
+HANDOFF = build/handoff
+HL = $(HANDOFF)/cid_lane
+HT = $(HANDOFF)/cid_top
+HW = $(HANDOFF)/work
+
+# the routed databases that the final views are written from
+LANE_FINAL_DB ?= $(LB)/8_route.odb
+TOP_FINAL_DB ?= $(TB)/9_route.odb
+
+# the kit's calibrated extraction rules and the technology LEF that holds its via resistances
+KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# the kit calibrates its rules at nominal only, so the slow and fast files carry 12% more and 12% less capacitance, as
+# sign-off's corner parasitics do. The kit's min, nom and max rules from open tools gave 2.4 times the calibrated
+# capacitance on the lane (323 against 132 pF at slow, run handoff_1), so they are not used.
+CAPACITANCE_slow = 1.12
+CAPACITANCE_typ = 1.0
+CAPACITANCE_fast = 0.88
+
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+HANDOFF_SCRIPTS = flow/handoff/views.tcl
+LANE_HANDOFF_SPEF = HANDOFF_SPEF_SLOW=$(HL)/cid_lane_slow.spef HANDOFF_SPEF_FAST=$(HL)/cid_lane_fast.spef
+TOP_HANDOFF_SPEF = HANDOFF_SPEF_SLOW=$(HT)/cid_top_slow.spef HANDOFF_SPEF_TYP=$(HT)/cid_top_typ.spef \
+  HANDOFF_SPEF_FAST=$(HT)/cid_top_fast.spef
+TOP_HANDOFF_VIEWS = $(TOP_VIEWS) MACRO_LIB_TYP="$(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(LB)/cid_lane_typ.lib"
+
+LANE_HANDOFF = $(HL)/cid_lane.lef $(HL)/cid_lane.gds $(HL)/cid_lane.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HL)/cid_lane_$(corner).lib $(HL)/cid_lane_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HL)/cid_lane_$(mode).sdc)
+TOP_HANDOFF = $(HT)/cid_top.lef $(HT)/cid_top.gds $(HT)/cid_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HT)/cid_top_$(corner).lib $(HT)/cid_top_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HT)/cid_top_$(mode).sdc) \
+  $(HT)/cid_top_gray_buses.txt $(HT)/cid_top_clocks.txt
+
+.PHONY: handoff handoff-sdc-bad handoff-views-bad
+.PRECIOUS: $(HW)/cid_lane_%.sdc $(HW)/cid_top_%.sdc
+
+# a view that a rule left missing or empty stops the hand-off
+check_views = for view in $(1); do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+
+# every view, the cases that the checks must fail, and a list of sizes and digests
+handoff: $(LANE_HANDOFF) $(TOP_HANDOFF)
+	$(MAKE) handoff-sdc-bad handoff-views-bad
+	$(call check_views,$^)
+	cd $(HANDOFF) && for view in $(patsubst $(HANDOFF)/%,%,$^); do \
+	  printf '%-34s %10d  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -c1-16); done > manifest.txt
+	cat $(HANDOFF)/manifest.txt
+
+# lane: the abstract's views, the GDS and the netlist as the flow wrote them
+$(HL)/cid_lane.lef: $(LB)/cid_lane.lef
+	mkdir -p $(@D) && cp $< $@
+
+$(HL)/cid_lane_%.lib: $(LB)/cid_lane_%.lib
+	mkdir -p $(@D) && cp $< $@
+
+$(HL)/cid_lane.gds: $(LB)/cid_lane.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(HL)/cid_lane.v: $(LB)/cid_lane.v
+	mkdir -p $(@D) && cp $< $@
+
+# parasitics of the routed metal at each corner
+$(HL)/cid_lane_%.spef: $(LANE_FINAL_DB) $(LB)/cid_lane.v flow/handoff/extract.tcl
+	mkdir -p $(@D) $(HW)
+	HANDOFF_DB=$(LANE_FINAL_DB) HANDOFF_RULES=$(KIT_RULES) HANDOFF_CAPACITANCE=$(CAPACITANCE_$*) KIT_TECH_LEF=$(KIT_TECH_LEF) \
+	  HANDOFF_SPEF=$@.tmp $(call layout,flow/handoff/extract.tcl,$(HW)/cid_lane_extract_$*.log)
+	mv $@.tmp $@
+
+# constraints with the port budgets resolved on the routed design, checked against the project's own in a fresh session
+$(HW)/cid_lane_%.sdc: constraints/cid_lane_%.sdc $(LANE_FINAL_DB) $(LB)/cid_lane.v $(HL)/cid_lane_slow.spef \
+  $(HL)/cid_lane_fast.spef flow/handoff/sdc.tcl $(HANDOFF_SCRIPTS)
+	mkdir -p $(@D)
+	HANDOFF_DB=$(LANE_FINAL_DB) HANDOFF_SOURCE_SDC=$< HANDOFF_SDC=$@.tmp HANDOFF_FIGURES=$(HW)/cid_lane_$*.figures \
+	  $(LANE_HANDOFF_SPEF) $(call layout,flow/handoff/sdc.tcl,$(HW)/cid_lane_$*_sdc.log)
+	mv $@.tmp $@
+
+$(HL)/cid_lane_%.sdc: $(HW)/cid_lane_%.sdc flow/handoff/check_sdc.tcl
+	HANDOFF_DB=$(LANE_FINAL_DB) HANDOFF_SDC=$< HANDOFF_FIGURES=$(HW)/cid_lane_$*.figures \
+	  HANDOFF_REPORT=$(HW)/cid_lane_$*_check.txt \
+	  $(LANE_HANDOFF_SPEF) $(call layout,flow/handoff/check_sdc.tcl,$(HW)/cid_lane_$*_check.log) || \
+	  { cat $(HW)/cid_lane_$*_check.txt; exit 1; }
+	cat $(HW)/cid_lane_$*_check.txt
+	cp $< $@
+
+# the same check on the lane's functional constraints with the aln_advance setup budget 1.5 ns longer must fail
+HANDOFF_BAD = $(HW)/bad
+
+handoff-sdc-bad: $(HW)/cid_lane_func.sdc flow/handoff/check_sdc.tcl
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	sed 's/^\(set_input_delay \)5\.315000\( .* -max .*\[get_ports {aln_advance}\]\)$$/\16.815000\2/' $< > $(HANDOFF_BAD)/cid_lane_func.sdc
+	test $$(diff $< $(HANDOFF_BAD)/cid_lane_func.sdc | grep -c '^>') -eq 1
+	if HANDOFF_DB=$(LANE_FINAL_DB) HANDOFF_SDC=$(HANDOFF_BAD)/cid_lane_func.sdc HANDOFF_FIGURES=$(HW)/cid_lane_func.figures \
+	  HANDOFF_REPORT=$(HANDOFF_BAD)/check.txt $(LANE_HANDOFF_SPEF) \
+	  $(call layout,flow/handoff/check_sdc.tcl,$(HANDOFF_BAD)/check.log); then \
+	  echo "the constraint check passed a changed budget"; exit 1; fi
+	grep -q "^slow   setup .* DIFFERS$$" $(HANDOFF_BAD)/check.txt
+	cat $(HANDOFF_BAD)/check.txt
+
+# the view check on an empty LEF and a missing GDS must fail
+handoff-views-bad:
+	rm -rf $(HW)/views_bad && mkdir -p $(HW)/views_bad
+	: > $(HW)/views_bad/cid_lane.lef
+	if ( $(call check_views,$(HW)/views_bad/cid_lane.lef $(HW)/views_bad/cid_lane.gds) ) > $(HW)/views_bad/check.log; then \
+	  echo "the view check passed an empty view"; exit 1; fi
+	grep -q "cid_lane.lef is missing or empty" $(HW)/views_bad/check.log
+
+# top: the merged GDS and the netlist as the flow wrote them
+$(HT)/cid_top.gds: $(TB)/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(HT)/cid_top.v: $(TB)/final.v
+	mkdir -p $(@D) && cp $< $@
+
+$(HT)/cid_top_%.spef: $(TOP_FINAL_DB) $(TB)/final.v flow/handoff/extract.tcl
+	mkdir -p $(@D) $(HW)
+	$(TOP_VIEWS) HANDOFF_DB=$(TOP_FINAL_DB) HANDOFF_RULES=$(KIT_RULES) HANDOFF_CAPACITANCE=$(CAPACITANCE_$*) \
+	  KIT_TECH_LEF=$(KIT_TECH_LEF) HANDOFF_SPEF=$@.tmp $(call layout,flow/handoff/extract.tcl,$(HW)/cid_top_extract_$*.log)
+	mv $@.tmp $@
+
+# abstract of the whole block for the chip, with the lanes read through their own views
+$(HT)/cid_top.lef $(HT)/cid_top_slow.lib $(HT)/cid_top_typ.lib $(HT)/cid_top_fast.lib &: $(TOP_FINAL_DB) $(TB)/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HT)/cid_top_$(corner).spef $(LB)/cid_lane_$(corner).lib) $(LB)/cid_lane.lef \
+  constraints/cid_top_func.sdc \
+  flow/handoff/top_abstract.tcl $(HANDOFF_SCRIPTS)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(TOP_HANDOFF_VIEWS) HANDOFF_DB=$(TOP_FINAL_DB) HANDOFF_OUT=$(HT) HANDOFF_WORK=$(HW) $(TOP_HANDOFF_SPEF) CORNER=$$corner \
+	    $(call layout,flow/handoff/top_abstract.tcl,$(HW)/cid_top_abstract_$$corner.log) || exit 1; \
+	done
+
+$(HW)/cid_top_%.sdc: constraints/cid_top_%.sdc $(TOP_FINAL_DB) $(TB)/final.v $(HT)/cid_top_slow.spef $(HT)/cid_top_fast.spef \
+  $(LB)/cid_lane.lef $(LB)/cid_lane_slow.lib $(LB)/cid_lane_fast.lib flow/handoff/sdc.tcl $(HANDOFF_SCRIPTS)
+	mkdir -p $(@D)
+	$(TOP_VIEWS) HANDOFF_DB=$(TOP_FINAL_DB) HANDOFF_SOURCE_SDC=$< HANDOFF_SDC=$@.tmp \
+	  HANDOFF_FIGURES=$(HW)/cid_top_$*.figures \
+	  $(TOP_HANDOFF_SPEF) $(call layout,flow/handoff/sdc.tcl,$(HW)/cid_top_$*_sdc.log)
+	mv $@.tmp $@
+
+$(HT)/cid_top_%.sdc: $(HW)/cid_top_%.sdc flow/handoff/check_sdc.tcl
+	$(TOP_VIEWS) HANDOFF_DB=$(TOP_FINAL_DB) HANDOFF_SDC=$< HANDOFF_FIGURES=$(HW)/cid_top_$*.figures \
+	  HANDOFF_REPORT=$(HW)/cid_top_$*_check.txt \
+	  $(TOP_HANDOFF_SPEF) $(call layout,flow/handoff/check_sdc.tcl,$(HW)/cid_top_$*_check.log) || \
+	  { cat $(HW)/cid_top_$*_check.txt; exit 1; }
+	cat $(HW)/cid_top_$*_check.txt
+	cp $< $@
+
+# Gray-bus and clock reports of the final layouts, from the flat timing run
+$(HT)/cid_top_gray_buses.txt $(HT)/cid_top_clocks.txt &: $(TB)/final.v $(TB)/final.spef $(LB)/cid_lane.v $(LB)/cid_lane.spef \
+  constraints/cid_top_func.sdc constraints/cid_top_shift.sdc flow/top/flat_timing.tcl
+	$(MAKE) top-flat
+	mkdir -p $(HT)
+	cp runs/top_gray_buses.txt $(HT)/cid_top_gray_buses.txt
+	cp runs/top_clocks.txt $(HT)/cid_top_clocks.txt
