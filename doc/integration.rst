@@ -137,23 +137,116 @@ clock       insertion            skew
 Hand-off views
 --------------
 
-The Makefile builds these views. The lane's are made from its routed
-database. None of the top's routed views, and no Gray-bus report on routed
-views, is yet in a recorded run.
+``make handoff`` writes the views for chip integration into
+``build/handoff``, with one folder for each level. They are made from the
+final routed databases of both levels, so they follow any change of the
+layout. Each file is a make target of its own, and ``make handoff`` builds
+them all. The views listed here were last built in run handoff_1, from the
+layouts of runs lane_route_4 and top_route_3.
 
-=============================== =========== ==================================================
-view                            level       content
-=============================== =========== ==================================================
-abstract (LEF)                  lane        outline, pins, obstructions, TopMetal1 supply pins
-timing views (Liberty)          lane        slow (1.08 V, 125 C), typical and fast corners
-GDS                             lane        routed partition
-netlist and parasitics (SPEF)   lane        for flat timing across the hierarchy
-GDS                             top         whole block, the four lanes merged
-netlist and parasitics (SPEF)   top         for flat timing across the hierarchy
-constraints (SDC)               both        functional and shift modes
-Gray-bus report                 block       skew and delay of every Gray bus from flat timing
-=============================== =========== ==================================================
+========================= ===== ================ ================================================ =========
+view                      level corner or mode   make target                                      run
+========================= ===== ================ ================================================ =========
+abstract (LEF)            lane  all              ``build/handoff/cid_lane/cid_lane.lef``          handoff_1
+timing view (Liberty)     lane  slow             ``build/handoff/cid_lane/cid_lane_slow.lib``     handoff_1
+timing view (Liberty)     lane  typical          ``build/handoff/cid_lane/cid_lane_typ.lib``      handoff_1
+timing view (Liberty)     lane  fast             ``build/handoff/cid_lane/cid_lane_fast.lib``     handoff_1
+layout (GDS)              lane  all              ``build/handoff/cid_lane/cid_lane.gds``          handoff_1
+netlist                   lane  all              ``build/handoff/cid_lane/cid_lane.v``            handoff_1
+parasitics (SPEF)         lane  slow             ``build/handoff/cid_lane/cid_lane_slow.spef``    handoff_1
+parasitics (SPEF)         lane  typical          ``build/handoff/cid_lane/cid_lane_typ.spef``     handoff_1
+parasitics (SPEF)         lane  fast             ``build/handoff/cid_lane/cid_lane_fast.spef``    handoff_1
+constraints (SDC)         lane  functional       ``build/handoff/cid_lane/cid_lane_func.sdc``     handoff_1
+constraints (SDC)         lane  shift            ``build/handoff/cid_lane/cid_lane_shift.sdc``    handoff_1
+layout (GDS)              top   all              ``build/handoff/cid_top/cid_top.gds``            handoff_1
+abstract (LEF)            top   all              ``build/handoff/cid_top/cid_top.lef``            handoff_1
+timing view (Liberty)     top   slow             ``build/handoff/cid_top/cid_top_slow.lib``       handoff_1
+timing view (Liberty)     top   typical          ``build/handoff/cid_top/cid_top_typ.lib``        handoff_1
+timing view (Liberty)     top   fast             ``build/handoff/cid_top/cid_top_fast.lib``       handoff_1
+netlist                   top   all              ``build/handoff/cid_top/cid_top.v``              handoff_1
+parasitics (SPEF)         top   slow             ``build/handoff/cid_top/cid_top_slow.spef``      handoff_1
+parasitics (SPEF)         top   typical          ``build/handoff/cid_top/cid_top_typ.spef``       handoff_1
+parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top_fast.spef``      handoff_1
+constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``       handoff_1
+constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``      handoff_1
+Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt`` handoff_1
+clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``     handoff_1
+========================= ===== ================ ================================================ =========
 
-The Gray-bus report covers the write and read pointers of every lane and the
-four ``rate_gray`` buses into the top. Each must show at most 1.0 ns of skew
-between its bits and under 5.0 ns of delay.
+The corners are those of the cell libraries: slow at 1.08 V and 125 C,
+typical at 1.20 V and 25 C, and fast at 1.32 V and -40 C. The top's netlist
+instantiates the four lanes as ``cid_lane``, whose own netlist is the
+lane's. The top's GDS contains the four lanes and the counter memory
+merged in, and the lane's GDS contains its cells and buffer memories.
+Neither GDS differs from the one that the full sign-off runs checked,
+except in the dates that it records.
+
+The databases that the views are read from are named by the make variables
+``LANE_FINAL_DB`` and ``TOP_FINAL_DB``. By default these are the routed
+databases from which the final netlist and DEF of each level are written.
+
+Timing views and abstracts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's LEF and Liberty are those of the abstract stage (``make
+abstract``), which the top is built with. The top's are written the same
+way from its routed database, with the lanes read through their own
+Liberty. Each Liberty view is written in a session with its corner alone,
+because a session with several corners gives the fast view the slow
+clock-to-output. Each is also written from the functional constraints
+without their driving cells, so that the chip's timing counts its own
+drivers. Note that the views leave out timing exceptions given with
+``-through`` or ``-to``, so they can be tighter than the layout. The
+top's Liberty covers the top's own paths and takes the lanes' inner paths
+from their views.
+
+Parasitics
+~~~~~~~~~~
+
+The parasitics are extracted from the routed metal with the kit's
+calibrated OpenRCX rules (``IHP_rcx_patterns.rules`` in the kit's
+``libs.tech/librelane/openrcx``) and each cut layer's resistance from the
+kit's technology LEF. These rules hold the nominal case only, so the
+typical files are nominal and the slow and fast files carry 1.12 and 0.88
+times its capacitance in their capacitance unit, as sign-off's parasitics
+do. The kit's minimum, nominal and maximum rules from open tools are not
+used, because they gave 2.4 times the calibrated capacitance on the lane
+(run handoff_1).
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints count the port budgets from the mean clock
+arrival at the registers, through SDC procedures of the sign-off command. The
+hand-off files are resolved from the routed design, so that they stand
+alone. ``flow/handoff/sdc.tcl`` reads the routed database with the slow
+and fast parasitics, reads the project's constraints with the clock trees
+propagated, and writes what the timer then holds as plain SDC commands.
+Every port budget is a ``set_input_delay`` or ``set_output_delay`` with its
+value and a ``-reference_pin``, the clock pin of the register whose arrival
+lies nearest the mean arrival of its tree at both corners. A single number
+would be right at one corner only, since the mean arrival of ``cclk`` at the
+lane is 0.897 ns at the slow corner and 0.390 ns at the fast one. The head
+of each file gives the reference pin of every clock with the mean arrival
+and the pin's own. A clock that reaches no register of its level
+(``rclkN`` at the top, whose registers are all inside the lanes) has no
+reference pin, and its budgets count from the clock edge at the port. The
+files also set the clocks propagated. Their driving cells name no library,
+so that they read with any corner's Liberty.
+
+Each file is checked in a fresh session with the routed database and the
+same parasitics. It must source no file and call none of those procedures,
+and its worst setup and hold slack at the slow and fast corners must agree
+with the project's constraints within 5 ps, or ``make handoff`` fails. In run
+handoff_1 all 16 figures agreed to 0.1 ps. A copy of the lane's functional
+file with the ``aln_advance`` setup budget 1.5 ns longer must fail the same
+check (``make handoff-sdc-bad``, part of ``make handoff``).
+
+Reports
+~~~~~~~
+
+The Gray-bus and clock reports are those of the flat timing run (``make
+top-flat``) on the final layouts of both levels, which reads the flow's own
+parasitics. The Gray-bus report covers the write and read pointers of
+every lane and the four ``rate_gray`` buses into the top. Each bus must
+show at most 1.0 ns of skew between its bits and under 5.0 ns of delay.
