@@ -8,6 +8,9 @@ SIM = poppy
 EQUIV = eqcheck
 EQUIV_JOB = tools/equiv_job.py
 
+# hold repair in the ECO pads only the ends under its margin, where the router would also pad near misses
+export REPAIR_HOLD_OPTIONS = -hold_missed_only
+
 # synthesis: $(call synthesize,TOP,FILELIST,SDC,NETLIST,STAGES,LOG)
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1
 
