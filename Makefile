@@ -28,15 +28,20 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 STAMP = $(PYTHON) flow/stamp.py
 
+# sign-off's extraction of a routed DEF, made with the open tool that sign-off runs: $(call extract,DEF,LEFS,STEM,LOG)
+extract = EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3) openroad -no_splash -exit -threads $(THREADS) flow/extract.tcl > $(4) 2>&1
+
 # lane partition
 export LANE_BUILD = build/cid_lane
 LB = $(LANE_BUILD)
 LANE_DESIGN = designs/cid_lane.json
 LANE_RTL ?= $(shell $(PYTHON) flow/design_files.py $(LANE_DESIGN))
 LANE_SDC = constraints/cid_lane_func.sdc
+LANE_SHIFT_SDC = constraints/cid_lane_shift.sdc
 LANE_SETTINGS = flow/lane/settings.tcl
+LANE_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
-.PHONY: excerpts signoff check_floorplan_final scan_shift-bad xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
+.PHONY: excerpts signoff check_floorplan_final scan_shift-bad xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route eco final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
 
 all: final abstract
 
@@ -129,15 +134,29 @@ $(LB)/8_route.odb: $(LB)/route.hash
 
 route: $(LB)/8_route.odb
 
+# ECO on the routed database: repairs on sign-off's parasitics and incremental routing, then sign-off's parasitics
+# again for the check, or the database unchanged
+$(LB)/eco.hash: $(LB)/8_route.odb FORCE
+	@$(STAMP) $@ $< flow/lane/eco.tcl flow/eco.tcl flow/extract.tcl $(LANE_SETTINGS) $(LANE_SDC) $(LANE_SHIFT_SDC)
+
+$(LB)/9_eco.odb $(LB)/eco_changes.txt &: $(LB)/eco.hash
+	rm -rf $(LB)/eco && mkdir -p $(LB)/eco
+	$(call extract,$(LB)/8_route.def,$(LANE_LEFS),$(LB)/eco/before,$(LB)/eco/extract_before.log)
+	ECO_STEP=repair $(call layout,flow/lane/eco.tcl,$(LB)/9_eco_repair.log)
+	$(call extract,$(LB)/eco/repaired.def,$(LANE_LEFS),$(LB)/eco/after,$(LB)/eco/extract_after.log)
+	ECO_STEP=check $(call layout,flow/lane/eco.tcl,$(LB)/9_eco_check.log)
+
+eco: $(LB)/9_eco.odb
+
 # extraction, final netlist and DEF, GDS with the cell and memory layouts merged
-$(LB)/cid_lane.def $(LB)/cid_lane.v $(LB)/cid_lane.spef &: $(LB)/8_route.odb flow/lane/final.tcl
-	$(call layout,flow/lane/final.tcl,$(LB)/9_final.log)
+$(LB)/cid_lane.def $(LB)/cid_lane.v $(LB)/cid_lane.spef &: $(LB)/9_eco.odb flow/lane/final.tcl
+	$(call layout,flow/lane/final.tcl,$(LB)/10_final.log)
 
 $(LB)/cid_lane.gds: $(LB)/cid_lane.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
 	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds) \
-	  --allow-empty 'RM_IHPSG13_2P_BITKIT_.*' --out $@.tmp > $(LB)/9_gds.log 2>&1
+	  --allow-empty 'RM_IHPSG13_2P_BITKIT_.*' --out $@.tmp > $(LB)/10_gds.log 2>&1
 	mv $@.tmp $@
 
 final: $(LB)/cid_lane.gds

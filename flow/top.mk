@@ -18,7 +18,7 @@ TOP_VIEWS = MACRO_LEF="$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_LEF)" \
   MACRO_LIB_FAST="$(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LANE_LIB_FAST)" \
   BLACKBOX=cid_lane
 
-.PHONY: top-flat-bad top-check-floorplan top-check-floorplan-bad top-scan-shift top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-gds top-sources top-image top-early top-early-placed top-flat
+.PHONY: top-flat-bad top-check-floorplan top-check-floorplan-bad top-scan-shift top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-eco top-gds top-sources top-image top-early top-early-placed top-flat
 
 top: top-place
 
@@ -100,14 +100,33 @@ $(TB)/8_global_route.odb: $(TB)/global_route.hash
 
 top-global-route: $(TB)/8_global_route.odb
 
-# detailed route, fill, extraction and the final netlist
+# detailed route, fill, and the extracted timing report
 $(TB)/route.hash: $(TB)/8_global_route.odb FORCE
 	@$(STAMP) $@ $< flow/top/route.tcl $(TOP_SETTINGS) $(TOP_SDC)
 
-$(TB)/9_route.odb $(TB)/final.def $(TB)/final.v $(TB)/final.spef &: $(TB)/route.hash
+$(TB)/9_route.odb $(TB)/9_route.def &: $(TB)/route.hash
 	$(TOP_VIEWS) $(call layout,flow/top/route.tcl,$(TB)/9_route.log)
 
 top-route: $(TB)/9_route.odb
+
+# ECO on the routed database, as at the lane
+TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_LEF)
+
+$(TB)/eco.hash: $(TB)/9_route.odb FORCE
+	@$(STAMP) $@ $< flow/top/eco.tcl flow/eco.tcl flow/extract.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
+
+$(TB)/10_eco.odb $(TB)/eco_changes.txt &: $(TB)/eco.hash
+	rm -rf $(TB)/eco && mkdir -p $(TB)/eco
+	$(call extract,$(TB)/9_route.def,$(TOP_LEFS),$(TB)/eco/before,$(TB)/eco/extract_before.log)
+	$(TOP_VIEWS) ECO_STEP=repair $(call layout,flow/top/eco.tcl,$(TB)/10_eco_repair.log)
+	$(call extract,$(TB)/eco/repaired.def,$(TOP_LEFS),$(TB)/eco/after,$(TB)/eco/extract_after.log)
+	$(TOP_VIEWS) ECO_STEP=check $(call layout,flow/top/eco.tcl,$(TB)/10_eco_check.log)
+
+top-eco: $(TB)/10_eco.odb
+
+# final netlist and DEF, and the parasitics for flat timing
+$(TB)/final.def $(TB)/final.v $(TB)/final.spef &: $(TB)/10_eco.odb flow/top/final.tcl
+	$(TOP_VIEWS) $(call layout,flow/top/final.tcl,$(TB)/11_final.log)
 
 # GDS with the cells, the counter memory and the lanes merged in
 # the lane's views are read as they stand and never rebuilt from here

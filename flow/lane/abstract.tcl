@@ -3,7 +3,7 @@ source flow/lane/settings.tcl
 # one corner a session, or the fast view takes the slow clock-to-output
 set corner $::env(CORNER)
 read_views [string toupper $corner]
-read_db $build/8_route.odb
+read_db $build/9_eco.odb
 set ::clock_tree_built 1
 
 # the top's timing counts its own drivers, so the view is written without the port driving cells

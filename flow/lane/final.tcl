@@ -1,7 +1,7 @@
 source flow/lane/settings.tcl
 
 read_corners
-read_db $build/8_route.odb
+read_db $build/9_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/cid_lane_func.sdc
 set_propagated_clock [all_clocks]

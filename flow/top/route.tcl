@@ -20,8 +20,7 @@ global_connect
 check_placement
 
 write_db $build/9_route.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
+write_def $build/9_route.def
 
 # antennas and the router's own check
 with_output_to_variable antennas {
@@ -32,8 +31,8 @@ puts $antennas
 # extracted timing at both corners
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/9_route.spef
+read_spef $build/9_route.spef
 set report $build/reports/9_route.txt
 set channel [open $report w]
 puts $channel "detailed route, extracted parasitics, functional mode"

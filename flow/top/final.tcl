@@ -1,0 +1,15 @@
+source flow/top/settings.tcl
+
+read_corner_views
+read_db $build/10_eco.odb
+set ::clock_tree_built 1
+read_sdc constraints/cid_top_func.sdc
+set_propagated_clock [all_clocks]
+
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+# parasitics of the routed metal, for flat timing
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics
+write_spef $build/final.spef
