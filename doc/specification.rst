@@ -1003,6 +1003,38 @@ Runs lane_place_2 and top_place_1 were made with the ``csr_`` and ``evt_``
 pins still on the lane's south edge. The lane's pins on the north and south
 edges are on Metal4 and those on the near edge on Metal3.
 
+ECO margins
+~~~~~~~~~~~
+
+After detailed routing each level runs an ECO stage on its routed database.
+It times both modes at the slow and fast corners with sign-off's
+constraints, on parasitics extracted as sign-off extracts them, and repairs
+only what misses the margins below. The new cells are legalized around the
+placed ones, and their nets are routed again and extracted before the stage
+accepts the result. The margins therefore carry no allowance for estimated
+wires, which the flow's own repairs need before routing.
+
+==================== ======================== ======================================================
+check                margin                   covers
+==================== ======================== ======================================================
+hold, fast corner    0.1 ns                   the lanes as the top sees them, and the flow's target
+setup, slow corner   0.05 ns                  the same, for repairs of hold and limits
+slew, capacitance    10% under the limit      new cells' wires, which the repair estimates unrouted
+fanout               none                     a count of pins, which routing does not change
+antenna ratio        30% under the limit      the same margin as the flow's antenna repair
+==================== ======================== ======================================================
+
+On the routed layouts of runs lane_route_4 and top_route_3 the stage read
+the worst hold at the fast corner within 2 ps of sign-off at both levels.
+Sign-off of the top times each lane through its fast timing view, while
+flat timing of both routed netlists put the worst hold at the lanes' pins
+23 ps away from it (+0.067 against +0.044 ns). That difference is not seen
+by either level's sign-off. The hold margin keeps the flow's target of
+0.1 ns, so the hand-off keeps the margin that the flow's hold repair set
+before routing, about four times the measured difference. Setup has more
+than 0.29 ns at sign-off at both levels, so its margin only bounds what the
+hold and limit repairs may take, at twice the same 23 ps.
+
 Clock trees
 -----------
 
