@@ -41,7 +41,7 @@ LANE_SHIFT_SDC = constraints/cid_lane_shift.sdc
 LANE_SETTINGS = flow/lane/settings.tcl
 LANE_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
-.PHONY: excerpts signoff check_floorplan_final scan_shift-bad xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route eco final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
+.PHONY: excerpts signoff check_floorplan_final scan_shift-bad xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route eco eco-bad final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
 
 all: final abstract
 
@@ -148,6 +148,14 @@ $(LB)/9_eco.odb $(LB)/eco_changes.txt &: $(LB)/eco.hash
 
 eco: $(LB)/9_eco.odb
 
+# the check of the same result, with the repair said to have left a router violation, must refuse it
+eco-bad: $(LB)/9_eco.odb
+	rm -rf $(LB)/eco_bad && cp -r $(LB)/eco $(LB)/eco_bad
+	sed -i 's/^set violations 0$$/set violations 1/' $(LB)/eco_bad/repair.tcl
+	if ECO_FOLDER=$(LB)/eco_bad ECO_STEP=check $(call layout,flow/lane/eco.tcl,$(LB)/eco_bad/check.log); then \
+	  echo "the ECO passed a result with a router violation"; exit 1; fi
+	grep -q "eco: 1 router violations" $(LB)/eco_bad/check.log
+
 # extraction, final netlist and DEF, GDS with the cell and memory layouts merged
 $(LB)/cid_lane.def $(LB)/cid_lane.v $(LB)/cid_lane.spef &: $(LB)/9_eco.odb flow/lane/final.tcl
 	$(call layout,flow/lane/final.tcl,$(LB)/10_final.log)
@@ -227,7 +235,7 @@ SIGNOFF_JOBS ?= 6
 
 signoff: final abstract top-gds top-sources top-flat
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final top-check-floorplan \
-	  top-check-floorplan-bad top-flat-bad xcheck xcheck-bad
+	  top-check-floorplan-bad top-flat-bad xcheck xcheck-bad eco-bad
 	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS); lane=$$?; \
 	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS); top=$$?; \
 	test $$lane -eq 0 && test $$top -eq 0

@@ -8,6 +8,14 @@ foreach library [concat $libraries(slow) $libraries(fast)] {
   read_liberty $library
 }
 set step $::env(ECO_STEP)
+
+# the case that must fail works in a folder of its own and leaves the stage's results as they are
+if {[info exists ::env(ECO_FOLDER)]} {
+  set eco_folder $::env(ECO_FOLDER)
+  set eco_output $eco_folder/eco.odb
+  set eco_report $eco_folder/eco_changes.txt
+}
+
 read_db [expr {$step eq "repair" ? $eco_input : "$eco_folder/repaired.odb"}]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -311,4 +319,7 @@ foreach figure {slew capacitance fanout} {
 if {$violations > 0 || $antennas > 0 || [llength $worse]} {
   error "eco: $violations router violations, $antennas antenna violations, worse: [join $worse {, }]"
 }
+
+# a copy keeps its source's date, which make would take for an old result
 file copy -force $eco_folder/repaired.odb $eco_output
+file mtime $eco_output [clock seconds]
