@@ -149,6 +149,36 @@ edge. While ``cclk_rst_n`` is low, and until its synchronizer releases,
 ``cfg_in_ready`` and ``cfg_out_valid`` are low and every ``mapN_valid`` and
 ``map_fp`` are low.
 
+Release cycles are counted in rising edges of the domain's own clock after
+the reset port rises, the first of them being edge 1, wherever in the cycle
+the port rises. Each reset synchronizer has two flops, so its domain is still
+held at edge 2 and acts first at edge 3. In test mode (``scan_mode`` 1) the
+reset ports drive the flops directly, and every domain acts first at edge 1.
+The lane's ``cclk_rst_n`` has a synchronizer of its own in each lane, which
+releases at the same edge as the top's.
+
+======================== ============================================= ============ ===============
+reset port               event                                         functional   ``scan_mode`` 1
+======================== ============================================= ============ ===============
+``cclk_rst_n``           ``cfg_in_ready`` first high                   after edge 3 after edge 1
+                         first ``cfg_in`` transfer accepted            edge 4       edge 2
+                         ``mapN_valid`` and ``map_fp`` still low       after edge 3 after edge 1
+``cclk_rst_n`` of a lane first ``csr_`` access taken, earlier ones     edge 3       edge 1
+                         ignored
+``rclkN_rst_n``          first ``sdN_data`` word taken into the window edge 3       edge 1
+                         ``rate_gray`` of the lane first 1             after edge 4 after edge 2
+======================== ============================================= ============ ===============
+
+The window is cleared with the rest of the lane's ``rclk`` domain. In the
+cycle after the first word is taken it holds 32 zero bits followed by bits
+31:1 of that word, so no compare can match across a reset. This also holds
+in test mode for a reset pulse that ends between two ``rclk`` edges, which
+clears both words without a clock edge. ``sdN_rate`` reads STM-1 from the
+assertion of ``rclkN_rst_n`` until the lane's register copy has arrived, and
+the hunt is held until then, so no frame is ever found in the first windows
+after an ``rclk`` reset. After edge n, ``rate_gray`` holds the Gray code of
+n - 3 (n - 1 in test mode) until the buffer restart sets it to zero.
+
 Configuration packets
 ---------------------
 

@@ -656,7 +656,8 @@ low from the assertion of ``cclk_rst_n`` until its synchronizer releases. A
 request partly received when ``cclk_rst_n`` asserts is dropped without a
 response, and a response not yet taken is dropped. The first request after
 the release is accepted in the first cycle in which ``cfg_in_ready`` is
-high.
+high, which is the fourth rising edge of ``cclk`` after ``cclk_rst_n`` rises
+(Interface, section Clocks and resets).
 
 Buffer restart
 ~~~~~~~~~~~~~~
