@@ -869,6 +869,11 @@ module cid_tb;
       at_phase(phases[round]);
       rclk_rst_n[lane] = 1'b0;
 
+      // the SerDes is asked for STM-1 at once, until the lane's register copy has arrived again
+      #(0.01);
+      if ((({sd3_rate, sd2_rate, sd1_rate, sd0_rate} >> (2 * lane)) & 8'd3) != 8'(STM1))
+        fail($sformatf("sd%0d_rate is not STM-1 at the assertion of rclk%0d_rst_n", lane, lane));
+
       // lane 0 comes back at another bit offset
       if (lane == 0) u_client0.bit_offset = 27;
 
@@ -992,7 +997,40 @@ module cid_tb;
     end
   endtask
 
-  // cclk reset alone, twice, with a request waiting from the first cycle after it
+  // cclk_rst_n rises relative to edge 0, a rising edge of cclk: after it, or before the next one when
+  // negative. A read of ID waits from edge 0, cfg_in_ready rises at edge 3 and the read is taken at edge 4.
+  task automatic release_core(input real where);
+    logic [31:0] value;
+    bit answered;
+    answered = 0;
+    @(posedge cclk);
+    u_host.release_port();
+    fork
+      begin
+        #((where < 0.0) ? cclk_period + where : where);
+        cclk_rst_n = 1'b1;
+      end
+      begin
+        u_host.read_at_once(4, TREG_ID, value);
+        answered = 1;
+      end
+    join_none
+
+    // values that edge n samples, seen half a cycle before it
+    for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+      @(negedge cclk);
+      #(1);
+      if (cfg_in_valid !== (edge_number <= 4) || cfg_in_ready !== (edge_number == 4))
+        fail($sformatf("cfg_in_valid %b cfg_in_ready %b before edge %0d of a release %.2f ns from edge 0", cfg_in_valid,
+                       cfg_in_ready, edge_number, where));
+      if (edge_number <= 4 && (map0_valid || map1_valid || map2_valid || map3_valid || map_fp))
+        fail($sformatf("a mapper output is valid before edge %0d of a release %.2f ns from edge 0", edge_number, where));
+    end
+    wait (answered);
+    if (value != CID_ID) fail($sformatf("ID reads %08h after cclk reset", value));
+  endtask
+
+  // cclk reset alone, three times, with a request waiting from the first cycle after it
   task automatic test_reset_cclk();
     int skew[4];
     logic [31:0] value;
@@ -1004,7 +1042,9 @@ module cid_tb;
     longint b3_start;
     int waited;
     real fractions[2];
+    real releases[2];
     fractions = '{0.21, 0.74};
+    releases = '{0.1, 0.45 * cclk_period};
     skew = '{0, 300, 300, 250};
     power_on();
     wait_copy(4'hF);
@@ -1072,13 +1112,18 @@ module cid_tb;
       #(fractions[round] * word_period(STM4));
       cclk_rst_n = 1'b0;
       cycles(40);
-      #(fractions[1 - round] * cclk_period);
-      cclk_rst_n = 1'b1;
-      u_host.release_port();
 
-      // a request waits from the first cycle; registers and counters are back at reset values
-      u_host.read_at_once(4, TREG_ID, value);
-      if (value != CID_ID) fail($sformatf("ID reads %08h after cclk reset", value));
+      // releases 0.1 ns before and after an edge, then near the middle of a cycle
+      if (round == 0) begin
+        release_core(-0.1);
+        u_host.acquire();
+        at_phase(0.3);
+        cclk_rst_n = 1'b0;
+        cycles(4);
+      end
+      release_core(releases[round]);
+
+      // registers and counters are back at reset values
       top_read(TREG_GROUP, value);
       if (value[3:0] != 4'h0) fail($sformatf("GROUP reads %08h after cclk reset", value));
       lane_read(1, LREG_BUFFER, value);
