@@ -28,7 +28,8 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 STAMP = $(PYTHON) flow/stamp.py
 
-# sign-off's extraction of a routed DEF, made with the open tool that sign-off runs: $(call extract,DEF,LEFS,STEM,LOG)
+# sign-off's extraction of a routed DEF, made with the open tool that sign-off runs, into STEM_slow.spef,
+# STEM_typ.spef and STEM_fast.spef: $(call extract,DEF,LEFS,STEM,LOG)
 extract = EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3) openroad -no_splash -exit -threads $(THREADS) flow/extract.tcl > $(4) 2>&1
 
 # lane partition
@@ -156,9 +157,12 @@ eco-bad: $(LB)/9_eco.odb
 	  echo "the ECO passed a result with a router violation"; exit 1; fi
 	grep -q "eco: 1 router violations" $(LB)/eco_bad/check.log
 
-# extraction, final netlist and DEF, GDS with the cell and memory layouts merged
-$(LB)/cid_lane.def $(LB)/cid_lane.v $(LB)/cid_lane.spef &: $(LB)/9_eco.odb flow/lane/final.tcl
+# final netlist and DEF, sign-off's extraction of that DEF at each corner, GDS with the cell and memory layouts merged
+LANE_FINAL_SPEF = $(foreach corner,slow typ fast,$(LB)/cid_lane_$(corner).spef)
+
+$(LB)/cid_lane.def $(LB)/cid_lane.v $(LB)/cid_lane.spef $(LANE_FINAL_SPEF) &: $(LB)/9_eco.odb flow/lane/final.tcl flow/extract.tcl
 	$(call layout,flow/lane/final.tcl,$(LB)/10_final.log)
+	$(call extract,$(LB)/cid_lane.def,$(LANE_LEFS),$(LB)/cid_lane,$(LB)/10_extract.log)
 
 $(LB)/cid_lane.gds: $(LB)/cid_lane.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \

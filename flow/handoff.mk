@@ -4,20 +4,9 @@ HL = $(HANDOFF)/cid_lane
 HT = $(HANDOFF)/cid_top
 HW = $(HANDOFF)/work
 
-# the routed databases that the final views are written from
-LANE_FINAL_DB ?= $(LB)/8_route.odb
-TOP_FINAL_DB ?= $(TB)/9_route.odb
-
-# the kit's calibrated extraction rules and the technology LEF that holds its via resistances
-KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-
-# the kit calibrates its rules at nominal only, so the slow and fast files carry 12% more and 12% less capacitance, as
-# sign-off's corner parasitics do. The kit's min, nom and max rules from open tools gave 2.4 times the calibrated
-# capacitance on the lane (323 against 132 pF at slow, run handoff_1), so they are not used.
-CAPACITANCE_slow = 1.12
-CAPACITANCE_typ = 1.0
-CAPACITANCE_fast = 0.88
+# the ECO's databases, from which the final stage writes each level's netlist, DEF and parasitics
+LANE_FINAL_DB = $(LB)/9_eco.odb
+TOP_FINAL_DB = $(TB)/10_eco.odb
 
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
@@ -62,12 +51,9 @@ $(HL)/cid_lane.gds: $(LB)/cid_lane.gds
 $(HL)/cid_lane.v: $(LB)/cid_lane.v
 	mkdir -p $(@D) && cp $< $@
 
-# parasitics of the routed metal at each corner
-$(HL)/cid_lane_%.spef: $(LANE_FINAL_DB) $(LB)/cid_lane.v flow/handoff/extract.tcl
-	mkdir -p $(@D) $(HW)
-	HANDOFF_DB=$(LANE_FINAL_DB) HANDOFF_RULES=$(KIT_RULES) HANDOFF_CAPACITANCE=$(CAPACITANCE_$*) KIT_TECH_LEF=$(KIT_TECH_LEF) \
-	  HANDOFF_SPEF=$@.tmp $(call layout,flow/handoff/extract.tcl,$(HW)/cid_lane_extract_$*.log)
-	mv $@.tmp $@
+# parasitics of each corner as the final stage extracted them
+$(HL)/cid_lane_%.spef: $(LB)/cid_lane_%.spef
+	mkdir -p $(@D) && cp $< $@
 
 # constraints with the port budgets resolved on the routed design, checked against the project's own in a fresh session
 $(HW)/cid_lane_%.sdc: constraints/cid_lane_%.sdc $(LANE_FINAL_DB) $(LB)/cid_lane.v $(HL)/cid_lane_slow.spef \
@@ -114,11 +100,8 @@ $(HT)/cid_top.gds: $(TB)/final.gds
 $(HT)/cid_top.v: $(TB)/final.v
 	mkdir -p $(@D) && cp $< $@
 
-$(HT)/cid_top_%.spef: $(TOP_FINAL_DB) $(TB)/final.v flow/handoff/extract.tcl
-	mkdir -p $(@D) $(HW)
-	$(TOP_VIEWS) HANDOFF_DB=$(TOP_FINAL_DB) HANDOFF_RULES=$(KIT_RULES) HANDOFF_CAPACITANCE=$(CAPACITANCE_$*) \
-	  KIT_TECH_LEF=$(KIT_TECH_LEF) HANDOFF_SPEF=$@.tmp $(call layout,flow/handoff/extract.tcl,$(HW)/cid_top_extract_$*.log)
-	mv $@.tmp $@
+$(HT)/cid_top_%.spef: $(TB)/final_%.spef
+	mkdir -p $(@D) && cp $< $@
 
 # abstract of the whole block for the chip, with the lanes read through their own views
 $(HT)/cid_top.lef $(HT)/cid_top_slow.lib $(HT)/cid_top_typ.lib $(HT)/cid_top_fast.lib &: $(TOP_FINAL_DB) $(TB)/final.v \
@@ -147,7 +130,7 @@ $(HT)/cid_top_%.sdc: $(HW)/cid_top_%.sdc flow/handoff/check_sdc.tcl
 	cp $< $@
 
 # Gray-bus and clock reports of the final layouts, from the flat timing run
-$(HT)/cid_top_gray_buses.txt $(HT)/cid_top_clocks.txt &: $(TB)/final.v $(TB)/final.spef $(LB)/cid_lane.v $(LB)/cid_lane.spef \
+$(HT)/cid_top_gray_buses.txt $(HT)/cid_top_clocks.txt &: $(TB)/final.v $(TOP_FINAL_SPEF) $(LB)/cid_lane.v $(LANE_FINAL_SPEF) \
   constraints/cid_top_func.sdc constraints/cid_top_shift.sdc flow/top/flat_timing.tcl
 	$(MAKE) top-flat
 	mkdir -p $(HT)

@@ -124,9 +124,12 @@ $(TB)/10_eco.odb $(TB)/eco_changes.txt &: $(TB)/eco.hash
 
 top-eco: $(TB)/10_eco.odb
 
-# final netlist and DEF, and the parasitics for flat timing
-$(TB)/final.def $(TB)/final.v $(TB)/final.spef &: $(TB)/10_eco.odb flow/top/final.tcl
+# final netlist and DEF, and sign-off's extraction of that DEF at each corner
+TOP_FINAL_SPEF = $(foreach corner,slow typ fast,$(TB)/final_$(corner).spef)
+
+$(TB)/final.def $(TB)/final.v $(TOP_FINAL_SPEF) &: $(TB)/10_eco.odb flow/top/final.tcl flow/extract.tcl
 	$(TOP_VIEWS) $(call layout,flow/top/final.tcl,$(TB)/11_final.log)
+	$(call extract,$(TB)/final.def,$(TOP_LEFS),$(TB)/final,$(TB)/11_extract.log)
 
 # GDS with the cells, the counter memory and the lanes merged in
 # the lane's views are read as they stand and never rebuilt from here
@@ -198,18 +201,23 @@ top-early: $(TB)/synth.v
 top-early-placed: $(TB)/6_place.def
 	signoff run signoff/cid_top.toml --early $<
 
-# flat timing across the hierarchy: each level's routed netlist with its extracted parasitics
-# placement estimates of both levels stand in with TOP_NETLIST=$(TB)/flat/top.v TOP_SPEF=$(TB)/flat/top.spef and the lane's likewise
+# flat timing across the hierarchy: each level's routed netlist with its final parasitics, slow for setup, fast for hold
+# placement estimates of both levels stand in with TOP_NETLIST=$(TB)/flat/top.v and TOP_SPEF_SLOW and TOP_SPEF_FAST
+# both $(TB)/flat/top.spef, and the lane's likewise
 LANE_PLACED ?= $(LB)/5_place.odb
 TOP_NETLIST ?= $(TB)/final.v
-TOP_SPEF ?= $(TB)/final.spef
+TOP_SPEF_SLOW ?= $(TB)/final_slow.spef
+TOP_SPEF_FAST ?= $(TB)/final_fast.spef
 LANE_NETLIST ?= $(LB)/cid_lane.v
-LANE_SPEF ?= $(LB)/cid_lane.spef
+LANE_SPEF_SLOW ?= $(LB)/cid_lane_slow.spef
+LANE_SPEF_FAST ?= $(LB)/cid_lane_fast.spef
 FLAT_PROPAGATED ?= 1
 FLAT_LIBS_SLOW = $(LIB_SLOW) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(MACRO_LIB_SLOW)
 FLAT_LIBS_FAST = $(LIB_FAST) $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(MACRO_LIB_FAST)
-FLAT_RUN = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_NETLIST=$(LANE_NETLIST) \
-  FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_LANE_SPEF=$(LANE_SPEF) FLAT_PROPAGATED=$(FLAT_PROPAGATED)
+FLAT_RUN = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_NETLIST=$(LANE_NETLIST) FLAT_PROPAGATED=$(FLAT_PROPAGATED)
+FLAT_SLOW = FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_SLOW)" FLAT_TOP_SPEF=$(TOP_SPEF_SLOW) FLAT_LANE_SPEF=$(LANE_SPEF_SLOW)
+FLAT_FAST = FLAT_CORNER=fast FLAT_LIBS="$(FLAT_LIBS_FAST)" FLAT_TOP_SPEF=$(TOP_SPEF_FAST) FLAT_LANE_SPEF=$(LANE_SPEF_FAST)
+FLAT_PARASITICS = $(TOP_SPEF_SLOW) and $(LANE_SPEF_SLOW) at the slow corner, $(TOP_SPEF_FAST) and $(LANE_SPEF_FAST) at the fast
 
 $(TB)/flat/top.v: $(TB)/6_place.odb flow/top/flat_views.tcl
 	mkdir -p $(TB)/flat
@@ -224,7 +232,7 @@ top-flat-bad: $(TB)/flat/top.v flow/top/flat_timing.tcl
 	mkdir -p $(FLAT_BAD)/flat
 	sed '/-from \[get_clocks rclk$$lane\] -to \[get_clocks cclk\]/d' constraints/cid_top_func.sdc > $(FLAT_BAD)/func.sdc
 	if TOP_BUILD=$(FLAT_BAD) FLAT_SDC=$(FLAT_BAD)/func.sdc FLAT_TOP_NETLIST=$(TB)/flat/top.v FLAT_TOP_SPEF=$(TB)/flat/top.spef \
-	  FLAT_LANE_NETLIST=$(LANE_NETLIST) FLAT_LANE_SPEF=$(LANE_SPEF) FLAT_PROPAGATED=1 FLAT_MODE=func FLAT_CORNER=slow \
+	  FLAT_LANE_NETLIST=$(LANE_NETLIST) FLAT_LANE_SPEF=$(LANE_SPEF_SLOW) FLAT_PROPAGATED=1 FLAT_MODE=func FLAT_CORNER=slow \
 	  FLAT_LIBS="$(FLAT_LIBS_SLOW)" $(call layout,flow/top/flat_timing.tcl,$(FLAT_BAD)/timing.log); then \
 	  echo "flat timing passed a bad layout"; exit 1; fi
 	grep -q "UNTIMED" $(FLAT_BAD)/flat/gray_func_slow.txt
@@ -238,18 +246,18 @@ top-flat: $(TOP_NETLIST) flow/top/flat_timing.tcl
 	test -f $(LANE_NETLIST)
 	mkdir -p $(TB)/flat
 	for mode in func shift; do \
-	  $(FLAT_RUN) FLAT_MODE=$$mode FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_SLOW)" \
-	    $(call layout,flow/top/flat_timing.tcl,$(TB)/flat/timing_$${mode}_slow.log) || exit 1; \
-	  $(FLAT_RUN) FLAT_MODE=$$mode FLAT_CORNER=fast FLAT_LIBS="$(FLAT_LIBS_FAST)" \
-	    $(call layout,flow/top/flat_timing.tcl,$(TB)/flat/timing_$${mode}_fast.log) || exit 1; \
+	  $(FLAT_RUN) $(FLAT_SLOW) FLAT_MODE=$$mode $(call layout,flow/top/flat_timing.tcl,$(TB)/flat/timing_$${mode}_slow.log) || exit 1; \
+	  $(FLAT_RUN) $(FLAT_FAST) FLAT_MODE=$$mode $(call layout,flow/top/flat_timing.tcl,$(TB)/flat/timing_$${mode}_fast.log) || exit 1; \
 	done
 	head -n 8 $(TB)/flat/timing_*.txt
 	{ echo "Gray-bus delay and skew of cid_top with its four lanes, functional mode"; \
 	  echo "written by flow/top/flat_timing.tcl (make top-flat) from flat timing of $(TOP_NETLIST) and $(LANE_NETLIST)"; \
-	  echo "with parasitics $(TOP_SPEF) and $(LANE_SPEF); a bit's delay is the 5.0 ns bound less its slack"; \
+	  echo "with parasitics $(FLAT_PARASITICS)"; \
+	  echo "a bit's delay is the 5.0 ns bound less its slack"; \
 	  cat $(TB)/flat/gray_func_slow.txt $(TB)/flat/gray_func_fast.txt; } > runs/top_gray_buses.txt
 	{ echo "Clock insertion and skew of cid_top with its four lanes"; \
 	  echo "written by flow/top/flat_timing.tcl (make top-flat) from flat timing of $(TOP_NETLIST) and $(LANE_NETLIST)"; \
-	  echo "with parasitics $(TOP_SPEF) and $(LANE_SPEF); skew is the spread of the late arrivals"; \
+	  echo "with parasitics $(FLAT_PARASITICS)"; \
+	  echo "skew is the spread of the late arrivals"; \
 	  echo "result: func at the slow corner, cclk over the strip against 4.6 ns and 0.7 ns, each rclk within its lane against 2.7 ns and 0.5 ns"; \
 	  for run in func_slow func_fast shift_slow shift_fast; do echo; sed -n '/^clock latency/,/^$$/p' $(TB)/flat/timing_$$run.txt; done; } > runs/top_clocks.txt

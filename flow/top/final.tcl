@@ -6,10 +6,6 @@ set ::clock_tree_built 1
 read_sdc constraints/cid_top_func.sdc
 set_propagated_clock [all_clocks]
 
+# the parasitics are extracted from this DEF in a session of their own
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
-
-# parasitics of the routed metal, for flat timing
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics
-write_spef $build/final.spef
