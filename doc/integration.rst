@@ -173,15 +173,15 @@ block's own and not a locked limit.
 
 The block meets these clock targets at its own registers. The measured
 figures come from flat timing of the routed netlists of both levels with
-their extracted parasitics, in func at the slow corner (run top_route_3).
+sign-off's parasitics, in func at the slow corner (run extract_1).
 
 =========== =============== ========================= ================ ========
 clock       insertion       skew                      measured         measured
                                                       insertion        skew
 =========== =============== ========================= ================ ========
-``cclk``    at most 4.6 ns  0.7 ns over the whole     1.19 to 1.68 ns  0.36 ns
+``cclk``    at most 4.6 ns  0.7 ns over the whole     1.28 to 1.80 ns  0.39 ns
                             strip
-``rclkN``   at most 2.7 ns  0.5 ns within lane N      1.14 to 1.46 ns  0.20 ns
+``rclkN``   at most 2.7 ns  0.5 ns within lane N      1.21 to 1.55 ns  0.21 ns
 =========== =============== ========================= ================ ========
 
 Hand-off views
@@ -232,8 +232,8 @@ Neither GDS differs from the one that the full sign-off runs checked,
 except in the dates that it records.
 
 The databases that the views are read from are named by the make variables
-``LANE_FINAL_DB`` and ``TOP_FINAL_DB``. By default these are the routed
-databases from which the final netlist and DEF of each level are written.
+``LANE_FINAL_DB`` and ``TOP_FINAL_DB``. These are the ECO's databases, from
+which the final netlist, DEF and parasitics of each level are written.
 
 Timing views and abstracts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,7 +261,8 @@ typical files are nominal and the slow and fast files carry 1.12 and 0.88
 times its capacitance in their capacitance unit, as sign-off's parasitics
 do. The kit's minimum, nominal and maximum rules from open tools are not
 used, because they gave 2.4 times the calibrated capacitance on the lane
-(run handoff_1).
+(run handoff_1). The hand-off files are copies of those that the final stage
+of each level writes, which flat timing reads too.
 
 Constraints
 ~~~~~~~~~~~

@@ -782,17 +782,17 @@ lane_place_1) the flags took 0.65 ns of their 1.0 ns and ``aln_advance``
 ``B_ADDR``. In run top_place_1 the top's part from lane 3's flag pin to lane
 0's ``aln_advance`` pin took 3.63 ns of 4.315 ns, and flat timing with the
 placement estimates of both levels put the whole loop, lane 3's flag
-register to lane 0's ``B_ADDR``, at +2.21 ns. On the routed and extracted
-views of run top_route_3 the loop from lane 3's flag registers through lane
-0's ``aln_advance`` to its ``B_ADDR`` has +2.09 ns at the slow corner, and no
-core-clock path of the flat run has less than +1.149 ns.
+register to lane 0's ``B_ADDR``, at +2.21 ns. In flat timing of the routed views with sign-off's
+parasitics (run extract_1) the loop from lane 3's flag registers through lane
+0's ``aln_advance`` to its ``B_ADDR`` has +1.71 ns at the slow corner, and no
+core-clock path of the flat run has less than +0.936 ns.
 
 ``aln_member`` has a budget of its own. The write side samples it through a
 synchronizer, and that crossing is bounded to 5.0 ns from the top's
 register. The top must therefore deliver it within 2.5 ns of its register,
 and the lane keeps the other 2.5 ns. In run top_place_1 it reached the lane
-pins 0.98 ns after its register. In the flat timing of run top_route_3 its
-path from the top's register into lane 3's synchronizer keeps +0.958 ns
+pins 0.98 ns after its register. In the flat timing of run extract_1 its
+path from the top's register into lane 3's synchronizer keeps +0.692 ns
 against the bound, the least of any ``rclk`` path.
 
 The hunt, verify and lock loop has 12.003 - 0.361 - 0.5 (``rclk`` skew) =
@@ -860,18 +860,19 @@ under 5.0 ns of delay. The pointers stay inside a lane and run a few hundred
 micrometres. ``rate_gray`` runs from each lane's near corner along the north
 band to the rate meters, at most about 1.5 mm. The flat timing script
 reports the delay and skew of every bit of every bus and fails on a miss.
-On the routed and extracted views of run top_route_3 every bus met both
-limits at both corners. The figures below are at the slow corner.
+In flat timing of the routed views with sign-off's parasitics (run
+extract_1) every bus met both limits at both corners. The figures below are
+at the slow corner.
 
 ============================= ====== =============== =========
 bus                           bits   delay (ns)      skew (ns)
 ============================= ====== =============== =========
-write pointer, every lane     11     0.70 to 0.78    0.08
-read pointer, every lane      11     1.08 to 1.35    0.27
-``rate_gray``, lane 0         16     1.70 to 2.39    0.68
-``rate_gray``, lane 1         16     1.17 to 1.93    0.76
-``rate_gray``, lane 2         16     1.06 to 1.83    0.77
-``rate_gray``, lane 3         16     1.63 to 2.31    0.68
+write pointer, every lane     11     0.70 to 0.79    0.09
+read pointer, every lane      11     1.09 to 1.40    0.31
+``rate_gray``, lane 0         16     1.79 to 2.56    0.77
+``rate_gray``, lane 1         16     1.23 to 2.06    0.83
+``rate_gray``, lane 2         16     1.09 to 1.97    0.88
+``rate_gray``, lane 3         16     1.73 to 2.49    0.76
 ============================= ====== =============== =========
 
 Each lane's ``rate_gray`` synchronizer stands in two rows at the end of the
@@ -1078,8 +1079,8 @@ insertion as the lane's timing view gives it.
 
 The budgets below share the strip's targets between the levels. The
 measured figures come from flat timing of the routed netlists of both
-levels with their extracted parasitics, in func at the slow corner (run
-top_route_3). Insertion runs from the earliest to the latest arrival at the
+levels with sign-off's parasitics, in func at the slow corner (run
+extract_1). Insertion runs from the earliest to the latest arrival at the
 register and memory clock pins, with derates, and skew is the spread of the
 late arrivals.
 
@@ -1089,24 +1090,23 @@ part                             budget         budget    sinks   measured      
 ================================ ============== ========= ======= ================ ===============
 trunk, die pin to lane pins      at most 1.8 ns 0.2 ns            not measured
 inside a lane                    at most 2.6 ns 0.3 ns            not measured
-die pin to each lane's registers                          478     1.19 to 1.54 ns  0.20 to 0.21 ns
-top region's registers           matched        0.2 ns    2,026   1.20 to 1.68 ns  0.36 ns
-whole strip                      at most 4.4 ns 0.7 ns    3,938   1.19 to 1.68 ns  0.36 ns
+die pin to each lane's registers                          478     1.28 to 1.71 ns  0.21 ns
+top region's registers           matched        0.2 ns    2,026   1.30 to 1.80 ns  0.36 ns
+whole strip                      at most 4.4 ns 0.7 ns    3,938   1.28 to 1.80 ns  0.39 ns
 ================================ ============== ========= ======= ================ ===============
 
 Flat timing measures every arrival from the die pin, so the trunk and the
 part inside a lane are not measured apart. The top region's registers
 spread by 0.36 ns against their share of 0.2 ns. The strip still stays at
-0.36 ns against 0.7 ns, because every lane's registers arrive within the
-range of the top's.
+0.39 ns against 0.7 ns.
 
 ``rclkN`` enters at the south edge opposite lane N and feeds only that lane.
 Its insertion must stay at or below 2.7 ns and its skew within 0.5 ns within
 the lane. The top's part is the short feed through the south band, at most
 0.2 ns, which leaves 2.5 ns inside the lane. The same insertion sets the
-SerDes hold padding. In run top_route_3 each ``rclkN`` reaches the 2,687
-register and memory clock pins of its lane 1.14 to 1.46 ns after the die
-pin, with 0.20 ns of skew, in func at the slow corner.
+SerDes hold padding. In run extract_1 each ``rclkN`` reaches the 2,687
+register and memory clock pins of its lane 1.21 to 1.55 ns after the die
+pin, with 0.21 ns of skew, in func at the slow corner.
 
 Power
 -----
@@ -1192,8 +1192,8 @@ instead of 6.0 ns for that reason. In shift, a reset port reaches this flop
 in half a scan period too. In the lane's sign-off run (lane_route_4) the
 worst setup path in shift is the one from ``scan_in[0]`` into this flop,
 with +1.94 ns at the slow corner. In flat timing of the routed views no
-shift path has less than +0.958 ns of setup at the slow corner, the reset
-ports' paths with their 8 ns budget included (run top_route_3).
+shift path has less than +0.692 ns of setup at the slow corner, the reset
+ports' paths with their 8 ns budget included (run extract_1).
 
 In shift mode the chip's test clock controller drives the 25 MHz scan clock
 into ``cclk`` and every ``rclk`` port, so the block has no clock
