@@ -234,9 +234,17 @@ B3 is counted as bit errors against the previous VC-4. The first VC-4 after
 the monitor starts, and one cut short by a new pointer, are not checked. The
 frames of an AU-AIS before AIS is declared are still in NORM, so the running
 monitor checks them and counts their B3 errors. C2
-is compared with ``c2_expect`` once accepted (five equal values in a row),
-and J1 is reported unstable until the same 16-byte trace has arrived three
-times in a row.
+is compared with ``c2_expect`` once accepted (five equal values in a row).
+
+The J1 filter takes the J1 byte of every VC-4 that starts while the monitor
+runs, beginning with the first VC-4 after the pointer that enters NORM.
+``j1_unstable`` is set from the start of the monitor until 48 J1 bytes have
+been taken and each of the last 32 equals the byte taken 16 before it, that
+is until one 16-byte trace has arrived three times in a row. It is set again
+by any byte that differs from the byte 16 before it, and clears once 32
+bytes in a row have each equalled the byte 16 before them. A single changed
+byte in a repeated trace therefore sets it from that byte until the 48th
+byte after it, because the byte 16 later differs from the changed one too.
 
 A concatenated client is recognized from the interpreters' states.
 Interpreter 0 then monitors the whole VC-4-Xc that starts at AU-4 #1
