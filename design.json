@@ -116,7 +116,8 @@
       "+test=group_otu",
       "+test=group_stm16",
       "+test=false_slow",
-      "+test=pointer"
+      "+test=pointer",
+      "+test=j1_trace"
     ]
   },
   "spec": "doc/specification.rst",

@@ -326,5 +326,6 @@ the second.
 A 20 ppm slow member (R19) is not simulated.
 
 The J1 trace filter reports a stable trace only after 48 frames in NORM,
-6 ms of simulated time, which is beyond the simulation budget. No run waits
-for ``j1_unstable`` to fall.
+6 ms of line time at the nominal clocks. ``j1_trace`` therefore carries its
+STM-1 client on a recovered clock at the OTU1 word period, which only the
+rate check notices, and checks the filter on interpreter 0 of lane 0 alone.

@@ -1703,6 +1703,65 @@ module cid_tb;
     join
   endtask
 
+  // AU-4 #1 of an STM-1 client carries its 16-byte J1 trace through the 48 bytes that the filter
+  // needs to report it stable, and then one changed byte. Lane 0 alone runs, on a
+  // recovered clock at the OTU1 word period, so that a frame takes 850 core cycles instead of
+  // 14,580; only the rate check sees the difference. PI_STATE and PI_PATH are read 200 core cycles
+  // after each J1 byte, about 140 words before the next H1 and H2, so each pair of reads shows the
+  // state that exactly that J1 byte left.
+  task automatic test_j1_trace();
+    logic [31:0] state;
+    logic [31:0] path;
+    logic [31:0] alarm;
+    vc_stream stream;
+    longint first;
+    longint changed;
+    bit expected;
+    u_client1.quiet = 1;
+    u_client2.quiet = 1;
+    u_client3.quiet = 1;
+    u_client0.line_period = word_period(OTU1);
+    power_on();
+    wait_copy(4'h1);
+    program_lane(0, STM1, 128, 1000000, 0);
+    top_write(TREG_RATE_GATE, 32'd20);
+    start_client(0, 14, 0, 0, 0.0);
+    stream = client_of(0).streams[0];
+    first = 0;
+    changed = 0;
+    for (longint j1 = 1; changed == 0 || j1 <= changed; j1++) begin
+      wait (u_client0.j1_sent >= j1);
+      cycles(200);
+      lane_read(0, LREG_PI_STATE, state);
+      lane_read(0, LREG_PI_PATH, path);
+
+      // the filter starts with the first J1 byte after the pointer that enters NORM
+      if (first == 0) begin
+        if (pi_state_of(state, 0) != PI_NORM) begin
+          if (path[8]) fail($sformatf("PI_PATH %08h after J1 byte %0d, with interpreter 0 in state %0d", path, j1, pi_state_of(state, 0)));
+          if (j1 > 16) fail($sformatf("interpreter 0 in state %0d after %0d J1 bytes", pi_state_of(state, 0), j1));
+          continue;
+        end
+        first = j1;
+        changed = first + 48;
+        stream.j1_change = 8'h04;
+        stream.j1_changed = int'(changed);
+      end
+
+      // stable from the 48th byte, unstable again from the changed byte
+      if (pi_state_of(state, 0) != PI_NORM) fail($sformatf("interpreter 0 in state %0d after J1 byte %0d", pi_state_of(state, 0), j1));
+      expected = j1 != first + 47;
+      if (path[8] != expected)
+        fail($sformatf("PI_PATH %08h after J1 byte %0d, the filter's byte %0d (changed byte %0d)", path, j1, j1 - first + 1, changed - first + 1));
+    end
+
+    // the lane runs at the wrong rate for its type, so a short rate gate flags it
+    top_read(TREG_ALARM, alarm);
+    if (alarm[15:0] != 16'h0100) fail($sformatf("ALARM %04h, a lane at the OTU1 word rate confirmed as STM-1", alarm[15:0]));
+    expect_counter(0, EVT_LOF, 0);
+    expect_counter(0, EVT_B1, 0);
+  endtask
+
   // enable written low with a new start rate on every confirmed lane, while map_type keeps the type
   // last confirmed
   task automatic hold_all();
@@ -1793,6 +1852,7 @@ module cid_tb;
       "group_stm16": test_group_stm16();
       "false_slow": test_false_slow();
       "pointer": test_pointer();
+      "j1_trace": test_j1_trace();
       default: fail({"unknown test ", test_name});
     endcase
     $display("FIGURE cycles %0d", cycle);

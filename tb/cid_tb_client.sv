@@ -18,6 +18,8 @@ module cid_tb_client import cid_tb_pkg::*; (
   int client_rate;
   int bit_offset = 0;
   real ppm = 0.0;
+  real line_period = 0.0;
+  bit quiet = 0;
   bit running = 0;
   bit crc_checked = 1;
   int unsigned crc_state;
@@ -26,6 +28,8 @@ module cid_tb_client import cid_tb_pkg::*; (
 
   // line word source
   byte unsigned pending_bytes[$];
+  bit pending_j1[$];
+  longint j1_sent = 0;
   int random_words = 0;
   int flipped_words = 0;
   logic [31:0] previous_word = '0;
@@ -74,9 +78,10 @@ module cid_tb_client import cid_tb_pkg::*; (
     bit_offset = offset_in;
     ppm = ppm_in;
     skip_words = skew_words;
-    word_ns = word_period(row[0]) * (1.0 + ppm_in * 1.0e-6);
+    word_ns = word_period_of(row[0]) * (1.0 + ppm_in * 1.0e-6);
     stream_time = $realtime;
     pending_bytes.delete();
+    pending_j1.delete();
     head_offset = 0;
     running = 1;
   endtask
@@ -88,6 +93,7 @@ module cid_tb_client import cid_tb_pkg::*; (
         client.frame();
         for (int index = 0; index < client.length; index++) begin
           pending_bytes.push_back(client.line[index]);
+          pending_j1.push_back(index == client.j1_address);
           if (crc_frames < 3) crc_state = crc32_byte(crc_state, client.line[index]);
         end
         if (crc_frames < 3) crc_frames++;
@@ -98,7 +104,10 @@ module cid_tb_client import cid_tb_pkg::*; (
         end
       end
       word = {pending_bytes[0], pending_bytes[1], pending_bytes[2], pending_bytes[3]};
-      for (int index = 0; index < 4; index++) void'(pending_bytes.pop_front());
+      for (int index = 0; index < 4; index++) begin
+        void'(pending_bytes.pop_front());
+        if (pending_j1.pop_front()) j1_sent++;
+      end
       sof = (head_offset == 0);
       position = head_offset;
       head_offset = (head_offset + 4) % client.length;
@@ -110,17 +119,24 @@ module cid_tb_client import cid_tb_pkg::*; (
     end
   endfunction
 
+  // a word period other than the client's own, for a run that needs many frames
+  function automatic real word_period_of(input int rate);
+    return (line_period > 0.0) ? line_period : word_period(rate);
+  endfunction
+
   // The word rate follows sd_rate, and a client is recovered only at its own rate. Edges lie on a
   // grid of the half period from time zero, so that lanes at one rate share their edges whatever
-  // rates they stepped through; that halves the simulation time of OTU1 lanes.
+  // rates they stepped through; that halves the simulation time of OTU1 lanes. A quiet lane gets
+  // no recovered clock at all.
   initial begin
     real half;
     real next_edge;
     forever begin
-      if (running && sd_rate == 2'(client_rate)) half = word_period(client_rate) * (1.0 + ppm * 1.0e-6) / 2.0;
+      if (running && sd_rate == 2'(client_rate)) half = word_period_of(client_rate) * (1.0 + ppm * 1.0e-6) / 2.0;
       else half = word_period(int'(sd_rate)) / 2.0;
       next_edge = ($floor($realtime / half + 0.5) + 1.0) * half;
       #(next_edge - $realtime);
+      if (quiet) wait (!quiet);
       rclk = 1'b1;
       next_edge += half;
       #(next_edge - $realtime);
@@ -261,7 +277,7 @@ module cid_tb_client import cid_tb_pkg::*; (
 
   task automatic set_ppm(input real ppm_in);
     ppm = ppm_in;
-    word_ns = word_period(client_rate) * (1.0 + ppm_in * 1.0e-6);
+    word_ns = word_period_of(client_rate) * (1.0 + ppm_in * 1.0e-6);
   endtask
 
   // The client stops, and the line carries zero words apart from two that hold the framing pattern

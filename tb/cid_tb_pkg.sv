@@ -79,6 +79,8 @@ package cid_tb_pkg;
     byte unsigned bip_running;
     byte unsigned bip_last;
     byte unsigned b3_flip;
+    int j1_changed;
+    byte unsigned j1_change;
     int unsigned payload_word;
     int payload_index;
 
@@ -94,6 +96,8 @@ package cid_tb_pkg;
       bip_running = 0;
       bip_last = 0;
       b3_flip = 0;
+      j1_changed = -1;
+      j1_change = 0;
       payload_word = 0;
       payload_index = 0;
     endfunction
@@ -126,7 +130,7 @@ package cid_tb_pkg;
       frame_number = repeat_frames ? 0 : frame;
       if (column == 0) begin
         case (row)
-          0: value = trace[frame_number % 16];
+          0: value = trace[frame_number % 16] ^ ((frame == j1_changed) ? j1_change : 8'h00);
           1: value = bip_last ^ b3_flip;
           2: value = 8'h02;
           5: value = 8'(frame_number % 4);
@@ -170,6 +174,7 @@ package cid_tb_pkg;
     byte unsigned plain[];
     byte unsigned line[];
     int frame_count;
+    int j1_address;
 
     // STM-N state
     byte unsigned b1_last;
@@ -211,6 +216,7 @@ package cid_tb_pkg;
       repeat_frames = repeat_in;
       false_at = false_at_in;
       frame_count = 0;
+      j1_address = -1;
       plain = new[MAX_FRAME];
       line = new[MAX_FRAME];
       if (rate == OTU1) begin
@@ -325,6 +331,7 @@ package cid_tb_pkg;
         pending[group] = 0;
       end
       value = stream.next_byte();
+      if (group == 0 && stream.position == 1) j1_address = address;
       if (false_at >= 0 && address >= false_at && address < false_at + 4)
         value = 8'(FRAME_PATTERN >> (24 - 8 * (address - false_at))) ^ scrambler[address - 9 * n];
 
@@ -348,6 +355,7 @@ package cid_tb_pkg;
       byte unsigned h2;
       byte unsigned bip;
       false_window_bip = false_tail_older ^ false_head;
+      j1_address = -1;
 
       // commands taking effect in this frame
       for (group = 0; group < groups; group++) begin
