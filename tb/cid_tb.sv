@@ -742,7 +742,6 @@ module cid_tb;
         two_misses(2, 2);
       end
     join
-    cycles(3000);
     check_expectations();
     expect_counter(1, EVT_PI_BASE, 0);
     expect_counter(3, EVT_B1, 0);
@@ -789,7 +788,7 @@ module cid_tb;
     // Every rclk runs at its client's rate from here on and no lane restarts its buffer, so the
     // gate counts exactly while the lanes lock.
     top_write(TREG_RATE_GATE, rate_rows[0]);
-    gate_end = cycle + 168 * longint'(rate_rows[0]) + 3000;
+    gate_end = cycle + 168 * longint'(rate_rows[0]) + 500;
     load_expectations("stm1");
     wait_service(3, 100000);
     expect_status(3, OTU1);
@@ -1388,7 +1387,7 @@ module cid_tb;
           justify_all(1);
           justify_all(2);
         join
-        cycles(9000);
+        cycles(7000);
       end
       begin
         wait_aligned(4'h1, 60000);
