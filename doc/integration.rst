@@ -191,36 +191,37 @@ Hand-off views
 ``build/handoff``, with one folder for each level. They are made from the
 final routed databases of both levels, so they follow any change of the
 layout. Each file is a make target of its own, and ``make handoff`` builds
-them all. The views listed here were last built in run handoff_1, from the
-layouts of runs lane_route_4 and top_route_3.
+them all. The views listed here were last built in run release_1, from a
+clean checkout of release 1.0, on the layouts that its full sign-off runs
+checked.
 
 ========================= ===== ================ ================================================ =========
 view                      level corner or mode   make target                                      run
 ========================= ===== ================ ================================================ =========
-abstract (LEF)            lane  all              ``build/handoff/cid_lane/cid_lane.lef``          handoff_1
-timing view (Liberty)     lane  slow             ``build/handoff/cid_lane/cid_lane_slow.lib``     handoff_1
-timing view (Liberty)     lane  typical          ``build/handoff/cid_lane/cid_lane_typ.lib``      handoff_1
-timing view (Liberty)     lane  fast             ``build/handoff/cid_lane/cid_lane_fast.lib``     handoff_1
-layout (GDS)              lane  all              ``build/handoff/cid_lane/cid_lane.gds``          handoff_1
-netlist                   lane  all              ``build/handoff/cid_lane/cid_lane.v``            handoff_1
-parasitics (SPEF)         lane  slow             ``build/handoff/cid_lane/cid_lane_slow.spef``    handoff_1
-parasitics (SPEF)         lane  typical          ``build/handoff/cid_lane/cid_lane_typ.spef``     handoff_1
-parasitics (SPEF)         lane  fast             ``build/handoff/cid_lane/cid_lane_fast.spef``    handoff_1
-constraints (SDC)         lane  functional       ``build/handoff/cid_lane/cid_lane_func.sdc``     handoff_1
-constraints (SDC)         lane  shift            ``build/handoff/cid_lane/cid_lane_shift.sdc``    handoff_1
-layout (GDS)              top   all              ``build/handoff/cid_top/cid_top.gds``            handoff_1
-abstract (LEF)            top   all              ``build/handoff/cid_top/cid_top.lef``            handoff_1
-timing view (Liberty)     top   slow             ``build/handoff/cid_top/cid_top_slow.lib``       handoff_1
-timing view (Liberty)     top   typical          ``build/handoff/cid_top/cid_top_typ.lib``        handoff_1
-timing view (Liberty)     top   fast             ``build/handoff/cid_top/cid_top_fast.lib``       handoff_1
-netlist                   top   all              ``build/handoff/cid_top/cid_top.v``              handoff_1
-parasitics (SPEF)         top   slow             ``build/handoff/cid_top/cid_top_slow.spef``      handoff_1
-parasitics (SPEF)         top   typical          ``build/handoff/cid_top/cid_top_typ.spef``       handoff_1
-parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top_fast.spef``      handoff_1
-constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``       handoff_1
-constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``      handoff_1
-Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt`` handoff_1
-clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``     handoff_1
+abstract (LEF)            lane  all              ``build/handoff/cid_lane/cid_lane.lef``          release_1
+timing view (Liberty)     lane  slow             ``build/handoff/cid_lane/cid_lane_slow.lib``     release_1
+timing view (Liberty)     lane  typical          ``build/handoff/cid_lane/cid_lane_typ.lib``      release_1
+timing view (Liberty)     lane  fast             ``build/handoff/cid_lane/cid_lane_fast.lib``     release_1
+layout (GDS)              lane  all              ``build/handoff/cid_lane/cid_lane.gds``          release_1
+netlist                   lane  all              ``build/handoff/cid_lane/cid_lane.v``            release_1
+parasitics (SPEF)         lane  slow             ``build/handoff/cid_lane/cid_lane_slow.spef``    release_1
+parasitics (SPEF)         lane  typical          ``build/handoff/cid_lane/cid_lane_typ.spef``     release_1
+parasitics (SPEF)         lane  fast             ``build/handoff/cid_lane/cid_lane_fast.spef``    release_1
+constraints (SDC)         lane  functional       ``build/handoff/cid_lane/cid_lane_func.sdc``     release_1
+constraints (SDC)         lane  shift            ``build/handoff/cid_lane/cid_lane_shift.sdc``    release_1
+layout (GDS)              top   all              ``build/handoff/cid_top/cid_top.gds``            release_1
+abstract (LEF)            top   all              ``build/handoff/cid_top/cid_top.lef``            release_1
+timing view (Liberty)     top   slow             ``build/handoff/cid_top/cid_top_slow.lib``       release_1
+timing view (Liberty)     top   typical          ``build/handoff/cid_top/cid_top_typ.lib``        release_1
+timing view (Liberty)     top   fast             ``build/handoff/cid_top/cid_top_fast.lib``       release_1
+netlist                   top   all              ``build/handoff/cid_top/cid_top.v``              release_1
+parasitics (SPEF)         top   slow             ``build/handoff/cid_top/cid_top_slow.spef``      release_1
+parasitics (SPEF)         top   typical          ``build/handoff/cid_top/cid_top_typ.spef``       release_1
+parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top_fast.spef``      release_1
+constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``       release_1
+constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``      release_1
+Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt`` release_1
+clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``     release_1
 ========================= ===== ================ ================================================ =========
 
 The corners are those of the cell libraries: slow at 1.08 V and 125 C,
@@ -228,8 +229,7 @@ typical at 1.20 V and 25 C, and fast at 1.32 V and -40 C. The top's netlist
 instantiates the four lanes as ``cid_lane``, whose own netlist is the
 lane's. The top's GDS contains the four lanes and the counter memory
 merged in, and the lane's GDS contains its cells and buffer memories.
-Neither GDS differs from the one that the full sign-off runs checked,
-except in the dates that it records.
+Both are the files that the full sign-off runs of release_1 checked.
 
 The databases that the views are read from are named by the make variables
 ``LANE_FINAL_DB`` and ``TOP_FINAL_DB``. These are the ECO's databases, from
