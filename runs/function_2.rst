@@ -274,3 +274,27 @@ The cuts save 7,499 core cycles, less than 1% of the bench and within the
 spread of the seconds. ``j1_trace`` adds 47,282 core cycles and about 2 s,
 so the bench stays over the 40 s of the specification. Every run passed in
 all four checks.
+
+Full draw
+---------
+
+The full sign-off runs of release_1 ran the whole draw on these benches.
+The lane's figure counts the lane bench, and a release run counts the top's
+testbench alone.
+
+============================== ============ ===========================
+lane draw                      caught       survivors
+============================== ============ ===========================
+lane_route_4, before           24 of 30     1, 7, 9, 16, 22, 30
+release_1, sign-off run        26 of 30     1, 9, 22, 30
+release_1, release run         25 of 30     1, 7, 9, 22, 30
+============================== ============ ===========================
+
+The control draw stays at 18 of 20 (survivors 93 and 103), and the top's
+draw at 26 of 30 and 14 of 20. This is the third attempt on the lane's bar,
+after the first draw and the two extensions of function_1. It meets the bar
+in the sign-off run. At a release it misses by one, because survivor 7
+shows only at the lane's own ports. Survivors 1 and 9 change nothing that a
+port shows (run record lane_route_4), 22 is never read (section Resets
+above), and 30 is never filled at this design's frame lengths (Design
+review, R26).

@@ -16,3 +16,5 @@ lane_route_4,cid_lane,"routed, extracted; full sign-off OPEN (mutants 24 of 30)"
 top_route_3,cid_top,"routed, extracted, flat timing; full sign-off OPEN (lane level)",+1.149,+0.958,0.000,+0.067,0,0 (router and sign-off DRC),"5385.12 x 1077.30 um die, region 558.24 x 1000 um at 54.8% placed (56.2% routed), 15,150 top cells",lane_route_4 views; 29 sign-off checks passed with mutants 26 of 30; sign-off setup +1.079 and hold +0.044; flat figures
 eco_1,"cid_lane, cid_top","ECO after detailed route; sign-off slack, electrical, routing, antenna, clocks passed at both levels, DRC and LVS at the lane",+0.346 / +1.079 (sign-off setup),,0.000,+0.101 / +0.101 (sign-off),0 (incremental),"0 (router), 0 (lane sign-off DRC)","6 and 15 hold buffers added","hold repaired on sign-off parasitics to the ECO margin of 0.1 ns: lane +0.079 to +0.101 (12 shift endpoints), top +0.044 to +0.101 (14 endpoints); setup unchanged; flat hold +0.067 to +0.099; lane / top figures"
 extract_1,"cid_lane, cid_top","final views of the ECO layouts on sign-off parasitics; flat timing passed; sign-off slack, electrical, clocks passed at both levels, antenna and routing at the top",+0.936 (flat),+0.692 (flat),0.000,+0.066 (flat shift fast),"not rerun (layout of eco_1)","not rerun (layout of eco_1)",unchanged from eco_1,"flat figures on the kit-calibrated extraction that sign-off uses, against the flow's +1.149 / +0.958 / +0.084: cclk 1.28 to 1.80 ns with 0.39 ns skew, worst Gray-bus skew 0.876 ns; sign-off figures equal to eco_1; lane abstract still on the flow's extraction (on its own corner files the rebuilt top missed Gray-bus skew, 1.028 ns)"
+release_1,cid_lane,"clean checkout to GDS with ECO; full sign-off PASS (30 checks), --release FAIL (mutants 25 of 30 by the top's bench alone)",+0.346 (sign-off),,0.000,+0.101 (sign-off),0,0 (router and sign-off DRC),"1181.28 x 1000 um, 630,461 um2 (55.02%), 16,950 cells",commit bb766ca; mutants 26 of 30 with the lane bench; coverage 96.8% / 94.7%; IR 0.061%; 11.44 mW
+release_1,cid_top,"clean checkout to GDS with ECO, flat timing, hand-off views; full sign-off PASS (31 checks), --release FAIL (levels, on the lane's release verdict)",+0.936 (flat),+0.692 (flat),0.000,+0.066 (flat shift fast); +0.101 (sign-off),0,0 (router and sign-off DRC),"5385.12 x 1077.30 um die, region 54.8% placed, 15,165 top cells",commit bb766ca; sign-off setup +1.079; mutants 26 of 30; coverage 97.2% / 95.8%; IR 0.57%; 59.44 mW
