@@ -12,7 +12,7 @@ Outline and placement
 ---------------------
 
 The outline is 5,385.12 x 1,077.30 um (5.801 mm2), five times as wide as it
-is tall, as routed in run top_route_3. The regions lie as follows, in
+is tall, as routed in run release_1. The regions lie as follows, in
 micrometres from the block's south-west corner. Channels of 23.52 um
 separate them, and a south band of 37.80 um and a north band of 39.50 um run
 along the edges.
@@ -39,7 +39,7 @@ Every signal pin is on Metal4, on the south edge (y = 0) or the north edge
 lane N's span, and the core clock, configuration, frame pulse and test
 control pins near the centre. The positions below are the x of each pin's
 centre in micrometres from the block's west edge, as placed in run
-top_route_3.
+release_1.
 
 ======================== ====== ================ ================ ================ ================
 ports                    edge   lane 0           lane 1           lane 2           lane 3
@@ -162,10 +162,12 @@ because the scan flops' data arcs carry no enable condition. ``scan_in``
 8N has 2.8 ns, because the first flop of its chain is clocked on the
 falling edge.
 
-The full sign-off runs met every port budget in both modes at the slow,
-typical and fast corners (lane_route_4 at the lane's pins, top_route_3 at
-the block's). The smallest margin at a block port is +0.044 ns of hold from
-``scan_in[7]`` into lane 0 at the fast corner (run top_route_3).
+The full sign-off runs of release_1 met every port budget in both modes at
+the slow, typical and fast corners, at the lane's pins and at the block's.
+Their worst hold is +0.101 ns at the fast corner at both levels and in both
+modes, and the block's outputs keep at least +0.176 ns of hold. Flat timing
+of both levels together, which neither level's sign-off sees, reads a hold
+slack of +0.066 ns in shift at the fast corner (run release_1).
 
 ``sdN_rate`` is registered and changes only when the lane steps its rate, at
 most once per dwell. The SerDes may treat it as a level. Its budget is the
@@ -173,7 +175,7 @@ block's own and not a locked limit.
 
 The block meets these clock targets at its own registers. The measured
 figures come from flat timing of the routed netlists of both levels with
-sign-off's parasitics, in func at the slow corner (run extract_1).
+sign-off's parasitics, in func at the slow corner (run release_1).
 
 =========== =============== ========================= ================ ========
 clock       insertion       skew                      measured         measured
@@ -277,9 +279,9 @@ Every port budget is a ``set_input_delay`` or ``set_output_delay`` with its
 value and a ``-reference_pin``, the clock pin of the register whose arrival
 lies nearest the mean arrival of its tree at both corners. A single number
 would be right at one corner only, since the mean arrival of ``cclk`` at the
-lane is 0.897 ns at the slow corner and 0.390 ns at the fast one. The head
-of each file gives the reference pin of every clock with the mean arrival
-and the pin's own. A clock that reaches no register of its level
+lane is 0.890 ns at the slow corner and 0.388 ns at the fast one (run
+release_1). The head of each file gives the reference pin of every clock
+with the mean arrival and the pin's own. A clock that reaches no register of its level
 (``rclkN`` at the top, whose registers are all inside the lanes) has no
 reference pin, and its budgets count from the clock edge at the port. The
 files also set the clocks propagated. Their driving cells name no library,
@@ -289,7 +291,7 @@ Each file is checked in a fresh session with the routed database and the
 same parasitics. It must source no file and call none of those procedures,
 and its worst setup and hold slack at the slow and fast corners must agree
 with the project's constraints within 5 ps, or ``make handoff`` fails. In run
-handoff_1 all 16 figures agreed to 0.1 ps. A copy of the lane's functional
+release_1 all 16 figures agreed to 0.1 ps. A copy of the lane's functional
 file with the ``aln_advance`` setup budget 1.5 ns longer must fail the same
 check (``make handoff-sdc-bad``, part of ``make handoff``).
 

@@ -792,7 +792,7 @@ lane_place_1) the flags took 0.65 ns of their 1.0 ns and ``aln_advance``
 0's ``aln_advance`` pin took 3.63 ns of 4.315 ns, and flat timing with the
 placement estimates of both levels put the whole loop, lane 3's flag
 register to lane 0's ``B_ADDR``, at +2.21 ns. In flat timing of the routed views with sign-off's
-parasitics (run extract_1) the loop from lane 3's flag registers through lane
+parasitics (run release_1) the loop from lane 3's flag registers through lane
 0's ``aln_advance`` to its ``B_ADDR`` has +1.71 ns at the slow corner, and no
 core-clock path of the flat run has less than +0.936 ns.
 
@@ -800,7 +800,7 @@ core-clock path of the flat run has less than +0.936 ns.
 synchronizer, and that crossing is bounded to 5.0 ns from the top's
 register. The top must therefore deliver it within 2.5 ns of its register,
 and the lane keeps the other 2.5 ns. In run top_place_1 it reached the lane
-pins 0.98 ns after its register. In the flat timing of run extract_1 its
+pins 0.98 ns after its register. In the flat timing of run release_1 its
 path from the top's register into lane 3's synchronizer keeps +0.692 ns
 against the bound, the least of any ``rclk`` path.
 
@@ -870,7 +870,7 @@ micrometres. ``rate_gray`` runs from each lane's near corner along the north
 band to the rate meters, at most about 1.5 mm. The flat timing script
 reports the delay and skew of every bit of every bus and fails on a miss.
 In flat timing of the routed views with sign-off's parasitics (run
-extract_1) every bus met both limits at both corners. The figures below are
+release_1) every bus met both limits at both corners. The figures below are
 at the slow corner.
 
 ============================= ====== =============== =========
@@ -919,7 +919,7 @@ width S/h + 240 um at five to one gives
 The widths followed from the areas measured at the freeze.
 
 ================= ========================================= =========================================
-item              lane (run lane_route_4)                   top region (run top_route_3)
+item              lane (run release_1)                      top region (run release_1)
 ================= ========================================= =========================================
 core height       982.80 um (260 rows)                      1,000 um, the lane's height
 area at freeze    595,612 um2 (cells 248,415, scan swap     301,416 um2 (cells 173,633, allowance 5,209,
@@ -929,7 +929,7 @@ macros            2 x 685.49 x 219.77 = 301,300 um2         784.48 x 118.78 = 93
 outline           1,181.28 x 1,000 um                       558.24 x 1,000 um
 measured          52.79% after global placement, 55.02%     54.8% after placement, 56.2% routed
                   routed
-cells             15,400 placed, 16,944 routed, 2 SRAMs     13,015 placed, 15,150 routed, 1 SRAM
+cells             15,400 placed, 16,950 routed, 2 SRAMs     13,015 placed, 15,165 routed, 1 SRAM
 ================= ========================================= =========================================
 
 The lane's core of 1,165.92 x 982.80 um holds 604,864 um2 of cells and
@@ -946,7 +946,7 @@ Five times that is 5,386.5 um, and the four lanes and the top region take
 little for 40 um channels, so the end strips shrink to the core margin of
 3.84 um and the channels to (103.1 - 2 x 3.84) / 4 = 23.9 um, 23.52 um on
 the site grid. The die comes out at 5,385.12 x 1,077.30 um, or 5.801 mm2
-(run top_route_3).
+(run release_1).
 
 The frozen outline is held in the floorplan settings of each level: the
 lane's die of 1,181.28 x 1,000.00 um, and the top's die of 5,385.12 x
@@ -1013,7 +1013,7 @@ south band, under lane 1 (lane 0's wires)       97      158        61%   100
 
 The nets and uses are estimates from the pin plan. The routed signals are
 counted across each section by the band report at global route of run
-top_route_3, which found no overflow anywhere. Its largest counts are 121
+release_1, which found no overflow anywhere. Its largest counts are 121
 signals in the south band past lane 1's near corner and 61 in the north
 band past lane 2's near corner. The report does not count the channels. The
 channel between lanes 0 and 1 is the tightest place, with 97 nets on 98
@@ -1038,7 +1038,7 @@ configuration link, ``map_fp``        (top only)                         north c
 scan enables, chains 32 to 35         (top only)                         south, within the top region's span
 ===================================== ================================== ==========================================
 
-The routed layouts of runs lane_route_4 and top_route_3 place the pins as in
+The routed layouts of run release_1 place the pins as in
 the table. The block's pins and the lane's pins on the north and south edges
 are on Metal4, and the lane's pins on the near edge are on Metal3. The die
 pins' positions are given in Integration, section Pins.
@@ -1075,6 +1075,12 @@ before routing, about four times the measured difference. Setup has more
 than 0.29 ns at sign-off at both levels, so its margin only bounds what the
 hold and limit repairs may take, at twice the same 23 ps.
 
+In run release_1 the stage added 6 hold buffers to the lane and 15 to the
+top, where it also moved one cell, and routed 12 and 33 nets again without a
+violation. The worst hold at the fast corner rose from +0.079 to +0.101 ns in
+the lane (shift) and from +0.046 to +0.101 ns at the top. Sign-off of the
+same layouts read +0.101 ns at both levels.
+
 Clock trees
 -----------
 
@@ -1089,7 +1095,7 @@ insertion as the lane's timing view gives it.
 The budgets below share the strip's targets between the levels. The
 measured figures come from flat timing of the routed netlists of both
 levels with sign-off's parasitics, in func at the slow corner (run
-extract_1). Insertion runs from the earliest to the latest arrival at the
+release_1). Insertion runs from the earliest to the latest arrival at the
 register and memory clock pins, with derates, and skew is the spread of the
 late arrivals.
 
@@ -1113,7 +1119,7 @@ spread by 0.36 ns against their share of 0.2 ns. The strip still stays at
 Its insertion must stay at or below 2.7 ns and its skew within 0.5 ns within
 the lane. The top's part is the short feed through the south band, at most
 0.2 ns, which leaves 2.5 ns inside the lane. The same insertion sets the
-SerDes hold padding. In run extract_1 each ``rclkN`` reaches the 2,687
+SerDes hold padding. In run release_1 each ``rclkN`` reaches the 2,687
 register and memory clock pins of its lane 1.21 to 1.55 ns after the die
 pin, with 0.21 ns of skew, in func at the slow corner.
 
@@ -1152,8 +1158,8 @@ group) annotated on every pin. The top's power contains its four lanes.
 ====== ========= ================= ================= ========== ============
 level  IR limit  ``VDD`` drop      ``VSS`` drop      power      run
 ====== ========= ================= ================= ========== ============
-lane   2.0%      0.061% (0.73 mV)  0.051% (0.62 mV)  11.44 mW   lane_route_4
-top    1.0%      0.57% (6.82 mV)   0.55% (6.61 mV)   59.44 mW   top_route_3
+lane   2.0%      0.061% (0.73 mV)  0.051% (0.62 mV)  11.44 mW   release_1
+top    1.0%      0.57% (6.82 mV)   0.55% (6.61 mV)   59.44 mW   release_1
 ====== ========= ================= ================= ========== ============
 
 Added together, the two drops come to 0.63% against 3% per rail. The top's
@@ -1161,7 +1167,7 @@ worst drop lies at a clock buffer in the north band, at the east side of
 the top region. The top's sign-off feeds each net where the chip's straps
 cross the top's own TopMetal1 wires, which are the lane straps continued
 through the bands and the region's straps. That gives 176 feed points for
-``VDD`` and 184 for ``VSS`` in run top_route_3, so a lane's straps are fed
+``VDD`` and 184 for ``VSS`` in run release_1, so a lane's straps are fed
 only at their ends in the bands.
 
 Test
@@ -1177,16 +1183,15 @@ chains of one clock balanced by flop count.
 ============ ======== ============================== ========================================= ============
 level        flops    chains                         flops per chain                           run
 ============ ======== ============================== ========================================= ============
-lane         3,162    6 in ``rclk``, 2 in ``cclk``   445 to 451 in ``rclk``, 231 and 245 in    lane_route_4
+lane         3,162    6 in ``rclk``, 2 in ``cclk``   445 to 451 in ``rclk``, 231 and 245 in    release_1
                                                      ``cclk``
-top's own    2,025    4 in ``cclk``                  506 or 507                                top_route_3
-block        14,673   36                             at most 507                               top_route_3
+top's own    2,025    4 in ``cclk``                  506 or 507                                release_1
+block        14,673   36                             at most 507                               release_1
 ============ ======== ============================== ========================================= ============
 
 The scan shift simulation loaded and unloaded every chain of the routed
-netlists without a mismatch, the lane's 8 chains in run lane_route_4 and
-the block's 36 in run top_route_3. The longest chain (507 flops) takes
-about 20 us to load at 40 ns.
+netlists without a mismatch, the lane's 8 chains and the block's 36 in run
+release_1. The longest chain (507 flops) takes about 20 us to load at 40 ns.
 
 A synchronizer's two stages stay next to each other in a chain, and no
 chain ends on a synchronizer's first stage. That keeps the first stage's
@@ -1198,11 +1203,11 @@ where it takes ``scan_in[0]`` half a cycle after the rising edge and hands
 its value to the next flop on the following rising edge. No lockup latch is
 needed. The lane's constraints give ``scan_in[0]`` an input delay of 3.0 ns
 instead of 6.0 ns for that reason. In shift, a reset port reaches this flop
-in half a scan period too. In the lane's sign-off run (lane_route_4) the
+in half a scan period too. In the lane's sign-off run (release_1) the
 worst setup path in shift is the one from ``scan_in[0]`` into this flop,
 with +1.94 ns at the slow corner. In flat timing of the routed views no
 shift path has less than +0.692 ns of setup at the slow corner, the reset
-ports' paths with their 8 ns budget included (run extract_1).
+ports' paths with their 8 ns budget included (run release_1).
 
 In shift mode the chip's test clock controller drives the 25 MHz scan clock
 into ``cclk`` and every ``rclk`` port, so the block has no clock
