@@ -11,12 +11,12 @@ from the testbench and R26 from the mutant draw. Each fix is part of the
 specification.
 
 Testbench runs are named by their ``+test`` value. A run marked passing
-passed under the sign-off command's bench check, which ran all nine runs
+passed under the sign-off command's bench check, which ran all ten runs
 (``workload``, ``types``, ``stm1_rate``, ``resets_rclk``, ``reset_cclk``,
-``group_otu``, ``group_stm16``, ``false_slow`` and ``pointer``) with every
-run passing, at both levels, in the final function runs of the sign-off
-record. Physical runs are named as in the
-runs table. A check marked open has not been made.
+``group_otu``, ``group_stm16``, ``false_slow``, ``pointer`` and
+``j1_trace``) with every run passing, at both levels, in the full sign-off
+runs of release_1. Physical runs are named as in the runs table. A check
+marked open has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -97,9 +97,9 @@ runs table. A check marked open has not been made.
      - medium
      - The floorplan scripts size each region from the synthesized area with
        the scan swap counted.
-     - run: lane 52.79% after global placement and 55.02% routed
-       (lane_route_4). Top region 54.8% after placement and 56.2% routed,
-       with 3,255 of its 15,150 cells in the bands (top_route_3).
+     - run: lane 52.79% after global placement and 55.02% routed, top
+       region 54.8% after placement and 56.2% routed, with 3,259 of its
+       15,165 cells in the bands (release_1).
    * - R8
      - With one scan clock on every port, the crossings become same-clock
        paths. The scan flops' data arcs carry no scan-enable condition, so the
@@ -109,9 +109,9 @@ runs table. A check marked open has not been made.
      - One 40 ns scan clock per port and tree (``scan_cclk``,
        ``scan_rclkN``), with the functional crossing bounds kept between them.
      - run: flat timing in shift from the routed netlists and their
-       parasitics, setup +0.958 ns at the slow corner and hold +0.067 ns at
-       the fast one (top_route_3). The lane's and the top's sign-off timing
-       in shift at both corners passed (lane_route_4, top_route_3).
+       parasitics, setup +0.692 ns at the slow corner and hold +0.066 ns at
+       the fast one (release_1). The lane's and the top's sign-off timing
+       in shift at the slow, typical and fast corners passed (release_1).
    * - R9
      - A new data flag on AU-4 #1 flushed the buffer, blanking all 16 AU-4s
        and the section overhead for up to 10,232 words (131.6 us) at STM-16.
@@ -160,7 +160,7 @@ runs table. A check marked open has not been made.
        each on Metal2 and Metal4 (top_route_3).
      - run: the band report at global route counts at most 121 signals
        across a south band section and 61 across a north one, with no
-       overflow anywhere (top_route_3).
+       overflow anywhere (release_1).
    * - R14
      - A reset or flush of lane 2 clears lane 2's core-clock flags
        asynchronously. Those flags feed the one-cycle aligner path, so the
@@ -318,8 +318,8 @@ runs table. A check marked open has not been made.
      - low
      - None. The entry costs 11 flops and stays, because the RTL is frozen
        and the entry serves any frame under 1,024 words.
-     - open: no run can reach it. Listed with the mutant survivors in the
-       sign-off pending list.
+     - open: no run can reach it. The mutant draw of run release_1 leaves
+       it as survivor 30 again.
 
 Not covered
 -----------
