@@ -57,38 +57,27 @@
     }
   ],
   "bench": {
-    "top": "cid_tb",
+    "top": "cid_lane_tb",
     "files": [
-      "rtl/cid_sram_1p_256x64.sv",
-      "rtl/cid_rate_gate.sv",
-      "rtl/cid_rate_meter.sv",
-      "rtl/cid_aligner.sv",
-      "rtl/cid_counter_engine.sv",
-      "rtl/cid_config_decoder.sv",
-      "rtl/cid_top_regs.sv",
-      "rtl/cid_top.sv",
       "tb/cid_tb_pkg.sv",
       "tb/cid_tb_client.sv",
-      "tb/cid_tb_host.sv",
-      "tb/cid_tb.sv"
+      "tb/cid_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=types",
-      "+test=stm1_rate",
-      "+test=resets_rclk",
-      "+test=reset_cclk",
-      "+test=group_otu",
-      "+test=group_stm16",
-      "+test=false_slow",
+      "+test=stm16_types",
+      "+test=stm4_types",
+      "+test=otu",
+      "+test=stm1_j1",
       "+test=pointer",
-      "+test=j1_trace"
+      "+test=false_lock",
+      "+test=resets",
+      "+test=scan_resets"
     ]
   },
   "spec": "doc/specification.rst",

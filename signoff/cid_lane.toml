@@ -119,15 +119,10 @@ load_ff = 20
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# the lane's own ports at each reset release, which the top's bench reaches only through its own registers
-[[extra_bench]]
-top = "cid_lane_tb"
-files = ["tb/cid_lane_tb.sv"]
-plusargs = ["+test=resets", "+test=scan_resets"]
-
-# the lane's bench is the top's, which holds the counter memory
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# power over the workload's busy window, once the lane is in service
+[power]
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
 
 [[crossing]]
 scheme = "synchroniser"

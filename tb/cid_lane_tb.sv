@@ -1,21 +1,21 @@
 `timescale 1ns/1ps
 
 module cid_lane_tb;
+  import cid_pkg::*;
+  import cid_tb_pkg::*;
 
-  localparam logic [5:0] LREG_HUNT = 6'h01;
-  localparam logic [5:0] LREG_DWELL = 6'h02;
-  localparam logic [5:0] LREG_STATUS = 6'h08;
   localparam logic [31:0] HUNT_RESET = 32'h0000_0042;
-  localparam logic [31:0] DWELL_RESET = 32'h000F_FFFF;
-  localparam real RCLK_PERIOD = 12.003;
+  localparam int FREE = 0;
+  localparam int MEMBER = 1;
+  localparam int HOLD = 2;
 
   logic        cclk = 1'b0;
-  logic        rclk = 1'b0;
+  logic        rclk;
   logic        cclk_rst_n = 1'b1;
   logic        rclk_rst_n = 1'b1;
   logic        scan_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [31:0] sd_data = '0;
+  logic [31:0] sd_data;
   logic [1:0]  sd_rate;
   logic [31:0] map_data;
   logic        map_valid;
@@ -27,6 +27,8 @@ module cid_lane_tb;
   logic        aln_above_low;
   logic        aln_near_empty;
   logic        aln_near_full;
+  logic        aln_advance = 1'b0;
+  logic        aln_member = 1'b0;
   logic [15:0] rate_gray;
   logic        csr_valid = 1'b0;
   logic        csr_write = 1'b0;
@@ -37,6 +39,7 @@ module cid_lane_tb;
   logic        evt_valid;
   logic [5:0]  evt_id;
   logic [15:0] evt_count;
+  logic        evt_ready = 1'b1;
   logic [7:0]  scan_out;
 
   cid_lane dut (
@@ -56,8 +59,8 @@ module cid_lane_tb;
     .aln_above_low(aln_above_low),
     .aln_near_empty(aln_near_empty),
     .aln_near_full(aln_near_full),
-    .aln_advance(1'b0),
-    .aln_member(1'b0),
+    .aln_advance(aln_advance),
+    .aln_member(aln_member),
     .rate_gray(rate_gray),
     .csr_valid(csr_valid),
     .csr_write(csr_write),
@@ -68,20 +71,30 @@ module cid_lane_tb;
     .evt_valid(evt_valid),
     .evt_id(evt_id),
     .evt_count(evt_count),
-    .evt_ready(1'b1),
+    .evt_ready(evt_ready),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(8'd0),
     .scan_out(scan_out)
   );
 
+  // SerDes and client, with the check of every delivered word against the line
+  cid_tb_client u_client (.cclk(cclk), .rclk(rclk), .sd_data(sd_data), .sd_rate(sd_rate), .map_data(map_data),
+                          .map_valid(map_valid), .map_sof(map_sof), .map_type(map_type));
+
   string test_name = "";
   real cclk_period = 8.573;
+  longint cycle = 0;
+  int clients[0:255];
+  logic [31:0] false_rows[0:3];
+  int center_setting = 512;
+  int low_setting = 64;
 
-  // clocks, with rclk edges never close to cclk edges
+  // core clock
   initial begin
     real next_edge;
     if (!$value$plusargs("period_ns=%f", cclk_period)) cclk_period = 8.573;
+    core_period = cclk_period;
     next_edge = 1.7;
     forever begin
       #(next_edge - $realtime);
@@ -90,28 +103,224 @@ module cid_lane_tb;
     end
   end
 
-  initial begin
-    real next_edge;
-    next_edge = 4.3;
-    forever begin
-      #(next_edge - $realtime);
-      rclk = ~rclk;
-      next_edge += RCLK_PERIOD / 2.0;
-    end
-  end
+  always @(posedge cclk) cycle <= cycle + 1;
 
   function automatic void fail(input string message);
-    $display("BENCH FAIL %s at %.3f ns: %s", test_name, $realtime, message);
+    $display("BENCH FAIL %s at %.3f ns, core cycle %0d: %s", test_name, $realtime, cycle, message);
     $finish;
   endfunction
 
   initial begin
-    #(50_000);
-    fail("watchdog: the run did not finish in 50 us of simulated time");
+    #(25_000_000);
+    fail("watchdog: the run did not finish in 25 ms of simulated time");
   end
 
-  // Resets start high so that their falling edge reaches every flop, and clock gates are held open
-  // meanwhile, because a flop behind a closed gate is cleared only by a reset edge.
+  task automatic cycles(input int count);
+    repeat (count) @(posedge cclk);
+  endtask
+
+  // aligner as the top drives it: a free lane advances above CENTER, a member with its group above
+  // LOW_MARK, and a joiner that catches up holds
+  int policy = HOLD;
+  bit partner_busy = 0;
+  bit group_held = 0;
+  bit stray_advance = 0;
+  int leaves = 0;
+
+  always @(posedge cclk) begin
+    bit hold;
+    #(1);
+    hold = group_held || (partner_busy && $urandom_range(0, 7) == 0);
+    if (cclk_rst_n !== 1'b1) begin
+      aln_advance = 1'b0;
+      aln_member = 1'b0;
+    end else begin
+      case (policy)
+        FREE: begin
+          aln_member = 1'b0;
+          aln_advance = aln_valid && aln_above_center;
+        end
+        MEMBER: begin
+          if (aln_member && !aln_valid) aln_member = 1'b0;
+          else if (!aln_member && aln_valid) aln_member = 1'b1;
+          if (aln_member && aln_near_full && group_held) begin
+            aln_member = 1'b0;
+            policy = FREE;
+            leaves++;
+          end
+          aln_advance = aln_member && aln_valid && aln_above_low && !hold;
+        end
+        default: begin
+          aln_member = 1'b0;
+          aln_advance = 1'b0;
+        end
+      endcase
+
+      // an advance while aln_valid is low must be ignored
+      if (stray_advance && !aln_valid) aln_advance = 1'($urandom_range(0, 1));
+    end
+  end
+
+  // a delivered word follows its advance by two cycles, with the head's frame-start flag
+  bit took[2] = '{0, 0};
+  bit took_sof[2] = '{0, 0};
+  longint advances = 0;
+
+  always @(negedge cclk) begin
+    if (cclk_rst_n !== 1'b1) begin
+      took = '{0, 0};
+      took_sof = '{0, 0};
+      if (map_valid !== 1'b0 || aln_valid !== 1'b0) fail("map_valid or aln_valid high while cclk_rst_n is low");
+    end else if (aln_valid !== 1'bx) begin
+      if (map_valid !== took[1]) fail($sformatf("map_valid %b two cycles after an advance of %b", map_valid, took[1]));
+      if (took[1] && map_sof !== took_sof[1]) fail($sformatf("map_sof %b for a head word with aln_sof %b", map_sof, took_sof[1]));
+      if (aln_valid) begin
+        if (aln_above_center && !aln_above_low && center_setting > low_setting) fail("aln_above_center without aln_above_low");
+        if (aln_near_full && !aln_above_center) fail("aln_near_full with the fill at or below CENTER");
+        if (aln_near_empty && aln_above_low) fail("aln_near_empty with the fill above LOW_MARK");
+      end
+      took[1] = took[0];
+      took_sof[1] = took_sof[0];
+      took[0] = aln_advance && aln_valid;
+      took_sof[0] = aln_sof;
+      if (took[0]) advances++;
+    end
+  end
+
+  // event port as the counter engine takes it: every count is added to the counter of its id
+  longint events[64];
+  bit evt_stall = 0;
+  bit evt_held = 0;
+  logic [5:0] held_id;
+  logic [15:0] held_count;
+  longint transfers = 0;
+
+  task automatic clear_events();
+    for (int id = 0; id < 64; id++) events[id] = 0;
+  endtask
+
+  always @(negedge cclk) begin
+    evt_ready = evt_stall ? 1'($urandom_range(0, 2) == 0) : 1'b1;
+    if (cclk_rst_n !== 1'b1) begin
+      clear_events();
+      evt_held = 0;
+      if (evt_valid !== 1'b0) fail("evt_valid high while cclk_rst_n is low");
+    end else begin
+      if (evt_held && (evt_valid !== 1'b1 || evt_id !== held_id || evt_count !== held_count))
+        fail($sformatf("event offer %b %0d %0d withdrawn or changed before it was taken (%0d %0d)", evt_valid, evt_id,
+                       evt_count, held_id, held_count));
+      evt_held = 0;
+      if (evt_valid === 1'b1) begin
+        if (evt_count == 0) fail($sformatf("event %0d offered with a count of 0", evt_id));
+        if ((evt_id > 10 && evt_id < 16) || evt_id >= 16 + 5 * PI_COUNT)
+          fail($sformatf("event id %0d offered, which a lane never counts", evt_id));
+        if (evt_ready) begin
+          events[evt_id] += evt_count;
+          transfers++;
+        end else begin
+          evt_held = 1;
+          held_id = evt_id;
+          held_count = evt_count;
+        end
+      end
+    end
+  end
+
+  task automatic expect_event(input int id, input longint value);
+    if (events[id] != value) fail($sformatf("event %0d counted %0d times, expected %0d", id, events[id], value));
+  endtask
+
+  // counts of one lane of a run of the model's plan
+  task automatic expect_plan(input string name, input int lane);
+    logic [31:0] rows[0:63];
+    for (int row = 0; row < 64; row++) rows[row] = 32'hFFFF_FFFF;
+    $readmemh({"tests/cases/expect_", name, ".hex"}, rows);
+    for (int row = 0; row < 64; row++) begin
+      if (rows[row] === 32'hFFFF_FFFF || $isunknown(rows[row])) break;
+      if (int'(rows[row][31:28]) == lane) expect_event(int'(rows[row][27:20]), longint'(rows[row][19:0]));
+    end
+  endtask
+
+  // rate_gray counts every rclk cycle in Gray code, and restarts only from zero
+  logic [15:0] gray_last = '0;
+  bit gray_known = 0;
+  int gray_restarts = 0;
+
+  function automatic logic [15:0] gray_next(input logic [15:0] gray);
+    logic [15:0] binary;
+    binary = gray;
+    for (int shift = 1; shift < 16; shift <<= 1) binary ^= binary >> shift;
+    binary += 16'd1;
+    return binary ^ (binary >> 1);
+  endfunction
+
+  always @(negedge rclk) begin
+    if (rclk_rst_n !== 1'b1) begin
+      if (gray_known && rate_gray !== 16'd0) fail($sformatf("rate_gray %04h while rclk_rst_n is low", rate_gray));
+    end else if (gray_known) begin
+      if (rate_gray !== gray_next(gray_last) && rate_gray !== 16'd0)
+        fail($sformatf("rate_gray steps from %04h to %04h in one rclk cycle", gray_last, rate_gray));
+      if (rate_gray === 16'd0 && gray_last !== 16'd0) gray_restarts++;
+    end
+    gray_last = rate_gray;
+  end
+
+  // register bus as the top issues it: one cycle per access, in any cycle, data in the next
+  bit bus_busy = 0;
+  bit bus_check = 0;
+  bit read_pending = 0;
+
+  always @(posedge cclk) read_pending <= csr_valid && !csr_write;
+
+  always @(negedge cclk) begin
+    if (bus_check && csr_rvalid !== read_pending)
+      fail($sformatf("csr_rvalid %b in the cycle after %s", csr_rvalid, read_pending ? "a read" : "no read"));
+  end
+
+  task automatic csr_drive(input bit valid, input bit write, input logic [5:0] address, input logic [31:0] data);
+    csr_valid = valid;
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = data;
+  endtask
+
+  // accesses in consecutive cycles; values[i] is the answer to a read i
+  task automatic csr_burst(input int count, input bit write[8], input logic [5:0] address[8], input logic [31:0] data[8],
+                           output logic [31:0] values[8]);
+    while (bus_busy) @(posedge cclk);
+    bus_busy = 1;
+    @(posedge cclk);
+    #(1);
+    for (int index = 0; index <= count; index++) begin
+      if (index > 0) begin
+        if (!write[index - 1]) begin
+          if (csr_rvalid !== 1'b1) fail($sformatf("no csr_rvalid for a read of address %02h", address[index - 1]));
+          values[index - 1] = csr_rdata;
+        end
+      end
+      if (index < count) csr_drive(1'b1, write[index], address[index], data[index]);
+      else csr_drive(1'b0, 1'b0, '0, '0);
+      if (index < count) begin
+        @(posedge cclk);
+        #(1);
+      end
+    end
+    bus_busy = 0;
+  endtask
+
+  task automatic csr_write_reg(input logic [5:0] address, input logic [31:0] data);
+    logic [31:0] values[8];
+    csr_burst(1, '{1, 0, 0, 0, 0, 0, 0, 0}, '{address, 0, 0, 0, 0, 0, 0, 0}, '{data, 0, 0, 0, 0, 0, 0, 0}, values);
+  endtask
+
+  task automatic csr_read_reg(input logic [5:0] address, output logic [31:0] value);
+    logic [31:0] values[8];
+    csr_burst(1, '{0, 0, 0, 0, 0, 0, 0, 0}, '{address, 0, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}, values);
+    value = values[0];
+  endtask
+
+  // resets start high so that their falling edge reaches every flop, and clock gates are held open
+  // meanwhile, because a flop behind a closed gate is cleared only by a reset edge
   task automatic power_on();
     #(1);
     cclk_rst_n = 1'b0;
@@ -119,31 +328,777 @@ module cid_lane_tb;
     scan_en = 1'b1;
     #(200);
     scan_en = 1'b0;
+    gray_known = 1;
     #(10);
     rclk_rst_n = 1'b1;
     #(3.1);
     cclk_rst_n = 1'b1;
-    repeat (20) @(posedge cclk);
+    repeat (4) @(posedge cclk);
+    bus_check = 1;
   endtask
 
-  // A release is placed relative to edge 0, a rising edge of its clock: after it, or before the next
-  // one when negative. The edge that follows the release is edge 1.
-  task automatic schedule_release(input bit core, input real where, input real period);
+  task automatic wait_copy();
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      csr_read_reg(LREG_STATUS, status);
+      if (status[6]) break;
+      cycles(20);
+      waited += 20;
+      if (waited > 4000) fail($sformatf("STATUS %08h, the register copy is not complete", status));
+    end
+  endtask
+
+  // fast hunt settings; dwell in rclk cycles of the rate being tried
+  task automatic program_lane(input int rate, input int center, input int dwell, input bit auto_step);
+    csr_write_reg(LREG_CTRL, {28'd0, 2'(rate), auto_step, 1'b0});
+    csr_write_reg(LREG_HUNT, {24'd0, 4'd2, 4'd1});
+    csr_write_reg(LREG_DWELL, 32'(dwell));
+    csr_write_reg(LREG_CONFIRM, {8'd0, 8'd6, 8'd2, 8'd1});
+    csr_write_reg(LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'(center)});
+    csr_write_reg(LREG_CTRL, {27'd0, 1'b0, 2'(rate), auto_step, 1'b1});
+    center_setting = center;
+    low_setting = 64;
+  endtask
+
+  // the client's first frame start follows within a few words
+  task automatic start_client(input int number, input int offset);
+    int row[8];
+    for (int index = 0; index < 8; index++) row[index] = clients[8 * number + index];
+    u_client.start(0, row, offset, modulo(-48, words_per_sof(row[0])), 0.0);
+  endtask
+
+  task automatic wait_service(input int limit);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      csr_read_reg(LREG_STATUS, status);
+      if (status[5] && status[4]) break;
+      cycles(250);
+      waited += 250;
+      if (waited > limit) begin
+        logic [31:0] framer;
+        csr_read_reg(LREG_FRAMER, framer);
+        fail($sformatf("not in service after %0d core cycles, STATUS %08h, LOF %0d, REJECT %0d, offset %0d", limit,
+                       status, events[EVT_LOF], events[EVT_REJECT], framer[4:0]));
+      end
+    end
+    $display("in service at core cycle %0d", cycle);
+  endtask
+
+  task automatic expect_status(input int rate);
+    logic [31:0] status;
+    csr_read_reg(LREG_STATUS, status);
+    if (status[3:2] != 2'(rate) || status[1:0] != 2'd2 || !status[4] || !status[5] || !status[6])
+      fail($sformatf("STATUS %08h, expected lock at rate %0d, confirmed, in service and copy done", status, rate));
+  endtask
+
+  task automatic wait_delivery(input longint words, input int limit);
+    longint target;
+    int waited;
+    target = u_client.delivered + words;
+    waited = 0;
+    while (u_client.delivered < target) begin
+      cycles(100);
+      waited += 100;
+      if (waited > limit) fail($sformatf("%0d of %0d words delivered in %0d core cycles", u_client.delivered - target + words,
+                                         words, limit));
+    end
+  endtask
+
+  task automatic check_fill(input int low, input int high, input string what);
+    logic [31:0] fill;
+    csr_read_reg(LREG_FILL, fill);
+    if (int'(fill[10:0]) < low || int'(fill[10:0]) > high)
+      fail($sformatf("%s: the lane holds %0d words, expected %0d to %0d", what, fill[10:0], low, high));
+  endtask
+
+  task automatic check_fill_center();
+    wait_delivery(1, 40000);
+    cycles(200);
+    check_fill(center_setting - 8, center_setting + 8, "free lane");
+  endtask
+
+  function automatic logic [2:0] pi_state_of(input logic [31:0] states, input int k);
+    return states[3 * k +: 3];
+  endfunction
+
+  function automatic int frame_cycles(input int rate);
+    return int'(real'(words_per_sof(rate)) * word_period_of(rate) / cclk_period);
+  endfunction
+
+  function automatic real word_period_of(input int rate);
+    return (u_client.line_period > 0.0) ? u_client.line_period : word_period(rate);
+  endfunction
+
+  // the generator builds a frame ahead of the line, so an injection shows a frame or two later
+  task automatic frames_out(input int count);
+    int target;
+    target = u_client.client.frame_count + count;
+    while (u_client.client.frame_count < target) cycles(100);
+  endtask
+
+  // the event sweep has passed every id
+  task automatic settle_events();
+    cycles(evt_stall ? 6000 : 2500);
+  endtask
+
+  task automatic wait_rerun(input longint old_runs, input int limit);
+    int waited;
+    waited = 0;
+    while (u_client.runs == old_runs) begin
+      cycles(200);
+      waited += 200;
+      if (waited > limit) fail($sformatf("no delivery again within %0d core cycles", limit));
+    end
+  endtask
+
+  task automatic expect_pi_states(input logic [2:0] expected[8], input int count, input string what);
+    logic [31:0] states;
+    csr_read_reg(LREG_PI_STATE, states);
+    for (int k = 0; k < count; k++)
+      if (pi_state_of(states, k) != expected[k])
+        fail($sformatf("%s: interpreter %0d in state %0d, expected %0d (PI_STATE %08h)", what, k, pi_state_of(states, k),
+                       expected[k], states));
+  endtask
+
+  task automatic expect_pi_counts(input int k, input int b3, input int inc, input int dec, input int ndf, input int alarm);
+    int base;
+    base = EVT_PI_BASE + EVT_PER_PI * k;
+    if (b3 >= 0) expect_event(base + PI_EVT_B3, b3);
+    expect_event(base + PI_EVT_INC, inc);
+    expect_event(base + PI_EVT_DEC, dec);
+    expect_event(base + PI_EVT_NDF, ndf);
+    expect_event(base + PI_EVT_ALARM, alarm);
+  endtask
+
+  // Every interpreter starts at the same frame and decides on the same row, so all leave their
+  // start state within one poll.
+  task automatic settle_together();
+    logic [31:0] states;
+    longint left[PI_COUNT];
+    bit started[PI_COUNT];
+    bit pending;
+    longint first;
+    longint last;
+    for (int k = 0; k < PI_COUNT; k++) begin
+      left[k] = 0;
+      started[k] = 0;
+    end
+    do begin
+      cycles(1000);
+      csr_read_reg(LREG_PI_STATE, states);
+      pending = 0;
+      for (int k = 0; k < PI_COUNT; k++) begin
+        if (pi_state_of(states, k) == PI_START) begin
+          started[k] = 1;
+          pending = 1;
+        end else if (started[k] && left[k] == 0) begin
+          left[k] = cycle;
+        end
+      end
+    end while (pending || left[0] == 0);
+    first = left[0];
+    last = left[0];
+    for (int k = 1; k < PI_COUNT; k++) begin
+      if (left[k] != 0 && left[k] < first) first = left[k];
+      if (left[k] > last) last = left[k];
+    end
+    if (last - first > 3000) fail($sformatf("interpreters left their start state from core cycle %0d to %0d", first, last));
+  endtask
+
+  // a lane whose client changes hunts again from its start rate
+  task automatic new_client(input int number, input int offset, input int rate);
+    u_client.allow_restart();
+    csr_write_reg(LREG_CTRL, {28'd0, 2'(rate), 1'b0, 1'b0});
+    cycles(300);
+    start_client(number, offset);
+    u_client.allow_restart();
+    clear_events();
+    csr_write_reg(LREG_CTRL, {28'd0, 2'(rate), 1'b0, 1'b1});
+  endtask
+
+  task automatic two_misses(input int words);
+    logic [31:0] status;
+    for (int miss = 0; miss < 2; miss++) begin
+      u_client.frame_start();
+      u_client.lose_frame(words);
+      u_client.frame_start();
+      cycles(1000);
+      csr_read_reg(LREG_STATUS, status);
+      if (status[1:0] != 2'd2) fail($sformatf("STATUS %08h after single missed check %0d", status, miss + 1));
+    end
+  endtask
+
+  // the errored groups send their pointer word with the error bits inverted, with or without a command
+  task automatic apply_pointer(input int kind, input int value, input logic [15:0] groups = 16'h0001,
+                               input logic [15:0] errored = '0, input logic [9:0] error = '0);
+    line_client client;
+    bit waiting;
+    client = u_client.client;
+    for (int group = 0; group < 16; group++) begin
+      if (groups[group]) begin
+        client.command[group] = kind;
+        client.command_value[group] = value;
+      end
+      if (errored[group]) client.pointer_error[group] = error;
+    end
+    do begin
+      cycles(50);
+      waiting = 0;
+      for (int group = 0; group < 16; group++) begin
+        if (groups[group] && client.command[group] != PTR_NONE) waiting = 1;
+        if (errored[group] && client.pointer_error[group] != '0) waiting = 1;
+      end
+    end while (waiting);
+  endtask
+
+  task automatic flip_b3(input int group, input byte unsigned masks[3]);
+    vc_stream stream;
+    stream = u_client.client.streams[group];
+    foreach (masks[index]) begin
+      stream.b3_flip = masks[index];
+      while (stream.b3_flip != 0) cycles(50);
+    end
+  endtask
+
+  task automatic lose_and_count(input int words, input int interpreters);
+    logic [31:0] states;
+    longint old_runs;
+    old_runs = u_client.runs;
+    u_client.allow_restart();
+    u_client.lose_frame(words);
+    frames_out(2);
+    cycles(3000);
+    csr_read_reg(LREG_PI_STATE, states);
+    for (int k = 0; k < interpreters; k++)
+      if (pi_state_of(states, k) != PI_START) fail($sformatf("PI_STATE %08h after a loss of frame", states));
+    settle_events();
+    expect_event(EVT_LOF, 1);
+    if (events[EVT_DISCARD] < center_setting - 16 || events[EVT_DISCARD] > 1024)
+      fail($sformatf("%0d words discarded after a loss of frame", events[EVT_DISCARD]));
+    wait_rerun(old_runs, 200000);
+  endtask
+
+  // STM-16 with sixteen VC-4s on every interpreter, a member of a group held now and then by another
+  // member, with monitor and pointer events throughout; the window between the figures gives power
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_words;
+    longint words;
+    real gbps;
+    logic [31:0] value;
+    int waited;
+    power_on();
+    wait_copy();
+    program_lane(STM16, 128, 1000000, 0);
+    policy = MEMBER;
+    partner_busy = 1;
+    start_client(4, 22);
+    wait_service(250000);
+    wait_delivery(1, 40000);
+    cycles(600);
+    check_fill(low_setting - 2, low_setting + 8, "member");
+    if (aln_member !== 1'b1) fail("the lane is not a member of the group");
+    $display("FIGURE busy_start_ns %.1f", $realtime);
+    start_cycle = cycle;
+    start_words = u_client.delivered;
+
+    // B3 in each VC-4 and a wrong expected C2 on every interpreter
+    clear_events();
+    csr_read_reg(LREG_PI_PATH, value);
+    if (value[PI_COUNT-1:0] != '0) fail($sformatf("PI_PATH %08h with the expected C2", value));
+    csr_write_reg(LREG_PATH, 32'h03);
+    for (int k = 0; k < PI_COUNT; k++) u_client.client.streams[k].b3_flip = 8'(1 << (k % 8));
+    frames_out(3);
+    settle_events();
+    expect_pi_states('{PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM}, PI_COUNT, "STM-16");
+    for (int k = 0; k < PI_COUNT; k++) expect_pi_counts(k, 1, 0, 0, 0, 0);
+    waited = 0;
+    forever begin
+      csr_read_reg(LREG_PI_PATH, value);
+      if (value[PI_COUNT-1:0] == '1) break;
+      cycles(500);
+      waited += 500;
+      if (waited > 4 * frame_cycles(STM16)) fail($sformatf("PI_PATH %08h with a wrong expected C2", value));
+    end
+    csr_write_reg(LREG_PATH, 32'h02);
+    cycles(500);
+    csr_read_reg(LREG_PI_PATH, value);
+    if (value[PI_COUNT-1:0] != '0) fail($sformatf("PI_PATH %08h with C2 expected again", value));
+
+    // AU-4s #3 and #4 take their decrement with two D bits not inverted and their increment with two I
+    // bits not inverted and two D bits inverted, which are still justifications. In place of their
+    // new data flag AU-4s #3 and #5 get a pointer with three I and three D bits inverted, which is
+    // neither. B3 errors in the VC-4s of AU-4 #3 around all three are counted, since none is cut short.
+    clear_events();
     fork
       begin
-        #((where < 0.0) ? period + where : where);
-        if (core) cclk_rst_n = 1'b1;
-        else rclk_rst_n = 1'b1;
+        apply_pointer(PTR_DEC, 0, 16'h007F, 16'h000C, 10'h110);
+        apply_pointer(PTR_INC, 0, 16'h007F, 16'h000C, 10'h330);
+        apply_pointer(PTR_NDF, 200, 16'h006B, 16'h0014, 10'h2F4);
       end
-    join_none
+      flip_b3(2, '{8'h01, 8'h06, 8'h70});
+    join
+    cycles(7000);
+    for (int k = 0; k < PI_COUNT; k++) expect_pi_counts(k, (k == 2) ? 6 : 0, 1, 1, (k == 2 || k == 4) ? 0 : 1, 0);
+    expect_pi_states('{PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM}, PI_COUNT, "STM-16");
+
+    // full rate, no loss
+    words = u_client.delivered - start_words;
+    gbps = real'(words) * 32.0 / (real'(cycle - start_cycle) * cclk_period);
+    $display("FIGURE busy_end_ns %.1f", $realtime);
+    $display("FIGURE throughput_gbps %.3f", gbps);
+    if (gbps < 2.45) fail($sformatf("the lane delivered %.3f Gb/s of an STM-16 client", gbps));
+    if (leaves != 0 || u_client.runs != 1) fail($sformatf("%0d leaves and %0d delivery runs", leaves, u_client.runs));
+    for (int id = 0; id < 11; id++) expect_event(id, 0);
+    expect_status(STM16);
+    check_fill(low_setting - 2, low_setting + 8, "member");
   endtask
 
-  // register bus, driven 1 ns after a rising edge and held until the next
-  task automatic csr_drive(input bit valid, input bit write, input logic [5:0] address, input logic [31:0] data);
-    csr_valid = valid;
-    csr_write = write;
-    csr_addr = address;
-    csr_wdata = data;
+  // every SDH structure of STM-16, one after another, with BIP errors counted once
+  task automatic test_stm16_types();
+    logic [31:0] value;
+    bit settled;
+    power_on();
+    wait_copy();
+    program_lane(STM16, 128, 1000000, 0);
+    policy = FREE;
+    evt_stall = 1;
+    start_client(17, 17);
+    settled = 0;
+    fork
+      begin
+        settle_together();
+        settled = 1;
+      end
+    join_none
+    wait_service(250000);
+    while (!settled) cycles(100);
+    check_fill_center();
+
+    // four VC-4-4c show four heads in NORM
+    csr_read_reg(LREG_STATUS, value);
+    if (value[9:8] != 2'd1) fail($sformatf("STM-16 with four VC-4-4c: STATUS.concat %0d", value[9:8]));
+    expect_pi_states('{PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_CONC, PI_CONC, PI_CONC, 0}, PI_COUNT, "four VC-4-4c");
+    clear_events();
+    u_client.client.b1_flip = 8'h01;
+    u_client.client.streams[0].b3_flip = 8'h08;
+    frames_out(2);
+    settle_events();
+    expect_plan("types", 0);
+    for (int k = 1; k < PI_COUNT; k++) expect_pi_counts(k, 0, 0, 0, 0, 0);
+    expect_event(EVT_LOF, 0);
+    expect_event(EVT_REJECT, 0);
+
+    // VC-4-16c
+    new_client(16, 9, STM16);
+    wait_service(250000);
+    csr_read_reg(LREG_STATUS, value);
+    if (value[9:8] != 2'd2) fail($sformatf("VC-4-16c: STATUS.concat %0d", value[9:8]));
+    expect_pi_states('{PI_NORM, PI_CONC, PI_CONC, PI_CONC, PI_CONC, PI_CONC, PI_CONC, 0}, PI_COUNT, "VC-4-16c");
+    clear_events();
+    u_client.client.streams[0].b3_flip = 8'h20;
+    frames_out(3);
+    settle_events();
+    expect_plan("stm16", 3);
+    expect_event(EVT_B1, 0);
+    for (int k = 0; k < PI_COUNT; k++) expect_pi_counts(k, (k == 0) ? 1 : 0, 0, 0, 0, 0);
+    expect_event(EVT_LOF, 0);
+  endtask
+
+  // STM-4, STM-4c with AIS, and an STM-4c that becomes four VC-4s without loss of frame
+  task automatic test_stm4_types();
+    logic [31:0] value;
+    int reprovisioned;
+    int waited;
+    u_client.line_period = word_period(OTU1);
+    power_on();
+    wait_copy();
+    program_lane(STM4, 96, 1000000, 0);
+    policy = FREE;
+    start_client(9, 3);
+    wait_service(250000);
+    check_fill_center();
+    expect_status(STM4);
+    expect_pi_states('{PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_OFF, PI_OFF, PI_OFF, 0}, PI_COUNT, "STM-4");
+    clear_events();
+    u_client.client.b1_flip = 8'h10;
+    frames_out(2);
+    settle_events();
+    expect_plan("types", 1);
+    expect_event(EVT_PI_BASE, 0);
+
+    // STM-4c: one head and three in CONC, then AIS on the whole VC-4-4c
+    new_client(15, 30, STM4);
+    wait_service(250000);
+    csr_read_reg(LREG_STATUS, value);
+    if (value[9:8] != 2'd1) fail($sformatf("STM-4c: STATUS.concat %0d", value[9:8]));
+    expect_pi_states('{PI_NORM, PI_CONC, PI_CONC, PI_CONC, PI_OFF, PI_OFF, PI_OFF, 0}, PI_COUNT, "STM-4c");
+    clear_events();
+    u_client.client.streams[0].b3_flip = 8'h04;
+    frames_out(3);
+    settle_events();
+    expect_plan("types", 3);
+    expect_event(EVT_B1, 0);
+    clear_events();
+    apply_pointer(PTR_AIS, 5, 16'h0001);
+    frames_out(3);
+    cycles(frame_cycles(STM4));
+    expect_pi_states('{PI_AIS, PI_AISC, PI_AISC, PI_AISC, PI_OFF, PI_OFF, PI_OFF, 0}, PI_COUNT, "STM-4c in AIS");
+    apply_pointer(PTR_NDF, 300, 16'h0001);
+    frames_out(3);
+    settle_events();
+    expect_pi_states('{PI_NORM, PI_CONC, PI_CONC, PI_CONC, PI_OFF, PI_OFF, PI_OFF, 0}, PI_COUNT, "STM-4c after AIS");
+    for (int k = 0; k < 4; k++) expect_pi_counts(k, (k == 0) ? -1 : 0, 0, 0, (k == 0) ? 1 : 0, 1);
+    expect_event(EVT_LOF, 0);
+    expect_event(EVT_DISCARD, 0);
+
+    // STM-4c becomes four VC-4s; the interpreters follow and B3 stays clean once they settle
+    new_client(19, 20, STM4);
+    waited = 0;
+    do begin
+      cycles(500);
+      waited += 500;
+      csr_read_reg(LREG_PI_STATE, value);
+      if (waited > 200000) fail($sformatf("STM-4c interpreters in states %08h", value));
+    end while (pi_state_of(value, 1) != PI_CONC || pi_state_of(value, 2) != PI_CONC || pi_state_of(value, 3) != PI_CONC);
+    u_client.client.reprovision_plain();
+    reprovisioned = u_client.client.frame_count;
+    forever begin
+      csr_read_reg(LREG_PI_STATE, value);
+      if (value[11:0] == {PI_NORM, PI_NORM, PI_NORM, PI_NORM}) break;
+      if (u_client.client.frame_count > reprovisioned + 7) fail($sformatf("reprovisioned interpreters in states %08h", value));
+      cycles(500);
+    end
+    wait_service(100000);
+    csr_read_reg(LREG_STATUS, value);
+    if (value[9:8] != 2'd0) fail($sformatf("reprovisioned lane STATUS.concat %0d", value[9:8]));
+    frames_out(2);
+    settle_events();
+    clear_events();
+    frames_out(2);
+    settle_events();
+    for (int k = 0; k < PI_COUNT; k++) expect_event(EVT_PI_BASE + EVT_PER_PI * k, 0);
+    expect_event(EVT_LOF, 0);
+  endtask
+
+  // OTU1 found after a rate step, its BIP-8 and justification, the group's rules, and the framer
+  task automatic test_otu();
+    logic [31:0] value;
+    int waited;
+    longint old_runs;
+    power_on();
+    wait_copy();
+    program_lane(STM16, 128, 4000, 1);
+    policy = FREE;
+    stray_advance = 1;
+    evt_stall = 1;
+    clear_events();
+    start_client(2, 24);
+
+    // a short dwell steps the lane on to OTU1, where a long one lets it confirm
+    waited = 0;
+    do begin
+      cycles(50);
+      waited += 50;
+      if (waited > 20000) fail("the lane did not step from STM-16 to OTU1");
+      csr_read_reg(LREG_STATUS, value);
+    end while (value[3:2] != 2'(OTU1));
+    csr_write_reg(LREG_DWELL, 32'd1000000);
+    wait_service(150000);
+    stray_advance = 0;
+    expect_status(OTU1);
+    expect_event(EVT_RATE_STEP, 1);
+    expect_pi_states('{PI_NORM, PI_OFF, PI_OFF, PI_OFF, PI_OFF, PI_OFF, PI_OFF, 0}, PI_COUNT, "OTU1");
+    check_fill_center();
+
+    // one SM and one PM error, then two single missed checks; two lost words take the whole pattern
+    clear_events();
+    u_client.client.sm_flip = 8'h01;
+    u_client.client.pm_flip = 8'h80;
+    frames_out(1);
+    two_misses(2);
+    settle_events();
+    expect_plan("types", 2);
+    expect_event(EVT_LOF, 0);
+
+    // one justification each way
+    clear_events();
+    u_client.client.justification = JUST_POS;
+    frames_out(2);
+    u_client.client.justification = JUST_NEG;
+    frames_out(2);
+    settle_events();
+    expect_event(EVT_JUST_POS, 1);
+    expect_event(EVT_JUST_NEG, 1);
+    for (int id = 0; id < 64; id++) if (id != EVT_JUST_POS && id != EVT_JUST_NEG) expect_event(id, 0);
+
+    // the group forms at once and drains the lane to LOW_MARK; held by another member it fills until
+    // it is near full and leaves, with no restart of its own, and then returns to CENTER
+    old_runs = u_client.runs;
+    policy = MEMBER;
+    cycles(1000);
+    if (aln_member !== 1'b1) fail("the lane did not form the group");
+    check_fill(low_setting - 2, low_setting + 4, "member");
+    group_held = 1;
+    waited = 0;
+    while (aln_member) begin
+      cycles(50);
+      waited += 50;
+      if (waited > 3000) fail("a held member did not reach near-full");
+    end
+    check_fill(1024 - 32 - 40, 1024 - 32 + 8, "member leaving near full");
+    group_held = 0;
+    cycles(4000);
+    check_fill_center();
+    if (u_client.runs != old_runs) fail("the member restarted its buffer");
+
+    // a joiner that holds too long overflows and restarts, and its words are discarded
+    clear_events();
+    u_client.allow_restart();
+    policy = HOLD;
+    waited = 0;
+    while (!aln_near_full) begin
+      cycles(50);
+      waited += 50;
+      if (waited > 3000) fail("a held lane did not reach near-full");
+    end
+    cycles(400);
+    policy = FREE;
+    wait_rerun(old_runs, 40000);
+    settle_events();
+    expect_event(EVT_OVERFLOW, 1);
+    if (events[EVT_DISCARD] < 1000 || events[EVT_DISCARD] > 1024)
+      fail($sformatf("%0d words discarded at an overflow", events[EVT_DISCARD]));
+    check_fill_center();
+
+    // enable written 0 and 1 in consecutive cycles: the hunt restarts at start_rate, with no LOF
+    clear_events();
+    old_runs = u_client.runs;
+    u_client.allow_restart();
+    begin
+      logic [31:0] values[8];
+      csr_burst(2, '{1, 1, 0, 0, 0, 0, 0, 0}, '{LREG_CTRL, LREG_CTRL, 0, 0, 0, 0, 0, 0},
+                '{{28'd0, 2'(OTU1), 1'b0, 1'b0}, {28'd0, 2'(OTU1), 1'b0, 1'b1}, 0, 0, 0, 0, 0, 0}, values);
+    end
+    waited = 0;
+    do begin
+      csr_read_reg(LREG_STATUS, value);
+      waited++;
+      if (waited > 200) fail($sformatf("STATUS %08h, the hunt did not restart after enable 0 and 1", value));
+    end while (value[5]);
+    wait_service(150000);
+    wait_rerun(old_runs, 20000);
+    settle_events();
+    expect_event(EVT_LOF, 0);
+
+    // a loss of frame
+    clear_events();
+    lose_and_count(2 * 4080 + 16, 1);
+    expect_status(OTU1);
+    hold_and_offsets();
+  endtask
+
+  // enable low with a new start rate, while map_type keeps the type last confirmed; then the pattern at
+  // each of the 32 compare offsets on a quiet line, with an enable written 0 and 1 after each find
+  task automatic hold_and_offsets();
+    logic [31:0] status;
+    logic [31:0] framer;
+    int waited;
+    u_client.allow_restart();
+    csr_write_reg(LREG_CTRL, {28'd0, 2'(STM1), 1'b0, 1'b0});
+    cycles(300);
+    csr_read_reg(LREG_STATUS, status);
+    if (status[5:2] != {2'b00, 2'(STM1)}) fail($sformatf("STATUS %08h with enable low", status));
+    if (map_type != 2'(OTU1)) fail($sformatf("map_type %0d with enable low, the type last confirmed is OTU1", map_type));
+    u_client.stop();
+    csr_write_reg(LREG_CTRL, {28'd0, 2'(OTU1), 1'b0, 1'b1});
+    for (int offset = 0; offset < 32; offset++) begin
+      waited = 0;
+      do begin
+        csr_read_reg(LREG_STATUS, status);
+        waited++;
+        if (waited > 100) fail($sformatf("STATUS %08h, not hunting at OTU1 before compare offset %0d", status, offset));
+      end while (status[3:0] != {2'(OTU1), 2'd0} || !status[6]);
+      u_client.send_pattern(offset);
+      waited = 0;
+      do begin
+        csr_read_reg(LREG_STATUS, status);
+        waited++;
+        if (waited > 100) fail($sformatf("STATUS %08h after the pattern at compare offset %0d", status, offset));
+      end while (status[1:0] != 2'd1);
+      csr_read_reg(LREG_FRAMER, framer);
+      if (framer[4:0] != 5'(offset - 8)) fail($sformatf("FRAMER %08h for the pattern at compare offset %0d", framer, offset));
+      csr_write_reg(LREG_CTRL, {28'd0, 2'(OTU1), 1'b0, 1'b0});
+      csr_write_reg(LREG_CTRL, {28'd0, 2'(OTU1), 1'b0, 1'b1});
+    end
+  endtask
+
+  // STM-1 at bit offset 16 needs three good B1 checks, and the first falls in the second frame after
+  // lock. Its AU-4 then carries the 16-byte J1 trace through the 48 bytes that the filter needs, and
+  // then one changed byte. The recovered clock runs at the OTU1 word period, so that a double frame
+  // takes 1,701 core cycles. PI_STATE and PI_PATH are read 200 core cycles after each J1 byte, about
+  // 140 words before the next H1 and H2, so each pair of reads shows what exactly that byte left.
+  task automatic test_stm1_j1();
+    logic [31:0] state;
+    logic [31:0] path;
+    logic [31:0] value;
+    vc_stream stream;
+    longint first;
+    longint changed;
+    longint lock_cycle;
+    longint confirm_cycle;
+    longint sof_start;
+    longint words_start;
+    bit expected;
+    u_client.line_period = word_period(OTU1);
+    power_on();
+    wait_copy();
+    program_lane(STM1, 128, 1000000, 0);
+    csr_write_reg(LREG_CTRL, {28'd0, 2'(STM1), 1'b0, 1'b0});
+    csr_write_reg(LREG_CONFIRM, {8'd0, 8'd6, 8'd2, 8'd3});
+    csr_write_reg(LREG_CTRL, {28'd0, 2'(STM1), 1'b0, 1'b1});
+    policy = FREE;
+    start_client(14, 16);
+    stream = u_client.client.streams[0];
+
+    fork
+      begin
+        logic [31:0] status;
+        lock_cycle = 0;
+        do begin
+          cycles(100);
+          csr_read_reg(LREG_STATUS, status);
+          if (status[1:0] == 2'd2 && lock_cycle == 0) lock_cycle = cycle;
+        end while (!status[4]);
+        confirm_cycle = cycle;
+      end
+    join_none
+
+    first = 0;
+    changed = 0;
+    for (longint j1 = 1; changed == 0 || j1 <= changed; j1++) begin
+      wait (u_client.j1_sent >= j1);
+      cycles(200);
+      csr_read_reg(LREG_PI_STATE, state);
+      csr_read_reg(LREG_PI_PATH, path);
+
+      // the filter starts with the first J1 byte after the pointer that enters NORM
+      if (first == 0) begin
+        if (pi_state_of(state, 0) != PI_NORM) begin
+          if (path[8]) fail($sformatf("PI_PATH %08h after J1 byte %0d, with interpreter 0 in state %0d", path, j1,
+                                      pi_state_of(state, 0)));
+          if (j1 > 16) fail($sformatf("interpreter 0 in state %0d after %0d J1 bytes", pi_state_of(state, 0), j1));
+          continue;
+        end
+        first = j1;
+        changed = first + 48;
+        stream.j1_change = 8'h04;
+        stream.j1_changed = int'(changed);
+        for (int k = 1; k < PI_COUNT; k++)
+          if (pi_state_of(state, k) != PI_OFF) fail($sformatf("STM-1 interpreter %0d in state %0d", k, pi_state_of(state, k)));
+      end
+
+      // stable from the 48th byte, unstable again from the changed byte
+      if (pi_state_of(state, 0) != PI_NORM) fail($sformatf("interpreter 0 in state %0d after J1 byte %0d", pi_state_of(state, 0), j1));
+      expected = j1 != first + 47;
+      if (path[8] != expected)
+        fail($sformatf("PI_PATH %08h after J1 byte %0d, the filter's byte %0d (changed byte %0d)", path, j1, j1 - first + 1,
+                       changed - first + 1));
+    end
+    if (lock_cycle == 0 || confirm_cycle - lock_cycle < 5 * frame_cycles(STM1) / 4 || confirm_cycle - lock_cycle > 3 * frame_cycles(STM1))
+      fail($sformatf("locked at core cycle %0d and confirmed at %0d with confirm_frames 3", lock_cycle, confirm_cycle));
+
+    // the offset select follows the bit offset, and a frame start comes every 1,215 words
+    expect_status(STM1);
+    csr_read_reg(LREG_FRAMER, value);
+    if (value[4:0] != 5'd16) fail($sformatf("FRAMER %08h at bit offset 16", value));
+    sof_start = u_client.sof_seen;
+    words_start = u_client.delivered;
+    cycles(8 * frame_cycles(STM1));
+    if ((u_client.sof_seen - sof_start) < (u_client.delivered - words_start) / 1215 - 1
+        || (u_client.sof_seen - sof_start) > (u_client.delivered - words_start) / 1215 + 1)
+      fail($sformatf("%0d frame starts in %0d words", u_client.sof_seen - sof_start, u_client.delivered - words_start));
+    check_fill_center();
+    expect_event(EVT_LOF, 0);
+    expect_event(EVT_B1, 0);
+    expect_event(EVT_DISCARD, 0);
+  endtask
+
+  // pointer events, AIS and loss of pointer on an STM-4 at the OTU1 word period, then a loss of frame
+  task automatic test_pointer();
+    u_client.line_period = word_period(OTU1);
+    power_on();
+    wait_copy();
+    program_lane(STM4, 128, 1000000, 0);
+    policy = MEMBER;
+    start_client(9, 25);
+    wait_service(250000);
+    clear_events();
+    fork
+      begin
+        apply_pointer(PTR_INC, 0, 16'h0007);
+        apply_pointer(PTR_DEC, 0, 16'h0007);
+        apply_pointer(PTR_NDF, 100, 16'h0007);
+        apply_pointer(PTR_AIS, 3, 16'h0007);
+        frames_out(2);
+        apply_pointer(PTR_NDF, 150, 16'h0007);
+      end
+      begin
+        apply_pointer(PTR_LOP, 8, 16'h0008);
+        frames_out(7 + 3);
+      end
+    join
+    cycles(7000);
+    // the AIS frames before AIS is declared are still checked for B3
+    for (int k = 0; k < 3; k++) expect_pi_counts(k, -1, 1, 1, 2, 1);
+    expect_pi_counts(3, 0, 0, 0, 0, 1);
+    expect_event(EVT_LOF, 0);
+    expect_event(EVT_DISCARD, 0);
+    expect_pi_states('{PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_OFF, PI_OFF, PI_OFF, 0}, PI_COUNT, "STM-4 after the events");
+    clear_events();
+    policy = FREE;
+    lose_and_count(2 * 2430 + 16, 4);
+  endtask
+
+  // a false frame pattern in a repeating payload, ahead of the true one: locked once, rejected, passed
+  task automatic test_false_lock();
+    longint b1_errors;
+    power_on();
+    wait_copy();
+    policy = FREE;
+    csr_write_reg(LREG_CTRL, {28'd0, 2'(STM16), 1'b0, 1'b0});
+    csr_write_reg(LREG_HUNT, {24'd0, 4'd2, 4'd1});
+    csr_write_reg(LREG_CONFIRM, {8'd0, 8'd3, 8'd2, 8'd1});
+    csr_write_reg(LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'd128});
+    center_setting = 128;
+    start_client(20, 23);
+
+    // the hunt starts shortly before the false pattern
+    wait (u_client.head_offset >= 35600 && u_client.head_offset < 36000);
+    csr_write_reg(LREG_CTRL, {28'd0, 2'(STM16), 1'b0, 1'b1});
+    while (events[EVT_REJECT] == 0) begin
+      cycles(1000);
+      if (cycle > 400000) fail("no REJECT counted");
+    end
+
+    // AU-4 #3 carries pointer 0, so three pointers are needed after the restart even where the value is 0
+    settle_together();
+    wait_service(300000);
+    expect_status(STM16);
+
+    // B1 errors are counted only in the false lock
+    b1_errors = events[EVT_B1];
+    frames_out(2);
+    settle_events();
+    expect_event(EVT_REJECT, int'(false_rows[1]));
+    expect_event(EVT_LOF, 0);
+    expect_event(EVT_B1, b1_errors);
+    expect_pi_states('{PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM}, PI_COUNT, "STM-16");
+    check_fill_center();
   endtask
 
   // the core side is quiet from the assertion of cclk_rst_n until its domain acts
@@ -158,7 +1113,20 @@ module cid_lane_tb;
       fail($sformatf("%s: csr_rvalid %b csr_rdata %08h, expected %08h", when, csr_rvalid, csr_rdata, value));
   endtask
 
+  // A release is placed relative to edge 0, a rising edge of its clock: after it, or before the next
+  // one when negative. The edge that follows the release is edge 1.
+  task automatic schedule_release(input bit core, input real where, input real period);
+    fork
+      begin
+        #((where < 0.0) ? period + where : where);
+        if (core) cclk_rst_n = 1'b1;
+        else rclk_rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
   task automatic assert_cclk();
+    bus_check = 0;
     @(negedge cclk);
     #(0.3 * cclk_period);
     cclk_rst_n = 1'b0;
@@ -167,8 +1135,8 @@ module cid_lane_tb;
     repeat (3) @(posedge cclk);
   endtask
 
-  // Reads of HUNT at every edge from edge 0: only those from the first edge at which the domain
-  // acts are answered. In functional mode that is edge 3, in scan mode edge 1.
+  // reads of HUNT at every edge from edge 0: only those from the first edge at which the domain acts
+  // are answered
   task automatic cclk_reads(input real where, input int first);
     assert_cclk();
     #(1);
@@ -187,6 +1155,7 @@ module cid_lane_tb;
     @(posedge cclk);
     #(1);
     if (csr_rvalid !== 1'b0) fail("csr_rvalid high without a read");
+    bus_check = 1;
   endtask
 
   // a write at the edge before the domain acts is ignored, one at that edge takes effect
@@ -211,18 +1180,23 @@ module cid_lane_tb;
     end
     #(1);
     csr_drive(1'b0, 1'b0, '0, '0);
+    bus_check = 1;
   endtask
 
   // rate_gray reads 0 until the domain acts, then counts rclk edges one edge late
   task automatic rclk_release(input real where, input int first);
     logic [15:0] expected;
+    real period;
+    period = word_period(int'(sd_rate));
     @(negedge rclk);
-    #(0.3 * RCLK_PERIOD);
+    #(0.3 * period);
     rclk_rst_n = 1'b0;
     #(0.01);
     if (rate_gray !== 16'd0) fail($sformatf("rate_gray %04h at the assertion of rclk_rst_n", rate_gray));
+    if (sd_rate !== 2'(STM1)) fail($sformatf("sd_rate %0d at the assertion of rclk_rst_n", sd_rate));
     repeat (3) @(posedge rclk);
-    schedule_release(1'b0, where, RCLK_PERIOD);
+    period = word_period(int'(sd_rate));
+    schedule_release(1'b0, (where == 0.0) ? 0.45 * period : where, period);
     for (int edge_number = 1; edge_number <= first + 2; edge_number++) begin
       @(posedge rclk);
       #(1);
@@ -233,47 +1207,160 @@ module cid_lane_tb;
     end
   endtask
 
-  // the bank's copy in rclk is complete again after the last reset
-  task automatic expect_copy();
-    int waited;
-    waited = 0;
-    forever begin
-      repeat (20) @(posedge cclk);
-      #(1);
-      csr_drive(1'b1, 1'b0, LREG_STATUS, '0);
-      @(posedge cclk);
-      #(1);
-      csr_drive(1'b0, 1'b0, '0, '0);
-      if (csr_rvalid === 1'b1 && csr_rdata[6] === 1'b1) break;
-      waited += 21;
-      if (waited > 2000) fail($sformatf("STATUS %08h, the copy is not complete 2,000 cycles after the last reset", csr_rdata));
-    end
-  endtask
-
+  // releases 0.1 ns before and after an edge, and near the middle of a cycle (given as 0)
   task automatic releases(input int first);
     real places[3];
     places = '{-0.1, 0.1, 0.45 * cclk_period};
     for (int index = 0; index < 3; index++) cclk_reads(places[index], first);
     for (int index = 0; index < 3; index++) cclk_writes(places[index], first);
-    places = '{-0.1, 0.1, 0.45 * RCLK_PERIOD};
+    places = '{-0.1, 0.1, 0.0};
     for (int index = 0; index < 3; index++) rclk_release(places[index], first);
-    expect_copy();
+    wait_copy();
+  endtask
+
+  // every lane register keeps its own value; status registers and unused bits ignore writes
+  task automatic expect_bank();
+    logic [31:0] written[6];
+    logic [31:0] values[8];
+    written = '{32'h0000_0008, 32'h0000_00A5, 32'h00C3_5A96, 32'h0011_0907, 32'h0082_4C7B, 32'h0000_0041};
+    for (int address = 0; address < 6; address++) csr_write_reg(6'(address), written[address] | 32'hC000_0000);
+    csr_write_reg(LREG_STATUS, 32'hFFFF_FFFF);
+    csr_write_reg(LREG_FILL, 32'hFFFF_FFFF);
+    csr_burst(8, '{0, 0, 0, 0, 0, 0, 0, 0}, '{6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h07, 6'h0D},
+              '{0, 0, 0, 0, 0, 0, 0, 0}, values);
+    for (int address = 0; address < 6; address++)
+      if (values[address] != written[address])
+        fail($sformatf("register %0d reads %08h, written %08h", address, values[address], written[address]));
+    if (values[6] != 0 || values[7] != 0) fail($sformatf("unused addresses 7 and 13 read %08h and %08h", values[6], values[7]));
+  endtask
+
+  task automatic expect_defaults();
+    logic [31:0] values[8];
+    logic [31:0] expected[6];
+    expected = '{32'h0000_0003, 32'h0000_0042, 32'h000F_FFFF, 32'h0020_0208, 32'h0201_0200, 32'h0000_0002};
+    csr_burst(6, '{0, 0, 0, 0, 0, 0, 0, 0}, '{6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0},
+              values);
+    for (int address = 0; address < 6; address++)
+      if (values[address] != expected[address])
+        fail($sformatf("register %0d reads %08h after reset, expected %08h", address, values[address], expected[address]));
+  endtask
+
+  // each reset alone in mid-traffic on an OTU1 lane, with an access in the first cycle after it
+  task automatic traffic_resets(input int first);
+    logic [31:0] value;
+    longint old_runs;
+    real phases[2];
+    phases = '{0.37, 0.81};
+    expect_bank();
+    program_lane(OTU1, 128, 1000000, 0);
+    policy = FREE;
+    start_client(0, 13);
+    wait_service(150000);
+    check_fill_center();
+
+    for (int round = 0; round < 2; round++) begin
+      // rclk reset: the bank stays writable and the lane returns with its own settings
+      clear_events();
+      old_runs = u_client.runs;
+      u_client.allow_restart();
+      @(posedge rclk);
+      #(phases[round] * word_period(OTU1));
+      rclk_rst_n = 1'b0;
+      #(0.01);
+      if (sd_rate !== 2'(STM1)) fail($sformatf("sd_rate %0d at the assertion of rclk_rst_n", sd_rate));
+      cycles(3);
+      csr_write_reg(LREG_HUNT, {24'd0, 4'd3, 4'd1});
+      csr_read_reg(LREG_HUNT, value);
+      if (value != 32'h31) fail($sformatf("HUNT reads %08h while in rclk reset", value));
+      cycles(20 + 17 * round);
+      #(phases[1 - round] * cclk_period);
+      rclk_rst_n = 1'b1;
+      @(posedge cclk);
+      #(1);
+      csr_drive(1'b1, 1'b0, LREG_STATUS, '0);
+      @(posedge cclk);
+      #(1);
+      csr_drive(1'b0, 1'b0, '0, '0);
+      if (csr_rvalid !== 1'b1 || csr_rdata[5]) fail($sformatf("STATUS %08h right after an rclk reset", csr_rdata));
+      wait_service(150000);
+      wait_rerun(old_runs, 20000);
+      expect_status(OTU1);
+      csr_read_reg(LREG_HUNT, value);
+      if (value != 32'h31) fail($sformatf("HUNT reads %08h after an rclk reset", value));
+      settle_events();
+      expect_event(EVT_LOF, 0);
+      if (events[EVT_DISCARD] < center_setting - 12 || events[EVT_DISCARD] > center_setting + 12)
+        fail($sformatf("%0d words discarded at an rclk reset with CENTER %0d", events[EVT_DISCARD], center_setting));
+      check_fill_center();
+
+      // cclk reset: the framer stays locked and the lane returns through the restart with the defaults
+      old_runs = u_client.runs;
+      u_client.allow_restart();
+      assert_cclk();
+      #(phases[round] * cclk_period);
+      expect_core_quiet("in cclk reset");
+      cycles(30 + 11 * round);
+      #(phases[1 - round] * cclk_period);
+      cclk_rst_n = 1'b1;
+      repeat (first - 1) @(posedge cclk);
+      #(1);
+      csr_drive(1'b1, 1'b0, LREG_BUFFER, '0);
+      @(posedge cclk);
+      #(1);
+      csr_drive(1'b0, 1'b0, '0, '0);
+      expect_read("BUFFER read in the first cycle after a cclk reset", 32'h0201_0200);
+      bus_check = 1;
+      center_setting = 512;
+      expect_defaults();
+      wait_rerun(old_runs, 40000);
+      expect_status(OTU1);
+      settle_events();
+      for (int id = 0; id < 64; id++) expect_event(id, 0);
+      check_fill_center();
+
+      // own settings again, without a rising enable, and a restart to take the new CENTER
+      old_runs = u_client.runs;
+      u_client.allow_restart();
+      csr_write_reg(LREG_HUNT, {24'd0, 4'd2, 4'd1});
+      csr_write_reg(LREG_DWELL, 32'd1000000);
+      csr_write_reg(LREG_CONFIRM, {8'd0, 8'd6, 8'd2, 8'd1});
+      csr_write_reg(LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'd128});
+      csr_write_reg(LREG_CTRL, {27'd0, 1'b1, 2'(OTU1), 1'b0, 1'b1});
+      center_setting = 128;
+      csr_read_reg(LREG_CTRL, value);
+      if (value != {28'd0, 2'(OTU1), 1'b0, 1'b1}) fail($sformatf("CTRL reads %08h after a restart was written", value));
+      wait_rerun(old_runs, 20000);
+      check_fill_center();
+      expect_status(OTU1);
+    end
   endtask
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "resets";
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $readmemh("tests/cases/clients.hex", clients);
+    $readmemh("tests/cases/false_lock.hex", false_rows);
     case (test_name)
+      "workload": test_workload();
+      "stm16_types": test_stm16_types();
+      "stm4_types": test_stm4_types();
+      "otu": test_otu();
+      "stm1_j1": test_stm1_j1();
+      "pointer": test_pointer();
+      "false_lock": test_false_lock();
       "resets": begin
         power_on();
         releases(3);
+        traffic_resets(3);
       end
       "scan_resets": begin
         scan_mode = 1'b1;
         power_on();
         releases(1);
+        traffic_resets(1);
       end
       default: fail({"unknown test ", test_name});
     endcase
+    $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
   end
