@@ -187,6 +187,15 @@ module cid_lane_tb;
     end
   end
 
+  // map_type shows only a confirmed type, the last one, whatever the hunt tries meanwhile
+  int confirmed_type = -1;
+
+  always @(negedge cclk) begin
+    if (cclk_rst_n !== 1'b1) confirmed_type = -1;
+    else if (confirmed_type >= 0 && map_type !== 2'(confirmed_type))
+      fail($sformatf("map_type %0d, the type last confirmed is %0d", map_type, confirmed_type));
+  end
+
   // event port as the counter engine takes it: every count is added to the counter of its id
   longint events[64];
   bit evt_stall = 0;
@@ -375,7 +384,10 @@ module cid_lane_tb;
     waited = 0;
     forever begin
       csr_read_reg(LREG_STATUS, status);
-      if (status[5] && status[4]) break;
+      if (status[5] && status[4]) begin
+        confirmed_type = int'(status[3:2]);
+        break;
+      end
       cycles(250);
       waited += 250;
       if (waited > limit) begin
@@ -511,6 +523,7 @@ module cid_lane_tb;
 
   // a lane whose client changes hunts again from its start rate
   task automatic new_client(input int number, input int offset, input int rate);
+    confirmed_type = -1;
     u_client.allow_restart();
     csr_write_reg(LREG_CTRL, {28'd0, 2'(rate), 1'b0, 1'b0});
     cycles(300);
@@ -953,6 +966,7 @@ module cid_lane_tb;
     longint confirm_cycle;
     longint sof_start;
     longint words_start;
+    longint old_runs;
     bit expected;
     u_client.line_period = word_period(OTU1);
     power_on();
@@ -1026,6 +1040,27 @@ module cid_lane_tb;
     expect_event(EVT_LOF, 0);
     expect_event(EVT_B1, 0);
     expect_event(EVT_DISCARD, 0);
+
+    // Holds of the confirmed lane with another start rate. Confirmation clears on the edge at which
+    // the hunt moves, so no status snapshot, taken about every 6 rclk cycles, pairs the two.
+    csr_write_reg(LREG_CONFIRM, {8'd0, 8'd6, 8'd2, 8'd1});
+    for (int round = 0; round < 16; round++) begin
+      int waited;
+      old_runs = u_client.runs;
+      u_client.allow_restart();
+      cycles(round);
+      csr_write_reg(LREG_CTRL, {28'd0, 2'(STM4), 1'b0, 1'b0});
+      waited = 0;
+      do begin
+        csr_read_reg(LREG_STATUS, value);
+        waited++;
+        if (waited > 100) fail($sformatf("STATUS %08h with enable low and start_rate STM-4", value));
+      end while (value[5:2] != {2'b00, 2'(STM4)});
+      csr_write_reg(LREG_CTRL, {28'd0, 2'(STM1), 1'b0, 1'b1});
+      wait_service(40000);
+      wait_rerun(old_runs, 20000);
+    end
+    expect_event(EVT_LOF, 0);
   endtask
 
   // pointer events, AIS and loss of pointer on an STM-4 at the OTU1 word period, then a loss of frame
