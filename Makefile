@@ -259,7 +259,7 @@ early: $(LB)/5_place.odb
 -include flow/top.mk
 include flow/handoff.mk
 
-# continuous integration: the bench at both levels, coverage and mutants at the top, whose bench and draw take in
+# continuous integration: the bench and coverage at both levels, mutants at the top, whose bench and draw take in
 # the lanes too, the lane's flow through global placement with its equivalence, early sign-off at both levels, and
 # the project's own checks each with a case that must fail
 CI_OUT = build/ci
@@ -270,9 +270,11 @@ ci:
 	$(MAKE) -j3 --output-sync=target ci-function-lane ci-function-top ci-flow
 
 # the function checks of each level and the flow half share no files, so they run side by side; the lane's
-# bench takes four jobs and the top's checks eleven, since the top's mutant run goes on alone once the others end
+# bench and coverage take four jobs and the top's checks eleven, since the top's mutant run goes on alone once the
+# others end; the lane's own mutant run (about 10 minutes on six jobs) is left to the sign-off runs, because beside
+# the top's it would take CI well past 20 minutes
 ci-function-lane:
-	signoff run signoff/cid_lane.toml --only lock,design,bench -j 4 --out $(CI_OUT)/lane
+	signoff run signoff/cid_lane.toml --only lock,design,bench,coverage -j 4 --out $(CI_OUT)/lane
 
 ci-function-top:
 	signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
