@@ -1102,6 +1102,7 @@ module cid_lane_tb;
   // a false frame pattern in a repeating payload, ahead of the true one: locked once, rejected, passed
   task automatic test_false_lock();
     longint b1_errors;
+    longint b3_errors[PI_COUNT];
     power_on();
     wait_copy();
     policy = FREE;
@@ -1134,6 +1135,28 @@ module cid_lane_tb;
     expect_event(EVT_B1, b1_errors);
     expect_pi_states('{PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM}, PI_COUNT, "STM-16");
     check_fill_center();
+
+    // an enabled NDF with a value beyond 782 is invalid, never a new data flag
+    clear_events();
+    u_client.client.ndf_mask[1] = 1'b1;
+    u_client.client.pointer_error[1] = 10'h100;
+    while (u_client.client.ndf_mask[1]) cycles(50);
+    frames_out(2);
+    settle_events();
+    expect_pi_counts(1, 0, 0, 0, 0, 0);
+
+    // AIS on every interpreter, left by a new data flag in the frame after the last AIS. The B3 errors
+    // of the AIS frames before AIS is declared are counted by then, and none may follow.
+    clear_events();
+    apply_pointer(PTR_AIS, 5, 16'h007F);
+    while (u_client.client.ais_frames[0] > 0) cycles(50);
+    for (int k = 0; k < PI_COUNT; k++) b3_errors[k] = events[EVT_PI_BASE + EVT_PER_PI * k];
+    apply_pointer(PTR_NDF, 300, 16'h007F);
+    frames_out(3);
+    settle_events();
+    expect_pi_states('{PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM, PI_NORM}, PI_COUNT, "STM-16 after AIS");
+    for (int k = 0; k < PI_COUNT; k++) expect_pi_counts(k, int'(b3_errors[k]), 0, 0, 1, 1);
+    expect_event(EVT_LOF, 0);
   endtask
 
   // the core side is quiet from the assertion of cclk_rst_n until its domain acts
