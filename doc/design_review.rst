@@ -15,8 +15,9 @@ passed under the sign-off command's bench check, which ran all ten runs
 (``workload``, ``types``, ``stm1_rate``, ``resets_rclk``, ``reset_cclk``,
 ``group_otu``, ``group_stm16``, ``false_slow``, ``pointer`` and
 ``j1_trace``) with every run passing, at both levels, in the full sign-off
-runs of release_1. Physical runs are named as in the runs table. A check
-marked open has not been made.
+runs of release_1. The lane's own testbench names its runs in the same way
+(run record lane_bench_1). Physical runs are named as in the runs table. A
+check marked open has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +296,9 @@ marked open has not been made.
        the register copy not ready) sends the hunt to ``start_rate``.
      - passing: ``resets_rclk`` (its last step writes ``enable`` 0 to four
        confirmed OTU1 lanes, one CTRL write each). The same check failed on
-       every seed before the fix.
+       every seed before the fix. The lane bench's ``stm1_j1`` holds its
+       confirmed lane sixteen times and checks ``map_type`` in every cycle
+       (run lane_bench_1).
    * - R25
      - A lane held with ``enable`` 0 at STM-1 and then given one CTRL write
        of ``start_rate`` OTU1 with ``enable`` 1 kept hunting at STM-1. The
@@ -318,8 +321,8 @@ marked open has not been made.
      - low
      - None. The entry costs 11 flops and stays, because the RTL is frozen
        and the entry serves any frame under 1,024 words.
-     - open: no run can reach it. The mutant draw of run release_1 leaves
-       it as survivor 30 again.
+     - open: no run can reach it. The mutant draws of runs release_1 and
+       lane_bench_1 leave it as survivor 30 again.
 
 Not covered
 -----------

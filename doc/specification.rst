@@ -1162,6 +1162,12 @@ lane   2.0%      0.061% (0.73 mV)  0.051% (0.62 mV)  11.44 mW   release_1
 top    1.0%      0.57% (6.82 mV)   0.55% (6.61 mV)   59.44 mW   release_1
 ====== ========= ================= ================= ========== ============
 
+The lane's own sign-off now takes its activity from the workload run of
+the lane's testbench instead, an STM-16 client with all seven interpreters
+in NORM, between the figures ``busy_start_ns`` and ``busy_end_ns`` that the
+run prints (run record lane_bench_1). The lane's figure above was measured
+before that change.
+
 Added together, the two drops come to 0.63% against 3% per rail. The top's
 worst drop lies at a clock buffer in the north band, at the east side of
 the top region. The top's sign-off feeds each net where the chip's straps

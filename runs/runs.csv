@@ -18,3 +18,4 @@ eco_1,"cid_lane, cid_top","ECO after detailed route; sign-off slack, electrical,
 extract_1,"cid_lane, cid_top","final views of the ECO layouts on sign-off parasitics; flat timing passed; sign-off slack, electrical, clocks passed at both levels, antenna and routing at the top",+0.936 (flat),+0.692 (flat),0.000,+0.066 (flat shift fast),"not rerun (layout of eco_1)","not rerun (layout of eco_1)",unchanged from eco_1,"flat figures on the kit-calibrated extraction that sign-off uses, against the flow's +1.149 / +0.958 / +0.084: cclk 1.28 to 1.80 ns with 0.39 ns skew, worst Gray-bus skew 0.876 ns; sign-off figures equal to eco_1; lane abstract still on the flow's extraction (on its own corner files the rebuilt top missed Gray-bus skew, 1.028 ns)"
 release_1,cid_lane,"clean checkout to GDS with ECO; full sign-off PASS (30 checks), --release FAIL (mutants 25 of 30 by the top's bench alone)",+0.346 (sign-off),,0.000,+0.101 (sign-off),0,0 (router and sign-off DRC),"1181.28 x 1000 um, 630,461 um2 (55.02%), 16,950 cells",commit bb766ca; mutants 26 of 30 with the lane bench; coverage 96.8% / 94.7%; IR 0.061%; 11.44 mW
 release_1,cid_top,"clean checkout to GDS with ECO, flat timing, hand-off views; full sign-off PASS (31 checks), --release FAIL (levels, on the lane's release verdict)",+0.936 (flat),+0.692 (flat),0.000,+0.066 (flat shift fast); +0.101 (sign-off),0,0 (router and sign-off DRC),"5385.12 x 1077.30 um die, region 54.8% placed, 15,165 top cells",commit bb766ca; sign-off setup +1.079; mutants 26 of 30; coverage 97.2% / 95.8%; IR 0.57%; 59.44 mW
+lane_bench_1,cid_lane,"RTL function with the lane's own bench: lock, design, bench, coverage, mutants passed (lb_3)",,,,,,,,"cid_lane_tb, nine runs, 17.9 s; coverage 97.2% / 95.6%; mutants 26 of 30 and 20 of 20 (lb_1 25 of 30, lb_2 26 of 30 and 18 of 20); gate simulation 18 of 18 on the release_1 netlists"
