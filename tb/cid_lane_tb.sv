@@ -604,6 +604,9 @@ module cid_lane_tb;
     real gbps;
     logic [31:0] value;
     int waited;
+    // the recovered clock runs at the OTU1 word period, the sign-off period of rclk, so that the run gives
+    // the lane's power at its fastest line clock
+    u_client.line_period = word_period(OTU1);
     power_on();
     wait_copy();
     program_lane(STM16, 128, 1000000, 0);
