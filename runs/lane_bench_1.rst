@@ -132,10 +132,42 @@ check (lb_gates_1).
 Not checked
 -----------
 
-The lane's own power figure was not measured, because no layout was run.
 UNDERFLOW is never counted, since no aligner rule reads a free lane empty.
 The bench never holds a member past near-full, as the top never does, so a
 member's disabled overflow restart is not exercised. The bench
 reads FILL but does not compare it with the flags in every cycle. The rate
 meter, the counter engine, the decoder and the aligner's joins stay with
 the top's testbench, which is unchanged.
+
+On the layout of release 1.0
+----------------------------
+
+A release run on the routed lane of release 1.0 (commit bb766ca's build,
+with this bench) failed only on power, the voltage drop that follows from
+it and the run table. The workload carried its STM-16 client at its own
+word period of 12.86 ns, and the power check takes activity only at the
+sign-off period of ``rclk`` (12.003 ns). The workload now carries the
+client at the OTU1 word period, as the other runs do, and the lane cannot
+tell the difference.
+
+A full sign-off run of the lane on that layout with ``--record``
+(``signoff run signoff/cid_lane.toml -j 12 --record --out
+build/signoff/lane_rec_2``, 18 min) then gave SIGNOFF PASS with 29 checks,
+and wrote the new figures into ``runs/signoff.csv``:
+
+======================= =========================== ======================
+figure                  release_1 (top's bench)     lane_rec_2 (own bench)
+======================= =========================== ======================
+coverage, lines         96.8%                       97.2%
+coverage, branches      94.7%                       95.6%
+mutants, all            26 of 30 (25 at a release)  26 of 30
+mutants, control        18 of 20                    20 of 20
+power, workload         11.44 mW                    15.27 mW
+IR drop                 0.061%                      0.065%
+setup / hold            +0.346 / +0.101 ns          +0.346 / +0.101 ns
+bench throughput        10.665 Gb/s (four lanes)    2.666 Gb/s (one lane)
+======================= =========================== ======================
+
+The power rose because the workload now keeps all seven interpreters busy
+on one STM-16 at the fastest line clock, where the top's workload gave the
+lane a mix of clients.

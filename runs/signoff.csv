@@ -1,19 +1,21 @@
 name,figure,value
-cid_lane,bench_cycles,48423
-cid_lane,bench_throughput_gbps,10.665
-cid_lane,cell_area_um2,329118
+cid_lane,bench_busy_end_ns,1.58604e+06
+cid_lane,bench_busy_start_ns,716448
+cid_lane,bench_cycles,185009
+cid_lane,bench_throughput_gbps,2.666
+cid_lane,cell_area_um2,329161
 cid_lane,core_area_um2,1.14587e+06
 cid_lane,die_area_um2,1.18128e+06
 cid_lane,excepted_endpoints,408
 cid_lane,exceptions,10
-cid_lane,hold_slack_ns,0.078725
+cid_lane,hold_slack_ns,0.100513
 cid_lane,max_delays_ns,5
 cid_lane,period_ns,8.573
-cid_lane,power_mw,11.4436
+cid_lane,power_mw,15.2725
 cid_lane,setup_slack_ns,0.345617
 cid_lane,synth_cells,13168
 cid_lane,timed_endpoints,19206
-cid_lane,wire_length_um,826242
+cid_lane,wire_length_um,826291
 cid_top,bench_cycles,48423
 cid_top,bench_throughput_gbps,10.665
 cid_top,cell_area_um2,249672
