@@ -169,5 +169,5 @@ bench throughput        10.665 Gb/s (four lanes)    2.666 Gb/s (one lane)
 ======================= =========================== ======================
 
 The power rose because the workload now keeps all seven interpreters busy
-on one STM-16 at the fastest line clock, where the top's workload gave the
-lane a mix of clients.
+on one STM-16 at the fastest line clock, a heavier load than the top's
+workload gave lane 0.
