@@ -173,9 +173,10 @@ $(LB)/cid_lane.gds: $(LB)/cid_lane.def flow/gds.py
 
 final: $(LB)/cid_lane.gds
 
-# abstract for the top: LEF and one Liberty view per corner
-$(LB)/abstract.hash: $(LB)/cid_lane.def FORCE
-	@$(STAMP) $@ $< flow/lane/abstract.tcl $(LANE_SETTINGS) $(LANE_SDC)
+# abstract for the top: LEF and one Liberty view per corner, each written in a session of its own from sign-off's
+# parasitics of that corner
+$(LB)/abstract.hash: $(LB)/cid_lane.def $(LANE_FINAL_SPEF) FORCE
+	@$(STAMP) $@ $< $(LANE_FINAL_SPEF) flow/lane/abstract.tcl $(LANE_SETTINGS) $(LANE_SDC)
 
 $(LB)/cid_lane.lef $(LB)/cid_lane_slow.lib $(LB)/cid_lane_typ.lib $(LB)/cid_lane_fast.lib &: $(LB)/abstract.hash
 	for corner in slow typ fast; do \

@@ -15,7 +15,8 @@ puts $copy [join $constraints "\n"]
 close $copy
 read_sdc $build/abstract_$corner.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/cid_lane.spef
+# sign-off's extraction of the final layout at this corner, the parasitics that the hand-off gives with the view
+read_spef $build/cid_lane_$corner.spef
 
 write_timing_model -library_name cid_lane_$corner $build/cid_lane_$corner.lib
 if {$corner eq "slow"} {
