@@ -92,7 +92,7 @@ pdn: $(LB)/3_pdn.odb
 
 # global placement, scan stitching and the stage checks
 $(LB)/global_place.hash: $(LB)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/lane/global_place.tcl flow/lane/stitch.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	@$(STAMP) $@ $< flow/lane/global_place.tcl flow/lane/gray_buses.tcl flow/lane/stitch.tcl $(LANE_SETTINGS) $(LANE_SDC)
 
 $(LB)/4_global_place.odb $(LB)/4_global_place.def $(LB)/scan_chains.txt &: $(LB)/global_place.hash
 	$(call layout,flow/lane/global_place.tcl,$(LB)/4_global_place.log)
@@ -246,7 +246,7 @@ SIGNOFF_JOBS ?= 6
 
 signoff: final abstract top-gds top-sources top-flat
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final check_floorplan-bad \
-	  top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad xcheck xcheck-bad eco-bad
+	  top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad
 	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS); lane=$$?; \
 	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS); top=$$?; \
 	test $$lane -eq 0 && test $$top -eq 0

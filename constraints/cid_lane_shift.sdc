@@ -27,8 +27,14 @@ set_load 0.02 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # crossings
-# no bound is set between the scan clocks, because with scan_en at 1 every flop takes its scan input and every chain
-# stays in one tree, so no path joins them
+# every chain stays in one tree, but the D-pin arcs of scan flops carry no scan_en condition, so the functional
+# crossings between the trees are timed in shift too; they keep their functional bound
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks scan_rclk] -to [get_clocks scan_cclk]
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks scan_cclk] -to [get_clocks scan_rclk]
+# with scan_en at 1 no flop captures its D input, so a crossing into a synchronizer's first stage is not a shift path
+# and has no hold check; unchecked, hold repair put buffers of different sizes on one pointer bus's bits
+set_false_path -hold -from [get_clocks scan_rclk] -to [get_clocks scan_cclk]
+set_false_path -hold -from [get_clocks scan_cclk] -to [get_clocks scan_rclk]
 
 # recovered-clock ports
 # scan_mode bypasses the reset synchronizers, so each reset port drives the flops of its own tree directly and the tester

@@ -18,7 +18,7 @@ TOP_VIEWS = MACRO_LEF="$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_LEF)" \
   MACRO_LIB_FAST="$(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LANE_LIB_FAST)" \
   BLACKBOX=cid_lane
 
-.PHONY: top-flat-bad top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-scan-shift top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-eco top-gds top-sources top-image top-early top-early-placed top-flat
+.PHONY: top-flat-bad top-flat-gray-bad top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-scan-shift top top-synth top-floorplan top-pdn top-scan top-global-place top-place top-cts top-global-route top-route top-eco top-gds top-sources top-image top-early top-early-placed top-flat
 
 top: top-place
 
@@ -237,6 +237,18 @@ top-flat-bad: $(TB)/flat/top.v flow/top/flat_timing.tcl
 	  echo "flat timing passed a bad layout"; exit 1; fi
 	grep -q "UNTIMED" $(FLAT_BAD)/flat/gray_func_slow.txt
 	grep -q "^cclk .* MISSED$$" $(FLAT_BAD)/flat/timing_func_slow.txt
+
+# and on the routed top with one bit of lane 0's rate_gray behind a delay cell, which breaks the bus's construction
+top-flat-gray-bad: $(TOP_NETLIST) flow/top/flat_timing.tcl flow/top/gray_bad.py
+	rm -rf $(FLAT_BAD)_gray
+	mkdir -p $(FLAT_BAD)_gray/flat
+	$(PYTHON) flow/top/gray_bad.py $(TOP_NETLIST) $(FLAT_BAD)_gray/top.v
+	if TOP_BUILD=$(FLAT_BAD)_gray $(FLAT_RUN) $(FLAT_SLOW) FLAT_TOP_NETLIST=$(FLAT_BAD)_gray/top.v FLAT_MODE=func \
+	  $(call layout,flow/top/flat_timing.tcl,$(FLAT_BAD)_gray/timing.log); then \
+	  echo "flat timing passed a Gray bus with a delay cell on one bit"; exit 1; fi
+	grep -q "^g_rate\[0\]\.u_rate_meter\.g_sync .* MISSED " $(FLAT_BAD)_gray/flat/gray_func_slow.txt
+	grep -q "g_rate\[0\]\.u_rate_meter\.g_sync: its bits run through 2 different cell sequences" $(FLAT_BAD)_gray/timing.log
+	grep -q "g_rate\[0\]\.u_rate_meter\.g_sync: longest bit" $(FLAT_BAD)_gray/timing.log
 
 $(TB)/flat/lane.v: flow/top/flat_views.tcl
 	mkdir -p $(TB)/flat

@@ -101,8 +101,18 @@ set north_corner [expr {$die_width - $north_corner_span}]
 set edge_end [expr {$die_width - 10.0}]
 set_io_pin_constraint -region top:$column_left-[expr {$north_corner - 10.0}] \
   -pin_names [get_ports {map_*}]
-set_io_pin_constraint -region top:$north_corner-$edge_end \
-  -pin_names [get_ports {cclk cclk_rst_n aln_* rate_gray*}]
+# rate_gray in bit order at a fixed pitch from the corner's west end, each pin on a vertical track, so that the
+# registers and port cells under it repeat one pattern for every bit
+set gray_width [llength [get_ports rate_gray*]]
+set gray_x0 [expr {ceil($north_corner / $site_width - 1e-6) * $site_width}]
+for {set bit 0} {$bit < $gray_width} {incr bit} {
+  set x [expr {$gray_x0 + ($bit + 0.5) * $gray_pin_pitch}]
+  place_pin -pin_name "rate_gray\[$bit\]" -layer $pin_layer_vertical -location [list $x [expr {$die_top - 0.36}]] \
+    -pin_size {0.2 0.72}
+}
+set gray_end [expr {$gray_x0 + $gray_width * $gray_pin_pitch}]
+set_io_pin_constraint -region top:[expr {$gray_end + 2.0}]-$edge_end \
+  -pin_names [get_ports {cclk cclk_rst_n aln_*}]
 set_io_pin_constraint -region bottom:$column_left-$edge_end \
   -pin_names [get_ports {rclk rclk_rst_n sd_data* sd_rate* scan_*}]
 

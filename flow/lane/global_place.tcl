@@ -11,7 +11,9 @@ set_dont_use $dont_use_cells
 
 # placement
 global_placement -density $place_density -timing_driven
+source flow/lane/gray_buses.tcl
 source flow/lane/stitch.tcl
+gray_keep $block $gray_cells $pointer_buses
 detailed_placement
 
 # stage checks, each fatal in the flow

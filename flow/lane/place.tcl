@@ -10,8 +10,16 @@ set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 
 # port buffers, so that the top sees one known cell behind every pin
+# the Gray buses' registers leave repair only once their ports are buffered, since buffering refuses a kept driver or load
+set kept [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 buffer_ports -inputs -buffer_cell $input_port_cell
 buffer_ports -outputs
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 
 # the input buffers keep their size, since repair would take them back down to the smallest buffer
 foreach port [get_ports -filter "direction == input"] {
@@ -22,6 +30,43 @@ foreach port [get_ports -filter "direction == input"] {
     }
   }
 }
+
+# rate_gray: one fixed port cell of one size under each pin, kept out of repair with its nets, so that every bit
+# leaves the lane through the same cell and wire
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set row_step [expr {round($row_height * $dbu)}]
+set top_row [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / $row_step - 1) * $row_step}]
+set port_master [[ord::get_db] findMaster $gray_port_cell]
+set port_cells 0
+foreach bterm [$block getBTerms] {
+  if {![string match rate_gray* [$bterm getName]]} continue
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    error "place: [$bterm getName] has no port buffer"
+  }
+  $driver swapMaster $port_master
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set x [expr {$pin_x - [$port_master getWidth] / 2}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $top_row} {
+      $driver setOrient [$row getOrient]
+    }
+  }
+  $driver setLocation $x $top_row
+  $driver setPlacementStatus FIRM
+  $driver setDoNotTouch 1
+  [[$driver findITerm A] getNet] setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
+  incr port_cells
+}
+puts "place: $port_cells rate_gray port cells ($gray_port_cell) under their pins"
 
 # electrical repair and legalization
 estimate_parasitics -placement

@@ -46,7 +46,12 @@ set site_width 0.48
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set pin_channel 80.0
 set macro_halo 10.0
-set north_corner_span 150.0
+set north_corner_span 200.0
+# Gray buses: rate_gray's pins stand in bit order at this pitch from the north corner's west end, two to a register
+# column, each register in the rows under its pin and one fixed port cell under each pin; the pointer buses are laid
+# out as three rows (source, first and second synchronizer stage), one column a bit
+set gray_pin_pitch 8.64
+set gray_port_cell sg13g2_buf_4
 set near_edge_span 200.0
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3

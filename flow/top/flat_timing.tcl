@@ -127,25 +127,55 @@ if {$judged} {
 
 # gray buses: every synchronized bus, each bit's delay against the crossing bound and the skew across the bits
 # a bit's delay is read as the 5.0 ns bound less its slack, so it counts clock to output, wire and the first stage's setup
+# the skew is judged against the layout limit, the 1.0 ns target less the margin that the specification derives
+# (section Gray buses); each bit's cells, from its source register to its first stage, must repeat those of the others
 set bound 5.0
-proc bit_delay {pin bound} {
+set skew_target 1.0
+set skew_margin 0.25
+set skew_limit [expr {$skew_target - $skew_margin}]
+proc bit_path {pin bound} {
   set path_end [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
   if {$path_end eq "" || ![$path_end is_path_delay]} {
     return ""
   }
-  return [expr {$bound - [sta::time_sta_ui [$path_end slack]]}]
+  # one entry a cell from the source register's clock pin on: a cell's input and output pins follow each other
+  # the path's pins run from its end back through the source register to the clock's root
+  set points [[$path_end path] pins]
+  if {[get_full_name [lindex $points 0]] ne [get_full_name $pin]} {
+    error "flat timing: the path to [get_full_name $pin] does not list its end first"
+  }
+  set last [llength $points]
+  foreach point $points {
+    if {[get_property $point lib_pin_name] eq "CLK"} {
+      set last [lsearch -exact $points $point]
+      break
+    }
+  }
+  set masters {}
+  set previous ""
+  foreach point [lreverse [lrange $points 0 $last]] {
+    set cell [get_full_name [get_cells -of_objects $point]]
+    if {$cell ne $previous} {
+      lappend masters [get_property [get_cells -of_objects $point] ref_name]
+      set previous $cell
+    }
+  }
+  return [list [expr {$bound - [sta::time_sta_ui [$path_end slack]]}] [join $masters " > "]]
 }
 set buses {}
+set chains {}
 foreach cell [get_cells -hierarchical *stage1*] {
   set name [get_full_name $cell]
   if {![regexp {^(.*)\[([0-9]+)\]\.u_sync\.stage1} $name -> bus bit]} continue
   set d [get_pins -of_objects $cell -filter "lib_pin_name == D"]
-  dict set buses $bus $bit [bit_delay $d $bound]
+  set found [bit_path $d $bound]
+  dict set buses $bus $bit [lindex $found 0]
+  dict set chains $bus $bit [lindex $found 1]
 }
 set gray [open $out/gray_${mode}_$corner.txt w]
 foreach file [list $channel $gray] {
-  puts $file "\ngray buses ($mode, $corner): delay limit $bound ns, skew limit 1.000 ns"
-  puts $file [format "%-44s %5s %9s %9s %9s  %s" bus bits "min ns" "max ns" "skew ns" result]
+  puts $file "\ngray buses ($mode, $corner): delay limit $bound ns, skew limit [format %.3f $skew_limit] ns (target [format %.3f $skew_target] ns less a margin of [format %.3f $skew_margin] ns)"
+  puts $file [format "%-44s %5s %9s %9s %9s  %-6s %s" bus bits "min ns" "max ns" "skew ns" result "cells from source to first stage"]
 }
 # two pointer buses in each lane and each lane's rate_gray
 if {[dict size $buses] != 12} {
@@ -164,12 +194,16 @@ dict for {bus bits} $buses {
   set low [tcl::mathfunc::min {*}$delays]
   set high [tcl::mathfunc::max {*}$delays]
   set skew [expr {$high - $low}]
-  set result [expr {$high < $bound && $skew <= 1.0 ? "met" : "MISSED"}]
-  if {$result eq "MISSED"} {
+  set kinds [lsort -unique [dict values [dict get $chains $bus]]]
+  set result [expr {$high < $bound && $skew <= $skew_limit && [llength $kinds] == 1 ? "met" : "MISSED"}]
+  if {$high >= $bound || $skew > $skew_limit} {
     lappend misses "$bus: longest bit $high ns, skew $skew ns"
   }
+  if {[llength $kinds] != 1} {
+    lappend misses "$bus: its bits run through [llength $kinds] different cell sequences"
+  }
   foreach file [list $channel $gray] {
-    puts $file [format "%-44s %5d %9.3f %9.3f %9.3f  %s" $bus [dict size $bits] $low $high $skew $result]
+    puts $file [format "%-44s %5d %9.3f %9.3f %9.3f  %-6s %s" $bus [dict size $bits] $low $high $skew $result [join $kinds " | "]]
   }
 }
 dict for {bus bits} $buses {

@@ -142,12 +142,21 @@ foreach iterm [$sram getITerms] {
 set strip_width [tcl::mathfunc::max {*}[lmap pair $memory_outputs { [[lindex $pair 0] getMaster] getWidth }]]
 set strip_x1 [expr {$strip_x0 + 2 * $strip_width}]
 set strip_y1 [expr {[$sram_box yMax] + $halo}]
-set rate [unit_cells $block g_rate*]
+# the rate_gray synchronizers' first stages stand outside the box, in a tier of three rows of the region's whole width
+# between the aligner and the box (below)
+set core [$block getCoreArea]
+set gray_tier_rows 3
+set tier_y1 [expr {[$core yMin] + (($aligner_y0 - [$core yMin]) / $row_step) * $row_step}]
+set tier_y0 [expr {$tier_y1 - $gray_tier_rows * $row_step}]
+if {$tier_y0 < $strip_y1} {
+  error "global_place: the rate_gray tier reaches into the counter memory's halo"
+}
+set rate [lmap inst [unit_cells $block g_rate*] { expr {[string match *u_sync.stage1* [$inst getName]] ? [continue] : $inst} }]
 set rate_area [expr {[cell_area $rate] / $utilization}]
-set rate_y0 $aligner_y0
+set rate_y0 $tier_y0
 while {1} {
-  set split [expr {max($rate_y0, min($strip_y1, $aligner_y0))}]
-  set rate_boxes [list [list $region_x0 $split $region_x1 $aligner_y0]]
+  set split [expr {max($rate_y0, min($strip_y1, $tier_y0))}]
+  set rate_boxes [list [list $region_x0 $split $region_x1 $tier_y0]]
   if {$split > $rate_y0} {
     lappend rate_boxes [list $strip_x1 $rate_y0 $region_x1 $split]
   }
@@ -161,8 +170,8 @@ while {1} {
 place_group $block rate $rate $rate_boxes
 place_group $block memory_outputs [lmap pair $memory_outputs { lindex $pair 0 }] \
   [list [list $strip_x0 [$sram_box yMin] $strip_x1 [$sram_box yMax]]]
-puts [format "global_place: rate meters %d cells in %.1f um below the aligner, %d memory output registers beside the memory" \
-  [llength $rate] [expr {($aligner_y0 - $rate_y0) / double($dbu)}] [llength $memory_outputs]]
+puts [format "global_place: rate meters %d cells in %.1f um below the rate_gray tier, %d memory output registers beside the memory" \
+  [llength $rate] [expr {($tier_y0 - $rate_y0) / double($dbu)}] [llength $memory_outputs]]
 
 # bands: port buffers and repeaters only
 # a partial blockage keeps the units' logic in the top region, which the floorplan sized for it at the region's utilization
@@ -173,6 +182,103 @@ foreach band [list [list [$die xMin] [$die yMin] [$die xMax] $lane_bottom] [list
   lappend band_blockages [create_blockage -region [lmap value $band { expr {$value / double($dbu)} }] -max_density $band_density]
 }
 
+# each lane's rate_gray synchronizer: its first stages as a copy of the lane's pin row, moved sideways into the tier,
+# so that every bit of a bus runs the same wire from the same port cell to the same register and diode
+# two pins share a register column, as in the lane: one antenna diode a bit in the tier's top row, even bits' first
+# stages in the next row and odd bits' in the lowest; lanes 1, 0, 3 and 2 stand from west to east, the near lanes at
+# the ends that face them; the second stages go under their first stages, for the legalizer to settle
+# the nets from the lanes, the first stages' outputs and the diodes are kept out of repair, which had given the bits of
+# one bus different repeaters (lane 3, 1.028 ns of skew on sign-off's parasitics)
+set stages {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_rate\\?\[([0-3])\\?\]\.u_rate_meter\.g_sync\\?\[([0-9]+)\\?\]\.u_sync\.stage([12])} [$inst getName] -> lane bit stage]} {
+    dict set stages $lane $stage $bit $inst
+  }
+}
+if {[dict size $stages] != 4} {
+  error "global_place: rate_gray synchronizers found for [dict size $stages] lanes, not 4"
+}
+set gray_order {1 0 3 2}
+set site [expr {round($site_width * $dbu)}]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+proc row_orient {block y} {
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return [$row getOrient]
+    }
+  }
+  error "global_place: no row at [expr {$y / double([$block getDefUnits])}] um for the rate_gray synchronizers"
+}
+# pins of each lane, and the columns' west edges in its pin row, half a pin pitch west of the western pin of a pair
+set gray_pins {}
+set gray_columns {}
+set gray_width 0
+foreach lane $gray_order {
+  set inst [$block findInst [lindex $lanes $lane]]
+  set bits [lsort -integer [dict keys [dict get $stages $lane 1]]]
+  if {[llength $bits] % 2} {
+    error "global_place: lane $lane's rate_gray has an odd width"
+  }
+  foreach bit $bits {
+    set iterm [$inst findITerm "rate_gray\[$bit\]"]
+    if {$iterm eq "NULL"} {
+      error "global_place: [$inst getName] has no pin rate_gray\[$bit\]"
+    }
+    dict set gray_pins $lane $bit [lindex [$iterm getAvgXY] 1]
+  }
+  set pin_pitch [expr {abs([dict get $gray_pins $lane 1] - [dict get $gray_pins $lane 0])}]
+  foreach bit $bits {
+    if {$bit % 2} continue
+    dict set gray_columns $lane $bit [expr {min([dict get $gray_pins $lane $bit], [dict get $gray_pins $lane [expr {$bit + 1}]]) - $pin_pitch / 2}]
+  }
+  set xs [dict values [dict get $gray_columns $lane]]
+  set gray_width [expr {$gray_width + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 2 * $pin_pitch}]
+}
+if {$gray_width > $region_x1 - $region_x0} {
+  error "global_place: the rate_gray synchronizers need [expr {$gray_width / double($dbu)}] um, wider than the region"
+}
+set gray_x [expr {$region_x0 + (($region_x1 - $region_x0 - $gray_width) / 2 / $site) * $site}]
+set gray_nets {}
+foreach lane $gray_order {
+  set pin_pitch [expr {abs([dict get $gray_pins $lane 1] - [dict get $gray_pins $lane 0])}]
+  set xs [dict values [dict get $gray_columns $lane]]
+  set shift [expr {$gray_x - [tcl::mathfunc::min {*}$xs]}]
+  dict for {bit pin_x} [dict get $gray_pins $lane] {
+    set column [expr {[dict get $gray_columns $lane [expr {$bit - $bit % 2}]] + $shift}]
+    set first [dict get $stages $lane 1 $bit]
+    set y [expr {$tier_y1 - (2 + $bit % 2) * $row_step}]
+    $first setOrient [row_orient $block $y]
+    $first setLocation $column $y
+    $first setPlacementStatus FIRM
+    set y [expr {$tier_y0 - (1 + $bit % 2) * $row_step}]
+    set second [dict get $stages $lane 2 $bit]
+    $second setOrient [row_orient $block $y]
+    $second setLocation $column $y
+    set y [expr {$tier_y1 - $row_step}]
+    set diode [odb::dbInst_create $block $diode_master "rate_gray_antenna_${lane}_$bit"]
+    $diode setOrient [row_orient $block $y]
+    $diode setLocation [expr {$pin_x + $shift - $pin_pitch / 2 + (($pin_pitch - [$diode_master getWidth]) / 2 / $site) * $site}] $y
+    $diode setPlacementStatus FIRM
+    set net [[$first findITerm D] getNet]
+    [$diode findITerm A] connect $net
+    lappend gray_nets $net
+  }
+  set gray_x [expr {$gray_x + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 2 * $pin_pitch}]
+}
+global_connect
+puts [format "global_place: rate_gray first stages of lanes %s in the tier from %.2f to %.2f um, %.2f um wide" \
+  $gray_order [expr {$tier_y0 / double($dbu)}] [expr {$tier_y1 / double($dbu)}] [expr {$gray_width / double($dbu)}]]
+
+# kept from the placer's buffering too, which had hung a first stage's output on a buffer at its free position
+foreach net $gray_nets {
+  $net setDoNotTouch 1
+}
+dict for {lane by_stage} $stages {
+  dict for {bit flop} [dict get $by_stage 1] {
+    [[$flop findITerm Q] getNet] setDoNotTouch 1
+  }
+}
+
 # placement
 global_placement -density $place_density -timing_driven
 
@@ -180,33 +286,6 @@ global_placement -density $place_density -timing_driven
 foreach pair $memory_outputs {
   lassign $pair inst y
   $inst setLocation $strip_x0 [expr {$y - round($row_height * $dbu / 2)}]
-}
-
-# each lane's rate_gray synchronizer in two rows at the top of the rate meters' box, at the end that faces the lane,
-# the far lanes' rows above the near lanes', so that every bit of a bus runs the same way
-# spread by the placer, lane 3's bits arrived between 1.96 and 2.99 ns, against a skew limit of 1.0 ns
-set stages {}
-foreach inst [$block getInsts] {
-  if {[regexp {^g_rate\\?\[([0-3])\\?\]\.u_rate_meter\.g_sync\\?\[([0-9]+)\\?\]\.u_sync\.stage([12])} [$inst getName] -> lane bit stage]} {
-    dict set stages $lane $stage $bit $inst
-  }
-}
-set row_step [expr {round($row_height * $dbu)}]
-if {[dict size $stages] != 4} {
-  error "global_place: rate_gray synchronizers found for [dict size $stages] lanes, not 4"
-}
-dict for {lane by_stage} $stages {
-  set bits [lsort -integer [dict keys [dict get $by_stage 1]]]
-  set pitch [tcl::mathfunc::max {*}[lmap bit $bits { [[dict get $by_stage 1 $bit] getMaster] getWidth }]]
-  set rows_above [expr {$lane == 0 || $lane == 3 ? 0 : 2}]
-  foreach stage {1 2} {
-    set y [expr {$split - ($rows_above + $stage) * $row_step}]
-    foreach bit $bits {
-      set column [lsearch $bits $bit]
-      set x [expr {$lane < 2 ? $strip_x1 + $column * $pitch : $region_x1 - ($column + 1) * $pitch}]
-      [dict get $by_stage $stage $bit] setLocation $x $y
-    }
-  }
 }
 
 # the blockages go once the units are placed, because legalization would keep port buffers out of the bands too
@@ -262,6 +341,16 @@ proc drop_dead_drivers {net} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     set net $next
+  }
+}
+
+# the stitcher connects scan inputs to the kept nets, which are kept again once the chains stand (below)
+foreach net $gray_nets {
+  $net setDoNotTouch 0
+}
+dict for {lane by_stage} $stages {
+  dict for {bit flop} [dict get $by_stage 1] {
+    [[$flop findITerm Q] getNet] setDoNotTouch 0
   }
 }
 
@@ -344,6 +433,22 @@ dict for {clock chains} $scan_chains {
   }
 }
 close $chain_list
+
+# the rate_gray nets from the lanes and between the stages, and their diodes, leave repair once the chains run through them
+foreach net $gray_nets {
+  $net setDoNotTouch 1
+}
+# the registers themselves stay open to repair, which must hang their reset, scan enable and clock on its trees
+dict for {lane by_stage} $stages {
+  dict for {bit flop} [dict get $by_stage 1] {
+    [[$flop findITerm Q] getNet] setDoNotTouch 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match rate_gray_antenna_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 puts "global_place: $stitched flops in [llength [concat {*}[dict values $scan_chains]]] chains"
 
 # stage checks, each fatal in the flow

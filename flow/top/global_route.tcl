@@ -54,10 +54,11 @@ proc add_diode {block master net x y} {
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
 }
+# the rate_gray nets got theirs with their synchronizers at global placement, and are kept out of changes
 foreach lane $lanes {
   foreach iterm [$lane getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} continue
+    if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK} || [$net isDoNotTouch]} continue
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       add_diode $block $diode_master $net $x $y

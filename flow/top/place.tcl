@@ -41,7 +41,15 @@ if {[llength $reset_buffers]} {
 
 # port buffers and electrical repair
 estimate_parasitics -placement
+# the rate_gray synchronizers leave repair only once the ports are buffered, since buffering refuses a kept load
+set kept [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 buffer_ports -inputs -outputs
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 repair_design -cap_margin $electrical_margin
 detailed_placement
 
