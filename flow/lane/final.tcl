@@ -10,9 +10,8 @@ set_propagated_clock [all_clocks]
 write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $build/cid_lane.v
 write_def $build/cid_lane.def
 
-# the flow's own parasitics, for the abstract alone
-# its timing views stay on these, because on the final parasitics they changed the top's synthesis, and the top
-# built from them missed the Gray-bus skew limit (lane 3's rate_gray, 1.028 ns)
+# the flow's own parasitics, for this stage's reports alone; the timing views, the hand-off and flat timing read
+# sign-off's extraction of the DEF written above, one file a corner
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/cid_lane.spef
