@@ -68,6 +68,26 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_cells rate_gray port cells ($gray_port_cell) under their pins"
 
+# the aligner flags' port cells keep one size, which repair would take down to the smallest buffer
+set aligner_master [[ord::get_db] findMaster $aligner_port_cell]
+set aligner_cells 0
+foreach bterm [$block getBTerms] {
+  if {![string match aln_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    error "place: [$bterm getName] has no port buffer"
+  }
+  $driver swapMaster $aligner_master
+  $driver setDoNotTouch 1
+  incr aligner_cells
+}
+puts "place: $aligner_cells aligner flag port cells ($aligner_port_cell)"
+
 # electrical repair and legalization
 estimate_parasitics -placement
 repair_design

@@ -78,6 +78,9 @@ set setup_margin 0.0
 # the input port buffer's gate is what a top wire into the lane is judged against for antennas, and buf_1's
 # 0.18 um2 let two 200 um register bus runs on Metal4 at the top reach ratios of 218 and 229 against 200
 set input_port_cell sg13g2_buf_4
+# the aligner flags leave through one fixed cell each, since they run across the strip into the top's one-cycle
+# aligner loop: repair left them on buf_1, which took 1.87 ns into the 0.149 pF of lane 0's aln_above_low at the top
+set aligner_port_cell sg13g2_buf_4
 
 # clock tree
 # IHP's Liberty limits every net, clocks too, to a fanout of 8
