@@ -241,9 +241,13 @@ Timing views and abstracts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane's LEF and Liberty are those of the abstract stage (``make
-abstract``), which the top is built with. The top's are written the same
-way from its routed database, with the lanes read through their own
-Liberty. Each Liberty view is written in a session with its corner alone,
+abstract``), which the top is built with. Each of the lane's Liberty views
+is written from sign-off's extraction of the lane's final layout at its own
+corner, the same parasitics files that the hand-off gives (section
+Parasitics); the lane's views of release 1.0 came from the flow's own
+extraction, whose via resistance is a tenth of the kit's. The top's are
+written the same way from its routed database, with the lanes read through
+their own Liberty. Each Liberty view is written in a session with its corner alone,
 because a session with several corners gives the fast view the slow
 clock-to-output. Each is also written from the functional constraints
 without their driving cells, so that the chip's timing counts its own
@@ -299,7 +303,13 @@ Reports
 ~~~~~~~
 
 The Gray-bus and clock reports are those of the flat timing run (``make
-top-flat``) on the final layouts of both levels, which reads the flow's own
-parasitics. The Gray-bus report covers the write and read pointers of
-every lane and the four ``rate_gray`` buses into the top. Each bus must
-show at most 1.0 ns of skew between its bits and under 5.0 ns of delay.
+top-flat``) on the final netlists of both levels, which reads sign-off's
+extraction of each level's final layout: the slow files in the slow
+sessions, which judge setup, the clock targets and the Gray buses, and the
+fast files in the fast sessions, which judge hold. These are the hand-off's
+parasitics files. The Gray-bus report covers the write and read pointers of
+every lane and the four ``rate_gray`` buses into the top. Each bus must show
+under 5.0 ns of delay and at most 0.75 ns of skew between its bits, the
+1.0 ns target less the margin that the specification derives (section Gray
+buses), and its bits must pass one sequence of cells, which the report
+lists for each bus.

@@ -865,29 +865,96 @@ Gray buses
 ~~~~~~~~~~
 
 Every Gray bus must arrive with at most 1.0 ns of skew between its bits and
-under 5.0 ns of delay. The pointers stay inside a lane and run a few hundred
+under 5.0 ns of delay. The pointers stay inside a lane and run a few
 micrometres. ``rate_gray`` runs from each lane's near corner along the north
-band to the rate meters, at most about 1.5 mm. The flat timing script
-reports the delay and skew of every bit of every bus and fails on a miss.
-In flat timing of the routed views with sign-off's parasitics (run
-release_1) every bus met both limits at both corners. The figures below are
-at the slow corner.
+band into the top region, at most about 1.6 mm.
+
+Skew on a bus comes from its bits seeing different cells or different wires.
+Timing repair decides cell by cell and net by net, so a bus that it is left
+to gives its bits whatever buffers the order of its visits leaves: in
+release 1.0 one bit of lane 3's ``rate_gray`` left the lane through a
+``buf_2`` and met one ``buf_4`` at the top, another a ``buf_1`` and two
+``buf_2`` (run record extract_1). Every Gray bus is therefore built so that
+its bits are alike by construction, and kept out of repair:
+
+- In the lane, each pointer bus stands as three rows of registers, the
+  source register, the first and the second synchronizer stage, one column
+  a bit, where the placer had centred the bus. Each bit's wires are one row
+  long.
+- ``rate_gray``'s pins stand on the north edge in bit order at a pitch of
+  8.64 um from the near corner's west end. Each register stands in the rows
+  under its pin, two bits to a register column, and each bit leaves through
+  one fixed ``sg13g2_buf_4`` port cell in the top row under its pin.
+- At the top, each lane's first stages are a copy of the lane's pin row,
+  moved sideways into a tier of three rows across the top region under the
+  aligner: one antenna diode a bit in the upper row, the even bits' first
+  stages in the next and the odd bits' in the lowest. Lanes 1, 0, 3 and 2
+  stand from west to east. Every bit of a lane then runs the same length
+  from its pin to its register, with no repeater.
+- The lane's six ``aln_`` flags leave it through one fixed ``sg13g2_buf_4``
+  each. They are not Gray buses, but they start the top's one-cycle aligner
+  loop across the strip, and the ``buf_1`` that repair had left on them took
+  1.87 ns into the 0.149 pF of lane 0's ``aln_above_low``, which left the
+  loop 0.13 ns of setup (run record gray_2).
+- The registers of the lane, the port cells, the diodes and every net
+  between a bus's source and its first stage, and between its first and
+  second stages, are kept out of the placer's and repair's buffering and
+  sizing.
+
+The flat timing script reports the delay and skew of every bit of every
+bus, and the cells that each bit passes from its source register's clock
+pin to its first stage. It fails on a bit not timed against the crossing
+bound, a delay of 5.0 ns or more, a skew above the layout limit below, or
+a bus whose bits pass different cell sequences. Its cases that must fail
+are the placed top without clock trees or ``rate_gray`` bounds (``make
+top-flat-bad``) and the routed top with three delay cells on one bit of
+lane 0's ``rate_gray`` (``make top-flat-gray-bad``).
+
+Skew margin
+^^^^^^^^^^^
+
+The report reads sign-off's extraction of both levels, with the 5% on-chip
+variation derate of the sign-off constraints. The layout keeps every bus's
+skew within 0.75 ns there, a margin of 0.25 ns under the 1.0 ns target, for
+what that figure leaves out:
+
+- Extraction. The kit's calibrated rules hold the nominal case only, and
+  the corners are its capacitance scaled by 1.12 and 0.88. Two extractions
+  of one layout, the flow's own rules with a tenth of the kit's via
+  resistance and sign-off's, moved the worst bus's skew by 0.104 ns (run
+  record extract_1). The margin allows 0.10 ns for the extraction.
+- Variation between bits. The derate slows every bit of a bus by the same
+  5%, so it cannot show one bit slower than the next. The longest bit runs
+  1.8 ns, of which 5% is 0.09 ns.
+- Timing views. The top's sign-off times ``rate_gray`` through the lane's
+  Liberty view, flat timing through the lane's netlist. Every bit has the
+  same cells, so the view gives each bit the same arc and adds no skew.
+
+Together these take 0.19 ns, which the margin covers with 0.06 ns to spare.
+The pointers, at 0.2 ns or less, and ``rate_gray`` of the near lanes lie far
+inside it. The far lanes' ``rate_gray`` sets the worst skew. Their bits'
+wires agree in length within 4% (1.77 to 1.85 mm), but the router takes
+each through its own mix of Metal3 and Metal5 beside its own neighbours,
+and their capacitance ranges from 0.20 to 0.41 pF. Nothing in the flow
+gives a net its layers, and three times the least spacing on these nets
+left the skew where it was (0.34 ns, run record gray_2). The figures below
+are at the slow corner, in flat timing of the routed views with sign-off's
+parasitics (run record gray_2).
 
 ============================= ====== =============== =========
 bus                           bits   delay (ns)      skew (ns)
 ============================= ====== =============== =========
-write pointer, every lane     11     0.70 to 0.79    0.09
-read pointer, every lane      11     1.09 to 1.40    0.31
-``rate_gray``, lane 0         16     1.79 to 2.56    0.77
-``rate_gray``, lane 1         16     1.23 to 2.06    0.83
-``rate_gray``, lane 2         16     1.09 to 1.97    0.88
-``rate_gray``, lane 3         16     1.73 to 2.49    0.76
+write pointer, every lane     11     0.70 to 0.80    0.10
+read pointer, every lane      11     0.69 to 0.83    0.14
+``rate_gray``, lane 0         16     1.32 to 1.73    0.42
+``rate_gray``, lane 1         16     1.01 to 1.05    0.05
+``rate_gray``, lane 2         16     1.00 to 1.08    0.07
+``rate_gray``, lane 3         16     1.40 to 1.73    0.34
 ============================= ====== =============== =========
 
-Each lane's ``rate_gray`` synchronizer stands in two rows at the end of the
-rate meters' area that faces the lane. With its stages spread by the placer,
-the bits of lane 3's bus arrived between 1.96 and 2.99 ns (run top_route_2,
-before the fix).
+On release 1.0's layout, before this construction, the worst bus had
+0.88 ns of skew, and 1.028 ns once the lane's views were written from
+sign-off's parasitics (run record extract_1).
 
 Floorplan
 ---------

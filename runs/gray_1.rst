@@ -52,5 +52,5 @@ views, and at lane 2's north corner, where lane 3's repeater rows and lane
 or flat timing was run on these layouts, so no Gray-bus figure of the
 rebuilt top exists.
 
-The changes are kept on the branch ``gray-construction`` and are not part
-of the flow on the main line, which stays that of release 1.0.
+These changes were made on a branch that was not kept. Run record gray_2
+built the construction again and carried it to the end.
