@@ -43,10 +43,9 @@ def level_section(report_path, patterns):
     report = json.loads(Path(report_path).read_text())
     title = f"{report['name']}, run in {Path(report_path).parent.name}: {report['verdict']}"
     lines = [title, "-" * len(title), ""]
-    # the per-mode and per-corner figures repeat in the slack lines below
-    figures = {key: value for key, value in report.get("figures", {}).items() if "_func_" not in key and "_shift_" not in key}
-    lines.append(f"Read from ``{project_relative(str(Path(report_path).absolute()), patterns)}``. Figures: " +
-                 ", ".join(f"{key} {value}" for key, value in sorted(figures.items())) + ".")
+    # only the lines that decide: the verdict table, worst slack by mode, IR drop and power, and what did not pass;
+    # the report's whole figure list stays in report.json
+    lines.append(f"Read from ``{project_relative(str(Path(report_path).absolute()), patterns)}``.")
     lines += ["", "=============== ======== ==================================", "check           status   items passed",
               "=============== ======== =================================="]
     for name, check in report["checks"].items():
