@@ -1,7 +1,7 @@
 Release 1.0 from a clean checkout
 =================================
 
-Release 1.0 is commit bb766ca (tag ``release-1.0``). A fresh clone of it,
+Release 1.0 is commit bb766ca; no tag names it. A fresh clone of it,
 with an empty build folder, ran these commands on one machine with 15 cores:
 
 =========================================================================== ============ ========

@@ -3,31 +3,31 @@ cid_lane,bench_busy_end_ns,1.58604e+06
 cid_lane,bench_busy_start_ns,716448
 cid_lane,bench_cycles,185009
 cid_lane,bench_throughput_gbps,2.666
-cid_lane,cell_area_um2,329161
+cid_lane,cell_area_um2,327877
 cid_lane,core_area_um2,1.14587e+06
 cid_lane,die_area_um2,1.18128e+06
-cid_lane,excepted_endpoints,408
-cid_lane,exceptions,10
-cid_lane,hold_slack_ns,0.100513
+cid_lane,excepted_endpoints,804
+cid_lane,exceptions,14
+cid_lane,hold_slack_ns,0.103871
 cid_lane,max_delays_ns,5
 cid_lane,period_ns,8.573
-cid_lane,power_mw,15.2725
-cid_lane,setup_slack_ns,0.345617
+cid_lane,power_mw,15.2494
+cid_lane,setup_slack_ns,0.328438
 cid_lane,synth_cells,13168
 cid_lane,timed_endpoints,19206
-cid_lane,wire_length_um,826291
+cid_lane,wire_length_um,820794
 cid_top,bench_cycles,48423
 cid_top,bench_throughput_gbps,10.665
-cid_top,cell_area_um2,249672
+cid_top,cell_area_um2,250968
 cid_top,core_area_um2,5.75246e+06
 cid_top,die_area_um2,5.80139e+06
 cid_top,excepted_endpoints,310
 cid_top,exceptions,14
-cid_top,hold_slack_ns,0.04437
+cid_top,hold_slack_ns,0.100788
 cid_top,max_delays_ns,5
 cid_top,period_ns,8.573
-cid_top,power_mw,59.444
-cid_top,setup_slack_ns,1.07919
-cid_top,synth_cells,10061
+cid_top,power_mw,74.5832
+cid_top,setup_slack_ns,0.891677
+cid_top,synth_cells,10048
 cid_top,timed_endpoints,13377
-cid_top,wire_length_um,1.67053e+06
+cid_top,wire_length_um,1.72983e+06
