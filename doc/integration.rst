@@ -162,12 +162,12 @@ because the scan flops' data arcs carry no enable condition. ``scan_in``
 8N has 2.8 ns, because the first flop of its chain is clocked on the
 falling edge.
 
-The full sign-off runs of release_1 met every port budget in both modes at
+The full sign-off runs of release_2 met every port budget in both modes at
 the slow, typical and fast corners, at the lane's pins and at the block's.
-Their worst hold is +0.101 ns at the fast corner at both levels and in both
-modes, and the block's outputs keep at least +0.176 ns of hold. Flat timing
-of both levels together, which neither level's sign-off sees, reads a hold
-slack of +0.066 ns in shift at the fast corner (run release_1).
+Their worst hold is +0.104 ns at the fast corner in the lane and +0.101 ns
+in the block, in both modes. Flat timing of both levels together, which
+neither level's sign-off sees, reads a hold slack of +0.101 ns at the fast
+corner in both modes (run release_2).
 
 ``sdN_rate`` is registered and changes only when the lane steps its rate, at
 most once per dwell. The SerDes may treat it as a level. Its budget is the
@@ -175,15 +175,15 @@ block's own and not a locked limit.
 
 The block meets these clock targets at its own registers. The measured
 figures come from flat timing of the routed netlists of both levels with
-sign-off's parasitics, in func at the slow corner (run release_1).
+sign-off's parasitics, in func at the slow corner (run release_2).
 
 =========== =============== ========================= ================ ========
 clock       insertion       skew                      measured         measured
                                                       insertion        skew
 =========== =============== ========================= ================ ========
-``cclk``    at most 4.6 ns  0.7 ns over the whole     1.28 to 1.80 ns  0.39 ns
+``cclk``    at most 4.6 ns  0.7 ns over the whole     1.17 to 1.83 ns  0.54 ns
                             strip
-``rclkN``   at most 2.7 ns  0.5 ns within lane N      1.21 to 1.55 ns  0.21 ns
+``rclkN``   at most 2.7 ns  0.5 ns within lane N      1.11 to 1.46 ns  0.23 ns
 =========== =============== ========================= ================ ========
 
 Hand-off views
@@ -193,37 +193,37 @@ Hand-off views
 ``build/handoff``, with one folder for each level. They are made from the
 final routed databases of both levels, so they follow any change of the
 layout. Each file is a make target of its own, and ``make handoff`` builds
-them all. The views listed here were last built in run release_1, from a
-clean checkout of release 1.0, on the layouts that its full sign-off runs
+them all. The views listed here were last built in run release_2, from a
+clean checkout of release 1.1, on the layouts that its full sign-off runs
 checked.
 
 ========================= ===== ================ ================================================ =========
 view                      level corner or mode   make target                                      run
 ========================= ===== ================ ================================================ =========
-abstract (LEF)            lane  all              ``build/handoff/cid_lane/cid_lane.lef``          release_1
-timing view (Liberty)     lane  slow             ``build/handoff/cid_lane/cid_lane_slow.lib``     release_1
-timing view (Liberty)     lane  typical          ``build/handoff/cid_lane/cid_lane_typ.lib``      release_1
-timing view (Liberty)     lane  fast             ``build/handoff/cid_lane/cid_lane_fast.lib``     release_1
-layout (GDS)              lane  all              ``build/handoff/cid_lane/cid_lane.gds``          release_1
-netlist                   lane  all              ``build/handoff/cid_lane/cid_lane.v``            release_1
-parasitics (SPEF)         lane  slow             ``build/handoff/cid_lane/cid_lane_slow.spef``    release_1
-parasitics (SPEF)         lane  typical          ``build/handoff/cid_lane/cid_lane_typ.spef``     release_1
-parasitics (SPEF)         lane  fast             ``build/handoff/cid_lane/cid_lane_fast.spef``    release_1
-constraints (SDC)         lane  functional       ``build/handoff/cid_lane/cid_lane_func.sdc``     release_1
-constraints (SDC)         lane  shift            ``build/handoff/cid_lane/cid_lane_shift.sdc``    release_1
-layout (GDS)              top   all              ``build/handoff/cid_top/cid_top.gds``            release_1
-abstract (LEF)            top   all              ``build/handoff/cid_top/cid_top.lef``            release_1
-timing view (Liberty)     top   slow             ``build/handoff/cid_top/cid_top_slow.lib``       release_1
-timing view (Liberty)     top   typical          ``build/handoff/cid_top/cid_top_typ.lib``        release_1
-timing view (Liberty)     top   fast             ``build/handoff/cid_top/cid_top_fast.lib``       release_1
-netlist                   top   all              ``build/handoff/cid_top/cid_top.v``              release_1
-parasitics (SPEF)         top   slow             ``build/handoff/cid_top/cid_top_slow.spef``      release_1
-parasitics (SPEF)         top   typical          ``build/handoff/cid_top/cid_top_typ.spef``       release_1
-parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top_fast.spef``      release_1
-constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``       release_1
-constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``      release_1
-Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt`` release_1
-clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``     release_1
+abstract (LEF)            lane  all              ``build/handoff/cid_lane/cid_lane.lef``          release_2
+timing view (Liberty)     lane  slow             ``build/handoff/cid_lane/cid_lane_slow.lib``     release_2
+timing view (Liberty)     lane  typical          ``build/handoff/cid_lane/cid_lane_typ.lib``      release_2
+timing view (Liberty)     lane  fast             ``build/handoff/cid_lane/cid_lane_fast.lib``     release_2
+layout (GDS)              lane  all              ``build/handoff/cid_lane/cid_lane.gds``          release_2
+netlist                   lane  all              ``build/handoff/cid_lane/cid_lane.v``            release_2
+parasitics (SPEF)         lane  slow             ``build/handoff/cid_lane/cid_lane_slow.spef``    release_2
+parasitics (SPEF)         lane  typical          ``build/handoff/cid_lane/cid_lane_typ.spef``     release_2
+parasitics (SPEF)         lane  fast             ``build/handoff/cid_lane/cid_lane_fast.spef``    release_2
+constraints (SDC)         lane  functional       ``build/handoff/cid_lane/cid_lane_func.sdc``     release_2
+constraints (SDC)         lane  shift            ``build/handoff/cid_lane/cid_lane_shift.sdc``    release_2
+layout (GDS)              top   all              ``build/handoff/cid_top/cid_top.gds``            release_2
+abstract (LEF)            top   all              ``build/handoff/cid_top/cid_top.lef``            release_2
+timing view (Liberty)     top   slow             ``build/handoff/cid_top/cid_top_slow.lib``       release_2
+timing view (Liberty)     top   typical          ``build/handoff/cid_top/cid_top_typ.lib``        release_2
+timing view (Liberty)     top   fast             ``build/handoff/cid_top/cid_top_fast.lib``       release_2
+netlist                   top   all              ``build/handoff/cid_top/cid_top.v``              release_2
+parasitics (SPEF)         top   slow             ``build/handoff/cid_top/cid_top_slow.spef``      release_2
+parasitics (SPEF)         top   typical          ``build/handoff/cid_top/cid_top_typ.spef``       release_2
+parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top_fast.spef``      release_2
+constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``       release_2
+constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``      release_2
+Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt`` release_2
+clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``     release_2
 ========================= ===== ================ ================================================ =========
 
 The corners are those of the cell libraries: slow at 1.08 V and 125 C,
@@ -231,7 +231,7 @@ typical at 1.20 V and 25 C, and fast at 1.32 V and -40 C. The top's netlist
 instantiates the four lanes as ``cid_lane``, whose own netlist is the
 lane's. The top's GDS contains the four lanes and the counter memory
 merged in, and the lane's GDS contains its cells and buffer memories.
-Both are the files that the full sign-off runs of release_1 checked.
+Both are the files that the full sign-off runs of release_2 checked.
 
 The databases that the views are read from are named by the make variables
 ``LANE_FINAL_DB`` and ``TOP_FINAL_DB``. These are the ECO's databases, from
@@ -283,8 +283,8 @@ Every port budget is a ``set_input_delay`` or ``set_output_delay`` with its
 value and a ``-reference_pin``, the clock pin of the register whose arrival
 lies nearest the mean arrival of its tree at both corners. A single number
 would be right at one corner only, since the mean arrival of ``cclk`` at the
-lane is 0.890 ns at the slow corner and 0.388 ns at the fast one (run
-release_1). The head of each file gives the reference pin of every clock
+lane is 0.878 ns at the slow corner and 0.377 ns at the fast one (run
+release_2). The head of each file gives the reference pin of every clock
 with the mean arrival and the pin's own. A clock that reaches no register of its level
 (``rclkN`` at the top, whose registers are all inside the lanes) has no
 reference pin, and its budgets count from the clock edge at the port. The
@@ -295,7 +295,7 @@ Each file is checked in a fresh session with the routed database and the
 same parasitics. It must source no file and call none of those procedures,
 and its worst setup and hold slack at the slow and fast corners must agree
 with the project's constraints within 5 ps, or ``make handoff`` fails. In run
-release_1 all 16 figures agreed to 0.1 ps. A copy of the lane's functional
+release_2 all 16 figures agreed to 0.1 ps. A copy of the lane's functional
 file with the ``aln_advance`` setup budget 1.5 ns longer must fail the same
 check (``make handoff-sdc-bad``, part of ``make handoff``).
 

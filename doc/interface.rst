@@ -101,6 +101,9 @@ north edge at the corner nearest the top region, and the ``csr_`` and
 ``evt_`` ports on the near edge at its south end, so that lanes 1 and 2
 reach the top region straight across their channels and only lanes 0 and 3
 run through the south band.
+``rate_gray``'s sixteen pins stand in bit order, bit 0 at the west end in
+the lane's own frame, at a pitch of 8.64 um from the west end of the north
+corner (Specification, section Gray buses).
 
 Lane flags and the advance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

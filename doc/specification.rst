@@ -939,7 +939,7 @@ and their capacitance ranges from 0.20 to 0.41 pF. Nothing in the flow
 gives a net its layers, and three times the least spacing on these nets
 left the skew where it was (0.34 ns, run record gray_2). The figures below
 are at the slow corner, in flat timing of the routed views with sign-off's
-parasitics (run record gray_2).
+parasitics (run record gray_2, and the same in run release_2).
 
 ============================= ====== =============== =========
 bus                           bits   delay (ns)      skew (ns)

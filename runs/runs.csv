@@ -19,3 +19,6 @@ extract_1,"cid_lane, cid_top","final views of the ECO layouts on sign-off parasi
 release_1,cid_lane,"clean checkout to GDS with ECO; full sign-off PASS (30 checks), --release FAIL (mutants 25 of 30 by the top's bench alone)",+0.346 (sign-off),,0.000,+0.101 (sign-off),0,0 (router and sign-off DRC),"1181.28 x 1000 um, 630,461 um2 (55.02%), 16,950 cells",commit bb766ca; mutants 26 of 30 with the lane bench; coverage 96.8% / 94.7%; IR 0.061%; 11.44 mW
 release_1,cid_top,"clean checkout to GDS with ECO, flat timing, hand-off views; full sign-off PASS (31 checks), --release FAIL (levels, on the lane's release verdict)",+0.936 (flat),+0.692 (flat),0.000,+0.066 (flat shift fast); +0.101 (sign-off),0,0 (router and sign-off DRC),"5385.12 x 1077.30 um die, region 54.8% placed, 15,165 top cells",commit bb766ca; sign-off setup +1.079; mutants 26 of 30; coverage 97.2% / 95.8%; IR 0.57%; 59.44 mW
 lane_bench_1,cid_lane,"RTL function with the lane's own bench: lock, design, bench, coverage, mutants passed (lb_3)",,,,,,,,"cid_lane_tb, nine runs, 17.9 s; coverage 97.2% / 95.6%; mutants 26 of 30 and 20 of 20 (lb_1 25 of 30, lb_2 26 of 30 and 18 of 20); gate simulation 18 of 18 on the release_1 netlists"
+gray_2,"cid_lane, cid_top","both levels to GDS with Gray buses built alike and kept out of repair, lane views on sign-off's extraction; flat timing passed; no sign-off run",+0.891 (flat),+0.854 (flat),0.000,+0.101 (flat fast),0 (top global route),0 (router),"lane 16,837 cells, top region 54.7% placed","worst Gray-bus skew 0.415 ns (lane 0's rate_gray) against 0.75; attempts: tier in the north band (20,000 then 1,504 gcells overflow), tier placed after global placement (726), tier before global placement (no overflow, aligner loop +0.129 ns), aln_ port cells buf_4 (+1.70 ns)"
+release_2,cid_lane,"clean checkout to GDS with ECO; full sign-off PASS (30 checks), --release PASS (30 checks)",+0.328 (sign-off),,0.000,+0.104 (sign-off),0,0 (router and sign-off DRC),"1181.28 x 1000 um, 54.91% routed, 16,837 cells",commit 1f83fcc; mutants 26 of 30 and 20 of 20 by the lane's bench alone; coverage 97.2% / 95.6%; IR 0.063%; 15.25 mW
+release_2,cid_top,"clean checkout to GDS with ECO, flat timing, hand-off views; full sign-off PASS (31 checks), --release PASS (31 checks)",+0.891 (flat),+0.854 (flat),0.000,+0.101 (flat fast); +0.101 (sign-off),0,0 (router and sign-off DRC),"5385.12 x 1077.30 um die, region 54.7% placed, 15,071 top cells",commit 1f83fcc; sign-off setup +0.892; mutants 26 of 30; coverage 97.2% / 95.8%; IR 0.47%; 74.58 mW; worst Gray-bus skew 0.415 ns
