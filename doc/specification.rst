@@ -794,7 +794,11 @@ placement estimates of both levels put the whole loop, lane 3's flag
 register to lane 0's ``B_ADDR``, at +2.21 ns. In flat timing of the routed views with sign-off's
 parasitics (run release_1) the loop from lane 3's flag registers through lane
 0's ``aln_advance`` to its ``B_ADDR`` has +1.71 ns at the slow corner, and no
-core-clock path of the flat run has less than +0.936 ns.
+core-clock path of the flat run has less than +0.936 ns. In run release_2,
+with the lane's views on sign-off's extraction and the Gray buses built
+alike, the loop has +1.70 ns and no core-clock path less than +0.891 ns;
+before the lane's ``aln_`` flags got fixed ``sg13g2_buf_4`` port cells, the
+loop kept only +0.129 ns (run record gray_2).
 
 ``aln_member`` has a budget of its own. The write side samples it through a
 synchronizer, and that crossing is bounded to 5.0 ns from the top's
@@ -802,7 +806,8 @@ register. The top must therefore deliver it within 2.5 ns of its register,
 and the lane keeps the other 2.5 ns. In run top_place_1 it reached the lane
 pins 0.98 ns after its register. In the flat timing of run release_1 its
 path from the top's register into lane 3's synchronizer keeps +0.692 ns
-against the bound, the least of any ``rclk`` path.
+against the bound, the least of any ``rclk`` path, and +0.854 ns in run
+release_2.
 
 The hunt, verify and lock loop has 12.003 - 0.361 - 0.5 (``rclk`` skew) =
 11.14 ns. A synthesis run of ``cid_rx`` alone at the slow corner, with ideal
@@ -999,6 +1004,10 @@ measured          52.79% after global placement, 55.02%     54.8% after placemen
 cells             15,400 placed, 16,950 routed, 2 SRAMs     13,015 placed, 15,165 routed, 1 SRAM
 ================= ========================================= =========================================
 
+In run release_2 the lane measured 52.82% after global placement and
+54.91% routed (16,837 cells), and the top region 54.7% after placement and
+56.8% routed (12,689 and 15,071 top cells).
+
 The lane's core of 1,165.92 x 982.80 um holds 604,864 um2 of cells and
 memories after global placement. The outline is 1.8% wider than the
 estimate of 1,160 um. The top region was sized from the synthesized area
@@ -1146,7 +1155,11 @@ In run release_1 the stage added 6 hold buffers to the lane and 15 to the
 top, where it also moved one cell, and routed 12 and 33 nets again without a
 violation. The worst hold at the fast corner rose from +0.079 to +0.101 ns in
 the lane (shift) and from +0.046 to +0.101 ns at the top. Sign-off of the
-same layouts read +0.101 ns at both levels.
+same layouts read +0.101 ns at both levels. In run release_2 the stage
+changed nothing in the lane, whose worst hold on sign-off's parasitics was
++0.087 ns before it and +0.104 ns in sign-off, and added 16 cells to the
+top, resized one and moved five, routing 42 nets again without a
+violation.
 
 Clock trees
 -----------
@@ -1180,7 +1193,10 @@ whole strip                      at most 4.4 ns 0.7 ns    3,938   1.28 to 1.80 n
 Flat timing measures every arrival from the die pin, so the trunk and the
 part inside a lane are not measured apart. The top region's registers
 spread by 0.36 ns against their share of 0.2 ns. The strip still stays at
-0.39 ns against 0.7 ns.
+0.39 ns against 0.7 ns. In run release_2 the lanes' registers are reached
+1.17 to 1.69 ns after the die pin with 0.20 ns of skew in each lane, the
+top region's 1.41 to 1.83 ns with 0.27 ns, and the whole strip spreads by
+0.54 ns.
 
 ``rclkN`` enters at the south edge opposite lane N and feeds only that lane.
 Its insertion must stay at or below 2.7 ns and its skew within 0.5 ns within
@@ -1188,7 +1204,8 @@ the lane. The top's part is the short feed through the south band, at most
 0.2 ns, which leaves 2.5 ns inside the lane. The same insertion sets the
 SerDes hold padding. In run release_1 each ``rclkN`` reaches the 2,687
 register and memory clock pins of its lane 1.21 to 1.55 ns after the die
-pin, with 0.21 ns of skew, in func at the slow corner.
+pin, with 0.21 ns of skew, in func at the slow corner, and 1.11 to 1.46 ns
+with 0.23 ns of skew in run release_2.
 
 Power
 -----
@@ -1227,13 +1244,17 @@ level  IR limit  ``VDD`` drop      ``VSS`` drop      power      run
 ====== ========= ================= ================= ========== ============
 lane   2.0%      0.061% (0.73 mV)  0.051% (0.62 mV)  11.44 mW   release_1
 top    1.0%      0.57% (6.82 mV)   0.55% (6.61 mV)   59.44 mW   release_1
+lane   2.0%      0.063% (0.76 mV)  0.059% (0.71 mV)  15.25 mW   release_2
+top    1.0%      0.47% (5.65 mV)   0.33% (3.93 mV)   74.58 mW   release_2
 ====== ========= ================= ================= ========== ============
 
 The lane's own sign-off now takes its activity from the workload run of
 the lane's testbench instead, an STM-16 client with all seven interpreters
 in NORM, between the figures ``busy_start_ns`` and ``busy_end_ns`` that the
-run prints (run record lane_bench_1). The lane's figure above was measured
-before that change.
+run prints (run record lane_bench_1). The lane's figure of release_1 was
+measured before that change, and those of release_2 after it; the top's
+figure of release_2 counts the top's own 13.59 mW and four lanes at
+15.25 mW.
 
 Added together, the two drops come to 0.63% against 3% per rail. The top's
 worst drop lies at a clock buffer in the north band, at the east side of
