@@ -176,5 +176,7 @@ Not checked
 -----------
 
 The hand-off views were not read by an outside timer, beyond the SDC
-comparison that ``make handoff`` makes. ``make ci`` was not run on this
-commit before it landed.
+comparison that ``make handoff`` makes. ``make ci`` ran on commit 2260306,
+which changes only documents and run records after the release commit, in
+a fresh worktree with an empty build folder, and passed in 697 s; it did not
+go through ``.ci/run`` with an empty home folder.
