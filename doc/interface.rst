@@ -236,7 +236,7 @@ after ``cclk_rst_n``.
 ====== ================== ================================================================
 id     name               counted
 ====== ================== ================================================================
-0      LOF                each loss of lock after miss_frames missed frames
+0      LOF                each loss of lock after the missed checks of the rate's limit
 1      RATE_STEP          each step of ``sd_rate``
 2      B1                 B1 bit errors (STM-N)
 3      SM_BIP             OTU SM BIP-8 bit errors
@@ -270,36 +270,37 @@ the core domain and copied into the recovered-clock domain, so that a write
 never waits. The whole bank is copied again after either domain's reset
 ends, and STATUS.copy_done shows when the copy is complete.
 
-================ ===== ======== ============== ========== ===============================================
-register         addr  bits     field          reset      meaning
-================ ===== ======== ============== ========== ===============================================
-CTRL             0x00  0        enable         1          hunt for a client; 0 holds the lane in hunt
-                       1        auto_step      1          step the rate when the dwell expires
-                       3:2      start_rate     0          rate after reset and after enable rises
-                       4        restart        0          write 1 to restart the buffer; reads 0
-HUNT             0x01  3:0      lock_frames    2          verified frames needed to lock (1 to 15)
-                       7:4      miss_frames    4          consecutive missed frames that end lock
-DWELL            0x02  23:0     dwell          1,048,575  ``rclk`` cycles at one rate without confirmation
-CONFIRM          0x03  7:0      confirm_frames 8          consecutive good frames that confirm the type
-                       15:8     err_threshold  2          most BIP bit errors in a good frame
-                       23:16    reject_frames  32         locked frames without confirmation before rejecting
-BUFFER           0x04  9:0      center         512        fill at which the read side starts (min 16)
-                       19:10    low_mark       64         group members advance only above it; must exceed end_margin
-                       29:20    end_margin     32         fill distance from either end that raises an alarm
-PATH             0x05  7:0      c2_expect      0x02       expected C2; 0 disables the mismatch check
-STATUS           0x08  1:0      hunt_state     ro         0 hunt, 1 verify, 2 lock
-                       3:2      rate           ro         current ``sd_rate``
-                       4        confirmed      ro         type confirmed
-                       5        in_service     ro         buffer is written
-                       6        copy_done      ro         the bank's copy in ``rclk`` is complete
-                       7        member         ro         ``aln_member``
-                       9:8      concat         ro         interpreter 0 monitors VC-4: 0 plain, 1 -4c, 2 -16c
-PI_STATE         0x09  3k+2:3k  state_k        ro         state of interpreter k (table below)
-PI_PATH          0x0A  k        c2_mismatch_k  ro         accepted C2 differs from c2_expect
-                       8+k      j1_unstable_k  ro         J1 trace not stable over the last three multiframes
-FILL             0x0B  10:0     fill           ro         current fill
-FRAMER           0x0C  4:0      offset         ro         offset select
-================ ===== ======== ============== ========== ===============================================
+================ ===== ======== =============== ========== ===============================================
+register         addr  bits     field           reset      meaning
+================ ===== ======== =============== ========== ===============================================
+CTRL             0x00  0        enable          1          hunt for a client; 0 holds the lane in hunt
+                       1        auto_step       1          step the rate when the dwell expires
+                       3:2      start_rate      0          rate after reset and after enable rises
+                       4        restart         0          write 1 to restart the buffer; reads 0
+HUNT             0x01  3:0      lock_frames     2          verified frames needed to lock (1 to 15)
+                       7:4      miss_frames     4          consecutive missed checks that end lock at STM-1, STM-4 and STM-16
+                       11:8     otu_miss_frames 5          consecutive missed checks that end lock at OTU1
+DWELL            0x02  23:0     dwell           1,048,575  ``rclk`` cycles at one rate without confirmation
+CONFIRM          0x03  7:0      confirm_frames  8          consecutive good frames that confirm the type
+                       15:8     err_threshold   2          most BIP bit errors in a good frame
+                       23:16    reject_frames   32         locked frames without confirmation before rejecting
+BUFFER           0x04  9:0      center          512        fill at which the read side starts (min 16)
+                       19:10    low_mark        64         group members advance only above it; must exceed end_margin
+                       29:20    end_margin      32         fill distance from either end that raises an alarm
+PATH             0x05  7:0      c2_expect       0x02       expected C2; 0 disables the mismatch check
+STATUS           0x08  1:0      hunt_state      ro         0 hunt, 1 verify, 2 lock
+                       3:2      rate            ro         current ``sd_rate``
+                       4        confirmed       ro         type confirmed
+                       5        in_service      ro         buffer is written
+                       6        copy_done       ro         the bank's copy in ``rclk`` is complete
+                       7        member          ro         ``aln_member``
+                       9:8      concat          ro         interpreter 0 monitors VC-4: 0 plain, 1 -4c, 2 -16c
+PI_STATE         0x09  3k+2:3k  state_k         ro         state of interpreter k (table below)
+PI_PATH          0x0A  k        c2_mismatch_k   ro         accepted C2 differs from c2_expect
+                       8+k      j1_unstable_k   ro         J1 trace not stable over the last three multiframes
+FILL             0x0B  10:0     fill            ro         current fill
+FRAMER           0x0C  4:0      offset          ro         offset select
+================ ===== ======== =============== ========== ===============================================
 
 Interpreter states: 0 start, 1 NORM, 2 AIS, 3 LOP, 4 CONC, 5 AISC, 6 LOPC,
 7 off (no AU-4 at this rate, or not interpreter 0 at OTU1).

@@ -90,7 +90,7 @@ event                result
 ==================== ============================================================
 verified check       count towards ``lock_frames`` (0 acts as 1), then lock
 missed check, verify return to hunt
-missed checks, lock  ``miss_frames`` consecutive misses (0 acts as 1) return to hunt, LOF counted
+missed checks, lock  the rate's miss limit of consecutive misses (0 acts as 1) returns to hunt, LOF counted
 reject               the ``reject_frames``-th check after lock with the type not confirmed returns to hunt, REJECT counted (0 disables)
 dwell expiry         ``sd_rate`` steps STM-1, STM-4, STM-16, OTU1, STM-1 with ``auto_step`` 1, RATE_STEP counted
 ``enable`` low       hunt, ``sd_rate`` follows ``start_rate``, confirmation clears on the same edge
@@ -119,9 +119,48 @@ with room for errored frames. It lasts 216 ms at STM-1, 54 ms at STM-4,
 takes 296 ms. A lock lost after confirmation starts a full dwell again at
 the same rate.
 
-LOF is counted only for the loss of lock after ``miss_frames`` missed
+LOF is counted only for the loss of lock after the miss limit's missed
 checks. A reject counts REJECT alone, and a lock left because of a rate
 step, ``enable`` low or a missing register copy counts nothing.
+
+Miss limit by rate
+~~~~~~~~~~~~~~~~~~
+
+OTN equipment declares out-of-frame after five consecutive OTU frames with
+an errored FAS (ITU-T G.798, OTUk frame alignment process), while SDH
+equipment commonly uses four. The hunt steps the rate by itself, so one field
+cannot serve both. The miss limit is ``otu_miss_frames`` (HUNT[11:8], reset
+5) while ``sd_rate`` is OTU1, and ``miss_frames`` (HUNT[7:4], reset 4) at
+STM-1, STM-4 and STM-16. In both, 0 acts as 1. Release 1.1 has one limit,
+``miss_frames``, at every rate, and reads HUNT[11:8] as 0.
+
+The limit is a register, loaded in every ``rclk`` cycle from ``sd_rate`` and
+the two fields in use. It stands ahead of the search loop, so the loop's
+compare reads a register as before, and the choice adds nothing to the loop.
+It lags its inputs by one cycle. The cases where settings and misses meet are
+these:
+
+==================================== ===================================================================
+case                                 result
+==================================== ===================================================================
+HUNT written in lock                 the misses already counted are kept; from the second ``rclk``
+                                     cycle after the copy commits HUNT, each missed check is compared
+                                     with the new limit, so lock ends at the first missed check that
+                                     brings the count to the new limit, and a check in the cycle between
+                                     uses the old one; a hit still clears the count
+HUNT written in lock, other field    nothing changes for this lock (``miss_frames`` at OTU1,
+                                     ``otu_miss_frames`` at STM-N)
+limit lowered below the count        lock ends at the next missed check, not at the write
+rate step with misses pending        hunt at the new rate, no LOF; the pending misses are dropped,
+                                     because the count restarts at 0 at the next lock, and the limit has
+                                     followed the new rate long before that lock (a lock needs at least
+                                     one frame of verify)
+``enable`` low with misses pending   as a rate step
+``rclk`` reset with misses pending   count, lock and limit are cleared, no LOF; the limit is 4 until the
+                                     register copy has arrived, during which the lane is held in hunt
+``cclk`` reset in lock               the lock and its count go on; the whole bank, HUNT = 0x542, is
+                                     copied again, and the limits then return to 4 and 5
+==================================== ===================================================================
 
 The hunt, verify and lock update, from the compares through the priority
 select to the offset select register and the frame word counter, closes in

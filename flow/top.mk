@@ -175,7 +175,7 @@ top-check-outline-bad: $(TB)/6_place.def
 
 # supply feed points of the sign-off configuration, where the chip's straps cross the routed ones
 top-sources: $(TB)/final.def flow/top/power_sources.py doc/integration.rst
-	$(PYTHON) flow/top/power_sources.py --def $< --toml signoff/cid_top.toml --notes doc/integration.rst
+	$(PYTHON) flow/top/power_sources.py --def $< --toml signoff/cid_top.common.toml --notes doc/integration.rst
 
 # pictures of the placed and the routed top
 TOP_IMAGE = $(TOP_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS)
