@@ -147,12 +147,16 @@ top-gds: $(TB)/final.gds
 # shift through every chain of the routed top, the four lanes' chains included
 TOP_SRAM_MODELS = $(SRAM_DIR)/verilog/$(TOP_SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-top-scan-shift: $(TB)/final.v $(TB)/scan_chains.txt $(LB)/cid_lane.v $(LB)/scan_chains.txt flow/scan_shift.py
-	$(PYTHON) flow/scan_shift.py --top cid_top --netlist $(TB)/final.v --chains $(TB)/scan_chains.txt --out $(TB)/scan \
-	  $(foreach lane,0 1 2 3,--partition u_lane$(lane) $(shell echo $$((8 * $(lane)))) $(LB)/cid_lane.v $(LB)/scan_chains.txt) \
+SCAN_LANE_NETLIST ?= $(LB)/cid_lane.v
+SCAN_LANE_CHAINS ?= $(LB)/scan_chains.txt
+TOP_SCAN_OUT ?= $(TB)/scan
+
+top-scan-shift: $(TB)/final.v $(TB)/scan_chains.txt $(SCAN_LANE_NETLIST) $(SCAN_LANE_CHAINS) flow/scan_shift.py
+	$(PYTHON) flow/scan_shift.py --top cid_top --netlist $(TB)/final.v --chains $(TB)/scan_chains.txt --out $(TOP_SCAN_OUT) \
+	  $(foreach lane,0 1 2 3,--partition u_lane$(lane) $(shell echo $$((8 * $(lane)))) $(SCAN_LANE_NETLIST) $(SCAN_LANE_CHAINS)) \
 	  --cells $(CELL_MODELS)/sg13g2_stdcell.v --models $(CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS) $(TOP_SRAM_MODELS)
-	$(call simulate,$(TB)/scan/files.f,scan_shift_tb,$(TB)/scan/sim.log) || (tail -25 $(TB)/scan/sim.log; exit 1)
-	grep "SCAN PASS" $(TB)/scan/sim.log
+	$(call simulate,$(TOP_SCAN_OUT)/files.f,scan_shift_tb,$(TOP_SCAN_OUT)/sim.log) || (tail -25 $(TOP_SCAN_OUT)/sim.log; exit 1)
+	grep "SCAN PASS" $(TOP_SCAN_OUT)/sim.log
 
 # floorplan and scan check of the placed and the routed top, and a copy with lane 2 unmirrored that must fail
 CHECK_TOP_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --level top --settings $(TOP_SETTINGS) \
@@ -218,6 +222,8 @@ FLAT_RUN = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_NETLIST=$(LANE_NETLIST) FLA
 FLAT_SLOW = FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_SLOW)" FLAT_TOP_SPEF=$(TOP_SPEF_SLOW) FLAT_LANE_SPEF=$(LANE_SPEF_SLOW)
 FLAT_FAST = FLAT_CORNER=fast FLAT_LIBS="$(FLAT_LIBS_FAST)" FLAT_TOP_SPEF=$(TOP_SPEF_FAST) FLAT_LANE_SPEF=$(LANE_SPEF_FAST)
 FLAT_PARASITICS = $(TOP_SPEF_SLOW) and $(LANE_SPEF_SLOW) at the slow corner, $(TOP_SPEF_FAST) and $(LANE_SPEF_FAST) at the fast
+FLAT_GRAY_REPORT ?= runs/top_gray_buses.txt
+FLAT_CLOCK_REPORT ?= runs/top_clocks.txt
 
 $(TB)/flat/top.v: $(TB)/6_place.odb flow/top/flat_views.tcl
 	mkdir -p $(TB)/flat
@@ -266,10 +272,10 @@ top-flat: $(TOP_NETLIST) flow/top/flat_timing.tcl
 	  echo "written by flow/top/flat_timing.tcl (make top-flat) from flat timing of $(TOP_NETLIST) and $(LANE_NETLIST)"; \
 	  echo "with parasitics $(FLAT_PARASITICS)"; \
 	  echo "a bit's delay is the 5.0 ns bound less its slack"; \
-	  cat $(TB)/flat/gray_func_slow.txt $(TB)/flat/gray_func_fast.txt; } > runs/top_gray_buses.txt
+	  cat $(TB)/flat/gray_func_slow.txt $(TB)/flat/gray_func_fast.txt; } > $(FLAT_GRAY_REPORT)
 	{ echo "Clock insertion and skew of cid_top with its four lanes"; \
 	  echo "written by flow/top/flat_timing.tcl (make top-flat) from flat timing of $(TOP_NETLIST) and $(LANE_NETLIST)"; \
 	  echo "with parasitics $(FLAT_PARASITICS)"; \
 	  echo "skew is the spread of the late arrivals"; \
 	  echo "result: func at the slow corner, cclk over the strip against 4.6 ns and 0.7 ns, each rclk within its lane against 2.7 ns and 0.5 ns"; \
-	  for run in func_slow func_fast shift_slow shift_fast; do echo; sed -n '/^clock latency/,/^$$/p' $(TB)/flat/timing_$$run.txt; done; } > runs/top_clocks.txt
+	  for run in func_slow func_fast shift_slow shift_fast; do echo; sed -n '/^clock latency/,/^$$/p' $(TB)/flat/timing_$$run.txt; done; } > $(FLAT_CLOCK_REPORT)
