@@ -14,6 +14,7 @@ import argparse
 import hashlib
 import math
 import random
+import subprocess
 import re
 import sys
 from collections import defaultdict
@@ -67,8 +68,8 @@ def group_end(text, start):
     return index - 1
 
 
-# liberty boolean functions as python expressions on integers
-def compile_function(expression, pins):
+# liberty boolean functions as python expressions on integers, or as SMT-LIB terms on pin names
+def parse_function(expression, pins, smt=False):
     tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'*&+|^()]", expression)
     position = 0
 
@@ -80,18 +81,26 @@ def compile_function(expression, pins):
         position += 1
         return tokens[position - 1]
 
+    def join(operator, left, right):
+        if smt:
+            return f"({ {'|': 'or', '&': 'and', '^': 'xor'}[operator] } {left} {right})"
+        return f"({left}{operator}{right})"
+
+    def invert(value):
+        return f"(not {value})" if smt else f"(M^{value})"
+
     def parse_or():
         left = parse_xor()
         while peek() in ("+", "|"):
             take()
-            left = f"({left}|{parse_xor()})"
+            left = join("|", left, parse_xor())
         return left
 
     def parse_xor():
         left = parse_and()
         while peek() == "^":
             take()
-            left = f"({left}^{parse_and()})"
+            left = join("^", left, parse_and())
         return left
 
     def parse_and():
@@ -99,17 +108,17 @@ def compile_function(expression, pins):
         while peek() is not None and peek() not in ("+", "|", "^", ")"):
             if peek() in ("*", "&"):
                 take()
-            left = f"({left}&{parse_not()})"
+            left = join("&", left, parse_not())
         return left
 
     def parse_not():
         if peek() == "!":
             take()
-            return f"(M^{parse_not()})"
+            return invert(parse_not())
         value = parse_atom()
         while peek() == "'":
             take()
-            value = f"(M^{value})"
+            value = invert(value)
         return value
 
     def parse_atom():
@@ -119,15 +128,18 @@ def compile_function(expression, pins):
             take()
             return value
         if token == "0":
-            return "0"
+            return "false" if smt else "0"
         if token == "1":
-            return "M"
+            return "true" if smt else "M"
         if token not in pins:
             raise SystemExit(f"function_eco: unknown pin {token} in '{expression}'")
-        return f"v[{pins.index(token)}]"
+        return f"{{{pins.index(token)}}}" if smt else f"v[{pins.index(token)}]"
 
-    body = parse_or()
-    return eval(f"lambda v, M: {body}")
+    return parse_or()
+
+
+def compile_function(expression, pins):
+    return eval(f"lambda v, M: {parse_function(expression, pins)}")
 
 
 # structural verilog: module ports and cell instances, bus pins split into bits
@@ -239,6 +251,7 @@ class Simulation:
             self.loads[port].append(("port", port))
         functions = {}
         pending = []
+        self.order = []
         for name, (master, pins) in netlist.instances.items():
             cell = cells[master]
             for pin, net in pins.items():
@@ -283,7 +296,9 @@ class Simulation:
                     continue
                 values = [self.value.get(pins.get(p), 0) for p in inputs]
                 self.value[current] = function(values, self.mask) & self.mask
+                self.order.append(current)
                 stack.pop()
+        self.gate_of = by_net
 
 
 def source_value(key):
@@ -337,6 +352,9 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--inverter", default="sg13g2_inv_1")
     parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--solver", default="z3", help="SMT solver for the nets that values cannot match")
+    parser.add_argument("--solver-limit", type=int, default=4000, help="most definitions of one cone")
+    parser.add_argument("--solver-seconds", type=int, default=120)
     parser.add_argument("--buffer", default="sg13g2_buf_2")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--chains-out", required=True)
@@ -508,6 +526,18 @@ def main():
         if (net in old_sim.driver or net in old.inputs) and not old_rare.get(net):
             by_value[value].append(net)
 
+    buffered = defaultdict(list)
+    for name in old.order:
+        master, pins = old.instances[name]
+        if is_buffer(master) and "X" in pins:
+            buffered[pins["A"]].append(pins["X"])
+
+    def buffer_tree(net):
+        members = [net]
+        for member in members:
+            members.extend(buffered.get(member, []))
+        return members
+
     def match(net):
         if net in matched:
             return matched[net]
@@ -536,8 +566,327 @@ def main():
                     candidate = by_structure[structure]
                     if old_sim.value.get(candidate) == new_sim.value.get(net):
                         result = candidate
+                if result is None:
+                    result = proved_match(net, False)
         matched[net] = result
         return result
+
+    # A net that neither values nor structure match is proved equal to an old net with the same values and the
+    # same sources, by a solver on the two cones. Nets already matched cut both cones.
+    support_cache = ({}, {})
+
+    def support(sim, netlist, net, cache):
+        if net in cache:
+            return cache[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in cache:
+                stack.pop()
+                continue
+            if current in sim.source or current not in sim.driver:
+                key = sim.source.get(current, ("undriven", current))
+                cache[current] = frozenset([key])
+                stack.pop()
+                continue
+            name, pin = sim.driver[current]
+            master, pins = netlist.instances[name]
+            inputs = [n for p, n in pins.items() if pin_info(cells, master, p)[0] == "input"]
+            waiting = [n for n in inputs if n not in cache]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            cache[current] = frozenset().union(*[cache[n] for n in inputs]) if inputs else frozenset()
+        return cache[net]
+
+    by_support = None
+
+    # candidates: first the old gates that read the old nets matched to the new gate's inputs, then any old net
+    def candidates_of(net, value, sources):
+        nonlocal by_support
+        if by_support is None:
+            by_support = defaultdict(list)
+            for old_net, old_value in old_sim.value.items():
+                if old_net in old_sim.driver and old_net not in old_sim.source and root(old_net) == old_net:
+                    by_support[old_value].append(old_net)
+        near = defaultdict(int)
+        name, pin = new_sim.driver[net]
+        master, pins = new.instances[name]
+        for input_pin, input_net in pins.items():
+            if pin_info(cells, master, input_pin)[0] != "input" or matched.get(input_net) is None:
+                continue
+            for member in buffer_tree(root(matched[input_net])):
+                for reader, reader_pin in old_sim.loads.get(member, []):
+                    if reader == "port":
+                        continue
+                    reader_master, reader_pins = old.instances[reader]
+                    for output_pin, output in reader_pins.items():
+                        if pin_info(cells, reader_master, output_pin)[0] == "output" and output not in old_sim.source:
+                            near[root(output)] += 1
+        ranked = sorted(near, key=lambda candidate: -near[candidate])
+        ranked += [candidate for candidate in by_support.get(value, []) if candidate not in near]
+        chosen = []
+        for candidate in ranked:
+            if old_sim.value.get(candidate) == value and support(old_sim, old, candidate, support_cache[0]) == sources:
+                chosen.append(candidate)
+                if len(chosen) == 6:
+                    break
+        return chosen
+
+    smt_functions = {}
+
+    def smt_term(sim, netlist, net, cut, definitions, seen, limit):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in seen:
+                stack.pop()
+                continue
+            if current in cut:
+                seen[current] = cut[current]
+                stack.pop()
+                continue
+            if current in sim.source or current not in sim.driver:
+                key = sim.source.get(current, ("undriven", current))
+                seen[current] = "s" + hashlib.sha256(repr(key).encode()).hexdigest()[:16]
+                definitions.setdefault(seen[current], None)
+                stack.pop()
+                continue
+            name, pin = sim.driver[current]
+            master, pins = netlist.instances[name]
+            inputs = [p for p, (d, f) in cells[master]["pins"].items() if d == "input"]
+            waiting = [pins[p] for p in inputs if pins.get(p) is not None and pins[p] not in seen]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            if len(definitions) > limit:
+                return None
+            key = (master, pin)
+            if key not in smt_functions:
+                smt_functions[key] = parse_function(cells[master]["pins"][pin][1], inputs, smt=True)
+            term = smt_functions[key].format(*[seen.get(pins.get(p), "false") for p in inputs])
+            label = f"d{len(definitions)}"
+            definitions[label] = term
+            seen[current] = label
+        return seen[net]
+
+    def proved_match(net, inverted):
+        if net in fed or not args.solver:
+            return None
+        value = new_sim.value.get(net, 0)
+        sources = support(new_sim, new, net, support_cache[1])
+        for candidate in candidates_of(net, value ^ new_sim.mask if inverted else value, sources):
+            definitions = {}
+            cut_new = {}
+            cut_old = {}
+            for new_net, old_net in matched.items():
+                if old_net is not None:
+                    label = "c" + hashlib.sha256(old_net.encode()).hexdigest()[:16]
+                    cut_new[new_net] = label
+                    cut_old[old_net] = label
+                    definitions.setdefault(label, None)
+            left = smt_term(new_sim, new, net, cut_new, definitions, {}, args.solver_limit)
+            right = smt_term(old_sim, old, candidate, cut_old, definitions, {}, 2 * args.solver_limit)
+            if left is None or right is None:
+                continue
+            lines = []
+            for label, term in definitions.items():
+                if term is None:
+                    lines.append(f"(declare-const {label} Bool)")
+                else:
+                    lines.append(f"(define-fun {label} () Bool {term})")
+            goal = f"(not {right})" if inverted else right
+            lines.append(f"(assert (not (= {left} {goal})))")
+            lines.append("(check-sat)")
+            answer = subprocess.run([args.solver, "-in", "-T:20"], input="\n".join(lines), capture_output=True, text=True)
+            proofs.append((net, candidate, answer.stdout.strip()))
+            if answer.stdout.strip() == "unsat":
+                return candidate
+        return None
+
+    proofs = []
+
+    def proved_equal(new_net, old_net, extra_new, extra_old, inverted=False):
+        if not args.solver:
+            return False
+        definitions = {}
+        cut_new = dict(extra_new)
+        cut_old = dict(extra_old)
+        for label in set(extra_new.values()) | set(extra_old.values()):
+            definitions[label] = None
+        left = smt_term(new_sim, new, new_net, cut_new, definitions, {}, 20 * args.solver_limit)
+        right = smt_term(old_sim, old, old_net, cut_old, definitions, {}, 40 * args.solver_limit)
+        if left is None or right is None:
+            return False
+        lines = [f"(declare-const {label} Bool)" if term is None else f"(define-fun {label} () Bool {term})"
+                 for label, term in definitions.items()]
+        goal = f"(not {right})" if inverted else right
+        lines.append(f"(assert (not (= {left} {goal})))")
+        lines.append("(check-sat)")
+        answer = subprocess.run([args.solver, "-in", f"-T:{args.solver_seconds}"], input="\n".join(lines), capture_output=True, text=True)
+        proofs.append((new_net, old_net, answer.stdout.strip()))
+        return answer.stdout.strip() == "unsat"
+
+    # A new register often stands where an old one stood, as a register that the old one feeds: then the old
+    # cone serves as it is, with the old register's loads on the way to the changed inputs moved to the new one.
+    # Each new register is tried in the place of each old register of its own cone that the changed inputs also
+    # read, loads that lead to unchanged inputs too rule a place out, and a choice is kept only if the simulated
+    # changed inputs then equal the new netlist's.
+    def new_q(name):
+        return next(net for pin, net in new.instances[name][1].items() if pin_info(cells, new.instances[name][0], pin)[0] == "output")
+
+    sink_of = {}
+    for name, pin, net in changed:
+        if name != "port":
+            sink_of[(name, pin)] = old.instances[name][1][pin]
+    sink_sources = frozenset().union(*[support(old_sim, old, net, support_cache[0]) for net in sink_of.values()]) if sink_of else frozenset()
+    places_for = {}
+    for name in added:
+        if new_q(name) not in fed:
+            continue
+        d_net = new.instances[name][1]["D"]
+        options = []
+        for key in support(new_sim, new, d_net, support_cache[1]):
+            if key[0] == "reg" and key[1] in old.instances and key in sink_sources:
+                options.append(old.instances[key[1]][1][key[2]])
+        if options:
+            places_for[name] = sorted(set(options))
+
+    def reach(net):
+        sinks = set()
+        seen = set()
+        frontier = [net]
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for reader, reader_pin in old_sim.loads.get(current, []):
+                if reader == "port":
+                    sinks.add(("port", reader_pin))
+                    continue
+                master = old.instances[reader][0]
+                if is_sink(old_sim, reader):
+                    sinks.add((reader, reader_pin))
+                    continue
+                frontier.extend(n for p, n in old.instances[reader][1].items() if pin_info(cells, master, p)[0] == "output")
+        return sinks
+
+    def load_pins(net):
+        pins = []
+        for member in buffer_tree(net):
+            for reader, reader_pin in old_sim.loads.get(member, []):
+                if reader != "port" and not is_buffer(old.instances[reader][0]):
+                    pins.append((reader, reader_pin, member))
+        return pins
+
+    position_of = {net: index for index, net in enumerate(old_sim.order)}
+
+    def resimulate(overrides):
+        values = {}
+        start = set()
+        for (reader, reader_pin), value in overrides.items():
+            master, pins = old.instances[reader]
+            start.update(n for p, n in pins.items() if pin_info(cells, master, p)[0] == "output")
+        pending = sorted(start, key=lambda net: position_of.get(net, 0))
+        queued = set(pending)
+        import heapq
+        heap = [(position_of.get(net, 0), net) for net in pending]
+        heapq.heapify(heap)
+        while heap:
+            _, net = heapq.heappop(heap)
+            if net not in old_sim.gate_of:
+                continue
+            name, (function, inputs) = old_sim.gate_of[net]
+            pins = old.instances[name][1]
+            inputs_values = []
+            for p in inputs:
+                if (name, p) in overrides:
+                    inputs_values.append(overrides[(name, p)])
+                else:
+                    n = pins.get(p)
+                    inputs_values.append(values.get(n, old_sim.value.get(n, 0)))
+            value = function(inputs_values, old_sim.mask) & old_sim.mask
+            if value == old_sim.value.get(net):
+                continue
+            values[net] = value
+            for reader, reader_pin in old_sim.loads.get(net, []):
+                if reader == "port" or is_sink(old_sim, reader):
+                    continue
+                master, reader_pins = old.instances[reader]
+                for p, n in reader_pins.items():
+                    if pin_info(cells, master, p)[0] == "output" and n not in queued:
+                        queued.add(n)
+                        heapq.heappush(heap, (position_of.get(n, 0), n))
+        return values
+
+    substituted = []
+    changed_sinks = {(name, pin) for name, pin, net in changed}
+    if places_for:
+        import itertools
+        registers = sorted(places_for)
+        best = None
+        combinations = list(itertools.product(*[places_for[name] for name in registers]))
+        for choice in combinations[:4096]:
+            if len(set(choice)) < len(choice):
+                continue
+            overrides = {}
+            pins_moved = []
+            usable = True
+            for name, old_net in zip(registers, choice):
+                for reader, reader_pin, member in load_pins(old_net):
+                    targets = reach(next(n for p, n in old.instances[reader][1].items()
+                                         if pin_info(cells, old.instances[reader][0], p)[0] == "output")) \
+                        if not is_sink(old_sim, reader) else {(reader, reader_pin)}
+                    if targets <= changed_sinks:
+                        overrides[(reader, reader_pin)] = new_sim.value[new_q(name)]
+                        pins_moved.append((reader, reader_pin, name))
+                    elif targets & changed_sinks:
+                        usable = False
+            if not usable or not overrides:
+                continue
+            values = resimulate(overrides)
+            reached = set()
+            for reader, reader_pin, register in pins_moved:
+                if is_sink(old_sim, reader):
+                    reached.add((reader, reader_pin))
+                else:
+                    reached |= reach(next(n for p, n in old.instances[reader][1].items()
+                                          if pin_info(cells, old.instances[reader][0], p)[0] == "output"))
+            equal = []
+            for (name, pin), old_net in sink_of.items():
+                if (name, pin) not in reached:
+                    continue
+                new_net = new.instances[name][1][pin]
+                value = overrides.get((name, pin), values.get(old_net, old_sim.value.get(old_net)))
+                if value != new_sim.value[new_net]:
+                    equal = None
+                    break
+                equal.append((name, pin))
+            if equal and (best is None or len(equal) > len(best[0])):
+                best = (equal, pins_moved, choice)
+        if best is not None:
+            equal, pins_moved, choice = best
+            # each input that the substitution serves is proved by the solver, with the old registers' nets on
+            # the moved loads read as the new registers
+            swap = {}
+            for name, old_net in zip(registers, choice):
+                report.append(f"substitution: {name} takes the place of {old_net}")
+                label = "r" + hashlib.sha256(name.encode()).hexdigest()[:16]
+                for member in buffer_tree(old_net):
+                    swap[member] = label
+            proved = []
+            for name, pin in equal:
+                new_label = {new_q(register): "r" + hashlib.sha256(register.encode()).hexdigest()[:16] for register in registers}
+                if proved_equal(new.instances[name][1][pin], sink_of[(name, pin)], new_label, swap):
+                    proved.append((name, pin))
+                else:
+                    report.append(f"substitution: {name} {pin} not proved, copied instead")
+            if proved:
+                substituted = [item for item in pins_moved]
+                changed[:] = [item for item in changed if (item[0], item[1]) not in set(proved)]
 
     # the copy of each changed cone, stopping at nets that the routed netlist has
     commands = []
@@ -562,9 +911,11 @@ def main():
             owner = key[1]
             pin = key[2] if key[0] == "reg" else next(p for p, n in new.instances[owner][1].items() if n == net)
             result = old.instances[owner][1][pin]
-        elif match(net) is not None:
+        elif match(net) is not None and proved_equal(net, match(net), {}, {}):
             result = match(net)
-        elif net not in fed and varied(new_sim.value.get(net, 0)) and not new_rare.get(net) and new_sim.value[net] ^ new_sim.mask in by_value:
+        elif net not in fed and varied(new_sim.value.get(net, 0)) and not new_rare.get(net) \
+                and new_sim.value[net] ^ new_sim.mask in by_value \
+                and proved_equal(net, by_value[new_sim.value[net] ^ new_sim.mask][0], {}, {}, inverted=True):
             # the complement of an old net, through an inverter
             cell = fresh("cell")
             result = fresh("net")
@@ -588,6 +939,8 @@ def main():
     rewired = []
     for name, pin, net in changed:
         rewired.append((name, pin, resolve(net)))
+    for reader, reader_pin, register in substituted:
+        rewired.append((reader, reader_pin, new_nets.setdefault(new_q(register), fresh("net"))))
     for name in added:
         master, pins = new.instances[name]
         connections = {}
@@ -830,8 +1183,12 @@ def main():
                 out.write(f"{chain} {clocks[chain]} {odb_name(flop)}\n")
 
     combinational = [cell for cell in new_cells if cell not in added]
+    answers = defaultdict(int)
+    for net, candidate, answer in proofs:
+        answers[answer] += 1
     summary = [
         f"sinks changed: {len(changed)}",
+        "solver: " + ", ".join(f"{count} {answer}" for answer, count in sorted(answers.items())),
         f"registers added: {len(added)}",
         f"cells added: {len(new_cells)} ({len(added)} flops, {len(combinational)} gates)",
         f"cells removed: {len(dead)}",
@@ -847,7 +1204,7 @@ def main():
     for cell in sorted(dead):
         summary.append(f"removed {cell} {old.instances[cell][0]}")
     open(args.report, "w").write("\n".join(summary) + "\n")
-    print("\n".join(summary[:4]))
+    print("\n".join(summary[:5]))
 
 
 if __name__ == "__main__":
