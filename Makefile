@@ -242,15 +242,22 @@ excerpts: $(EXCERPT_REPORTS) flow/excerpts.py
 	$(PYTHON) flow/excerpts.py $(EXCERPT_REPORTS) --out runs/signoff_excerpts.rst
 
 # every level from the sources to GDS, the project's own checks, then the sign-off command on each level
-# six jobs, as in the recorded full runs
+# six jobs a run, two runs side by side
 SIGNOFF_JOBS ?= 6
 
-signoff: final abstract top-gds top-sources top-flat
+# release 1.1's levels and the ECO of release 1.2 on them; each lane run goes beside its twin, then each top beside
+# its twin, since a top's run needs its lane's
+signoff: final abstract top-gds top-sources top-flat eco-lane eco-top
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final check_floorplan-bad \
 	  top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad
-	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS); lane=$$?; \
-	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS); top=$$?; \
-	test $$lane -eq 0 && test $$top -eq 0
+	$(MAKE) eco-checks
+	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/cid_lane_eco.toml -j $(SIGNOFF_JOBS) > build/signoff_lane_eco.log 2>&1 & lane_eco=$$!; \
+	wait $$lane; lane=$$?; wait $$lane_eco; lane_eco=$$?; tail -n 3 build/signoff_lane.log build/signoff_lane_eco.log; \
+	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) > build/signoff_top.log 2>&1 & top=$$!; \
+	signoff run signoff/cid_top_eco.toml -j $(SIGNOFF_JOBS) > build/signoff_top_eco.log 2>&1 & top_eco=$$!; \
+	wait $$top; top=$$?; wait $$top_eco; top_eco=$$?; tail -n 3 build/signoff_top.log build/signoff_top_eco.log; \
+	test $$lane -eq 0 && test $$lane_eco -eq 0 && test $$top -eq 0 && test $$top_eco -eq 0
 
 bench:
 	signoff run signoff/cid_top.toml --only lock,design,bench
@@ -270,7 +277,8 @@ CI_JOBS ?= 11
 
 ci:
 	mkdir -p $(CI_OUT)
-	$(MAKE) -j3 --output-sync=target ci-function-lane ci-function-top ci-flow
+	$(MAKE) eco-sources
+	$(MAKE) -j4 --output-sync=target ci-function-lane ci-function-top ci-flow ci-function-eco
 
 # the function checks of each level and the flow half share no files, so they run side by side; the lane's
 # bench and coverage take four jobs and the top's checks eleven, since the top's mutant run goes on alone once the
@@ -281,6 +289,11 @@ ci-function-lane:
 
 ci-function-top:
 	signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
+
+# release 1.2's benches on the patched copies
+ci-function-eco:
+	signoff run signoff/cid_lane_eco.toml --only lock,design,bench -j 2 --out $(CI_OUT)/lane_eco
+	signoff run signoff/cid_top_eco.toml --only lock,design,bench -j 2 --out $(CI_OUT)/top_eco
 
 ci-flow:
 	$(MAKE) freeze-check freeze-check-bad
@@ -296,7 +309,7 @@ ci-flow:
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
 
-.PHONY: ci ci-function-lane ci-function-top ci-flow
+.PHONY: ci ci-function-lane ci-function-top ci-flow ci-function-eco
 
 # RTL freeze: the digests of the frozen sources; an RTL change writes the list again in its own commit, which
 # names the report, review or failing test that calls for it

@@ -131,9 +131,13 @@ $(ET)/synth.v: $(ET)/synth.hash $(ET)/rtl.f
 	$(ECO_TOP_VIEWS) $(call synthesize,cid_top,$(ET)/rtl.f,$(TOP_SDC),$@.tmp,$(ET)/stages,$(ET)/synth.log)
 	mv $@.tmp $@
 
-$(ET)/final.gds: $(TB)/final.def $(EL)/cid_lane.gds $(EL)/cid_lane.lef flow/gds.py
+# the top's final database is release 1.1's, copied, with no ECO stage of its own
+$(ET)/final.def: $(TB)/final.def
 	mkdir -p $(ET)
-	$(PYTHON_EXE) flow/gds.py --def $(TB)/final.def --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	cp $< $@
+
+$(ET)/final.gds: $(ET)/final.def $(EL)/cid_lane.gds $(EL)/cid_lane.lef flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ET)/final.def --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(abspath $(EL)/cid_lane.lef) \
 	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(EL)/cid_lane.gds \
 	  --allow-empty 'RM_IHPSG13_.P_BITKIT_.*' --out $@.tmp > $(ET)/final_gds.log 2>&1
@@ -155,7 +159,7 @@ eco-checks: $(EL)/cid_lane.lef $(ET)/final.gds
 	$(CHECK_FLOORPLAN) --final --def $(EL)/cid_lane.def
 	$(PYTHON) scripts/check_floorplan.py --level top --settings $(TOP_SETTINGS) \
 	  --lef $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(EL)/cid_lane.lef --final --def $(TB)/final.def
-	$(MAKE) eco-function-bad
+	$(MAKE) eco-function-bad eco-top-same
 
 .PHONY: eco-top eco-checks
 
@@ -165,3 +169,30 @@ eco-frozen: $(EL)/function_changes.txt $(EL)/eco_changes.txt flow/frozen_except.
 	  --repair $(EL)/eco_changes.txt --out signoff/cid_lane_eco.except.toml
 
 .PHONY: eco-frozen
+
+# the hunt loop's slack in both releases, on sign-off's extraction of each final lane
+runs/hunt_loop.txt: $(LB)/9_eco.odb $(LB)/cid_lane_slow.spef $(EL)/9_eco.odb $(EL)/cid_lane_slow.spef flow/lane/hunt_loop.tcl
+	{ echo "Hunt loop of cid_lane, slow corner, sign-off's extraction: release 1.1 ($(LB)) and release 1.2 ($(EL))"; \
+	  echo "written by flow/lane/hunt_loop.tcl (make runs/hunt_loop.txt)"; \
+	  for build in $(LB) $(EL); do LANE_BUILD=$$build $(PNR) flow/lane/hunt_loop.tcl | grep "^hunt loop: " || exit 1; done; } > $@.tmp
+	mv $@.tmp $@
+
+# hand-off views of the current release, 1.2, and of release 1.1 beside them
+handoff: eco-lane eco-top
+	$(MAKE) handoff-views HANDOFF_LANE=$(EL) HANDOFF_TOP_GDS=$(ET)/final.gds HANDOFF_GRAY_REPORT=runs/eco_top_gray_buses.txt \
+	  HANDOFF_CLOCK_REPORT=runs/eco_top_clocks.txt HANDOFF_FLAT="$(ECO_FLAT)"
+
+handoff-1.1: final abstract top-gds
+	$(MAKE) handoff-views HANDOFF=build/handoff_1.1
+
+.PHONY: handoff handoff-1.1
+
+# the top's final DEF is release 1.1's, byte for byte, and a copy with one cell moved by a site must fail
+eco-top-same: $(ET)/final.def
+	cmp $(ET)/final.def $(TB)/final.def
+	rm -rf $(ET)/same_bad && mkdir -p $(ET)/same_bad
+	awk '!done && /PLACED \( [0-9]+ [0-9]+ \)/ && /^    - / { match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9) + 480; \
+	  $$0 = substr($$0, 1, RSTART - 1) "PLACED ( " x substr($$0, RSTART + RLENGTH); done = 1 } { print }' $(ET)/final.def > $(ET)/same_bad/final.def
+	if cmp -s $(ET)/same_bad/final.def $(TB)/final.def; then echo "eco-top-same passed a moved cell"; exit 1; fi
+
+.PHONY: eco-top-same

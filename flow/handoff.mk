@@ -1,11 +1,19 @@
 # hand-off views for chip integration, from the final layouts of both levels
-HANDOFF = build/handoff
+# HANDOFF_LANE names the lane's build and HANDOFF_TOP_GDS the top's merged GDS, so that one set of rules serves
+# each release
+HANDOFF ?= build/handoff
+HANDOFF_LANE ?= $(LB)
+HLB = $(HANDOFF_LANE)
+HANDOFF_TOP_GDS ?= $(TB)/final.gds
+HANDOFF_GRAY_REPORT ?= runs/top_gray_buses.txt
+HANDOFF_CLOCK_REPORT ?= runs/top_clocks.txt
+HANDOFF_FLAT ?=
 HL = $(HANDOFF)/cid_lane
 HT = $(HANDOFF)/cid_top
 HW = $(HANDOFF)/work
 
 # the ECO's databases, from which the final stage writes each level's netlist, DEF and parasitics
-LANE_FINAL_DB = $(LB)/9_eco.odb
+LANE_FINAL_DB = $(HLB)/9_eco.odb
 TOP_FINAL_DB = $(TB)/10_eco.odb
 
 HANDOFF_CORNERS = slow typ fast
@@ -14,7 +22,10 @@ HANDOFF_SCRIPTS = flow/handoff/views.tcl
 LANE_HANDOFF_SPEF = HANDOFF_SPEF_SLOW=$(HL)/cid_lane_slow.spef HANDOFF_SPEF_FAST=$(HL)/cid_lane_fast.spef
 TOP_HANDOFF_SPEF = HANDOFF_SPEF_SLOW=$(HT)/cid_top_slow.spef HANDOFF_SPEF_TYP=$(HT)/cid_top_typ.spef \
   HANDOFF_SPEF_FAST=$(HT)/cid_top_fast.spef
-TOP_HANDOFF_VIEWS = $(TOP_VIEWS) MACRO_LIB_TYP="$(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(LB)/cid_lane_typ.lib"
+HANDOFF_TOP_VIEWS = MACRO_LEF="$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(HLB)/cid_lane.lef" \
+  MACRO_LIB_SLOW="$(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(HLB)/cid_lane_slow.lib" \
+  MACRO_LIB_FAST="$(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(HLB)/cid_lane_fast.lib" BLACKBOX=cid_lane
+TOP_HANDOFF_VIEWS = $(HANDOFF_TOP_VIEWS) MACRO_LIB_TYP="$(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(HLB)/cid_lane_typ.lib"
 
 LANE_HANDOFF = $(HL)/cid_lane.lef $(HL)/cid_lane.gds $(HL)/cid_lane.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HL)/cid_lane_$(corner).lib $(HL)/cid_lane_$(corner).spef) \
@@ -24,14 +35,14 @@ TOP_HANDOFF = $(HT)/cid_top.lef $(HT)/cid_top.gds $(HT)/cid_top.v \
   $(foreach mode,$(HANDOFF_MODES),$(HT)/cid_top_$(mode).sdc) \
   $(HT)/cid_top_gray_buses.txt $(HT)/cid_top_clocks.txt
 
-.PHONY: handoff handoff-sdc-bad handoff-views-bad
+.PHONY: handoff-views handoff-sdc-bad handoff-views-bad
 .PRECIOUS: $(HW)/cid_lane_%.sdc $(HW)/cid_top_%.sdc
 
 # a view that a rule left missing or empty stops the hand-off
 check_views = for view in $(1); do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 
 # every view, the cases that the checks must fail, and a list of sizes and digests
-handoff: $(LANE_HANDOFF) $(TOP_HANDOFF)
+handoff-views: $(LANE_HANDOFF) $(TOP_HANDOFF)
 	$(MAKE) handoff-sdc-bad handoff-views-bad
 	$(call check_views,$^)
 	cd $(HANDOFF) && for view in $(patsubst $(HANDOFF)/%,%,$^); do \
@@ -39,24 +50,24 @@ handoff: $(LANE_HANDOFF) $(TOP_HANDOFF)
 	cat $(HANDOFF)/manifest.txt
 
 # lane: the abstract's views, the GDS and the netlist as the flow wrote them
-$(HL)/cid_lane.lef: $(LB)/cid_lane.lef
+$(HL)/cid_lane.lef: $(HLB)/cid_lane.lef
 	mkdir -p $(@D) && cp $< $@
 
-$(HL)/cid_lane_%.lib: $(LB)/cid_lane_%.lib
+$(HL)/cid_lane_%.lib: $(HLB)/cid_lane_%.lib
 	mkdir -p $(@D) && cp $< $@
 
-$(HL)/cid_lane.gds: $(LB)/cid_lane.gds
+$(HL)/cid_lane.gds: $(HLB)/cid_lane.gds
 	mkdir -p $(@D) && cp $< $@
 
-$(HL)/cid_lane.v: $(LB)/cid_lane.v
+$(HL)/cid_lane.v: $(HLB)/cid_lane.v
 	mkdir -p $(@D) && cp $< $@
 
 # parasitics of each corner as the final stage extracted them
-$(HL)/cid_lane_%.spef: $(LB)/cid_lane_%.spef
+$(HL)/cid_lane_%.spef: $(HLB)/cid_lane_%.spef
 	mkdir -p $(@D) && cp $< $@
 
 # constraints with the port budgets resolved on the routed design, checked against the project's own in a fresh session
-$(HW)/cid_lane_%.sdc: constraints/cid_lane_%.sdc $(LANE_FINAL_DB) $(LB)/cid_lane.v $(HL)/cid_lane_slow.spef \
+$(HW)/cid_lane_%.sdc: constraints/cid_lane_%.sdc $(LANE_FINAL_DB) $(HLB)/cid_lane.v $(HL)/cid_lane_slow.spef \
   $(HL)/cid_lane_fast.spef flow/handoff/sdc.tcl $(HANDOFF_SCRIPTS)
 	mkdir -p $(@D)
 	HANDOFF_DB=$(LANE_FINAL_DB) HANDOFF_SOURCE_SDC=$< HANDOFF_SDC=$@.tmp HANDOFF_FIGURES=$(HW)/cid_lane_$*.figures \
@@ -94,7 +105,7 @@ handoff-views-bad:
 	grep -q "cid_lane.lef is missing or empty" $(HW)/views_bad/check.log
 
 # top: the merged GDS and the netlist as the flow wrote them
-$(HT)/cid_top.gds: $(TB)/final.gds
+$(HT)/cid_top.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(@D) && cp $< $@
 
 $(HT)/cid_top.v: $(TB)/final.v
@@ -105,7 +116,7 @@ $(HT)/cid_top_%.spef: $(TB)/final_%.spef
 
 # abstract of the whole block for the chip, with the lanes read through their own views
 $(HT)/cid_top.lef $(HT)/cid_top_slow.lib $(HT)/cid_top_typ.lib $(HT)/cid_top_fast.lib &: $(TOP_FINAL_DB) $(TB)/final.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HT)/cid_top_$(corner).spef $(LB)/cid_lane_$(corner).lib) $(LB)/cid_lane.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HT)/cid_top_$(corner).spef $(HLB)/cid_lane_$(corner).lib) $(HLB)/cid_lane.lef \
   constraints/cid_top_func.sdc \
   flow/handoff/top_abstract.tcl $(HANDOFF_SCRIPTS)
 	for corner in $(HANDOFF_CORNERS); do \
@@ -114,15 +125,15 @@ $(HT)/cid_top.lef $(HT)/cid_top_slow.lib $(HT)/cid_top_typ.lib $(HT)/cid_top_fas
 	done
 
 $(HW)/cid_top_%.sdc: constraints/cid_top_%.sdc $(TOP_FINAL_DB) $(TB)/final.v $(HT)/cid_top_slow.spef $(HT)/cid_top_fast.spef \
-  $(LB)/cid_lane.lef $(LB)/cid_lane_slow.lib $(LB)/cid_lane_fast.lib flow/handoff/sdc.tcl $(HANDOFF_SCRIPTS)
+  $(HLB)/cid_lane.lef $(HLB)/cid_lane_slow.lib $(HLB)/cid_lane_fast.lib flow/handoff/sdc.tcl $(HANDOFF_SCRIPTS)
 	mkdir -p $(@D)
-	$(TOP_VIEWS) HANDOFF_DB=$(TOP_FINAL_DB) HANDOFF_SOURCE_SDC=$< HANDOFF_SDC=$@.tmp \
+	$(HANDOFF_TOP_VIEWS) HANDOFF_DB=$(TOP_FINAL_DB) HANDOFF_SOURCE_SDC=$< HANDOFF_SDC=$@.tmp \
 	  HANDOFF_FIGURES=$(HW)/cid_top_$*.figures \
 	  $(TOP_HANDOFF_SPEF) $(call layout,flow/handoff/sdc.tcl,$(HW)/cid_top_$*_sdc.log)
 	mv $@.tmp $@
 
 $(HT)/cid_top_%.sdc: $(HW)/cid_top_%.sdc flow/handoff/check_sdc.tcl
-	$(TOP_VIEWS) HANDOFF_DB=$(TOP_FINAL_DB) HANDOFF_SDC=$< HANDOFF_FIGURES=$(HW)/cid_top_$*.figures \
+	$(HANDOFF_TOP_VIEWS) HANDOFF_DB=$(TOP_FINAL_DB) HANDOFF_SDC=$< HANDOFF_FIGURES=$(HW)/cid_top_$*.figures \
 	  HANDOFF_REPORT=$(HW)/cid_top_$*_check.txt \
 	  $(TOP_HANDOFF_SPEF) $(call layout,flow/handoff/check_sdc.tcl,$(HW)/cid_top_$*_check.log) || \
 	  { cat $(HW)/cid_top_$*_check.txt; exit 1; }
@@ -130,9 +141,10 @@ $(HT)/cid_top_%.sdc: $(HW)/cid_top_%.sdc flow/handoff/check_sdc.tcl
 	cp $< $@
 
 # Gray-bus and clock reports of the final layouts, from the flat timing run
-$(HT)/cid_top_gray_buses.txt $(HT)/cid_top_clocks.txt &: $(TB)/final.v $(TOP_FINAL_SPEF) $(LB)/cid_lane.v $(LANE_FINAL_SPEF) \
+$(HT)/cid_top_gray_buses.txt $(HT)/cid_top_clocks.txt &: $(TB)/final.v $(TOP_FINAL_SPEF) $(HLB)/cid_lane.v \
+  $(foreach corner,slow typ fast,$(HLB)/cid_lane_$(corner).spef) \
   constraints/cid_top_func.sdc constraints/cid_top_shift.sdc flow/top/flat_timing.tcl
-	$(MAKE) top-flat
+	$(MAKE) top-flat $(HANDOFF_FLAT)
 	mkdir -p $(HT)
-	cp runs/top_gray_buses.txt $(HT)/cid_top_gray_buses.txt
-	cp runs/top_clocks.txt $(HT)/cid_top_clocks.txt
+	cp $(HANDOFF_GRAY_REPORT) $(HT)/cid_top_gray_buses.txt
+	cp $(HANDOFF_CLOCK_REPORT) $(HT)/cid_top_clocks.txt
