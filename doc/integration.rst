@@ -189,41 +189,50 @@ clock       insertion       skew                      measured         measured
 Hand-off views
 --------------
 
-``make handoff`` writes the views for chip integration into
-``build/handoff``, with one folder for each level. They are made from the
-final routed databases of both levels, so they follow any change of the
-layout. Each file is a make target of its own, and ``make handoff`` builds
-them all. The views listed here were last built in run release_2, from a
-clean checkout of release 1.1, on the layouts that its full sign-off runs
-checked.
+``make handoff`` writes the views of the current release, 1.2, for chip
+integration into ``build/handoff``, with one folder for each level. They
+are made from the final routed databases of both levels, so they follow any
+change of the layout. Each file is a make target of its own, and ``make
+handoff`` builds them all. The views listed here were last built in run
+release_3, from a clean checkout of release 1.2, on the layouts that its
+full sign-off runs checked. ``make handoff-1.1`` writes release 1.1's views
+into ``build/handoff_1.1`` from the same checkout.
+
+Release 1.2 changes the lane alone, as an ECO. Its LEF equals release 1.1's
+byte for byte, because pins, outline and obstructions are frozen, and its
+Liberty views are written again from sign-off's extraction of the changed
+layout. The top's database is release 1.1's. Its GDS differs from release
+1.1's only in the four lanes, and its Liberty views only by the lanes' arcs.
+Software must write HUNT with its new bits 11:8 (Interface, section Lane
+registers).
 
 ========================= ===== ================ ================================================ =========
 view                      level corner or mode   make target                                      run
 ========================= ===== ================ ================================================ =========
-abstract (LEF)            lane  all              ``build/handoff/cid_lane/cid_lane.lef``          release_2
-timing view (Liberty)     lane  slow             ``build/handoff/cid_lane/cid_lane_slow.lib``     release_2
-timing view (Liberty)     lane  typical          ``build/handoff/cid_lane/cid_lane_typ.lib``      release_2
-timing view (Liberty)     lane  fast             ``build/handoff/cid_lane/cid_lane_fast.lib``     release_2
-layout (GDS)              lane  all              ``build/handoff/cid_lane/cid_lane.gds``          release_2
-netlist                   lane  all              ``build/handoff/cid_lane/cid_lane.v``            release_2
-parasitics (SPEF)         lane  slow             ``build/handoff/cid_lane/cid_lane_slow.spef``    release_2
-parasitics (SPEF)         lane  typical          ``build/handoff/cid_lane/cid_lane_typ.spef``     release_2
-parasitics (SPEF)         lane  fast             ``build/handoff/cid_lane/cid_lane_fast.spef``    release_2
-constraints (SDC)         lane  functional       ``build/handoff/cid_lane/cid_lane_func.sdc``     release_2
-constraints (SDC)         lane  shift            ``build/handoff/cid_lane/cid_lane_shift.sdc``    release_2
-layout (GDS)              top   all              ``build/handoff/cid_top/cid_top.gds``            release_2
-abstract (LEF)            top   all              ``build/handoff/cid_top/cid_top.lef``            release_2
-timing view (Liberty)     top   slow             ``build/handoff/cid_top/cid_top_slow.lib``       release_2
-timing view (Liberty)     top   typical          ``build/handoff/cid_top/cid_top_typ.lib``        release_2
-timing view (Liberty)     top   fast             ``build/handoff/cid_top/cid_top_fast.lib``       release_2
-netlist                   top   all              ``build/handoff/cid_top/cid_top.v``              release_2
-parasitics (SPEF)         top   slow             ``build/handoff/cid_top/cid_top_slow.spef``      release_2
-parasitics (SPEF)         top   typical          ``build/handoff/cid_top/cid_top_typ.spef``       release_2
-parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top_fast.spef``      release_2
-constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``       release_2
-constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``      release_2
-Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt`` release_2
-clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``     release_2
+abstract (LEF)            lane  all              ``build/handoff/cid_lane/cid_lane.lef``          release_3
+timing view (Liberty)     lane  slow             ``build/handoff/cid_lane/cid_lane_slow.lib``     release_3
+timing view (Liberty)     lane  typical          ``build/handoff/cid_lane/cid_lane_typ.lib``      release_3
+timing view (Liberty)     lane  fast             ``build/handoff/cid_lane/cid_lane_fast.lib``     release_3
+layout (GDS)              lane  all              ``build/handoff/cid_lane/cid_lane.gds``          release_3
+netlist                   lane  all              ``build/handoff/cid_lane/cid_lane.v``            release_3
+parasitics (SPEF)         lane  slow             ``build/handoff/cid_lane/cid_lane_slow.spef``    release_3
+parasitics (SPEF)         lane  typical          ``build/handoff/cid_lane/cid_lane_typ.spef``     release_3
+parasitics (SPEF)         lane  fast             ``build/handoff/cid_lane/cid_lane_fast.spef``    release_3
+constraints (SDC)         lane  functional       ``build/handoff/cid_lane/cid_lane_func.sdc``     release_3
+constraints (SDC)         lane  shift            ``build/handoff/cid_lane/cid_lane_shift.sdc``    release_3
+layout (GDS)              top   all              ``build/handoff/cid_top/cid_top.gds``            release_3
+abstract (LEF)            top   all              ``build/handoff/cid_top/cid_top.lef``            release_3
+timing view (Liberty)     top   slow             ``build/handoff/cid_top/cid_top_slow.lib``       release_3
+timing view (Liberty)     top   typical          ``build/handoff/cid_top/cid_top_typ.lib``        release_3
+timing view (Liberty)     top   fast             ``build/handoff/cid_top/cid_top_fast.lib``       release_3
+netlist                   top   all              ``build/handoff/cid_top/cid_top.v``              release_3
+parasitics (SPEF)         top   slow             ``build/handoff/cid_top/cid_top_slow.spef``      release_3
+parasitics (SPEF)         top   typical          ``build/handoff/cid_top/cid_top_typ.spef``       release_3
+parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top_fast.spef``      release_3
+constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``       release_3
+constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``      release_3
+Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt`` release_3
+clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``     release_3
 ========================= ===== ================ ================================================ =========
 
 The corners are those of the cell libraries: slow at 1.08 V and 125 C,
@@ -231,11 +240,13 @@ typical at 1.20 V and 25 C, and fast at 1.32 V and -40 C. The top's netlist
 instantiates the four lanes as ``cid_lane``, whose own netlist is the
 lane's. The top's GDS contains the four lanes and the counter memory
 merged in, and the lane's GDS contains its cells and buffer memories.
-Both are the files that the full sign-off runs of release_2 checked.
+Both are the files that the full sign-off runs of release_3 checked.
 
 The databases that the views are read from are named by the make variables
-``LANE_FINAL_DB`` and ``TOP_FINAL_DB``. These are the ECO's databases, from
-which the final netlist, DEF and parasitics of each level are written.
+``LANE_FINAL_DB`` and ``TOP_FINAL_DB``. These are the timing ECO's databases,
+from which the final netlist, DEF and parasitics of each level are written.
+``HANDOFF_LANE`` names the lane's build folder, release 1.2's for ``make
+handoff`` and release 1.1's for ``make handoff-1.1``.
 
 Timing views and abstracts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

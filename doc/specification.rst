@@ -97,6 +97,10 @@ dwell expiry         ``sd_rate`` steps STM-1, STM-4, STM-16, OTU1, STM-1 with ``
 copy not ready       as ``enable`` low, until the register copy has arrived after an ``rclk`` reset
 ==================== ============================================================
 
+A check that reaches the miss limit and is also the ``reject_frames``-th
+check without confirmation ends lock as a loss of frame, and counts LOF
+alone.
+
 After any drop at a check (verify miss, loss of frame, reject) the same
 window is searched again at the offsets after the dropped one, so the hunt
 resumes at the bit following the rejected pattern. A false pattern that
@@ -395,7 +399,11 @@ once, one ``rclk`` cycle after a transfer that carries the done flag (the
 commit). The register values in use therefore change exactly once per
 complete copy, and never in part. The acknowledgement of that transfer
 leaves at the commit edge, so ``STATUS.copy_done`` rises no earlier than the
-edge at which the new bank is in use.
+edge at which the new bank is in use. The one exception is the miss limit,
+which the hunt loads from ``sd_rate`` and HUNT one ``rclk`` cycle after the
+commit (section Miss limit by rate). A check in that cycle uses the old
+limit. No register sequence can aim at that cycle, so the copy is not
+delayed for it.
 
 A CTRL write with ``enable`` 0 sets a flag that travels with the next CTRL
 transfer, even when a later write has set ``enable`` again before the copy.
@@ -1302,6 +1310,101 @@ cross the top's own TopMetal1 wires, which are the lane straps continued
 through the bands and the region's straps. That gives 176 feed points for
 ``VDD`` and 184 for ``VSS`` in run release_1, so a lane's straps are fed
 only at their ends in the bands.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the miss limit at OTU1 (section Miss limit by rate) as an
+ECO on the signed-off layouts of release 1.1. The frozen sources stay as
+they are, and make still rebuilds release 1.1 from them. The change is a set
+of patches to the RTL, the reference model, both testbenches and the test
+cases, which make applies to copies of those sources. Each level has a
+second sign-off configuration for release 1.2, with the same locked limits,
+a ``[frozen]`` table and goals of its own.
+
+Lane
+~~~~
+
+The patched RTL is synthesized by the project's synthesis script. A plan is
+then derived from that netlist and the final netlist of release 1.1, and an
+ECO stage applies it to the final routed database of release 1.1, the one
+after its timing ECO stage.
+
+* Registers, clock gates, memories and ports carry the same names in both
+  netlists. Every net of both is simulated on the same random values of
+  these sources, so an input whose values differ has changed. An input is
+  also taken as changed when a new register reaches it, because random
+  values rarely pass the 32-bit framing compares.
+* A new register is tried in the place of each old register of its own
+  cone that the changed inputs also read. A place is ruled out when one of
+  the old register's loads leads to an unchanged input as well. The choice
+  that makes the simulated inputs equal is proved input by input by an SMT
+  solver. The miss limit takes the place of the copy's ``miss_frames``
+  bits, so the hunt's own gates serve unchanged.
+* Every other changed input is fed from a copy of its new cone. The copy
+  stops at old nets that are proved equal, or equal in complement through
+  an inverter. Old gates that then drive nothing are removed.
+* Each new cell starts at the mean place of the old cells it connects to.
+  An old net is taken at the nearest member of its buffer tree that has
+  room under the fanout limit of 8, and an input port only behind its port
+  buffer, so the top's antenna and budget figures of the lane's pins hold.
+  A net that is still full gets a buffer for its new loads. A full clock
+  leaf gets a second leaf buffer of the same kind, fed from the same net.
+* Each new flop takes its scan twin. It hangs on the nearest leaf of its
+  own clock tree that drives the flops around it, and is stitched into the
+  chain of its own clock after the nearest flop of that clock. It never
+  follows a first synchronizer stage or precedes a falling-edge flop.
+
+The ECO stage places the new cells into free sites with every start cell
+locked, destroys the wires of every net whose pins changed, and routes them
+again incrementally. Antenna repair and fill follow. A router or antenna
+violation, or a moved start cell, fails the stage. The
+base flow's timing ECO stage then repairs on sign-off's parasitics where
+the ECO margins are missed, and the base flow's final and abstract stages
+write the views. The lane's LEF must equal release 1.1's byte for byte.
+The Liberty views are written again, one corner a session, from sign-off's
+extraction of the changed layout.
+
+Top
+~~~
+
+The top's database does not change. Timing with the changed lane's views
+met every mode at both corners, so no top ECO stage was needed. The top is
+timed, merged into one GDS and signed off with the changed lane in all four
+places. The sign-off command refuses a ``[frozen]`` start DEF equal to the
+final one. The top's start is therefore release 1.1's final netlist, which
+holds ports, netlist, clock tree and logic. A byte comparison of the two
+DEFs holds placement, pins, pin order, outline and every layer, with a case
+that must fail (make eco-top-same).
+
+Bounds
+~~~~~~
+
+The bounds of the lane's configuration are derived from the change. The
+top's are 0.
+
+================================= ======== =====================================================
+item                              cells    derivation
+================================= ======== =====================================================
+new registers                     16       HUNT[11:8] in the core bank, the copy's next and
+                                           in-use fields, and the miss limit
+miss limit select                 8        a 2-to-1 select a bit and the decode of OTU1
+HUNT[11:8] read back              48       a 2-input term for each of at most 12 registers a bit
+copy word bits 11:8               24       the bank select of 6 registers a bit
+fanout and clock splits           16       at most one buffer a new flop
+timing ECO                        18       the ECO margins' hold buffers, about one for each new
+                                           shift path between chain neighbours
+cells added, at most              130
+cells removed, at most            72       the old read and copy cones of bits 11:8
+cells resized, at most            20       the timing ECO's repairs
+cells moved                       0        every start cell is locked
+nets routed again, at most        600      three nets on average for each cell added or removed
+================================= ======== =====================================================
+
+Results
+~~~~~~~
+
+RESULTS_PLACEHOLDER
 
 Test
 ----
