@@ -57,7 +57,17 @@
    logic [23:0]            dwell_q;
    logic [23:0]            confirm_q;
    logic [29:0]            buffer_q;
-@@ -130,9 +130,9 @@
+@@ -77,7 +77,8 @@
+   // A transfer left over from before a reset of this side may still land, so
+   // completion only counts once the buffer restart has made the write side
+   // live again. The acknowledge leaves at the commit edge, one cycle after the
+-  // capture, so copy_done cannot rise before the settings in use change.
++  // capture, so copy_done cannot rise before the settings in use change. The
++  // hunt's miss limit alone follows them one cycle later.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       cfg_echo_q <= 1'b0;
+@@ -130,9 +131,9 @@
  
    always_ff @(posedge copy_clk[1] or negedge rst_n) begin
      if (!rst_n) begin
@@ -69,7 +79,7 @@
      end
    end
  
-@@ -179,7 +179,7 @@
+@@ -179,7 +180,7 @@
    always_ff @(posedge commit_clk or negedge rst_n) begin
      if (!rst_n) begin
        ctrl_q <= 4'b0011;
@@ -78,7 +88,7 @@
        dwell_q <= 24'd1048575;
        confirm_q <= {8'd32, 8'd2, 8'd8};
        buffer_q <= {10'd32, 10'd64, 10'd512};
-@@ -202,6 +202,7 @@
+@@ -202,6 +203,7 @@
    assign cfg.start_rate = ctrl_q[3:2];
    assign cfg.lock_frames = hunt_q[3:0];
    assign cfg.miss_frames = hunt_q[7:4];
