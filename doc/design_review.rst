@@ -7,7 +7,12 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults with a failing case were kept. R1 to R13 come from that
 check and R14 to R19 from a second reading of the architecture against the
 requirements. R20 to R22 come from a reading of the lane RTL, R23 to R25
-from the testbench and R26 from the mutant draw. Each fix is part of the
+from the testbench and R26 from the mutant draw. R27 to R30 come from a
+reading of the change of release 1.2, the miss limit at OTU1, against the
+one-cycle hunt loop, the register copy across the two domains and the mode
+changes. That reading found no fault in the loop, whose compare reads a
+register as before, nor in the copy, whose HUNT word fits the 30-bit
+transfer and resets to 0x542 in all three places. Each fix is part of the
 specification.
 
 Testbench runs are named by their ``+test`` value. A run marked passing
@@ -324,6 +329,60 @@ check marked open has not been made.
      - open: no run can reach it. The mutant draws of runs release_1 and
        lane_bench_1 leave it as survivor 30 again.
 
+   * - R27
+     - Release 1.1 ignores HUNT[11:8], so software written for it, the
+       testbenches of release 1.1 among it, writes HUNT with those bits 0
+       (the benches' fast hunt setting 0x021, the restore to 0x042). In
+       release 1.2 that sets ``otu_miss_frames`` to 0, which acts as 1. An
+       OTU1 lane locked after HUNT = 0x042 loses lock, counts LOF, restarts
+       its buffer and leaves its group at the first errored FAS word, where
+       release 1.1 kept lock through three. At a line bit error rate of
+       1e-6 that is about 0.65 LOF a second.
+     - medium
+     - The change defines 0 as 1 for ``otu_miss_frames`` as for
+       ``miss_frames``, so the value stays. The interface (section Lane
+       registers) and the integration notes say that HUNT must be written
+       with bits 11:8, and the benches of release 1.2 write them.
+     - passing: lane ``miss_limit`` (``otu_miss_frames`` 0 loses lock at the
+       first missed check with one LOF), lane ``otu`` and the top's
+       ``types`` (HUNT written with bits 11:8)
+   * - R28
+     - The change alone leaves the benches and the model of release 1.1.
+       The lane bench expects HUNT 0x042 after reset, so ``resets`` and
+       ``scan_resets`` read 0x542 and fail, and the top's ``reset_cclk``
+       fails the same way. The model has one limit for every rate, and no
+       run writes HUNT[11:8] or checks a loss of lock against it, so a
+       mutant that takes ``miss_frames`` at every rate survives.
+     - high
+     - Test patches of release 1.2: the reset value 0x542 and read-back of
+       bits 11:0, the model's limit by rate, and runs at OTU1 and STM-16
+       that keep lock through one miss fewer than the limit and lose it at
+       the limit.
+     - passing: lane ``miss_limit`` and ``miss_leave``, top ``miss_limit``,
+       ``resets``, ``scan_resets`` and ``reset_cclk`` in the bench checks of
+       the ECO configurations (run release_3)
+   * - R29
+     - The specification said that the values in use change once per
+       complete copy and that ``copy_done`` rises no earlier than the edge
+       at which the new bank is in use. The miss limit follows one ``rclk``
+       cycle later. A lane locked at STM-1 given a lower ``miss_frames``
+       reads ``copy_done`` 1 about 17 ns after the commit, while a missed
+       check up to 205.8 ns after it is still compared with the old limit.
+     - low
+     - The section Register bank and its copy names the exception, and the
+       copy's comment says the same. The copy is not delayed, because no
+       register sequence can aim a check at that cycle.
+     - open: no run commits HUNT in each ``rclk`` cycle around a missed
+       check
+   * - R30
+     - The specification did not say what happens when the check that
+       reaches the miss limit is also the ``reject_frames``-th check without
+       confirmation. The RTL and the model end the lock as a loss of frame
+       and count LOF alone.
+     - low
+     - One sentence after the event table says so.
+     - open: no run places the last miss at the ``reject_frames``-th check
+
 Not covered
 -----------
 
@@ -342,6 +401,12 @@ not checked, because the specification leaves the first unchecked and counts
 the second.
 
 A 20 ppm slow member (R19) is not simulated.
+
+The lane's own bench never counts UNDERFLOW, since no aligner rule reads a
+free lane empty. It never holds a member past near-full, as the top never
+does, so a member's disabled overflow restart is not exercised. It reads
+FILL but does not compare it with the ``aln_`` flags in every cycle. STM-1
+and STM-4 clients run at the OTU1 word rate, not at their own.
 
 The J1 trace filter reports a stable trace only after 48 frames in NORM,
 6 ms of line time at the nominal clocks. ``j1_trace`` therefore carries its
