@@ -65,7 +65,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -73,6 +74,8 @@
       "+test=stm16_types",
       "+test=stm4_types",
       "+test=otu",
+      "+test=miss_limit",
+      "+test=miss_leave",
       "+test=stm1_j1",
       "+test=pointer",
       "+test=false_lock",

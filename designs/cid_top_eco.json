@@ -104,7 +104,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -114,6 +115,7 @@
       "+test=resets_rclk",
       "+test=reset_cclk",
       "+test=group_otu",
+      "+test=miss_limit",
       "+test=group_stm16",
       "+test=false_slow",
       "+test=pointer",
