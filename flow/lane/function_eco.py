@@ -1110,8 +1110,8 @@ def main():
             rewired.append((flop, "SCD", net))
 
     # A net that still has more loads than the fanout limit gets a buffer for its new loads, and for the nearest
-    # old ones where that is not enough. A clock net gets a sibling of its driver instead, fed from the same net,
-    # so that the new sinks stay at the tree's depth.
+    # old ones where that is not enough. A full clock leaf gets a buffer of its driver's kind below it in the same
+    # way, so that the gate or buffer above it drives the load that it drove before.
     def centroid(items):
         points = [position.get(name) or places.get(name) for name, pin in items]
         points = [point for point in points if point is not None]
@@ -1139,17 +1139,13 @@ def main():
         if not fresh_loads:
             continue
         is_clock = old_sim.value[net] in clock_values and all(pin == "CLK" for name, pin in loads[net])
+        excess = len(loads[net]) - args.max_fanout + 1
+        olds = sorted((item for item in loads[net] if item[0] not in new_cells),
+                      key=lambda item: math.dist(places.get(item[0], (0, 0)), centroid(fresh_loads)))
+        moved = (fresh_loads + olds)[:max(excess, len(fresh_loads))]
+        buffer_master, source = args.buffer, net
         if is_clock:
-            driver_name, driver_pin = old_sim.driver[net]
-            driver_master, driver_pins = old.instances[driver_name]
-            moved = fresh_loads
-            buffer_master, source = driver_master, driver_pins["A"]
-        else:
-            excess = len(loads[net]) - args.max_fanout + 1
-            olds = sorted((item for item in loads[net] if item[0] not in new_cells),
-                          key=lambda item: math.dist(places.get(item[0], (0, 0)), centroid(fresh_loads)))
-            moved = (fresh_loads + olds)[:max(excess, len(fresh_loads))]
-            buffer_master, source = args.buffer, net
+            buffer_master = old.instances[old_sim.driver[net][0]][0]
         cell = fresh("cell")
         output = fresh("net")
         new_cells[cell] = (buffer_master, {"A": source, "X": output}, "fanout")
