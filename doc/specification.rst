@@ -1349,7 +1349,9 @@ after its timing ECO stage.
   room under the fanout limit of 8, and an input port only behind its port
   buffer, so the top's antenna and budget figures of the lane's pins hold.
   A net that is still full gets a buffer for its new loads. A full clock
-  leaf gets a second leaf buffer of the same kind, fed from the same net.
+  leaf gets a buffer of its driver's kind below it, which takes the new
+  flops and the nearest old one, so the gate or buffer above it keeps its
+  load.
 * Each new flop takes its scan twin. It hangs on the nearest leaf of its
   own clock tree that drives the flops around it, and is stitched into the
   chain of its own clock after the nearest flop of that clock. It never

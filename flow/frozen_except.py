@@ -40,7 +40,7 @@ def main():
         "except = [",
         *block("the old gates of the changed cones, which drive nothing once the copies feed those registers", removed),
         *block("the registers that the change adds, each on a leaf of its own clock tree", flops),
-        *block("a second leaf buffer beside a full one, for the new HUNT registers of a gated clock", clock_buffers),
+        *block("a leaf buffer below a full leaf of a gated clock, for the new registers of the HUNT copy", clock_buffers),
         *block("cells that the timing ECO removed or moved", repaired),
         "]",
     ]

@@ -79,6 +79,20 @@ the three groups passed. The hunt loop's slack is in
 ``runs/hunt_loop.txt``: +4.504 ns in release 1.1 and +4.497 ns in release
 1.2, the worst path from ``rate`` to ``word_index`` in both.
 
+Clock leaves
+------------
+
+Each of the copy's two gated HUNT registers had its 8 flops on one leaf
+buffer, so its 4 new flops needed a buffer of their own. A second
+``buf_8`` beside the first, on the clock gate's output, doubled the gate's
+load and made all 12 flops 0.19 ns later (1.555 against 1.361 ns at the
+slow corner in the lane). A ``buf_2`` there gave 1.546 ns. A ``buf_8``
+below the full leaf, taking the 4 new flops and the nearest old one, leaves
+the gate's load as it was: 5 flops arrive at 1.518 ns and 7 as before. In
+flat timing at the top, ``rclk`` skew within each lane became 0.38 ns with
+it and 0.42 ns with the sibling (release 1.1 0.23 ns, limit 0.5 ns). The
+plan keeps the buffer below.
+
 Not checked
 -----------
 
