@@ -16,6 +16,23 @@ cid_lane,setup_slack_ns,0.328438
 cid_lane,synth_cells,13168
 cid_lane,timed_endpoints,19206
 cid_lane,wire_length_um,820794
+cid_lane_eco,bench_busy_end_ns,1.58604e+06
+cid_lane_eco,bench_busy_start_ns,716448
+cid_lane_eco,bench_cycles,185009
+cid_lane_eco,bench_throughput_gbps,2.666
+cid_lane_eco,cell_area_um2,329174
+cid_lane_eco,core_area_um2,1.14587e+06
+cid_lane_eco,die_area_um2,1.18128e+06
+cid_lane_eco,excepted_endpoints,820
+cid_lane_eco,exceptions,14
+cid_lane_eco,hold_slack_ns,0.104166
+cid_lane_eco,max_delays_ns,5
+cid_lane_eco,period_ns,8.573
+cid_lane_eco,power_mw,15.2863
+cid_lane_eco,setup_slack_ns,0.327351
+cid_lane_eco,synth_cells,13277
+cid_lane_eco,timed_endpoints,19302
+cid_lane_eco,wire_length_um,832916
 cid_top,bench_cycles,48423
 cid_top,bench_throughput_gbps,10.665
 cid_top,cell_area_um2,250968
