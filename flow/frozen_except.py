@@ -19,10 +19,14 @@ def main():
             removed.append(words[1].replace("\\", ""))
         elif len(words) == 3 and words[0] == "added" and re.match(r"sg13g2_s?dfr", words[2]):
             flops.append(words[1].replace("\\", ""))
+    moved_sinks = []
     for line in open(args.plan):
         match = re.match(r"split clknet\S+: \d+ loads onto (\S+) ", line)
         if match:
             clock_buffers.append(match.group(1))
+        match = re.match(r"clock sink moved: (\S+)$", line)
+        if match:
+            moved_sinks.append(match.group(1).replace("\\", ""))
     repaired = []
     for line in open(args.repair):
         words = line.split()
@@ -40,7 +44,8 @@ def main():
         "except = [",
         *block("the old gates of the changed cones, which drive nothing once the copies feed those registers", removed),
         *block("the registers that the change adds, each on a leaf of its own clock tree", flops),
-        *block("a leaf buffer below a full leaf of a gated clock, for the new registers of the HUNT copy", clock_buffers),
+        *block("a leaf buffer below a full leaf of a gated clock, for the new registers of HUNT", clock_buffers),
+        *block("an old flop that such a leaf buffer took with the new ones", moved_sinks),
         *block("cells that the timing ECO removed or moved", repaired),
         "]",
     ]

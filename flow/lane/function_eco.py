@@ -1154,6 +1154,8 @@ def main():
         for name, pin in moved:
             move_load(name, pin, net, output)
         report.append(f"split {net}: {len(moved)} loads onto {cell} ({buffer_master})")
+        if is_clock:
+            report.extend(f"clock sink moved: {name}" for name, pin in moved if name not in new_cells)
 
     # the plan, as commands of the ECO stage
     lines = []
