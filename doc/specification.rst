@@ -1406,7 +1406,41 @@ nets routed again, at most        600      three nets on average for each cell a
 Results
 ~~~~~~~
 
-RESULTS_PLACEHOLDER
+The figures are those of run release_3, from a clean checkout of release
+1.2, unless a row names another run.
+
+============================== ========= ======== ==================================================
+lane figure                    bound     measured what
+============================== ========= ======== ==================================================
+cells added                    130       69       16 flops, 24 ``a22oi`` and 16 other gates of the
+                                                  copied read and copy-word cones, 6 inverters, 2
+                                                  clock leaf buffers, 4 fanout buffers, 1 hold buffer
+cells removed                  72        28       the old read and copy-word cones of bits 11:8
+cells resized                  20        0
+cells moved                    0         0
+nets routed again              600       251      181 in the functional stage, the rest in the
+                                                  timing ECO and fill
+============================== ========= ======== ==================================================
+
+The plan moved the miss limit into the place of the copy's ``miss_frames``
+bits and proved the 26 hunt inputs that this serves. It copied the cones of
+the 8 other changed inputs, with 71 solver proofs in all. The stage routed
+without a violation. The timing ECO added one hold buffer.
+
+The hunt, verify and lock update keeps its slack (``make
+runs/hunt_loop.txt``, slow corner, sign-off's extraction). Its worst path
+into the hunt's registers runs from ``rate`` to ``word_index`` with
++4.504 ns in release 1.1 and +4.498 ns in release 1.2. The worst path from
+the compared window has +4.793 and +4.792 ns. The compare's limit input has
++7.552 ns from ``hunt_q`` in release 1.1 and +7.307 ns from the miss limit
+in release 1.2, which lies further from the compare.
+
+A full clock leaf of each gated HUNT register took its new flops through a
+leaf buffer below it, so 5 of the 12 flops of each arrive about 0.16 ns
+later than before. At the top, ``rclk`` skew within each lane rose from
+0.23 to 0.38 ns against 0.5 ns, and ``cclk`` skew over the strip from 0.54
+to 0.56 ns against 0.7 ns. Chain 4 holds 460 flops and chain 7 236, 12
+and 4 more than in release 1.1. The lane holds 3,178 flops.
 
 Test
 ----
