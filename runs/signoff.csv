@@ -20,19 +20,19 @@ cid_lane_eco,bench_busy_end_ns,1.58604e+06
 cid_lane_eco,bench_busy_start_ns,716448
 cid_lane_eco,bench_cycles,185009
 cid_lane_eco,bench_throughput_gbps,2.666
-cid_lane_eco,cell_area_um2,329174
+cid_lane_eco,cell_area_um2,329138
 cid_lane_eco,core_area_um2,1.14587e+06
 cid_lane_eco,die_area_um2,1.18128e+06
 cid_lane_eco,excepted_endpoints,820
 cid_lane_eco,exceptions,14
-cid_lane_eco,hold_slack_ns,0.104166
+cid_lane_eco,hold_slack_ns,0.104168
 cid_lane_eco,max_delays_ns,5
 cid_lane_eco,period_ns,8.573
-cid_lane_eco,power_mw,15.2863
-cid_lane_eco,setup_slack_ns,0.327351
+cid_lane_eco,power_mw,15.2847
+cid_lane_eco,setup_slack_ns,0.322367
 cid_lane_eco,synth_cells,13277
 cid_lane_eco,timed_endpoints,19302
-cid_lane_eco,wire_length_um,832916
+cid_lane_eco,wire_length_um,832989
 cid_top,bench_cycles,48423
 cid_top,bench_throughput_gbps,10.665
 cid_top,cell_area_um2,250968
@@ -48,3 +48,18 @@ cid_top,setup_slack_ns,0.891677
 cid_top,synth_cells,10048
 cid_top,timed_endpoints,13377
 cid_top,wire_length_um,1.72983e+06
+cid_top_eco,bench_cycles,48423
+cid_top_eco,bench_throughput_gbps,10.665
+cid_top_eco,cell_area_um2,250968
+cid_top_eco,core_area_um2,5.75246e+06
+cid_top_eco,die_area_um2,5.80139e+06
+cid_top_eco,excepted_endpoints,310
+cid_top_eco,exceptions,14
+cid_top_eco,hold_slack_ns,0.100788
+cid_top_eco,max_delays_ns,5
+cid_top_eco,period_ns,8.573
+cid_top_eco,power_mw,74.7244
+cid_top_eco,setup_slack_ns,0.891677
+cid_top_eco,synth_cells,10059
+cid_top_eco,timed_endpoints,13377
+cid_top_eco,wire_length_um,1.72983e+06
