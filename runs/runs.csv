@@ -22,3 +22,6 @@ lane_bench_1,cid_lane,"RTL function with the lane's own bench: lock, design, ben
 gray_2,"cid_lane, cid_top","both levels to GDS with Gray buses built alike and kept out of repair, lane views on sign-off's extraction; flat timing passed; no sign-off run",+0.891 (flat),+0.854 (flat),0.000,+0.101 (flat fast),0 (top global route),0 (router),"lane 16,837 cells, top region 54.7% placed","worst Gray-bus skew 0.415 ns (lane 0's rate_gray) against 0.75; attempts: tier in the north band (20,000 then 1,504 gcells overflow), tier placed after global placement (726), tier before global placement (no overflow, aligner loop +0.129 ns), aln_ port cells buf_4 (+1.70 ns)"
 release_2,cid_lane,"clean checkout to GDS with ECO; full sign-off PASS (30 checks), --release PASS (30 checks)",+0.328 (sign-off),,0.000,+0.104 (sign-off),0,0 (router and sign-off DRC),"1181.28 x 1000 um, 54.91% routed, 16,837 cells",commit 1f83fcc; mutants 26 of 30 and 20 of 20 by the lane's bench alone; coverage 97.2% / 95.6%; IR 0.063%; 15.25 mW
 release_2,cid_top,"clean checkout to GDS with ECO, flat timing, hand-off views; full sign-off PASS (31 checks), --release PASS (31 checks)",+0.891 (flat),+0.854 (flat),0.000,+0.101 (flat fast); +0.101 (sign-off),0,0 (router and sign-off DRC),"5385.12 x 1077.30 um die, region 54.7% placed, 15,071 top cells",commit 1f83fcc; sign-off setup +0.892; mutants 26 of 30; coverage 97.2% / 95.8%; IR 0.47%; 74.58 mW; worst Gray-bus skew 0.415 ns
+function_eco_1,cid_lane,"functional ECO of release 1.2 on release 1.1's routed lane, four plans; sign-off logic, timing and layout groups",+0.327 (sign-off),,0.000,+0.104 (sign-off),0,0 (router),"1181.28 x 1000 um, 16,883 cells","plan 1 equivalence FAIL on 8 hunt registers (rare nets matched by values); plan 2 fanout 124 violators; plan 3 495 cells added, setup +0.139; plan 4 substitution, 68 added and 28 removed, all checks of the three groups PASS"
+release_3,cid_lane_eco,"clean checkout of release 1.2: release 1.1 rebuilt, functional ECO on its routed lane; full sign-off PASS (31 checks), --release PASS (31 checks); cid_lane of release 1.1 PASS (30)",+0.322 (sign-off),,0.000,+0.104 (sign-off),0,0 (router and sign-off DRC),"1181.28 x 1000 um, 16,878 cells","commit f290d64; 69 cells added, 28 removed, 0 resized, 0 moved, 251 nets routed again; LEF equal to release 1.1's; hunt loop +4.498 ns (+4.504 in 1.1); mutants 26 of 30 and 20 of 20; coverage 97.3% / 95.7%; 15.28 mW"
+release_3,cid_top_eco,"clean checkout of release 1.2: top of release 1.1 with the ECO lane; full sign-off PASS (32 checks), --release PASS (32 checks); cid_top of release 1.1 PASS (31)",+0.891 (flat),+0.855 (flat),0.000,+0.101 (flat fast); +0.101 (sign-off),0,0 (router and sign-off DRC),"5385.12 x 1077.30 um die, top DEF equal to release 1.1's","commit f290d64; sign-off setup +0.892; mutants 26 of 30 and 14 of 20; coverage 97.2% / 95.8%; IR 0.47%; 74.72 mW; rclk skew 0.38 ns in each lane; worst Gray-bus skew 0.415 ns; .ci/run 721 s"
