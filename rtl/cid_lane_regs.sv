@@ -38,7 +38,7 @@ module cid_lane_regs import cid_pkg::*; #(
   logic [BANK-1:0]        reg_clk;
   logic [9:0]             center_value;
   logic [3:0]             ctrl_q;
-  logic [7:0]             hunt_q;
+  logic [11:0]            hunt_q;
   logic [23:0]            dwell_q;
   logic [23:0]            confirm_q;
   logic [29:0]            buffer_q;
@@ -106,9 +106,9 @@ module cid_lane_regs import cid_pkg::*; #(
 
   always_ff @(posedge reg_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      hunt_q <= {4'd4, 4'd2};
+      hunt_q <= {4'd5, 4'd4, 4'd2};
     end else begin
-      hunt_q <= csr_wdata[7:0];
+      hunt_q <= csr_wdata[11:0];
     end
   end
 
@@ -161,7 +161,7 @@ module cid_lane_regs import cid_pkg::*; #(
   assign restart = restart_q;
 
   assign bank_value[0] = {25'd0, enable_drop_q, ctrl_q};
-  assign bank_value[1] = {22'd0, hunt_q};
+  assign bank_value[1] = {18'd0, hunt_q};
   assign bank_value[2] = {6'd0, dwell_q};
   assign bank_value[3] = {6'd0, confirm_q};
   assign bank_value[4] = buffer_q;
@@ -318,7 +318,7 @@ module cid_lane_regs import cid_pkg::*; #(
     read_value = '0;
     case (csr_addr)
       LREG_CTRL: read_value = {28'd0, ctrl_q};
-      LREG_HUNT: read_value = {24'd0, hunt_q};
+      LREG_HUNT: read_value = {20'd0, hunt_q};
       LREG_DWELL: read_value = {8'd0, dwell_q};
       LREG_CONFIRM: read_value = {8'd0, confirm_q};
       LREG_BUFFER: read_value = {2'd0, buffer_q};

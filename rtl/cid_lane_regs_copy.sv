@@ -36,13 +36,13 @@ module cid_lane_regs_copy import cid_pkg::*; #(
   logic                   commit_clk;
   logic                   ready_q;
   logic [3:0]             ctrl_next_q;
-  logic [7:0]             hunt_next_q;
+  logic [11:0]            hunt_next_q;
   logic [23:0]            dwell_next_q;
   logic [23:0]            confirm_next_q;
   logic [29:0]            buffer_next_q;
   logic [7:0]             path_next_q;
   logic [3:0]             ctrl_q;
-  logic [7:0]             hunt_q;
+  logic [11:0]            hunt_q;
   logic [23:0]            dwell_q;
   logic [23:0]            confirm_q;
   logic [29:0]            buffer_q;
@@ -77,7 +77,8 @@ module cid_lane_regs_copy import cid_pkg::*; #(
   // A transfer left over from before a reset of this side may still land, so
   // completion only counts once the buffer restart has made the write side
   // live again. The acknowledge leaves at the commit edge, one cycle after the
-  // capture, so copy_done cannot rise before the settings in use change.
+  // capture, so copy_done cannot rise before the settings in use change. The
+  // hunt's miss limit alone follows them one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_echo_q <= 1'b0;
@@ -130,9 +131,9 @@ module cid_lane_regs_copy import cid_pkg::*; #(
 
   always_ff @(posedge copy_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      hunt_next_q <= {4'd4, 4'd2};
+      hunt_next_q <= {4'd5, 4'd4, 4'd2};
     end else begin
-      hunt_next_q <= cfg_data[7:0];
+      hunt_next_q <= cfg_data[11:0];
     end
   end
 
@@ -179,7 +180,7 @@ module cid_lane_regs_copy import cid_pkg::*; #(
   always_ff @(posedge commit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_q <= 4'b0011;
-      hunt_q <= {4'd4, 4'd2};
+      hunt_q <= {4'd5, 4'd4, 4'd2};
       dwell_q <= 24'd1048575;
       confirm_q <= {8'd32, 8'd2, 8'd8};
       buffer_q <= {10'd32, 10'd64, 10'd512};
@@ -202,6 +203,7 @@ module cid_lane_regs_copy import cid_pkg::*; #(
   assign cfg.start_rate = ctrl_q[3:2];
   assign cfg.lock_frames = hunt_q[3:0];
   assign cfg.miss_frames = hunt_q[7:4];
+  assign cfg.otu_miss_frames = hunt_q[11:8];
   assign cfg.dwell = dwell_q;
   assign cfg.confirm_frames = confirm_q[7:0];
   assign cfg.err_threshold = confirm_q[15:8];

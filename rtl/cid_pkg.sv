@@ -108,6 +108,7 @@ package cid_pkg;
     logic [1:0]  start_rate;
     logic [3:0]  lock_frames;
     logic [3:0]  miss_frames;
+    logic [3:0]  otu_miss_frames;
     logic [23:0] dwell;
     logic [7:0]  confirm_frames;
     logic [7:0]  err_threshold;

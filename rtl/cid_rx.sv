@@ -57,6 +57,7 @@ module cid_rx import cid_pkg::*; (
     .start_rate    (cfg.start_rate),
     .lock_frames   (cfg.lock_frames),
     .miss_frames   (cfg.miss_frames),
+    .otu_miss_frames (cfg.otu_miss_frames),
     .dwell         (cfg.dwell),
     .reject_frames (cfg.reject_frames),
     .cfg_ready     (cfg_ready),

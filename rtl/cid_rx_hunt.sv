@@ -7,6 +7,7 @@ module cid_rx_hunt import cid_pkg::*; (
   input  logic [1:0]  start_rate,
   input  logic [3:0]  lock_frames,
   input  logic [3:0]  miss_frames,
+  input  logic [3:0]  otu_miss_frames,
   input  logic [23:0] dwell,
   input  logic [7:0]  reject_frames,
   input  logic        cfg_ready,
@@ -28,6 +29,7 @@ module cid_rx_hunt import cid_pkg::*; (
   logic        check_odd;
   logic [3:0]  verify_count;
   logic [3:0]  miss_count;
+  logic [3:0]  miss_limit;
   logic [7:0]  lock_count;
   logic [23:0] dwell_count;
   logic [23:0] dwell_next;
@@ -94,7 +96,7 @@ module cid_rx_hunt import cid_pkg::*; (
   assign verify_done = verify_hit && ({1'b0, verify_count} + 5'd1 >= {1'b0, lock_frames});
   assign verify_fail = checking && state == VERIFY && !hit;
   assign lock_miss = checking && state == LOCK && !hit;
-  assign frame_lost = lock_miss && ({1'b0, miss_count} + 5'd1 >= {1'b0, miss_frames});
+  assign frame_lost = lock_miss && ({1'b0, miss_count} + 5'd1 >= {1'b0, miss_limit});
   assign rejected = checking && state == LOCK && !frame_lost && !confirmed && reject_frames != '0 && ({1'b0, lock_count} + 9'd1 >= {1'b0, reject_frames});
   assign drop = verify_fail || frame_lost || rejected;
 
@@ -181,6 +183,18 @@ module cid_rx_hunt import cid_pkg::*; (
       end else if (checking && state == LOCK && lock_count != '1) begin
         lock_count <= lock_count + 8'd1;
       end
+    end
+  end
+
+  // The miss limit of the rate in use is registered to keep the choice out of
+  // the search loop. It lags a rate step or a HUNT commit by one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miss_limit <= 4'd4;
+    end else if (rate == RATE_OTU1) begin
+      miss_limit <= otu_miss_frames;
+    end else begin
+      miss_limit <= miss_frames;
     end
   end
 
