@@ -114,6 +114,7 @@
       "+test=resets_rclk",
       "+test=reset_cclk",
       "+test=group_otu",
+      "+test=miss_limit",
       "+test=group_stm16",
       "+test=false_slow",
       "+test=pointer",

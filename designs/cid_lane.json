@@ -73,6 +73,8 @@
       "+test=stm16_types",
       "+test=stm4_types",
       "+test=otu",
+      "+test=miss_limit",
+      "+test=miss_leave",
       "+test=stm1_j1",
       "+test=pointer",
       "+test=false_lock",

@@ -590,19 +590,42 @@ def sd_words(line, offset):
     return out
 
 
-class FramerModel:
-    """Hunt, verify and lock of one lane at STM-4, STM-16 or OTU1, with B1 or SM confirmation."""
+HUNT_RESET = 0x542
 
-    def __init__(self, rate, lock_frames=1, miss_frames=2, confirm_frames=1, err_threshold=2, reject_frames=6):
+
+def hunt_value(lock_frames, miss_frames, otu_miss_frames):
+    return ((otu_miss_frames & 0xF) << 8) | ((miss_frames & 0xF) << 4) | (lock_frames & 0xF)
+
+
+def miss_limit(rate, hunt):
+    """Consecutive missed checks that end lock: otu_miss_frames at OTU1, miss_frames otherwise, 0 as 1."""
+    field = (hunt >> 8) & 0xF if rate == OTU1 else (hunt >> 4) & 0xF
+    return max(field, 1)
+
+
+class FramerModel:
+    """Hunt, verify and lock of one lane at STM-4, STM-16 or OTU1, with B1 or SM confirmation.
+
+    hunt_writes maps the word of a commit to the HUNT value it brings, in use from the second word
+    after it. At each word of leaves a rate step, enable low or rclk reset ends lock without LOF.
+    """
+
+    def __init__(self, rate, lock_frames=1, miss_frames=2, confirm_frames=1, err_threshold=2, reject_frames=6,
+                 otu_miss_frames=5, hunt_writes=None, leaves=()):
         self.rate = rate
         self.frame_words = {STM4: 2430, STM16: 9720, OTU1: 4080}[rate]
         self.pattern_bytes = 1 if rate == OTU1 else 3 * N_OF_RATE[rate] - 2
-        self.lock_frames = max(lock_frames, 1)
-        self.miss_frames = max(miss_frames, 1)
+        self.hunt = hunt_value(lock_frames, miss_frames, otu_miss_frames)
+        self.hunt_writes = {index + 2: value for index, value in (hunt_writes or {}).items()}
+        self.leaves = set(leaves)
         self.confirm_frames = max(confirm_frames, 1)
         self.err_threshold = err_threshold
         self.reject_frames = reject_frames
         self.events = []
+
+    @property
+    def lock_frames(self):
+        return max(self.hunt & 0xF, 1)
 
     def frame_bytes(self, bits, total_bits, start_bit, length):
         if start_bit < 0 or start_bit + 8 * length > total_bits:
@@ -637,9 +660,7 @@ class FramerModel:
 
     def run(self, words):
         total_bits = 32 * len(words)
-        bits = 0
-        for word in words:
-            bits = (bits << 32) | word
+        bits = int.from_bytes(b"".join(word.to_bytes(4, "big") for word in words), "big")
         state = "hunt"
         expected = None
         offset = 0
@@ -651,6 +672,13 @@ class FramerModel:
         start_search = 0
         index = 1
         while index < len(words):
+            self.hunt = self.hunt_writes.get(index, self.hunt)
+            if index in self.leaves:
+                self.leaves.discard(index)
+                if state != "hunt":
+                    self.events.append(("leave", index, offset))
+                state = "hunt"
+                start_search = 0
             window = (words[index - 1] << 32) | words[index]
             matches = [o for o in range(start_search, 32) if (window >> (32 - o)) & 0xFFFFFFFF == FRAME_PATTERN]
             start_search = 0
@@ -689,7 +717,7 @@ class FramerModel:
             locked_frames += 1
             checks += 1
             misses = 0 if hit else misses + 1
-            if misses >= self.miss_frames:
+            if misses >= miss_limit(self.rate, self.hunt):
                 self.events.append(("lof", index, offset))
                 state = "hunt"
                 start_search = offset + 1

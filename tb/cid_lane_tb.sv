@@ -4,7 +4,6 @@ module cid_lane_tb;
   import cid_pkg::*;
   import cid_tb_pkg::*;
 
-  localparam logic [31:0] HUNT_RESET = 32'h0000_0042;
   localparam int FREE = 0;
   localparam int MEMBER = 1;
   localparam int HOLD = 2;
@@ -362,7 +361,7 @@ module cid_lane_tb;
   // fast hunt settings; dwell in rclk cycles of the rate being tried
   task automatic program_lane(input int rate, input int center, input int dwell, input bit auto_step);
     csr_write_reg(LREG_CTRL, {28'd0, 2'(rate), auto_step, 1'b0});
-    csr_write_reg(LREG_HUNT, {24'd0, 4'd2, 4'd1});
+    csr_write_reg(LREG_HUNT, {20'd0, 4'd2, 4'd2, 4'd1});
     csr_write_reg(LREG_DWELL, 32'(dwell));
     csr_write_reg(LREG_CONFIRM, {8'd0, 8'd6, 8'd2, 8'd1});
     csr_write_reg(LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'(center)});
@@ -918,6 +917,149 @@ module cid_lane_tb;
     hold_and_offsets();
   endtask
 
+  // miss-limit runs of the model's plan
+  logic [31:0] miss_rows[0:4 * MISS_ROWS];
+  int miss_plans = 0;
+
+  task automatic read_miss_plans();
+    for (int row = 0; row <= 4 * MISS_ROWS; row++) miss_rows[row] = 32'hFFFF_FFFF;
+    $readmemh(MISS_CASES, miss_rows);
+    while (miss_plans < MISS_ROWS && miss_rows[4 * miss_plans] !== 32'hFFFF_FFFF) miss_plans++;
+    if (miss_plans == 0 || $isunknown(miss_rows[0])) fail({"no miss-limit plan read from ", MISS_CASES});
+  endtask
+
+  task automatic wait_lock(input int rate, input string what);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    do begin
+      cycles(200);
+      waited += 200;
+      csr_read_reg(LREG_STATUS, status);
+      if (waited > 4 * frame_cycles(rate)) fail($sformatf("%s: STATUS %08h, no lock at rate %0d", what, status, rate));
+    end while (status[1:0] != 2'd2 || status[3:2] != 2'(rate));
+  endtask
+
+  // the check at the next frame start misses; STATUS is read well before the check after it
+  task automatic miss_check(input int rate, input int number, input bit locked, input string what);
+    logic [31:0] status;
+    u_client.frame_start();
+    u_client.lose_frame(lost_words(rate));
+    cycles(600);
+    csr_read_reg(LREG_STATUS, status);
+    if (locked && status[1:0] != 2'd2) fail($sformatf("%s: STATUS %08h, lock lost at missed check %0d", what, status, number));
+    if (!locked && status[1:0] == 2'd2) fail($sformatf("%s: STATUS %08h, still locked after missed check %0d", what, status, number));
+  endtask
+
+  task automatic miss_settings(input int rate, input logic [11:0] hunt, input bit step);
+    csr_write_reg(LREG_CTRL, {28'd0, 2'(rate), step, 1'b0});
+    csr_write_reg(LREG_HUNT, 32'(hunt));
+    csr_write_reg(LREG_DWELL, step ? 32'(8 * words_per_sof(rate)) : 32'd1000000);
+    csr_write_reg(LREG_CONFIRM, {8'd0, 8'd0, 8'd2, step ? 8'd255 : 8'd1});
+  endtask
+
+  // Reject is off, so that only missed checks end lock. The rate step comes from the dwell of a lock
+  // that cannot confirm, with misses at every check until then.
+  task automatic miss_run(input miss_plan plan, input int offset);
+    int rate;
+    int misses;
+    logic [31:0] status;
+    string what;
+    rate = clients[8 * plan.client];
+    what = $sformatf("client %0d, HUNT %03h, action %0d after %0d misses, HUNT %03h", plan.client, plan.hunt, plan.action,
+                     plan.pending, plan.hunt_after);
+    confirmed_type = -1;
+    u_client.allow_restart();
+    miss_settings(rate, plan.hunt, plan.action == RATE_STEP);
+    cycles(300);
+    start_client(plan.client, offset);
+    u_client.allow_restart();
+    clear_events();
+    csr_write_reg(LREG_CTRL, {28'd0, 2'(rate), plan.action == RATE_STEP, 1'b1});
+    wait_lock(rate, what);
+    for (int miss = 1; miss <= plan.pending; miss++) miss_check(rate, miss, 1'b1, what);
+
+    case (plan.action)
+      HUNT_WRITE: csr_write_reg(LREG_HUNT, 32'(plan.hunt_after));
+      RATE_STEP: begin
+        misses = plan.pending;
+        forever begin
+          u_client.frame_start();
+          u_client.lose_frame(lost_words(rate));
+          misses++;
+          cycles(600);
+          csr_read_reg(LREG_STATUS, status);
+          if (status[3:2] != 2'(rate)) break;
+          if (status[1:0] != 2'd2 || misses >= 14) fail($sformatf("%s: STATUS %08h after missed check %0d", what, status, misses));
+        end
+        if (misses <= plan.pending) fail($sformatf("%s: the rate stepped after %0d missed checks", what, misses - 1));
+        if (status[1:0] != 2'd0) fail($sformatf("%s: STATUS %08h, not in hunt after the rate step", what, status));
+      end
+      RCLK_RESET: begin
+        u_client.allow_restart();
+        #(0.3 * word_period(rate));
+        rclk_rst_n = 1'b0;
+        cycles(20);
+        rclk_rst_n = 1'b1;
+      end
+      ENABLE_LOW: begin
+        u_client.allow_restart();
+        csr_write_reg(LREG_CTRL, {28'd0, 2'(rate), 1'b0, 1'b0});
+        cycles(300);
+        csr_read_reg(LREG_STATUS, status);
+        if (status[1:0] != 2'd0) fail($sformatf("%s: STATUS %08h, not in hunt with enable low", what, status));
+      end
+      CCLK_RESET: begin
+        u_client.allow_restart();
+        assert_cclk();
+        cycles(30);
+        cclk_rst_n = 1'b1;
+        cycles(4);
+        bus_check = 1;
+        center_setting = 512;
+        wait_copy();
+        csr_read_reg(LREG_HUNT, status);
+        if (status != HUNT_RESET) fail($sformatf("%s: HUNT reads %08h after a cclk reset", what, status));
+        csr_read_reg(LREG_STATUS, status);
+        if (status[1:0] != 2'd2) fail($sformatf("%s: STATUS %08h, lock lost at a cclk reset", what, status));
+      end
+      default: ;
+    endcase
+
+    // a leave counts no LOF, and the lane locks again with the misses dropped
+    if (plan.action == RATE_STEP || plan.action == RCLK_RESET || plan.action == ENABLE_LOW) begin
+      settle_events();
+      expect_event(EVT_LOF, 0);
+      u_client.allow_restart();
+      miss_settings(rate, plan.hunt_after, 1'b0);
+      csr_write_reg(LREG_CTRL, {28'd0, 2'(rate), 1'b0, 1'b1});
+      wait_lock(rate, what);
+      if (plan.action == RATE_STEP) expect_event(EVT_RATE_STEP, 1);
+    end
+
+    u_client.allow_restart();
+    for (int miss = 1; miss <= plan.lost_at; miss++) miss_check(rate, miss, miss < plan.lost_at, what);
+    settle_events();
+    if (events[EVT_LOF] != plan.lof) fail($sformatf("%s: LOF counted %0d times, the model gives %0d", what, events[EVT_LOF], plan.lof));
+  endtask
+
+  // the plan's limits and HUNT writes, or its leaves and resets; STM-16 runs at the OTU1 word period
+  task automatic test_miss_limit(input bit leaves);
+    miss_plan plan;
+    u_client.line_period = word_period(OTU1);
+    read_miss_plans();
+    power_on();
+    wait_copy();
+    policy = FREE;
+    csr_write_reg(LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'd128});
+    center_setting = 128;
+    for (int index = 0; index < miss_plans; index++) begin
+      plan = miss_plan_of(miss_rows, index);
+      if ((plan.action != NO_ACTION && plan.action != HUNT_WRITE) == leaves)
+        miss_run(plan, (7 * index + 3) % 32);
+    end
+  endtask
+
   // enable low with a new start rate, while map_type keeps the type last confirmed; then the pattern at
   // each of the 32 compare offsets on a quiet line, with an enable written 0 and 1 after each find
   task automatic hold_and_offsets();
@@ -1223,7 +1365,7 @@ module cid_lane_tb;
   task automatic cclk_writes(input real where, input int first);
     assert_cclk();
     #(1);
-    if (first == 1) csr_drive(1'b1, 1'b1, LREG_HUNT, 32'h0000_0037);
+    if (first == 1) csr_drive(1'b1, 1'b1, LREG_HUNT, 32'h0000_0A37);
     @(posedge cclk);
     schedule_release(1'b1, where, cclk_period);
     for (int edge_number = 1; edge_number <= first + 3; edge_number++) begin
@@ -1232,7 +1374,7 @@ module cid_lane_tb;
         expect_read($sformatf("HUNT written at edge %0d of a release %.2f ns from edge 0", first - 1, where), HUNT_RESET);
       if (edge_number - 1 == first + 2)
         expect_read($sformatf("DWELL written at edge %0d of a release %.2f ns from edge 0", first, where), 32'h0012_3456);
-      if (edge_number == first - 1) csr_drive(1'b1, 1'b1, LREG_HUNT, 32'h0000_0037);
+      if (edge_number == first - 1) csr_drive(1'b1, 1'b1, LREG_HUNT, 32'h0000_0A37);
       else if (edge_number == first) csr_drive(1'b1, 1'b1, LREG_DWELL, 32'h0012_3456);
       else if (edge_number == first + 1) csr_drive(1'b1, 1'b0, LREG_HUNT, '0);
       else if (edge_number == first + 2) csr_drive(1'b1, 1'b0, LREG_DWELL, '0);
@@ -1283,7 +1425,10 @@ module cid_lane_tb;
   task automatic expect_bank();
     logic [31:0] written[6];
     logic [31:0] values[8];
-    written = '{32'h0000_0008, 32'h0000_00A5, 32'h00C3_5A96, 32'h0011_0907, 32'h0082_4C7B, 32'h0000_0041};
+    written = '{32'h0000_0008, 32'h0000_0BA5, 32'h00C3_5A96, 32'h0011_0907, 32'h0082_4C7B, 32'h0000_0041};
+    csr_write_reg(LREG_HUNT, 32'hFFFF_FFFF);
+    csr_read_reg(LREG_HUNT, values[0]);
+    if (values[0] != 32'h0000_0FFF) fail($sformatf("HUNT reads %08h after all ones were written", values[0]));
     for (int address = 0; address < 6; address++) csr_write_reg(6'(address), written[address] | 32'hC000_0000);
     csr_write_reg(LREG_STATUS, 32'hFFFF_FFFF);
     csr_write_reg(LREG_FILL, 32'hFFFF_FFFF);
@@ -1298,7 +1443,7 @@ module cid_lane_tb;
   task automatic expect_defaults();
     logic [31:0] values[8];
     logic [31:0] expected[6];
-    expected = '{32'h0000_0003, 32'h0000_0042, 32'h000F_FFFF, 32'h0020_0208, 32'h0201_0200, 32'h0000_0002};
+    expected = '{32'h0000_0003, HUNT_RESET, 32'h000F_FFFF, 32'h0020_0208, 32'h0201_0200, 32'h0000_0002};
     csr_burst(6, '{0, 0, 0, 0, 0, 0, 0, 0}, '{6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0},
               values);
     for (int address = 0; address < 6; address++)
@@ -1330,9 +1475,9 @@ module cid_lane_tb;
       #(0.01);
       if (sd_rate !== 2'(STM1)) fail($sformatf("sd_rate %0d at the assertion of rclk_rst_n", sd_rate));
       cycles(3);
-      csr_write_reg(LREG_HUNT, {24'd0, 4'd3, 4'd1});
+      csr_write_reg(LREG_HUNT, {20'd0, 4'd6, 4'd3, 4'd1});
       csr_read_reg(LREG_HUNT, value);
-      if (value != 32'h31) fail($sformatf("HUNT reads %08h while in rclk reset", value));
+      if (value != 32'h631) fail($sformatf("HUNT reads %08h while in rclk reset", value));
       cycles(20 + 17 * round);
       #(phases[1 - round] * cclk_period);
       rclk_rst_n = 1'b1;
@@ -1347,7 +1492,7 @@ module cid_lane_tb;
       wait_rerun(old_runs, 20000);
       expect_status(OTU1);
       csr_read_reg(LREG_HUNT, value);
-      if (value != 32'h31) fail($sformatf("HUNT reads %08h after an rclk reset", value));
+      if (value != 32'h631) fail($sformatf("HUNT reads %08h after an rclk reset", value));
       settle_events();
       expect_event(EVT_LOF, 0);
       if (events[EVT_DISCARD] < center_setting - 12 || events[EVT_DISCARD] > center_setting + 12)
@@ -1382,7 +1527,7 @@ module cid_lane_tb;
       // own settings again, without a rising enable, and a restart to take the new CENTER
       old_runs = u_client.runs;
       u_client.allow_restart();
-      csr_write_reg(LREG_HUNT, {24'd0, 4'd2, 4'd1});
+      csr_write_reg(LREG_HUNT, {20'd0, 4'd2, 4'd2, 4'd1});
       csr_write_reg(LREG_DWELL, 32'd1000000);
       csr_write_reg(LREG_CONFIRM, {8'd0, 8'd6, 8'd2, 8'd1});
       csr_write_reg(LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'd128});
@@ -1413,6 +1558,8 @@ module cid_lane_tb;
         releases(3);
         traffic_resets(3);
       end
+      "miss_limit": test_miss_limit(1'b0);
+      "miss_leave": test_miss_limit(1'b1);
       "scan_resets": begin
         scan_mode = 1'b1;
         power_on();

@@ -22,6 +22,27 @@ package cid_tb_pkg;
 
   localparam logic [31:0] FRAME_PATTERN = 32'hF6F62828;
 
+  // miss-limit plan of the model; the patched cases lie under the ECO build, not in tests/cases
+  localparam string MISS_CASES = "build/eco/src/tests/cases/expect_miss.hex";
+  localparam int MISS_ROWS = 16;
+  localparam int NO_ACTION = 0;
+  localparam int HUNT_WRITE = 1;
+  localparam int RATE_STEP = 2;
+  localparam int RCLK_RESET = 3;
+  localparam int CCLK_RESET = 4;
+  localparam int ENABLE_LOW = 5;
+  localparam logic [31:0] HUNT_RESET = 32'h0000_0542;
+
+  typedef struct {
+    int client;
+    logic [11:0] hunt;
+    int action;
+    int pending;
+    logic [11:0] hunt_after;
+    int lof;
+    int lost_at;
+  } miss_plan;
+
   // word periods are 24, 6, 3/2 and 7/5 core cycles, so that the rate meter counts exactly
   real core_period = 8.573;
 
@@ -41,6 +62,25 @@ package cid_tb_pkg;
       STM16: return 9720;
       default: return 4080;
     endcase
+  endfunction
+
+  // words at a frame start that take the whole framing pattern with them
+  function automatic int lost_words(int rate);
+    int pattern_bytes;
+    pattern_bytes = (rate == OTU1) ? 1 : 3 * ((rate == STM1) ? 1 : (rate == STM4) ? 4 : 16) - 2;
+    return (pattern_bytes + 7) / 4 + 1;
+  endfunction
+
+  function automatic miss_plan miss_plan_of(logic [31:0] rows[0:4 * MISS_ROWS], int index);
+    miss_plan plan;
+    plan.client = int'(rows[4 * index]);
+    plan.hunt = rows[4 * index + 1][11:0];
+    plan.action = int'(rows[4 * index + 2][31:28]);
+    plan.pending = int'(rows[4 * index + 2][23:16]);
+    plan.hunt_after = rows[4 * index + 2][11:0];
+    plan.lof = int'(rows[4 * index + 3][31:16]);
+    plan.lost_at = int'(rows[4 * index + 3][15:0]);
+    return plan;
   endfunction
 
   function automatic int modulo(int value, int base);
