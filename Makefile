@@ -65,7 +65,7 @@ synth: $(LB)/synth.v
 
 # floorplan
 $(LB)/floorplan.hash: $(LB)/synth.v FORCE
-	@$(STAMP) $@ $< flow/lane/floorplan.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	@$(STAMP) $@ $< flow/lane/floorplan.tcl flow/spares.tcl flow/pins.tcl constraints/cid_lane.pins $(LANE_SETTINGS) $(LANE_SDC)
 
 $(LB)/1_floorplan.odb: $(LB)/floorplan.hash
 	$(call layout,flow/lane/floorplan.tcl,$(LB)/1_floorplan.log)
@@ -235,31 +235,23 @@ check_floorplan-bad: $(LB)/4_global_place.def
 # sign-off runs
 # short excerpts of the last full sign-off run of each level, and of the function checks run again after a bench change
 EXCERPT_REPORTS = build/signoff/cid_lane/report.json build/signoff/cid_top/report.json \
-  build/signoff/cid_lane_eco/report.json build/signoff/cid_top_eco/report.json \
   $(wildcard build/signoff/lane_release/report.json build/signoff/top_release/report.json) \
-  $(wildcard build/signoff/lane_eco_release/report.json build/signoff/top_eco_release/report.json) \
   $(wildcard build/signoff/lane_function/report.json build/signoff/top_function/report.json)
 
 excerpts: $(EXCERPT_REPORTS) flow/excerpts.py
 	$(PYTHON) flow/excerpts.py $(EXCERPT_REPORTS) --out runs/signoff_excerpts.rst
 
 # every level from the sources to GDS, the project's own checks, then the sign-off command on each level
-# six jobs a run, two runs side by side
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 12
 
-# release 1.1's levels and the ECO of release 1.2 on them; each lane run goes beside its twin, then each top beside
-# its twin, since a top's run needs its lane's
-signoff: final abstract top-gds top-sources top-flat eco-lane eco-top
+# the lane first, then the top, since the top's run reads the lane's verdict
+signoff: final abstract top-gds top-sources top-flat
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final check_floorplan-bad \
-	  top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad
-	$(MAKE) eco-checks
-	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/cid_lane_eco.toml -j $(SIGNOFF_JOBS) > build/signoff_lane_eco.log 2>&1 & lane_eco=$$!; \
-	wait $$lane; lane=$$?; wait $$lane_eco; lane_eco=$$?; tail -n 3 build/signoff_lane.log build/signoff_lane_eco.log; \
-	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) > build/signoff_top.log 2>&1 & top=$$!; \
-	signoff run signoff/cid_top_eco.toml -j $(SIGNOFF_JOBS) > build/signoff_top_eco.log 2>&1 & top_eco=$$!; \
-	wait $$top; top=$$?; wait $$top_eco; top_eco=$$?; tail -n 3 build/signoff_top.log build/signoff_top_eco.log; \
-	test $$lane -eq 0 && test $$lane_eco -eq 0 && test $$top -eq 0 && test $$top_eco -eq 0
+	  top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad \
+	  pins pins-bad top-pins spares spares-bad top-spares runs/hunt_loop.txt
+	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_lane.log 2>&1; lane=$$?; tail -n 3 build/signoff_lane.log; \
+	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) > build/signoff_top.log 2>&1; top=$$?; tail -n 3 build/signoff_top.log; \
+	test $$lane -eq 0 && test $$top -eq 0
 
 bench:
 	signoff run signoff/cid_top.toml --only lock,design,bench
@@ -269,7 +261,7 @@ early: $(LB)/5_place.odb
 
 -include flow/top.mk
 include flow/handoff.mk
-include flow/eco.mk
+include flow/spares.mk
 
 # continuous integration: the bench and coverage at both levels, mutants at the top, whose bench and draw take in
 # the lanes too, the lane's flow through global placement with its equivalence, early sign-off at both levels, and
@@ -279,8 +271,7 @@ CI_JOBS ?= 11
 
 ci:
 	mkdir -p $(CI_OUT)
-	$(MAKE) eco-sources
-	$(MAKE) -j4 --output-sync=target ci-function-lane ci-function-top ci-flow ci-function-eco
+	$(MAKE) -j4 --output-sync=target ci-function-lane ci-function-top ci-flow
 
 # the function checks of each level and the flow half share no files, so they run side by side; the lane's
 # bench and coverage take four jobs and the top's checks eleven, since the top's mutant run goes on alone once the
@@ -291,11 +282,6 @@ ci-function-lane:
 
 ci-function-top:
 	signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
-
-# release 1.2's benches on the patched copies
-ci-function-eco:
-	signoff run signoff/cid_lane_eco.toml --only lock,design,bench -j 2 --out $(CI_OUT)/lane_eco
-	signoff run signoff/cid_top_eco.toml --only lock,design,bench -j 2 --out $(CI_OUT)/top_eco
 
 ci-flow:
 	$(MAKE) freeze-check freeze-check-bad
@@ -311,7 +297,7 @@ ci-flow:
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
 
-.PHONY: ci ci-function-lane ci-function-top ci-flow ci-function-eco
+.PHONY: ci ci-function-lane ci-function-top ci-flow
 
 # RTL freeze: the digests of the frozen sources; an RTL change writes the list again in its own commit, which
 # names the report, review or failing test that calls for it

@@ -15,7 +15,7 @@ set limit [get_pins -hierarchical {u_rx.u_hunt.miss_limit*/CLK u_regs_copy.hunt_
 foreach {label from} [list "any register" {} "the compared window" $window "the miss limit or HUNT in use" $limit] {
   set options [expr {$from eq "" ? {} : [list -from $from]}]
   set path [lindex [find_timing_paths {*}$options -to $ends -path_delay max -group_path_count 1 -sort_by_slack] 0]
-  puts [format "hunt loop: %s, from %s: setup slack %.3f ns, %s to %s" $::env(LANE_BUILD) $label \
+  puts [format "hunt loop: from %s: setup slack %.3f ns, %s to %s" $label \
     [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
 }
 report_checks -to $ends -path_delay max -group_path_count 1 -digits 3 -fields {fanout}

@@ -1,0 +1,28 @@
+# footprint of both levels against release 1.2's pins, the spare-cell islands, their maps, and the hunt loop's slack
+PINS = $(PYTHON) flow/pins.py
+
+pins: $(LB)/cid_lane.def flow/pins.py constraints/cid_lane.pins
+	$(PINS) check --def $< --ref constraints/cid_lane.pins
+
+top-pins: $(TB)/final.def flow/pins.py constraints/cid_top.pins
+	$(PINS) check --def $< --ref constraints/cid_top.pins
+
+# a copy with one pin a track further along its edge must fail
+pins-bad: $(LB)/cid_lane.def flow/pins.py constraints/cid_lane.pins
+	mkdir -p $(LB)/pins_bad
+	awk '/^PINS /{p=1} p && !done && /^    - csr_valid / {hit=1} hit && !done && /PLACED|FIXED/ { \
+	  match($$0, /\( [0-9]+ [0-9]+ \)/); split(substr($$0, RSTART + 2, RLENGTH - 4), xy, " "); \
+	  $$0 = substr($$0, 1, RSTART - 1) "( " xy[1] " " xy[2] + 420 " )" substr($$0, RSTART + RLENGTH); done = 1 } { print }' $< > $(LB)/pins_bad/cid_lane.def
+	if $(PINS) check --def $(LB)/pins_bad/cid_lane.def --ref constraints/cid_lane.pins > $(LB)/pins_bad/check.log; then \
+	  echo "the pin check passed a moved pin"; exit 1; fi
+	grep -q "^pins: layout only: *pin csr_valid " $(LB)/pins_bad/check.log
+	grep -q "^PINS FAIL" $(LB)/pins_bad/check.log
+
+.PHONY: pins top-pins pins-bad
+
+# the hunt loop's slack on sign-off's extraction of the final lane
+runs/hunt_loop.txt: $(LB)/9_eco.odb $(LB)/cid_lane_slow.spef flow/lane/hunt_loop.tcl
+	{ echo "Hunt loop of cid_lane, slow corner, sign-off's extraction of the final lane"; \
+	  echo "written by flow/lane/hunt_loop.tcl (make runs/hunt_loop.txt)"; \
+	  $(PNR) flow/lane/hunt_loop.tcl | grep "^hunt loop: " || exit 1; } > $@.tmp
+	mv $@.tmp $@
