@@ -94,32 +94,36 @@ foreach inst [list $lower $upper] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# pins
-# the near corner is east, and the logic column runs beside the stack with its ports above and below it
-set column_left [expr {$core_margin_x + $sram_width + $macro_halo}]
+# pins: the footprint of release 1.2, from its reference (specification, section Pins): every signal pin where that
+# release had it, so that the block does not move for its neighbours; the rate_gray pins stand in bit order at a
+# fixed pitch from the north corner's west end, which the Gray rows below them follow
+source flow/pins.tcl
+place_reference_pins $block $pin_reference
 set north_corner [expr {$die_width - $north_corner_span}]
-set edge_end [expr {$die_width - 10.0}]
-set_io_pin_constraint -region top:$column_left-[expr {$north_corner - 10.0}] \
-  -pin_names [get_ports {map_*}]
-# rate_gray in bit order at a fixed pitch from the corner's west end, each pin on a vertical track, so that the
-# registers and port cells under it repeat one pattern for every bit
 set gray_width [llength [get_ports rate_gray*]]
 set gray_x0 [expr {ceil($north_corner / $site_width - 1e-6) * $site_width}]
-for {set bit 0} {$bit < $gray_width} {incr bit} {
-  set x [expr {$gray_x0 + ($bit + 0.5) * $gray_pin_pitch}]
-  place_pin -pin_name "rate_gray\[$bit\]" -layer $pin_layer_vertical -location [list $x [expr {$die_top - 0.36}]] \
-    -pin_size {0.2 0.72}
-}
 set gray_end [expr {$gray_x0 + $gray_width * $gray_pin_pitch}]
-set_io_pin_constraint -region top:[expr {$gray_end + 2.0}]-$edge_end \
-  -pin_names [get_ports {cclk cclk_rst_n aln_*}]
-set_io_pin_constraint -region bottom:$column_left-$edge_end \
-  -pin_names [get_ports {rclk rclk_rst_n sd_data* sd_rate* scan_*}]
+for {set bit 0} {$bit < $gray_width} {incr bit} {
+  set bterm [$block findBTerm "rate_gray\[$bit\]"]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set want [expr {round(($gray_x0 + ($bit + 0.5) * $gray_pin_pitch) * $dbu)}]
+  if {$pin_x != $want} {
+    error "floorplan: rate_gray\[$bit\] stands at [expr {$pin_x / double($dbu)}] um, not at the Gray pitch's [expr {$want / double($dbu)}] um"
+  }
+}
 
-# register bus and events on the near edge at its south end, straight across the channel from the top region
-set_io_pin_constraint -region right:10.0-[expr {10.0 + $near_edge_span}] \
-  -pin_names [get_ports {csr_* evt_*}]
-place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal -min_distance 2 -min_distance_in_tracks
+# spare-cell islands, fixed before global placement; no island touches a macro's halo, the feed strip along the
+# stack's east side, or the rows under the rate_gray pins
+source flow/spares.tcl
+set spare_keepouts {}
+foreach inst [list $lower $upper] {
+  set box [$inst getBBox]
+  lappend spare_keepouts [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+    [expr {[$box xMax] / double($dbu) + $macro_halo + $spare_feed_margin}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+}
+lappend spare_keepouts [list [expr {$gray_x0 - $spare_gray_margin}] [expr {$die_top - $core_margin_y - 4 * $row_height}] \
+  [expr {$gray_end + $spare_gray_margin}] $die_top]
+spare_islands $block $spare_centres $spare_mix $spare_tie_low $spare_tie_high $spare_tie_fanout $spare_rows $spare_keepouts
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

@@ -51,7 +51,25 @@ foreach inst [$block getInsts] {
 set column_x0 [expr {$column_x0 + ($site_step - ($column_x0 - [$core xMin]) % $site_step) % $site_step}]
 
 set gray_cells {}
+# the spare islands, each with a margin, are taken before any bus
 set taken {}
+set margin [expr {round($spare_gray_margin * $dbu)}]
+set islands {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(i[0-9]+)_} [$inst getName] -> island]} continue
+  set box [$inst getBBox]
+  if {[dict exists $islands $island]} {
+    lassign [dict get $islands $island] ix0 iy0 ix1 iy1
+    dict set islands $island [list [expr {min($ix0, [$box xMin])}] [expr {min($iy0, [$box yMin])}] \
+      [expr {max($ix1, [$box xMax])}] [expr {max($iy1, [$box yMax])}]]
+  } else {
+    dict set islands $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+dict for {island box} $islands {
+  lassign $box ix0 iy0 ix1 iy1
+  lappend taken [list [expr {$ix0 - $margin}] [expr {$iy0 - $margin}] [expr {$ix1 + $margin}] [expr {$iy1 + $margin}]]
+}
 foreach {name patterns} $pointer_buses {
   set rows [lmap pattern $patterns { bus_flops $block $pattern }]
   set width [dict size [lindex $rows 0]]
@@ -80,11 +98,19 @@ foreach {name patterns} $pointer_buses {
   set y0 [expr {round($sum_y / $count) - $row_step}]
   set y0 [expr {[$core yMin] + round(($y0 - [$core yMin]) / double($row_step)) * $row_step}]
   set y0 [expr {max([$core yMin], min($y0, [$core yMax] - 3 * $row_step))}]
-  # clear of a bus placed before
-  foreach box $taken {
-    lassign $box tx0 ty0 tx1 ty1
-    if {$x0 < $tx1 && $tx0 < $x0 + $span && $y0 < $ty1 && $ty0 < $y0 + 3 * $row_step} {
-      set y0 [expr {$ty1 + $row_step}]
+  # clear of a bus placed before and of every spare island: moved north past each box it meets until none
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach box $taken {
+      lassign $box tx0 ty0 tx1 ty1
+      if {$x0 < $tx1 && $tx0 < $x0 + $span && $y0 < $ty1 && $ty0 < $y0 + 3 * $row_step} {
+        set y0 [expr {[$core yMin] + (($ty1 - [$core yMin] + $row_step - 1) / $row_step) * $row_step}]
+        set moved 1
+      }
+    }
+    if {$y0 + 3 * $row_step > [$core yMax]} {
+      error "gray_buses: no rows left for $name clear of the spare islands"
     }
   }
   lappend taken [list $x0 $y0 [expr {$x0 + $span}] [expr {$y0 + 3 * $row_step}]]

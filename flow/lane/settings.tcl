@@ -45,6 +45,8 @@ set row_height 3.78
 set site_width 0.48
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set pin_channel 80.0
+# the footprint reference that the floorplan places the signal pins from
+set pin_reference constraints/cid_lane.pins
 set macro_halo 10.0
 set north_corner_span 200.0
 # Gray buses: rate_gray's pins stand in bit order at this pitch from the north corner's west end, two to a register
@@ -57,6 +59,30 @@ set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
+
+# spare cells (specification, section Spare cells): islands of this mix, each with its own tie cells, fixed at the
+# floorplan round these centres (um): seven in the south strip under the memory stack, seven in the north strip over
+# it, two in the channel between the macros and nine in the logic column beside the stack, clear of the macros' halos
+# and of the feed strip along the stack's east side
+set spare_mix {dff sg13g2_sdfrbpq_1 2 nand2 sg13g2_nand2_1 1 nor2 sg13g2_nor2_1 1 and2 sg13g2_and2_1 1 or2 sg13g2_or2_1 1
+  a21oi sg13g2_a21oi_1 1 o21ai sg13g2_o21ai_1 1 mux2 sg13g2_mux2_1 1 xor2 sg13g2_xor2_1 1 xnor2 sg13g2_xnor2_1 1
+  inv sg13g2_inv_1 2 buf sg13g2_buf_4 1}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_rows 2
+set spare_centres {
+  {90.9 117.6} {257.5 117.6} {424.1 117.6} {590.6 117.6} {757.2 117.6} {923.8 117.6} {1090.4 117.6}
+  {230.0 497.4} {460.0 497.4}
+  {820.0 320.0} {970.0 320.0} {1110.0 320.0} {820.0 500.0} {970.0 500.0} {1110.0 500.0}
+  {820.0 680.0} {970.0 680.0} {1110.0 680.0}
+  {90.9 880.0} {257.5 880.0} {424.1 880.0} {590.6 880.0} {757.2 880.0} {923.8 880.0} {1090.4 880.0}
+}
+# distance from any placed logic cell to the nearest island, and the feed strip beside the stack kept free of islands
+set spare_bound 300.0
+set spare_feed_margin 40.0
+# the pointer buses' rows keep this far from an island
+set spare_gray_margin 10.0
 
 # power grid
 set rail_width 0.44

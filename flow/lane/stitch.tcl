@@ -49,6 +49,8 @@ set second_stages {}
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+  # spare flops stay out of the chains (specification, section Spare cells)
+  if {[string match spare_* [$inst getName]]} continue
   if {[regexp {^(.*)\.stage2\$} [$inst getName] -> prefix]} {
     dict set second_stages $prefix $inst
   }
