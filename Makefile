@@ -92,7 +92,7 @@ pdn: $(LB)/3_pdn.odb
 
 # global placement, scan stitching and the stage checks
 $(LB)/global_place.hash: $(LB)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/lane/global_place.tcl flow/lane/gray_buses.tcl flow/lane/stitch.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	@$(STAMP) $@ $< flow/lane/global_place.tcl flow/lane/gray_buses.tcl flow/lane/stitch.tcl flow/spares.tcl $(LANE_SETTINGS) $(LANE_SDC)
 
 $(LB)/4_global_place.odb $(LB)/4_global_place.def $(LB)/scan_chains.txt &: $(LB)/global_place.hash
 	$(call layout,flow/lane/global_place.tcl,$(LB)/4_global_place.log)

@@ -168,3 +168,30 @@ proc spare_islands {block centres mix tie_low tie_high fanout rows keepouts} {
   }
   puts "spares: $index islands, $count cells with their ties"
 }
+
+# a check_setup -verbose report without the spare flops' clock pins, which are tied by design; a section that named
+# only spares goes with them, every other line stays
+proc setup_report_without_spares {report} {
+  set kept {}
+  set header ""
+  set items {}
+  foreach line [concat [split $report "\n"] [list "end"]] {
+    if {[string match " *" $line] && $header ne ""} {
+      if {![regexp {^\s+spare_i[0-9]+_dff_[0-9]+/CLK$} $line]} {
+        lappend items $line
+      }
+      continue
+    }
+    if {$header ne "" && [llength $items]} {
+      lappend kept $header {*}$items
+    }
+    set header ""
+    set items {}
+    if {[regexp {unclocked register/latch pins} $line]} {
+      set header $line
+    } elseif {[string trim $line] ne "" && $line ne "end"} {
+      lappend kept $line
+    }
+  }
+  return [join $kept "\n"]
+}

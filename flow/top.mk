@@ -39,7 +39,7 @@ top-synth: $(TB)/synth.v
 
 # floorplan
 $(TB)/floorplan.hash: $(TB)/synth.v FORCE
-	@$(STAMP) $@ $< flow/top/floorplan.tcl $(TOP_SETTINGS) $(TOP_SDC) $(LANE_LEF)
+	@$(STAMP) $@ $< flow/top/floorplan.tcl flow/spares.tcl flow/pins.tcl constraints/cid_top.pins $(TOP_SETTINGS) $(TOP_SDC) $(LANE_LEF)
 
 $(TB)/2_floorplan.odb: $(TB)/floorplan.hash
 	$(TOP_VIEWS) $(call layout,flow/top/floorplan.tcl,$(TB)/2_floorplan.log)
@@ -66,7 +66,7 @@ top-scan: $(TB)/4_scan.odb
 
 # global placement and scan stitching
 $(TB)/global_place.hash: $(TB)/4_scan.odb FORCE
-	@$(STAMP) $@ $< flow/top/global_place.tcl $(TOP_SETTINGS) $(TOP_SDC)
+	@$(STAMP) $@ $< flow/top/global_place.tcl flow/spares.tcl $(TOP_SETTINGS) $(TOP_SDC)
 
 $(TB)/5_global_place.odb $(TB)/5_global_place.def $(TB)/scan_chains.txt &: $(TB)/global_place.hash
 	$(TOP_VIEWS) $(call layout,flow/top/global_place.tcl,$(TB)/5_global_place.log)

@@ -26,10 +26,12 @@ foreach line [split $sdc_report "\n"] {
   }
 }
 
-# every endpoint and clock constrained
+# every endpoint and clock constrained, the spare flops apart, whose clock is tied
 with_output_to_variable setup_report {
-  check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
+source flow/spares.tcl
+set setup_report [setup_report_without_spares $setup_report]
 if {[string trim $setup_report] ne ""} {
   puts $setup_report
   lappend failures "unconstrained or badly clocked timing points"

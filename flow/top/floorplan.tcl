@@ -135,43 +135,23 @@ foreach row [$block getRows] {
 # keep-out around the counter memory
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins of each lane's interfaces, within its span and beside the lane's own pins
-proc pin_span {inst patterns x_min x_max margin dbu} {
-  set low $x_max
-  set high $x_min
-  foreach iterm [$inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    foreach pattern $patterns {
-      if {![string match $pattern $name]} continue
-      set box [$iterm getBBox]
-      set low [expr {min($low, [$box xMin] / double($dbu))}]
-      set high [expr {max($high, [$box xMax] / double($dbu))}]
-    }
-  }
-  return [list [expr {max($x_min, $low - $margin)}] [expr {min($x_max, $high + $margin)}]]
-}
-foreach name $lanes x $lane_x index {0 1 2 3} {
-  set inst [$block findInst $name]
-  set x_max [expr {$x + $lane_width}]
-  set chains {}
-  for {set chain [expr {8 * $index}]} {$chain < 8 * $index + 8} {incr chain} {
-    lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
-  lassign [pin_span $inst {rclk rclk_rst_n sd_data* sd_rate* scan_*} $x $x_max $pin_margin $dbu] low high
-  set_io_pin_constraint -region bottom:$low-$high \
-    -pin_names [get_ports [concat rclk$index rclk${index}_rst_n sd${index}_data* sd${index}_rate* $chains]]
-  lassign [pin_span $inst {map_*} $x $x_max $pin_margin $dbu] low high
-  set_io_pin_constraint -region top:$low-$high -pin_names [get_ports map${index}_*]
-}
+# pins: the footprint of release 1.2, from its reference (specification, section Pins), so that the block does not
+# move for its neighbours
+source flow/pins.tcl
+place_reference_pins $block $pin_reference
 
-# core clock, frame pulse and configuration link at the north-edge centre, top chains and test controls south
-set centre_low [expr {$region_x0 + $pin_margin}]
-set centre_high [expr {$region_x1 - $pin_margin}]
-set_io_pin_constraint -region top:$centre_low-$centre_high \
-  -pin_names [get_ports {cclk cclk_rst_n map_fp cfg_*}]
-set_io_pin_constraint -region bottom:$centre_low-$centre_high \
-  -pin_names [get_ports {scan_mode scan_en scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
-place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal -min_distance 2 -min_distance_in_tracks
+# spare-cell islands in the top region and both bands, fixed before global placement, clear of the counter memory's
+# halo and of the feed strip beside it
+source flow/spares.tcl
+set box [$sram getBBox]
+set spare_keepouts [list [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+  [expr {[$box xMax] / double($dbu) + $macro_halo + $spare_feed_margin}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]]
+foreach name $lanes {
+  set box [[$block findInst $name] getBBox]
+  lappend spare_keepouts [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+spare_islands $block $spare_centres $spare_mix $spare_tie_low $spare_tie_high $spare_tie_fanout $spare_rows $spare_keepouts
 
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def

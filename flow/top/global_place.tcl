@@ -265,6 +265,16 @@ foreach lane $gray_order {
   }
   set gray_x [expr {$gray_x + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 2 * $pin_pitch}]
 }
+# the tier, the second stages' rows below it and a margin stay clear of every spare island
+set clear_y0 [expr {$tier_y0 - 2 * $row_step - round($spare_gray_margin * $dbu)}]
+set clear_y1 [expr {$tier_y1 + round($spare_gray_margin * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] > $clear_y0 && [$box yMin] < $clear_y1 && [$box xMax] > $region_x0 && [$box xMin] < $region_x1} {
+    error "global_place: spare [$inst getName] stands in the rate_gray tier's rows"
+  }
+}
 global_connect
 puts [format "global_place: rate_gray first stages of lanes %s in the tier from %.2f to %.2f um, %.2f um wide" \
   $gray_order [expr {$tier_y0 / double($dbu)}] [expr {$tier_y1 / double($dbu)}] [expr {$gray_width / double($dbu)}]]
@@ -359,6 +369,8 @@ set second_stages {}
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+  # spare flops stay out of the chains (specification, section Spare cells)
+  if {[string match spare_* [$inst getName]]} continue
   if {[regexp {^(.*)\.stage2\$} [$inst getName] -> prefix]} {
     dict set second_stages $prefix $inst
   }
@@ -465,6 +477,8 @@ foreach line [split $sdc_report "\n"] {
 with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
+source flow/spares.tcl
+set setup_report [setup_report_without_spares $setup_report]
 if {[string trim $setup_report] ne ""} {
   puts $setup_report
   lappend failures "unconstrained or badly clocked timing points"
