@@ -21,8 +21,9 @@ passed under the sign-off command's bench check, which ran all ten runs
 ``group_otu``, ``group_stm16``, ``false_slow``, ``pointer`` and
 ``j1_trace``) with every run passing, at both levels, in the full sign-off
 runs of release_1. The lane's own testbench names its runs in the same way
-(run record lane_bench_1). Physical runs are named as in the runs table. A
-check marked open has not been made.
+(run record lane_bench_1). Since release 2.0 the top's bench also runs
+``miss_limit``, and the lane's ``miss_limit`` and ``miss_leave``. Physical
+runs are named as in the runs table. A check marked open has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +343,12 @@ check marked open has not been made.
      - The change defines 0 as 1 for ``otu_miss_frames`` as for
        ``miss_frames``, so the value stays. The interface (section Lane
        registers) and the integration notes say that HUNT must be written
-       with bits 11:8, and the benches of release 1.2 write them.
-     - passing: lane ``miss_limit`` (``otu_miss_frames`` 0 loses lock at the
+       with bits 11:8, and the benches write them.
+     - passing in run release_3 at commit f290d64, on release 1.2's patched
+       copies: lane ``miss_limit`` (``otu_miss_frames`` 0 loses lock at the
        first missed check with one LOF), lane ``otu`` and the top's
-       ``types`` (HUNT written with bits 11:8)
+       ``types`` (HUNT written with bits 11:8). All three are runs of the
+       current benches.
    * - R28
      - The change alone leaves the benches and the model of release 1.1.
        The lane bench expects HUNT 0x042 after reset, so ``resets`` and
@@ -354,13 +357,16 @@ check marked open has not been made.
        run writes HUNT[11:8] or checks a loss of lock against it, so a
        mutant that takes ``miss_frames`` at every rate survives.
      - high
-     - Test patches of release 1.2: the reset value 0x542 and read-back of
-       bits 11:0, the model's limit by rate, and runs at OTU1 and STM-16
-       that keep lock through one miss fewer than the limit and lose it at
-       the limit.
-     - passing: lane ``miss_limit`` and ``miss_leave``, top ``miss_limit``,
-       ``resets``, ``scan_resets`` and ``reset_cclk`` in the bench checks of
-       the ECO configurations (run release_3)
+     - The benches, the model and the cases of release 1.2: the reset value
+       0x542 and read-back of bits 11:0, the model's limit by rate, and runs
+       at OTU1 and STM-16 that keep lock through one miss fewer than the
+       limit and lose it at the limit. Release 1.2 applied them as patches,
+       and the sources hold them since release 2.0.
+     - passing in run release_3 at commit f290d64, in the bench checks of
+       release 1.2's two ECO configurations: lane ``miss_limit``,
+       ``miss_leave``, ``resets`` and ``scan_resets``, top ``miss_limit`` and
+       ``reset_cclk``. All six are runs of the current benches of
+       ``cid_lane`` and ``cid_top``.
    * - R29
      - The specification said that the values in use change once per
        complete copy and that ``copy_done`` rises no earlier than the edge

@@ -38,38 +38,39 @@ Every signal pin is on Metal4, on the south edge (y = 0) or the north edge
 (y = 1,077.30 um). The SerDes, scan and mapper pins of lane N lie within
 lane N's span, and the core clock, configuration, frame pulse and test
 control pins near the centre. The positions below are the x of each pin's
-centre in micrometres from the block's west edge, as placed in run
-release_1.
+centre in micrometres from the block's west edge. They are those of release
+1.2's final layout (run release_3), which the block's footprint reference
+holds for every later layout (Specification, section Pins).
 
 ======================== ====== ================ ================ ================ ================
 ports                    edge   lane 0           lane 1           lane 2           lane 3
 ======================== ====== ================ ================ ================ ================
 ``sdN_data``             south  707.5 to 737.3   1912.3 to 1942.1 3442.6 to 3472.3 4647.4 to 4677.1
-``sdN_rate``             south  850.6 to 880.3   2055.4 to 2085.1 3299.5 to 3329.3 4504.3 to 4534.1
-``rclkN``                south  864.0            2068.8           3315.8           4520.6
+``sdN_rate``             south  866.9 to 889.0   2071.7 to 2093.8 3290.9 to 3313.0 4495.7 to 4517.8
+``rclkN``                south  867.8            2072.6           3312.0           4516.8
 ``rclkN_rst_n``          south  1144.3           2349.1           3035.5           4240.3
-``scan_in`` 8N to 8N+7   south  1160.6 to 1167.4 2365.4 to 2372.2 3012.5 to 3019.2 4217.3 to 4224.0
+``scan_in`` 8N to 8N+7   south  1160.6 to 1168.3 2365.4 to 2373.1 3011.5 to 3019.2 4216.3 to 4224.0
 ``scan_out`` 8N to 8N+7  south  738.2 to 745.0   1943.0 to 1949.8 3434.9 to 3441.6 4639.7 to 4646.4
 ``mapN_data``            north  707.5 to 737.3   1912.3 to 1942.1 3442.6 to 3472.3 4647.4 to 4677.1
-``mapN_valid``           north  794.9            1999.7           3385.0           4589.8
-``mapN_sof``             north  799.7            2004.5           3380.2           4585.0
-``mapN_type``            north  1042.6 to 1043.5 2247.4 to 2248.3 3136.3 to 3137.3 4341.1 to 4342.1
+``mapN_valid``           north  761.3            1966.1           3418.6           4623.4
+``mapN_sof``             north  755.5            1960.3           3424.3           4629.1
+``mapN_type``            north  992.6 to 993.6   2197.4 to 2198.4 3186.2 to 3187.2 4391.0 to 4392.0
 ======================== ====== ================ ================ ================ ================
 
 =========================================== ====== ================
 ports                                       edge   x (um)
 =========================================== ====== ================
-``cfg_in_data``                             north  2615.0 to 2672.6
-``cfg_out_data``                            north  2677.4 to 2724.5
-``cfg_in_valid``, ``cfg_in_ready``          north  2693.8, 2692.8
-``cfg_out_valid``, ``cfg_out_ready``        north  2717.8, 2718.7
-``map_fp``                                  north  2722.6
+``cfg_in_data``                             north  2621.8 to 2664.0
+``cfg_out_data``                            north  2675.5 to 2751.4
+``cfg_in_valid``, ``cfg_in_ready``          north  2698.6, 2696.6
+``cfg_out_valid``, ``cfg_out_ready``        north  2727.4, 2729.3
+``map_fp``                                  north  2739.8
 ``cclk_rst_n``                              north  2721.6
 ``cclk``                                    north  2787.8
 ``scan_in`` 32 to 35                        south  2433.6 to 2436.5
-``scan_out`` 32 to 35                       south  2586.2 to 2590.1
-``scan_mode``                               south  2665.9
-``scan_en``                                 south  2693.8
+``scan_out`` 32 to 35                       south  2579.5 to 2583.4
+``scan_mode``                               south  2665.0
+``scan_en``                                 south  2692.8
 =========================================== ====== ================
 
 What the chip provides
@@ -189,64 +190,63 @@ clock       insertion       skew                      measured         measured
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the current release, 1.2, for chip
+``make handoff`` writes the views of the current release, 2.0, for chip
 integration into ``build/handoff``, with one folder for each level. They
 are made from the final routed databases of both levels, so they follow any
 change of the layout. Each file is a make target of its own, and ``make
-handoff`` builds them all. The views listed here were last built in run
-release_3, from a clean checkout of release 1.2, on the layouts that its
-full sign-off runs checked. ``make handoff-1.1`` writes release 1.1's views
-into ``build/handoff_1.1`` from the same checkout.
+handoff`` builds them all. Release 2.0's views have not been built yet.
+Earlier releases' views are built from their own commits, release 1.2's
+last in run release_3 at commit f290d64.
 
-Release 1.2 changes the lane alone, as an ECO. Its LEF equals release 1.1's
-byte for byte, because pins, outline and obstructions are frozen, and its
-Liberty views are written again from sign-off's extraction of the changed
-layout. The top's database is release 1.1's. Its GDS differs from release
-1.1's only in the four lanes, and its Liberty views only by the lanes' arcs.
-Software must write HUNT with its new bits 11:8 (Interface, section Lane
-registers).
+The footprint of both levels equals release 1.2's. The outline, every pin's
+shape, layer and place, and the pin order along each edge are placed from
+the footprint reference and held by the pin check (Specification, section
+Pins), so the chip keeps its placement of the block and its routes to the
+pins. The abstracts' obstructions, the GDS, the netlists, the parasitics
+and the timing views come from the new layouts. Software written for release 1.1
+must write HUNT's bits 11:8 (Interface, section Lane registers).
 
-========================= ===== ================ ================================================ =========
-view                      level corner or mode   make target                                      run
-========================= ===== ================ ================================================ =========
-abstract (LEF)            lane  all              ``build/handoff/cid_lane/cid_lane.lef``          release_3
-timing view (Liberty)     lane  slow             ``build/handoff/cid_lane/cid_lane_slow.lib``     release_3
-timing view (Liberty)     lane  typical          ``build/handoff/cid_lane/cid_lane_typ.lib``      release_3
-timing view (Liberty)     lane  fast             ``build/handoff/cid_lane/cid_lane_fast.lib``     release_3
-layout (GDS)              lane  all              ``build/handoff/cid_lane/cid_lane.gds``          release_3
-netlist                   lane  all              ``build/handoff/cid_lane/cid_lane.v``            release_3
-parasitics (SPEF)         lane  slow             ``build/handoff/cid_lane/cid_lane_slow.spef``    release_3
-parasitics (SPEF)         lane  typical          ``build/handoff/cid_lane/cid_lane_typ.spef``     release_3
-parasitics (SPEF)         lane  fast             ``build/handoff/cid_lane/cid_lane_fast.spef``    release_3
-constraints (SDC)         lane  functional       ``build/handoff/cid_lane/cid_lane_func.sdc``     release_3
-constraints (SDC)         lane  shift            ``build/handoff/cid_lane/cid_lane_shift.sdc``    release_3
-layout (GDS)              top   all              ``build/handoff/cid_top/cid_top.gds``            release_3
-abstract (LEF)            top   all              ``build/handoff/cid_top/cid_top.lef``            release_3
-timing view (Liberty)     top   slow             ``build/handoff/cid_top/cid_top_slow.lib``       release_3
-timing view (Liberty)     top   typical          ``build/handoff/cid_top/cid_top_typ.lib``        release_3
-timing view (Liberty)     top   fast             ``build/handoff/cid_top/cid_top_fast.lib``       release_3
-netlist                   top   all              ``build/handoff/cid_top/cid_top.v``              release_3
-parasitics (SPEF)         top   slow             ``build/handoff/cid_top/cid_top_slow.spef``      release_3
-parasitics (SPEF)         top   typical          ``build/handoff/cid_top/cid_top_typ.spef``       release_3
-parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top_fast.spef``      release_3
-constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``       release_3
-constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``      release_3
-Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt`` release_3
-clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``     release_3
-========================= ===== ================ ================================================ =========
+========================= ===== ================ ================================================
+view                      level corner or mode   make target
+========================= ===== ================ ================================================
+abstract (LEF)            lane  all              ``build/handoff/cid_lane/cid_lane.lef``
+timing view (Liberty)     lane  slow             ``build/handoff/cid_lane/cid_lane_slow.lib``
+timing view (Liberty)     lane  typical          ``build/handoff/cid_lane/cid_lane_typ.lib``
+timing view (Liberty)     lane  fast             ``build/handoff/cid_lane/cid_lane_fast.lib``
+layout (GDS)              lane  all              ``build/handoff/cid_lane/cid_lane.gds``
+netlist                   lane  all              ``build/handoff/cid_lane/cid_lane.v``
+parasitics (SPEF)         lane  slow             ``build/handoff/cid_lane/cid_lane_slow.spef``
+parasitics (SPEF)         lane  typical          ``build/handoff/cid_lane/cid_lane_typ.spef``
+parasitics (SPEF)         lane  fast             ``build/handoff/cid_lane/cid_lane_fast.spef``
+constraints (SDC)         lane  functional       ``build/handoff/cid_lane/cid_lane_func.sdc``
+constraints (SDC)         lane  shift            ``build/handoff/cid_lane/cid_lane_shift.sdc``
+layout (GDS)              top   all              ``build/handoff/cid_top/cid_top.gds``
+abstract (LEF)            top   all              ``build/handoff/cid_top/cid_top.lef``
+timing view (Liberty)     top   slow             ``build/handoff/cid_top/cid_top_slow.lib``
+timing view (Liberty)     top   typical          ``build/handoff/cid_top/cid_top_typ.lib``
+timing view (Liberty)     top   fast             ``build/handoff/cid_top/cid_top_fast.lib``
+netlist                   top   all              ``build/handoff/cid_top/cid_top.v``
+parasitics (SPEF)         top   slow             ``build/handoff/cid_top/cid_top_slow.spef``
+parasitics (SPEF)         top   typical          ``build/handoff/cid_top/cid_top_typ.spef``
+parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top_fast.spef``
+constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``
+constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``
+Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt``
+clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``
+========================= ===== ================ ================================================
 
 The corners are those of the cell libraries: slow at 1.08 V and 125 C,
 typical at 1.20 V and 25 C, and fast at 1.32 V and -40 C. The top's netlist
 instantiates the four lanes as ``cid_lane``, whose own netlist is the
 lane's. The top's GDS contains the four lanes and the counter memory
 merged in, and the lane's GDS contains its cells and buffer memories.
-Both are the files that the full sign-off runs of release_3 checked.
+Both are copies of the files that the full sign-off runs check.
 
 The databases that the views are read from are named by the make variables
-``LANE_FINAL_DB`` and ``TOP_FINAL_DB``. These are the timing ECO's databases,
-from which the final netlist, DEF and parasitics of each level are written.
-``HANDOFF_LANE`` names the lane's build folder, release 1.2's for ``make
-handoff`` and release 1.1's for ``make handoff-1.1``.
+``LANE_FINAL_DB`` and ``TOP_FINAL_DB``. These are the databases of the base
+flow's timing ECO stage, from which the final netlist, DEF and parasitics of
+each level are written. ``HANDOFF_LANE`` names the lane's build folder
+(``build/cid_lane`` unless make is given another).
 
 Timing views and abstracts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -305,11 +305,11 @@ FRAMER           0x0C  4:0      offset          ro         offset select
 Interpreter states: 0 start, 1 NORM, 2 AIS, 3 LOP, 4 CONC, 5 AISC, 6 LOPC,
 7 off (no AU-4 at this rate, or not interpreter 0 at OTU1).
 
-HUNT[11:8] is new in release 1.2. Release 1.1 reads it as 0 and ignores
-writes to it. Software written for release 1.1 writes HUNT with those bits 0,
-which in release 1.2 sets ``otu_miss_frames`` to 0, so a single missed FAS
-check ends an OTU1 lock. HUNT must therefore be written with bits 11:8, by a
-read, modify and write or with the value wanted (5 after reset).
+Release 1.1 read HUNT[11:8] as 0 and ignored writes to it, so software
+written for it writes HUNT with those bits 0. That sets ``otu_miss_frames``
+to 0, which acts as 1, and a single missed FAS check then ends an OTU1
+lock. HUNT must therefore be written with bits 11:8, by a read,
+modify and write or with the value wanted (5 after reset).
 
 Top registers
 -------------

@@ -135,8 +135,7 @@ an errored FAS (ITU-T G.798, OTUk frame alignment process), while SDH
 equipment commonly uses four. The hunt steps the rate by itself, so one field
 cannot serve both. The miss limit is ``otu_miss_frames`` (HUNT[11:8], reset
 5) while ``sd_rate`` is OTU1, and ``miss_frames`` (HUNT[7:4], reset 4) at
-STM-1, STM-4 and STM-16. In both, 0 acts as 1. Release 1.1 has one limit,
-``miss_frames``, at every rate, and reads HUNT[11:8] as 0.
+STM-1, STM-4 and STM-16. In both, 0 acts as 1.
 
 The limit is a register, loaded in every ``rclk`` cycle from ``sd_rate`` and
 the two fields in use. It stands ahead of the search loop, so the loop's
@@ -1023,10 +1022,10 @@ are placed R0 and lanes 2 and 3 MY, so the near side of every lane faces the
 top region.
 
 The regions were sized from the synthesized netlists of the RTL freeze, at
-52% (lane) and 54% (top region) utilization, and the outline is frozen since.
-Utilization is standard cells plus macros over the region's core, counted
-with the scan flops that replace the plain ones (a swap adds 14.5 um2 per
-flop, ``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``).
+52% (lane) and 54% (top region) utilization, and the outline has been held
+since. Utilization is standard cells plus macros over the region's core,
+counted with the scan flops that replace the plain ones (a swap adds
+14.5 um2 per flop, ``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``).
 
 The common height was chosen from the first estimate. With 15,000 instances
 per lane and 10,000 at the top, an average cell of about 17 um2 and one flop
@@ -1071,16 +1070,17 @@ little for 40 um channels, so the end strips shrink to the core margin of
 the site grid. The die comes out at 5,385.12 x 1,077.30 um, or 5.801 mm2
 (run release_1).
 
-The frozen outline is held in the floorplan settings of each level: the
-lane's die of 1,181.28 x 1,000.00 um, and the top's die of 5,385.12 x
-1,077.30 um with its 23.52 um channels and 3.84 um end strips. The top
+The outline is held in the floorplan settings of each level: the lane's
+die of 1,181.28 x 1,000.00 um, and the top's die of 5,385.12 x 1,077.30 um
+with its 23.52 um channels and 3.84 um end strips. The top
 region is what these leave between lanes 1 and 2, 558.24 um, so a new
 synthesis result moves neither level's outline. The floorplan prints the
-utilization that the synthesized area gives inside the frozen outline
+utilization that the synthesized area gives inside the fixed outline
 (52.0% in the lane and 54.0% in the top region, allowance included) and
 stops when it falls outside 49% to 55% in the lane or 51% to 57% in the top
 region, three points either side of the starting figure. The floorplan
-check fails a die that differs from the settings.
+check fails a die that differs from the settings, and the pin check one
+that differs from release 1.2's footprint (section Pins).
 
 Lane
 ~~~~
@@ -1165,6 +1165,23 @@ The routed layouts of run release_1 place the pins as in
 the table. The block's pins and the lane's pins on the north and south edges
 are on Metal4, and the lane's pins on the near edge are on Metal3. The die
 pins' positions are given in Integration, section Pins.
+
+Both levels keep the footprint of release 1.2, so that neither the chip nor
+the top has to move for a new layout. A footprint reference of each level
+(``constraints/cid_lane.pins`` and ``constraints/cid_top.pins``) was written
+by ``flow/pins.py`` from release 1.2's final DEFs (run release_3). It holds
+the die area, the shapes, layer, place and direction of every pin, supply
+pins included, and the order of the signal pins along each edge. The
+floorplan of each level places every signal pin from its reference and
+stops on a port that the reference does not place. The lane's floorplan
+also stops when a ``rate_gray`` pin of the reference is off the Gray-bus
+pitch, because the bus's register rows are built under those pins.
+
+The pin check compares a final DEF with the reference (``make pins`` for
+the lane, ``make top-pins`` for the top) and fails on any difference: a pin
+missing or added, a shape, layer, place or direction changed, or another
+order along an edge. Its case that must fail (``make pins-bad``) moves the
+lane's ``csr_valid`` 0.42 um along the near edge.
 
 ECO margins
 ~~~~~~~~~~~
@@ -1311,137 +1328,6 @@ through the bands and the region's straps. That gives 176 feed points for
 ``VDD`` and 184 for ``VSS`` in run release_1, so a lane's straps are fed
 only at their ends in the bands.
 
-Release 1.2 ECO
----------------
-
-Release 1.2 adds the miss limit at OTU1 (section Miss limit by rate) as an
-ECO on the signed-off layouts of release 1.1. The frozen sources stay as
-they are, and make still rebuilds release 1.1 from them. The change is a set
-of patches to the RTL, the reference model, both testbenches and the test
-cases, which make applies to copies of those sources. Each level has a
-second sign-off configuration for release 1.2, with the same locked limits,
-a ``[frozen]`` table and goals of its own.
-
-Lane
-~~~~
-
-The patched RTL is synthesized by the project's synthesis script. A plan is
-then derived from that netlist and the final netlist of release 1.1, and an
-ECO stage applies it to the final routed database of release 1.1, the one
-after its timing ECO stage.
-
-* Registers, clock gates, memories and ports carry the same names in both
-  netlists. Every net of both is simulated on the same random values of
-  these sources, so an input whose values differ has changed. An input is
-  also taken as changed when a new register reaches it, because random
-  values rarely pass the 32-bit framing compares.
-* A new register is tried in the place of each old register of its own
-  cone that the changed inputs also read. A place is ruled out when one of
-  the old register's loads leads to an unchanged input as well. The choice
-  that makes the simulated inputs equal is proved input by input by an SMT
-  solver. The miss limit takes the place of the copy's ``miss_frames``
-  bits, so the hunt's own gates serve unchanged.
-* Every other changed input is fed from a copy of its new cone. The copy
-  stops at old nets that are proved equal, or equal in complement through
-  an inverter. Old gates that then drive nothing are removed.
-* Each new cell starts at the mean place of the old cells it connects to.
-  An old net is taken at the nearest member of its buffer tree that has
-  room under the fanout limit of 8, and an input port only behind its port
-  buffer, so the top's antenna and budget figures of the lane's pins hold.
-  A net that is still full gets a buffer for its new loads. A full clock
-  leaf gets a buffer of its driver's kind below it, which takes the new
-  flops and the nearest old one, so the gate or buffer above it keeps its
-  load.
-* Each new flop takes its scan twin. It hangs on the nearest leaf of its
-  own clock tree that drives the flops around it, and is stitched into the
-  chain of its own clock after the nearest flop of that clock. It never
-  follows a first synchronizer stage or precedes a falling-edge flop.
-
-The ECO stage places the new cells into free sites with every start cell
-locked, destroys the wires of every net whose pins changed, and routes them
-again incrementally. Antenna repair and fill follow. A router or antenna
-violation, or a moved start cell, fails the stage. The
-base flow's timing ECO stage then repairs on sign-off's parasitics where
-the ECO margins are missed, and the base flow's final and abstract stages
-write the views. The lane's LEF must equal release 1.1's byte for byte.
-The Liberty views are written again, one corner a session, from sign-off's
-extraction of the changed layout.
-
-Top
-~~~
-
-The top's database does not change. Timing with the changed lane's views
-met every mode at both corners, so no top ECO stage was needed. The top is
-timed, merged into one GDS and signed off with the changed lane in all four
-places. The sign-off command refuses a ``[frozen]`` start DEF equal to the
-final one. The top's start is therefore release 1.1's final netlist, which
-holds ports, netlist, clock tree and logic. A byte comparison of the two
-DEFs holds placement, pins, pin order, outline and every layer, with a case
-that must fail (make eco-top-same).
-
-Bounds
-~~~~~~
-
-The bounds of the lane's configuration are derived from the change. The
-top's are 0.
-
-================================= ======== =====================================================
-item                              cells    derivation
-================================= ======== =====================================================
-new registers                     16       HUNT[11:8] in the core bank, the copy's next and
-                                           in-use fields, and the miss limit
-miss limit select                 8        a 2-to-1 select a bit and the decode of OTU1
-HUNT[11:8] read back              48       a 2-input term for each of at most 12 registers a bit
-copy word bits 11:8               24       the bank select of 6 registers a bit
-fanout and clock splits           16       at most one buffer a new flop
-timing ECO                        18       the ECO margins' hold buffers, about one for each new
-                                           shift path between chain neighbours
-cells added, at most              130
-cells removed, at most            72       the old read and copy cones of bits 11:8
-cells resized, at most            20       the timing ECO's repairs
-cells moved                       0        every start cell is locked
-nets routed again, at most        600      three nets on average for each cell added or removed
-================================= ======== =====================================================
-
-Results
-~~~~~~~
-
-The figures are those of run release_3, from a clean checkout of release
-1.2, unless a row names another run.
-
-============================== ========= ======== ==================================================
-lane figure                    bound     measured what
-============================== ========= ======== ==================================================
-cells added                    130       69       16 flops, 24 ``a22oi`` and 16 other gates of the
-                                                  copied read and copy-word cones, 6 inverters, 2
-                                                  clock leaf buffers, 4 fanout buffers, 1 hold buffer
-cells removed                  72        28       the old read and copy-word cones of bits 11:8
-cells resized                  20        0
-cells moved                    0         0
-nets routed again              600       251      181 in the functional stage, the rest in the
-                                                  timing ECO and fill
-============================== ========= ======== ==================================================
-
-The plan moved the miss limit into the place of the copy's ``miss_frames``
-bits and proved the 26 hunt inputs that this serves. It copied the cones of
-the 8 other changed inputs, with 71 solver proofs in all. The stage routed
-without a violation. The timing ECO added one hold buffer.
-
-The hunt, verify and lock update keeps its slack (``make
-runs/hunt_loop.txt``, slow corner, sign-off's extraction). Its worst path
-into the hunt's registers runs from ``rate`` to ``word_index`` with
-+4.504 ns in release 1.1 and +4.498 ns in release 1.2. The worst path from
-the compared window has +4.793 and +4.792 ns. The compare's limit input has
-+7.552 ns from ``hunt_q`` in release 1.1 and +7.307 ns from the miss limit
-in release 1.2, which lies further from the compare.
-
-A full clock leaf of each gated HUNT register took its new flops through a
-leaf buffer below it, so 5 of the 12 flops of each arrive about 0.16 ns
-later than before. At the top, ``rclk`` skew within each lane rose from
-0.23 to 0.38 ns against 0.5 ns, and ``cclk`` skew over the strip from 0.54
-to 0.56 ns against 0.7 ns. Chain 4 holds 460 flops and chain 7 236, 12
-and 4 more than in release 1.1. The lane holds 3,178 flops.
-
 Test
 ----
 
@@ -1499,3 +1385,23 @@ Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en`` so that every gated clock runs in shift. They cover the pointer
 interpreters, the register banks and their copy, and the counter engine. The
 framer compares hold no registers of their own, so nothing is gated there.
+
+Earlier releases
+----------------
+
+Release 1.2 added ``otu_miss_frames`` and the miss limit by rate (section
+Miss limit by rate). Release 1.1 had one limit, ``miss_frames``, at every
+rate, and read HUNT[11:8] as 0. Release 1.2 was made as an ECO on the
+signed-off layouts of release 1.1, with the changed RTL, benches, model and
+cases kept as patches to copies of release 1.1's sources and a sign-off
+configuration of its own for each level. Its functional ECO plan and stage,
+which changed release 1.1's routed lane cell by cell and left the top's
+database as it was, are kept at commit f290d64, and its results are in run
+record release_3.
+
+In release 2.0 the function stands in the sources, and both levels are
+laid out afresh with spare-cell islands, within release 1.2's footprint
+(section Pins). The timing ECO stage on each level's routed database
+(section ECO margins) belongs to the base flow and stays. Only the
+functional ECO of release 1.2 has left the flow. Releases 1.0 to 1.2 are
+rebuilt from their own commits.
