@@ -262,6 +262,7 @@ early: $(LB)/5_place.odb
 -include flow/top.mk
 include flow/handoff.mk
 include flow/spares.mk
+include flow/spares_check.mk
 
 # continuous integration: the bench and coverage at both levels, mutants at the top, whose bench and draw take in
 # the lanes too, the lane's flow through global placement with its equivalence, early sign-off at both levels, and
