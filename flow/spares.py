@@ -268,13 +268,12 @@ def is_placed(component):
     return component["status"] in ("PLACED", "FIXED", "COVER")
 
 
-def check(design, cells, settings, level):
+def check(design, cells, settings, level, lines):
     units = design["units"]
     components = design["components"]
     nets = design["nets"]
     pin_net = design["pin_net"]
     failed = []
-    lines = []
 
     def report(check_name, details, summary, failing=False):
         for detail in details[:20]:
@@ -516,18 +515,21 @@ def check(design, cells, settings, level):
            f"{settings['spare_feed_margin']:.2f} um feed strip east, least clearance {clearance('memory')}; "
            f"{len(blocks)} other blocks, least clearance {clearance('block')}; {len(gray)} Gray-bus cells, least "
            f"clearance {clearance('gray')} against {settings['spare_gray_margin']:.2f} um")
-    return lines, failed
+    return failed
 
 
 def run_check(args):
+    lines = []
     try:
         settings = read_settings(args.settings)
         cells = read_lef(args.lef)
         design = read_def(args.def_file)
         if design["name"] != f"cid_{args.level}":
             raise Unreadable(f"{args.def_file} is a layout of {design['name']}, not of the {args.level} cid_{args.level}")
-        lines, failed = check(design, cells, settings, args.level)
+        failed = check(design, cells, settings, args.level, lines)
     except Unreadable as error:
+        for line in lines:
+            print(line)
         print(f"spares: cannot check: {error}")
         print(f"SPARES FAIL: {args.def_file} could not be checked")
         return 2
