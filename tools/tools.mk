@@ -8,6 +8,9 @@ SIM = poppy
 EQUIV = eqcheck
 EQUIV_JOB = tools/equiv_job.py
 
+# the router's per-net layer and order settings, which the global route stages source
+export ROUTE_HOOKS = tools/route_hooks.tcl
+
 # hold repair in the ECO pads only the ends under its margin, where the router would also pad near misses
 export REPAIR_HOLD_OPTIONS = -hold_missed_only
 
