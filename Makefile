@@ -119,7 +119,7 @@ cts: $(LB)/6_cts.odb
 
 # global route, repairs on its parasitics, antennas
 $(LB)/global_route.hash: $(LB)/6_cts.odb FORCE
-	@$(STAMP) $@ $< flow/lane/global_route.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	@$(STAMP) $@ $< flow/lane/global_route.tcl $(ROUTE_HOOKS) $(LANE_SETTINGS) $(LANE_SDC)
 
 $(LB)/7_global_route.odb: $(LB)/global_route.hash
 	$(call layout,flow/lane/global_route.tcl,$(LB)/7_global_route.log)

@@ -1,6 +1,5 @@
 # hand-off views for chip integration, from the final layouts of both levels
-# HANDOFF_LANE names the lane's build and HANDOFF_TOP_GDS the top's merged GDS, so that one set of rules serves
-# each release
+# HANDOFF_LANE names the lane's build and HANDOFF_TOP_GDS the top's merged GDS
 HANDOFF ?= build/handoff
 HANDOFF_LANE ?= $(LB)
 HLB = $(HANDOFF_LANE)
@@ -27,10 +26,10 @@ HANDOFF_TOP_VIEWS = MACRO_LEF="$(SRAM_DIR)/lef/$(TOP_SRAM).lef $(HLB)/cid_lane.l
   MACRO_LIB_FAST="$(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(HLB)/cid_lane_fast.lib" BLACKBOX=cid_lane
 TOP_HANDOFF_VIEWS = $(HANDOFF_TOP_VIEWS) MACRO_LIB_TYP="$(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(HLB)/cid_lane_typ.lib"
 
-LANE_HANDOFF = $(HL)/cid_lane.lef $(HL)/cid_lane.gds $(HL)/cid_lane.v \
+LANE_HANDOFF = $(HL)/cid_lane.lef $(HL)/cid_lane.gds $(HL)/cid_lane.v $(HL)/cid_lane_spares.csv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HL)/cid_lane_$(corner).lib $(HL)/cid_lane_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HL)/cid_lane_$(mode).sdc)
-TOP_HANDOFF = $(HT)/cid_top.lef $(HT)/cid_top.gds $(HT)/cid_top.v \
+TOP_HANDOFF = $(HT)/cid_top.lef $(HT)/cid_top.gds $(HT)/cid_top.v $(HT)/cid_top_spares.csv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HT)/cid_top_$(corner).lib $(HT)/cid_top_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HT)/cid_top_$(mode).sdc) \
   $(HT)/cid_top_gray_buses.txt $(HT)/cid_top_clocks.txt
@@ -48,6 +47,19 @@ handoff-views: $(LANE_HANDOFF) $(TOP_HANDOFF)
 	cd $(HANDOFF) && for view in $(patsubst $(HANDOFF)/%,%,$^); do \
 	  printf '%-34s %10d  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -c1-16); done > manifest.txt
 	cat $(HANDOFF)/manifest.txt
+
+# the views of the current release, from both levels' final layouts
+handoff: final abstract top-gds
+	$(MAKE) handoff-views
+
+.PHONY: handoff
+
+# maps of the spare and tie cells of each level, for a later metal-only change
+$(HL)/cid_lane_spares.csv: $(HLB)/cid_lane.def flow/spares.py
+	mkdir -p $(@D) && $(PYTHON) flow/spares.py map --level lane --def $< --out $@
+
+$(HT)/cid_top_spares.csv: $(TB)/final.def flow/spares.py
+	mkdir -p $(@D) && $(PYTHON) flow/spares.py map --level top --def $< --out $@
 
 # lane: the abstract's views, the GDS and the netlist as the flow wrote them
 $(HL)/cid_lane.lef: $(HLB)/cid_lane.lef

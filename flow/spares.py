@@ -11,7 +11,8 @@ SETTINGS = ["spare_mix", "spare_tie_low", "spare_tie_high", "spare_tie_fanout", 
             "spare_feed_margin", "spare_gray_margin", "macro_halo"]
 GRAY_CELLS = {
     "lane": ["u_write.wr_gray_q*", "u_read.rd_gray_q*", "*_ptr_sync*u_sync.stage[12]*", "u_write.rate_gray_q*"],
-    "top": ["g_rate*u_sync.stage[12]*", "rate_gray_antenna_*"],
+    # the top's second stages are placed freely below the tier, since only the first stages take the Gray bus
+    "top": ["g_rate*u_sync.stage1*", "rate_gray_antenna_*"],
 }
 NOT_LOGIC = ["sg13g2_fill*", "sg13g2_decap*", "sg13g2_antenna*"]
 SRAM_MASTERS = "RM_IHPSG13_*"

@@ -166,7 +166,15 @@ proc spare_islands {block centres mix tie_low tie_high fanout rows keepouts} {
     incr count $cells
     incr index
   }
-  puts "spares: $index islands, $count cells with their ties"
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  puts [format "spares: %d islands, %d cells with their ties, %.0f um2" $index $count $area]
+  return $area
 }
 
 # a check_setup -verbose report without the spare flops' clock pins, which are tied by design; a section that named

@@ -19,8 +19,8 @@ spares-bad: $(LB)/cid_lane.def flow/spares.py flow/spares_bad.py $(LANE_SETTINGS
 	$(SPARES) check --level lane --def $(SPARES_BAD)/quadrant.def --lef $(LANE_SPARE_LEFS) --settings $(LANE_SETTINGS) \
 	  > $(SPARES_BAD)/quadrant.log; test $$? -eq 1
 	test "$$(grep -c '^count: island i0[01278] is missing$$' $(SPARES_BAD)/quadrant.log)" -eq 5
-	grep -q "^count: FAIL, 20 islands for 25 centres, 400 of 500 cells " $(SPARES_BAD)/quadrant.log
-	grep -q "^distance: FAIL, .*, 12 of 12 kinds beyond it$$" $(SPARES_BAD)/quadrant.log
+	grep -q "^count: FAIL, 20 islands for 25 centres, 440 of 550 cells " $(SPARES_BAD)/quadrant.log
+	grep -q "^distance: FAIL, .*, 13 of 13 kinds beyond it$$" $(SPARES_BAD)/quadrant.log
 	awk '/^NETS /{ nets = 1 } /^END NETS/{ nets = 0 } nets { sub(/ \( spare_i12_nand2_0 A \)/, "") } { print }' $< \
 	  > $(SPARES_BAD)/floating.def
 	$(SPARES) check --level lane --def $(SPARES_BAD)/floating.def --lef $(LANE_SPARE_LEFS) --settings $(LANE_SETTINGS) \

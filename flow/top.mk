@@ -93,7 +93,7 @@ top-cts: $(TB)/7_cts.odb
 
 # antenna diodes at the lanes, global route with repair at both corners, band report
 $(TB)/global_route.hash: $(TB)/7_cts.odb FORCE
-	@$(STAMP) $@ $< flow/top/global_route.tcl $(TOP_SETTINGS) $(TOP_SDC)
+	@$(STAMP) $@ $< flow/top/global_route.tcl $(ROUTE_HOOKS) $(TOP_SETTINGS) $(TOP_SDC)
 
 $(TB)/8_global_route.odb: $(TB)/global_route.hash
 	$(TOP_VIEWS) $(call layout,flow/top/global_route.tcl,$(TB)/8_global_route.log)

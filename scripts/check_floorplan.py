@@ -139,6 +139,7 @@ def check(design, cells, settings, final=False):
     # utilization: standard cells and macros over the core
     cell_area = 0.0
     macro_area = 0.0
+    spare_area = 0.0
     macros = {}
     for name, item in components.items():
         cell = cells.get(item["master"])
@@ -149,11 +150,15 @@ def check(design, cells, settings, final=False):
         if cell["class"] == "BLOCK":
             macro_area += width * height
             macros[name] = item
+        elif name.startswith("spare_"):
+            spare_area += width * height
         elif not re.match(r"sg13g2_(fill|decap)", item["master"]):
             cell_area += width * height
+    # the spare islands are a fixed reserve on top of the function's cells, which the target sizes the core for
     utilization = 100.0 * (cell_area + macro_area) / core_area
     target = 100.0 * float(settings["utilization"])
-    notes.append(f"utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
+    notes.append(f"utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2), "
+                 f"spare islands {spare_area:.0f} um2 more ({100.0 * spare_area / core_area:.2f} points)")
     if final:
         notes.append(f"utilization after the clock tree and repairs, against a starting {target:.0f}% judged at placement")
     elif abs(utilization - target) > 1.0:
@@ -344,11 +349,30 @@ def check(design, cells, settings, final=False):
         notes.append(f"chain {index}: {len(chain)} flops on {sorted(map(str, roots))}")
     if chain_count:
         missing = scan_flops - chained
+        idle = idle_spares(missing, components, cells, net_of)
+        if idle:
+            notes.append(f"{len(idle)} idle spare flops outside the chains, every input on its island's ties")
+        missing -= idle
         if missing:
             failures.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
     else:
         notes.append("scan chains not stitched yet")
     return failures, notes
+
+
+def idle_spares(names, components, cells, net_of):
+    """Spare flops whose every input is on a tie net of their own island: the islands' reserve, left out of the
+    chains until a metal change uses them."""
+    idle = set()
+    for name in names:
+        found = re.match(r"spare_(i[0-9]+)_dff_[0-9]+$", name)
+        if not found:
+            continue
+        pins = cells.get(components[name]["master"], {}).get("pins", {})
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        if inputs and all(re.match(rf"spare_{found.group(1)}_lo_[0-9]+$", net_of.get((name, pin)) or "") for pin in inputs):
+            idle.add(name)
+    return idle
 
 
 def layer_failures(design, signal_top, supply_top):
@@ -469,6 +493,7 @@ def check_top(design, cells, settings, final=False):
     x0 = min(row[0] for row in inside)
     x1 = max(row[2] for row in inside)
     used = 0.0
+    spare_area = 0.0
     band_cells = 0
     own_cells = 0
     for name, item in components.items():
@@ -483,6 +508,9 @@ def check_top(design, cells, settings, final=False):
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
         cx, cy = x + w / 2, y + h / 2
+        if name.startswith("spare_"):
+            spare_area += w * h
+            continue
         if cell["class"] != "BLOCK":
             own_cells += 1
         if cy < region[1] or cy > region[3]:
@@ -492,7 +520,7 @@ def check_top(design, cells, settings, final=False):
     utilization = 100.0 * used / ((x1 - x0) * (region[3] - region[1]))
     target = 100.0 * float(settings["utilization"])
     notes.append(f"top region {x1 - x0:.2f} x {region[3] - region[1]:.2f} um, utilization {utilization:.1f}%, "
-                 f"top cells {own_cells}, {band_cells} of them in the bands")
+                 f"top cells {own_cells}, {band_cells} of them in the bands, spare islands {spare_area:.0f} um2 more")
     if final:
         notes.append(f"utilization after the clock tree and repairs, against a starting {target:.0f}% judged at placement")
     elif abs(utilization - target) > 1.0:
@@ -615,6 +643,10 @@ def check_top(design, cells, settings, final=False):
             failures.append(f"chain {index} mixes clocks {sorted(map(str, roots))}")
         notes.append(f"chain {index}: {len(chain)} flops on {sorted(map(str, roots))}")
     missing = (flops - set(plain)) - chained
+    idle = idle_spares(missing, components, cells, net_of)
+    if idle:
+        notes.append(f"{len(idle)} idle spare flops outside the chains, every input on its island's ties")
+    missing -= idle
     if missing:
         failures.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
     return failures, notes

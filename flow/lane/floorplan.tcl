@@ -123,7 +123,9 @@ foreach inst [list $lower $upper] {
 }
 lappend spare_keepouts [list [expr {$gray_x0 - $spare_gray_margin}] [expr {$die_top - $core_margin_y - 4 * $row_height}] \
   [expr {$gray_end + $spare_gray_margin}] $die_top]
-spare_islands $block $spare_centres $spare_mix $spare_tie_low $spare_tie_high $spare_tie_fanout $spare_rows $spare_keepouts
+set spare_area [spare_islands $block $spare_centres $spare_mix $spare_tie_low $spare_tie_high $spare_tie_fanout $spare_rows $spare_keepouts]
+puts [format "floorplan: utilization %.1f%% with the spare islands, which the target leaves out" \
+  [expr {100.0 * ($cell_area + $scan_area + $macro_area + $spare_area) / ($core_width * $core_height)}]]
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

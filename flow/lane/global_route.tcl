@@ -17,6 +17,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+source $::env(ROUTE_HOOKS)
+
+# the Gray buses' source nets and rate_gray's register nets on one pair of layers, so that the bits of a bus see the
+# same wire; the nets that also reach other logic keep the same layers
+set block [ord::get_db_block]
+set gray_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_write\.wr_gray_q|u_read\.rd_gray_q|u_write\.rate_gray_q)\\?\[[0-9]+\\?\]} [$inst getName] -> bus]} {
+    dict lappend gray_nets $bus [[[$inst findITerm Q] getNet] getName]
+  }
+}
+dict for {bus nets} $gray_nets {
+  route_nets_on_layers [get_nets $nets] $gray_layers
+  puts "global_route: $bus, [llength $nets] nets held to $gray_layers"
+}
 global_route -congestion_report_file $build/7_congestion.rpt -verbose
 
 # timing on the global routes

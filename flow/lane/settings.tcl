@@ -66,7 +66,7 @@ set clock_layers Metal2-Metal5
 # and of the feed strip along the stack's east side
 set spare_mix {dff sg13g2_sdfrbpq_1 2 nand2 sg13g2_nand2_1 1 nor2 sg13g2_nor2_1 1 and2 sg13g2_and2_1 1 or2 sg13g2_or2_1 1
   a21oi sg13g2_a21oi_1 1 o21ai sg13g2_o21ai_1 1 mux2 sg13g2_mux2_1 1 xor2 sg13g2_xor2_1 1 xnor2 sg13g2_xnor2_1 1
-  inv sg13g2_inv_1 2 buf sg13g2_buf_4 1}
+  inv sg13g2_inv_1 2 buf sg13g2_buf_4 1 diode sg13g2_antennanp 2}
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
@@ -118,6 +118,8 @@ set sram_hold_extra 0.1
 # routing
 # Metal2 and Metal3 carry most pin access, so the global router leaves them more room
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# layers of the Gray buses' source nets
+set gray_layers Metal2-Metal3
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -140,6 +140,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 source flow/pins.tcl
 place_reference_pins $block $pin_reference
 
+set core [$block getCoreArea]
 # spare-cell islands in the top region and both bands, fixed before global placement, clear of the counter memory's
 # halo and of the feed strip beside it
 source flow/spares.tcl
@@ -150,6 +151,13 @@ foreach name $lanes {
   set box [[$block findInst $name] getBBox]
   lappend spare_keepouts [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+# the south band's corners at the channel mouths beside the top region stay free of cells, since every register
+# bus wire of lanes 0 and 3 turns north there and the cells' pins took the last tracks (one gcell over by a track)
+foreach name [lrange $lanes 1 2] side {east west} {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {$side eq "east" ? [$box xMax] - round($mouth_width * $dbu) : [$box xMin]}]
+  odb::dbBlockage_create $block $x0 [$core yMin] [expr {$x0 + round($mouth_width * $dbu)}] [$box yMin]
 }
 spare_islands $block $spare_centres $spare_mix $spare_tie_low $spare_tie_high $spare_tie_fanout $spare_rows $spare_keepouts
 

@@ -83,6 +83,52 @@ set north_bottom [[[lindex $lanes 0] getBBox] yMax]
 # routing layers, with capacity kept for pin access where the rows are full
 # channels and bands carry long wires between few pins, so only the top region's rows get the larger cuts
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+source $::env(ROUTE_HOOKS)
+
+# the reset ports' nets and the core reset's tree route first and gives way last, each net held near its pins' box: detoured at global
+# route, its nets took chains of slew buffers from repair, up to 5 ns of recovery delay to the rate meters
+set reset_nets {}
+set queue [list [[[$block findInst {u_reset_sync.stage2$_DFF_PN0_}] findITerm Q] getNet]]
+foreach bterm [$block getBTerms] {
+  if {[string match *_rst_n [$bterm getName]]} {
+    lappend queue [$bterm getNet]
+  }
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {$net eq "NULL" || [dict exists $reset_nets [$net getName]]} continue
+  dict set reset_nets [$net getName] $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match {sg13g2_buf*} [[$inst getMaster] getName]] && ![string match {sg13g2_mux2*} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+dict for {name net} $reset_nets {
+  set box [$net getTermBBox]
+  set length [expr {1.2 * ([$box dx] + [$box dy]) / double($dbu) + $reset_route_slack}]
+  route_net_first [get_nets $name] $length
+}
+puts "global_route: [dict size $reset_nets] nets of the reset trees routed first"
+
+# each lane's rate_gray bus on one pair of layers, its bits matched in length, so that every bit sees the same
+# wire from the lane's port cell to its first stage
+set gray_buses {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_rate\\?\[([0-3])\\?\]\.u_rate_meter\.g_sync\\?\[[0-9]+\\?\]\.u_sync\.stage1} [$inst getName] -> lane]} {
+    dict lappend gray_buses $lane [[[$inst findITerm D] getNet] getName]
+  }
+}
+dict for {lane nets} $gray_buses {
+  route_nets_on_layers [get_nets $nets] $gray_layers $gray_match_length
+}
+puts "global_route: rate_gray of [dict size $gray_buses] lanes held to $gray_layers, lengths matched within $gray_match_length um"
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -55,6 +55,8 @@ set lane_orient {R0 R0 MY MY}
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_halo 10.0
 set pin_margin 20.0
+# cell-free corners of the south band at the channel mouths beside the top region
+set mouth_width 40.0
 # the footprint reference that the floorplan places the signal pins from
 set pin_reference constraints/cid_top.pins
 set decoder_width 200.0
@@ -65,20 +67,21 @@ set clock_layers Metal2-TopMetal1
 
 # power grid
 # spare cells (specification, section Spare cells): the lane's mix, in twelve islands of the top region (nine beside
-# the counter memory, three in the aligner's rows) and five in each band, fixed at the floorplan
+# the counter memory, three in the aligner's rows) and four in each band, over the lanes, fixed at the floorplan; the
+# bands' stretch under the region carries its ports and reset trees, and islands there cost the recovery paths 2 ns
 set spare_mix {dff sg13g2_sdfrbpq_1 2 nand2 sg13g2_nand2_1 1 nor2 sg13g2_nor2_1 1 and2 sg13g2_and2_1 1 or2 sg13g2_or2_1 1
   a21oi sg13g2_a21oi_1 1 o21ai sg13g2_o21ai_1 1 mux2 sg13g2_mux2_1 1 xor2 sg13g2_xor2_1 1 xnor2 sg13g2_xnor2_1 1
-  inv sg13g2_inv_1 2 buf sg13g2_buf_4 1}
+  inv sg13g2_inv_1 2 buf sg13g2_buf_4 1 diode sg13g2_antennanp 2}
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
 set spare_rows 2
 set spare_centres {
-  {594.0 20.79} {1799.0 20.79} {2692.0 20.79} {3586.0 20.79} {4791.0 20.79}
+  {594.0 20.79} {1799.0 20.79} {3586.0 20.79} {4791.0 20.79}
   {2640.0 200.0} {2790.0 200.0} {2940.0 200.0} {2640.0 450.0} {2790.0 450.0} {2940.0 450.0}
   {2640.0 700.0} {2790.0 700.0} {2940.0 700.0}
   {2520.0 945.0} {2730.0 945.0} {2940.0 945.0}
-  {594.0 1056.51} {1799.0 1056.51} {2692.0 1056.51} {3586.0 1056.51} {4791.0 1056.51}
+  {594.0 1056.51} {1799.0 1056.51} {3586.0 1056.51} {4791.0 1056.51}
 }
 set spare_bound 650.0
 set spare_feed_margin 40.0
@@ -120,6 +123,11 @@ set lane_input_reach 100.0
 set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set region_adjustments {Metal2 0.4 Metal3 0.4}
 set route_setup_limit 0.1
+# length a reset tree net may take beyond 1.2 times its pins' box
+set reset_route_slack 20.0
+# layers of the rate_gray buses from the lanes to their synchronizers, and the length by which bits may differ
+set gray_layers Metal4-Metal5
+set gray_match_length 20.0
 set route_hold_limit 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
