@@ -232,6 +232,13 @@ check_floorplan-bad: $(LB)/4_global_place.def
 	$(CHECK_FLOORPLAN) --def $(LB)/outline_bad.def > $(LB)/outline_bad.log; test $$? -eq 1
 	grep -q "die is 1190.88 x 1000.00 um from (0.00, 0.00), not the frozen outline of 1181.28 x 1000.00 um" $(LB)/outline_bad.log
 
+# a copy whose spare flop spare_i00_dff_0 has its clock off the island's tie is no idle spare, so it must fail as
+# a scan flop in no chain
+check_floorplan-spare-bad: $(LB)/4_global_place.def
+	awk '/^NETS /{ nets = 1 } /^END NETS/{ nets = 0 } nets { sub(/ \( spare_i00_dff_0 CLK \)/, "") } { print }' $< > $(LB)/spare_bad.def
+	$(CHECK_FLOORPLAN) --def $(LB)/spare_bad.def > $(LB)/spare_bad.log; test $$? -eq 1
+	grep -q "1 scan flops in no chain, such as spare_i00_dff_0" $(LB)/spare_bad.log
+
 # sign-off runs
 # short excerpts of the last full sign-off run of each level, and of the function checks run again after a bench change
 EXCERPT_REPORTS = build/signoff/cid_lane/report.json build/signoff/cid_top/report.json \
@@ -247,7 +254,7 @@ SIGNOFF_JOBS ?= 12
 # the lane first, then the top, since the top's run reads the lane's verdict
 signoff: final abstract top-gds top-sources top-flat
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final check_floorplan-bad \
-	  top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad \
+	  check_floorplan-spare-bad top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad \
 	  pins pins-bad top-pins spares spares-bad top-spares runs/hunt_loop.txt
 	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_lane.log 2>&1; lane=$$?; tail -n 3 build/signoff_lane.log; \
 	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) > build/signoff_top.log 2>&1; top=$$?; tail -n 3 build/signoff_top.log; \
@@ -294,7 +301,7 @@ ci-flow:
 	$(CHECK_FLOORPLAN) --def $(LB)/4_global_place.def
 	$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def > $(CI_OUT)/floorplan_bad.log; test $$? -eq 1
 	grep -q "not MX (FS)" $(CI_OUT)/floorplan_bad.log
-	$(MAKE) check_floorplan-bad
+	$(MAKE) check_floorplan-bad check_floorplan-spare-bad
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
 

@@ -12,8 +12,14 @@ reading of the change of release 1.2, the miss limit at OTU1, against the
 one-cycle hunt loop, the register copy across the two domains and the mode
 changes. That reading found no fault in the loop, whose compare reads a
 register as before, nor in the copy, whose HUNT word fits the 30-bit
-transfer and resets to 0x542 in all three places. Each fix is part of the
-specification.
+transfer and resets to 0x542 in all three places. R31 to R36 come from a
+reading of release 2.0's spare islands against ordinary operation, scan
+shift, both resets, gate simulation from random starts and the budgets, and
+R37 and R38 from the top's first layouts with them. The reading found idle
+spares clean from an unknown start (output 0 at once, with the kit's
+model), no change to IR drop or clock power, since idle spares draw leakage
+only, and the lane's netlist with islands equivalent to the RTL. Each fix
+is part of the specification.
 
 Testbench runs are named by their ``+test`` value. A run marked passing
 passed under the sign-off command's bench check, which ran all ten runs
@@ -388,6 +394,84 @@ runs are named as in the runs table. A check marked open has not been made.
      - low
      - One sentence after the event table says so.
      - open: no run places the last miss at the ``reject_frames``-th check
+
+   * - R31
+     - The spare islands add 0.7 of a point to the lane's utilization and
+       0.6 to the top region's, which put the placement check outside its
+       one point around the target, and the 50 idle spare flops in the lane
+       (40 at the top) were scan flops in no chain.
+     - medium
+     - The floorplan and placement checks judge utilization on the
+       function's cells and report the islands beside it, and accept as
+       idle exactly the spare flops whose every input is on their own
+       island's ties (section Spare cells).
+     - passing: ``check_floorplan`` and ``top-check-floorplan`` in
+       release_4; ``check_floorplan-spare-bad``, a spare flop with its
+       clock off the tie, must fail
+   * - R32
+     - A spare flop that a change joins by its clock alone stays in reset,
+       because its reset shares the low tie with its clock and data. Tied
+       high instead, it would leave the domain's reset.
+     - medium
+     - The metal-only procedure connects the reset to a net of the domain's
+       reset tree after the ``scan_mode`` bypass, with fewer than eight
+       sinks (section Spare cells, Metal-only use).
+     - open: a run of the changed netlist that resets the flop's domain
+       alone, in the change's own checks
+   * - R33
+     - A spare flop hung on any leaf with room can take a clock gate's
+       unrelated enable, and some islands have no ungated leaf with fewer
+       than eight sinks within 300 um (in the lane's routed layout before
+       release_4: ``cclk`` at i00 to i03 and i18). A long tap makes the
+       leaf's other sinks later, against a hold margin of about 0.1 ns.
+     - medium
+     - The procedure takes an ungated leaf, or one whose enable the change
+       shares, within about 100 um, and otherwise makes the island's
+       ``buf_4`` a new leaf on a branch net; the change is timed at both
+       corners on sign-off's extraction.
+     - open: the change's sign-off ``slack`` and ``clocks``
+   * - R34
+     - A used spare flop is a flop outside every scan chain in a full-scan
+       design.
+     - low
+     - The procedure stitches it into a chain of its domain by metal and
+       writes the chain list again, or lists its loss of coverage.
+     - open: ``scan_shift`` on the changed netlist
+   * - R35
+     - A new wire of more than about 230 um of Metal2 into a spare's gate
+       (0.23 to 0.44 um2) passes the kit's antenna ratio of 200, and a
+       metal-only change cannot add a diode.
+     - medium
+     - Every island carries two unconnected antenna diodes on its ties
+       (section Spare cells, Mix).
+     - passing: the spare check counts them in release_4; open: the
+       change's ``antenna`` check
+   * - R36
+     - Nothing held a later change to the metal layers.
+     - medium
+     - The change's sign-off configuration keeps placement, base layers,
+       pins, pin order and outline under ``[frozen]`` with the used spares
+       listed.
+     - open: the change's sign-off ``frozen``
+   * - R37
+     - With band islands under the top region, the core reset's tree
+       detoured at global route and repair hung chains of up to 50 slew
+       buffers on it, which took the rate meters' recovery paths to
+       -5.2 ns (run record spares_1).
+     - high
+     - The bands' stretch under the region has no island, and the reset
+       ports' nets and the core reset tree route first, each held under 1.2
+       times its pins' box.
+     - passing: the top's global route report and sign-off ``slack`` in
+       release_4
+   * - R38
+     - With the islands in the bands, the cells beside the channel mouths
+       at the south band's corners took the last tracks there, and one or
+       two gcells overflowed by a track (run record spares_1).
+     - medium
+     - The south band's 40 um corners beside the top region are kept free
+       of cells.
+     - passing: no overflow at the top's global route in release_4
 
 Not covered
 -----------

@@ -1225,6 +1225,173 @@ changed nothing in the lane, whose worst hold on sign-off's parasitics was
 top, resized one and moved five, routing 42 nets again without a
 violation.
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells so that a later functional change
+can be made in the metal layers alone. The islands are placed and fixed at
+the floorplan, ahead of global placement, so that placement, the clock tree
+and every repair work around them. No stage moves, sizes, buffers or
+removes a spare: the gates, the tie cells and the tie nets are kept out of
+repair, and the flops, which the tree builder refuses to find kept, are
+fixed and reached by nothing that a repair would follow.
+
+Mix
+~~~
+
+Every island holds the same cells, chosen from the kinds that the two
+levels' logic uses and from what release 1.2's functional change needed in
+the lane (16 flops, 40 gates, 6 inverters, 4 buffers and 2 clock leaf
+buffers, run record function_eco_1).
+
+============ ==================== ====== ===========================================================
+kind         cell                 count  reason
+============ ==================== ====== ===========================================================
+``dff``      ``sg13g2_sdfrbpq_1`` 2      every register of both levels is this scan flop with an
+                                         asynchronous reset; no register has an asynchronous set
+``nand2``    ``sg13g2_nand2_1``   1      the most used gates after buffers and inverters
+``nor2``     ``sg13g2_nor2_1``    1
+``and2``     ``sg13g2_and2_1``    1      a gate of either polarity without an inverter
+``or2``      ``sg13g2_or2_1``     1
+``a21oi``    ``sg13g2_a21oi_1``   1      the compound gates that synthesis uses most
+``o21ai``    ``sg13g2_o21ai_1``   1
+``mux2``     ``sg13g2_mux2_1``    1      a select or a hold term in one cell
+``xor2``     ``sg13g2_xor2_1``    1      parity, compares and counters
+``xnor2``    ``sg13g2_xnor2_1``   1
+``inv``      ``sg13g2_inv_1``     2      polarity of any term
+``buf``      ``sg13g2_buf_4``     1      a mid-strength driver for a long detour or a new clock leaf
+``diode``    ``sg13g2_antennanp`` 2      a metal-only change cannot add a diode, and a new wire
+                                         into a spare's gate reaches the kit's antenna ratio of 200
+                                         after about 230 um of Metal2
+``tielo``    ``sg13g2_tielo``     5      one for every eight spare inputs (36 an island)
+``tiehi``    ``sg13g2_tiehi``     1      the island's constant one, unloaded
+============ ==================== ====== ===========================================================
+
+The 22 cells stand in two rows of about 41 um.
+
+Amount
+~~~~~~
+
+Release 1.2's change took 68 cells, 0.4% of the lane. An island's 14 logic
+spares and 2 flops cover a change of that size in one area when two or
+three islands lie within reach, and the islands of a level hold about five
+such changes in all. The count is about 2% of each level's placed standard
+cells without fill, taps and diodes: 25 islands (350 logic spares) in the
+lane and 20 islands (280) at the top. More would cost utilization that the
+lane does not have, since its core was sized at 52% and the islands already
+add 0.7 of a point (25 islands of 305 um2). The floorplan and placement checks judge utilization
+on the function's cells and report the islands' area beside it.
+
+Spread
+~~~~~~
+
+The islands stand on a regular grid of the rows that each level's logic
+uses. In the lane these are the south strip under the memory stack and the
+north strip over it (seven islands each), the pin channel between the two
+macros (two) and the logic column beside the stack (nine). At the top they
+are the top region (nine beside the counter memory and three in the
+aligner's rows) and the bands over the lanes (four each).
+
+No island touches a macro's halo or the 40 um strip beside a memory's pin
+side, where the south-to-north feeds run. The lane's island centres keep
+clear of the rows under the ``rate_gray`` pins, and the pointer buses' rows
+step north past any island. The top's ``rate_gray`` tier and the rows of
+the second stages below it stop the flow if they meet an island. The bands'
+stretch under the top region carries the region's ports and its reset
+trees, and islands there cost the recovery paths into the rate meters
+about 2 ns at global route, so that stretch has none. The region's islands
+are within reach of its band cells.
+
+The distance from every placed logic cell (every standard cell except
+spares, ties, fill and diodes) to the nearest spare of each kind is bounded
+by a detour that a change may add to a path. A spare used in place of a
+cell at distance D adds up to 2D of wire, driven in the worst case by a
+spare of the smallest size. At the slow corner a size-1 gate's delay rises
+4.33 ps for each fF of load, and the flow's signal wire has 0.173 fF and
+2.07 ohm for each um, so the detour costs
+
+  t = 0.750 ps/um x 2D + 0.179 fs/um2 x (2D)^2.
+
+The bound keeps t under half the 10th-percentile endpoint slack of the
+level's tightest clock at the slow corner on sign-off's extraction
+(``runs/slack_profile.txt``): 1.213 ns for ``cclk`` in the lane gives
+D = 347 um, and 2.532 ns for ``cclk`` at the top gives D = 645 um. The
+bounds are these rounded down to 10 um, 340 um and 640 um, measured
+Manhattan from cell centre to spare centre. A change on a path of less
+slack drives the detour through the island's ``buf_4`` (0.189 ps/um) or
+takes a nearer island.
+
+Tie-off and clocking
+~~~~~~~~~~~~~~~~~~~~
+
+Every spare input goes to one of its island's low ties, eight inputs a tie
+at most (the kit's fanout limit), so that a change only cuts a connection at
+the pin's via. Outputs stay unconnected. A spare flop therefore has its
+clock, data, scan input, scan enable and reset all tied low:
+
+* Its clock is tied off rather than hung on a leaf. A tied clock adds no
+  sink to any tree, so clock power and skew are as without spares, and the
+  tree builder never balances a spare. Hung on leaves, the 50 lane flops
+  would have filled leaves that the fanout limit of 8 already fills, and
+  each would have been a clocked endpoint with nothing to time.
+* Held in reset with a stopped clock, its output is 0 from any start state,
+  in the kit's model and in gate simulation from random values.
+* Spare flops are not in the scan chains. A flop with a stopped clock
+  cannot shift, so a chain through it would fail. The chains and their
+  lengths are as without spares, and the floorplan check accepts exactly
+  the flops whose every input is on their own island's ties outside them.
+
+Names and maps
+~~~~~~~~~~~~~~
+
+A spare is named ``spare_<island>_<kind>_<n>`` (islands ``i00`` onwards),
+a tie ``spare_<island>_tielo_<n>`` or ``spare_<island>_tiehi_0``, and a tie
+net ``spare_<island>_lo_<n>``. The map of each level (cell, kind, island,
+cell type, place, orientation and status) is written from its final DEF by
+``flow/spares.py map`` as ``runs/spares_cid_lane.csv`` and
+``runs/spares_cid_top.csv``, and goes with the hand-off views.
+
+The project's spare check (``make spares``, ``make top-spares``) compares
+each final layout with these rules: the count by kind and island, FIXED
+status, every input on a tie of its own island within the fanout, every
+output unloaded, the clearance from halos, feed strips and Gray-bus cells,
+and the distance bound over the whole layout. Its cases that must fail
+(``make spares-bad``) remove the islands of the lane's south-west quadrant
+and leave one spare input floating.
+
+Metal-only use
+~~~~~~~~~~~~~~
+
+A later change keeps every base layer and every cell where it stands, fill
+included, and may change the metal and via layers from Metal1 up to the
+level's top routing layer (Metal5 in the lane, TopMetal1 at the top). It
+cuts each used spare input off its tie at the pin's Via1, since two pins can
+share a stub, and routes the pin to its new net; the tie net keeps its
+other pins. A new net of more than about 200 um into a spare's gate takes
+one of the island's diodes. A net that gains a spare input must stay within
+the fanout limit, or be driven through the island's ``buf_4``.
+
+A spare flop joins its domain by three connections, each in metal:
+
+* Its clock goes to a leaf net of the domain that has fewer than eight
+  sinks and no clock gate above it, or a gate whose enable the new function
+  shares. Where no such leaf lies within about 100 um, the island's
+  ``buf_4`` becomes a new leaf on a branch net of the domain and drives the
+  flop. Each 100 um of added clock wire makes the leaf's other sinks about
+  35 ps later at the slow corner, so the change is timed at both corners on
+  sign-off's extraction before it is accepted.
+* Its reset goes to a net of the domain's reset tree after the
+  ``scan_mode`` bypass, with fewer than eight sinks.
+* It joins a scan chain of its domain by taking its scan input from a
+  neighbouring chain flop's output and passing its own output to the next
+  scan input, with its scan enable on a ``scan_en`` net. The chain list is
+  written again, so that the scan shift check covers it. A flop left out of
+  the chains is listed with its loss of coverage.
+
+The change's sign-off configuration keeps placement, base layers, pins, pin
+order and the outline under ``[frozen]``, with the used spares listed, so
+that sign-off proves the change metal-only.
+
 Clock trees
 -----------
 

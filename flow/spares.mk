@@ -26,3 +26,11 @@ runs/hunt_loop.txt: $(LB)/9_eco.odb $(LB)/cid_lane_slow.spef flow/lane/hunt_loop
 	  echo "written by flow/lane/hunt_loop.tcl (make runs/hunt_loop.txt)"; \
 	  $(PNR) flow/lane/hunt_loop.tcl | grep "^hunt loop: " || exit 1; } > $@.tmp
 	mv $@.tmp $@
+
+# endpoint slack by clock at both levels, from which the spare islands' distance bound is derived
+runs/slack_profile.txt: $(LB)/9_eco.odb $(LB)/cid_lane_slow.spef $(TB)/10_eco.odb $(TB)/final_slow.spef flow/slack_profile.tcl
+	{ echo "Endpoint slack by clock, slow corner, sign-off's extraction of each level's final layout"; \
+	  echo "written by flow/slack_profile.tcl (make runs/slack_profile.txt)"; \
+	  PROFILE_LEVEL=lane $(PNR) flow/slack_profile.tcl | grep "^slack profile: " || exit 1; \
+	  PROFILE_LEVEL=top $(TOP_VIEWS) $(PNR) flow/slack_profile.tcl | grep "^slack profile: " || exit 1; } > $@.tmp
+	mv $@.tmp $@

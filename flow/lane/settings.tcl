@@ -79,7 +79,7 @@ set spare_centres {
   {90.9 880.0} {257.5 880.0} {424.1 880.0} {590.6 880.0} {757.2 880.0} {923.8 880.0} {1090.4 880.0}
 }
 # distance from any placed logic cell to the nearest island, and the feed strip beside the stack kept free of islands
-set spare_bound 300.0
+set spare_bound 340.0
 set spare_feed_margin 40.0
 # the pointer buses' rows keep this far from an island
 set spare_gray_margin 10.0

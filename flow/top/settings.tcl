@@ -83,7 +83,7 @@ set spare_centres {
   {2520.0 945.0} {2730.0 945.0} {2940.0 945.0}
   {594.0 1056.51} {1799.0 1056.51} {3586.0 1056.51} {4791.0 1056.51}
 }
-set spare_bound 650.0
+set spare_bound 640.0
 set spare_feed_margin 40.0
 set spare_gray_margin 10.0
 
