@@ -396,10 +396,10 @@ runs are named as in the runs table. A check marked open has not been made.
      - open: no run places the last miss at the ``reject_frames``-th check
 
    * - R31
-     - The spare islands add 0.7 of a point to the lane's utilization and
-       0.6 to the top region's, which put the placement check outside its
-       one point around the target, and the 50 idle spare flops in the lane
-       (40 at the top) were scan flops in no chain.
+     - The spare islands add about 0.6 of a point to the lane's and the top
+       region's utilization, which put the placement check outside its one
+       point around the target, and the idle spare flops (50 in the lane's
+       first layout, 44 at the top) were scan flops in no chain.
      - medium
      - The floorplan and placement checks judge utilization on the
        function's cells and report the islands beside it, and accept as

@@ -1276,10 +1276,10 @@ Release 1.2's change took 68 cells, 0.4% of the lane. An island's 14 logic
 spares and 2 flops cover a change of that size in one area when two or
 three islands lie within reach, and the islands of a level hold about five
 such changes in all. The count is about 2% of each level's placed standard
-cells without fill, taps and diodes: 25 islands (350 logic spares) in the
+cells without fill, taps and diodes: 24 islands (336 logic spares) in the
 lane and 20 islands (280) at the top. More would cost utilization that the
 lane does not have, since its core was sized at 52% and the islands already
-add 0.7 of a point (25 islands of 305 um2). The floorplan and placement checks judge utilization
+add 0.6 of a point (24 islands of 305 um2). The floorplan and placement checks judge utilization
 on the function's cells and report the islands' area beside it.
 
 Spread
@@ -1287,8 +1287,9 @@ Spread
 
 The islands stand on a regular grid of the rows that each level's logic
 uses. In the lane these are the south strip under the memory stack and the
-north strip over it (seven islands each), the pin channel between the two
-macros (two) and the logic column beside the stack (nine). At the top they
+north strip over it, east of their first 350 um, which hold no logic (five
+islands each), the pin channel between the two macros (two) and the logic
+column beside the stack (twelve, in three columns of four). At the top they
 are the top region (nine beside the counter memory and three in the
 aligner's rows) and the bands over the lanes (four each).
 
@@ -1331,7 +1332,7 @@ clock, data, scan input, scan enable and reset all tied low:
 
 * Its clock is tied off rather than hung on a leaf. A tied clock adds no
   sink to any tree, so clock power and skew are as without spares, and the
-  tree builder never balances a spare. Hung on leaves, the 50 lane flops
+  tree builder never balances a spare. Hung on leaves, the 48 lane flops
   would have filled leaves that the fanout limit of 8 already fills, and
   each would have been a clocked endpoint with nothing to time.
 * Held in reset with a stopped clock, its output is 0 from any start state,

@@ -10,16 +10,15 @@ spares: $(LB)/cid_lane.def flow/spares.py $(LANE_SETTINGS)
 top-spares: $(TB)/final.def flow/spares.py $(TOP_SETTINGS)
 	$(SPARES) check --level top --def $< --lef $(TOP_SPARE_LEFS) --settings $(TOP_SETTINGS)
 
-# the lane without the islands whose centre lies in the die's south-west quadrant (i00, i01, i02, i07 and i08; i03
-# stands on the vertical centre line and stays) must fail the count and the distance, and the lane with one spare
+# the lane without the islands whose centre lies in the die's south-west quadrant (i00, i05 and i06) must fail the count and the distance, and the lane with one spare
 # input taken off its tie net must fail the tie-off and name that pin
 spares-bad: $(LB)/cid_lane.def flow/spares.py flow/spares_bad.py $(LANE_SETTINGS)
 	rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
 	$(PYTHON) flow/spares_bad.py --def $< --lef $(LANE_SPARE_LEFS) --out $(SPARES_BAD)/quadrant.def
 	$(SPARES) check --level lane --def $(SPARES_BAD)/quadrant.def --lef $(LANE_SPARE_LEFS) --settings $(LANE_SETTINGS) \
 	  > $(SPARES_BAD)/quadrant.log; test $$? -eq 1
-	test "$$(grep -c '^count: island i0[01278] is missing$$' $(SPARES_BAD)/quadrant.log)" -eq 5
-	grep -q "^count: FAIL, 20 islands for 25 centres, 440 of 550 cells " $(SPARES_BAD)/quadrant.log
+	test "$$(grep -c '^count: island i0[056] is missing$$' $(SPARES_BAD)/quadrant.log)" -eq 3
+	grep -q "^count: FAIL, 21 islands for 24 centres, 462 of 528 cells " $(SPARES_BAD)/quadrant.log
 	grep -q "^distance: FAIL, .*, 13 of 13 kinds beyond it$$" $(SPARES_BAD)/quadrant.log
 	awk '/^NETS /{ nets = 1 } /^END NETS/{ nets = 0 } nets { sub(/ \( spare_i12_nand2_0 A \)/, "") } { print }' $< \
 	  > $(SPARES_BAD)/floating.def

@@ -61,9 +61,9 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
 # spare cells (specification, section Spare cells): islands of this mix, each with its own tie cells, fixed at the
-# floorplan round these centres (um): seven in the south strip under the memory stack, seven in the north strip over
-# it, two in the channel between the macros and nine in the logic column beside the stack, clear of the macros' halos
-# and of the feed strip along the stack's east side
+# floorplan round these centres (um): five in the used part of the south strip under the memory stack and five over it,
+# two in the channel between the macros and twelve in the logic column beside the stack, clear of the macros' halos
+# and of the feed strip along the stack's east side; the strips' west ends hold no logic
 set spare_mix {dff sg13g2_sdfrbpq_1 2 nand2 sg13g2_nand2_1 1 nor2 sg13g2_nor2_1 1 and2 sg13g2_and2_1 1 or2 sg13g2_or2_1 1
   a21oi sg13g2_a21oi_1 1 o21ai sg13g2_o21ai_1 1 mux2 sg13g2_mux2_1 1 xor2 sg13g2_xor2_1 1 xnor2 sg13g2_xnor2_1 1
   inv sg13g2_inv_1 2 buf sg13g2_buf_4 1 diode sg13g2_antennanp 2}
@@ -72,11 +72,11 @@ set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
 set spare_rows 2
 set spare_centres {
-  {90.9 117.6} {257.5 117.6} {424.1 117.6} {590.6 117.6} {757.2 117.6} {923.8 117.6} {1090.4 117.6}
+  {430.0 117.6} {595.0 117.6} {760.0 117.6} {925.0 117.6} {1090.0 117.6}
   {230.0 497.4} {460.0 497.4}
-  {820.0 320.0} {970.0 320.0} {1110.0 320.0} {820.0 500.0} {970.0 500.0} {1110.0 500.0}
-  {820.0 680.0} {970.0 680.0} {1110.0 680.0}
-  {90.9 880.0} {257.5 880.0} {424.1 880.0} {590.6 880.0} {757.2 880.0} {923.8 880.0} {1090.4 880.0}
+  {800.0 290.0} {950.0 290.0} {1100.0 290.0} {800.0 430.0} {950.0 430.0} {1100.0 430.0}
+  {800.0 570.0} {950.0 570.0} {1100.0 570.0} {800.0 710.0} {950.0 710.0} {1100.0 710.0}
+  {430.0 880.0} {595.0 880.0} {760.0 880.0} {925.0 880.0} {1090.0 880.0}
 }
 # distance from any placed logic cell to the nearest island, and the feed strip beside the stack kept free of islands
 set spare_bound 340.0
@@ -96,6 +96,9 @@ set macro_strap_pitch 20.0
 # scan
 set scan_pairs {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set scan_chains {rclk {0 1 2 3 4 5} cclk {6 7}}
+# a pointer bus source's scan successor further than this gets a buffer of this kind beside the source
+set gray_scan_reach 20.0
+set gray_scan_cell sg13g2_buf_1
 
 # placement
 set place_density 0.60
@@ -111,7 +114,8 @@ set aligner_port_cell sg13g2_buf_4
 # clock tree
 # IHP's Liberty limits every net, clocks too, to a fanout of 8
 set clock_cluster_size 8
-set clock_max_skew 0.25
+# 0.25 ns let the tree of rclk spread round the spare islands to 0.29 ns a lane in flat timing; 0.2 brought it to 0.24
+set clock_max_skew 0.20
 set hold_margin 0.1
 set sram_hold_extra 0.1
 

@@ -132,3 +132,28 @@ dict for {clock chains} $scan_chains {
 }
 puts "stitch: $stitched flops in [llength [concat {*}[dict values $scan_chains]]] chains"
 close $chain_list
+
+# a pointer bus source's far scan successor hangs on a buffer beside it, since a scan input 600 um away on the bus net
+# made read pointer bit 0 reach its synchronizer 0.5 ns after the other bits
+set isolated 0
+set reach [expr {round($gray_scan_reach * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(write\.wr|read\.rd)_gray_q} [$inst getName]]} continue
+  set net [[$inst findITerm Q] getNet]
+  lassign [$inst getLocation] x y
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SCD"} continue
+    lassign [[$iterm getInst] getLocation] scan_x scan_y
+    if {abs($scan_x - $x) + abs($scan_y - $y) <= $reach} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gray_scan_cell] "gray_scan_[incr isolated]"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set scan_net [odb::dbNet_create $block "gray_scan_${isolated}_net"]
+    $iterm disconnect
+    $iterm connect $scan_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $scan_net
+  }
+}
+global_connect
+puts "stitch: $isolated far scan inputs of the pointer buses' sources behind a buffer"

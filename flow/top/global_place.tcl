@@ -116,6 +116,20 @@ set aligner_y0 $decoder_y0
 while {[free_area [list $region_x0 $aligner_y0 $region_x1 $lane_top] $keepout] - [free_area [list $decoder_x0 $decoder_y0 $decoder_x1 $lane_top] $keepout] < $aligner_area} {
   incr aligner_y0 -$row_step
 }
+# the aligner's box ends three rows above the counter memory's halo, where the rate_gray tier stands; a box that would
+# reach lower takes its cells denser instead, up to the region's highest utilization
+set tier_floor [expr {[$sram_box yMax] + $halo}]
+set tier_floor [expr {[[$block getCoreArea] yMin] + (($tier_floor - [[$block getCoreArea] yMin] + $row_step - 1) / $row_step) * $row_step}]
+set aligner_floor [expr {$tier_floor + 3 * $row_step}]
+if {$aligner_y0 < $aligner_floor} {
+  set aligner_y0 $aligner_floor
+  set free [expr {[free_area [list $region_x0 $aligner_y0 $region_x1 $lane_top] $keepout] - [free_area [list $decoder_x0 $decoder_y0 $decoder_x1 $lane_top] $keepout]}]
+  set density [expr {[cell_area $aligner] / $free}]
+  puts [format "global_place: the aligner's box stops at the rate_gray tier, %.1f%% full" [expr {100.0 * $density}]]
+  if {$density > $utilization_max} {
+    error [format "global_place: the aligner's box above the rate_gray tier would be %.1f%% full" [expr {100.0 * $density}]]
+  }
+}
 place_group $block decoder $decoder [list [list $decoder_x0 $decoder_y0 $decoder_x1 $lane_top]]
 place_group $block aligner $aligner [list \
   [list $region_x0 $aligner_y0 $region_x1 $decoder_y0] \

@@ -128,6 +128,13 @@ foreach inst [$block getInsts] {
 dict for {lane nets} $gray_buses {
   route_nets_on_layers [get_nets $nets] $gray_layers $gray_match_length
 }
+# at twice the layers' spacing, so that each bit's coupling does not hang on its neighbours
+create_ndr -name gray_spacing -spacing *$gray_spacing
+foreach {lane nets} $gray_buses {
+  foreach net $nets {
+    assign_ndr -ndr gray_spacing -net $net
+  }
+}
 puts "global_route: rate_gray of [dict size $gray_buses] lanes held to $gray_layers, lengths matched within $gray_match_length um"
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

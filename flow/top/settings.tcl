@@ -128,6 +128,9 @@ set reset_route_slack 20.0
 # layers of the rate_gray buses from the lanes to their synchronizers, and the length by which bits may differ
 set gray_layers Metal4-Metal5
 set gray_match_length 20.0
+# spacing of the rate_gray nets, in multiples of each layer's own: at the least spacing each bit's coupling hung on its
+# neighbours, and the far lanes' bits ranged from 0.23 to 0.45 pF
+set gray_spacing 2
 set route_hold_limit 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
