@@ -951,6 +951,20 @@ its bits are alike by construction, and kept out of repair:
   between a bus's source and its first stage, and between its first and
   second stages, are kept out of the placer's and repair's buffering and
   sizing.
+- Each bus is held to one pair of layers by the router's per-net layer
+  range: the pointer buses' source nets and ``rate_gray``'s register nets in
+  the lane to Metal2 and Metal3, and each lane's ``rate_gray`` nets at the
+  top to Metal4 and Metal5, with the bits of a lane matched in length
+  within 20 um. Held layers and lengths alone left the far lanes' bits
+  between 0.23 and 0.45 pF, because at the least spacing each bit's
+  coupling depends on its neighbours over some 1.9 mm, so the top's
+  ``rate_gray`` nets are also routed at twice each layer's spacing (run
+  record spares_1).
+- A pointer bus source whose next flop in its scan chain stands more than
+  20 um away drives that scan input through a ``sg13g2_buf_1`` beside it.
+  Stitched by location, the chain had taken read pointer bit 0 to a memory
+  register 600 um away, which made that bit 0.5 ns later than the others
+  (run record spares_1).
 
 The flat timing script reports the delay and skew of every bit of every
 bus, and the cells that each bit passes from its source register's clock

@@ -34,3 +34,18 @@ runs/slack_profile.txt: $(LB)/9_eco.odb $(LB)/cid_lane_slow.spef $(TB)/10_eco.od
 	  PROFILE_LEVEL=lane $(PNR) flow/slack_profile.tcl | grep "^slack profile: " || exit 1; \
 	  PROFILE_LEVEL=top $(TOP_VIEWS) $(PNR) flow/slack_profile.tcl | grep "^slack profile: " || exit 1; } > $@.tmp
 	mv $@.tmp $@
+
+# pictures of each placed level with its spare islands in red
+SPARE_PICTURE = $(PYTHON_EXE) flow/spares_picture.py
+
+doc/images/lane_spares.png: $(LB)/5_place.def flow/spares_picture.py
+	mkdir -p doc/images
+	$(SPARE_PICTURE) --def $< --lef $(CELL_LEF) $(MACRO_LEF) --out $@ --width 1000
+
+doc/images/top_spares.png: $(TB)/6_place.def flow/spares_picture.py
+	mkdir -p doc/images
+	$(SPARE_PICTURE) --def $< --lef $(CELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_LEF) --out $@ --width 1600
+
+spare-pictures: doc/images/lane_spares.png doc/images/top_spares.png
+
+.PHONY: spare-pictures
