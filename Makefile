@@ -255,7 +255,7 @@ SIGNOFF_JOBS ?= 12
 signoff: final abstract top-gds top-sources top-flat
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final check_floorplan-bad \
 	  check_floorplan-spare-bad top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad \
-	  pins pins-bad top-pins spares spares-bad top-spares runs/hunt_loop.txt
+	  pins pins-bad top-pins spares spares-bad top-spares runs/hunt_loop.txt runs/slack_profile.txt
 	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_lane.log 2>&1; lane=$$?; tail -n 3 build/signoff_lane.log; \
 	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) > build/signoff_top.log 2>&1; top=$$?; tail -n 3 build/signoff_top.log; \
 	test $$lane -eq 0 && test $$top -eq 0

@@ -220,6 +220,7 @@ parasitics (SPEF)         lane  typical          ``build/handoff/cid_lane/cid_la
 parasitics (SPEF)         lane  fast             ``build/handoff/cid_lane/cid_lane_fast.spef``
 constraints (SDC)         lane  functional       ``build/handoff/cid_lane/cid_lane_func.sdc``
 constraints (SDC)         lane  shift            ``build/handoff/cid_lane/cid_lane_shift.sdc``
+spare map (CSV)           lane  all              ``build/handoff/cid_lane/cid_lane_spares.csv``
 layout (GDS)              top   all              ``build/handoff/cid_top/cid_top.gds``
 abstract (LEF)            top   all              ``build/handoff/cid_top/cid_top.lef``
 timing view (Liberty)     top   slow             ``build/handoff/cid_top/cid_top_slow.lib``
@@ -231,6 +232,7 @@ parasitics (SPEF)         top   typical          ``build/handoff/cid_top/cid_top
 parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top_fast.spef``
 constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``
 constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``
+spare map (CSV)           top   all              ``build/handoff/cid_top/cid_top_spares.csv``
 Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt``
 clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``
 ========================= ===== ================ ================================================
@@ -241,6 +243,10 @@ instantiates the four lanes as ``cid_lane``, whose own netlist is the
 lane's. The top's GDS contains the four lanes and the counter memory
 merged in, and the lane's GDS contains its cells and buffer memories.
 Both are copies of the files that the full sign-off runs check.
+
+The spare maps list every spare and tie cell of a level with its kind,
+island, cell type, place and orientation, for a later metal-only change
+(Specification, section Spare cells).
 
 The databases that the views are read from are named by the make variables
 ``LANE_FINAL_DB`` and ``TOP_FINAL_DB``. These are the databases of the base

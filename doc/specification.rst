@@ -1329,10 +1329,10 @@ spare of the smallest size. At the slow corner a size-1 gate's delay rises
 
 The bound keeps t under half the 10th-percentile endpoint slack of the
 level's tightest clock at the slow corner on sign-off's extraction
-(``runs/slack_profile.txt``): 1.213 ns for ``cclk`` in the lane gives
-D = 347 um, and 2.532 ns for ``cclk`` at the top gives D = 645 um. The
-bounds are these rounded down to 10 um, 340 um and 640 um, measured
-Manhattan from cell centre to spare centre. A change on a path of less
+(``runs/slack_profile.txt``, run release_4): 1.164 ns for ``cclk`` in the
+lane gives D = 334 um, and 2.519 ns for ``cclk`` at the top gives
+D = 642 um. The bounds are these rounded down to 10 um, 330 um and 640 um,
+measured Manhattan from cell centre to spare centre. A change on a path of less
 slack drives the detour through the island's ``buf_4`` (0.189 ps/um) or
 takes a nearer island.
 

@@ -79,7 +79,7 @@ set spare_centres {
   {430.0 880.0} {595.0 880.0} {760.0 880.0} {925.0 880.0} {1090.0 880.0}
 }
 # distance from any placed logic cell to the nearest island, and the feed strip beside the stack kept free of islands
-set spare_bound 340.0
+set spare_bound 330.0
 set spare_feed_margin 40.0
 # the pointer buses' rows keep this far from an island
 set spare_gray_margin 10.0
