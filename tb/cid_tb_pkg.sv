@@ -22,8 +22,8 @@ package cid_tb_pkg;
 
   localparam logic [31:0] FRAME_PATTERN = 32'hF6F62828;
 
-  // miss-limit plan of the model; the patched cases lie under the ECO build, not in tests/cases
-  localparam string MISS_CASES = "build/eco/src/tests/cases/expect_miss.hex";
+  // miss-limit plan of the model
+  localparam string MISS_CASES = "tests/cases/expect_miss.hex";
   localparam int MISS_ROWS = 16;
   localparam int NO_ACTION = 0;
   localparam int HUNT_WRITE = 1;
