@@ -1442,7 +1442,10 @@ spread by 0.36 ns against their share of 0.2 ns. The strip still stays at
 0.39 ns against 0.7 ns. In run release_2 the lanes' registers are reached
 1.17 to 1.69 ns after the die pin with 0.20 ns of skew in each lane, the
 top region's 1.41 to 1.83 ns with 0.27 ns, and the whole strip spreads by
-0.54 ns.
+0.54 ns. In run release_4, with the spare islands, the lanes' registers are
+reached 1.35 to 1.71 ns after the die pin with 0.19 ns of skew in each lane,
+the top region's 1.45 to 1.95 ns with 0.35 ns, and the whole strip spreads
+by 0.46 ns.
 
 ``rclkN`` enters at the south edge opposite lane N and feeds only that lane.
 Its insertion must stay at or below 2.7 ns and its skew within 0.5 ns within
@@ -1451,7 +1454,13 @@ the lane. The top's part is the short feed through the south band, at most
 SerDes hold padding. In run release_1 each ``rclkN`` reaches the 2,687
 register and memory clock pins of its lane 1.21 to 1.55 ns after the die
 pin, with 0.21 ns of skew, in func at the slow corner, and 1.11 to 1.46 ns
-with 0.23 ns of skew in run release_2.
+with 0.23 ns of skew in run release_2. Release 1.2's change hung five flops
+of each gated HUNT register on a new leaf buffer, which raised the skew to
+0.38 ns (run release_3). Release 2.0's fresh tree reaches the 2,699 pins of
+each lane 1.12 to 1.47 ns after the die pin with 0.23 to 0.24 ns of skew
+(run release_4). The lane's tree builder is bound to 0.2 ns of skew, since
+0.25 ns let ``rclk`` spread to 0.29 ns round the spare islands (run record
+spares_1).
 
 Power
 -----
