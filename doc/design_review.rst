@@ -421,9 +421,10 @@ runs are named as in the runs table. A check marked open has not been made.
    * - R33
      - A spare flop hung on any leaf with room can take a clock gate's
        unrelated enable, and some islands have no ungated leaf with fewer
-       than eight sinks within 300 um (in the lane's routed layout before
-       release_4: ``cclk`` at i00 to i03 and i18). A long tap makes the
-       leaf's other sinks later, against a hold margin of about 0.1 ns.
+       than eight sinks within 300 um (in the lane's first layout with
+       islands, five of 25 islands for ``cclk``, run record spares_1). A
+       long tap makes the leaf's other sinks later, against a hold margin
+       of about 0.1 ns.
      - medium
      - The procedure takes an ungated leaf, or one whose enable the change
        shares, within about 100 um, and otherwise makes the island's

@@ -81,6 +81,12 @@ Islands in used rows
 The first lane plan spread 25 islands over the whole core. Its placed
 picture showed no logic in the west 350 um of the strips above and below the
 memory stack, so the lane got 24 islands in the rows that its logic uses.
+A reading of that first lane counted, for each island, the ungated clock
+leaves with fewer than eight sinks within 300 um: five of the 25 islands
+had none of ``cclk`` (four at the south strip's west end and one at the
+north strip's), and three none of ``rclk``. Of the lane's leaves, 279 of
+464 on ``rclk`` and 35 of 87 on ``cclk`` sit below a clock gate (design
+review R33).
 
 Other stops
 -----------
