@@ -2,7 +2,7 @@ Functional ECO of the lane, release 1.2
 =======================================
 
 The ECO applies the miss limit at OTU1 to the final routed lane of release
-1.1 (specification, section Release 1.2 ECO). Four plans were tried on the
+1.1 (specification at commit f290d64, section Release 1.2 ECO). Four plans were tried on the
 same databases, each judged by the ECO stage's own checks and by sign-off's
 ``equiv``, ``rtl``, ``frozen``, ``electrical`` and ``slack`` checks
 (``signoff run signoff/cid_lane_eco.toml --only logic,timing,layout``).
