@@ -31,10 +31,5 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# A netlist start measures neither cells_moved nor nets_rerouted. make eco-top-same and the list of changed masks
+# stand in for them.
