@@ -18,8 +18,18 @@ shift, both resets, gate simulation from random starts and the budgets, and
 R37 and R38 from the top's first layouts with them. The reading found idle
 spares clean from an unknown start (output 0 at once, with the kit's
 model), no change to IR drop or clock power, since idle spares draw leakage
-only, and the lane's netlist with islands equivalent to the RTL. Each fix
-is part of the specification.
+only, and the lane's netlist with islands equivalent to the RTL. R39 to R44
+come from a reading of release 2.1's metal-only change by a reader who had
+no part in it, given the requirements, the specification and the change,
+with an RTL simulation of the handshake of its own under random resets of
+both domains (56 runs, about 6,770 rises of ``copy_done``). That reading
+found no fault in the new flop's reset, which shares ``net1595`` with
+``cfg_seen_q`` and ``cfg_ack_q``, in the handshake under either reset, in
+the crossing, which ``cfg_ack_q`` still launches on an unchanged net, in
+chain 5 and the flop's scan enable, in the clock leaf, in the metal-only
+claim (every component, pin and special net equal, exactly six nets
+rerouted) or in the new wires' antenna exposure. Each fix is part of the
+specification.
 
 Testbench runs are named by their ``+test`` value. A run marked passing
 passed under the sign-off command's bench check, which ran all ten runs
@@ -384,8 +394,14 @@ runs are named as in the runs table. A check marked open has not been made.
      - The section Register bank and its copy names the exception, and the
        copy's comment says the same. The copy is not delayed, because no
        register sequence can aim a check at that cycle.
-     - open: no run commits HUNT in each ``rclk`` cycle around a missed
-       check
+     - passing in release 2.1: the lane's ``copy_miss`` run locks at STM-1
+       clocks and commits ``miss_frames`` 1 in each ``rclk`` cycle of a
+       window round a missed check; on release 2.1's RTL every check after
+       ``copy_done`` reads 1 ends the lock, and on release 2.0's RTL it
+       fails (``make eco-bench-2.0-bad``) at the check 186.9 ns after
+       ``copy_done`` read 1, which kept lock with the old limit. Release
+       2.1 acknowledges one ``rclk`` cycle later (section Register bank and
+       its copy)
    * - R30
      - The specification did not say what happens when the check that
        reaches the miss limit is also the ``reject_frames``-th check without
@@ -393,7 +409,10 @@ runs are named as in the runs table. A check marked open has not been made.
        and count LOF alone.
      - low
      - One sentence after the event table says so.
-     - open: no run places the last miss at the ``reject_frames``-th check
+     - passing in release 2.1's bench: ``copy_miss`` places the third
+       check after lock at ``reject_frames`` 3 with ``miss_frames`` 2, and
+       counts LOF alone when the misses reach the limit there and REJECT
+       alone with one miss
 
    * - R31
      - The spare islands add about 0.6 of a point to the lane's and the top
@@ -416,8 +435,10 @@ runs are named as in the runs table. A check marked open has not been made.
      - The metal-only procedure connects the reset to a net of the domain's
        reset tree after the ``scan_mode`` bypass, with fewer than eight
        sinks (section Spare cells, Metal-only use).
-     - open: a run of the changed netlist that resets the flop's domain
-       alone, in the change's own checks
+     - passing: gate simulation of the changed lane's netlist from random
+       starts, whose ``resets`` run resets ``rclk`` alone and writes a
+       register in the first core cycle after the release (lane ECO
+       sign-off ``gatesim``, run release_5)
    * - R33
      - A spare flop hung on any leaf with room can take a clock gate's
        unrelated enable, and some islands have no ungated leaf with fewer
@@ -430,14 +451,20 @@ runs are named as in the runs table. A check marked open has not been made.
        shares, within about 100 um, and otherwise makes the island's
        ``buf_4`` a new leaf on a branch net; the change is timed at both
        corners on sign-off's extraction.
-     - open: the change's sign-off ``slack`` and ``clocks``
+     - passing: counted again on release 2.0's layout
+       (``runs/spare_leaves_cid_lane.txt``), i19 lacks an ungated ``rclk``
+       leaf with room within 100 um and 15 islands a ``cclk`` leaf; the
+       change took the leaf of ``cfg_seen_q``, and the lane ECO sign-off's
+       ``slack`` and ``clocks`` passed at both corners (run release_5)
    * - R34
      - A used spare flop is a flop outside every scan chain in a full-scan
        design.
      - low
      - The procedure stitches it into a chain of its domain by metal and
        writes the chain list again, or lists its loss of coverage.
-     - open: ``scan_shift`` on the changed netlist
+     - passing: ``scan_shift`` through the changed lane's 8 chains with
+       the spare in chain 5 (3,179 flops) and through the top's 36 chains
+       (run release_5)
    * - R35
      - A new wire of more than about 230 um of Metal2 into a spare's gate
        (0.23 to 0.44 um2) passes the kit's antenna ratio of 200, and a
@@ -445,15 +472,18 @@ runs are named as in the runs table. A check marked open has not been made.
      - medium
      - Every island carries two unconnected antenna diodes on its ties
        (section Spare cells, Mix).
-     - passing: the spare check counts them in release_4; open: the
-       change's ``antenna`` check
+     - passing: the spare check counts them in release_4; the change needed
+       no diode, its longest new wire being 161 um of clock leaf, and the
+       lane ECO sign-off's ``antenna`` check passed (run release_5)
    * - R36
      - Nothing held a later change to the metal layers.
      - medium
      - The change's sign-off configuration keeps placement, base layers,
        pins, pin order and outline under ``[frozen]`` with the used spares
        listed.
-     - open: the change's sign-off ``frozen``
+     - passing: the lane ECO sign-off's ``frozen`` with
+       ``spare_i04_dff_0`` excepted, 0 cells changed and 6 nets rerouted
+       against a bound of 6 (run release_5)
    * - R37
      - With band islands under the top region, the core reset's tree
        detoured at global route and repair hung chains of up to 50 slew
@@ -473,6 +503,73 @@ runs are named as in the runs table. A check marked open has not been made.
      - The south band's 40 um corners beside the top region are kept free
        of cells.
      - passing: no overflow at the top's global route in release_4
+   * - R39
+     - The specification still gave release 2.0's ``copy_done`` latencies
+       after the change, which adds one ``rclk`` cycle to every transfer.
+       In the reader's model at OTU1 clocks the patched copy took 78 core
+       cycles after a core reset, 83 after an ``rclk`` reset and 80 after
+       power-on, against 70, 74 and 71 for release 2.0.
+     - medium
+     - The lane's testbench measures the three latencies on both releases'
+       RTL, and section Register bank and its copy gives release 2.1's.
+     - passing: the lane's ``resets`` run prints them, 79, 84 to 85 and 87
+       core cycles (release 2.1's bench)
+   * - R40
+     - An ``rclk`` reset that asserts while the last register is in
+       transfer clears ``cfg_ack_q`` to the value of the pending request,
+       so ``copy_done`` reads 1 for 1 to 3 core cycles before the core side
+       sees the reset and sends the bank again. Release 2.0 does the same.
+       The lane stays in hunt until the copy is applied, so no framing
+       check uses the old bank.
+     - low
+     - The interface notes name the pulse (Interface, section Lane
+       registers). A third core stage on ``cfg_ack``, or ``copy_done`` gated
+       by the write side's live flag, would remove it and needs an RTL
+       change.
+     - open: no run resets ``rclk`` in the cycle of the last transfer and
+       reads STATUS in every cycle
+   * - R41
+     - The metal-only stage's guard took a clock net through inverters
+       without counting them, so a falling-edge leaf would have passed, and
+       took any reset after a ``scan_mode`` bypass, so a ``cclk`` reset
+       would have passed for an ``rclk`` flop.
+     - low
+     - The stage refuses a leaf behind an odd number of inversions and a
+       reset whose bypass does not take the named domain's synchronizer.
+     - passing: ``make eco-metal-bad`` refuses a gated leaf, the falling-edge
+       leaf ``_10094_`` and the core reset ``net1356`` (run release_5)
+   * - R42
+     - The top's DEF of release 2.1 is a copy of release 2.0's, so its
+       byte comparison (``make eco-top-same``) cannot fail on the real
+       files, and the top's ``[frozen]`` starts from a netlist, which cannot
+       judge placement or wiring.
+     - low
+     - The top's layout is release 2.0's by construction, and the list of
+       changed masks at the top is the evidence that only the lane's metal
+       and via layers differ (section Release 2.1 change).
+     - passing: ``make masks`` at the top, eight metal and via layers
+       changed, none below Metal1 (run release_5)
+   * - R43
+     - The report of the spare's paths gave clock arrivals at
+       ``cfg_seen_q`` and ``cfg_ack_q`` alone, while ``cfg_ack_q`` is on
+       another leaf, so the other sinks of the joined leaf and the spare's
+       reset pin were not shown.
+     - low
+     - ``runs/eco_spare_paths.txt`` gives every sink of each joined leaf
+       before and after the change and the recovery path into the spare's
+       ``RESET_B``. Sign-off times both modes at both corners.
+     - passing: the joined leaf's four old sinks 15 to 16 ps later at the
+       slow corner, recovery +8.875 ns; lane ECO sign-off ``slack`` in
+       release_5
+   * - R44
+     - The equivalence proof had to pair the layout's
+       ``spare_i04_dff_0`` with the patched RTL's ``cfg_ack_wait_q``,
+       since the names differ, while ``logic`` is left out of the lane's
+       ``[frozen]``.
+     - low
+     - Sign-off's ``equiv`` and ``rtl`` checks compare every register.
+     - passing: ``equiv`` proved 3,179 of 3,179 registers' next states,
+       the spare among them (run release_5)
 
 Not covered
 -----------

@@ -190,21 +190,33 @@ clock       insertion       skew                      measured         measured
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the current release, 2.0, for chip
+``make handoff`` writes the views of the current release, 2.1, for chip
 integration into ``build/handoff``, with one folder for each level. They
 are made from the final routed databases of both levels, so they follow any
 change of the layout. Each file is a make target of its own, and ``make
-handoff`` builds them all. Release 2.0's views have not been built yet.
-Earlier releases' views are built from their own commits, release 1.2's
-last in run release_3 at commit f290d64.
+handoff`` builds them all. ``make handoff-2.0`` writes release 2.0's views
+into ``build/handoff_2.0`` from the same tree. Earlier releases' views are
+built from their own commits, release 1.2's last in run release_3 at commit
+f290d64.
+
+Release 2.1 is a metal-only change of release 2.0 (Specification, section
+Release 2.1 change). Every cell, fill included, stands where release 2.0
+placed it, and only the lane's metal and via layers differ. The lists of
+changed masks name, for each level, every GDS layer and whether it differs
+from release 2.0. ``make masks`` writes them and fails when a layer other
+than a metal or via layer differs. The lane's abstract equals release 2.0's
+byte for byte, and the lane's netlist, parasitics and timing views are new.
+The top's netlist, DEF and parasitics are release 2.0's, and its GDS, LEF
+and timing views are made again around the changed lane. Software that
+waits for ``STATUS.copy_done`` gets it about six ``rclk`` cycles later
+after each copy (Interface, section Lane registers).
 
 The footprint of both levels equals release 1.2's. The outline, every pin's
 shape, layer and place, and the pin order along each edge are placed from
 the footprint reference and held by the pin check (Specification, section
 Pins), so the chip keeps its placement of the block and its routes to the
-pins. The abstracts' obstructions, the GDS, the netlists, the parasitics
-and the timing views come from the new layouts. Software written for release 1.1
-must write HUNT's bits 11:8 (Interface, section Lane registers).
+pins. Software written for release 1.1 must write HUNT's bits 11:8
+(Interface, section Lane registers).
 
 ========================= ===== ================ ================================================
 view                      level corner or mode   make target
@@ -233,6 +245,8 @@ parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top
 constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``
 constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``
 spare map (CSV)           top   all              ``build/handoff/cid_top/cid_top_spares.csv``
+changed masks             lane  all              ``build/handoff/masks_cid_lane.txt``
+changed masks             top   all              ``build/handoff/masks_cid_top.txt``
 Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt``
 clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``
 ========================= ===== ================ ================================================
@@ -245,8 +259,9 @@ merged in, and the lane's GDS contains its cells and buffer memories.
 Both are copies of the files that the full sign-off runs check.
 
 The spare maps list every spare and tie cell of a level with its kind,
-island, cell type, place and orientation, for a later metal-only change
-(Specification, section Spare cells).
+island, cell type, place, orientation and use (free, used or tie), for a
+later metal-only change (Specification, section Spare cells). In release
+2.1 the lane's map marks ``spare_i04_dff_0`` as used.
 
 The databases that the views are read from are named by the make variables
 ``LANE_FINAL_DB`` and ``TOP_FINAL_DB``. These are the databases of the base

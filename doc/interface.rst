@@ -268,7 +268,14 @@ Addressed by target N (lane N) in a packet, and by ``csr_addr`` at the lane.
 Fields not listed read 0 and ignore writes. Every lane register is held in
 the core domain and copied into the recovered-clock domain, so that a write
 never waits. The whole bank is copied again after either domain's reset
-ends, and STATUS.copy_done shows when the copy is complete.
+ends, and STATUS.copy_done shows when the copy is complete. From release
+2.1, copy_done rises no earlier than the ``rclk`` edge at which every
+value of the new bank is in use, the miss limit included, so a framing
+check made after software reads copy_done as 1 uses the new HUNT values.
+An ``rclk`` reset that asserts while the last register is in transfer can
+let copy_done read 1 for up to three core cycles before the copy starts
+again. The lane stays in hunt until the new copy is applied, so no framing
+check sees the old bank then (Design review, row R40).
 
 ================ ===== ======== =============== ========== ===============================================
 register         addr  bits     field           reset      meaning
@@ -292,7 +299,7 @@ STATUS           0x08  1:0      hunt_state      ro         0 hunt, 1 verify, 2 l
                        3:2      rate            ro         current ``sd_rate``
                        4        confirmed       ro         type confirmed
                        5        in_service      ro         buffer is written
-                       6        copy_done       ro         the bank's copy in ``rclk`` is complete
+                       6        copy_done       ro         the bank's copy in ``rclk`` is complete and in use
                        7        member          ro         ``aln_member``
                        9:8      concat          ro         interpreter 0 monitors VC-4: 0 plain, 1 -4c, 2 -16c
 PI_STATE         0x09  3k+2:3k  state_k         ro         state of interpreter k (table below)

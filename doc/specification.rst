@@ -396,13 +396,26 @@ last value written.
 The ``rclk`` side collects the transfers and applies all six registers at
 once, one ``rclk`` cycle after a transfer that carries the done flag (the
 commit). The register values in use therefore change exactly once per
-complete copy, and never in part. The acknowledgement of that transfer
-leaves at the commit edge, so ``STATUS.copy_done`` rises no earlier than the
-edge at which the new bank is in use. The one exception is the miss limit,
-which the hunt loads from ``sd_rate`` and HUNT one ``rclk`` cycle after the
-commit (section Miss limit by rate). A check in that cycle uses the old
-limit. No register sequence can aim at that cycle, so the copy is not
-delayed for it.
+complete copy, and never in part. The hunt loads its miss limit from
+``sd_rate`` and HUNT one ``rclk`` cycle after the commit (section Miss limit
+by rate), so the limit is the last value to follow a new bank. The
+acknowledgement of every transfer waits one ``rclk`` cycle in
+``cfg_ack_wait_q`` and leaves one cycle after the commit edge, at the edge
+at which the hunt takes the new limit. ``STATUS.copy_done`` therefore rises
+no earlier than the edge at which every value of the new bank is in use,
+the miss limit included, and a check made after ``copy_done`` reads 1 uses
+the new limit.
+
+The wait is safe for the handshake. The ``rclk`` side captures a transfer
+from the held register two cycles after the request arrives, as before, and
+only the acknowledgement leaves later, so the core side holds the register
+one ``rclk`` cycle longer than the capture needs. The next transfer starts
+only once the acknowledgement has crossed, so every transfer takes one
+``rclk`` cycle more, the commit included, and a copy of the six registers
+about six. ``cfg_ack_q`` stays the register that launches the crossing, so
+the crossing's constraints and checks are those of release 2.0. Release 2.0
+acknowledged at the commit edge itself, which let ``copy_done`` read 1 up to
+one ``rclk`` cycle before the miss limit followed (design review R29).
 
 A CTRL write with ``enable`` 0 sets a flag that travels with the next CTRL
 transfer, even when a later write has set ``enable`` again before the copy.
@@ -414,10 +427,13 @@ After an ``rclk`` reset the copy is lost, the whole bank is sent again, and
 the lane stays in hunt until it has been applied. After a ``cclk`` reset the
 bank returns to its reset values and is sent again, while the ``rclk`` side
 keeps its old settings until the whole default bank has arrived. A lane
-locked before a core reset stays locked through it. In a lane simulation at
-OTU1 clocks, ``copy_done`` rose 66 to 68 core cycles after the release of
-``cclk_rst_n``, 76 to 78 after the release of ``rclk_rst_n`` and 70 after
-power-on.
+locked before a core reset stays locked through it. In the lane testbench
+at OTU1 clocks (``resets`` run of release 2.1's bench), ``copy_done`` rises
+79 core cycles after the release of ``cclk_rst_n``, 84 to 85 after the
+release of ``rclk_rst_n`` and 87 after power-on. Release 2.0 gave 66 to 68,
+76 to 78 and 70 in an earlier bench, and the difference is about the six
+``rclk`` cycles that the later acknowledgement adds to a copy of six
+registers.
 
 Status bits that come from ``rclk`` are sampled into the core domain by a
 handshake, about every 6 ``rclk`` cycles, and are sent only while the write
@@ -1380,11 +1396,13 @@ Metal-only use
 A later change keeps every base layer and every cell where it stands, fill
 included, and may change the metal and via layers from Metal1 up to the
 level's top routing layer (Metal5 in the lane, TopMetal1 at the top). It
-cuts each used spare input off its tie at the pin's Via1, since two pins can
-share a stub, and routes the pin to its new net; the tie net keeps its
-other pins. A new net of more than about 200 um into a spare's gate takes
-one of the island's diodes. A net that gains a spare input must stay within
-the fanout limit, or be driven through the island's ``buf_4``.
+takes each used spare input off its tie and routes the pin to its new net.
+The tie net keeps its other pins and is routed again with them, so it
+counts among the nets that the change routes. Tie nets are kept from
+repair, so the change lifts that setting for the cut alone and sets it
+again. A new net of more than about 200 um into a spare's gate takes one of
+the island's diodes. A net that gains a spare input must stay within the
+fanout limit, or be driven through the island's ``buf_4``.
 
 A spare flop joins its domain by three connections, each in metal:
 
@@ -1399,13 +1417,89 @@ A spare flop joins its domain by three connections, each in metal:
   ``scan_mode`` bypass, with fewer than eight sinks.
 * It joins a scan chain of its domain by taking its scan input from a
   neighbouring chain flop's output and passing its own output to the next
-  scan input, with its scan enable on a ``scan_en`` net. The chain list is
-  written again, so that the scan shift check covers it. A flop left out of
-  the chains is listed with its loss of coverage.
+  scan input, with its scan enable on a ``scan_en`` net of true polarity.
+  Where the flop goes in behind a register whose output already feeds the
+  next flop's scan input, the flop takes both the data and the scan input
+  from that net, and no net's fanout changes. The chain list is written
+  again, so that the scan shift check covers it. A flop left out of the
+  chains is listed with its loss of coverage.
 
-The change's sign-off configuration keeps placement, base layers, pins, pin
-order and the outline under ``[frozen]``, with the used spares listed, so
-that sign-off proves the change metal-only.
+The change is a scripted stage on the routed database
+(``flow/lane/metal_eco.tcl``, with the change's plan in
+``flow/lane/metal_eco_plan.tcl``). It checks that each net named for a
+clock, reset or scan enable is what the rules above ask, by tracing it back
+to its port or bypass, and stops otherwise. It then makes the connections,
+takes the wires off exactly the nets whose pins changed, and routes them
+again by incremental global and detailed routing. The timing repair of the
+base flow does not run. The stage stops when a cell was added, removed,
+resized or moved, when a touched net exceeds the fanout limit, or when the
+router or the antenna check leaves a violation.
+
+The change's sign-off configuration keeps ports, placement, base layers,
+pins, pin order, the outline and the clock tree under ``[frozen]``, with
+the used spares listed as the exceptions, so that sign-off proves the
+change metal-only. The logic is not kept, since the change gives a register
+a new input by design. Sign-off's ``equiv`` and ``rtl`` checks prove the
+changed netlist against the patched RTL instead. The list of changed GDS
+layers at both levels (``make masks``) must name only metal and via layers.
+
+Release 2.1 change
+~~~~~~~~~~~~~~~~~~
+
+Release 2.1 delays the copy's acknowledgement by one ``rclk`` cycle
+(section Register bank and its copy) with the spare flop
+``spare_i04_dff_0`` of island i04, on release 2.0's routed lane. The flop
+goes in between ``u_regs_copy.cfg_seen_q`` and ``u_regs_copy.cfg_ack_q``,
+which stand 66 to 78 um from it, and takes ``cfg_ack_q``'s place behind
+``cfg_seen_q`` in scan chain 5 as well. The island was picked from the
+count of clock leaves, reset nets and scan-enable nets within reach of each
+island (``runs/spare_leaves_cid_lane.txt``, written by ``make
+spare-leaves``). Island i04 is the nearest to the copy's handshake flops and
+has seven ungated ``rclk`` leaves with room within 100 um, among them the
+leaf of ``cfg_seen_q`` itself.
+
+=========== ============================== =====================================================
+pin         net                            what the net is
+=========== ============================== =====================================================
+``D``       ``u_regs_copy.cfg_seen_q``     the register before it, which ``cfg_ack_q`` took
+``SCD``     ``u_regs_copy.cfg_seen_q``     the same register, its predecessor in chain 5
+``CLK``     ``clknet_leaf_18_rclk``        the ungated ``rclk`` leaf of ``cfg_seen_q``, 4 sinks
+``RESET_B`` ``net1595``                    the ``rclk`` reset after the ``scan_mode`` bypass
+                                           that resets ``cfg_seen_q`` and ``cfg_ack_q``, 5 loads
+``SCE``     ``net690``                     a ``scan_en`` net of true polarity, 5 loads
+``Q``       ``u_regs_copy.cfg_ack_wait_q`` a new net to ``cfg_ack_q``'s ``D`` and ``SCD``
+=========== ============================== =====================================================
+
+No cell is added, removed, resized or moved, and no diode is needed, since
+every new wire is shorter than 100 um. The change's sign-off configurations
+hold ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0. The bound on ``nets_rerouted`` follows from the
+connections: the change routes again each net that a used spare pin joins,
+each net that it creates and each tie net that it leaves. Here these are
+the four nets that the flop's inputs join (``D`` and ``SCD`` share one),
+the flop's new output net and the one tie net that held all five inputs, 6
+in all. ``cfg_ack_q``'s two inputs leave ``cfg_seen_q``, which is already
+counted. The bound is 6 for the lane and 0 for the top, whose own wiring is
+release 2.0's.
+
+The new paths have wide margins. In the change's stage report on
+sign-off's extraction (``runs/eco_spare_paths.txt``) the paths into and out
+of the flop have 10.8 ns of setup at the slow corner and 0.186 to 0.212 ns
+of hold at the fast corner. The added tap made the other sinks of
+``clknet_leaf_18_rclk`` 15 ps later at the slow corner (``cfg_seen_q``
+1.264 to 1.279 ns), and the flop's clock arrives within 8 ps of the two
+flops beside it. The lane's worst setup and hold at sign-off stay +0.060 and
++0.111 ns, on the same paths as in release 2.0, and each lane's ``rclk``
+still spreads by 0.23 to 0.24 ns over its 2,700 sinks in flat timing
+(``runs/eco_top_clocks.txt``).
+
+The top's own layout is release 2.0's, with the changed lane in its four
+places. The sign-off command refuses a start layout equal to the final one,
+so the top's ``[frozen]`` starts from release 2.0's final netlist and keeps
+ports, netlist, clock tree and logic, while ``make eco-top-same`` compares
+the two DEFs byte for byte for placement, pins, pin order, outline and every
+layer. The list of changed GDS layers is the evidence that only the lane's
+metal and via masks differ at the top.
 
 Clock trees
 -----------
