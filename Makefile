@@ -242,6 +242,7 @@ check_floorplan-spare-bad: $(LB)/4_global_place.def
 # sign-off runs
 # short excerpts of the last full sign-off run of each level, and of the function checks run again after a bench change
 EXCERPT_REPORTS = build/signoff/cid_lane/report.json build/signoff/cid_top/report.json \
+  $(wildcard build/signoff/cid_lane_eco/report.json build/signoff/cid_top_eco/report.json) \
   $(wildcard build/signoff/lane_release/report.json build/signoff/top_release/report.json) \
   $(wildcard build/signoff/lane_function/report.json build/signoff/top_function/report.json)
 

@@ -1514,10 +1514,10 @@ insertion as the lane's timing view gives it.
 
 The budgets below share the strip's targets between the levels. The
 measured figures come from flat timing of the routed netlists of both
-levels with sign-off's parasitics, in func at the slow corner (run
-release_1). Insertion runs from the earliest to the latest arrival at the
-register and memory clock pins, with derates, and skew is the spread of the
-late arrivals.
+levels with sign-off's parasitics, in func at the slow corner, for release
+2.1 (``runs/eco_top_clocks.txt``, run release_5). Insertion runs from the
+earliest to the latest arrival at the register and memory clock pins, with
+derates, and skew is the spread of the late arrivals.
 
 ================================ ============== ========= ======= ================ ===============
 part                             budget         budget    sinks   measured         measured skew
@@ -1525,21 +1525,20 @@ part                             budget         budget    sinks   measured      
 ================================ ============== ========= ======= ================ ===============
 trunk, die pin to lane pins      at most 1.8 ns 0.2 ns            not measured
 inside a lane                    at most 2.6 ns 0.3 ns            not measured
-die pin to each lane's registers                          478     1.28 to 1.71 ns  0.21 ns
-top region's registers           matched        0.2 ns    2,026   1.30 to 1.80 ns  0.36 ns
-whole strip                      at most 4.4 ns 0.7 ns    3,938   1.28 to 1.80 ns  0.39 ns
+die pin to each lane's registers                          482     1.35 to 1.71 ns  0.19 ns
+top region's registers           matched        0.2 ns    2,026   1.45 to 1.95 ns  0.35 ns
+whole strip                      at most 4.4 ns 0.7 ns    3,954   1.35 to 1.95 ns  0.46 ns
 ================================ ============== ========= ======= ================ ===============
 
 Flat timing measures every arrival from the die pin, so the trunk and the
 part inside a lane are not measured apart. The top region's registers
-spread by 0.36 ns against their share of 0.2 ns. The strip still stays at
-0.39 ns against 0.7 ns. In run release_2 the lanes' registers are reached
-1.17 to 1.69 ns after the die pin with 0.20 ns of skew in each lane, the
-top region's 1.41 to 1.83 ns with 0.27 ns, and the whole strip spreads by
-0.54 ns. In run release_4, with the spare islands, the lanes' registers are
-reached 1.35 to 1.71 ns after the die pin with 0.19 ns of skew in each lane,
-the top region's 1.45 to 1.95 ns with 0.35 ns, and the whole strip spreads
-by 0.46 ns.
+spread by 0.35 ns against their share of 0.2 ns, and the strip stays at
+0.46 ns against 0.7 ns. Release 2.1 changed no ``cclk`` tree, so these are
+also release 2.0's figures (run release_4). Earlier layouts reached the
+lanes' registers 1.28 to 1.71 ns after the die pin with 0.21 ns of skew,
+the top region's 1.30 to 1.80 ns with 0.36 ns and the strip with 0.39 ns
+(run release_1), and 1.17 to 1.69 ns with 0.20 ns, 1.41 to 1.83 ns with
+0.27 ns and 0.54 ns over the strip (run release_2).
 
 ``rclkN`` enters at the south edge opposite lane N and feeds only that lane.
 Its insertion must stay at or below 2.7 ns and its skew within 0.5 ns within
@@ -1552,9 +1551,10 @@ with 0.23 ns of skew in run release_2. Release 1.2's change hung five flops
 of each gated HUNT register on a new leaf buffer, which raised the skew to
 0.38 ns (run release_3). Release 2.0's fresh tree reaches the 2,699 pins of
 each lane 1.12 to 1.47 ns after the die pin with 0.23 to 0.24 ns of skew
-(run release_4). The lane's tree builder is bound to 0.2 ns of skew, since
-0.25 ns let ``rclk`` spread to 0.29 ns round the spare islands (run record
-spares_1).
+(run release_4). Release 2.1 adds the spare flop to one leaf of each lane,
+which leaves 2,700 pins with the same insertion and skew (run release_5).
+The lane's tree builder is bound to 0.2 ns of skew, since 0.25 ns let
+``rclk`` spread to 0.29 ns round the spare islands (run record spares_1).
 
 Power
 -----
