@@ -512,8 +512,11 @@ runs are named as in the runs table. A check marked open has not been made.
      - medium
      - The lane's testbench measures the three latencies on both releases'
        RTL, and section Register bank and its copy gives release 2.1's.
-     - passing: the lane's ``resets`` run prints them, 79, 84 to 85 and 87
-       core cycles (release 2.1's bench)
+     - passing: the lane's ``copy_miss`` run prints them, 79, 84 to 85 and
+       87 core cycles, against 68 to 69, 75 to 77 and 78 on release 2.0's
+       RTL; open: a single HUNT write at STM-1 clocks took two ``rclk``
+       cycles more than in release 2.0, where one was expected, and the
+       cause has not been traced
    * - R40
      - An ``rclk`` reset that asserts while the last register is in
        transfer clears ``cfg_ack_q`` to the value of the pending request,

@@ -428,12 +428,16 @@ the lane stays in hunt until it has been applied. After a ``cclk`` reset the
 bank returns to its reset values and is sent again, while the ``rclk`` side
 keeps its old settings until the whole default bank has arrived. A lane
 locked before a core reset stays locked through it. In the lane testbench
-at OTU1 clocks (``resets`` run of release 2.1's bench), ``copy_done`` rises
-79 core cycles after the release of ``cclk_rst_n``, 84 to 85 after the
-release of ``rclk_rst_n`` and 87 after power-on. Release 2.0 gave 66 to 68,
-76 to 78 and 70 in an earlier bench, and the difference is about the six
-``rclk`` cycles that the later acknowledgement adds to a copy of six
-registers.
+at OTU1 clocks (the ``copy_miss`` run of release 2.1's bench, which reads
+STATUS in every core cycle), ``copy_done`` rises 79 core cycles after the
+release of ``cclk_rst_n``, 84 to 85 after the release of ``rclk_rst_n``
+and 87 after power-on. The same run on release 2.0's RTL gave 68 to 69, 75
+to 77 and 78, so the later acknowledgement adds 8 to 11 core cycles, about
+the six ``rclk`` cycles of a copy of six registers. An earlier bench had
+given 66 to 68, 76 to 78 and 70 for release 2.0. At STM-1 clocks a single
+HUNT write reached ``copy_done`` after about 2,478 ns in release 2.1
+against 2,066 ns in release 2.0, two ``rclk`` cycles more where one was
+expected. That difference has not been traced.
 
 Status bits that come from ``rclk`` are sampled into the core domain by a
 handshake, about every 6 ``rclk`` cycles, and are sent only while the write
