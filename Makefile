@@ -255,7 +255,7 @@ excerpts: $(EXCERPT_REPORTS) flow/excerpts.py
 SIGNOFF_JOBS ?= 7
 ECO_SIGNOFF_FLAGS ?= --release
 
-signoff: final abstract top-gds top-sources top-flat eco-lane eco-top masks
+signoff: final abstract top-gds top-sources top-flat eco-synth eco-lane eco-top masks
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final check_floorplan-bad \
 	  check_floorplan-spare-bad top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad \
 	  pins pins-bad top-pins spares spares-bad top-spares runs/hunt_loop.txt runs/slack_profile.txt
