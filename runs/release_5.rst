@@ -9,8 +9,11 @@ commands on one machine with 15 cores:
 ============================================ ============== ==========
 command                                      result         time
 ============================================ ============== ==========
-``make THREADS=8 signoff SIGNOFF_JOBS=7``    exit 2 50 min
-``make THREADS=8 handoff``                   running 
+``make THREADS=8 signoff SIGNOFF_JOBS=7``    exit 2         50 min
+``make eco-synth``                           exit 0
+cid_lane_eco with ``--release``              SIGNOFF PASS   25 min
+cid_top_eco with ``--release``               SIGNOFF PASS   30 min
+``make THREADS=2 handoff``                   exit 0         2 min
 ============================================ ============== ==========
 
 The first ``make signoff`` ran on commit 75bdaa9. ``cid_lane_eco`` failed
@@ -20,7 +23,7 @@ simulation checks could not run, and the top's change configuration was
 stopped. Commit 3dd1cb9 adds that prerequisite and nothing else. In the
 same worktree, moved to 3dd1cb9, ``make eco-synth`` built the netlist and
 ``signoff run signoff/cid_lane_eco.toml --release`` passed, then
-``cid_top_eco`` was run again with ``--release``.
+``cid_top_eco`` was run again with ``--release`` and passed in 30 min.
 
 ``make signoff`` built release 2.0 from the sources to GDS, applied the
 patches of ``eco/`` to copies of the sources, synthesized the patched RTL,
@@ -43,7 +46,7 @@ configuration   verdict from the clean checkout              checks
 cid_lane        SIGNOFF PASS (``make signoff``)              30 passed
 cid_top         SIGNOFF PASS (``make signoff``)              31 passed
 cid_lane_eco    SIGNOFF PASS (``--release``)                 31 passed
-cid_top_eco     ``--release`` running when this was written
+cid_top_eco     SIGNOFF PASS (``--release``)                 32 passed
 =============== ============================================ =========================
 
 The change
