@@ -242,31 +242,23 @@ check_floorplan-spare-bad: $(LB)/4_global_place.def
 # sign-off runs
 # short excerpts of the last full sign-off run of each level, and of the function checks run again after a bench change
 EXCERPT_REPORTS = build/signoff/cid_lane/report.json build/signoff/cid_top/report.json \
-  $(wildcard build/signoff/cid_lane_eco/report.json build/signoff/cid_top_eco/report.json) \
   $(wildcard build/signoff/lane_release/report.json build/signoff/top_release/report.json) \
   $(wildcard build/signoff/lane_function/report.json build/signoff/top_function/report.json)
 
 excerpts: $(EXCERPT_REPORTS) flow/excerpts.py
 	$(PYTHON) flow/excerpts.py $(EXCERPT_REPORTS) --out runs/signoff_excerpts.rst
 
-# every level from the sources to GDS, release 2.1's change on them, the project's own checks, then the sign-off
-# command on release 2.0's and release 2.1's configurations; each lane runs beside its release's other lane and
-# each top beside the other top, since a top's run reads its lane's verdict
-SIGNOFF_JOBS ?= 7
-ECO_SIGNOFF_FLAGS ?= --release
+# every level from the sources to GDS, the project's own checks, then the sign-off command on the lane and then on
+# the top, whose run reads the lane's verdict
+SIGNOFF_JOBS ?= 14
 
-signoff: final abstract top-gds top-sources top-flat eco-synth eco-lane eco-top masks
+signoff: final abstract top-gds top-sources top-flat
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final check_floorplan-bad \
 	  check_floorplan-spare-bad top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad \
-	  pins pins-bad top-pins spares spares-bad top-spares runs/hunt_loop.txt runs/slack_profile.txt
-	$(MAKE) eco-checks masks-bad eco-bench-2.0-bad spare-leaves spare-leaves-bad runs/eco_spare_paths.txt
-	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_lane.log 2>&1 & \
-	signoff run signoff/cid_lane_eco.toml $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff_lane_eco.log 2>&1; lane_eco=$$?; \
-	wait $$!; lane=$$?; tail -n 3 build/signoff_lane.log build/signoff_lane_eco.log; \
-	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) > build/signoff_top.log 2>&1 & \
-	signoff run signoff/cid_top_eco.toml $(ECO_SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff_top_eco.log 2>&1; top_eco=$$?; \
-	wait $$!; top=$$?; tail -n 3 build/signoff_top.log build/signoff_top_eco.log; \
-	test $$lane -eq 0 && test $$top -eq 0 && test $$lane_eco -eq 0 && test $$top_eco -eq 0
+	  pins pins-bad top-pins spares spares-bad top-spares runs/hunt_loop.txt runs/slack_profile.txt spare-leaves spare-leaves-bad
+	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_lane.log 2>&1; lane=$$?; tail -n 3 build/signoff_lane.log; \
+	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) > build/signoff_top.log 2>&1; top=$$?; tail -n 3 build/signoff_top.log; \
+	test $$lane -eq 0 && test $$top -eq 0
 
 bench:
 	signoff run signoff/cid_top.toml --only lock,design,bench
@@ -278,10 +270,7 @@ early: $(LB)/5_place.odb
 include flow/handoff.mk
 include flow/spares.mk
 include flow/spares_check.mk
-include flow/eco.mk
 include flow/spare_leaves.mk
-include flow/masks.mk
-include flow/eco_bench.mk
 
 # continuous integration: the bench and coverage at both levels, mutants at the top, whose bench and draw take in
 # the lanes too, the lane's flow through global placement with its equivalence, early sign-off at both levels, and
@@ -291,8 +280,7 @@ CI_JOBS ?= 11
 
 ci:
 	mkdir -p $(CI_OUT)
-	$(MAKE) eco-sources
-	$(MAKE) -j4 --output-sync=target ci-function-lane ci-function-top ci-flow ci-function-eco
+	$(MAKE) -j3 --output-sync=target ci-function-lane ci-function-top ci-flow
 
 # the function checks of each level and the flow half share no files, so they run side by side; the lane's
 # bench and coverage take four jobs and the top's checks eleven, since the top's mutant run goes on alone once the
@@ -303,11 +291,6 @@ ci-function-lane:
 
 ci-function-top:
 	signoff run signoff/cid_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
-
-# release 2.1's benches on the patched copies of the sources
-ci-function-eco:
-	signoff run signoff/cid_lane_eco.toml --only lock,design,bench -j 2 --out $(CI_OUT)/lane_eco
-	signoff run signoff/cid_top_eco.toml --only lock,design,bench -j 2 --out $(CI_OUT)/top_eco
 
 ci-flow:
 	$(MAKE) freeze-check freeze-check-bad
@@ -323,7 +306,7 @@ ci-flow:
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
 
-.PHONY: ci ci-function-lane ci-function-top ci-flow ci-function-eco
+.PHONY: ci ci-function-lane ci-function-top ci-flow
 
 # RTL freeze: the digests of the frozen sources; an RTL change writes the list again in its own commit, which
 # names the report, review or failing test that calls for it

@@ -75,6 +75,7 @@
       "+test=otu",
       "+test=miss_limit",
       "+test=miss_leave",
+      "+test=copy_miss",
       "+test=stm1_j1",
       "+test=pointer",
       "+test=false_lock",

@@ -29,7 +29,10 @@ the crossing, which ``cfg_ack_q`` still launches on an unchanged net, in
 chain 5 and the flop's scan enable, in the clock leaf, in the metal-only
 claim (every component, pin and special net equal, exactly six nets
 rerouted) or in the new wires' antenna exposure. Each fix is part of the
-specification.
+specification. Release 2.1's function has since been folded into the
+sources and benches; the change's make targets named in the statuses
+(``eco-bench-2.0-bad``, ``eco-metal-bad``, ``eco-top-same``, ``masks``)
+stand at commit 3dd1cb9, where they ran.
 
 Testbench runs are named by their ``+test`` value. A run marked passing
 passed under the sign-off command's bench check, which ran all ten runs

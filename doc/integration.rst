@@ -190,26 +190,16 @@ clock       insertion       skew                      measured         measured
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the current release, 2.1, for chip
-integration into ``build/handoff``, with one folder for each level. They
-are made from the final routed databases of both levels, so they follow any
-change of the layout. Each file is a make target of its own, and ``make
-handoff`` builds them all. ``make handoff-2.0`` writes release 2.0's views
-into ``build/handoff_2.0`` from the same tree. Earlier releases' views are
-built from their own commits, release 1.2's last in run release_3 at commit
-f290d64.
-
-Release 2.1 is a metal-only change of release 2.0 (Specification, section
-Release 2.1 change). Every cell, fill included, stands where release 2.0
-placed it, and only the lane's metal and via layers differ. The lists of
-changed masks name, for each level, every GDS layer and whether it differs
-from release 2.0. ``make masks`` writes them and fails when a layer other
-than a metal or via layer differs. The lane's abstract equals release 2.0's
-byte for byte, and the lane's netlist, parasitics and timing views are new.
-The top's netlist, DEF and parasitics are release 2.0's, and its GDS, LEF
-and timing views are made again around the changed lane. Software that
-waits for ``STATUS.copy_done`` gets it about six ``rclk`` cycles later
-after each copy (Interface, section Lane registers).
+``make handoff`` writes the views of the tree's layouts for chip integration
+into ``build/handoff``, with one folder for each level. They are made from
+the final routed databases of both levels, so they follow any change of the
+layout. Each file is a make target of its own, and ``make handoff`` builds
+them all. Earlier releases' views are built from their own commits: release
+2.1's, with the lists of changed masks and the used spare marked in the
+lane's map, at commit 3dd1cb9 (run record release_5), and release 2.0's at
+commit 1f5aa4f (run record release_4). Software that waits for
+``STATUS.copy_done`` gets it about six ``rclk`` cycles later after each
+copy than in release 2.0 (Interface, section Lane registers).
 
 The footprint of both levels equals release 1.2's. The outline, every pin's
 shape, layer and place, and the pin order along each edge are placed from
@@ -245,8 +235,6 @@ parasitics (SPEF)         top   fast             ``build/handoff/cid_top/cid_top
 constraints (SDC)         top   functional       ``build/handoff/cid_top/cid_top_func.sdc``
 constraints (SDC)         top   shift            ``build/handoff/cid_top/cid_top_shift.sdc``
 spare map (CSV)           top   all              ``build/handoff/cid_top/cid_top_spares.csv``
-changed masks             lane  all              ``build/handoff/masks_cid_lane.txt``
-changed masks             top   all              ``build/handoff/masks_cid_top.txt``
 Gray-bus report           block functional       ``build/handoff/cid_top/cid_top_gray_buses.txt``
 clock report              block both             ``build/handoff/cid_top/cid_top_clocks.txt``
 ========================= ===== ================ ================================================

@@ -1450,6 +1450,12 @@ layers at both levels (``make masks``) must name only metal and via layers.
 Release 2.1 change
 ~~~~~~~~~~~~~~~~~~
 
+This section is the history of release 2.1 at commit 3dd1cb9 (run record
+release_5). Release 2.1's function has since been folded into the sources
+and benches, and the change's stage, plan, configurations and make targets
+named here and in section Metal-only use stand at that commit alone. The
+rules of section Metal-only use still hold for a later metal-only change.
+
 Release 2.1 delays the copy's acknowledgement by one ``rclk`` cycle
 (section Register bank and its copy) with the spare flop
 ``spare_i04_dff_0`` of island i04, on release 2.0's routed lane. The flop

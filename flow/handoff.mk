@@ -7,8 +7,6 @@ HANDOFF_TOP_GDS ?= $(TB)/final.gds
 HANDOFF_GRAY_REPORT ?= runs/top_gray_buses.txt
 HANDOFF_CLOCK_REPORT ?= runs/top_clocks.txt
 HANDOFF_FLAT ?=
-HANDOFF_USED_SPARES ?=
-HANDOFF_MASK_DIR ?=
 HL = $(HANDOFF)/cid_lane
 HT = $(HANDOFF)/cid_top
 HW = $(HANDOFF)/work
@@ -43,28 +41,22 @@ TOP_HANDOFF = $(HT)/cid_top.lef $(HT)/cid_top.gds $(HT)/cid_top.v $(HT)/cid_top_
 check_views = for view in $(1); do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 
 # every view, the cases that the checks must fail, and a list of sizes and digests
-HANDOFF_MASK_VIEWS = $(if $(HANDOFF_MASK_DIR),$(HANDOFF)/masks_cid_lane.txt $(HANDOFF)/masks_cid_top.txt)
-
-handoff-views: $(LANE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF_MASK_VIEWS)
+handoff-views: $(LANE_HANDOFF) $(TOP_HANDOFF)
 	$(MAKE) handoff-sdc-bad handoff-views-bad
 	$(call check_views,$^)
 	cd $(HANDOFF) && for view in $(patsubst $(HANDOFF)/%,%,$^); do \
 	  printf '%-34s %10d  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -c1-16); done > manifest.txt
 	cat $(HANDOFF)/manifest.txt
 
-# the views of release 2.0, from both levels' final layouts
-handoff-2.0: final abstract top-gds
-	$(MAKE) handoff-views HANDOFF=build/handoff_2.0
+# the views of the current release, from both levels' final layouts
+handoff: final abstract top-gds
+	$(MAKE) handoff-views
 
-.PHONY: handoff-2.0
-
-# the lists of GDS layers that a metal-only release changed, at each level
-$(HANDOFF)/masks_%.txt: $(HANDOFF_MASK_DIR)/masks_%.txt
-	mkdir -p $(@D) && cp $< $@
+.PHONY: handoff
 
 # maps of the spare and tie cells of each level, for a later metal-only change
 $(HL)/cid_lane_spares.csv: $(HLB)/cid_lane.def flow/spares.py
-	mkdir -p $(@D) && $(PYTHON) flow/spares.py map --level lane --def $< --out $@ --used $(HANDOFF_USED_SPARES)
+	mkdir -p $(@D) && $(PYTHON) flow/spares.py map --level lane --def $< --out $@
 
 $(HT)/cid_top_spares.csv: $(TB)/final.def flow/spares.py
 	mkdir -p $(@D) && $(PYTHON) flow/spares.py map --level top --def $< --out $@

@@ -833,6 +833,21 @@ module cid_tb;
       fail($sformatf("lane 0 gave %0d frame starts in %0d words", u_client0.sof_seen, u_client0.delivered));
   endtask
 
+  // the hunt restarts at start_rate one rclk cycle after the copy commits, and the lane is still at STM-1 then
+  task automatic expect_start_rate(input int lane, input int rate);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      lane_status(lane, status);
+      if (cycle - start > 5000) fail($sformatf("lane %0d STATUS %08h, the register copy is not complete after its rclk reset", lane, status));
+    end while (!status[6]);
+    cycles(4 * 24);
+    if ((({sd3_rate, sd2_rate, sd1_rate, sd0_rate} >> (2 * lane)) & 8'd3) != 8'(rate))
+      fail($sformatf("sd%0d_rate %0d once the copy is done, after start_rate %0d was written in the first cycle after the rclk reset",
+                     lane, ({sd3_rate, sd2_rate, sd1_rate, sd0_rate} >> (2 * lane)) & 8'd3, rate));
+  endtask
+
   // each rclk reset alone, at several phases, with an access right after it ends
   task automatic test_resets_rclk();
     int skew[4];
@@ -863,6 +878,7 @@ module cid_tb;
       lane = (round + 1) % 4;
       old_runs[lane] = runs(lane);
       allow_restart(lane);
+      if (round == 3) lane_write(lane, LREG_CTRL, {28'd0, 2'(STM16), 1'b0, 1'b1});
       aligned_expect[lane] = 1'b0;
       untouched[lane] = 1'b0;
       at_phase(phases[round]);
@@ -885,6 +901,7 @@ module cid_tb;
         lane_read((lane + 1) % 4, LREG_HUNT, value);
         if (value != 32'h221) fail($sformatf("lane %0d HUNT reads %08h", (lane + 1) % 4, value));
         lane_write((lane + 1) % 4, LREG_PATH, 32'h02);
+        lane_write(lane, LREG_CTRL, {28'd0, 2'(STM16), 1'b0, 1'b1});
         if (lane == 3) begin
           lane_write(3, LREG_BUFFER, {2'd0, 10'd32, 10'd64, 10'd96});
           lane_center[3] = 96;
@@ -896,11 +913,17 @@ module cid_tb;
       end
       rclk_rst_n[lane] = 1'b1;
 
-      // first cycle after the release
+      // the start rate written in the first cycle after the release must come through the copy
       @(posedge cclk);
+      lane_write(lane, LREG_CTRL, {28'd0, 2'(OTU1), 1'b0, 1'b1});
+      lane_read(lane, LREG_CTRL, value);
+      if (value != {28'd0, 2'(OTU1), 1'b0, 1'b1}) fail($sformatf("lane %0d CTRL reads %08h right after its rclk reset", lane, value));
       lane_read(lane, LREG_STATUS, value);
       if (value[5]) fail($sformatf("lane %0d in service right after its rclk reset, STATUS %08h", lane, value));
-      check_progress(untouched, 1500);
+      fork
+        expect_start_rate(lane, OTU1);
+        check_progress(untouched, 1500);
+      join
     end
 
     // every lane re-enters service with its own settings, and the members align again

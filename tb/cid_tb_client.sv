@@ -19,6 +19,7 @@ module cid_tb_client import cid_tb_pkg::*; (
   int bit_offset = 0;
   real ppm = 0.0;
   real line_period = 0.0;
+  real clock_period = 0.0;
   bit quiet = 0;
   bit running = 0;
   bit crc_checked = 1;
@@ -127,12 +128,14 @@ module cid_tb_client import cid_tb_pkg::*; (
   // The word rate follows sd_rate, and a client is recovered only at its own rate. Edges lie on a
   // grid of the half period from time zero, so that lanes at one rate share their edges whatever
   // rates they stepped through; that halves the simulation time of OTU1 lanes. A quiet lane gets
-  // no recovered clock at all.
+  // no recovered clock at all. A clock_period holds the recovered clock at one period whatever
+  // sd_rate asks for.
   initial begin
     real half;
     real next_edge;
     forever begin
-      if (running && sd_rate == 2'(client_rate)) half = word_period_of(client_rate) * (1.0 + ppm * 1.0e-6) / 2.0;
+      if (clock_period > 0.0) half = clock_period / 2.0;
+      else if (running && sd_rate == 2'(client_rate)) half = word_period_of(client_rate) * (1.0 + ppm * 1.0e-6) / 2.0;
       else half = word_period(int'(sd_rate)) / 2.0;
       next_edge = ($floor($realtime / half + 0.5) + 1.0) * half;
       #(next_edge - $realtime);
