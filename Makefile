@@ -267,6 +267,7 @@ early: $(LB)/5_place.odb
 	signoff run signoff/cid_lane.toml --early $(LB)/PLACED.def
 
 -include flow/top.mk
+include flow/power.mk
 include flow/handoff.mk
 include flow/spares.mk
 include flow/spares_check.mk
