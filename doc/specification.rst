@@ -1623,6 +1623,80 @@ through the bands and the region's straps. That gives 176 feed points for
 ``VDD`` and 184 for ``VSS`` in run release_1, so a lane's straps are fed
 only at their ends in the bands.
 
+Consumption and release 3.0's measures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 draws 15.27 mW in a lane and 74.38 mW in the block on the
+workload at the typical corner (sign-off, run release_5). The breakdown of
+that release by group, unit, clock domain, clock gate and SRAM access is
+``runs/power_breakdown_2.1.txt`` (run power_1). The clock network carries
+56% of the lane's power and 94% of the top's own. Only 2,147 of the lane's
+3,178 flops and 357 of the top's 2,025 are behind a clock gate, and the
+seven path-monitor gates of the lane never close on the workload.
+
+Release 3.0 must draw at most 13.0 mW in a lane and 63.2 mW in the block,
+15% below release 2.1, with no change of function at any port and no
+timing margin given away. Each measure below is taken from the breakdown.
+Savings are estimates from the breakdown's per-flop clock power (about
+3.2 uW for a scan flop clocked at ``rclk`` and 4.4 uW at ``cclk``) and its
+SRAM access rates, before layout.
+
+==== ========================================= ===================================== ========= ==========================================
+no.  measure                                   cause in the breakdown                saving    hazard
+==== ========================================= ===================================== ========= ==========================================
+P1   The read side reads the buffer only when  The addressed half is read in every   0.6 mW    The head word must be read after it was
+     the head moves, on a restart, or while    core cycle while the side runs, but   a lane    written. A word written while the head
+     the head word is not yet valid            the head moves in 0.714 of them                 waits on it is read again, because reads
+                                                                                               go on while ``valid_q`` is low. The
+                                                                                               enable comes from ``aln_advance``, so it
+                                                                                               sits on the lane's tightest path.
+P2   Each path monitor's clock runs only in    The monitors' gates are open in       1.3 mW    A byte, pointer event or clear must never
+     cycles that bring it a byte, a pointer    every ``rclk`` cycle in NORM, while   a lane    fall in a closed cycle. The clear after a
+     event, a clear or a pending pipeline      a single-byte monitor owns one word             run ends still takes one clock.
+     step, and ``h1_held_q`` only on H1        in four at STM-16
+P3   Event accumulators are clocked only       The accumulators (150 flops) are      0.35 mW   A step in the same cycle as a load for
+     with a step, a load or a clear            clocked at ``rclk`` and almost never  a lane    transfer, and a core reset held as a
+                                               change                                          level, must keep their counts exact.
+P4   The buffer's read-data registers and the  Their 96 flops are clocked in every   0.15 mW   ``map_data`` must be unchanged in every
+     mapper's data register capture only when  core cycle, though one half is read   a lane    cycle in which ``map_valid`` is high.
+     their data can be used                    at a time
+P5   Static registers of the lane's register   54 flops at ``cclk`` and 22 of the    0.2 mW    A write or a status change must never be
+     bank and event port go behind gates       event port outside any gate           a lane    missed. Each reset alone.
+P6   The lane's flags take ``aln_advance``     Synthesis pushed ``aln_advance`` to   none      The read address stays one cycle from the
+     last, through one mux of two candidates   the front of the compare chain into             aligner. Setup at sign-off must reach
+     held apart in synthesis                   ``near_full_q`` (setup +0.060 ns)               +0.20 ns.
+P7   The rate meters' count, expected-count    Of each meter's 234 flops about 75    1.3 mW    The error is judged on the cycle after
+     and error registers, and the rate gate's  load rarely but are clocked at        the top   ``gate_end``, and ``expected_q`` must
+     expected counts and tolerance, go behind  ``cclk``. The rate gate holds 117               follow a type change or a write in the
+     gates                                     static flops                                    next cycle. The Gray synchronizers stay
+                                                                                               ungated.
+P8   The configuration decoder and the top     158 and 36 enable flops without a     0.9 mW    A register write or read must never fall
+     registers go behind gates                 gate, clocked at ``cclk``             the top   in a closed cycle.
+P9   The aligner's static registers go behind  ``room_q``, ``margin_q``, the frame   0.3 mW    The aligner loop must keep its flat
+     a gate                                    lengths and ``diff_high_q`` load      the top   margin of +0.923 ns, so no gate enable
+                                               rarely                                          may join that loop.
+==== ========================================= ===================================== ========= ==========================================
+
+Together the lane's measures come to about 2.6 mW, so a lane should draw
+about 12.6 mW, and the top's to about 2.5 mW, which puts the block near
+61 mW. The SRAMs' access energy in their Liberty views comes to 7.7 mW a
+lane against the 4.1 mW that the timer gives, because the timer weighs the
+access states by each pin's duty alone. Sign-off's figure is the one that
+counts, and P1's saving is given on the timer's basis.
+
+Three measures were considered and left out. The framers at 32 offsets
+draw 0.06 mW a lane in their compare logic, so gating them while locked
+would save little and would put a stale window in front of the hunt on the
+first word after a loss of lock. The clock trees (3.2 mW a lane, 4.9 mW of
+``cclk`` across the top's strip) keep the lane's 0.2 ns tree bound, the
+spare islands and the Gray-bus rules. Downsizing of repair cells is left to
+the flow's own repair, since the lane's tightest paths are the aligner's.
+
+Every new clock gate is an instance of ``cid_clock_gate`` whose test enable
+is ``scan_en``, so scan shift clocks every flop, and every enable comes from
+reset flops, so no gate opens on an unknown value after reset. Scan stays
+full.
+
 Test
 ----
 
