@@ -42,7 +42,7 @@ LANE_SHIFT_SDC = constraints/cid_lane_shift.sdc
 LANE_SETTINGS = flow/lane/settings.tcl
 LANE_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
-.PHONY: excerpts signoff check_floorplan_final check_floorplan-bad scan_shift-bad xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route eco eco-bad final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
+.PHONY: excerpts signoff check_floorplan_final check_floorplan-bad check_floorplan-util-bad scan_shift-bad xcheck xcheck-bad all lane synth floorplan scan pdn global_place place cts global_route route eco eco-bad final abstract scan_shift equiv check_floorplan picture ci bench early FORCE
 
 all: final abstract
 
@@ -232,6 +232,13 @@ check_floorplan-bad: $(LB)/4_global_place.def
 	$(CHECK_FLOORPLAN) --def $(LB)/outline_bad.def > $(LB)/outline_bad.log; test $$? -eq 1
 	grep -q "die is 1190.88 x 1000.00 um from (0.00, 0.00), not the frozen outline of 1181.28 x 1000.00 um" $(LB)/outline_bad.log
 
+# a copy with every eighth function cell placed twice fills the core past the waiver's ceiling, so it must fail
+check_floorplan-util-bad: $(LB)/4_global_place.def
+	awk '/^COMPONENTS /{ cells = 1 } /^END COMPONENTS/{ cells = 0 } { print } \
+	  cells && /^ *- / && /sg13g2_/ && !/fill|decap|tap|spare_/ && ++count % 8 == 0 { sub(/- [^ ]+/, "&_twice"); print }' $< > $(LB)/util_bad.def
+	$(CHECK_FLOORPLAN) --def $(LB)/util_bad.def > $(LB)/util_bad.log; test $$? -eq 1
+	grep -q "is more than one point from 52%, above the waiver's 54.0%" $(LB)/util_bad.log
+
 # a copy whose spare flop spare_i00_dff_0 has its clock off the island's tie is no idle spare, so it must fail as
 # a scan flop in no chain
 check_floorplan-spare-bad: $(LB)/4_global_place.def
@@ -254,7 +261,7 @@ SIGNOFF_JOBS ?= 14
 
 signoff: final abstract top-gds top-sources top-flat
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final check_floorplan-bad \
-	  check_floorplan-spare-bad top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad \
+	  check_floorplan-spare-bad check_floorplan-util-bad top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad \
 	  pins pins-bad top-pins spares spares-bad top-spares runs/hunt_loop.txt runs/slack_profile.txt spare-leaves spare-leaves-bad
 	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_lane.log 2>&1; lane=$$?; tail -n 3 build/signoff_lane.log; \
 	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) > build/signoff_top.log 2>&1; top=$$?; tail -n 3 build/signoff_top.log; \
@@ -303,7 +310,7 @@ ci-flow:
 	$(CHECK_FLOORPLAN) --def $(LB)/4_global_place.def
 	$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def > $(CI_OUT)/floorplan_bad.log; test $$? -eq 1
 	grep -q "not MX (FS)" $(CI_OUT)/floorplan_bad.log
-	$(MAKE) check_floorplan-bad check_floorplan-spare-bad
+	$(MAKE) check_floorplan-bad check_floorplan-spare-bad check_floorplan-util-bad
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
 

@@ -34,6 +34,18 @@ def read_settings(path):
     return values
 
 
+# a waiver in the settings, with its reason and a ceiling, lets a growth on the frozen outline stand as a note
+def utilization_failure(settings, message, utilization, target, notes):
+    reason = settings.get("utilization_waiver", "")
+    ceiling = 100.0 * float(settings.get("utilization_waiver_max", 0.0))
+    if reason and target < utilization <= ceiling:
+        notes.append(f"waived: {message}, within the waiver's {ceiling:.1f}%: {reason}")
+        return []
+    if reason:
+        message += f", above the waiver's {ceiling:.1f}%"
+    return [message]
+
+
 def read_lef(paths):
     cells = {}
     for path in paths:
@@ -162,7 +174,8 @@ def check(design, cells, settings, final=False):
     if final:
         notes.append(f"utilization after the clock tree and repairs, against a starting {target:.0f}% judged at placement")
     elif abs(utilization - target) > 1.0:
-        failures.append(f"utilization {utilization:.2f}% is more than one point from {target:.0f}%")
+        failures += utilization_failure(settings, f"utilization {utilization:.2f}% is more than one point from {target:.0f}%",
+                                        utilization, target, notes)
 
     # macros: the stack against the west edge, pin rows facing the channel
     sram = settings["sram_master"]
@@ -524,7 +537,8 @@ def check_top(design, cells, settings, final=False):
     if final:
         notes.append(f"utilization after the clock tree and repairs, against a starting {target:.0f}% judged at placement")
     elif abs(utilization - target) > 1.0:
-        failures.append(f"top region utilization {utilization:.1f}% is more than one point from {target:.0f}%")
+        failures += utilization_failure(settings, f"top region utilization {utilization:.1f}% is more than one point from {target:.0f}%",
+                                        utilization, target, notes)
 
     # counter memory in the region, nothing in its keep-out
     sram = settings["sram_master"]

@@ -39,6 +39,10 @@ set die_height 1000.0
 set utilization 0.52
 set utilization_min 0.49
 set utilization_max 0.55
+# the outline is frozen at release 1.2's footprint, and the fresh layouts of release 2.1's copy flop and of release
+# 3.0's clock gates and enables place 53.0% to 53.8% of it at global placement, so a growth up to 54% stands as a note
+set utilization_waiver {outline frozen at release 1.2's footprint; release 2.1's copy flop and release 3.0's clock gates and their enables added about 8,600 um2}
+set utilization_waiver_max 0.54
 set core_margin_x 7.68
 set core_margin_y 7.56
 set row_height 3.78
