@@ -78,9 +78,11 @@ module cid_lane import cid_pkg::*; (
   logic                   sram_wr_en;
   logic [9:0]             sram_wr_addr;
   logic [31:0]            sram_wr_data;
-  logic                   sram_rd_en;
+  logic                   sram_rd_en_low;
+  logic                   sram_rd_en_high;
   logic [9:0]             sram_rd_addr;
   logic [31:0]            sram_rd_data;
+  logic                   sram_rd_changed;
   logic [10:0]            wr_gray;
   logic                   wr_flush;
   logic                   wr_ack;
@@ -222,14 +224,18 @@ module cid_lane import cid_pkg::*; (
     .wr_data(sram_wr_data),
     .rd_clk(cclk),
     .rd_rst_n(cclk_rst_sync_n),
-    .rd_en(sram_rd_en),
+    .scan_en(scan_en),
+    .rd_en_low(sram_rd_en_low),
+    .rd_en_high(sram_rd_en_high),
     .rd_addr(sram_rd_addr),
-    .rd_data(sram_rd_data)
+    .rd_data(sram_rd_data),
+    .rd_changed(sram_rd_changed)
   );
 
   cid_lane_read u_read (
     .clk(cclk),
     .rst_n(cclk_rst_sync_n),
+    .scan_en(scan_en),
     .center(center),
     .low_mark(low_mark),
     .end_margin(end_margin),
@@ -240,9 +246,11 @@ module cid_lane import cid_pkg::*; (
     .wr_live(wr_live),
     .fs_req(fs_req),
     .fs_addr(fs_addr),
-    .sram_rd_en(sram_rd_en),
+    .sram_rd_en_low(sram_rd_en_low),
+    .sram_rd_en_high(sram_rd_en_high),
     .sram_rd_addr(sram_rd_addr),
     .sram_rd_data(sram_rd_data),
+    .sram_rd_changed(sram_rd_changed),
     .rd_request(rd_request),
     .rd_gray(rd_gray),
     .fs_ack(fs_ack),

@@ -26,6 +26,7 @@ module cid_lane_event_port import cid_pkg::*; (
   logic        local_valid_q;
   logic        local_underflow_q;
   logic [10:0] local_count_q;
+  logic        local_clk;
   logic        out_free;
   logic        take_local;
   logic        take_xfer;
@@ -69,7 +70,14 @@ module cid_lane_event_port import cid_pkg::*; (
   assign xfer_pending = armed & (xfer_req_late_q ^ xfer_ack_q);
 
   // buffer events of this side
-  always_ff @(posedge clk or negedge rst_n) begin
+  cid_clock_gate u_local_gate (
+    .clk(clk),
+    .enable(ev_discard | ev_underflow | local_valid_q),
+    .test_enable(scan_en),
+    .gated_clk(local_clk)
+  );
+
+  always_ff @(posedge local_clk or negedge rst_n) begin
     if (!rst_n) begin
       local_valid_q <= 1'b0;
       local_underflow_q <= 1'b0;

@@ -39,6 +39,8 @@ module cid_lane_events import cid_pkg::*; (
   logic           xfer_clk;
   logic [5:0]     xfer_id_q;
   logic [9:0]     xfer_count_q;
+  logic           lane_step;
+  logic           count_clk;
 
   cid_sync_bit u_core_run_sync (
     .clk(clk),
@@ -60,25 +62,35 @@ module cid_lane_events import cid_pkg::*; (
     assign clear[i] = ~core_run_sync | (load & (scan_q == 6'(i)));
   end
 
-  // accumulators, widths from the rate and drain derivation
+  // Accumulators, widths from the rate and drain derivation. They change only
+  // on a step or a clear, so their clocks open only then.
+  assign lane_step = ev_lof | ev_rate_step | ev_reject | (|ev_b1) | (|ev_sm_bip) | (|ev_pm_bip) | ev_just_pos | ev_just_neg | ev_overflow;
+
+  cid_clock_gate u_count_gate (
+    .clk(clk),
+    .enable((|clear[15:0]) | lane_step),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
   cid_event_acc #(.WIDTH(2), .STEP_WIDTH(1)) u_lof (
-    .clk(clk), .rst_n(rst_n), .clear(clear[EVT_LOF]), .step(ev_lof), .count(counts[EVT_LOF][1:0]));
+    .clk(count_clk), .rst_n(rst_n), .clear(clear[EVT_LOF]), .step(ev_lof), .count(counts[EVT_LOF][1:0]));
   cid_event_acc #(.WIDTH(10), .STEP_WIDTH(1)) u_rate_step (
-    .clk(clk), .rst_n(rst_n), .clear(clear[EVT_RATE_STEP]), .step(ev_rate_step), .count(counts[EVT_RATE_STEP]));
+    .clk(count_clk), .rst_n(rst_n), .clear(clear[EVT_RATE_STEP]), .step(ev_rate_step), .count(counts[EVT_RATE_STEP]));
   cid_event_acc #(.WIDTH(4), .STEP_WIDTH(4)) u_b1 (
-    .clk(clk), .rst_n(rst_n), .clear(clear[EVT_B1]), .step(ev_b1), .count(counts[EVT_B1][3:0]));
+    .clk(count_clk), .rst_n(rst_n), .clear(clear[EVT_B1]), .step(ev_b1), .count(counts[EVT_B1][3:0]));
   cid_event_acc #(.WIDTH(4), .STEP_WIDTH(4)) u_sm_bip (
-    .clk(clk), .rst_n(rst_n), .clear(clear[EVT_SM_BIP]), .step(ev_sm_bip), .count(counts[EVT_SM_BIP][3:0]));
+    .clk(count_clk), .rst_n(rst_n), .clear(clear[EVT_SM_BIP]), .step(ev_sm_bip), .count(counts[EVT_SM_BIP][3:0]));
   cid_event_acc #(.WIDTH(4), .STEP_WIDTH(4)) u_pm_bip (
-    .clk(clk), .rst_n(rst_n), .clear(clear[EVT_PM_BIP]), .step(ev_pm_bip), .count(counts[EVT_PM_BIP][3:0]));
+    .clk(count_clk), .rst_n(rst_n), .clear(clear[EVT_PM_BIP]), .step(ev_pm_bip), .count(counts[EVT_PM_BIP][3:0]));
   cid_event_acc #(.WIDTH(2), .STEP_WIDTH(1)) u_just_pos (
-    .clk(clk), .rst_n(rst_n), .clear(clear[EVT_JUST_POS]), .step(ev_just_pos), .count(counts[EVT_JUST_POS][1:0]));
+    .clk(count_clk), .rst_n(rst_n), .clear(clear[EVT_JUST_POS]), .step(ev_just_pos), .count(counts[EVT_JUST_POS][1:0]));
   cid_event_acc #(.WIDTH(2), .STEP_WIDTH(1)) u_just_neg (
-    .clk(clk), .rst_n(rst_n), .clear(clear[EVT_JUST_NEG]), .step(ev_just_neg), .count(counts[EVT_JUST_NEG][1:0]));
+    .clk(count_clk), .rst_n(rst_n), .clear(clear[EVT_JUST_NEG]), .step(ev_just_neg), .count(counts[EVT_JUST_NEG][1:0]));
   cid_event_acc #(.WIDTH(2), .STEP_WIDTH(1)) u_overflow (
-    .clk(clk), .rst_n(rst_n), .clear(clear[EVT_OVERFLOW]), .step(ev_overflow), .count(counts[EVT_OVERFLOW][1:0]));
+    .clk(count_clk), .rst_n(rst_n), .clear(clear[EVT_OVERFLOW]), .step(ev_overflow), .count(counts[EVT_OVERFLOW][1:0]));
   cid_event_acc #(.WIDTH(2), .STEP_WIDTH(1)) u_reject (
-    .clk(clk), .rst_n(rst_n), .clear(clear[EVT_REJECT]), .step(ev_reject), .count(counts[EVT_REJECT][1:0]));
+    .clk(count_clk), .rst_n(rst_n), .clear(clear[EVT_REJECT]), .step(ev_reject), .count(counts[EVT_REJECT][1:0]));
 
   assign counts[EVT_LOF][9:2] = '0;
   assign counts[EVT_B1][9:4] = '0;
@@ -99,20 +111,29 @@ module cid_lane_events import cid_pkg::*; (
   for (genvar k = 0; k < PI_COUNT; k++) begin : g_pi
     localparam int BASE = 16 + EVT_PER_PI * k;
 
+    logic pi_clk;
+
+    cid_clock_gate u_pi_gate (
+      .clk(clk),
+      .enable((|clear[BASE +: EVT_PER_PI]) | (|ev_b3[4*k +: 4]) | ev_inc[k] | ev_dec[k] | ev_ndf[k] | ev_alarm[k]),
+      .test_enable(scan_en),
+      .gated_clk(pi_clk)
+    );
+
     cid_event_acc #(.WIDTH(4), .STEP_WIDTH(4)) u_b3 (
-      .clk(clk), .rst_n(rst_n), .clear(clear[BASE + PI_EVT_B3]), .step(ev_b3[4*k +: 4]),
+      .clk(pi_clk), .rst_n(rst_n), .clear(clear[BASE + PI_EVT_B3]), .step(ev_b3[4*k +: 4]),
       .count(counts[BASE + PI_EVT_B3][3:0]));
     cid_event_acc #(.WIDTH(2), .STEP_WIDTH(1)) u_inc (
-      .clk(clk), .rst_n(rst_n), .clear(clear[BASE + PI_EVT_INC]), .step(ev_inc[k]),
+      .clk(pi_clk), .rst_n(rst_n), .clear(clear[BASE + PI_EVT_INC]), .step(ev_inc[k]),
       .count(counts[BASE + PI_EVT_INC][1:0]));
     cid_event_acc #(.WIDTH(2), .STEP_WIDTH(1)) u_dec (
-      .clk(clk), .rst_n(rst_n), .clear(clear[BASE + PI_EVT_DEC]), .step(ev_dec[k]),
+      .clk(pi_clk), .rst_n(rst_n), .clear(clear[BASE + PI_EVT_DEC]), .step(ev_dec[k]),
       .count(counts[BASE + PI_EVT_DEC][1:0]));
     cid_event_acc #(.WIDTH(2), .STEP_WIDTH(1)) u_ndf (
-      .clk(clk), .rst_n(rst_n), .clear(clear[BASE + PI_EVT_NDF]), .step(ev_ndf[k]),
+      .clk(pi_clk), .rst_n(rst_n), .clear(clear[BASE + PI_EVT_NDF]), .step(ev_ndf[k]),
       .count(counts[BASE + PI_EVT_NDF][1:0]));
     cid_event_acc #(.WIDTH(2), .STEP_WIDTH(1)) u_alarm (
-      .clk(clk), .rst_n(rst_n), .clear(clear[BASE + PI_EVT_ALARM]), .step(ev_alarm[k]),
+      .clk(pi_clk), .rst_n(rst_n), .clear(clear[BASE + PI_EVT_ALARM]), .step(ev_alarm[k]),
       .count(counts[BASE + PI_EVT_ALARM][1:0]));
 
     assign counts[BASE + PI_EVT_B3][9:4] = '0;

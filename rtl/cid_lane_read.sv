@@ -1,6 +1,7 @@
 module cid_lane_read (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [9:0]  center,
   input  logic [9:0]  low_mark,
   input  logic [9:0]  end_margin,
@@ -11,9 +12,11 @@ module cid_lane_read (
   input  logic        wr_live,
   input  logic        fs_req,
   input  logic [9:0]  fs_addr,
-  output logic        sram_rd_en,
+  output logic        sram_rd_en_low,
+  output logic        sram_rd_en_high,
   output logic [9:0]  sram_rd_addr,
   input  logic [31:0] sram_rd_data,
+  input  logic        sram_rd_changed,
   output logic        rd_request,
   output logic [10:0] rd_gray,
   output logic        fs_ack,
@@ -82,18 +85,28 @@ module cid_lane_read (
   logic [10:0] rd_addr;
   logic [10:0] full_mark;
   logic        go;
-  logic        valid_hold;
-  logic        valid_advance;
-  logic        sof_hold;
-  logic        sof_advance;
-  logic        above_center_hold;
-  logic        above_center_advance;
-  logic        above_low_hold;
-  logic        above_low_advance;
-  logic        near_empty_hold;
-  logic        near_empty_advance;
-  logic        near_full_hold;
-  logic        near_full_advance;
+  logic        head_exposed;
+  logic        read_hold;
+  logic        map_clk;
+
+  // Each flag's two candidates are kept as nets, so that aln_advance selects
+  // between them in the last gate and never enters the compares.
+  (* keep *) logic valid_hold;
+  (* keep *) logic valid_advance;
+  (* keep *) logic sof_hold;
+  (* keep *) logic sof_advance;
+  (* keep *) logic above_center_hold;
+  (* keep *) logic above_center_advance;
+  (* keep *) logic above_low_hold;
+  (* keep *) logic above_low_advance;
+  (* keep *) logic near_empty_hold;
+  (* keep *) logic near_empty_advance;
+  (* keep *) logic near_full_hold;
+  (* keep *) logic near_full_advance;
+  (* keep *) logic low_read_hold;
+  (* keep *) logic low_read_advance;
+  (* keep *) logic high_read_hold;
+  (* keep *) logic high_read_advance;
   logic        fs_push;
   logic        keep0_valid;
   logic [9:0]  keep0_addr;
@@ -290,6 +303,20 @@ module cid_lane_read (
     end
   end
 
+  // buffer read enables, one per half
+  // A held head word is read again only while the last read may be stale. That
+  // is the case before the word is stored, and while the write side of a group
+  // member, which ignores the fill, may overwrite it. The fill is then 1,008 or
+  // more, or 0 after a wrap.
+  assign head_exposed = (fill_now >= 11'd1008) | (fill_now == 11'd0);
+  assign read_hold = run_q & (~valid_q | head_exposed);
+  assign low_read_hold = read_hold & ~ptr_hold[9];
+  assign high_read_hold = read_hold & ptr_hold[9];
+  assign low_read_advance = run_q & ~ptr_advance[9];
+  assign high_read_advance = run_q & ptr_advance[9];
+  assign sram_rd_en_low = aln_advance ? low_read_advance : low_read_hold;
+  assign sram_rd_en_high = aln_advance ? high_read_advance : high_read_hold;
+
   // mapper outputs, two cycles after the advance
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -297,17 +324,30 @@ module cid_lane_read (
       deliver_sof_q <= 1'b0;
       map_valid_q <= 1'b0;
       map_sof_q <= 1'b0;
-      map_data_q <= '0;
     end else begin
       deliver_q <= aln_advance & valid_q;
       deliver_sof_q <= aln_advance & sof_q;
       map_valid_q <= deliver_q;
       map_sof_q <= deliver_sof_q;
+    end
+  end
+
+  // map data, clocked only when the buffer output may have changed
+  cid_clock_gate u_map_gate (
+    .clk(clk),
+    .enable(sram_rd_changed),
+    .test_enable(scan_en),
+    .gated_clk(map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_data_q <= '0;
+    end else begin
       map_data_q <= sram_rd_data;
     end
   end
 
-  assign sram_rd_en = run_q;
   assign sram_rd_addr = rd_addr[9:0];
   assign rd_request = request_q;
   assign rd_gray = rd_gray_q;

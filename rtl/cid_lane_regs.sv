@@ -80,9 +80,13 @@ module cid_lane_regs import cid_pkg::*; #(
   logic [PI_COUNT-1:0]    j1_unstable;
   logic [4:0]             offset;
   logic [1:0]             map_type_q;
+  logic [31:0]            register_value [16];
   logic [31:0]            read_value;
+  logic [31:0]            held_value;
+  logic [5:0]             read_addr_q;
   logic                   rvalid_q;
   logic [31:0]            rdata_q;
+  logic                   read_clk;
 
   // register writes, one clock gate per register
   for (genvar i = 0; i < BANK; i++) begin : g_write
@@ -315,29 +319,51 @@ module cid_lane_regs import cid_pkg::*; #(
 
   // register reads
   always_comb begin
-    read_value = '0;
-    case (csr_addr)
-      LREG_CTRL: read_value = {28'd0, ctrl_q};
-      LREG_HUNT: read_value = {20'd0, hunt_q};
-      LREG_DWELL: read_value = {8'd0, dwell_q};
-      LREG_CONFIRM: read_value = {8'd0, confirm_q};
-      LREG_BUFFER: read_value = {2'd0, buffer_q};
-      LREG_PATH: read_value = {24'd0, path_q};
-      LREG_STATUS: read_value = {22'd0, concat, member, copy_done, in_service, confirmed, rate, hunt_state};
-      LREG_PI_STATE: read_value = 32'(pi_state);
-      LREG_PI_PATH: read_value = {16'd0, 8'(j1_unstable), 8'(c2_mismatch)};
-      LREG_FILL: read_value = {21'd0, fill};
-      LREG_FRAMER: read_value = {27'd0, offset};
-      default: read_value = '0;
-    endcase
+    for (int index = 0; index < 16; index++) begin
+      register_value[index] = '0;
+    end
+    register_value[LREG_CTRL[3:0]] = {28'd0, ctrl_q};
+    register_value[LREG_HUNT[3:0]] = {20'd0, hunt_q};
+    register_value[LREG_DWELL[3:0]] = {8'd0, dwell_q};
+    register_value[LREG_CONFIRM[3:0]] = {8'd0, confirm_q};
+    register_value[LREG_BUFFER[3:0]] = {2'd0, buffer_q};
+    register_value[LREG_PATH[3:0]] = {24'd0, path_q};
+    register_value[LREG_STATUS[3:0]] = {22'd0, concat, member, copy_done, in_service, confirmed, rate, hunt_state};
+    register_value[LREG_PI_STATE[3:0]] = 32'(pi_state);
+    register_value[LREG_PI_PATH[3:0]] = {16'd0, 8'(j1_unstable), 8'(c2_mismatch)};
+    register_value[LREG_FILL[3:0]] = {21'd0, fill};
+    register_value[LREG_FRAMER[3:0]] = {27'd0, offset};
   end
+
+  assign read_value = (csr_addr[5:4] == 2'd0) ? register_value[csr_addr[3:0]] : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rvalid_q <= 1'b0;
-      rdata_q <= '0;
     end else begin
       rvalid_q <= csr_valid & ~csr_write;
+    end
+  end
+
+  // The read data follows the addressed register in every cycle, not only on
+  // reads, so its clock opens when the address moves or the register at the
+  // held address no longer matches. That keeps the address port off the long
+  // read multiplexer in front of the gate's enable.
+  assign held_value = (read_addr_q[5:4] == 2'd0) ? register_value[read_addr_q[3:0]] : '0;
+
+  cid_clock_gate u_read_gate (
+    .clk(clk),
+    .enable((csr_addr != read_addr_q) | (held_value != rdata_q)),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr_q <= '0;
+      rdata_q <= '0;
+    end else begin
+      read_addr_q <= csr_addr;
       rdata_q <= read_value;
     end
   end

@@ -55,6 +55,7 @@ module cid_lane_regs_copy import cid_pkg::*; #(
   logic                   status_send;
   logic                   snapshot_clk;
   logic [STATUS_BITS-1:0] snapshot_q;
+  logic                   snapshot_valid_q;
 
   // Capture of one register, held stable by the core side. The request passes
   // a third stage and cfg_up two, so a request toggle made by a core reset
@@ -242,9 +243,12 @@ module cid_lane_regs_copy import cid_pkg::*; #(
     end
   end
 
+  // A send whose status equals the held snapshot leaves its clock closed. The
+  // snapshot has no reset, so the first send after a reset always loads it to
+  // keep the gate's enable known.
   cid_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(status_send),
+    .enable(status_send & (~snapshot_valid_q | (status_now != snapshot_q))),
     .test_enable(scan_en),
     .gated_clk(snapshot_clk)
   );
@@ -252,6 +256,14 @@ module cid_lane_regs_copy import cid_pkg::*; #(
   // no reset: the core side captures this while a reset may be asserted here
   always_ff @(posedge snapshot_clk) begin
     snapshot_q <= status_now;
+  end
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_valid_q <= 1'b0;
+    end else begin
+      snapshot_valid_q <= 1'b1;
+    end
   end
 
   assign status_req = status_req_q;

@@ -1,6 +1,7 @@
 module cid_pi_frame import cid_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        active,
   input  logic [31:0] ds_data,
   input  logic        ds_valid,
@@ -44,6 +45,8 @@ module cid_pi_frame import cid_pkg::*; (
   logic [1:0]  mod3_d;
   logic [9:0]  next_offset_d;
   logic        unit_done;
+  logic        offset_load;
+  logic        offset_clk;
 
   logic [8:0]  lane_sum [4];
   logic [8:0]  lane_column [4];
@@ -163,13 +166,30 @@ module cid_pi_frame import cid_pkg::*; (
   // at STM-16 the four words of one AU column share an offset
   assign unit_done = (rate_q != RATE_STM16) || (column_q[3:2] == 2'd3);
 
+  assign offset_load = (ds_valid && ds_fstart) || ((|lane_start) && unit_done);
+
   always_comb begin
     if (ds_valid && ds_fstart) begin
       next_offset_d = 10'd522;
-    end else if ((|lane_start) && unit_done) begin
-      next_offset_d = (|lane_second) ? offset + 10'd2 : offset_next;
+    end else if (|lane_second) begin
+      next_offset_d = offset + 10'd2;
     end else begin
-      next_offset_d = next_offset_q;
+      next_offset_d = offset_next;
+    end
+  end
+
+  cid_clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(offset_load),
+    .test_enable(scan_en),
+    .gated_clk(offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_offset_q <= '0;
+    end else begin
+      next_offset_q <= next_offset_d;
     end
   end
 
@@ -182,13 +202,11 @@ module cid_pi_frame import cid_pkg::*; (
       row_q <= '0;
       column_q <= '0;
       mod3_q <= '0;
-      next_offset_q <= '0;
     end else begin
       rate_q <= ds_rate;
       synced_q <= synced_d;
       valid_q <= synced_d && ds_valid;
       data_q <= ds_data;
-      next_offset_q <= next_offset_d;
       if (ds_valid) begin
         row_q <= row_d;
         column_q <= column_d;

@@ -5,6 +5,7 @@ module cid_pi_path #(
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               clear,
+  input  logic               run_end,
   input  logic [1:0]         concat,
   input  logic [8*WIDTH-1:0] data,
   input  logic [WIDTH-1:0]   payload,
@@ -78,6 +79,16 @@ module cid_pi_path #(
   logic [3:0]       b3_count;
   logic             trace_strobe;
   logic             trace_unstable;
+  logic             has_byte;
+  logic             near_row_start;
+  logic             start_match;
+  logic             event_held;
+  logic             check_due;
+  logic             c2_mismatch_d;
+  logic             j1_unstable_d;
+  logic             position_clk;
+  logic             event_clk;
+  logic             check_clk;
 
   always_comb begin
     for (int lane = 0; lane < WIDTH; lane++) begin
@@ -208,37 +219,47 @@ module cid_pi_path #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each group is clocked only in cycles in which it can change, and in the
+  // cycle after the run ends to clear it.
+  assign has_byte = |(payload | h3);
+  assign near_row_start = (column_q == '0) || (remaining < CW'(WIDTH));
+  assign start_match = |(start & ((second & {WIDTH{match_second}}) | (~second & {WIDTH{match_first}})));
+  assign event_held = event_valid_q || (event_byte_q != 8'd0);
+
+  cid_clock_gate u_position_gate (
+    .clk(clk),
+    .enable(run_end || (!clear && has_byte)),
+    .test_enable(scan_en),
+    .gated_clk(position_clk)
+  );
+
+  // a byte that starts a row or may be J1, and the cycle after to empty the stage
+  cid_clock_gate u_event_gate (
+    .clk(clk),
+    .enable(run_end || (!clear && ((has_byte && near_row_start) || start_match || event_held))),
+    .test_enable(scan_en),
+    .gated_clk(event_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       column_q <= '0;
       row_q <= '0;
       synced_q <= 1'b0;
       bip_valid_q <= 1'b0;
       bip_q <= '0;
-      bip_prev_q <= '0;
-      event_valid_q <= 1'b0;
-      event_row_q <= '0;
-      event_byte_q <= '0;
     end else if (clear) begin
       column_q <= '0;
       row_q <= '0;
       synced_q <= 1'b0;
       bip_valid_q <= 1'b0;
       bip_q <= '0;
-      bip_prev_q <= '0;
-      event_valid_q <= 1'b0;
-      event_row_q <= '0;
-      event_byte_q <= '0;
     end else begin
       column_q <= column_d;
       row_q <= row_d;
-      event_valid_q <= event_valid_d;
-      event_row_q <= event_row_d;
-      event_byte_q <= event_byte_d;
       if (j1_event) begin
         synced_q <= 1'b1;
         bip_valid_q <= synced_q && agree;
-        bip_prev_q <= bip_q ^ xor_before;
         bip_q <= xor_all ^ xor_before;
       end else begin
         bip_q <= bip_q ^ xor_all;
@@ -246,6 +267,27 @@ module cid_pi_path #(
           synced_q <= 1'b0;
           bip_valid_q <= 1'b0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bip_prev_q <= '0;
+      event_valid_q <= 1'b0;
+      event_row_q <= '0;
+      event_byte_q <= '0;
+    end else if (clear) begin
+      bip_prev_q <= '0;
+      event_valid_q <= 1'b0;
+      event_row_q <= '0;
+      event_byte_q <= '0;
+    end else begin
+      event_valid_q <= event_valid_d;
+      event_row_q <= event_row_d;
+      event_byte_q <= event_byte_d;
+      if (j1_event) begin
+        bip_prev_q <= bip_q ^ xor_before;
       end
     end
   end
@@ -262,9 +304,21 @@ module cid_pi_path #(
 
   // C2 and J1 filters
   assign trace_strobe = event_valid_q && (event_row_q == 2'd0);
+  assign c2_mismatch_d = c2_valid_q && (c2_expect != 8'd0) && (c2_accepted_q != c2_expect);
+  assign j1_unstable_d = running_q && trace_unstable;
+  assign check_due = !running_q || event_valid_q || (b3_errors_q != 4'd0);
+
+  // The filters change only after an event byte, but the two flags also follow
+  // c2_expect and the trace count, so their next values are compared.
+  cid_clock_gate u_check_gate (
+    .clk(clk),
+    .enable(run_end || (!clear && (check_due || (c2_mismatch_d != c2_mismatch_q) || (j1_unstable_d != j1_unstable_q)))),
+    .test_enable(scan_en),
+    .gated_clk(check_clk)
+  );
 
   cid_pi_trace u_trace (
-    .clk(clk),
+    .clk(check_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .clear(clear),
@@ -273,7 +327,7 @@ module cid_pi_path #(
     .unstable(trace_unstable)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       running_q <= 1'b0;
       b3_errors_q <= '0;
@@ -313,8 +367,8 @@ module cid_pi_path #(
           c2_count_q <= 3'd1;
         end
       end
-      c2_mismatch_q <= c2_valid_q && (c2_expect != 8'd0) && (c2_accepted_q != c2_expect);
-      j1_unstable_q <= running_q && trace_unstable;
+      c2_mismatch_q <= c2_mismatch_d;
+      j1_unstable_q <= j1_unstable_d;
     end
   end
 

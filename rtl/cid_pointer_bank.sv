@@ -61,6 +61,7 @@ module cid_pointer_bank import cid_pkg::*; (
   cid_pi_frame u_frame (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .active(active),
     .ds_data(ds_data),
     .ds_valid(ds_valid),
@@ -106,7 +107,8 @@ module cid_pointer_bank import cid_pkg::*; (
     logic       pointer_clk;
     logic       path_run;
     logic       path_run_q;
-    logic       path_clk;
+    logic       path_end;
+    logic       h1_clk;
     logic       h1_strobe;
     logic       h2_strobe;
     logic [7:0] h1_byte;
@@ -131,14 +133,25 @@ module cid_pointer_bank import cid_pkg::*; (
         pointer_run_q <= 1'b0;
         path_run_q <= 1'b0;
         decided_q <= 1'b0;
-        h1_held_q <= '0;
       end else begin
         pointer_run_q <= pointer_run;
         path_run_q <= path_run;
         decided_q <= pointer_run && h2_strobe;
-        if (h1_strobe) begin
-          h1_held_q <= h1_byte;
-        end
+      end
+    end
+
+    cid_clock_gate u_h1_gate (
+      .clk(clk),
+      .enable(h1_strobe),
+      .test_enable(scan_en),
+      .gated_clk(h1_clk)
+    );
+
+    always_ff @(posedge h1_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        h1_held_q <= '0;
+      end else begin
+        h1_held_q <= h1_byte;
       end
     end
 
@@ -155,14 +168,8 @@ module cid_pointer_bank import cid_pkg::*; (
       .gated_clk(pointer_clk)
     );
 
-    // one extra clock after the run ends clears the monitor before its gate closes
-
-    cid_clock_gate u_path_gate (
-      .clk(clk),
-      .enable(path_run || path_run_q),
-      .test_enable(scan_en),
-      .gated_clk(path_clk)
-    );
+    // one extra clock after the run ends clears the monitor
+    assign path_end = path_run_q && !path_run;
 
     cid_pi_pointer u_pointer (
       .clk(pointer_clk),
@@ -241,10 +248,11 @@ module cid_pointer_bank import cid_pkg::*; (
       cid_pi_path #(
         .WIDTH(4)
       ) u_path (
-        .clk(path_clk),
+        .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
         .clear(!path_run),
+        .run_end(path_end),
         .concat(concat_q),
         .data(data),
         .payload(lane_payload & owned),
@@ -282,10 +290,11 @@ module cid_pointer_bank import cid_pkg::*; (
       cid_pi_path #(
         .WIDTH(1)
       ) u_path (
-        .clk(path_clk),
+        .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
         .clear(!path_run),
+        .run_end(path_end),
         .concat(2'd0),
         .data(lane_byte[LANE]),
         .payload(own_word && lane_payload[LANE]),
