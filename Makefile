@@ -256,7 +256,7 @@ excerpts: $(EXCERPT_REPORTS) flow/excerpts.py
 	$(PYTHON) flow/excerpts.py $(EXCERPT_REPORTS) --out runs/signoff_excerpts.rst
 
 # every level from the sources to GDS, the project's own checks, then the sign-off command on the lane and then on
-# the top, whose run reads the lane's verdict
+# the top, whose run reads the lane's verdict, and the power breakdown on sign-off's activity
 SIGNOFF_JOBS ?= 14
 
 signoff: final abstract top-gds top-sources top-flat
@@ -265,7 +265,8 @@ signoff: final abstract top-gds top-sources top-flat
 	  pins pins-bad top-pins spares spares-bad top-spares runs/hunt_loop.txt runs/slack_profile.txt spare-leaves spare-leaves-bad
 	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_lane.log 2>&1; lane=$$?; tail -n 3 build/signoff_lane.log; \
 	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) > build/signoff_top.log 2>&1; top=$$?; tail -n 3 build/signoff_top.log; \
-	test $$lane -eq 0 && test $$top -eq 0
+	$(MAKE) runs/power_breakdown.txt power-breakdown-bad; power=$$?; \
+	test $$lane -eq 0 && test $$top -eq 0 && test $$power -eq 0
 
 bench:
 	signoff run signoff/cid_top.toml --only lock,design,bench

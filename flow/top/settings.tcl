@@ -104,8 +104,10 @@ set place_density 0.60
 set electrical_margin 20
 set band_density 10
 # the repairs aim above zero because sign-off's slow corner extracts 12% more capacitance than the flow's nominal
-# rules, which took a 55-buffer reset chain from +0.08 ns in the flow to -0.21 ns at sign-off
-set setup_margin 0.3
+# rules, which took a 55-buffer reset chain from +0.08 ns in the flow to -0.21 ns at sign-off; at 0.3 ns the top
+# beside release 3.0's lanes kept only +0.683 ns of flat cclk margin against release 2.1's +0.923 ns, and 1.0 ns
+# gave +1.076 ns
+set setup_margin 1.0
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
 
 # clock tree
