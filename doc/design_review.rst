@@ -32,7 +32,14 @@ rerouted) or in the new wires' antenna exposure. Each fix is part of the
 specification. Release 2.1's function has since been folded into the
 sources and benches; the change's make targets named in the statuses
 (``eco-bench-2.0-bad``, ``eco-metal-bad``, ``eco-top-same``, ``masks``)
-stand at commit 3dd1cb9, where they ran.
+stand at commit 3dd1cb9, where they ran. R45 to R54 come from a reading of
+release 3.0's power plan by a reader who had no part in it, given the
+requirements, the specification and the plan, with a simulation of its own
+of the read side beside release 2.1's (six seeds of about 120,000 core
+cycles), and from the RTL comparisons run while the measures were written.
+That reading found no fault on the first word after a return to hunt, in
+the hunt loop, in scan shift through the new gates, or in the read side
+under each reset alone.
 
 Testbench runs are named by their ``+test`` value. A run marked passing
 passed under the sign-off command's bench check, which ran all ten runs
@@ -576,6 +583,114 @@ runs are named as in the runs table. A check marked open has not been made.
      - Sign-off's ``equiv`` and ``rtl`` checks compare every register.
      - passing: ``equiv`` proved 3,179 of 3,179 registers' next states,
        the spare among them (run release_5)
+   * - R45
+     - A gated path monitor would hold its one-cycle B3 count while its
+       clock stood still, and the events add ``ev_b3`` in every ``rclk``
+       cycle, so one B3 error on a plain VC-4 at STM-16 would be counted up
+       to three times. An enable on ``payload`` alone would also drop the
+       H3 byte of a negative justification.
+     - high
+     - The monitor's check gate stays open while ``b3_errors_q`` is not 0
+       or an event byte is pending, and its position gate takes ``payload``
+       and ``h3`` (section Power, release 3.0's measures as built).
+     - passing: lane ``workload`` (one B3 per interpreter at STM-16, six
+       around AU-4 #3's justifications) and an RTL comparison with release
+       2.1 over all twelve lane runs, 8.4 million compares without a
+       difference (run release_6)
+   * - R46
+     - Of the register bank's and event port's ungated flops, the
+       handshake, reset-driven and pulse flops (``dirty_q``, ``cfg_up_q``,
+       ``arm_q``, ``xfer_ack_q``, ``restart_q``) would break a reset of one
+       domain alone or repeat a restart if gated on their obvious enables.
+     - high
+     - Only ``rdata_q`` (by change of the addressed register), the event
+       port's local count and the status snapshot are gated, and every
+       synchronizer, handshake and pulse flop stays on the free clock.
+     - passing: lane ``resets`` and ``scan_resets``, top ``resets_rclk`` and
+       ``reset_cclk``, and the RTL comparison with release 2.1 (run
+       release_6)
+   * - R47
+     - At the top, ``expected`` trails a RATE_GATE write by three edges, a
+       RATE_TOL write has no strobe, and a reset reloads nothing, so gates
+       opened by the write alone would judge against the old counts.
+     - high
+     - The top's gates load on a registered write of either register and
+       the cycle after it, starting open from reset. The top's gates were
+       then withdrawn for the clock tree (R50), so release 3.0's top RTL is
+       release 2.1's.
+     - passing: top ``stm1_rate``, ``false_slow`` and ``reset_cclk`` on the
+       gated top RTL (bench run of the withdrawn change); not in release
+       3.0
+   * - R48
+     - The read enable puts ``aln_advance`` in front of ``B_MEN``, whose
+       setup is about 1 ns longer than ``B_ADDR``'s, and no limit bounded
+       that pin.
+     - medium
+     - Each half's enable is an AND-OR of a hold and an advance candidate
+       held apart in synthesis, with ``aln_advance`` selecting last, as the
+       flags are.
+     - passing: lane sign-off ``slack`` and ``make top-flat``, where the
+       loop into lane 0's macro ends at ``B_ADDR`` with +1.5 ns (run
+       release_6)
+   * - R49
+     - A register that copies another a cycle late needs its gate open a
+       cycle late, and a pulse register behind a gate would stand
+       (``frame_len_q`` after ``group_type_q``, ``map_type_q``,
+       ``ev_mismatch``, ``restart_q``, ``b3_errors_q``).
+     - medium
+     - No pulse register is gated in release 3.0. The top's followers had
+       their own delayed enables in the withdrawn change.
+     - passing: the RTL comparisons with release 2.1 at both levels (run
+       release_6)
+   * - R50
+     - Eleven clock gates at the top made the tree put the top's ``cclk``
+       sinks at 1.72 to 2.69 ns, 1.01 ns of skew over the strip against
+       0.7 ns, and left +0.739 ns on the counter engine's path into a lane.
+     - medium
+     - The top's gates are withdrawn from release 3.0, whose top RTL is
+       release 2.1's, and the top's repair aims at 1.0 ns.
+     - passing: ``make top-flat``, ``cclk`` over the strip 1.36 to 1.80 ns
+       (run release_6)
+   * - R51
+     - A group member's write side ignores the fill, so near a full buffer
+       it can overwrite the head word that the read side holds without
+       reading again, and the bench would not show it.
+     - medium
+     - The read side also reads while the fill is 1,008 or more, or 0
+       after a wrap (``head_exposed``).
+     - passing: an RTL comparison with release 2.1 under an aligner that
+       holds members past full (321,000 cycles at a fill of 1,024 or more,
+       no difference, and 12,681 differences without the guard); the locked
+       bench has no such run
+   * - R52
+     - The read enable's ``zero`` term is dead, since ``run_q`` and
+       ``request_q`` are never both high, and the term that serves is
+       ``~valid_q``, for the first head after every restart.
+     - low
+     - The enable drops ``zero``.
+     - passing: every run's first word after a restart, lane ``resets`` and
+       top ``resets_rclk`` (run release_6)
+   * - R53
+     - ``c2_mismatch``, ``j1_unstable`` and ``running_q`` could lag by up to
+       three ``rclk`` cycles behind a gated monitor, and ``map_data`` and
+       ``csr_rdata`` while their valid is low are not defined by the
+       interface.
+     - low
+     - The check gate opens when either flag's next value differs, and the
+       mapper's and the register bank's data registers load on every
+       change, so every port is cycle for cycle release 2.1's.
+     - passing: the RTL comparisons with release 2.1 at both levels, every
+       port in every cycle (run release_6)
+   * - R54
+     - A mutant that only changes power, such as a gate enable stuck at 1,
+       the read enable replaced by ``run_q`` or a data register loaded in
+       every cycle, survives both benches.
+     - weakness
+     - Listed in ``tb/pending`` with its figure where sign-off's draw finds
+       one. Sign-off's ``power_mw`` goals of 13.0 mW a lane and 63.2 mW for
+       the block are the only guard.
+     - open: no test. It waits for the next functional job, since the
+       bench is locked
 
 Not covered
 -----------

@@ -1697,6 +1697,47 @@ is ``scan_en``, so scan shift clocks every flop, and every enable comes from
 reset flops, so no gate opens on an unknown value after reset. Scan stays
 full.
 
+Release 3.0's measures as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane carries P1 to P6. The top's measures P7 to P9 were written and
+passed the top's testbench, but the top's clock tree then put the top's
+``cclk`` sinks at 1.72 to 2.69 ns and the strip's skew at 1.01 ns against
+0.7 ns, so release 3.0's top RTL is release 2.1's (design review R50).
+
+==== =====================================================================
+no.  as built
+==== =====================================================================
+P1   The addressed half is read when ``aln_advance`` is high, while
+     ``valid_q`` is low, and while the head may be overwritten by a group
+     member's write side (``head_exposed``: a fill of 1,008 or more, or 0
+     after a wrap). The macro holds ``B_DOUT`` while it is not enabled.
+P2   Each path monitor has three gates: its position and BIP registers
+     open for a byte of its own (``payload`` or ``h3``), its event stage
+     near a row start, a J1 match or a pending event, and its checks while
+     an event, a B3 count or a change of either flag is pending. Each gate
+     is open in the cycle after a run ends, which clears the monitor.
+     ``h1_held_q`` is gated by ``h1_strobe`` and the frame unit's
+     ``next_offset_q`` by its load.
+P3   Each interpreter's accumulators and the lane's own accumulators open
+     on a step or a clear. The clear is held through a core reset.
+P4   ``dout_low_q`` and ``dout_high_q`` load in the cycle after their
+     macro was read, from registered read flags that reset to 1, and
+     ``map_data_q`` when the read data can have changed.
+P5   ``rdata_q`` loads when the addressed register or its value changes,
+     the event port's local count on an event, and the status snapshot
+     when the status differs from the held copy. Synchronizers, handshake
+     and pulse flops stay on the free clock.
+P6   Each flag's hold and advance candidates are kept apart in synthesis,
+     so ``aln_advance`` reaches each flag through one AND-OR, and the
+     macros' read enables are built the same way.
+==== =====================================================================
+
+Every port of the lane behaves cycle for cycle as in release 2.1. RTL
+comparisons of both releases side by side under the locked testbenches
+showed no difference at any port (8.4 million compares over the lane's
+twelve runs and 4.9 million over the top's eleven).
+
 Test
 ----
 
