@@ -258,13 +258,15 @@ excerpts: $(EXCERPT_REPORTS) flow/excerpts.py
 # every level from the sources to GDS, the project's own checks, then the sign-off command on the lane and then on
 # the top, whose run reads the lane's verdict, and the power breakdown on sign-off's activity
 SIGNOFF_JOBS ?= 14
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 signoff: final abstract top-gds top-sources top-flat
 	$(MAKE) scan_shift scan_shift-bad top-scan-shift check_floorplan check_floorplan_final check_floorplan-bad \
 	  check_floorplan-spare-bad check_floorplan-util-bad top-check-floorplan top-check-floorplan-bad top-check-outline-bad top-flat-bad top-flat-gray-bad xcheck xcheck-bad eco-bad \
 	  pins pins-bad top-pins spares spares-bad top-spares runs/hunt_loop.txt runs/slack_profile.txt spare-leaves spare-leaves-bad
-	signoff run signoff/cid_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_lane.log 2>&1; lane=$$?; tail -n 3 build/signoff_lane.log; \
-	signoff run signoff/cid_top.toml -j $(SIGNOFF_JOBS) > build/signoff_top.log 2>&1; top=$$?; tail -n 3 build/signoff_top.log; \
+	signoff run signoff/cid_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff_lane.log 2>&1; lane=$$?; tail -n 3 build/signoff_lane.log; \
+	signoff run signoff/cid_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff_top.log 2>&1; top=$$?; tail -n 3 build/signoff_top.log; \
 	$(MAKE) runs/power_breakdown.txt power-breakdown-bad; power=$$?; \
 	test $$lane -eq 0 && test $$top -eq 0 && test $$power -eq 0
 
