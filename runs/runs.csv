@@ -25,3 +25,8 @@ release_2,cid_top,"clean checkout to GDS with ECO, flat timing, hand-off views; 
 function_eco_1,cid_lane,"functional ECO of release 1.2 on release 1.1's routed lane, four plans; sign-off logic, timing and layout groups",+0.327 (sign-off),,0.000,+0.104 (sign-off),0,0 (router),"1181.28 x 1000 um, 16,883 cells","plan 1 equivalence FAIL on 8 hunt registers (rare nets matched by values); plan 2 fanout 124 violators; plan 3 495 cells added, setup +0.139; plan 4 substitution, 68 added and 28 removed, all checks of the three groups PASS"
 release_3,cid_lane_eco,"clean checkout of release 1.2: release 1.1 rebuilt, functional ECO on its routed lane; full sign-off PASS (31 checks), --release PASS (31 checks); cid_lane of release 1.1 PASS (30)",+0.322 (sign-off),,0.000,+0.104 (sign-off),0,0 (router and sign-off DRC),"1181.28 x 1000 um, 16,878 cells","commit f290d64; 69 cells added, 28 removed, 0 resized, 0 moved, 251 nets routed again; LEF equal to release 1.1's; hunt loop +4.498 ns (+4.504 in 1.1); mutants 26 of 30 and 20 of 20; coverage 97.3% / 95.7%; 15.28 mW"
 release_3,cid_top_eco,"clean checkout of release 1.2: top of release 1.1 with the ECO lane; full sign-off PASS (32 checks), --release PASS (32 checks); cid_top of release 1.1 PASS (31)",+0.891 (flat),+0.855 (flat),0.000,+0.101 (flat fast); +0.101 (sign-off),0,0 (router and sign-off DRC),"5385.12 x 1077.30 um die, top DEF equal to release 1.1's","commit f290d64; sign-off setup +0.892; mutants 26 of 30 and 14 of 20; coverage 97.2% / 95.8%; IR 0.47%; 74.72 mW; rclk skew 0.38 ns in each lane; worst Gray-bus skew 0.415 ns; .ci/run 721 s"
+power_lane_1,cid_lane,"routed, ECO and sign-off power, slack and clocks (release 3.0's lane measures P1 to P6 in a scratch worktree)",+0.387 (sign-off),,0.000,+0.104 (sign-off),0,not run,"1181.28 x 1000 um, 53.73% at global placement","10.484 mW on the workload (15.27 in release 2.1): sequential 3.98, macro 3.11, clock 2.08, combinational 1.31 mW; cclk skew 0.11 ns in the lane"
+power_top_1,cid_top,"routed, flat timing with the lane of power_lane_1 and the top's gates P7 to P9",+0.739 (flat),+0.781 (flat),0.000,+0.204 (flat),0,not run,"5385.12 x 1077.30 um die","flat timing FAIL: cclk over the strip 1.52 to 2.69 ns, skew 1.01 ns against 0.7; the top's own sinks 1.72 to 2.69 ns; worst cclk path from the counter engine into lane 0's event port; the top's gates withdrawn"
+power_top_2,cid_top,"routed, flat timing, top RTL of release 2.1, repair setup margin 0.3 ns",+0.683 (flat),+0.581 (flat),0.000,+0.301 (flat),0,not run,"5385.12 x 1077.30 um die","cclk over the strip 1.42 to 1.98 ns, skew 0.41 ns; rclk 1.15 to 1.45 ns, skew 0.18 ns; worst rclk the aln_member crossings into lanes 0 and 3 (max delay 5 ns)"
+power_top_3,cid_top,"routed, flat timing, top RTL of release 2.1, repair setup margin 1.0 ns",+1.076 (flat),+1.593 (flat),0.000,+0.307 (flat),0,not run,"5385.12 x 1077.30 um die","cclk over the strip 1.36 to 1.80 ns, skew 0.30 ns; the margin taken for release 3.0"
+power_top_4,cid_top,"routed, flat timing, top RTL of release 2.1, repair setup margin 1.8 ns",+1.140 (flat),+1.566 (flat),0.000,+0.286 (flat),0,not run,"5385.12 x 1077.30 um die","cclk skew 0.35 ns; the aln_member crossings did not gain, so 1.0 ns stands"
