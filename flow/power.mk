@@ -60,4 +60,6 @@ power-breakdown-bad:
 	  echo "the power breakdown passed a corrupt activity line"; exit 1; fi
 	grep -q "^power: FAIL, activity line 2 is not understood" $(POWER_OUT)/bad/prepare.log
 
-.PHONY: power-breakdown-bad
+power-breakdown: runs/power_breakdown.txt
+
+.PHONY: power-breakdown power-breakdown-bad

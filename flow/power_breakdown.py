@@ -47,17 +47,17 @@ TOP_UNITS = [
 # logic cones without names of their own: cells fed only from one unit that feed another
 LANE_CONES = [("input window (u_rx.u_input)", "hunt (u_rx.u_hunt)", "framers at 32 offsets (u_rx.u_framer)")]
 
-# the signal that tells a read word was taken, by level: the aligner's advance at the lane, where the read side reads
-# every core cycle while it runs, and the counter engine's forward flag at the top, which replaces the word read
+# the signal that tells a read word was taken, by level: the aligner's advance at the lane, and the counter engine's
+# forward flag at the top, which replaces the word read
 LEVELS = {
     "lane": {
         "units": LANE_UNITS,
         "cones": LANE_CONES,
         "clock_tree": "clock trees (cclk, rclk)",
         "taken": r"aln_advance",
-        "taken_basis": "the read side reads the head word every core cycle while it runs (sram_rd_en = run_q), "
-                       "and only the half that address bit 9 selects is enabled, so a read is wasted in each cycle "
-                       "without an advance (aln_advance), when the same head word is read again",
+        "taken_basis": "the read side delivers a new head word only in a cycle with an advance (aln_advance), and "
+                       "only the half that address bit 9 selects is enabled, so the reads beyond the advance rate read "
+                       "the same head word again",
     },
     "top": {
         "units": TOP_UNITS,
