@@ -1116,6 +1116,14 @@ region, three points either side of the starting figure. The floorplan
 check fails a die that differs from the settings, and the pin check one
 that differs from release 1.2's footprint (section Pins).
 
+The floorplan check judges utilization after global placement against the
+starting figure within one point. On the frozen outline the lane has grown
+past that: release 2.1's copy flop put a fresh layout at 53.01%, and
+release 3.0's clock gates and enables at 53.76% (run release_6). The lane's
+settings waive the rule up to 54% with that reason, so the check reports
+the figure as a waived note and fails above 54% (``make
+check_floorplan-util-bad``). A later growth past 54% needs a new outline.
+
 Lane
 ~~~~
 
@@ -1605,6 +1613,8 @@ lane   2.0%      0.061% (0.73 mV)  0.051% (0.62 mV)  11.44 mW   release_1
 top    1.0%      0.57% (6.82 mV)   0.55% (6.61 mV)   59.44 mW   release_1
 lane   2.0%      0.063% (0.76 mV)  0.059% (0.71 mV)  15.25 mW   release_2
 top    1.0%      0.47% (5.65 mV)   0.33% (3.93 mV)   74.58 mW   release_2
+lane   2.0%      0.054%                              10.80 mW   release_6
+top    1.0%      0.44%                               56.44 mW   release_6
 ====== ========= ================= ================= ========== ============
 
 The lane's own sign-off now takes its activity from the workload run of
