@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+cells = 15000
 
 [timing]
 max_delay_ns = 5.0
