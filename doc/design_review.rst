@@ -213,7 +213,7 @@ runs are named as in the runs table. A check marked open has not been made.
      - Fixed. The joiner is drained to the low mark first. The top reads
        every lane's fill and takes a direction only where the holding side's
        room covers the distance plus a guard of 27 words, else refuses the
-       join. The span stays at least 900 words.
+       join. The span stays at least 899 words.
      - passing: ``group_otu`` (skews 0, 100, 400 and 800 words, early and
        late joiners), ``group_stm16`` (a join 600 words behind a group at
        low mark 16, made or refused before any hold)

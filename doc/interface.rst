@@ -46,8 +46,8 @@ port                dir   width  clock    function
 ``cfg_in_data``     in    32     cclk     configuration request word
 ``cfg_in_valid``    in    1      cclk     request word valid
 ``cfg_in_ready``    out   1      cclk     request word accepted when valid is also high
-``cfg_out_data``    out   32     cclk     response word
-``cfg_out_valid``   out   1      cclk     response word valid
+``cfg_out_data``    out   32     cclk     response word, held until taken
+``cfg_out_valid``   out   1      cclk     response word valid, held until taken
 ``cfg_out_ready``   in    1      cclk     response word accepted when valid is also high
 ``scan_mode``       in    1      static   1 in the shift and capture test modes
 ``scan_en``         in    1      scan     scan shift enable
@@ -214,9 +214,10 @@ counter write     header, low,   header; the counter takes the 64-bit value, for
 ================= ============== =================================================================
 
 A response whose status is not 0 carries no data words. A lane register
-address above 63 is answered like address ``addr & 63``. A request for target
-5 with op write or read, or for targets 0 to 4 with a counter op, answers
-status 1. A request with status 1 or 2 carries no data words beyond those
+address above 63 is answered like address ``addr & 63``, and the response
+header carries the request's own address. A request for target 5 with op
+write or read, or for targets 0 to 4 with a counter op, answers status 1.
+An unknown op answers status 1, whatever the target. A request with status 1 or 2 carries no data words beyond those
 its op defines, and they are consumed and dropped.
 
 Both halves of a counter come from one read of the counter memory, so a
@@ -237,7 +238,7 @@ after ``cclk_rst_n``.
 id     name               counted
 ====== ================== ================================================================
 0      LOF                each loss of lock after the missed checks of the rate's limit
-1      RATE_STEP          each step of ``sd_rate``
+1      RATE_STEP          each dwell step of ``sd_rate`` (a return to ``start_rate`` is not counted)
 2      B1                 B1 bit errors (STM-N)
 3      SM_BIP             OTU SM BIP-8 bit errors
 4      PM_BIP             ODU PM BIP-8 bit errors
@@ -320,6 +321,8 @@ modify and write or with the value wanted (5 after reset).
 
 Top registers
 -------------
+
+Addresses and fields not listed read 0 and ignore writes.
 
 ================ ====== ====== ============== ========== ===============================================
 register         addr   bits   field          reset      meaning

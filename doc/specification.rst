@@ -175,8 +175,8 @@ Frame start
 The framing pattern lies 3N-2 bytes after the frame start, so the offset
 select and the frame word counter are corrected by rate. The offset select s
 is the bit position of the frame's first bit in its word, and the aligner
-delivers ``window[63-s -: 32]``, so every frame starts on bit 31 of an
-aligned word.
+delivers ``window[63-s -: 32]``, so every STM-4, STM-16 and OTU1 frame, and
+the even STM-1 frame, starts on bit 31 of an aligned word.
 
 ====== ================================ ==================== ====================
 client pattern after the frame start    in bits              s from the match o
@@ -188,7 +188,8 @@ OTU1   1 byte                           8                    o - 8 (mod 32)
 ====== ================================ ==================== ====================
 
 At STM-1 only the even frame of each double frame starts on a word boundary.
-That start marks the frame for the buffer, ``map_sof`` and alignment, so
+The even frame is the one whose framing pattern the hunt matched. That
+start marks the frame for the buffer, ``map_sof`` and alignment, so
 ``map_sof`` comes every 1,215 words. The odd frame starts at bit 16 of word
 607. The descrambler and B1 follow it there.
 
@@ -207,7 +208,8 @@ first B1 check falls in the second frame that starts after lock, the first
 SM BIP-8 check in the third. A check with at most ``err_threshold`` bit
 errors is good and any other restarts the count. ``confirm_frames``
 consecutive good checks (0 acts as 1) confirm the type. Errored frames after
-confirmation are counted but do not clear it. Confirmation clears when the
+confirmation are counted but do not clear it. The bit errors of every check
+in lock are counted, before confirmation too. Confirmation clears when the
 lane leaves lock. With the reset values the type is confirmed about 9 frames
 after lock at STM-N and 10 at OTU1.
 
@@ -236,17 +238,20 @@ ones), a normal pointer (NDF disabled, value 0 to 782), a new data flag (NDF
 enabled, value 0 to 782) or invalid. The NDF bits count as enabled or
 disabled with at most one bit in error. In NORM, a normal pointer with 3 or
 more I bits and at most 2 D bits inverted against the current one is an
-increment, and the reverse a decrement. "3 new" means three consecutive
-normal pointers with one value that differs from the current one. No minimum
-spacing between justifications is enforced.
+increment, and the reverse a decrement. They are recognized from the NDF
+and the I and D bits alone, also where the inverted value exceeds 782
+(current value 341 or 682). "3 new" means three consecutive normal pointers
+with one value that differs from the current one. Outside NORM every normal
+pointer counts as new. No minimum spacing between justifications is
+enforced.
 
 ============ ========================================================================
 state        transitions (anything else keeps the state)
 ============ ========================================================================
 start        3 new: NORM, 3 AIS: AIS, 3 concatenation: CONC, 8 frames: LOP
 LOP          3 new: NORM, 3 AIS: AIS, 3 concatenation: CONC
-NORM         increment or decrement, NDF: new pointer accepted, 3 new: accepted,
-             8 NDF in a row: LOP, 3 AIS: AIS, 3 concatenation: CONC, 8 invalid: LOP
+NORM         8 NDF in a row: LOP, increment or decrement, NDF: new pointer accepted,
+             3 new: accepted, 3 AIS: AIS, 3 concatenation: CONC, 8 invalid: LOP
 AIS          NDF or 3 new: NORM, 3 concatenation: CONC, 8 invalid: LOP
 CONC         3 new: NORM, 3 AIS: AISC, 8 invalid: LOPC
 AISC         3 new: NORM, 3 concatenation: CONC, 8 invalid: LOPC
@@ -272,11 +277,11 @@ interpreter is in NORM, and for interpreters 1 and up only while the client
 is not concatenated. It is cleared on each start, so ``c2_mismatch``,
 ``j1_unstable`` and B3 counts are 0 outside NORM.
 
-B3 is counted as bit errors against the previous VC-4. The first VC-4 after
-the monitor starts, and one cut short by a new pointer, are not checked. The
-frames of an AU-AIS before AIS is declared are still in NORM, so the running
-monitor checks them and counts their B3 errors. C2
-is compared with ``c2_expect`` once accepted (five equal values in a row).
+B3 is counted as bit errors against the previous VC-4. The B3 carried by
+the first VC-4 after the monitor starts, and by the first VC-4 after a new
+pointer, is not checked. The frames of an AU-AIS before AIS is declared
+are still in NORM, so the running monitor checks them and counts their B3
+errors. C2 is compared with ``c2_expect`` once accepted (five equal values in a row).
 
 The J1 filter takes the J1 byte of every VC-4 that starts while the monitor
 runs, beginning with the first VC-4 after the pointer that enters NORM.
@@ -500,9 +505,9 @@ empty.
 Joining
 ~~~~~~~
 
-A lane joins when it is selected in ``GROUP``, in service, of the group's
-type, and free of a group alarm. Lanes join one at a time, the lowest
-number first. When the group is empty, the first such lane forms it at once
+A lane joins when it is selected in ``GROUP``, with ``aln_valid`` high, of
+the group's type, and free of a group alarm. Lanes join one at a time, the
+lowest number first. When the group is empty, the first such lane forms it at once
 and sets the group's type.
 
 The join takes these steps:
@@ -528,19 +533,19 @@ The join takes these steps:
 4. Catch up. The side ahead in phase holds while the other advances, until
    the phases agree. The lane is then a member.
 
-A distance of zero makes the lane a member at once. A joining lane that
-leaves service or ``GROUP`` returns to free. One that reaches near-full while
-joining returns to free with the alarm of a member leaving near full.
+A distance of zero makes the lane a member at once. A joining lane whose
+``aln_valid`` falls or that leaves ``GROUP`` returns to free. One that
+reaches near-full while joining returns to free with the alarm of a member leaving near full.
 
-The skew span that the group absorbs follows from these rules. A holding
-side sits at LOW_MARK or one word above it when its room is measured, so
-the largest distance that a join accepts is at least 1,024 - END_MARGIN -
-(LOW_MARK + 1) - GUARD words. With the reset values (END_MARGIN 32, LOW_MARK 64) and a
-guard of 27 words that is 1,024 - 32 - 65 - 27 = 900 words, or 901 when the
-holding side sits exactly at LOW_MARK, above the 800 words required. In time
-that is 10.8 us at OTU1 and 185 us at STM-1. The guard is 27 words rather
-than a few, so that a slow member is found before a member held above it
-fills (see Leaving). The drain matters too. A joiner left at CENTER would
+The skew span that the group absorbs follows from these rules. The flags
+lag the fill by one cycle, so a holding side's fill reads LOW_MARK to
+LOW_MARK + 2 when its room is measured, and the largest distance that a join
+accepts is at least 1,024 - END_MARGIN - (LOW_MARK + 2) - GUARD words. With
+the reset values (END_MARGIN 32, LOW_MARK 64) and a guard of 27 words that is
+1,024 - 32 - 66 - 27 = 899 words, or 901 when the holding side reads exactly
+LOW_MARK, above the 800 words required. In time that is 10.8 us at OTU1
+and 185 us at STM-1. The guard is 27 words rather than a few, so that a
+slow member is found before a member held above it fills (see Leaving). The drain matters too. A joiner left at CENTER would
 gain the distance on top of 512 words and reach near-full at a distance of
 480 words.
 
@@ -595,10 +600,10 @@ healthy member fills. At 20 ppm an STM-16 member drifts by 77.76 Mwords/s x
 20e-6 = 1,555 words per second (1,666 at OTU1). Its count is found apart
 once the difference exceeds 16, after at most 19 words including
 synchronization, that is 12.2 ms at STM-16 and 11.4 ms at OTU1. A healthy
-member held s words above the slow one sits at 65 + s words and reaches
-near-full (992) after 927 - s words. Since a join accepts at most 901 words
-of skew, at least 26 words remain, more than the 19 that detection needs,
-so the slow member is always removed first.
+member held s words above the slow one reads up to 66 + s words and reaches
+near-full (992) after at least 926 - s words. Since a join accepts at most
+901 words of skew, at least 25 words remain, more than the 19 that
+detection needs, so the slow member is always removed first.
 
 Rate meters
 ~~~~~~~~~~~
