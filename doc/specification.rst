@@ -385,7 +385,10 @@ cycle through one multiplexer. The delivered word reaches ``map_data`` two
 cycles after the advance, with ``map_sof`` from the same head flag.
 
 The buffer is centered again only when the lane re-enters service, or when a
-lane outside the group would overflow or run empty. Words stored and not
+lane outside the group would overflow or run empty. A free lane has run
+empty when, after the start, its fill is 0 or its head word is not stored
+(``aln_valid`` low). The second case matters at STM-16 and OTU1, where a
+word often arrives in the cycle after the last one was delivered. Words stored and not
 delivered when the buffer restarts are discarded and counted (DISCARD).
 
 Register bank and its copy
@@ -533,7 +536,9 @@ The join takes these steps:
 4. Catch up. The side ahead in phase holds while the other advances, until
    the phases agree. The lane is then a member.
 
-A distance of zero makes the lane a member at once. A joining lane whose
+A distance of zero makes the lane a member at once. Neither side advances
+in that cycle, nor in the last cycle of a hold, so the distance from which
+membership is granted cannot change as it is granted. A joining lane whose
 ``aln_valid`` falls or that leaves ``GROUP`` returns to free. One that
 reaches near-full while joining returns to free with the alarm of a member leaving near full.
 

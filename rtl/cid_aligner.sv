@@ -67,6 +67,7 @@ module cid_aligner
 
   logic             join_run_q;
   logic             join_catch_q;
+  logic             decide_q;
   logic             group_hold_q;
   logic             group_catch_q;
 
@@ -84,9 +85,11 @@ module cid_aligner
   logic [1:0]       frame_stage_q;
 
   // advance decision, from registered flags and registered roles only
+  // Membership is granted from the registered distance, so in every state that may grant it (the decision and
+  // both holds) neither side moves once that distance is zero.
   assign member_ok = ~member_q | (lane_valid & lane_above_low);
-  assign group_go = has_members_q & (&member_ok) & ~group_hold_q & ~(group_catch_q & distance_zero_q);
-  assign join_go = join_run_q | (join_catch_q & ~distance_zero_q);
+  assign group_go = has_members_q & (&member_ok) & ~group_hold_q & ~((group_catch_q | decide_q) & distance_zero_q);
+  assign join_go = join_run_q | ((join_catch_q | decide_q) & ~distance_zero_q);
 
   assign lane_advance = (member_q & {4{group_go}})
                       | (joining_q & lane_valid & lane_above_low & {4{join_go}})
@@ -518,6 +521,7 @@ module cid_aligner
       group_type_q <= RATE_STM1;
       join_run_q <= 1'b0;
       join_catch_q <= 1'b0;
+      decide_q <= 1'b0;
       group_hold_q <= 1'b0;
       group_catch_q <= 1'b0;
       distance_q <= '0;
@@ -533,8 +537,9 @@ module cid_aligner
       free_q <= ~member_next & ~joining_next;
       has_members_q <= |member_next;
       group_type_q <= group_type_next;
-      join_run_q <= (state_next == JOIN_DRAIN) | (state_next == JOIN_MEASURE) | (state_next == JOIN_DECIDE);
+      join_run_q <= (state_next == JOIN_DRAIN) | (state_next == JOIN_MEASURE);
       join_catch_q <= state_next == JOIN_HOLD_GROUP;
+      decide_q <= state_next == JOIN_DECIDE;
       group_hold_q <= state_next == JOIN_HOLD_GROUP;
       group_catch_q <= state_next == JOIN_HOLD_LANE;
       distance_q <= distance_next;

@@ -165,7 +165,9 @@ module cid_lane_read (
   assign full_mark = 11'd1024 - {1'b0, end_margin};
 
   // restart, read half
-  assign underflow = started_q & ~aln_member & (fill_now == 11'd0);
+  // A free lane has run empty when its buffer is empty or its head word is not stored after the start: a word
+  // written in the cycle after the last delivery raises the fill before the head word is seen.
+  assign underflow = started_q & ~aln_member & ((fill_now == 11'd0) | ~valid_q);
   assign trigger = run_q & (restart | underflow | flush_sync | ~live_sync);
   assign waiting = ~request_q & ~run_q;
   assign rerequest = waiting & flush_sync;
