@@ -20,6 +20,23 @@ proc bus_flops {block pattern} {
   return $found
 }
 
+# one master for every register of a row, the largest that timing-driven placement chose for any of them, since
+# its resizing picks a drive strength bit by bit and a bus whose bits differ fails the flat Gray-bus check
+proc same_master {insts} {
+  set master [[lindex $insts 0] getMaster]
+  foreach inst $insts {
+    if {[[$inst getMaster] getWidth] > [$master getWidth]} {
+      set master [$inst getMaster]
+    }
+  }
+  foreach inst $insts {
+    if {[$inst getMaster] ne $master} {
+      puts "gray_buses: [$inst getName] from [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+    }
+  }
+}
+
 proc row_at {block y} {
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -78,6 +95,9 @@ foreach {name patterns} $pointer_buses {
       error "gray_buses: $name has rows of [lmap row $rows { dict size $row }] registers"
     }
   }
+  foreach row $rows {
+    same_master [dict values $row]
+  }
   set pitch 0
   set sum_x 0.0
   set sum_y 0.0
@@ -127,6 +147,7 @@ foreach {name patterns} $pointer_buses {
 # rate_gray: the register of bits 2k and 2k+1 in column k under their pins, even bits in the second row from the
 # top, odd bits in the third; the top row takes the port cells
 set rate [bus_flops $block "^u_write\\.rate_gray_q$bit\\\$"]
+same_master [dict values $rate]
 set top_row [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / $row_step - 1) * $row_step}]
 set pitch [expr {round($gray_pin_pitch * $dbu)}]
 foreach index [lsort -integer [dict keys $rate]] {
