@@ -7,6 +7,7 @@ module cid_lane_tb;
   localparam int FREE = 0;
   localparam int MEMBER = 1;
   localparam int HOLD = 2;
+  localparam int DRAIN = 3;
 
   logic        cclk = 1'b0;
   logic        rclk;
@@ -140,6 +141,10 @@ module cid_lane_tb;
           aln_member = 1'b0;
           aln_advance = aln_valid && aln_above_center;
         end
+        DRAIN: begin
+          aln_member = 1'b0;
+          aln_advance = 1'b1;
+        end
         MEMBER: begin
           if (aln_member && !aln_valid) aln_member = 1'b0;
           else if (!aln_member && aln_valid) aln_member = 1'b1;
@@ -185,6 +190,31 @@ module cid_lane_tb;
       took_sof[0] = aln_sof;
       if (took[0]) advances++;
     end
+  end
+
+  // A free lane that ran empty shows no head word again until its fill is back at CENTER. The flags
+  // of the cycle in which it ran empty are real, so one word that arrived then may still show next.
+  bit refill_check = 0;
+  bit valid_before = 0;
+  bit just_emptied = 0;
+  bit late_word_seen = 0;
+  int refills = 0;
+
+  always @(negedge cclk) begin
+    bit valid;
+    valid = aln_valid === 1'b1;
+    if (cclk_rst_n === 1'b1 && refill_check && valid && !valid_before) begin
+      if (aln_above_low) begin
+        refills++;
+        late_word_seen = 0;
+      end else if (just_emptied && !late_word_seen) begin
+        late_word_seen = 1;
+      end else begin
+        fail("aln_valid high again at or below LOW_MARK after a free lane ran empty, before the fill was back at CENTER");
+      end
+    end
+    just_emptied = valid_before && !valid;
+    valid_before = valid;
   end
 
   // map_type shows only a confirmed type, the last one, whatever the hunt tries meanwhile
@@ -596,6 +626,49 @@ module cid_lane_tb;
     wait_rerun(old_runs, 200000);
   endtask
 
+  // A free lane read in every core cycle runs dry within a few hundred cycles at STM-16 or OTU1. It
+  // must restart and count UNDERFLOW once, and deliver again from CENTER, even though a word often
+  // arrives in the cycle after the last one was read.
+  task automatic drain_free_lane(input int rate);
+    int restarts;
+    int waited;
+    longint old_runs;
+    clear_events();
+    old_runs = u_client.runs;
+    restarts = gray_restarts;
+    refills = 0;
+    late_word_seen = 0;
+    refill_check = 1;
+    u_client.allow_restart();
+    policy = DRAIN;
+
+    waited = 0;
+    while (aln_valid) begin
+      cycles(1);
+      waited++;
+      if (waited > 6 * center_setting + 200) fail("a free lane advanced in every core cycle did not run empty");
+    end
+    waited = 0;
+    while (refills == 0) begin
+      cycles(10);
+      waited += 10;
+      if (waited > frame_cycles(rate) + 3 * center_setting + 1000) fail("no head word again after a free lane ran empty");
+    end
+    policy = FREE;
+    refill_check = 0;
+    check_fill(center_setting - 2, center_setting + 4, "a free lane delivering again after it ran empty");
+    wait_rerun(old_runs, 20000);
+    check_fill_center();
+
+    settle_events();
+    if (gray_restarts - restarts != 1) fail($sformatf("%0d buffer restarts after a free lane ran empty once", gray_restarts - restarts));
+    expect_event(EVT_UNDERFLOW, 1);
+    expect_event(EVT_OVERFLOW, 0);
+    expect_event(EVT_LOF, 0);
+    if (events[EVT_DISCARD] > 16) fail($sformatf("%0d words discarded after a free lane ran empty", events[EVT_DISCARD]));
+    expect_status(rate);
+  endtask
+
   // STM-16 with sixteen VC-4s on every interpreter, a member of a group held now and then by another
   // member, with monitor and pointer events throughout; the window between the figures gives power
   task automatic test_workload();
@@ -724,6 +797,9 @@ module cid_lane_tb;
     expect_event(EVT_B1, 0);
     for (int k = 0; k < PI_COUNT; k++) expect_pi_counts(k, (k == 0) ? 1 : 0, 0, 0, 0, 0);
     expect_event(EVT_LOF, 0);
+
+    // read empty while free
+    drain_free_lane(STM16);
   endtask
 
   // STM-4, STM-4c with AIS, and an STM-4c that becomes four VC-4s without loss of frame
@@ -842,8 +918,18 @@ module cid_lane_tb;
     expect_plan("types", 2);
     expect_event(EVT_LOF, 0);
 
-    // one justification each way
+    // one justification each way, with PM errors in four frames in a row, five bits in all
     clear_events();
+    fork
+      begin
+        byte unsigned masks[4];
+        masks = '{8'h01, 8'h06, 8'h80, 8'h10};
+        foreach (masks[index]) begin
+          u_client.client.pm_flip = masks[index];
+          while (u_client.client.pm_flip != 0) cycles(50);
+        end
+      end
+    join_none
     u_client.client.justification = JUST_POS;
     frames_out(2);
     u_client.client.justification = JUST_NEG;
@@ -851,7 +937,8 @@ module cid_lane_tb;
     settle_events();
     expect_event(EVT_JUST_POS, 1);
     expect_event(EVT_JUST_NEG, 1);
-    for (int id = 0; id < 64; id++) if (id != EVT_JUST_POS && id != EVT_JUST_NEG) expect_event(id, 0);
+    expect_event(EVT_PM_BIP, 5);
+    for (int id = 0; id < 64; id++) if (id != EVT_JUST_POS && id != EVT_JUST_NEG && id != EVT_PM_BIP) expect_event(id, 0);
 
     // the group forms at once and drains the lane to LOW_MARK; held by another member it fills until
     // it is near full and leaves, with no restart of its own, and then returns to CENTER
@@ -891,6 +978,9 @@ module cid_lane_tb;
     if (events[EVT_DISCARD] < 1000 || events[EVT_DISCARD] > 1024)
       fail($sformatf("%0d words discarded at an overflow", events[EVT_DISCARD]));
     check_fill_center();
+
+    // read empty while free
+    drain_free_lane(OTU1);
 
     // enable written 0 and 1 in consecutive cycles: the hunt restarts at start_rate, with no LOF
     clear_events();
