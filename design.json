@@ -118,7 +118,8 @@
       "+test=group_stm16",
       "+test=false_slow",
       "+test=pointer",
-      "+test=j1_trace"
+      "+test=j1_trace",
+      "+test=join_zero"
     ]
   },
   "spec": "doc/specification.rst",

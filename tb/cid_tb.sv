@@ -162,12 +162,28 @@ module cid_tb;
     end
   end
 
-  // group members present their frame starts in the map_fp cycle, in lock-step
+  // words delivered on each mapper port since its last frame start, -1 before the first
+  int map_phase[4] = '{-1, -1, -1, -1};
+
+  // group members present their frame starts in the map_fp cycle, in lock-step and at one frame phase
   always @(negedge cclk) begin
     logic [3:0] valid;
     logic [3:0] sof;
+    int first;
     valid = {map3_valid, map2_valid, map1_valid, map0_valid};
     sof = {map3_sof, map2_sof, map1_sof, map0_sof};
+    for (int lane = 0; lane < 4; lane++)
+      if (valid[lane]) map_phase[lane] = sof[lane] ? 0 : (map_phase[lane] < 0) ? -1 : map_phase[lane] + 1;
+    if (fp_check && aligned_expect != 0 && (valid & aligned_expect) == aligned_expect) begin
+      first = -1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!aligned_expect[lane] || map_phase[lane] < 0) continue;
+        if (first < 0) first = lane;
+        else if (map_phase[lane] != map_phase[first])
+          fail($sformatf("member lanes %0d and %0d deliver words %0d and %0d of their frames", first, lane,
+                         map_phase[first], map_phase[lane]));
+      end
+    end
     if (fp_check && aligned_expect != 0) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (aligned_expect[lane]) begin
@@ -1379,6 +1395,24 @@ module cid_tb;
         expect_counter(lane, EVT_PM_BIP, 1);
       end
     end
+    reset_in_delivery(4'hD);
+  endtask
+
+  // A core reset asserted while the lanes deliver clears the mapper outputs at once, not at the next
+  // edge of cclk. The run ends in reset.
+  task automatic reset_in_delivery(input logic [3:0] lanes);
+    logic [3:0] valid;
+    do begin
+      @(negedge cclk);
+      valid = {map3_valid, map2_valid, map1_valid, map0_valid};
+    end while ((valid & lanes) != lanes);
+    #(0.2 * cclk_period);
+    cclk_rst_n = 1'b0;
+    #(0.5);
+    valid = {map3_valid, map2_valid, map1_valid, map0_valid};
+    if (valid != 0 || map_fp || cfg_in_ready || cfg_out_valid)
+      fail($sformatf("0.5 ns after cclk_rst_n fell, map valid %b, map_fp %b, cfg_in_ready %b, cfg_out_valid %b", valid,
+                     map_fp, cfg_in_ready, cfg_out_valid));
   endtask
 
   // a decrement first, so that an AU-4 at pointer 0 (AU-4 #4 of lane 0) wraps to 782 and back
@@ -1546,6 +1580,10 @@ module cid_tb;
         expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_NDF), 0);
         expect_counter(lane, 6'(EVT_PI_BASE + EVT_PER_PI * k + PI_EVT_ALARM), 0);
       end
+
+      // far fewer than 48 J1 bytes since NORM, so no trace can be stable yet
+      lane_read(lane, LREG_PI_PATH, value);
+      if (value[8 +: PI_COUNT] != '1) fail($sformatf("lane %0d PI_PATH %08h, a J1 trace stable within a few frames of NORM", lane, value));
     end
     for (int lane = 0; lane < 4; lane++) begin
       if (!lanes[lane]) continue;
@@ -1832,6 +1870,64 @@ module cid_tb;
     expect_counter(0, EVT_B1, 0);
   endtask
 
+  // Lane 1 leaves the group of lane 0 and joins it again, eight times. The clients are frequency-locked
+  // with one bit offset, lane 1 one word ahead and its recovered clock half a word period after lane 0's.
+  // Every join is then decided at a distance of zero or one word while both sides sit at LOW_MARK and
+  // take their words in different cycles. The wait before each join steps through the seven cycles of
+  // the OTU1 word pattern.
+  task automatic test_join_zero();
+    logic [31:0] value;
+    logic [31:0] phase[2];
+    real edge_time;
+    u_client2.quiet = 1;
+    u_client3.quiet = 1;
+    power_on();
+    wait_copy(4'h3);
+    top_write(TREG_GROUP, 32'h1);
+    program_lane(0, OTU1, 128, 1000000, 0);
+    program_lane(1, OTU1, 128, 1000000, 0);
+    start_client(0, 0, 11, 4080 - LAUNCH_LEAD, 0.0);
+    start_client(1, 1, 11, 4080 - LAUNCH_LEAD + 1, 0.0);
+    wait_service(0, 150000);
+    wait_service(1, 150000);
+    wait_aligned(4'h1, 60000);
+    aligned_expect = 4'h1;
+    fp_check = 1;
+
+    // The set-up is checked, because clocks that rise together would give both sides their words in
+    // the same core cycles and hide a join decided between two words.
+    @(posedge rclk0);
+    edge_time = $realtime;
+    @(posedge rclk1);
+    if ($realtime - edge_time < 0.25 * word_period(OTU1) || $realtime - edge_time > 0.75 * word_period(OTU1))
+      fail($sformatf("rclk1 rises %.2f ns after rclk0, where half a word period is expected", $realtime - edge_time));
+
+    // lane 1 is back at CENTER before each join, so that it drains to LOW_MARK first
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      cycles(100 + 9 * attempt);
+      top_write(TREG_GROUP, 32'h3);
+      wait_aligned(4'h3, 20000);
+      aligned_expect = 4'h3;
+      cycles(300);
+      aligned_expect = 4'h1;
+      top_write(TREG_GROUP, 32'h1);
+    end
+
+    // the last join is held over two frame pulses
+    cycles(100);
+    top_write(TREG_GROUP, 32'h3);
+    wait_aligned(4'h3, 20000);
+    aligned_expect = 4'h3;
+    repeat (2) @(negedge cclk iff map_fp);
+    for (int lane = 0; lane < 2; lane++) top_read(8'(TREG_PHASE0 + lane), phase[lane]);
+    if (phase[0] >= 4080 || modulo(int'(phase[1]) - int'(phase[0]), 4080) > 20)
+      fail($sformatf("PHASE1 %0d after PHASE0 %0d", phase[1], phase[0]));
+    top_read(TREG_ALARM, value);
+    if (value[15:0] != 0) fail($sformatf("ALARM %04h after the joins", value[15:0]));
+    expect_counter(1, EVT_JOIN_REFUSED, 0);
+    expect_counter(1, EVT_GROUP_LEAVE, 0);
+  endtask
+
   // miss-limit runs of the model's plan, four lanes at a time
   logic [31:0] miss_rows[0:4 * MISS_ROWS];
   int miss_plans = 0;
@@ -2069,6 +2165,7 @@ module cid_tb;
       "pointer": test_pointer();
       "j1_trace": test_j1_trace();
       "miss_limit": test_miss_limit();
+      "join_zero": test_join_zero();
       default: fail({"unknown test ", test_name});
     endcase
     $display("FIGURE cycles %0d", cycle);
