@@ -39,7 +39,8 @@ of the read side beside release 2.1's (six seeds of about 120,000 core
 cycles), and from the RTL comparisons run while the measures were written.
 That reading found no fault on the first word after a return to hunt, in
 the hunt loop, in scan shift through the new gates, or in the read side
-under each reset alone.
+under each reset alone. R55 and R56 are faults of release 3.0's function,
+each found with a failing input at the ports and repaired in release 3.1.
 
 Testbench runs are named by their ``+test`` value. A run marked passing
 passed under the sign-off command's bench check, which ran all ten runs
@@ -689,8 +690,35 @@ runs are named as in the runs table. A check marked open has not been made.
      - Listed in ``tb/pending`` with its figure where sign-off's draw finds
        one. Sign-off's ``power_mw`` goals of 13.0 mW a lane and 63.2 mW for
        the block are the only guard.
-     - open: no test. It waits for the next functional job, since the
-       bench is locked
+     - open: no test. A power-only change reaches no port, so neither
+       bench can see it
+   * - R55
+     - Two frequency-locked clients with the same frame phase join at a
+       distance of zero. In the decision cycle the aligner still advances
+       both sides as their own words arrive, and grants membership from the
+       registered distance. When one side alone delivers a word in that
+       cycle, the new member is read a word off the group for good, with
+       ``map_fp`` on one member's frame start only and no alarm (about one
+       join in three at OTU1, in release 3.0).
+     - high
+     - Neither side advances in the decision cycle once the registered
+       distance is zero, as in the last cycle of either hold.
+     - passing: ``join_zero`` (nine joins of lane 1 to lane 0 at a distance
+       of zero or one word, on every cycle of the OTU1 word pattern, with
+       every member's words since its frame start compared in every cycle);
+       it fails on release 3.0's RTL at the first join
+   * - R56
+     - A free lane read in every core cycle at STM-16 or OTU1 runs dry, but
+       a word written in the cycle after the last delivery raises the fill
+       to 1 before the head word is stored. The fill is then never seen at 0,
+       so the lane neither restarts nor counts UNDERFLOW and delivers word
+       by word at near zero latency (release 3.0).
+     - medium
+     - A free lane also restarts when its head word is not stored after the
+       start (``aln_valid`` low).
+     - passing: lane ``stm16_types`` and ``otu`` (``drain_free_lane``: one
+       restart, UNDERFLOW 1, no head word below CENTER until the fill is back
+       at CENTER); both fail on release 3.0's RTL
 
 Not covered
 -----------
@@ -711,8 +739,7 @@ the second.
 
 A 20 ppm slow member (R19) is not simulated.
 
-The lane's own bench never counts UNDERFLOW, since no aligner rule reads a
-free lane empty. It never holds a member past near-full, as the top never
+The lane's own bench never holds a member past near-full, as the top never
 does, so a member's disabled overflow restart is not exercised. It reads
 FILL but does not compare it with the ``aln_`` flags in every cycle. STM-1
 and STM-4 clients run at the OTU1 word rate, not at their own.
