@@ -739,6 +739,11 @@ the second.
 
 A 20 ppm slow member (R19) is not simulated.
 
+A failed check ends a run at the end of its time step, so a check that
+fails in the run's last step can be followed by ``BENCH PASS``. The
+sign-off command fails every run that prints ``BENCH FAIL``, wherever it
+stands.
+
 The lane's own bench never holds a member past near-full, as the top never
 does, so a member's disabled overflow restart is not exercised. It reads
 FILL but does not compare it with the ``aln_`` flags in every cycle. STM-1

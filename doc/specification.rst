@@ -1753,10 +1753,11 @@ P6   Each flag's hold and advance candidates are kept apart in synthesis,
      macros' read enables are built the same way.
 ==== =====================================================================
 
-Every port of the lane behaves cycle for cycle as in release 2.1. RTL
-comparisons of both releases side by side under the locked testbenches
-showed no difference at any port (8.4 million compares over the lane's
-twelve runs and 4.9 million over the top's eleven).
+Apart from the repair of a free lane read empty (Design review, row R56),
+every port of the lane behaves cycle for cycle as in release 2.1. RTL
+comparisons of releases 3.0 and 2.1 side by side under release 2.1's
+testbenches showed no difference at any port (8.4 million compares over
+the lane's twelve runs and 4.9 million over the top's eleven).
 
 Test
 ----
