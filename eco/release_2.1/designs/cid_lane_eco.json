@@ -1,0 +1,99 @@
+{
+  "top": "cid_lane",
+  "files": [
+    "build/eco/src/rtl/cid_pkg.sv",
+    "build/eco/src/rtl/cid_sync_bit.sv",
+    "build/eco/src/rtl/cid_reset_sync.sv",
+    "build/eco/src/rtl/cid_clock_gate.sv",
+    "build/eco/src/rtl/cid_gray_sync.sv",
+    "build/eco/src/rtl/cid_sram_2p_1024x32.sv",
+    "build/eco/src/rtl/cid_rx_input.sv",
+    "build/eco/src/rtl/cid_rx_framer.sv",
+    "build/eco/src/rtl/cid_rx_hunt.sv",
+    "build/eco/src/rtl/cid_rx_aligner.sv",
+    "build/eco/src/rtl/cid_rx_descrambler.sv",
+    "build/eco/src/rtl/cid_rx_bip.sv",
+    "build/eco/src/rtl/cid_rx_confirm.sv",
+    "build/eco/src/rtl/cid_rx.sv",
+    "build/eco/src/rtl/cid_pi_frame.sv",
+    "build/eco/src/rtl/cid_pi_pointer.sv",
+    "build/eco/src/rtl/cid_pi_trace.sv",
+    "build/eco/src/rtl/cid_pi_path.sv",
+    "build/eco/src/rtl/cid_pi_otu.sv",
+    "build/eco/src/rtl/cid_pi_au5.sv",
+    "build/eco/src/rtl/cid_pointer_bank.sv",
+    "build/eco/src/rtl/cid_event_acc.sv",
+    "build/eco/src/rtl/cid_lane_events.sv",
+    "build/eco/src/rtl/cid_lane_event_port.sv",
+    "build/eco/src/rtl/cid_lane_regs.sv",
+    "build/eco/src/rtl/cid_lane_regs_copy.sv",
+    "build/eco/src/rtl/cid_lane_write.sv",
+    "build/eco/src/rtl/cid_lane_read.sv",
+    "build/eco/src/rtl/cid_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "cclk",
+      "period_ns": 8.573,
+      "target_ns": 8.573
+    },
+    {
+      "port": "rclk",
+      "period_ns": 12.003,
+      "target_ns": 12.003
+    }
+  ],
+  "reset": {
+    "port": "cclk_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rclk_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cid_lane_tb",
+    "files": [
+      "build/eco/src/tb/cid_tb_pkg.sv",
+      "build/eco/src/tb/cid_tb_client.sv",
+      "build/eco/src/tb/cid_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases",
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stm16_types",
+      "+test=stm4_types",
+      "+test=otu",
+      "+test=miss_limit",
+      "+test=miss_leave",
+      "+test=copy_miss",
+      "+test=stm1_j1",
+      "+test=pointer",
+      "+test=false_lock",
+      "+test=resets",
+      "+test=scan_resets"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/cid_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
