@@ -30,3 +30,6 @@ power_top_1,cid_top,"routed, flat timing with the lane of power_lane_1 and the t
 power_top_2,cid_top,"routed, flat timing, top RTL of release 2.1, repair setup margin 0.3 ns",+0.683 (flat),+0.581 (flat),0.000,+0.301 (flat),0,not run,"5385.12 x 1077.30 um die","cclk over the strip 1.42 to 1.98 ns, skew 0.41 ns; rclk 1.15 to 1.45 ns, skew 0.18 ns; worst rclk the aln_member crossings into lanes 0 and 3 (max delay 5 ns)"
 power_top_3,cid_top,"routed, flat timing, top RTL of release 2.1, repair setup margin 1.0 ns",+1.076 (flat),+1.593 (flat),0.000,+0.307 (flat),0,not run,"5385.12 x 1077.30 um die","cclk over the strip 1.36 to 1.80 ns, skew 0.30 ns; the margin taken for release 3.0"
 power_top_4,cid_top,"routed, flat timing, top RTL of release 2.1, repair setup margin 1.8 ns",+1.140 (flat),+1.566 (flat),0.000,+0.286 (flat),0,not run,"5385.12 x 1077.30 um die","cclk skew 0.35 ns; the aln_member crossings did not gain, so 1.0 ns stands"
+layout_31_1,cid_top,"routed, flat timing with the lane of the same run (release 3.1's RTL, first layout)",+0.742 (flat),+1.341 (flat),0.000,+0.287 (flat func slow),0,not run,"5385.12 x 1077.30 um die","flat Gray-bus check FAIL: timing-driven placement left rate_gray bits 0 to 2 at sdfrbpq_2 and the rest at sdfrbpq_1, so every rate meter's bus ran through two cell sequences; the flat run stopped there"
+release_7,cid_lane,"clean checkout of release 3.1 to GDS with ECO; full sign-off OPEN (28 checks passed, mutants 23 of 30 open)",+0.380 (sign-off),,0.000,+0.101 (sign-off),0,0 (router and sign-off DRC),"1181.28 x 1000 um, 53.68% at global placement, 13,966 synthesized","commit e405491; 10.72 mW on the workload; Gray-bus rows with one master per row"
+release_7,cid_top,"clean checkout of release 3.1 to GDS with ECO, flat timing, hand-off views; full sign-off OPEN (29 checks passed, levels open through the lane)",+0.888 (flat),+1.105 (flat),0.000,+0.101 (flat fast); +0.101 (sign-off),0,0 (router and sign-off DRC),"5385.12 x 1077.30 um die, 10,046 synthesized","commit e405491; block 56.16 mW; mutants 26 of 30 and control 14 of 20 with the top's new tests"
