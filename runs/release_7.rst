@@ -18,7 +18,9 @@ The layouts, from the sources to GDS at both levels with the project's
 checks, took about 4 minutes of that, the lane's sign-off 12 minutes, the
 top's 22 minutes and the power breakdown 1 minute. ``make handoff`` wrote 26 views. No ``--release`` run
 was made, since the release bars allow no open item and the lane's mutant
-draw stands open.
+draw stands open. ``.ci/run`` ran in a fresh clone of commit e405491 with an
+empty home folder after the release run and passed in 848 s, with the top's
+mutant draw passing.
 
 Verdicts
 --------
@@ -133,5 +135,3 @@ What failed or went unchecked
 * The runs of the tests on release 3.0's RTL were made in a scratch
   worktree of release 3.0's sources with the new bench files, and are not
   part of the tree's checks.
-* ``.ci/run`` was run on commit e405491 in a fresh clone after the release
-  run; its result is in the README.
