@@ -1129,7 +1129,8 @@ that differs from release 1.2's footprint (section Pins).
 The floorplan check judges utilization after global placement against the
 starting figure within one point. On the frozen outline the lane has grown
 past that: release 2.1's copy flop put a fresh layout at 53.01%, and
-release 3.0's clock gates and enables at 53.76% (run release_6). The lane's
+release 3.0's clock gates and enables at 53.76% (run release_6), and
+release 3.1's layout of the same lane at 53.68% (run release_7). The lane's
 settings waive the rule up to 54% with that reason, so the check reports
 the figure as a waived note and fails above 54% (``make
 check_floorplan-util-bad``). A later growth past 54% needs a new outline.
@@ -1625,6 +1626,8 @@ lane   2.0%      0.063% (0.76 mV)  0.059% (0.71 mV)  15.25 mW   release_2
 top    1.0%      0.47% (5.65 mV)   0.33% (3.93 mV)   74.58 mW   release_2
 lane   2.0%      0.054%                              10.80 mW   release_6
 top    1.0%      0.44%                               56.44 mW   release_6
+lane   2.0%      0.051% (0.62 mV)  0.063% (0.76 mV)  10.72 mW   release_7
+top    1.0%      0.47% (5.60 mV)   0.31% (3.68 mV)   56.16 mW   release_7
 ====== ========= ================= ================= ========== ============
 
 The lane's own sign-off now takes its activity from the workload run of
